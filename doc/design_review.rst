@@ -1,0 +1,139 @@
+Cunner-ILM design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the design now carries every fix. The last column names the bench run that covers the case, by its plusargs, or the check that does. Results of those runs are kept in the run records.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - 1
+     - With 2048 labels valid and no free or fresh pointer left, a remove was refused for want of a pool entry, and so was every later command until reset.
+     - high
+     - A remove takes no entry. Valid labels are capped at 2048 minus the batch limit (1920), and an install of a new label past the cap is rejected with REJECT_TABLE_FULL, so a full batch of replacements always fits. Draining entries count as available.
+     - ``+test=limits``: fill to the cap, a full batch of replacements, then removes and re-installs
+   * - 2
+     - After the init sweep every live pointer field is 0. The first install took fresh pointer 0 and then retired the old live pointer 0, freeing an entry that its own label uses.
+     - high
+     - The old live pointer is retired only when its valid bit is set.
+     - ``+test=workload`` and ``+test=random``: installs straight after reset and churn that reuses every entry, with ``FREE_COUNT`` checked
+   * - 3
+     - A one-bit batch tag on retire records aliased. After a commit of 128 replacements and an empty commit within its drain, the open batch carried the old tag again, the records stalled, and a nearly full pool deadlocked.
+     - high
+     - Each commit records the retire list's write pointer as its mark, and the records up to the mark return after the drain. A commit waits for the previous drain. There is no tag.
+     - ``+test=commit``: back-to-back and empty commits within a drain at full lookup load. Murphi messages model
+   * - 4
+     - ``update_ready`` is a register, so the beat after a commit was accepted and checked against the old batch. A legal repeat of L was rejected, or a new label went live with the wrong batch.
+     - high
+     - The command after a commit waits, unchecked, in the skid register until the CAM is cleared, and is then checked against the empty batch.
+     - ``+test=commit``: install L, commit, install L on consecutive beats. Murphi messages model
+   * - 5
+     - At a depth of 64, a batch of 100 installs and a commit stalled at install 65, and the commit behind it never arrived.
+     - high
+     - Commands past the batch limit are rejected on arrival with REJECT_BATCH_FULL, and the stream stays ready.
+     - ``+test=limits``: a batch of the limit plus one
+   * - 6
+     - A double error in one index copy gave an install a wrong old pointer, which was written to every copy. A live entry was later freed and another leaked.
+     - high
+     - An uncorrectable read is retried on the next copy. If all four fail, the command gets REJECT_ECC, its CAM slot is released, no pointer is taken and nothing is retired. A lost free-list or retire record is counted in ``LOST_COUNT`` and lowers ``FREE_COUNT``.
+     - ``+test=ecc``: one copy, all copies, the free list and the retire list
+   * - 7
+     - MBIST with a batch open left every word 0, the allocator handed out pointer 0 again and again, and the batch never committed.
+     - high
+     - MBIST is refused unless the update side is idle. Lookups miss while it runs, and afterwards the table is reset and the init sweep runs.
+     - ``+test=mbist``
+   * - 8
+     - ``rst_core_n`` fell mid-cycle while ``update_ready`` stayed high until the next edge, so the DMA counted a beat that the same edge discarded.
+     - medium
+     - Reset assertion is synchronized as well as release, and ``update_ready`` falls one edge before the internal reset acts. The register front end takes no request while it is in reset.
+     - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``: a reset in every cycle of a transfer
+   * - 9
+     - The platform's macro models OR a write into the old word and return X when not enabled. The init sweep stored X, and March C- failed its first read after a write.
+     - high
+     - One write-overwrite model for each macro size behind its wrapper, named as the macro's model in the sign-off configuration.
+     - four-state reset simulation. ``+test=mbist`` on RTL and on the final netlist
+   * - 10
+     - One branch gate for the CAM under root 0 clocked all four banks from ``shift_clk0``. Group 0 was oversized and a stitch from bank 1 into port 1 missed hold by about 1.25 ns.
+     - medium
+     - Every unit has one branch gate for each group it has registers in.
+     - the project's scan shift simulation. signoff timing in shift mode
+   * - 11
+     - Groups balanced only to 5% allowed 1,615 and 1,785 flops out of 6,800, and chains of 404 and 446.
+     - medium
+     - Registers of shared units are assigned one by one. Groups are within 16 flops and all chains within 4.
+     - the floorplan check in CI
+   * - 12
+     - The register front end's tree is not balanced against group 0's core tree, and stitches between them carried 150 to 200 ps of skew in shift.
+     - medium
+     - Its flops form one contiguous segment of a group 0 chain with a lockup latch at each end.
+     - the project's scan shift simulation. signoff timing in shift mode
+   * - 13
+     - The tree builder put the macros on their own tree up to 150 ps early, and the four roots were built apart, against a 50 ps window at the port registers.
+     - medium
+     - Every port is registered at the edge, the group trees are balanced to one latency, and each macro's clock pin hangs on its group's register tree.
+     - signoff timing in func mode (clocks and port skew)
+   * - 14
+     - In the bump checkerboard each rail's bumps are 70.7 um apart and serve twice the area of the reference case, which scales to about 3.4% against 2.4%.
+     - medium
+     - The drop is fed at points on the M9 straps under each bump's pad, and the M8 and M9 straps are sized from the drop.
+     - signoff ``ir`` in func mode. The project's shift-mode IR run
+   * - 15
+     - signoff takes macro power from the Liberty (about 2.8 mW a fakeram) and adds ``macro_mw``, so entering the required figures there counted them twice.
+     - medium
+     - ``macro_mw`` carries only the excess over the Liberty, 0.18 mW for each ``fakeram7_2048x39`` and none for the others. The shift run uses the required figures.
+     - signoff ``power`` and ``ir`` in func mode. The project's shift-mode IR run
+   * - 16
+     - The index-word hazard comparator could never fire, because repeats are rejected within a batch and a commit waits for all its writes. It was dead logic for mutants and coverage.
+     - medium
+     - No comparator is built. The rule is stated in the plan and asserted in the engine.
+     - the engine's index-read assertion. Murphi pipeline model
+
+The same review found these sound: pin counts against the edges, macro area and the 259 um core, the row width, the SEC-DED widths, the capacities of the free and retire lists, the 8-stage lookup latency, 10 cycles a command against 16, the 2.4% drop limit, the inverting scan output of SDFH, and the idle power and SLVT targets.
+
+Later review of the plan
+------------------------
+
+These cases were found by reading the plan against the requirements, after the fixes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - 1
+     - With 1920 labels valid and an empty CAM, an install of L must be accepted if L is valid and rejected if it is new. Only the index macros hold the valid bit, so the arrival check could not tell. A rejected replacement or a 1921st label followed, and a later batch of replacements never committed.
+     - high
+     - Table full is decided late, in the engine after the index read and before a pointer is taken. The command gets REJECT_TABLE_FULL and its CAM slot is released, and the valid count is updated there in command order.
+     - ``+test=limits``: at the cap, a new label rejected and a replacement accepted
+   * - 2
+     - At the cap, one lost free-list record left 127 entries for a batch of 128 replacements. The last install waited for an entry, and the commit that would release entries waited for it. An install rejected for ECC also lost the pointer it had already taken.
+     - high
+     - An install that finds no free entry and none draining gets REJECT_NO_ENTRY. The pointer is taken after the index read, so an ECC-rejected install takes none.
+     - ``+test=ecc``: a lost free-list record at the cap ending in REJECT_NO_ENTRY
+   * - 3
+     - MBIST could start with a command still in the input register, which later vanished without a status, or with a lookup about to read March data. An all-zero word is a valid codeword, so that lookup could hit with a false entry.
+     - high
+     - The start request drops ``update_ready`` and waits for the front end and engine to go idle. It refuses if a batch opened meanwhile, then forces misses and waits one pipeline depth before March starts. The stream stays not ready until the init sweep ends.
+     - ``+test=mbist``: MBIST requested while a command is in flight, lookups across the start
+   * - 4
+     - Reset assertion reached the synchronous flops and ``update_ready`` at an untimed moment. A DMA with a 500 ps output budget counted a beat that was lost, and result valid and hit could capture different values at one edge.
+     - high
+     - Assertion is synchronized too, and the internal reset is a registered signal timed to every flop. ``update_ready`` falls one cycle ahead of the internal reset.
+     - ``+test=reset_core``, ``+test=reset_both``: a reset in every cycle of a transfer. signoff timing in func mode
+   * - 5
+     - A core reset alone, after the front end had captured a read acknowledge in its first synchronizer stage, cleared the held data, and software read a false value with a normal acknowledge. A short core reset could also let the core perform an acknowledged access again.
+     - medium
+     - The read holding register has no reset. The front end withdraws its request as soon as it captures the acknowledge, and the core reset's minimum length of 64 ns covers that withdrawal.
+     - ``+test=reset_core``: a core reset alone in each cycle of a register read

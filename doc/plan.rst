@@ -1,0 +1,431 @@
+Cunner-ILM plan
+===============
+
+Cunner-ILM is one slice of a router ASIC's incoming label map. It owns 2048 labels of the chip's dynamic MPLS range and maps each to a 32-bit entry (action, out label, adjacency), which the block stores and returns without interpreting it. Four lookup ports are answered every cycle at a fixed latency of 8 cycles, and new entries are installed from a control-plane command stream in batches that go live at once. The block is implemented flat as the level ``cunner_ilm`` in ASAP7 at 1.0 GHz (``clk_core`` at SS, 0.63 V, 100 C), with about 48,000 cells and 11 SRAM macros.
+
+The ports, registers and the outcome of requests that meet are specified in *Cunner-ILM interface*. Modules and the signals between them are given in *Cunner-ILM units*. Figures marked as estimates rest on the typical-only SRAM Liberty or on cell counts before synthesis, and are replaced by measured figures in the run records.
+
+Table update protocol
+---------------------
+
+Lookups
+~~~~~~~
+
+A lookup of offset L on port p reads index word L from the port's own index copy, then the pool entry at the selected pointer from the port's own pool copy. The pointer is the live pointer, unless L is pending on port p, in which case the previous pointer and previous valid bit are used. L is pending on port p when the label CAM holds L with the installed flag of p set. The engine's write of an index copy and the setting of that copy's flag take effect at the same edge, and a lookup's CAM search uses the CAM state of the edge at which its index word is read. The word and the flag therefore always belong to the same moment, and a lookup returns the committed state of L while a command on L is open.
+
+Commands and batches
+~~~~~~~~~~~~~~~~~~~~
+
+The update front end checks one command a cycle, in order, for opcode, range, repeat and batch full. A repeat is found by the CAM's arrival search against the open batch. A command that passes enters the CAM and the batch buffer at slot ``batch_count``. After an arrival reject the stream stays ready.
+
+The update engine walks the batch buffer in order. For each install or remove of L it proceeds as follows:
+
+1. Index word L is read from one port, rotating the copy from command to command. An uncorrectable read is retried on the next copy.
+2. The command is decided in command order (table full, absent, no entry, ECC).
+3. An install then takes a pool pointer P, writes the entry at P into all four pool copies, and writes the index word {live P, previous old live} to all four index copies. A remove takes no pointer and writes {live invalid, previous old live}.
+4. The old live pointer is put on the retire list, but only when its valid bit is set.
+5. DONE is given when every copy is written.
+
+Reads may run up to two commands ahead of the decisions, so that reads and writes share the ports' free cycles. Each index write carries a mark that sets the writing port's installed flag in the command's CAM slot.
+
+Commit
+~~~~~~
+
+A commit waits until every command of its batch has its status and the previous commit's drain is over. In one cycle it then clears the CAM, steps the generation and records the retire list's write pointer as the batch's mark. Clearing the CAM makes every pending label read its live pointer on every port at once, so the whole batch goes live together. After ``DRAIN_CYCLES`` (12, against a lookup pipeline of 8) the retire records up to the mark return to the free list. The command after a commit is held, unchecked, in the front end's skid register until the CAM is cleared.
+
+A second write of one index word can only follow a commit, because the CAM rejects repeats within a batch and a commit waits for every write of its batch. No index write of L is therefore pending when L is read. The engine's RTL asserts this on every index read and the pipeline model checks it, so no comparator is built.
+
+After a reset, and after MBIST, the engine runs the init sweep. It writes an all-zero index word to every address of all four copies in 2048 cycles plus a few, while lookups miss and the update stream is not ready. The free list starts empty and a fresh-pointer counter hands out pointers 0 to 2047 first.
+
+Limits and errors
+~~~~~~~~~~~~~~~~~
+
+The pool has as many entries as there are labels, and make-before-break needs a spare entry for every install of the open batch. Valid labels are therefore capped at 2048 minus the batch limit, which is 2048 - 128 = 1920, so a full batch of replacements always finds its entries. Entries of a committed batch that are still draining count as available, because the drain ends within 12 cycles whatever the open batch does. An install that finds only draining entries waits for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Label outside ``LABEL_BASE[19:11]``, opcode 3, repeat in the open batch, batch already at its limit
+     - REJECT_RANGE, REJECT_OPCODE, REJECT_REPEAT or REJECT_BATCH_FULL on arrival. The stream stays ready.
+   * - Install of a label that is not valid, with 1920 labels valid or to become valid
+     - REJECT_TABLE_FULL, decided in the engine after the index read and before a pointer is taken. Only the index copies hold the valid bit, so the check cannot be made on arrival.
+   * - Remove of a label that is not valid
+     - REJECT_ABSENT, decided after the index read.
+   * - Index word uncorrectable in all four copies
+     - REJECT_ECC. The CAM slot is released, no pointer is taken and nothing is retired.
+   * - Install with no free entry and none draining
+     - REJECT_NO_ENTRY. This happens only after records were lost, and waiting would hang the stream, because only the commit behind the install could release entries.
+   * - Uncorrectable free-list or retire record
+     - The record is dropped, ``LOST_COUNT`` counts it and ``FREE_COUNT`` stays lower until the next reset or MBIST run.
+
+A late-rejected command changes no table state, releases its CAM slot and still counts towards the batch limit.
+
+MBIST start
+~~~~~~~~~~~
+
+MBIST tests macros that hold the table, so it must never start with table work in flight. A write of ``CONTROL.MBIST_START`` drops ``update_ready`` and waits until the front end and the engine are idle. If a batch is then open, a command is in flight, a commit is waiting or a drain is running, the run is refused (``MBIST_STATUS.REFUSED``) and the stream is ready again. Otherwise lookups are forced to miss, and the start waits one pipeline depth so that no lookup still reads a macro. March C- then runs on all 11 macros at once for 10 x 2048 = 20,480 cycles. At the end the fail bits are loaded, the table is reset (generation kept) and the init sweep runs. The stream stays not ready until the sweep ends.
+
+Lookup pipeline
+---------------
+
+A lookup sampled at edge t leaves the output register at edge t + 8, one cycle inside the 9 allowed. The available time of a stage is derived under Timing budgets (about 850 ps). The needs below are estimates, using 240 ps for a macro read (218 ps typical with the 10% derate), 55 ps of macro setup, about 30 ps a gate at SS and about 60 ps for every 100 um of buffered M4 and M5 wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 16 32
+
+   * - Edge
+     - Work before the edge
+     - Need (ps, est.)
+     - Placement
+   * - t
+     - Input register, from the north pins
+     - see port budgets
+     - by the pins above channel p
+   * - t + 1
+     - Index address to the macro. CAM search: offset down to the CAM (up to 290 um for ports 0 and 3), fan-out to 128 entries, compare, OR over four banks, registered in the CAM
+     - 560
+     - CAM in the band under channels 1 and 2
+   * - t + 2
+     - Index read, SEC-DED syndrome. Pending flag back up to the channel
+     - 440
+     - south end of channel p
+   * - t + 3
+     - Correction, pointer and valid select by the pending flag
+     - 250
+     - channel p
+   * - t + 4
+     - Pointer up about 120 um to the pool address pins, queue select, macro setup
+     - 260
+     - north end of channel p
+   * - t + 5
+     - Pool read, syndrome
+     - 440
+     - south end of channel p
+   * - t + 6
+     - Correction, entry zeroed on a miss
+     - 250
+     - channel p
+   * - t + 7, t + 8
+     - About 170 um of wire to the north edge, split over two stages, into the output register
+     - 150 each
+     - channel p, then by the pins
+
+The CAM search is the tightest stage. If it does not close, the search moves to the stage after the index read, and every change of CAM state then reaches the lookup searches one cycle late, so the pairing of word and flag holds and the latency does not change.
+
+Update engine throughput
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Engine accesses use only cycles in which a port's macro is free, and each port leaves at least one in 8 (7 lookups in any 8 cycles). A command needs one free cycle on every port for its index write and one more on one port for its read. The pool write uses the same bubble three stages later, so it costs nothing extra. That is 5 port-cycles a command, against 4 x 1/8 = 0.5 free port-cycles a cycle, so one command every 10 cycles at full lookup load. The specification asks for one every 16. A commit waits for every status of its batch, so the engine's pipeline empties once a batch, which costs about the latency of one command (about 25 cycles, estimate). A batch of n commands and its commit then take about 10n + 25 cycles, which stays within 13 cycles a command, commits counted, for n of 4 or more. The bench measures this as ``FIGURE cycles_per_command`` in ``+test=workload``.
+
+Memories
+--------
+
+All eleven are ASAP7 platform macros with pins on one vertical edge on M4. Read data leaves at the south end of the pin edge, write data in the middle and address and control at the north end. The platform's Verilog models OR new data into old and return X when not enabled, so each size has a write-overwrite model in ``rtl/macro_models/``, named as the macro's model in the sign-off configuration. Every simulation uses these models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - Macro
+     - Count
+     - Use
+     - Word
+   * - ``fakeram7_2048x39``
+     - 4
+     - Index copy, one a port, addressed by label offset
+     - [10:0] live pointer, [21:11] previous pointer, [22] live valid, [23] previous valid, [24] bit 0 of the generation that the word goes live in, [31:25] spare, [38:32] SEC-DED
+   * - ``fakeram7_2048x39``
+     - 4
+     - Pool copy, one a port, addressed by pointer
+     - [31:0] entry, [38:32] SEC-DED
+   * - ``fakeram_256x128``
+     - 1
+     - Free list, 8 records a word
+     - 8 x {[10:0] pointer, [15:11] SEC-DED}
+   * - ``fakeram7_256x32``
+     - 1
+     - Retire list, one record a word
+     - [10:0] pointer, [21:11] label offset, [27:22] SEC-DED, [31:28] spare
+   * - ``fakeregfile_128x64``
+     - 1
+     - Batch buffer, 1R1W
+     - The command word as received
+
+A codeword is {overall parity, Hamming bits, data}, with the data at the bottom. The Hamming code over k data bits needs the smallest r with 2^r >= k + r + 1, and the overall parity adds one bit for double-error detection.
+
+========== ==================== ============== ===================
+Data bits  Hamming bits r       Check bits     Codeword
+========== ==================== ============== ===================
+32         6 (64 >= 39)         7              39, fills the word
+22         5 (32 >= 28)         6              28, 4 spare of 32
+11         4 (16 >= 16)         5              16, 8 fill 128
+========== ==================== ============== ===================
+
+The batch buffer holds a command only until its batch commits and has no check bits, because the 64-bit command fills the word.
+
+The free list holds 256 x 8 = 2048 records, one for every pool entry. The retire list must hold the records of one draining batch and of the open batch, at most 2 x 128 = 256, which is its depth. A commit waits for the previous drain, so a third batch never adds records.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - ``clk_core``
+     - pin
+     - 1.0 ns
+     - all but the register front end, in four groups
+   * - ``clk_reg``
+     - pin, asynchronous to ``clk_core``
+     - 10 ns
+     - register front end
+   * - ``shift_clk0`` to ``shift_clk3``
+     - pins, from the chip's test controller, each 1.25 ns behind the last
+     - 5 ns
+     - group k in shift mode, and the register front end on ``shift_clk0``
+
+There are two modes. In ``func`` (``scan_mode`` 0, ``scan_enable`` 0), MBIST included, the four group roots select ``clk_core`` and the register root selects ``clk_reg``. In ``shift`` (both 1) the roots select the shift clocks, every clock gate is held open through its test enable, and every macro's chip enable and clock gate are held off.
+
+Each root is a ``cunner_clock_mux`` on the south edge beside its shift clock pin. Every unit has one branch gate (``cunner_clock_gate``) for each group it has registers in, and registers that must see every cycle, such as input registers, stay on the root. Every branch gate is open while the internal reset is asserted, so one edge under reset clears every unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Group
+     - Units
+   * - 0
+     - lookup port 0, CAM bank 0, MBIST slices of index 0 and pool 0, update front end, batch buffer slice, register core, table control
+   * - 1
+     - lookup port 1, CAM bank 1, MBIST slices of index 1 and pool 1, update engine
+   * - 2
+     - lookup port 2, CAM bank 2, MBIST slices of index 2 and pool 2, allocator, free-list and retire-list slices
+   * - 3
+     - lookup port 3, CAM bank 3, MBIST slices of index 3 and pool 3, MBIST controller
+   * - 0, own root
+     - register front end
+
+In ``func`` the four group trees are balanced to one latency, because functional paths cross groups and the registers on the north and west port paths must clock within 50 ps (5% of the period) of their mean. Each macro's clock pin hangs on its group's register tree. The tree builder would otherwise put the macros on a tree of their own, up to 150 ps early. Clock wires are estimated on M5, which gives an insertion delay of about 300 ps (estimate).
+
+The ``clk_reg`` and ``clk_core`` crossing is a four-phase request and acknowledge with two-flop synchronizers (``cunner_sync``) and held address, data and read data. It is bounded by ``set_max_delay`` of 1.0 ns with no hold check.
+
+Scan
+~~~~
+
+The flops are split into the four groups by their root. Registers of the shared units are assigned one by one at scan insertion so that the groups differ by at most 16 flops. Scan is inserted after global placement by ``flow/scan_insert.tcl`` on the database, because ``scan_replace`` crashes on ASAP7. It swaps each flop for ``SDFHx1``, whose inverting QN output inverts the shift data at every flop, and stitches 16 chains ordered by placement. Chain 4k + j belongs to group k and runs from ``scan_in[4k+j]`` to ``scan_out[4k+j]``.
+
+The following rules hold for the chains:
+
+* No chain crosses a group, so each stitch is timed on one shift clock.
+* All 16 chains are within 4 flops of each other.
+* No chain ends on a synchronizer's first stage (instance names ending in ``stage1``).
+* The register front end's flops form one contiguous segment of a group 0 chain, with a ``DLLx1`` lockup latch at each end. Its tree is not balanced against group 0's core tree, and stitches between them would carry 150 to 200 ps of skew.
+
+At an estimated 6,800 flops, a group holds 1,700 and a chain 425, and one load takes 425 x 5 ns = 2.1 us. The four shift clocks are staggered by a quarter period, so the groups' shift currents peak at different times.
+
+Resets
+------
+
+Both resets are synchronized on assertion and on release in their own domain (``cunner_reset_sync``: a two-flop ``cunner_sync``, then one more flop). The synchronized reset (``ready_kill``) drops ``update_ready`` one edge before the internal reset acts, so no transfer is accepted by logic that is being reset. The internal reset leaves the last flop as a registered signal and is timed to every register as an ordinary ``clk_core`` path. Every register resets synchronously except the synchronizer flops and the register read holding register. No ASAP7 scan flop has an asynchronous reset.
+
+* A core reset alone discards lookups in flight, accepted commands without a status, the table and every core register. The read holding register keeps its value, and the front end withdraws its request as soon as it has captured an acknowledge. An access that the front end has seen acknowledged is therefore completed with the data read before the reset and is not performed again.
+* A register reset alone clears only the front end. An access in progress is not acknowledged. The front end takes a new request once the core's acknowledge has fallen, so an access that the core was still performing completes first.
+* While the core is in reset, register requests wait.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+*Cunner-ILM interface* sets 64 ns for ``rst_core_n`` and 50 ns for ``rst_reg_n``, with both clocks running. The register reset must be held until it has acted whatever the phase of ``clk_reg``, so that release never overtakes assertion in the synchronizer.
+
+============================================================== ========
+Register reset, from the fall of ``rst_reg_n``                 ns
+============================================================== ========
+First synchronizer stage, one edge lost to metastability       20
+Second stage (``ready_kill``)                                  10
+Reset flop                                                     10
+First edge at which the registers take the reset               10
+Required low time, as specified                                50
+============================================================== ========
+
+The core reset must last until a request whose acknowledge was already seen by the front end has been withdrawn and has reached the core, or the core would perform that access again after release. The worst case is an acknowledge raised at the last edge before the internal reset.
+
+============================================================== ========
+Core reset, from the fall of ``rst_core_n``                    ns
+============================================================== ========
+Internal reset acts (3 ``clk_core`` edges, one more for
+metastability), acknowledge raised up to this point            4
+Acknowledge through the front end's synchronizer (next
+``clk_reg`` edge, one more for metastability, second stage)    30
+Front end captures the data and withdraws ``core_request``     10
+Withdrawn request through the core's synchronizer              3
+Total after the fall                                           47
+Less the earliest release after the rise (2 ``clk_core``
+cycles)                                                        -2
+Required low time                                              45
+============================================================== ========
+
+The specified 64 ns leaves 19 ns. The four ``clk_reg`` periods in the sum may then stretch to (64 - 4 - 3 + 2) / 4 = 14.75 ns, so the rule holds for ``clk_reg`` down to 68 MHz.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized for 54% utilization, counting standard cells, taps and macros over the core.
+
+========================== ===== ============= ===============
+Macro                      Count Size (um)     Area (um2)
+========================== ===== ============= ===============
+``fakeram7_2048x39``       8     20.33 x 166.6 27,095.8
+``fakeram_256x128``        1     16.72 x 84.0  1,404.5
+``fakeram7_256x32``        1     8.36 x 42.0   351.1
+``fakeregfile_128x64``     1     8.36 x 33.6   280.9
+Total                                          29,132.3
+========================== ===== ============= ===============
+
+With about 6,500 um2 of cells after repair (estimate, about 48,000 cells), a square core at 54% would have a side of sqrt((29,132 + 6,500) / 0.54) = 256.9 um. The macros set a larger floor in both directions:
+
+* Width: the row of eight table macros, 8 x 20.33 + 4 x 20 (channels) + 3 x 4 (gaps) = 254.6 um, plus a 2 um halo at each end, gives 258.6 um.
+* Height: the row (166.6 um) and the free-list macro below it (84 um), each with 2 um halos on both sides, gives 258.6 um.
+
+The core is therefore 259.2 x 259.2 um (960 rows of 0.27 um, 4,800 sites of 0.054 um), or 67,185 um2. At the estimate that is 53.0% utilization, and 54% is reached at 7,147 um2 of cells. The cell area grows with scan, the clock tree and repair, so the outline is kept unless the measured area passes 7,147 um2, in which case the side becomes sqrt((29,132 + A) / 0.54). The outline joins the limits at RTL freeze.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The eight table macros stand in one row along the north edge in four pairs. Pair k has port k's index copy mirrored (MY, pins east) and its pool copy unmirrored (R0, pins west), facing each other across a 20 um channel that holds port k's pipeline. Pairs stand back to back with a 4 um gap for straps. The channel area is 20 x 166.6 = 3,332 um2, against about 340 um2 of cells for a port (2,500 cells, estimate), so it is lightly filled and leaves room for the two macros' read and write buses. Port k's input and output registers sit at the north end of channel k, by the index address pins.
+
+Band
+~~~~
+
+The band below the row, about 88 um tall, holds the shared logic from west to east: the register block and update front end by the west pins, the batch buffer, free list and retire list macros, the engine, the CAM in the middle under channels 1 and 2, and the MBIST controller. The root clock muxes stand on the south edge. The channel mouths carry each port's engine writes and CAM results, and are the first place to watch for congestion.
+
+Pins
+~~~~
+
+========= ====== =========================================================================
+Edge      Pins   Signals
+========= ====== =========================================================================
+North     192    ``lookup_*`` of port k above pair k (48 a port)
+West      164    ``update_*`` (83), ``reg_*`` (79), ``clk_reg``, ``rst_reg_n``, by the band
+South     40     ``scan_*`` (34), ``shift_clk0`` to ``shift_clk3``, ``clk_core``, ``rst_core_n``
+========= ====== =========================================================================
+
+Every data port is registered at the edge, on the input side and on the output side, so no macro or logic cone lies on a port path. Signals route on M1 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps under a bump array at 50 um pitch over the block, with VDD and VSS in a checkerboard. Each macro's M4 supply pins are strapped from M5. In a checkerboard each rail's bumps are 50 x sqrt(2) = 70.7 um apart, so each bump serves 5,000 um2 and the core has about 13 bumps a rail. The drop is fed at points on the M9 straps under each bump's pad, not at one point a bump, and the M8 and M9 straps are sized from the drop.
+
+IR budget
+~~~~~~~~~
+
+The specification allows 3% of the supply on each rail at 1.25 times each mode's heaviest power. Static drop scales with current, so at the heaviest power itself the limit is 3% / 1.25 = 2.4%, which is 16.8 mV a rail at the typical 0.7 V that the IR analysis uses. The block is one level fed straight from the bumps, so it takes the whole figure.
+
+=========================================== ========================= =========================
+Load                                        ``func``                  ``shift``
+=========================================== ========================= =========================
+Activity                                    ``+test=workload``, all   all chains shifting
+                                            ports at full issue with  half-toggled data, clock
+                                            bulk install              gates open
+Table macros (8 x ``fakeram7_2048x39``)     3.0 mW each               0.05 mW each
+``fakeram_256x128``                         1.5 mW                    0.05 mW
+``fakeram7_256x32``, ``fakeregfile_128x64`` 0.8 mW each               0.05 mW each
+Measured by                                 signoff ``ir``            the project's shift run
+=========================================== ========================= =========================
+
+signoff takes macro power from the platform Liberty and adds ``macro_mw`` on top. The Liberty charges 1.345 pJ on each clock edge, which is 2.69 mW at 1 GHz, and 0.13 mW of leakage, 2.82 mW for a single-clock fakeram. The register file has two clock pins and gets 5.51 mW. ``macro_mw`` therefore carries only the excess of the required figure, 0.18 mW for each ``fakeram7_2048x39`` and nothing for the other three, whose Liberty figure is already higher. The ``func`` analysis then charges 35.2 mW of macro power against the required 27.1 mW, 8 mW on the safe side (estimate). The shift run uses the required figures directly.
+
+At 1.6 W/mm2, with each rail's bumps 50 um apart and feed points under a 16 um pad, an ASAP7 grid to M9 drops about 1.3% (sign-off tool notes, *closing*, section asap7 at 20,000 cells and more). Here each bump serves twice that area, which gives about 2.6% at 1.6 W/mm2. The block stays within 2.4% up to about 1.5 W/mm2, or 100 mW over its 0.067 mm2 (estimate).
+
+Timing budgets
+--------------
+
+All budgets are at SS, 0.63 V, 100 C with 5% OCV on cells and nets and 10% on the typical-only macros.
+
+============================================================= =========
+Stage at 1.0 GHz                                              ps
+============================================================= =========
+Period                                                        1000
+Setup uncertainty                                             -30
+Flop setup at SS (estimate)                                   -30
+5% late derate on the data path                               -45
+5% on the uncommon clock path and residual skew (estimate)    -45
+Left for clock-to-output, logic and wire                      850
+============================================================= =========
+
+Port budgets count from the mean clock arrival at the port registers. The outside part is the specification's, and the inside part is the period less the outside part and the 30 ps setup uncertainty.
+
+============= ============ ============ ============ ============ ============
+Interface     Clock        Outside in   Outside out  Inside in    Inside out
+============= ============ ============ ============ ============ ============
+``lookup_``   ``clk_core`` 450          400          520          570
+``update_``   ``clk_core`` 550          500          420          470
+``reg_``      ``clk_reg``  4,000        4,000        5,970        5,970
+``scan_``     shift k      2,000        2,000        2,970        2,970
+============= ============ ============ ============ ============ ============
+
+The update stream has the larger outside budget because the DMA sits mid-die. Inside, a port path is an input buffer or an output driver and at most 30 um of wire to the register at the pin, about 100 ps (estimate). The minimum outside delay is 0, so a register that clocks up to 50 ps after the mean needs that much hold padding on its input. The scan ports count from their own group's shift clock.
+
+Power and threshold targets
+---------------------------
+
+Standard-cell power with the clock running and no traffic must be at most 15% of full load. Branch gates stop each port, CAM bank, the engine, the allocator and MBIST, so an idle slice clocks only the roots, the trunks down to the branch gates, the lookup and update input registers and the register front end at 100 MHz. That is about 2% of the flops (estimate), and the rest of idle power is leakage and the trunks. The figure is measured on the final netlist with the activity of ``+test=idle`` against ``+test=workload``. Unassigned slices idle for the life of the line card, so this bar is met by branch gates, not by leaf gating alone.
+
+SLVT cells must be at most 35% of all cells, for the line card's leakage budget. Synthesis may use LVT, RVT and SLVT with LVT named first, so flops and clock buffers are LVT. A comparable ASAP7 netlist mapped this way had 16% SLVT (sign-off tool notes, *closing*, section asap7 at 20,000 cells and more), which leaves room for repair. If the share is exceeded, cells with positive slack are swapped back to LVT. The share is counted on the final netlist.
+
+Checks
+------
+
+The locked limits are kept in ``signoff/cunner_ilm.limits.toml`` and the configuration in ``signoff/cunner_ilm.toml``, with the modes ``func`` and ``shift`` and one SDC each. ``signoff`` checks the bench, equivalence, crossings, timing in both modes at the slow and fast corners, layout, power, ``func`` IR, DRC and LVS. The bench's ``FIGURE cycles_per_command`` (at most 16) and ``FIGURE lookup_latency`` (at most 9) are held as goals. The project's own checks cover the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - Check
+     - What it holds
+     - Runs in
+   * - Messages model (``murphi/messages.m``)
+     - Ownership, data, order and deadlock of commands, lookups, commit, retire and drain at two labels, three pool entries, a batch of two and two ports
+     - ``make model``
+   * - Pipeline model (``murphi/pipeline.m``)
+     - The lookup pipeline and the engine's read-modify-write cycle by cycle with CAM flags and write queues, and no write pending on a read label
+     - ``make model``
+   * - Index-read assertion in the engine
+     - No index write of L is pending when L is read
+     - every bench run
+   * - Floorplan and scan check (``scripts/check_floorplan.tcl``)
+     - Utilization, keep-outs, pin sides, macro orientation and order, chains and routing layers on the placed design
+     - CI
+   * - Scan shift simulation
+     - A pattern shifted through every chain on the final netlist, inversions included
+     - ``make signoff``
+   * - Four-state reset simulation (Icarus)
+     - No control output unknown after reset
+     - ``make signoff``
+   * - Shift-mode IR
+     - Static drop at 1.25 times the heaviest shift power, with the required macro figures
+     - ``make signoff``
+   * - Idle power
+     - Idle standard-cell power at most 15% of full load
+     - ``make signoff``
+   * - SLVT share
+     - At most 35% of cells
+     - ``make signoff``
+   * - Utilization and outline
+     - 54% and the outline derived above
+     - ``make signoff``
+
+Each of these checks must be seen to fail once on a bad input. A check that cannot run counts as failed.
