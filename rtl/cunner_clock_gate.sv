@@ -1,0 +1,18 @@
+// Branch clock gate
+
+module cunner_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  // Instantiate the kit cell so that every tool sees the same latch.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clock),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule

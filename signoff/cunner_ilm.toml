@@ -1,0 +1,67 @@
+include = "signoff/cunner_ilm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cunner_ilm/synth.v"
+odb = "build/cunner_ilm/final.odb"
+gds = "build/cunner_ilm/final.gds"
+
+# memories, each simulated by the project's own model
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macro_models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macro_models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+# timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan chains
+[[inserted]]
+hold = { scan_mode = 0, scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched in the layout, so the RTL ties scan_out low and leaves scan_in unread"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "both resets are asynchronous pins, each synchronized on assertion and release in its own domain"
+
+# register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["*core_request"]
+reason = "four-phase request from the register front end, synchronized in the register core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*core_acknowledge"]
+reason = "four-phase acknowledge from the register core, synchronized in the register front end"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_frontend.core_write*", "u_reg_frontend.core_address*"]
+reason = "address, write flag and write data are held by the front end while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_read_data*"]
+reason = "the read holding register is loaded before the acknowledge rises and keeps its value until the next request"

@@ -1,0 +1,2098 @@
+`timescale 1ns/1ps
+
+// Cunner-ILM top-level testbench
+//
+// Plan-review cases, with the run and the check that covers each:
+//   remove on a full slice                 limits, batch at the cap: 8 removes DONE, VALID_COUNT 1920 after re-installs
+//   first install after reset frees none   limits and reset_core, first_install: DRAINING_COUNT 0, FREE_COUNT 2047
+//   back-to-back and empty commits, drain  commit, three commits behind a batch of replacements, then 300 empty commits
+//   command after a commit                 commit, install L, commit, install L on consecutive beats: DONE, COMMITTED, DONE
+//   batch past the CAM depth               limits, batch of 129: the last gets REJECT_BATCH_FULL
+//   uncorrectable index copy               ecc, copy 0 double: port 0 error, ports 1 to 3 hit, replacement DONE
+//   MBIST with a batch open                mbist, start with 4 installs open: REFUSED, batch commits intact
+//   table full with a replacement at cap   limits, batch at the cap: new label REJECT_TABLE_FULL, replacement DONE
+//   lost free-list record at the cap       limits, 128 replacements after a double free-list record: 127 DONE, 1 REJECT_NO_ENTRY
+//   MBIST while a command is in flight     mbist, start during an install stream: REFUSED, every install DONE
+//   core reset during a register read      reset_core, sweep: one acknowledge, data of before or after the reset, state of one write
+
+module cunner_ilm_tb;
+
+  import cunner_model_pkg::*;
+
+  // register map
+  localparam logic [11:0] CONTROL        = 12'h000;
+  localparam logic [11:0] LABEL_BASE     = 12'h004;
+  localparam logic [11:0] STATUS         = 12'h008;
+  localparam logic [11:0] FREE_COUNT     = 12'h00C;
+  localparam logic [11:0] RESERVED_COUNT = 12'h010;
+  localparam logic [11:0] VALID_COUNT    = 12'h014;
+  localparam logic [11:0] DRAINING_COUNT = 12'h018;
+  localparam logic [11:0] LOST_COUNT     = 12'h01C;
+  localparam logic [11:0] CORRECTED_0    = 12'h020;
+  localparam logic [11:0] UNCORRECTABLE_0 = 12'h030;
+  localparam logic [11:0] REJECT_2       = 12'h040;
+  localparam logic [11:0] ECC_INJECT     = 12'h060;
+  localparam logic [11:0] MBIST_STATUS   = 12'h070;
+
+  localparam real CORE_RESET_NS = 64.0;
+  localparam real REG_RESET_NS  = 50.0;
+  localparam int  REG_TIMEOUT   = 400;
+
+  // clocks and resets
+  logic clk_core;
+  logic clk_reg;
+  logic rst_core_n;
+  logic rst_reg_n;
+  logic shift_clk0;
+  logic shift_clk1;
+  logic shift_clk2;
+  logic shift_clk3;
+  real  core_period;
+
+  // lookup ports
+  logic [3:0]   lookup_valid;
+  logic [43:0]  lookup_offset;
+  logic [3:0]   lookup_result_valid;
+  logic [127:0] lookup_result_entry;
+  logic [3:0]   lookup_result_hit;
+  logic [3:0]   lookup_result_corrected;
+  logic [3:0]   lookup_result_error;
+
+  // update stream
+  logic        update_valid;
+  logic [63:0] update_data;
+  logic        update_ready;
+  logic        update_status_valid;
+  logic [15:0] update_status;
+
+  // register port
+  logic        reg_request;
+  logic        reg_write;
+  logic [11:0] reg_address;
+  logic [31:0] reg_write_data;
+  logic        reg_acknowledge;
+  logic [31:0] reg_read_data;
+
+  // scan
+  logic        scan_mode;
+  logic        scan_enable;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  cunner_ilm dut (
+    .clk_core                (clk_core),
+    .rst_core_n              (rst_core_n),
+    .clk_reg                 (clk_reg),
+    .rst_reg_n               (rst_reg_n),
+    .shift_clk0              (shift_clk0),
+    .shift_clk1              (shift_clk1),
+    .shift_clk2              (shift_clk2),
+    .shift_clk3              (shift_clk3),
+    .lookup_valid            (lookup_valid),
+    .lookup_offset           (lookup_offset),
+    .lookup_result_valid     (lookup_result_valid),
+    .lookup_result_entry     (lookup_result_entry),
+    .lookup_result_hit       (lookup_result_hit),
+    .lookup_result_corrected (lookup_result_corrected),
+    .lookup_result_error     (lookup_result_error),
+    .update_valid            (update_valid),
+    .update_data             (update_data),
+    .update_ready            (update_ready),
+    .update_status_valid     (update_status_valid),
+    .update_status           (update_status),
+    .reg_request             (reg_request),
+    .reg_write               (reg_write),
+    .reg_address             (reg_address),
+    .reg_write_data          (reg_write_data),
+    .reg_acknowledge         (reg_acknowledge),
+    .reg_read_data           (reg_read_data),
+    .scan_mode               (scan_mode),
+    .scan_enable             (scan_enable),
+    .scan_in                 (scan_in),
+    .scan_out                (scan_out)
+  );
+
+  // run state
+  longint       trace_from;
+  longint       trace_to;
+  string        test_name;
+  int unsigned  seed;
+  int           error_count;
+  cunner_model  model;
+
+  // clock-domain bookkeeping
+  longint cycle;
+  int     core_low_edges;
+  int     core_high_edges;
+  int     reg_low_edges;
+  int     reg_high_edges;
+  bit     core_judged;
+  bit     reg_judged;
+
+  // lookup bookkeeping
+  typedef struct packed {
+    longint      sample;
+    logic [10:0] offset;
+    int          low;
+    int          high;
+    logic [1:0]  miss_mode;
+    logic [1:0]  kind;
+  } lookup_t;
+
+  localparam logic [1:0] KIND_OPEN     = 0;
+  localparam logic [1:0] KIND_REQUIRED = 1;
+  localparam logic [1:0] KIND_OPTIONAL = 2;
+
+  lookup_t    lookups [PORTS][$];
+  int         port_floor [PORTS];
+  int         lookup_rate [PORTS];
+  logic [7:0] lookup_history [PORTS];
+  bit         lookup_fixed;
+  int         lookup_miss_mode;
+  int         hot [$];
+  int         hot_percent;
+  int         seen_corrected [PORTS];
+  int         seen_uncorrectable [PORTS];
+  longint     lookups_checked;
+  longint     hits_checked;
+  int         latency_max;
+
+  // update stream bookkeeping
+  typedef struct packed {
+    logic [1:0]  opcode;
+    logic [19:0] label;
+    logic [31:0] entry;
+    int          expect_code;
+  } plan_t;
+
+  plan_t       plan [$];
+  bit          presenting;
+  bit          withdraw;
+  logic [63:0] present_data;
+  int          present_expect;
+  int          next_tag;
+  int          update_gap_percent;
+  longint      statuses_total;
+  longint      transfers_total;
+
+  // label base and slice state as the bench set them
+  logic [8:0] base_now;
+  logic [8:0] base_alternate;
+  bit         base_window;
+  bit         slice_enabled;
+
+  // update_ready rules
+  bit     ready_low_required;
+  string  ready_low_reason;
+  bit     ready_watch;
+  longint ready_first_high;
+  longint commit_reported;
+
+  // idle watch
+  bit           idle_watch;
+  logic [194:0] idle_snapshot;
+
+  // traffic generator
+  bit generator_on;
+  bit generator_avoid_faults;
+  int mix_new;
+  int mix_replace;
+  int mix_remove;
+  int mix_absent;
+  int mix_repeat;
+  int mix_range;
+  int mix_opcode;
+  int batch_min;
+  int batch_max;
+  int batch_target;
+  int batch_sent;
+  int empty_commit_percent;
+  int valid_ceiling;
+
+  // register port
+  bit     reg_lock;
+  bit     ack_before;
+  logic [31:0] read_data_before;
+  int     request_low_negedges;
+  bit     ack_late_reported;
+  longint reg_raise_cycle;
+  int     lost_cleared;
+
+  // reporting
+
+  function automatic void fail(string rule, string text);
+    error_count++;
+    if (error_count <= 60)
+      $display("CHECK FAIL t=%0.1f ns cycle %0d [%s] %s", $realtime, cycle, rule, text);
+    if (error_count == 60) $display("further check failures are counted only");
+  endfunction
+
+  function automatic void progress(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  function automatic void flush_model_notes();
+    while (model.errors.size() > 0) begin
+      string text = model.errors.pop_front();
+      error_count++;
+      if (error_count <= 60) $display("CHECK FAIL t=%0.1f ns cycle %0d %s", $realtime, cycle, text);
+    end
+  endfunction
+
+  // edge counters
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    if (!rst_core_n) begin
+      core_low_edges = core_low_edges + 1;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges = core_high_edges + 1;
+      core_low_edges = 0;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_low_edges = reg_low_edges + 1;
+      reg_high_edges = 0;
+    end else begin
+      reg_high_edges = reg_high_edges + 1;
+      reg_low_edges = 0;
+    end
+  end
+
+  // core side: outputs are sampled and inputs driven at the falling edge
+
+  always @(negedge clk_core) core_step();
+
+  function automatic void core_step();
+    longint now = cycle;
+
+    // hold judgement until the first reset has acted
+    if (!core_judged) begin
+      if (core_low_edges >= 3) begin
+        core_judged = 1;
+        apply_core_reset();
+      end
+      return;
+    end
+
+    // note reset edges
+    if (core_low_edges == 1) cancel_lookups(now);
+    if (core_low_edges == 2) begin
+      ready_low_required = 1;
+      ready_low_reason = "core reset";
+    end
+
+    classify_lookups(now);
+    check_results(now);
+
+    if (now >= trace_from && now <= trace_to)
+      $display("trace %0d ready %b valid %b data %016h status %b %04h lookups %b results %b", now, update_ready,
+               update_valid, update_data, update_status_valid, update_status, lookup_valid, lookup_result_valid);
+    if (update_status_valid) begin
+      statuses_total++;
+      model.status(now, update_status);
+    end
+    model.tick(now);
+
+    if (core_low_edges == 3) apply_core_reset();
+
+    // check the output rules of every cycle
+    for (int port = 0; port < PORTS; port++)
+      if (!lookup_result_hit[port] && lookup_result_entry[32*port +: 32] != 0)
+        fail("Lookup ports", $sformatf("port %0d entry %08h without hit", port, lookup_result_entry[32*port +: 32]));
+    if (ready_low_required && update_ready)
+      fail("Update stream", $sformatf("update_ready high during %s", ready_low_reason));
+    if (update_ready && model.commit_tag >= 0 && now > model.commit_transfer && model.commit_waiting() &&
+        commit_reported != model.commit_transfer) begin
+      fail("Commit", $sformatf("update_ready high at cycle %0d while the commit of cycle %0d has not taken effect",
+                               now, model.commit_transfer));
+      commit_reported = model.commit_transfer;
+    end
+    if (ready_watch && update_ready && ready_first_high < 0) ready_first_high = now;
+    if (idle_watch && idle_snapshot != output_snapshot())
+      fail("Lookup ports", "an output changed while the block was idle");
+
+    drive_update(now);
+    drive_lookups(now);
+    if (now % 512 == 0) prune_versions();
+    flush_model_notes();
+  endfunction
+
+  function automatic logic [194:0] output_snapshot();
+    return {lookup_result_valid, lookup_result_entry, lookup_result_hit, lookup_result_corrected,
+            lookup_result_error, update_ready, update_status_valid, update_status, reg_acknowledge,
+            reg_read_data};
+  endfunction
+
+  function automatic void apply_core_reset();
+    model.core_reset();
+    for (int port = 0; port < PORTS; port++) begin
+      lookups[port].delete();
+      port_floor[port] = model.settled;
+      seen_corrected[port] = 0;
+      seen_uncorrectable[port] = 0;
+    end
+    lookup_miss_mode = FORCED_MISS;
+    base_now = '0;
+    base_window = 0;
+    slice_enabled = 0;
+    lost_cleared = 0;
+    ready_low_required = 1;
+    ready_low_reason = "core reset";
+  endfunction
+
+  // Results due from the third edge after the fall on are discarded, the one at
+  // the third edge may still appear.
+  function automatic void cancel_lookups(longint now);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int i = lookups[port].size() - 1; i >= 0; i--) begin
+        longint due = lookups[port][i].sample + 8;
+        if (due >= now + 3) lookups[port].delete(i);
+        else if (due == now + 2) lookups[port][i].kind = KIND_OPTIONAL;
+      end
+    end
+  endfunction
+
+  function automatic void classify_lookups(longint now);
+    for (int port = 0; port < PORTS; port++) begin
+      int last = lookups[port].size() - 1;
+      if (last < 0 || lookups[port][last].sample != now || lookups[port][last].kind != KIND_OPEN) continue;
+      if (core_low_edges >= 1 || core_high_edges <= 2) void'(lookups[port].pop_back());
+      else if (core_high_edges == 3) lookups[port][last].kind = KIND_OPTIONAL;
+      else lookups[port][last].kind = KIND_REQUIRED;
+    end
+  endfunction
+
+  function automatic void check_results(longint now);
+    for (int port = 0; port < PORTS; port++) begin
+      bit due;
+      while (lookups[port].size() > 0 && lookups[port][0].sample + 8 < now) begin
+        if (lookups[port][0].kind == KIND_REQUIRED)
+          fail("Lookup ports", $sformatf("port %0d: no result for the lookup sampled at cycle %0d",
+                                         port, lookups[port][0].sample));
+        void'(lookups[port].pop_front());
+      end
+      due = lookups[port].size() > 0 && lookups[port][0].sample + 8 == now;
+      if (lookup_result_valid[port]) begin
+        if (lookup_result_corrected[port]) seen_corrected[port]++;
+        if (lookup_result_error[port]) seen_uncorrectable[port]++;
+        if (!due) begin
+          fail("Lookup ports", $sformatf("port %0d: result with no lookup sampled 8 cycles earlier", port));
+        end else begin
+          lookup_t item = lookups[port][0];
+          string text;
+          int floor = port_floor[port];
+          text = model.check_lookup(port, int'(item.offset), item.low, item.high, int'(item.miss_mode), floor,
+                                    lookup_result_hit[port], lookup_result_entry[32*port +: 32],
+                                    lookup_result_corrected[port], lookup_result_error[port]);
+          port_floor[port] = floor;
+          if (text != "") fail("Lookup ports", $sformatf("lookup sampled at cycle %0d: %s", item.sample, text));
+          if (now - item.sample > latency_max) latency_max = int'(now - item.sample);
+          lookups_checked++;
+          if (lookup_result_hit[port]) hits_checked++;
+          void'(lookups[port].pop_front());
+        end
+      end else if (due) begin
+        if (lookups[port][0].kind == KIND_REQUIRED)
+          fail("Lookup ports", $sformatf("port %0d: no result 8 cycles after the lookup sampled at cycle %0d",
+                                         port, lookups[port][0].sample));
+        void'(lookups[port].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void prune_versions();
+    int oldest = model.settled;
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_floor[port] < oldest) oldest = port_floor[port];
+      foreach (lookups[port][i]) if (lookups[port][i].low < oldest) oldest = lookups[port][i].low;
+    end
+    model.prune(oldest);
+  endfunction
+
+  // update stream driver
+
+  function automatic int allocate_tag();
+    for (int step = 0; step < 256; step++) begin
+      int tag = (next_tag + step) % 256;
+      if (!model.outstanding.exists(tag)) begin
+        next_tag = (tag + 1) % 256;
+        return tag;
+      end
+    end
+    fail("bench", "no free tag");
+    return 0;
+  endfunction
+
+  function automatic void drive_update(longint now);
+    bit ready_now = update_ready;
+    if (withdraw) begin
+      presenting = 0;
+      withdraw = 0;
+    end
+    if (!presenting) begin
+      plan_t item;
+      bit have = 0;
+      if (plan.size() > 0) begin
+        item = plan.pop_front();
+        have = 1;
+      end else if (generator_on) have = generate_command(item);
+      if (have) begin
+        present_data = {item.opcode, 8'(allocate_tag()), 2'b00, item.label, item.entry};
+        present_expect = item.expect_code;
+        presenting = 1;
+      end
+    end
+    update_valid = presenting && (random_range(99) >= update_gap_percent);
+    if (presenting) update_data = present_data;
+    if (update_valid && ready_now) begin
+      command_record command;
+      bit behind = model.commit_tag >= 0;
+      command = model.transfer(now + 1, present_data, base_now, base_alternate, base_window, behind);
+      transfers_total++;
+      if (present_expect >= 0) check_expectation(command, present_expect);
+      presenting = 0;
+    end
+  endfunction
+
+  // A directed command names the outcome it was written for.
+  function automatic void check_expectation(command_record command, int wanted);
+    int predicted;
+    if (!command.may_accept) begin
+      if (!command.arrival_mask[wanted])
+        fail("bench", $sformatf("tag %0d was meant for %s, the model predicts %s", command.tag,
+                                code_name(wanted), mask_names(command.arrival_mask)));
+      return;
+    end
+    predicted = command.late_code;
+    if (predicted != wanted || command.arrival_mask != 0)
+      fail("bench", $sformatf("tag %0d was meant for %s, the model predicts %s", command.tag,
+                              code_name(wanted), code_name(predicted)));
+  endfunction
+
+  // traffic generator
+
+  function automatic bit generate_command(output plan_t item);
+    int roll;
+    int offset;
+    int kind;
+    item.entry = random_word();
+    item.expect_code = -1;
+    item.opcode = 2'(INSTALL);
+    item.label = {base_now, 11'(0)};
+
+    // close the batch
+    if (batch_sent >= batch_target) begin
+      item.opcode = 2'(COMMIT);
+      item.label = 20'(random_word());
+      batch_sent = 0;
+      batch_target = (random_range(99) < empty_commit_percent) ? 0 : random_range(batch_max, batch_min);
+      return 1;
+    end
+    batch_sent++;
+
+    // choose a kind by the mix
+    roll = random_range(mix_new + mix_replace + mix_remove + mix_absent + mix_repeat + mix_range + mix_opcode - 1);
+    kind = 0;
+    if (roll >= mix_new) begin roll -= mix_new; kind = 1; end
+    if (kind == 1 && roll >= mix_replace) begin roll -= mix_replace; kind = 2; end
+    if (kind == 2 && roll >= mix_remove) begin roll -= mix_remove; kind = 3; end
+    if (kind == 3 && roll >= mix_absent) begin roll -= mix_absent; kind = 4; end
+    if (kind == 4 && roll >= mix_repeat) begin roll -= mix_repeat; kind = 5; end
+    if (kind == 5 && roll >= mix_range) begin roll -= mix_range; kind = 6; end
+
+    case (kind)
+      4: begin
+        offset = model.pick_in_batch();
+        if (offset >= 0) begin
+          item.opcode = 2'(random_range(1));
+          item.label = {base_now, 11'(offset)};
+          return 1;
+        end
+        kind = 1;
+      end
+      5: begin
+        item.opcode = 2'(random_range(1));
+        item.label = {base_now ^ 9'(random_range(511, 1)), 11'(random_word())};
+        return 1;
+      end
+      6: begin
+        item.opcode = 2'(RESERVED);
+        item.label = 20'(random_word());
+        return 1;
+      end
+      default: ;
+    endcase
+
+    if (kind == 0 && model.pending_valid >= valid_ceiling) kind = 1;
+    if (kind == 0 || kind == 3) offset = model.pick_offset(0, generator_avoid_faults);
+    else offset = model.pick_offset(1, generator_avoid_faults);
+    if (offset < 0 && kind != 0 && model.pending_valid < valid_ceiling) begin
+      kind = 0;
+      offset = model.pick_offset(0, generator_avoid_faults);
+    end
+    if (offset < 0) begin
+      item.opcode = 2'(COMMIT);
+      batch_sent = 0;
+      return 1;
+    end
+    item.opcode = (kind == 2 || kind == 3) ? 2'(REMOVE) : 2'(INSTALL);
+    item.label = {base_now, 11'(offset)};
+    return 1;
+  endfunction
+
+  function automatic void set_mix(int new_part, int replace_part, int remove_part, int absent_part,
+                                  int repeat_part, int range_part, int opcode_part);
+    mix_new = new_part;
+    mix_replace = replace_part;
+    mix_remove = remove_part;
+    mix_absent = absent_part;
+    mix_repeat = repeat_part;
+    mix_range = range_part;
+    mix_opcode = opcode_part;
+  endfunction
+
+  function automatic void set_batches(int smallest, int largest, int empty_percent);
+    batch_min = smallest;
+    batch_max = largest;
+    empty_commit_percent = empty_percent;
+    batch_sent = 0;
+    batch_target = random_range(largest, smallest);
+  endfunction
+
+  // lookup driver
+
+  function automatic void drive_lookups(longint now);
+    for (int port = 0; port < PORTS; port++) begin
+      bit issue;
+      if (lookup_rate[port] >= 8) issue = 1;
+      else if (lookup_rate[port] <= 0) issue = 0;
+      else begin
+        if (lookup_fixed) issue = ((now + 1 + 3 * port) % 8) < lookup_rate[port];
+        else issue = random_range(7) < lookup_rate[port];
+        if (lookup_history[port][6:0] == 7'h7F) issue = 0;
+      end
+      lookup_history[port] = {lookup_history[port][6:0], issue};
+      lookup_valid[port] = issue;
+      if (issue) begin
+        lookup_t item;
+        int offset = pick_lookup_offset();
+        lookup_offset[11*port +: 11] = 11'(offset);
+        item.sample = now + 1;
+        item.offset = 11'(offset);
+        item.low = model.settled;
+        item.high = model.latest;
+        item.miss_mode = 2'(lookup_miss_mode);
+        item.kind = KIND_OPEN;
+        lookups[port].push_back(item);
+      end
+    end
+  endfunction
+
+  function automatic int pick_lookup_offset();
+    int roll = random_range(99);
+    int offset;
+    if (hot.size() > 0 && roll < hot_percent) return hot[random_range(hot.size() - 1)];
+    if (roll < hot_percent + 15) begin
+      offset = model.pick_in_batch();
+      if (offset >= 0) return offset;
+    end
+    if (roll < 85) return model.random_valid_offset();
+    return random_range(LABELS - 1);
+  endfunction
+
+  function automatic void set_lookups(int rate, bit fixed);
+    for (int port = 0; port < PORTS; port++) lookup_rate[port] = rate;
+    lookup_fixed = fixed;
+  endfunction
+
+  // register port monitor
+
+  always @(negedge clk_reg) reg_monitor();
+
+  function automatic void reg_monitor();
+    if (!reg_judged) begin
+      if (reg_low_edges >= 4) begin
+        reg_judged = 1;
+        ack_before = reg_acknowledge;
+      end
+      return;
+    end
+    if (!rst_reg_n && reg_low_edges >= 4 && reg_acknowledge)
+      fail("Clocks and resets", "reg_acknowledge high after the register reset acted");
+    if (reg_acknowledge && !ack_before) begin
+      if (!reg_request && !(!rst_reg_n && reg_low_edges <= 3))
+        fail("Register port", "reg_acknowledge rose with no request");
+      if ((!rst_reg_n && reg_low_edges >= 4) || (rst_reg_n && reg_high_edges <= 3))
+        fail("Clocks and resets", "reg_acknowledge rose while the register front end was in reset");
+    end
+    if (reg_acknowledge && ack_before && reg_read_data != read_data_before)
+      fail("Register port", "reg_read_data changed while reg_acknowledge was high");
+    request_low_negedges = reg_request ? 0 : request_low_negedges + 1;
+    if (!reg_request && reg_acknowledge && request_low_negedges >= 2 && rst_reg_n && !ack_late_reported) begin
+      fail("Register port", "reg_acknowledge still high 2 clk_reg cycles after the request fell");
+      ack_late_reported = 1;
+    end
+    if (!reg_acknowledge) ack_late_reported = 0;
+    ack_before = reg_acknowledge;
+    read_data_before = reg_read_data;
+  endfunction
+
+  // register accesses
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit acknowledged);
+    int waited;
+    while (reg_lock) @(negedge clk_reg);
+    reg_lock = 1;
+
+    // raise the request between edges
+    @(negedge clk_reg);
+    #1;
+    reg_write = write;
+    reg_address = address;
+    reg_write_data = data;
+    reg_request = 1;
+    reg_raise_cycle = cycle;
+
+    // wait for the acknowledge
+    acknowledged = 0;
+    waited = 0;
+    read_data = '0;
+    while (!acknowledged && waited < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      waited++;
+      if (reg_acknowledge) begin
+        acknowledged = 1;
+        read_data = reg_read_data;
+      end
+    end
+    if (!acknowledged)
+      fail("Register port", $sformatf("no acknowledge for the %s of %03h within %0d clk_reg cycles",
+                                      write ? "write" : "read", address, REG_TIMEOUT));
+
+    // withdraw and let the acknowledge fall
+    #1;
+    reg_request = 0;
+    waited = 0;
+    while (reg_acknowledge && waited < 4) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    reg_lock = 0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit acknowledged;
+    reg_access(0, address, '0, data, acknowledged);
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit acknowledged;
+    reg_access(1, address, data, ignored, acknowledged);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string rule);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail(rule, $sformatf("register %03h read %08h, expected %08h", address, data, expected));
+  endtask
+
+  task automatic reg_expect_range(input logic [11:0] address, input int low, input int high, input string rule);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (int'(data) < low || int'(data) > high)
+      fail(rule, $sformatf("register %03h read %0d, expected %0d to %0d", address, data, low, high));
+  endtask
+
+  // resets
+
+  task automatic pulse_core_reset(real length);
+    @(negedge clk_core);
+    #(core_period / 4);
+    rst_core_n = 0;
+    #(length);
+    rst_core_n = 1;
+  endtask
+
+  task automatic pulse_reg_reset(real length);
+    @(negedge clk_reg);
+    #2;
+    rst_reg_n = 0;
+    #(length);
+    rst_reg_n = 1;
+  endtask
+
+  // Both resets fall together or with the register reset delayed by a signed
+  // amount, each held for its own length.
+  task automatic pulse_both(real core_length, real reg_length, real reg_delay);
+    @(negedge clk_core);
+    #(core_period / 4);
+    fork
+      begin
+        if (reg_delay < 0) #(-reg_delay);
+        rst_core_n = 0;
+        #(core_length);
+        rst_core_n = 1;
+      end
+      begin
+        if (reg_delay > 0) #(reg_delay);
+        rst_reg_n = 0;
+        #(reg_length);
+        rst_reg_n = 1;
+      end
+    join
+  endtask
+
+  // bring-up and quiescence
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_init_done();
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(STATUS, data);
+      polls++;
+    end while (!data[0] && polls < 200);
+    if (!data[0]) fail("Clocks and resets", "STATUS.INIT_DONE never rose after reset");
+  endtask
+
+  task automatic set_base(logic [8:0] base);
+    base_alternate = base;
+    base_window = 1;
+    reg_write_word(LABEL_BASE, {12'b0, base, 11'b0});
+    base_now = base;
+    base_window = 0;
+  endtask
+
+  task automatic set_slice(bit enable);
+    if (enable) ready_low_required = 0;
+    lookup_miss_mode = EITHER;
+    reg_write_word(CONTROL, {31'b0, enable});
+    slice_enabled = enable;
+    lookup_miss_mode = enable ? ANSWER : FORCED_MISS;
+    if (!enable) begin
+      ready_low_required = 1;
+      ready_low_reason = "a disabled slice";
+    end
+  endtask
+
+  task automatic bring_up(logic [8:0] base);
+    wait_init_done();
+    set_base(base);
+    set_slice(1);
+  endtask
+
+  task automatic wait_commands();
+    int waited = 0;
+    while ((plan.size() > 0 || presenting || model.outstanding.num() > 0) && waited < 8000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 8000)
+      fail("Update stream", $sformatf("%0d commands still without a status after 8000 cycles",
+                                      model.outstanding.num() + plan.size()));
+  endtask
+
+  // A command on offer may be withdrawn before its transfer.
+  task automatic stop_generator(bit commit);
+    generator_on = 0;
+    withdraw = 1;
+    @(negedge clk_core);
+    @(negedge clk_core);
+    if (commit && model.batch_count > 0) queue_commit();
+    batch_sent = 0;
+    wait_commands();
+  endtask
+
+  task automatic wait_drained();
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(STATUS, data);
+      polls++;
+    end while (data[2] && polls < 100);
+    if (data[2]) fail("Commit", "STATUS.DRAINING still set 100 reads after the last commit");
+  endtask
+
+  // Wait for quiet, then compare STATUS and the counts with the model.
+  task automatic settle_and_check();
+    logic [31:0] data;
+    wait_commands();
+    wait_drained();
+    reg_expect(STATUS, {16'b0, 8'(model.generation), 4'b0, 1'b0, 1'b0, model.batch_count > 0, 1'b1}, "Register map");
+    reg_expect_range(FREE_COUNT, model.free_low(), model.free_high(), "Counters");
+    reg_expect(RESERVED_COUNT, model.batch_reserved, "Counters");
+    reg_expect(VALID_COUNT, model.pending_valid, "Counters");
+    reg_expect(DRAINING_COUNT, 0, "Counters");
+    reg_expect_range(LOST_COUNT, model.lost - lost_cleared, model.lost - lost_cleared + model.free_doubles(), "Counters");
+    check_counters();
+  endtask
+
+  // Event counters against what the bench saw, read while lookups may still count.
+  task automatic check_counters();
+    logic [31:0] data;
+    for (int code = 2; code <= 9; code++) begin
+      int low = model.reject_seen[code];
+      int high;
+      reg_read(REJECT_2 + 12'(4 * (code - 2)), data);
+      high = model.reject_seen[code] + model.predicted_rejects(code);
+      if (int'(data) < low || int'(data) > high)
+        fail("Register map", $sformatf("REJECT_%0d read %0d, the bench saw %0d to %0d", code, data, low, high));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      int previous = seen_corrected[port];
+      reg_read(CORRECTED_0 + 12'(4 * port), data);
+      if (int'(data) < previous || int'(data) > seen_corrected[port])
+        fail("Register map", $sformatf("CORRECTED_%0d read %0d, the bench saw %0d to %0d", port, data, previous,
+                                       seen_corrected[port]));
+      previous = seen_uncorrectable[port];
+      reg_read(UNCORRECTABLE_0 + 12'(4 * port), data);
+      if (int'(data) < previous || int'(data) > seen_uncorrectable[port])
+        fail("Register map", $sformatf("UNCORRECTABLE_%0d read %0d, the bench saw %0d to %0d", port, data, previous,
+                                       seen_uncorrectable[port]));
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int port = 0; port < PORTS; port++) begin
+      reg_write_word(CORRECTED_0 + 12'(4 * port), random_word());
+      seen_corrected[port] = 0;
+      reg_write_word(UNCORRECTABLE_0 + 12'(4 * port), random_word());
+      seen_uncorrectable[port] = 0;
+    end
+    for (int code = 2; code <= 9; code++) begin
+      reg_write_word(REJECT_2 + 12'(4 * (code - 2)), random_word());
+      model.reject_seen[code] = 0;
+    end
+    reg_write_word(LOST_COUNT, random_word());
+    lost_cleared = model.lost;
+  endtask
+
+  // Every register at its reset value, read during the init sweep.
+  task automatic check_reset_values();
+    logic [31:0] data;
+    reg_read(STATUS, data);
+    if (data[31:1] != 0) fail("Register map", $sformatf("STATUS read %08h after reset", data));
+    reg_expect(CONTROL, 0, "Register map");
+    reg_expect(LABEL_BASE, 0, "Register map");
+    reg_expect(FREE_COUNT, LABELS, "Counters");
+    reg_expect(RESERVED_COUNT, 0, "Counters");
+    reg_expect(VALID_COUNT, 0, "Counters");
+    reg_expect(DRAINING_COUNT, 0, "Counters");
+    reg_expect(LOST_COUNT, 0, "Register map");
+    for (int index = 0; index < 16; index++) reg_expect(CORRECTED_0 + 12'(4 * index), 0, "Register map");
+    reg_expect(ECC_INJECT, 0, "Register map");
+    reg_expect(MBIST_STATUS, 0, "Register map");
+  endtask
+
+  // Writable fields, read-only registers and unlisted addresses.
+  task automatic check_register_map();
+    logic [31:0] value = random_word();
+    logic [8:0] base = base_now;
+    progress("register map");
+    wait_commands();
+    base_window = 1;
+    base_alternate = value[19:11];
+    reg_write_word(LABEL_BASE, value);
+    reg_expect(LABEL_BASE, value & 32'h000F_F800, "Register map");
+    reg_expect(LABEL_BASE | 12'h003, value & 32'h000F_F800, "Register map");
+    reg_write_word(CONTROL, {30'h3FFF_FFFF, 1'b0, slice_enabled});
+    reg_expect(CONTROL, {31'b0, slice_enabled}, "Register map");
+    reg_write_word(STATUS, 32'hFFFF_FFFF);
+    reg_write_word(FREE_COUNT, 32'h0);
+    reg_write_word(VALID_COUNT, 32'hFFFF_FFFF);
+    reg_write_word(MBIST_STATUS, 32'hFFFF_FFFF);
+    reg_expect_range(FREE_COUNT, model.free_low(), model.free_high(), "Register map");
+    reg_expect(VALID_COUNT, model.pending_valid, "Register map");
+    reg_expect(MBIST_STATUS, 0, "Register map");
+    reg_write_word(12'h064, 32'hFFFF_FFFF);
+    reg_write_word(12'h080, 32'hFFFF_FFFF);
+    reg_write_word(12'hFFC, 32'hFFFF_FFFF);
+    reg_expect(12'h064, 0, "Register map");
+    reg_expect(12'h068, 0, "Register map");
+    reg_expect(12'h06C, 0, "Register map");
+    reg_expect(12'h074, 0, "Register map");
+    reg_expect(12'h080, 0, "Register map");
+    reg_expect(12'h400, 0, "Register map");
+    reg_expect(12'hFFC, 0, "Register map");
+    reg_expect(ECC_INJECT, 0, "Register map");
+    set_base(base);
+  endtask
+
+  // directed commands
+
+  function automatic void queue_command(int opcode, int offset, logic [31:0] entry, int expect_code);
+    plan_t item;
+    item.opcode = 2'(opcode);
+    item.label = {base_now, 11'(offset)};
+    item.entry = entry;
+    item.expect_code = expect_code;
+    plan.push_back(item);
+  endfunction
+
+  function automatic void queue_label(int opcode, logic [19:0] label, int expect_code);
+    plan_t item;
+    item.opcode = 2'(opcode);
+    item.label = label;
+    item.entry = random_word();
+    item.expect_code = expect_code;
+    plan.push_back(item);
+  endfunction
+
+  function automatic void queue_commit();
+    queue_label(COMMIT, 20'(random_word()), COMMITTED);
+  endfunction
+
+  // Offsets that no other queued command uses, valid or not in the pending table.
+  function automatic int fresh_offset(bit want_valid, ref int taken [$]);
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      int offset = model.pick_offset(want_valid, 1);
+      bit used = 0;
+      if (offset < 0) return -1;
+      foreach (taken[i]) if (taken[i] == offset) used = 1;
+      if (!used) begin
+        taken.push_back(offset);
+        return offset;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic install_batch(int count, bit commit, ref int offsets [$]);
+    int taken [$];
+    for (int i = 0; i < count; i++) begin
+      int offset = fresh_offset(0, taken);
+      if (offset < 0) break;
+      offsets.push_back(offset);
+      queue_command(INSTALL, offset, random_word(), DONE);
+    end
+    if (commit) queue_commit();
+    wait_commands();
+  endtask
+
+  task automatic replace_batch(int count, bit commit);
+    int taken [$];
+    for (int i = 0; i < count; i++) begin
+      int offset = fresh_offset(1, taken);
+      if (offset < 0) break;
+      queue_command(INSTALL, offset, random_word(), DONE);
+    end
+    if (commit) queue_commit();
+    wait_commands();
+  endtask
+
+  // The first install after a reset must retire nothing.
+  task automatic first_install();
+    int offsets [$];
+    progress("first install after reset");
+    install_batch(1, 1, offsets);
+    reg_expect(DRAINING_COUNT, 0, "Counters");
+    wait_drained();
+    reg_expect(FREE_COUNT, LABELS - 1, "Counters");
+    reg_expect(VALID_COUNT, 1, "Counters");
+  endtask
+
+  // tests
+
+  task automatic start_traffic(int rate);
+    set_lookups(rate, 0);
+    set_mix(40, 35, 10, 5, 4, 3, 3);
+    set_batches(8, 48, 10);
+    valid_ceiling = 1200;
+    generator_avoid_faults = 1;
+    generator_on = 1;
+  endtask
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_count;
+    real per_command;
+    bring_up(9'(random_range(511)));
+    first_install();
+
+    // run sustained traffic at 7 issues in 8
+    progress("sustained window");
+    set_lookups(7, 1);
+    hot_percent = 0;
+    set_mix(45, 45, 10, 0, 0, 0, 0);
+    set_batches(48, 96, 0);
+    valid_ceiling = 1500;
+    generator_avoid_faults = 1;
+    generator_on = 1;
+    wait_core_cycles(1500);
+    start_cycle = cycle;
+    start_count = statuses_total;
+    wait_core_cycles(14000);
+    per_command = real'(cycle - start_cycle) / real'(statuses_total - start_count);
+    stop_generator(1);
+    settle_and_check();
+
+    $display("FIGURE cycles_per_command %0.2f", per_command);
+    $display("FIGURE lookup_latency %0d", latency_max);
+    if (per_command > 16.0)
+      fail("Update stream", $sformatf("%0.2f cycles per command at full lookup load, more than 16", per_command));
+    if (lookups_checked == 0) fail("Lookup ports", "no lookup result was checked");
+  endtask
+
+  task automatic test_idle();
+    int offsets [$];
+    bring_up(9'(random_range(511)));
+    set_lookups(5, 0);
+    install_batch(48, 1, offsets);
+    settle_and_check();
+
+    // stop all traffic for a long window
+    progress("idle window");
+    set_lookups(0, 0);
+    wait_core_cycles(20);
+    idle_snapshot = output_snapshot();
+    idle_watch = 1;
+    wait_core_cycles(16000);
+    idle_watch = 0;
+
+    // check that lookups are still answered
+    progress("traffic after idle");
+    hot = offsets;
+    hot_percent = 60;
+    set_lookups(7, 1);
+    wait_core_cycles(400);
+    hot.delete();
+    settle_and_check();
+  endtask
+
+  // A read of LABEL_BASE crossed by a core reset at a given cycle offset.
+  task automatic core_reset_across_read(int offset_cycles, bit write);
+    logic [31:0] data;
+    logic [31:0] previous = {12'b0, base_now, 11'b0};
+    logic [31:0] value = {12'b0, 9'(random_range(511, 1)), 11'b0};
+    bit acknowledged;
+    fork
+      reg_access(write, LABEL_BASE, value, data, acknowledged);
+      begin
+        @(posedge reg_request);
+        wait_core_cycles(offset_cycles);
+        pulse_core_reset(CORE_RESET_NS);
+      end
+    join
+    if (!write && acknowledged && data != previous && data != 0)
+      fail("Clocks and resets", $sformatf("read across a core reset at +%0d returned %08h, expected %08h or 0",
+                                          offset_cycles, data, previous));
+    reg_read(LABEL_BASE, data);
+    if (write && data != value && data != 0)
+      fail("Clocks and resets", $sformatf("write across a core reset at +%0d left LABEL_BASE %08h", offset_cycles, data));
+    if (!write && data != 0)
+      fail("Clocks and resets", $sformatf("LABEL_BASE %08h after a core reset", data));
+
+    // write again and read back, so a replay of the crossed access would show
+    value = {12'b0, 9'(random_range(511, 1)), 11'b0};
+    reg_write_word(LABEL_BASE, value);
+    reg_expect(LABEL_BASE, value, "Clocks and resets");
+    base_now = value[19:11];
+  endtask
+
+  task automatic measure_access(output int cycles);
+    logic [31:0] data;
+    longint start = cycle;
+    reg_read(STATUS, data);
+    cycles = int'(cycle - start);
+  endtask
+
+  task automatic test_reset_core();
+    int length;
+    logic [31:0] data;
+    check_reset_values();
+    bring_up(9'(random_range(511)));
+    first_install();
+    start_traffic(6);
+
+    // reset the core alone during traffic and a register read
+    for (int round = 0; round < 2; round++) begin
+      wait_core_cycles(random_range(600, 300));
+      progress("core reset during traffic");
+      core_reset_across_read(10 + 15 * round, 0);
+      reg_expect(STATUS, 0, "Clocks and resets");
+      bring_up(9'(random_range(511)));
+      wait_core_cycles(400);
+    end
+
+    // access every port in the first cycle after a core reset
+    progress("accesses in the first cycle after a core reset");
+    pulse_core_reset(CORE_RESET_NS);
+    reg_read(STATUS, data);
+    if (data != 0) fail("Clocks and resets", $sformatf("STATUS read %08h right after a core reset", data));
+    stop_generator(0);
+    bring_up(9'(random_range(511)));
+    first_install();
+
+    // assert a core reset in each cycle of a register transfer
+    measure_access(length);
+    progress($sformatf("core reset swept over a %0d-cycle register transfer", length));
+    set_lookups(4, 0);
+    for (int offset = 0; offset <= length + 6; offset++)
+      core_reset_across_read(offset, offset % 2);
+
+    // run traffic from the empty table
+    bring_up(9'(random_range(511)));
+    start_traffic(6);
+    wait_core_cycles(2000);
+    stop_generator(1);
+    settle_and_check();
+  endtask
+
+  // A register access crossed by a register reset, the request either held or dropped.
+  task automatic reg_reset_across_access(int offset_cycles, bit write, bit hold);
+    logic [31:0] data;
+    logic [31:0] previous = {12'b0, base_now, 11'b0};
+    logic [31:0] value = {12'b0, 9'(random_range(511, 1)), 11'b0};
+    bit acknowledged = 0;
+    int waited;
+    while (reg_lock) @(negedge clk_reg);
+    reg_lock = 1;
+    @(negedge clk_reg);
+    #1;
+    reg_write = write;
+    reg_address = LABEL_BASE;
+    reg_write_data = value;
+    reg_request = 1;
+
+    // reset after the chosen number of clk_reg cycles
+    repeat (offset_cycles) begin
+      @(negedge clk_reg);
+      if (reg_acknowledge && !acknowledged) begin
+        acknowledged = 1;
+        data = reg_read_data;
+        #1;
+        reg_request = 0;
+      end
+    end
+    fork
+      pulse_reg_reset(REG_RESET_NS);
+      begin
+        @(negedge rst_reg_n);
+        if (!hold) reg_request = 0;
+      end
+    join
+
+    // expect a held request to be performed once after the reset
+    waited = 0;
+    while (reg_request && !acknowledged && waited < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      waited++;
+      if (reg_acknowledge) begin
+        acknowledged = 1;
+        data = reg_read_data;
+      end
+    end
+    if (reg_request && !acknowledged)
+      fail("Clocks and resets", "a request held through the register reset was never acknowledged");
+    #1;
+    reg_request = 0;
+    repeat (4) @(negedge clk_reg);
+    reg_lock = 0;
+
+    // check the read data, and take either outcome of a dropped write
+    if (!write && acknowledged && data != previous)
+      fail("Clocks and resets", $sformatf("read across a register reset at +%0d returned %08h, expected %08h",
+                                          offset_cycles, data, previous));
+    reg_read(LABEL_BASE, data);
+    if (write && hold && acknowledged && data != value)
+      fail("Clocks and resets", $sformatf("held write across a register reset left LABEL_BASE %08h, expected %08h",
+                                          data, value));
+    else if (write && data != value && data != previous)
+      fail("Clocks and resets", $sformatf("write across a register reset left LABEL_BASE %08h", data));
+    else if (!write && data != previous)
+      fail("Clocks and resets", $sformatf("LABEL_BASE %08h after a register reset, expected %08h", data, previous));
+    base_now = data[19:11];
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    int length;
+    bring_up(9'(random_range(511)));
+    start_traffic(6);
+
+    // reset the register port alone during traffic and a held read
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] expected = {12'b0, base_now, 11'b0};
+      bit acknowledged;
+      wait_core_cycles(random_range(500, 200));
+      progress("register reset during traffic");
+      fork
+        reg_access(0, LABEL_BASE, 0, data, acknowledged);
+        begin
+          @(posedge reg_request);
+          repeat (round + 1) @(negedge clk_reg);
+          pulse_reg_reset(REG_RESET_NS);
+        end
+      join
+      if (data != expected)
+        fail("Clocks and resets", $sformatf("held read across a register reset returned %08h, expected %08h",
+                                            data, expected));
+
+      reg_expect(LABEL_BASE, expected, "Clocks and resets");
+    end
+
+    // raise a request in the first clk_reg cycle after the reset ends
+    progress("access in the first cycle after a register reset");
+    pulse_reg_reset(REG_RESET_NS);
+    reg_expect(LABEL_BASE, {12'b0, base_now, 11'b0}, "Clocks and resets");
+
+    // assert a register reset in each clk_reg cycle of a transfer, with the update stream quiet
+    stop_generator(1);
+    set_lookups(5, 0);
+    measure_access(length);
+    length = (length + 9) / 10;
+    progress($sformatf("register reset swept over a %0d-cycle transfer", length));
+    for (int offset = 0; offset <= length + 1; offset++)
+      for (int variant = 0; variant < 4; variant++)
+        reg_reset_across_access(offset, variant[0], variant[1]);
+
+    // run traffic and check the counters after the sweep
+    start_traffic(6);
+    wait_core_cycles(1500);
+    stop_generator(1);
+    settle_and_check();
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    check_reset_values();
+    check_register_map();
+    bring_up(9'(random_range(511)));
+    start_traffic(6);
+
+    // reset both together, then overlapping in both orders, at minimum length
+    for (int round = 0; round < 3; round++) begin
+      real delay = (round == 0) ? 0.0 : (round == 1) ? 23.0 : -23.0;
+      logic [31:0] previous = {12'b0, base_now, 11'b0};
+      bit acknowledged;
+      wait_core_cycles(random_range(500, 200));
+      progress($sformatf("both resets, register reset offset %0.0f ns", delay));
+      fork
+        reg_access(0, LABEL_BASE, 0, data, acknowledged);
+        begin
+          @(posedge reg_request);
+          repeat (2) @(negedge clk_reg);
+          pulse_both(CORE_RESET_NS, REG_RESET_NS, delay);
+        end
+      join
+      if (acknowledged && data != previous && data != 0)
+        fail("Clocks and resets", $sformatf("read across both resets returned %08h, expected %08h or 0", data, previous));
+
+      // access the registers in the first cycle after both resets end
+      reg_read(STATUS, data);
+      if (data[31:1] != 0) fail("Clocks and resets", $sformatf("STATUS read %08h after both resets", data));
+      reg_expect(LABEL_BASE, 0, "Clocks and resets");
+      bring_up(9'(random_range(511)));
+      wait_core_cycles(300);
+    end
+
+    // assert both resets in each clk_reg cycle of a read
+    stop_generator(0);
+    progress("both resets swept over a register read");
+    for (int offset = 0; offset < 9; offset++) begin
+      bit acknowledged;
+      logic [31:0] previous;
+      reg_read(STATUS, previous);
+      fork
+        reg_access(0, STATUS, 0, data, acknowledged);
+        begin
+          @(posedge reg_request);
+          repeat (offset) @(negedge clk_reg);
+          pulse_both(CORE_RESET_NS, REG_RESET_NS, 0.0);
+        end
+      join
+      if (acknowledged && data != previous && data[31:1] != 0)
+        fail("Clocks and resets", $sformatf("STATUS read %08h across both resets, expected %08h or 0", data, previous));
+    end
+
+    bring_up(9'(random_range(511)));
+    first_install();
+    start_traffic(6);
+    wait_core_cycles(1500);
+    stop_generator(1);
+    settle_and_check();
+  endtask
+
+  // ECC_INJECT written while the update stream is quiet.
+  task automatic inject(logic [31:0] value);
+    reg_write_word(ECC_INJECT, value);
+    model.arm(value);
+    reg_expect(ECC_INJECT, value & 32'h0001_03FF, "Register map");
+  endtask
+
+  task automatic watch_labels(int offsets [$], int cycles);
+    hot = offsets;
+    hot_percent = 70;
+    wait_core_cycles(cycles);
+    hot.delete();
+  endtask
+
+  task automatic test_ecc();
+    int anchors [$];
+    int spare [$];
+    int label_one;
+    int label_two;
+    int label_three;
+    int label_four;
+    int taken [$];
+    int one [$];
+    bring_up(9'(random_range(511)));
+    set_lookups(4, 0);
+    install_batch(40, 1, anchors);
+    settle_and_check();
+
+    // inject double errors into index copy 0 and the first free-list word
+    progress("index copy 0 uncorrectable");
+    inject(32'h0001_0101);
+    taken = anchors;
+    label_one = fresh_offset(0, taken);
+    queue_command(INSTALL, label_one, random_word(), DONE);
+    for (int i = 1; i <= 8; i++) queue_command(INSTALL, anchors[i], random_word(), DONE);
+    queue_commit();
+    settle_and_check();
+    reg_expect(ECC_INJECT, 32'h0001_0000, "Register map");
+    one.push_back(label_one);
+    watch_labels(one, 600);
+    check_counters();
+    if (seen_uncorrectable[0] == 0) fail("bench", "no uncorrectable lookup on port 0");
+    queue_command(INSTALL, label_one, random_word(), DONE);
+    queue_commit();
+    wait_commands();
+    watch_labels(one, 200);
+
+    // inject a single error into index copy 1
+    progress("index copy 1 correctable");
+    inject(32'h0000_0002);
+    label_two = fresh_offset(0, taken);
+    queue_command(INSTALL, label_two, random_word(), DONE);
+    queue_commit();
+    wait_commands();
+    one = {label_two};
+    watch_labels(one, 400);
+    if (seen_corrected[1] == 0) fail("bench", "no corrected lookup on port 1");
+
+    // corrupt every index copy, so later commands on the label are rejected
+    progress("every index copy uncorrectable");
+    inject(32'h0001_000F);
+    label_three = fresh_offset(0, taken);
+    queue_command(INSTALL, label_three, random_word(), DONE);
+    queue_commit();
+    wait_commands();
+    one = {label_three};
+    watch_labels(one, 300);
+    queue_command(REMOVE, label_three, 0, REJECT_ECC);
+    wait_commands();
+    queue_command(INSTALL, label_three, random_word(), REJECT_ECC);
+    queue_commit();
+    settle_and_check();
+
+    // inject a single error into pool copy 2 and a double error into pool copy 3
+    progress("pool copies");
+    inject(32'h0000_0040);
+    label_four = fresh_offset(0, taken);
+    queue_command(INSTALL, label_four, random_word(), DONE);
+    queue_commit();
+    wait_commands();
+    inject(32'h0001_0080);
+    queue_command(INSTALL, anchors[20], random_word(), DONE);
+    queue_commit();
+    wait_commands();
+    one = {label_four, anchors[20]};
+    watch_labels(one, 600);
+    settle_and_check();
+
+    // inject into retire records, single then double
+    progress("retire list");
+    inject(32'h0000_0200);
+    queue_command(INSTALL, anchors[21], random_word(), DONE);
+    queue_commit();
+    settle_and_check();
+    inject(32'h0001_0200);
+    queue_command(REMOVE, anchors[22], 0, DONE);
+    queue_commit();
+    settle_and_check();
+    if (model.lost != 1) fail("bench", $sformatf("retire injection lost %0d records, meant 1", model.lost));
+
+    // replace labels until the fresh pointers run out and the double free-list record is read
+    progress("free list");
+    set_lookups(2, 0);
+    install_batch(128, 1, spare);
+    for (int round = 0; round < 24 && model.lost < 2; round++) replace_batch(BATCH_LIMIT, 1);
+    replace_batch(BATCH_LIMIT, 1);
+    settle_and_check();
+    if (model.lost != 2) fail("bench", $sformatf("free-list injection lost %0d records in total, meant 2", model.lost));
+
+    // clear the counters with a write
+    reg_write_word(LOST_COUNT, 0);
+    lost_cleared = model.lost;
+    reg_expect(LOST_COUNT, 0, "Register map");
+    set_lookups(0, 0);
+    wait_core_cycles(20);
+    clear_counters();
+    check_counters();
+  endtask
+
+  // CONTROL with MBIST_START, keeping the slice enabled.
+  task automatic start_mbist();
+    reg_write_word(CONTROL, 32'h3);
+  endtask
+
+  // A start that must be refused: poll until REFUSED, with the table untouched.
+  task automatic expect_refusal();
+    logic [31:0] data;
+    int polls = 0;
+    bit busy_seen = 0;
+    do begin
+      reg_read(MBIST_STATUS, data);
+      busy_seen |= data[1];
+      polls++;
+    end while (!data[2] && !data[0] && polls < 40);
+    if (data != 32'h4)
+      fail("MBIST", $sformatf("MBIST_STATUS read %08h after a start that must be refused, expected 00000004", data));
+    if (busy_seen) progress("MBIST_STATUS.BUSY was set while the start waited to be refused");
+  endtask
+
+  task automatic test_mbist();
+    int offsets [$];
+    int taken [$];
+    int stream;
+    logic [31:0] data;
+    logic [7:0] generation;
+    longint last_busy_raise;
+    int polls;
+    bring_up(9'(random_range(511)));
+    set_lookups(5, 0);
+    install_batch(64, 1, offsets);
+    settle_and_check();
+
+    // start MBIST with a batch open
+    progress("MBIST start with a batch open");
+    install_batch(4, 0, offsets);
+    start_mbist();
+    expect_refusal();
+    queue_commit();
+    wait_commands();
+    watch_labels(offsets, 300);
+    settle_and_check();
+
+    // start MBIST during an install stream
+    progress("MBIST start with commands in flight");
+    set_mix(100, 0, 0, 0, 0, 0, 0);
+    set_batches(120, 120, 0);
+    valid_ceiling = 1500;
+    generator_on = 1;
+    wait_core_cycles(3);
+    start_mbist();
+    expect_refusal();
+    stop_generator(1);
+    settle_and_check();
+
+    // run MBIST from idle, with a command waiting throughout
+    progress("MBIST run");
+    generation = 8'(model.generation);
+    stream = model.pick_offset(0, 1);
+    model.table_reset();
+    lookup_miss_mode = ANSWER;
+    start_mbist();
+    ready_low_required = 1;
+    ready_low_reason = "MBIST";
+    queue_command(INSTALL, stream, random_word(), DONE);
+    polls = 0;
+    do begin
+      reg_read(MBIST_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 20);
+    if (!data[1]) fail("MBIST", "MBIST_STATUS.BUSY never rose");
+    model.settle_latest();
+    reg_read(STATUS, data);
+    if (data[31:1] != {15'b0, generation, 4'b0, 3'b100})
+      fail("MBIST", $sformatf("STATUS read %08h during MBIST", data));
+
+    // poll to the end, allowing update_ready only after the last busy read
+    ready_low_required = 0;
+    ready_watch = 1;
+    ready_first_high = -1;
+    last_busy_raise = cycle;
+    polls = 0;
+    do begin
+      longint raise;
+      wait_core_cycles(1500);
+      raise = cycle;
+      reg_read(MBIST_STATUS, data);
+      if (data[1]) last_busy_raise = raise;
+      polls++;
+    end while (data[1] && polls < 40);
+    if (data[1]) fail("MBIST", "MBIST_STATUS.BUSY still set after 60000 cycles");
+    if (data != 32'h1) fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected 00000001", data));
+    wait_commands();
+    ready_watch = 0;
+    if (ready_first_high >= 0 && ready_first_high < last_busy_raise)
+      fail("MBIST", $sformatf("update_ready high at cycle %0d while MBIST_STATUS.BUSY still read 1 at cycle %0d",
+                              ready_first_high, last_busy_raise));
+    progress($sformatf("MBIST took %0d polls", polls));
+
+    // check the empty table and the kept generation
+    set_lookups(6, 0);
+    wait_core_cycles(200);
+    settle_and_check();
+    if (model.generation % 256 != generation) fail("bench", "generation moved across MBIST");
+
+    // run traffic from the empty table
+    start_traffic(6);
+    wait_core_cycles(2500);
+    stop_generator(1);
+    settle_and_check();
+  endtask
+
+  task automatic test_limits();
+    int offsets [$];
+    int taken [$];
+    int absent;
+    int removed [$];
+    int total;
+    bring_up(9'(random_range(510, 1)));
+    set_lookups(3, 0);
+    first_install();
+    check_register_map();
+    set_base(9'(random_range(510, 1)));
+
+    // send arrival rejects
+    progress("arrival and late rejects");
+    taken.push_back(model.pick_offset(1, 1));
+    queue_label(INSTALL, {base_now ^ 9'h1, 11'(random_word())}, REJECT_RANGE);
+    queue_label(REMOVE, {base_now ^ 9'h100, 11'(random_word())}, REJECT_RANGE);
+    queue_label(RESERVED, {base_now, 11'(random_word())}, REJECT_OPCODE);
+    absent = fresh_offset(0, taken);
+    queue_command(REMOVE, absent, 0, REJECT_ABSENT);
+    begin
+      int twice = fresh_offset(0, taken);
+      queue_command(INSTALL, twice, random_word(), DONE);
+      queue_command(INSTALL, twice, random_word(), REJECT_REPEAT);
+      queue_command(REMOVE, twice, 0, REJECT_REPEAT);
+    end
+    wait_commands();
+
+    // send a late-rejected label again in the same batch
+    queue_command(INSTALL, absent, random_word(), DONE);
+    queue_commit();
+    settle_and_check();
+
+    // overfill a batch past the CAM depth
+    progress("batch of limit plus one");
+    taken.delete();
+    for (int i = 0; i < BATCH_LIMIT; i++) begin
+      if (i % 50 == 7) queue_command(REMOVE, fresh_offset(0, taken), 0, REJECT_ABSENT);
+      else queue_command(INSTALL, fresh_offset(0, taken), random_word(), DONE);
+      if (i % 60 == 3) queue_label(RESERVED, 20'(random_word()), REJECT_OPCODE);
+    end
+    queue_command(INSTALL, fresh_offset(0, taken), random_word(), REJECT_BATCH_FULL);
+    queue_commit();
+    settle_and_check();
+
+    // fill the table to the cap
+    progress("fill to the cap");
+    while (model.pending_valid < TABLE_CAP) begin
+      int count = TABLE_CAP - model.pending_valid;
+      install_batch(count > BATCH_LIMIT ? BATCH_LIMIT : count, 1, offsets);
+    end
+    settle_and_check();
+
+    // send new labels, removes and replacements at the cap
+    progress("batch at the cap");
+    taken.delete();
+    queue_command(INSTALL, fresh_offset(0, taken), random_word(), REJECT_TABLE_FULL);
+    for (int i = 0; i < 8; i++) begin
+      int offset = fresh_offset(1, taken);
+      removed.push_back(offset);
+      queue_command(REMOVE, offset, 0, DONE);
+    end
+    for (int i = 0; i < 8; i++) queue_command(INSTALL, fresh_offset(0, taken), random_word(), DONE);
+    queue_command(INSTALL, fresh_offset(0, taken), random_word(), REJECT_TABLE_FULL);
+    for (int i = 0; i < 8; i++) queue_command(INSTALL, fresh_offset(1, taken), random_word(), DONE);
+    queue_commit();
+    settle_and_check();
+
+    // remove more labels and re-install the removed ones
+    taken = removed;
+    for (int i = 0; i < 8; i++) queue_command(REMOVE, fresh_offset(1, taken), 0, DONE);
+    foreach (removed[i]) queue_command(INSTALL, removed[i], random_word(), DONE);
+    queue_command(INSTALL, fresh_offset(0, taken), random_word(), REJECT_TABLE_FULL);
+    queue_commit();
+    settle_and_check();
+
+    // replace a full batch at the cap, with a double free-list record armed
+    progress("128 replacements at the cap");
+    if (model.free_written % 8 != 0) fail("bench", "free list not aligned to a word before the injection");
+    set_lookups(5, 0);
+    inject(32'h0001_0100);
+    replace_batch(BATCH_LIMIT, 1);
+    settle_and_check();
+
+    // replace again, so the lost record leaves one install without an entry
+    progress("replacements after a lost free-list record");
+    taken.delete();
+    total = LABELS - TABLE_CAP - 1;
+    for (int i = 0; i < BATCH_LIMIT; i++)
+      queue_command(INSTALL, fresh_offset(1, taken), random_word(), (i < total) ? DONE : REJECT_NO_ENTRY);
+    queue_commit();
+    settle_and_check();
+    reg_expect(FREE_COUNT, total, "Counters");
+    reg_expect(VALID_COUNT, TABLE_CAP, "Counters");
+  endtask
+
+  task automatic test_commit();
+    int offsets [$];
+    int taken [$];
+    int label;
+    logic [31:0] data;
+    bring_up(9'(random_range(511)));
+    set_lookups(7, 1);
+    install_batch(64, 1, offsets);
+
+    // look up the labels that each commit changes
+    progress("lookups around commits");
+    for (int round = 0; round < 4; round++) begin
+      int changed [$];
+      taken.delete();
+      for (int i = 0; i < 24; i++) begin
+        int offset = fresh_offset(round % 2, taken);
+        changed.push_back(offset);
+        queue_command(round == 3 && i % 3 == 0 ? REMOVE : INSTALL, offset, random_word(), DONE);
+      end
+      hot = changed;
+      hot_percent = 80;
+      wait_commands();
+      wait_core_cycles(40);
+      queue_commit();
+      wait_commands();
+      wait_core_cycles(40);
+      hot.delete();
+    end
+
+    // send back-to-back commits behind a batch that starts a drain
+    progress("back-to-back and empty commits within a drain");
+    taken.delete();
+    for (int i = 0; i < 32; i++) queue_command(INSTALL, fresh_offset(1, taken), random_word(), DONE);
+    queue_commit();
+    queue_commit();
+    queue_commit();
+    wait_commands();
+    reg_read(STATUS, data);
+    if (data[15:8] != 8'(model.generation))
+      fail("Register map", $sformatf("STATUS.GENERATION %0d, expected %0d", data[15:8], model.generation % 256));
+
+    // send a command right after a commit, on consecutive beats
+    progress("command right after a commit");
+    for (int round = 0; round < 4; round++) begin
+      taken.delete();
+      label = fresh_offset(round % 2, taken);
+      queue_command(INSTALL, label, random_word(), DONE);
+      queue_commit();
+      queue_command(round < 2 ? INSTALL : REMOVE, label, random_word(), DONE);
+      queue_commit();
+      hot.delete();
+      hot.push_back(label);
+      hot_percent = 50;
+      wait_commands();
+    end
+    hot.delete();
+    settle_and_check();
+
+    // send empty commits at full lookup load, past a generation wrap
+    progress("300 empty commits");
+    for (int i = 0; i < 300; i++) queue_commit();
+    wait_commands();
+    settle_and_check();
+
+    // mix batches with frequent commits
+    progress("mixed batches");
+    set_mix(40, 40, 10, 4, 3, 2, 1);
+    set_batches(0, 24, 20);
+    valid_ceiling = 1200;
+    generator_avoid_faults = 1;
+    generator_on = 1;
+    wait_core_cycles(3000);
+    stop_generator(1);
+    settle_and_check();
+  endtask
+
+  task automatic test_collisions();
+    int offsets [$];
+    int taken [$];
+    int open_labels [$];
+    int candidates;
+    logic [31:0] data;
+    string text;
+    bring_up(9'(random_range(511)));
+    set_lookups(6, 0);
+    install_batch(64, 1, offsets);
+    settle_and_check();
+
+    // look up labels with an open install, replacement or remove
+    progress("lookups during an open batch");
+    taken.delete();
+    for (int i = 0; i < 4; i++) begin
+      int fresh = fresh_offset(0, taken);
+      int valid = fresh_offset(1, taken);
+      int gone = fresh_offset(1, taken);
+      open_labels.push_back(fresh);
+      open_labels.push_back(valid);
+      open_labels.push_back(gone);
+      queue_command(INSTALL, fresh, random_word(), DONE);
+      queue_command(INSTALL, valid, random_word(), DONE);
+      queue_command(REMOVE, gone, 0, DONE);
+    end
+    wait_commands();
+    watch_labels(open_labels, 500);
+    queue_commit();
+    wait_commands();
+    watch_labels(open_labels, 100);
+
+    // write LABEL_BASE while removes of absent labels arrive
+    progress("LABEL_BASE against traffic");
+    queue_command(INSTALL, model.pick_offset(0, 1), random_word(), DONE);
+    wait_commands();
+    set_mix(0, 0, 0, 100, 0, 0, 0);
+    set_batches(60, 60, 0);
+    update_gap_percent = 50;
+    generator_on = 1;
+    wait_core_cycles(20);
+    set_base(base_now ^ 9'(random_range(511, 1)));
+    wait_core_cycles(20);
+    generator_on = 0;
+    withdraw = 1;
+    wait_core_cycles(2);
+    update_gap_percent = 0;
+    queue_command(INSTALL, model.pick_offset(0, 1), random_word(), DONE);
+    queue_label(INSTALL, {base_now ^ 9'h40, 11'(model.pick_offset(0, 1))}, REJECT_RANGE);
+    queue_commit();
+    settle_and_check();
+
+    // clear SLICE_ENABLE with a batch open and commands arriving
+    progress("slice disabled with a batch open");
+    start_traffic(6);
+    set_batches(100, 120, 0);
+    wait_core_cycles(300);
+    set_slice(0);
+    wait_core_cycles(300);
+    set_slice(1);
+    wait_core_cycles(300);
+    stop_generator(1);
+    settle_and_check();
+
+    // arm an index injection while installs are queued
+    progress("ECC injection with writes in flight");
+    set_mix(70, 30, 0, 0, 0, 0, 0);
+    set_batches(30, 30, 0);
+    generator_avoid_faults = 1;
+    generator_on = 1;
+    wait_core_cycles(60);
+    model.open_unknown_injection(2);
+    reg_write_word(ECC_INJECT, 32'h0000_0004);
+    model.close_unknown_injection();
+    wait_core_cycles(60);
+    stop_generator(1);
+    settle_and_check();
+    candidates = model.unknown_offsets.size();
+    for (int port = 0; port < PORTS; port++) lookup_rate[port] = (port == 2) ? 7 : 0;
+    watch_labels(model.unknown_offsets, 60 + 12 * candidates);
+    text = model.unknown_result();
+    if (text != "") fail("Rules for requests that meet", $sformatf("ECC injection: %s", text));
+    reg_expect(ECC_INJECT, 0, "Register map");
+
+    // read a counter while it counts
+    progress("counter read while counting");
+    if (model.unknown_single.size() > 0) begin
+      int previous = seen_corrected[2];
+      hot.delete();
+      hot.push_back(model.unknown_single[0]);
+      hot_percent = 100;
+      wait_core_cycles(20);
+      previous = seen_corrected[2];
+      reg_read(CORRECTED_0 + 12'h8, data);
+      if (int'(data) < previous || int'(data) > seen_corrected[2])
+        fail("Rules for requests that meet", $sformatf("CORRECTED_2 read %0d while counting, the bench saw %0d to %0d",
+                                                      data, previous, seen_corrected[2]));
+      hot.delete();
+      hot_percent = 0;
+    end
+
+    // run one port at every cycle, which stalls updates
+    progress("port at full rate");
+    set_lookups(6, 0);
+    lookup_rate[1] = 8;
+    taken.delete();
+    for (int i = 0; i < 6; i++) queue_command(INSTALL, fresh_offset(1, taken), random_word(), DONE);
+    wait_core_cycles(400);
+    lookup_rate[1] = 7;
+    queue_commit();
+    settle_and_check();
+
+    // clear the counters with a write
+    set_lookups(0, 0);
+    wait_core_cycles(20);
+    clear_counters();
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    int steps = 0;
+    bring_up(9'(random_range(511)));
+    while (steps < 14) begin
+      int choice = random_range(99);
+      steps++;
+      if (choice < 45) begin
+        int rate = random_range(7, 1);
+        progress($sformatf("traffic, lookup rate %0d", rate));
+        start_traffic(rate);
+        for (int port = 0; port < PORTS; port++) lookup_rate[port] = random_range(7);
+        set_mix(random_range(60, 10), random_range(60, 10), random_range(20), random_range(10),
+                random_range(8), random_range(6), random_range(4));
+        set_batches(random_range(4), random_range(120, 8), random_range(20));
+        update_gap_percent = random_range(40);
+        wait_core_cycles(random_range(1500, 500));
+        stop_generator(random_range(3) != 0);
+        update_gap_percent = 0;
+      end else if (choice < 55) begin
+        progress("settle and check");
+        settle_and_check();
+      end else if (choice < 62) begin
+        progress("new label base");
+        wait_commands();
+        set_base(9'(random_range(511)));
+      end else if (choice < 70) begin
+        progress("slice toggled during traffic");
+        start_traffic(5);
+        wait_core_cycles(random_range(300, 50));
+        set_slice(0);
+        wait_core_cycles(random_range(200, 20));
+        set_slice(1);
+        wait_core_cycles(200);
+        stop_generator(1);
+      end else if (choice < 78) begin
+        int port = random_range(3);
+        progress($sformatf("single-bit index injection on copy %0d", port));
+        stop_generator(1);
+        inject(32'(1) << port);
+        queue_command(INSTALL, model.pick_offset(random_range(1), 1), random_word(), DONE);
+        queue_commit();
+        wait_commands();
+        reg_expect(ECC_INJECT, 0, "Register map");
+      end else if (choice < 86) begin
+        progress("core reset during traffic");
+        start_traffic(6);
+        wait_core_cycles(random_range(400, 50));
+        pulse_core_reset(CORE_RESET_NS + random_range(20));
+        bring_up(9'(random_range(511)));
+        wait_core_cycles(300);
+        stop_generator(1);
+      end else if (choice < 93) begin
+        logic [31:0] data;
+        bit acknowledged;
+        progress("register reset during traffic");
+        start_traffic(6);
+        wait_core_cycles(random_range(300, 50));
+        fork
+          reg_access(0, LABEL_BASE, 0, data, acknowledged);
+          begin
+            @(posedge reg_request);
+            repeat (random_range(5)) @(negedge clk_reg);
+            pulse_reg_reset(REG_RESET_NS);
+          end
+        join
+        if (data != {12'b0, base_now, 11'b0})
+          fail("Clocks and resets", $sformatf("held read across a register reset returned %08h", data));
+        wait_core_cycles(200);
+        stop_generator(1);
+      end else begin
+        progress("counter reads during traffic");
+        start_traffic(7);
+        wait_core_cycles(100);
+        check_counters();
+        stop_generator(1);
+      end
+    end
+    settle_and_check();
+  endtask
+
+  // main
+
+  initial begin
+    int watchdog_ns;
+
+    // clear every bench variable, the gate-level runs start them at random
+    error_count = 0;
+    cycle = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    reg_low_edges = 0;
+    reg_high_edges = 0;
+    core_judged = 0;
+    reg_judged = 0;
+    lookup_fixed = 0;
+    lookup_miss_mode = FORCED_MISS;
+    hot_percent = 0;
+    lookups_checked = 0;
+    hits_checked = 0;
+    latency_max = 0;
+    presenting = 0;
+    withdraw = 0;
+    present_data = '0;
+    present_expect = -1;
+    next_tag = 0;
+    update_gap_percent = 0;
+    statuses_total = 0;
+    transfers_total = 0;
+    base_now = '0;
+    base_alternate = '0;
+    base_window = 0;
+    slice_enabled = 0;
+    ready_low_required = 0;
+    ready_low_reason = "";
+    ready_watch = 0;
+    ready_first_high = -1;
+    commit_reported = -1;
+    idle_watch = 0;
+    idle_snapshot = '0;
+    generator_on = 0;
+    generator_avoid_faults = 1;
+    set_mix(40, 40, 10, 5, 2, 2, 1);
+    set_batches(8, 48, 0);
+    valid_ceiling = 1200;
+    reg_lock = 0;
+    ack_before = 0;
+    read_data_before = '0;
+    request_low_negedges = 0;
+    ack_late_reported = 0;
+    reg_raise_cycle = 0;
+    lost_cleared = 0;
+    plan.delete();
+    hot.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      lookups[port].delete();
+      port_floor[port] = 0;
+      lookup_rate[port] = 0;
+      lookup_history[port] = '0;
+      seen_corrected[port] = 0;
+      seen_uncorrectable[port] = 0;
+    end
+
+    // hold the inputs idle and assert both resets from time 0
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    clk_core = 0;
+    clk_reg = 0;
+    shift_clk0 = 0;
+    shift_clk1 = 0;
+    shift_clk2 = 0;
+    shift_clk3 = 0;
+    lookup_valid = '0;
+    lookup_offset = '0;
+    update_valid = 0;
+    update_data = '0;
+    reg_request = 0;
+    reg_write = 0;
+    reg_address = '0;
+    reg_write_data = '0;
+    scan_mode = 0;
+    scan_enable = 0;
+    scan_in = '0;
+
+    // read the options
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -2;
+    seed_random(seed);
+    model = new;
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+
+    // start the clocks, clk_reg at 10 ns with a phase that never meets a clk_core edge
+    fork
+      forever #(core_period / 2) clk_core = ~clk_core;
+      begin
+        #3.7;
+        forever #5 clk_reg = ~clk_reg;
+      end
+    join_none
+
+    // start the watchdog
+    case (test_name)
+      "mbist":  watchdog_ns = 120000;
+      "limits": watchdog_ns = 120000;
+      "ecc":    watchdog_ns = 120000;
+      default:  watchdog_ns = 80000;
+    endcase
+    fork
+      begin
+        #(watchdog_ns * core_period);
+        fail("bench", $sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // release the power-up resets at minimum length, in an order chosen by the run
+    case (test_name)
+      "reset_reg": begin
+        #(CORE_RESET_NS);
+        rst_core_n = 1;
+        #(REG_RESET_NS - CORE_RESET_NS + 30.0);
+        rst_reg_n = 1;
+      end
+      "reset_both": begin
+        #(REG_RESET_NS);
+        rst_reg_n = 1;
+        #(CORE_RESET_NS - REG_RESET_NS);
+        rst_core_n = 1;
+      end
+      default: begin
+        #(CORE_RESET_NS + 0.25);
+        rst_core_n = 1;
+        #(7.0);
+        rst_reg_n = 1;
+      end
+    endcase
+    progress("resets released");
+
+    case (test_name)
+      "workload":   test_workload();
+      "idle":       test_idle();
+      "reset_core": test_reset_core();
+      "reset_reg":  test_reset_reg();
+      "reset_both": test_reset_both();
+      "ecc":        test_ecc();
+      "mbist":      test_mbist();
+      "limits":     test_limits();
+      "commit":     test_commit();
+      "collisions": test_collisions();
+      "random":     test_random();
+      default:      fail("bench", $sformatf("unknown test %s", test_name));
+    endcase
+
+    // let the last results arrive
+    set_lookups(0, 0);
+    generator_on = 0;
+    wait_core_cycles(12);
+    if (model.outstanding.num() > 0)
+      fail("Update stream", $sformatf("%0d commands ended without a status", model.outstanding.num()));
+    flush_model_notes();
+    progress($sformatf("%0d lookups (%0d hits) and %0d commands checked", lookups_checked, hits_checked,
+                       transfers_total));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d checks failed", error_count);
+    $finish;
+  end
+
+endmodule
