@@ -1,10 +1,14 @@
 include = "signoff/cunner_ilm.limits.toml"
 design = "design.json"
 
+# flow results; -D results=... points at another build
+[vars]
+results = "build/cunner_ilm/results/asap7/cunner_ilm/base"
+
 [files]
-synth = "build/cunner_ilm/synth.v"
-odb = "build/cunner_ilm/final.odb"
-gds = "build/cunner_ilm/final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # memories, each simulated by the project's own model
 [[macro]]
