@@ -143,6 +143,9 @@ package cunner_model_pkg;
     // index words, two fault bits a copy
     logic [7:0] index_fault [LABELS];
     logic [7:0] index_next [LABELS];
+    logic [7:0] index_previous [LABELS];
+    longint     index_done_cycle [LABELS];
+    int         index_previous_version [LABELS];
     bit         index_open [LABELS];
 
     // injection armed while writes were queued
@@ -205,6 +208,9 @@ package cunner_model_pkg;
         pending[offset] = '0;
         index_fault[offset] = '0;
         index_next[offset] = '0;
+        index_previous[offset] = '0;
+        index_done_cycle[offset] = -1;
+        index_previous_version[offset] = 0;
         index_open[offset] = 0;
         index_unknown[offset] = 0;
         batch_state[offset] = 0;
@@ -613,6 +619,9 @@ package cunner_model_pkg;
         end else if (field != 0)
           note("Update stream", $sformatf("tag %0d: generation field %0d on %s", tag, field, code_name(code)));
         if (code == DONE && command.writes_index) begin
+          index_previous[command.offset] = index_fault[command.offset];
+          index_done_cycle[command.offset] = cycle;
+          index_previous_version[command.offset] = settled;
           index_fault[command.offset] = index_next[command.offset];
           index_open[command.offset] = 0;
         end
@@ -685,9 +694,11 @@ package cunner_model_pkg;
 
     // Check one lookup result against every state it may show, and move the
     // port's floor up once it has shown a newer version.
-    function string check_lookup(int port, int offset, int low, int high, int miss_mode, inout int floor,
-                                 input logic hit, logic [31:0] entry, logic corrected, logic error);
+    function string check_lookup(int port, int offset, longint sample, int low, int high, int miss_mode,
+                                 inout int floor, input logic hit, logic [31:0] entry, logic corrected,
+                                 logic error);
       int levels [$];
+      int level_top [$];
       int first = -1;
       int start = (floor > low) ? floor : low;
       bit plain_miss = !hit && entry == 0 && !corrected && !error;
@@ -703,12 +714,20 @@ package cunner_model_pkg;
         levels.push_back(CLEAN);
         levels.push_back(SINGLE);
       end
+      foreach (levels[i]) level_top.push_back(high);
+
+      // A lookup sampled before the DONE of its label may still read the old
+      // index word, which pairs only with the versions settled before it.
+      if (sample <= index_done_cycle[offset]) begin
+        levels.push_back(fault_at(index_previous[offset], port));
+        level_top.push_back(index_previous_version[offset]);
+      end
 
       if (miss_mode != FORCED_MISS) begin
         for (int version = start; version <= high; version++) begin
           if (!versions.exists(version)) continue;
           foreach (levels[i]) begin
-            if (result_matches(versions[version].rec[offset], levels[i], port, hit, entry, corrected, error)) begin
+            if (version <= level_top[i] && result_matches(versions[version].rec[offset], levels[i], port, hit, entry, corrected, error)) begin
               if (first < 0) first = version;
               if (levels[i] == SINGLE) seen_single = 1;
               else seen_clean = 1;

@@ -385,8 +385,8 @@ module cunner_ilm_tb;
           lookup_t item = lookups[port][0];
           string text;
           int floor = port_floor[port];
-          text = model.check_lookup(port, int'(item.offset), item.low, item.high, int'(item.miss_mode), floor,
-                                    lookup_result_hit[port], lookup_result_entry[32*port +: 32],
+          text = model.check_lookup(port, int'(item.offset), item.sample, item.low, item.high, int'(item.miss_mode),
+                                    floor, lookup_result_hit[port], lookup_result_entry[32*port +: 32],
                                     lookup_result_corrected[port], lookup_result_error[port]);
           port_floor[port] = floor;
           if (text != "") fail("Lookup ports", $sformatf("lookup sampled at cycle %0d: %s", item.sample, text));
@@ -1099,6 +1099,30 @@ module cunner_ilm_tb;
     base_now = value[19:11];
   endtask
 
+  // Reset the core with a batch open and the update stream quiet. The front end's
+  // gated registers, batch_count among them, then see the reset only through the
+  // branch gate, with no command to open it.
+  task automatic core_reset_with_open_batch();
+    int offsets [$];
+    logic [31:0] data;
+    progress("core reset with a batch open and the update stream idle");
+    install_batch(6, 0, offsets);
+    wait_core_cycles(20);
+    reg_read(STATUS, data);
+    if (!data[1]) fail("bench", "STATUS.BATCH_OPEN clear with six installs open");
+    pulse_core_reset(CORE_RESET_NS);
+    reg_read(STATUS, data);
+    if (data != 0) fail("Clocks and resets", $sformatf("STATUS read %08h after a core reset with a batch open", data));
+    reg_expect(RESERVED_COUNT, 0, "Clocks and resets");
+
+    // fill a new batch from slot 0 and look its labels up
+    bring_up(9'(random_range(511)));
+    offsets.delete();
+    install_batch(6, 1, offsets);
+    watch_labels(offsets, 300);
+    settle_and_check();
+  endtask
+
   task automatic measure_access(output int cycles);
     logic [31:0] data;
     longint start = cycle;
@@ -1112,6 +1136,8 @@ module cunner_ilm_tb;
     check_reset_values();
     bring_up(9'(random_range(511)));
     first_install();
+    set_lookups(4, 0);
+    core_reset_with_open_batch();
     start_traffic(6);
 
     // reset the core alone during traffic and a register read
@@ -1346,6 +1372,9 @@ module cunner_ilm_tb;
     int label_four;
     int taken [$];
     int one [$];
+    int corrected_before [PORTS];
+    int uncorrectable_before [PORTS];
+    logic [31:0] every_copy [4] = '{32'h0000_000F, 32'h0001_000E, 32'h0000_00F0, 32'h0001_00F0};
     bring_up(9'(random_range(511)));
     set_lookups(4, 0);
     install_batch(40, 1, anchors);
@@ -1390,9 +1419,15 @@ module cunner_ilm_tb;
     wait_commands();
     one = {label_three};
     watch_labels(one, 300);
-    queue_command(REMOVE, label_three, 0, REJECT_ECC);
-    wait_commands();
-    queue_command(INSTALL, label_three, random_word(), REJECT_ECC);
+
+    // Send the label again in each of the four slots, one at a time. The read
+    // retries start on the port of the slot, so the last retry lands on every
+    // port in turn.
+    for (int slot = 0; slot < PORTS; slot++) begin
+      if (slot % 2 == 0) queue_command(REMOVE, label_three, 0, REJECT_ECC);
+      else queue_command(INSTALL, label_three, random_word(), REJECT_ECC);
+      wait_commands();
+    end
     queue_commit();
     settle_and_check();
 
@@ -1409,6 +1444,31 @@ module cunner_ilm_tb;
     wait_commands();
     one = {label_four, anchors[20]};
     watch_labels(one, 600);
+    settle_and_check();
+
+    // inject single and double errors into every copy
+    progress("single and double errors on every copy");
+    set_lookups(5, 0);
+    one.delete();
+    foreach (every_copy[i]) begin
+      int offset = fresh_offset(0, taken);
+      inject(every_copy[i]);
+      queue_command(INSTALL, offset, random_word(), DONE);
+      queue_commit();
+      wait_commands();
+      one.push_back(offset);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      corrected_before[port] = seen_corrected[port];
+      uncorrectable_before[port] = seen_uncorrectable[port];
+    end
+    watch_labels(one, 800);
+    for (int port = 0; port < PORTS; port++)
+      if (seen_corrected[port] == corrected_before[port] || seen_uncorrectable[port] == uncorrectable_before[port])
+        fail("bench", $sformatf("port %0d saw %0d corrected and %0d uncorrectable lookups of the injected labels",
+                                port, seen_corrected[port] - corrected_before[port],
+                                seen_uncorrectable[port] - uncorrectable_before[port]));
+    set_lookups(4, 0);
     settle_and_check();
 
     // inject into retire records, single then double
@@ -1584,6 +1644,17 @@ module cunner_ilm_tb;
 
     // send a late-rejected label again in the same batch
     queue_command(INSTALL, absent, random_word(), DONE);
+    queue_commit();
+    settle_and_check();
+
+    // Remove one absent label in every slot, each after the previous reject, so
+    // that every CAM slot must be released before the next arrival check.
+    progress("late reject and resend in every slot");
+    absent = fresh_offset(0, taken);
+    for (int slot = 0; slot < BATCH_LIMIT; slot++) begin
+      queue_command(REMOVE, absent, 0, REJECT_ABSENT);
+      wait_commands();
+    end
     queue_commit();
     settle_and_check();
 
