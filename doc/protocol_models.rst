@@ -6,7 +6,7 @@ The ordering protocol of the table update (batch, commit, retire, drain and look
 Running the models
 ------------------
 
-You run both models from the top of the repository with ``make -C murphi model``. Each model is translated to C with rumur, compiled with ``gcc -O2 -mcx16`` and run with 4 threads. The target fails unless the checker exits cleanly, prints ``No error found`` and prints its state count. Build products and logs are placed in ``/var/cache/cunner_ilm/murphi`` (the ``BUILD`` variable), never in the repository. Each model takes less than five minutes. A run is stopped after 600 seconds (``TIME_LIMIT``) to allow for a loaded machine, and a stopped run fails.
+You run both models from the top of the repository with ``make -C murphi model``. Each model is translated to C with rumur, compiled with ``gcc -O2 -mcx16`` and run with 4 threads. The target fails unless the checker exits cleanly, prints ``No error found`` and prints its state count. Build products and logs are placed in ``build/murphi`` (the ``BUILD`` variable). Each model takes less than five minutes. A run is stopped after 600 seconds (``TIME_LIMIT``) to allow for a loaded machine, and a stopped run fails.
 
 ``make -C murphi mutants`` builds copies of the models with one protocol rule broken and requires rumur to refuse each of them. You should run it after every change to a model, because a model that cannot fail proves nothing.
 

@@ -1,6 +1,6 @@
 # Cunner-ILM protocol models
 
-BUILD ?= /var/cache/cunner_ilm/murphi
+BUILD ?= $(abspath $(CURDIR)/../build/murphi)
 THREADS ?= 4
 TIME_LIMIT ?= 600
 RUMUR ?= rumur
