@@ -74,12 +74,19 @@ module cunner_ilm
   );
 
   // reset synchronizers
-  logic rst;
+  localparam int RESET_COPIES = 8;
+  localparam int RESET_CAM = 4;
+  localparam int RESET_ENGINE = 5;
+  localparam int RESET_FRONT = 6;
+  localparam int RESET_ALLOCATOR = 7;
+  logic [RESET_COPIES-1:0] rst;
   logic ready_kill;
   logic ready_kill_register;
   logic rst_register;
 
-  cunner_reset_sync u_core_reset_sync (
+  cunner_reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset_sync (
     .clock      (clk_group[0]),
     .reset_n    (rst_core_n),
     .ready_kill (ready_kill),
@@ -260,7 +267,7 @@ module cunner_ilm
     cunner_lookup_port u_lookup_port (
       .clock                    (clk_group[port]),
       .test_enable              (scan_enable),
-      .rst                      (rst),
+      .rst                      (rst[port]),
       .force_miss               (force_miss),
       .lookup_valid             (lookup_valid[port]),
       .lookup_offset            (lookup_offset[port*OFFSET_W +: OFFSET_W]),
@@ -321,7 +328,7 @@ module cunner_ilm
     ) u_index_mbist (
       .clock              (clk_group[port]),
       .test_enable        (scan_enable),
-      .rst                (rst),
+      .rst                (rst[port]),
       .test_active        (test_active),
       .test_valid         (test_valid),
       .test_write         (test_write),
@@ -361,7 +368,7 @@ module cunner_ilm
     ) u_pool_mbist (
       .clock              (clk_group[port]),
       .test_enable        (scan_enable),
-      .rst                (rst),
+      .rst                (rst[port]),
       .test_active        (test_active),
       .test_valid         (test_valid),
       .test_write         (test_write),
@@ -398,7 +405,7 @@ module cunner_ilm
   cunner_label_cam u_label_cam (
     .clock           (clk_group),
     .test_enable     (scan_enable),
-    .rst             (rst),
+    .rst             (rst[RESET_CAM]),
     .arrival_offset  (arrival_offset),
     .arrival_match   (arrival_match),
     .insert_valid    (insert_valid),
@@ -419,7 +426,7 @@ module cunner_ilm
   cunner_update_frontend u_update_frontend (
     .clock          (clk_group[0]),
     .test_enable    (scan_enable),
-    .rst            (rst),
+    .rst            (rst[RESET_FRONT]),
     .ready_kill     (ready_kill),
     .accept_enable  (accept_enable),
     .update_valid   (update_valid),
@@ -457,7 +464,7 @@ module cunner_ilm
   ) u_buffer_mbist (
     .clock              (clk_group[0]),
     .test_enable        (scan_enable),
-    .rst                (rst),
+    .rst                (rst[RESET_FRONT]),
     .test_active        (test_active),
     .test_valid         (test_valid),
     .test_write         (test_write),
@@ -494,7 +501,7 @@ module cunner_ilm
   cunner_update_engine u_update_engine (
     .clock                    (clk_group[1]),
     .test_enable              (scan_enable),
-    .rst                      (rst),
+    .rst                      (rst[RESET_ENGINE]),
     .table_reset              (table_reset),
     .buffer_read              (buffer_read),
     .buffer_read_address      (buffer_read_address),
@@ -547,7 +554,7 @@ module cunner_ilm
   cunner_allocator u_allocator (
     .clock               (clk_group[2]),
     .test_enable         (scan_enable),
-    .rst                 (rst),
+    .rst                 (rst[RESET_ALLOCATOR]),
     .table_reset         (table_reset),
     .pop                 (pop),
     .pop_valid           (pop_valid),
@@ -588,7 +595,7 @@ module cunner_ilm
   ) u_free_mbist (
     .clock              (clk_group[2]),
     .test_enable        (scan_enable),
-    .rst                (rst),
+    .rst                (rst[RESET_ALLOCATOR]),
     .test_active        (test_active),
     .test_valid         (test_valid),
     .test_write         (test_write),
@@ -628,7 +635,7 @@ module cunner_ilm
   ) u_retire_mbist (
     .clock              (clk_group[2]),
     .test_enable        (scan_enable),
-    .rst                (rst),
+    .rst                (rst[RESET_ALLOCATOR]),
     .test_active        (test_active),
     .test_valid         (test_valid),
     .test_write         (test_write),
@@ -663,7 +670,7 @@ module cunner_ilm
   // table control, group 0
   cunner_table_control u_table_control (
     .clock          (clk_group[0]),
-    .rst            (rst),
+    .rst            (rst[RESET_FRONT]),
     .slice_enable   (slice_enable),
     .mbist_start    (mbist_start),
     .frontend_busy  (frontend_busy),
@@ -684,7 +691,7 @@ module cunner_ilm
   cunner_mbist_controller u_mbist_controller (
     .clock        (clk_group[3]),
     .test_enable  (scan_enable),
-    .rst          (rst),
+    .rst          (rst[RESET_ALLOCATOR]),
     .run          (mbist_run),
     .done         (mbist_done),
     .test_active  (test_active),
@@ -718,7 +725,7 @@ module cunner_ilm
   cunner_reg_core u_reg_core (
     .clock               (clk_group[0]),
     .test_enable         (scan_enable),
-    .rst                 (rst),
+    .rst                 (rst[RESET_FRONT]),
     .core_request        (core_request),
     .core_write          (core_write),
     .core_address        (core_address),

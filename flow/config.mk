@@ -1,0 +1,67 @@
+# Cunner-ILM flow settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PLATFORM = asap7
+export DESIGN_NAME = cunner_ilm
+export DESIGN_NICKNAME = cunner_ilm
+
+# Macros
+MACRO_NAMES = fakeram7_2048x39 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Constraints
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+export SDC_FILE = $(FUNC_SDC)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export CORNER = WC
+# The first threshold voltage named gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+# Leave adders to ABC's delay mapping, which the stock FAx1 and HAxp5 map is too slow for at 1 GHz.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Corners for timing and repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Floorplan
+export TARGET_UTILIZATION = 54
+# Eight rows between die and core, room for the pins to enter the channels.
+export CORE_MARGIN = 2.16
+export BUMP_PITCH = 50
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/core_size.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_checks.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
+export SCAN_CHAINS = 16
+export SCAN_GROUPS = 4
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_before.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_after.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

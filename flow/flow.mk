@@ -1,0 +1,86 @@
+# Cunner-ILM physical flow
+
+FLOW_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT := $(abspath $(FLOW_SOURCE)/..)
+FLOW_BUILD ?= $(FLOW_PROJECT)/build/cunner_ilm
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/cunner_ilm/base
+FLOW_THREADS = 8
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_RTL ?=
+FLOW_SDC = $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_PROJECT)/constraints/shift.sdc
+FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
+FLOW_CASES = $(wildcard $(FLOW_PROJECT)/tests/cases/*.tcl)
+FLOW_SELF = $(MAKE) --no-print-directory -f $(FLOW_SOURCE)/flow.mk FLOW_BUILD=$(FLOW_BUILD) \
+	$(if $(FLOW_RTL),FLOW_RTL='$(FLOW_RTL)')
+
+# The platform assigns DONT_USE_CELLS outright, so the barred flop only sticks from the command line.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk \
+	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(if $(FLOW_RTL),VERILOG_FILES='$(FLOW_RTL)')
+
+# ORFS runs a script through tee, so pipefail is needed for a failing check to stop make.
+ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
+
+.PHONY: flow-synth flow-floorplan flow-place early floorplan-check floorplan-check-cases flow-clean
+
+flow-synth:
+	@echo "flow: synthesis into $(FLOW_BUILD)"
+	$(ORFS) synth
+	$(FLOW_SELF) $(FLOW_RESULTS)/synth.checked
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+
+flow-floorplan: flow-synth
+	@echo "flow: floorplan, macros, taps and power grid"
+	$(ORFS) floorplan
+
+flow-place: flow-floorplan
+	@echo "flow: global placement, scan insertion, repair and legalization"
+	$(ORFS) place
+	$(FLOW_SELF) $(FLOW_RESULTS)/place.checked
+
+$(FLOW_RESULTS)/synth.checked: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SDC)
+	$(ORFS) synth-report
+	@echo "flow: constraints on the synthesized netlist"
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/check_constraints.tcl CHECK_DATABASE=1_synth.odb CHECK_MODE=func
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/check_constraints.tcl CHECK_DATABASE=1_synth.odb CHECK_MODE=shift
+	touch $@
+
+$(FLOW_RESULTS)/place.checked: $(FLOW_PLACED) $(FLOW_SDC)
+	@echo "flow: constraints on the placed netlist"
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/check_constraints.tcl CHECK_DATABASE=3_place.odb CHECK_MODE=func
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/check_constraints.tcl CHECK_DATABASE=3_place.odb CHECK_MODE=shift
+	@echo "flow: timing and image after placement"
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/report_placed.tcl CHECK_DATABASE=3_place.odb
+	touch $@
+
+early:
+	cd $(FLOW_PROJECT) && signoff run signoff/cunner_ilm.toml -j $(FLOW_THREADS) --early $(FLOW_PLACED) \
+		--out build/signoff_early
+
+floorplan-check:
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl CHECK_DATABASE=3_place.odb
+
+# Each case spoils a copy of the placed database and must make the check fail on its named item.
+floorplan-check-cases:
+	@test -n "$(FLOW_CASES)" || { echo "flow: no cases in tests/cases"; exit 1; }
+	@for case in $(FLOW_CASES); do \
+		name=$$(basename $$case .tcl); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		echo "flow: case $$name, expecting a failed $$expect check"; \
+		mkdir -p $(FLOW_BUILD)/cases/$$name; \
+		cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_BUILD)/cases/$$name/; \
+		$(ORFS_RUN) RUN_SCRIPT=$$case CHECK_DATABASE=3_place.odb \
+			CASE_DATABASE=$(FLOW_BUILD)/cases/$$name/placed.odb RUN_LOG_NAME_STEM=case_$$name || exit 1; \
+		if $(ORFS_RUN) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+			CHECK_DATABASE=$(FLOW_BUILD)/cases/$$name/placed.odb RUN_LOG_NAME_STEM=check_$$name \
+			> $(FLOW_BUILD)/cases/$$name/check.log 2>&1; then \
+			echo "flow: case $$name passed the check, which should have failed"; exit 1; \
+		fi; \
+		grep -q "check_floorplan: FAIL $$expect:" $(FLOW_BUILD)/cases/$$name/check.log || \
+			{ echo "flow: case $$name failed, but not on $$expect"; exit 1; }; \
+		grep "check_floorplan: FAIL" $(FLOW_BUILD)/cases/$$name/check.log; \
+	done
+	@echo "flow: every case failed as expected"
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

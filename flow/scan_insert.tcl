@@ -1,0 +1,547 @@
+# Scan insertion
+
+# ORFS sources this file inside a procedure, so the names that the procedures share are global.
+global clock_roots group_count flops group_of second_stage new_is_second
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+set group_count $::env(SCAN_GROUPS)
+set chains_per_group [expr {$chain_count / $group_count}]
+set fixed_units {g_port lookup_port bank}
+puts "scan_insert: $chain_count chains in $group_count shift groups"
+
+proc clean_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc signal_inputs {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Find the ports behind a net through combinational cells
+proc ports_behind {net {depth 0}} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend found [$bterm getName]
+        }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || $depth > 8} {
+        return $found
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        return $found
+    }
+    foreach iterm [signal_inputs $inst] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend found {*}[ports_behind [$iterm getNet] [expr {$depth + 1}]]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Trace a clock net to its root through gates, buffers and inverters
+proc clock_root {net} {
+    global clock_roots
+    set start $net
+    while {1} {
+        if {[info exists clock_roots($net)]} {
+            set clock_roots($start) $clock_roots($net)
+            return $clock_roots($net)
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs [signal_inputs $inst]
+        if {[llength $inputs] == 1 && ![[$inst getMaster] isSequential]} {
+            set net [[lindex $inputs 0] getNet]
+            continue
+        }
+        break
+    }
+    set clock_roots($start) [list $net [ports_behind $net]]
+    return $clock_roots($start)
+}
+
+# Name the shift group of a root, or register for the register front end
+proc group_of_root {ports} {
+    global group_count
+    if {"clk_reg" in $ports} {
+        return register
+    }
+    for {set group 0} {$group < $group_count} {incr group} {
+        if {"shift_clk$group" in $ports} {
+            return $group
+        }
+    }
+    return ""
+}
+
+# Collect the flops and their groups
+set flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    if {![string match DFFHQN* [$master getName]]} {
+        utl::error FLW 50 "scan_insert: [$inst getName] is a [$master getName], which has no scan twin"
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        utl::error FLW 51 "scan_insert: [$inst getName] has no clock"
+    }
+    lassign [clock_root $clock_net] root ports
+    set group [group_of_root $ports]
+    if {$group eq ""} {
+        utl::error FLW 52 "scan_insert: [$inst getName] is clocked from [$root getName], which reaches no shift clock ($ports)"
+    }
+    set group_of($inst) $group
+    if {$group ne "register"} {
+        set root_net($group) $root
+    }
+    lappend flops $inst
+}
+for {set group 0} {$group < $group_count} {incr group} {
+    if {![info exists root_net($group)]} {
+        utl::error FLW 53 "scan_insert: no flop is clocked from shift group $group"
+    }
+}
+
+# Find the flop whose D follows a first stage
+proc second_stage_of {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    set found {}
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set reader [$iterm getInst]
+                set master [$reader getMaster]
+                if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $reader
+                } elseif {![$master isSequential] && [llength [signal_inputs $reader]] == 1} {
+                    foreach output [$reader getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set found [lsort -unique $found]
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+
+# Pair each synchronizer's first stage with its second, so that the chain keeps them adjacent
+foreach inst $flops {
+    set name [$inst getName]
+    if {[regexp {stage1(\$[^.]*)?$} [clean_name $name]]} {
+        set partner [second_stage_of $inst]
+        if {$partner eq ""} {
+            utl::error FLW 54 "scan_insert: no single second stage behind $name"
+        }
+        set second_stage($inst) $partner
+        set is_second($partner) 1
+    }
+}
+
+proc group_flops {group} {
+    global flops group_of
+    set found {}
+    foreach inst $flops {
+        if {$group_of($inst) eq $group} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc group_size {group} {
+    set size [llength [group_flops $group]]
+    if {$group == 0} {
+        incr size [llength [group_flops register]]
+    }
+    return $size
+}
+
+proc centroid {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [center_of $inst] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    set count [llength $insts]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Balance the groups by moving flops of shared units to the groups that are short
+# A flop that hangs on a branch gate moves to a copy of that gate on the new root, with the same
+# enable and test enable, so its function does not change.
+set total 0
+for {set group 0} {$group < $group_count} {incr group} {
+    incr total [group_size $group]
+}
+for {set group 0} {$group < $group_count} {incr group} {
+    set target($group) [expr {$total / $group_count + ($group < $total % $group_count ? 1 : 0)}]
+    puts "scan_insert: group $group holds [group_size $group] flops, target $target($group)"
+}
+set moved 0
+set clone_count 0
+for {set donor 0} {$donor < $group_count} {incr donor} {
+    for {set receiver 0} {$receiver < $group_count} {incr receiver} {
+        set surplus [expr {[group_size $donor] - $target($donor)}]
+        set deficit [expr {$target($receiver) - [group_size $receiver]}]
+        if {$surplus <= 0 || $deficit <= 0} {
+            continue
+        }
+        set count [expr {min($surplus, $deficit)}]
+        lassign [centroid [group_flops $receiver]] to_x to_y
+        set candidates {}
+        foreach inst [group_flops $donor] {
+            set name [clean_name [$inst getName]]
+            set shared [expr {![info exists second_stage($inst)] && ![info exists is_second($inst)]}]
+            foreach unit $fixed_units {
+                if {[string match -nocase *$unit* $name]} {
+                    set shared 0
+                }
+            }
+            if {$shared} {
+                lassign [center_of $inst] x y
+                lappend candidates [list [expr {hypot($x - $to_x, $y - $to_y)}] $inst]
+            }
+        }
+        if {[llength $candidates] < $count} {
+            utl::error FLW 55 "scan_insert: group $donor has [llength $candidates] shared flops, $count must move to group $receiver"
+        }
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$count - 1}]] {
+            set inst [lindex $candidate 1]
+            set clock_pin [$inst findITerm CLK]
+            set driver [driver_of [$clock_pin getNet]]
+            set gate [expr {$driver eq "" ? "" : [$driver getInst]}]
+            if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+                if {![info exists gate_copy($gate,$receiver)]} {
+                    set copy [odb::dbInst_create $block [$gate getMaster] "scan_balance_gate_$clone_count"]
+                    set copy_net [odb::dbNet_create $block "scan_balance_clock_$clone_count"]
+                    incr clone_count
+                    foreach pin {ENA SE} {
+                        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                    }
+                    [$copy findITerm CLK] connect $root_net($receiver)
+                    [$copy findITerm GCLK] connect $copy_net
+                    lassign [center_of $inst] x y
+                    $copy setLocation $x $y
+                    $copy setPlacementStatus PLACED
+                    set gate_copy($gate,$receiver) $copy_net
+                }
+                $clock_pin disconnect
+                $clock_pin connect $gate_copy($gate,$receiver)
+            } else {
+                $clock_pin disconnect
+                $clock_pin connect $root_net($receiver)
+            }
+            set group_of($inst) $receiver
+            incr moved
+        }
+    }
+}
+puts "scan_insert: $moved flops moved between groups, $clone_count branch gates copied"
+
+# Swap every flop for its scan twin of the same threshold voltage
+# SDFHx1 has only QN, like the DFFHQN flops that synthesis leaves, so every function is kept as it
+# is. The masters differ in pins, so each flop is rebuilt under its own name.
+set scan_enable_net [[$block findBTerm scan_enable] getNet]
+foreach inst [array names second_stage] {
+    set partner_name([$inst getName]) [$second_stage($inst) getName]
+}
+set swapped {}
+foreach inst $flops {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    set scan_master [$db findMaster [regsub {^DFFHQNx\d+} $master_name SDFHx1]]
+    if {$scan_master eq "NULL"} {
+        utl::error FLW 56 "scan_insert: no SDFHx1 for $master_name"
+    }
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    foreach pin {CLK D QN} {
+        set pin_net($pin) [[$inst findITerm $pin] getNet]
+    }
+    set group $group_of($inst)
+    set was_second [info exists is_second($inst)]
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    $scan_flop setLocation {*}$location
+    $scan_flop setOrient $orient
+    $scan_flop setPlacementStatus $status
+    foreach pin {CLK D QN} {
+        if {$pin_net($pin) ne "NULL"} {
+            [$scan_flop findITerm $pin] connect $pin_net($pin)
+        }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable_net
+    set new_group($scan_flop) $group
+    if {$was_second} {
+        set new_is_second($scan_flop) 1
+    }
+    lappend swapped $scan_flop
+}
+array unset group_of
+array set group_of [array get new_group]
+set flops $swapped
+array unset second_stage
+foreach name [array names partner_name] {
+    set second_stage([$block findInst $name]) [$block findInst $partner_name($name)]
+}
+global_connect
+puts "scan_insert: [llength $flops] flops swapped for SDFHx1"
+
+# Group the flops into chain items, a synchronizer's two stages in one
+proc items_of {insts} {
+    global second_stage new_is_second
+    set items {}
+    foreach inst $insts {
+        if {[info exists new_is_second($inst)]} {
+            continue
+        }
+        if {[info exists second_stage($inst)]} {
+            lappend items [list $inst $second_stage($inst)]
+        } else {
+            lappend items [list $inst]
+        }
+    }
+    return $items
+}
+
+proc item_size {items} {
+    set size 0
+    foreach item $items {
+        incr size [llength $item]
+    }
+    return $size
+}
+
+# Order items up the west half and back down the east half, so a chain starts and ends low
+proc ordered {items} {
+    if {[llength $items] == 0} {
+        return {}
+    }
+    set keyed {}
+    foreach item $items {
+        lappend keyed [list {*}[center_of [lindex $item 0]] $item]
+    }
+    set xs [lsort -real [lmap entry $keyed {lindex $entry 0}]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set west {}
+    set east {}
+    foreach entry $keyed {
+        if {[lindex $entry 0] < $middle} {
+            lappend west $entry
+        } else {
+            lappend east $entry
+        }
+    }
+    set path {}
+    foreach entry [lsort -real -index 1 $west] {
+        lappend path [lindex $entry 2]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $east] {
+        lappend path [lindex $entry 2]
+    }
+    return $path
+}
+
+# Split a group from west to east into chains of equal size
+proc split_group {items sizes} {
+    set by_x [lsort -real -index 0 [lmap item $items {list [lindex [center_of [lindex $item 0]] 0] $item}]]
+    set pieces {}
+    set piece {}
+    set index 0
+    foreach entry $by_x {
+        lappend piece [lindex $entry 1]
+        if {[item_size $piece] >= [lindex $sizes $index] && $index < [llength $sizes] - 1} {
+            lappend pieces $piece
+            set piece {}
+            incr index
+        }
+    }
+    lappend pieces $piece
+    return $pieces
+}
+
+# Build the chains of each group
+set register_items [items_of [lsort [lmap inst $flops {expr {$group_of($inst) eq "register" ? $inst : [continue]}}]]]
+for {set group 0} {$group < $group_count} {incr group} {
+    set members [lmap inst $flops {expr {$group_of($inst) eq $group ? $inst : [continue]}}]
+    set items [items_of $members]
+    set size [item_size $items]
+    if {$group == 0} {
+        incr size [item_size $register_items]
+    }
+    set sizes {}
+    for {set chain 0} {$chain < $chains_per_group} {incr chain} {
+        lappend sizes [expr {$size / $chains_per_group + ($chain < $size % $chains_per_group ? 1 : 0)}]
+    }
+    if {$group == 0} {
+        lset sizes 0 [expr {[lindex $sizes 0] - [item_size $register_items]}]
+        if {[lindex $sizes 0] < 2} {
+            utl::error FLW 57 "scan_insert: the register front end is too large for one chain segment"
+        }
+    }
+    set pieces [split_group $items $sizes]
+    for {set chain 0} {$chain < $chains_per_group} {incr chain} {
+        set path [ordered [lindex $pieces $chain]]
+        set index [expr {$group * $chains_per_group + $chain}]
+        if {$group == 0 && $chain == 0} {
+            set half [expr {[llength $path] / 2}]
+            set chain_items($index) [concat [lrange $path 0 [expr {$half - 1}]] [list lockup] \
+                [ordered $register_items] [list lockup] [lrange $path $half end]]
+        } else {
+            set chain_items($index) $path
+        }
+        set chain_group($index) $group
+    }
+}
+
+# Stitch each chain from its scan_in to its scan_out
+# Each SI takes the previous QN, so the shift data inverts at every flop. The hand-off file gives
+# the polarity of each position, and no inverter is added.
+set dll_master [$db findMaster [regsub {^SDFHx1} [[[lindex $flops 0] getMaster] getName] DLLx1]]
+set lockup_count 0
+set handoff [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $handoff "# chain position instance kind group polarity"
+puts $handoff "# polarity 1 marks a QN that holds the inverse of the bit that entered at scan_in"
+for {set index 0} {$index < $chain_count} {incr index} {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        utl::error FLW 58 "scan_insert: no scan_in or scan_out port for chain $index"
+    }
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$index"]
+        $scan_in connect $net
+    }
+    set previous ""
+    set polarity 0
+    set position 0
+    set elements [concat {*}$chain_items($index)]
+    for {set step 0} {$step < [llength $elements]} {incr step} {
+        set element [lindex $elements $step]
+        if {$element eq "lockup"} {
+            set latch [odb::dbInst_create $block $dll_master "scan_lockup_$lockup_count"]
+            incr lockup_count
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm D] connect $net
+            set net [odb::dbNet_create $block "[$latch getName]_q"]
+            [$latch findITerm Q] connect $net
+            lassign [center_of $previous] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            puts $handoff [format "%d %d %s lockup %d %d" $index $position [$latch getName] $chain_group($index) $polarity]
+            incr position
+            set previous $latch
+            continue
+        }
+        [$element findITerm SI] connect $net
+        set net [[$element findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[clean_name [$element getName]]_scan"]
+            [$element findITerm QN] connect $net
+        }
+        set polarity [expr {1 - $polarity}]
+        set group [expr {$group_of($element) eq "register" ? "r" : $group_of($element)}]
+        puts $handoff [format "%d %d %s flop %s %d" $index $position [clean_name [$element getName]] $group $polarity]
+        incr position
+        set previous $element
+    }
+
+    # Move scan_out from its tie-off to the chain, and drop the tie-off once nothing reads it
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+        set readers 0
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr readers
+            }
+        }
+        set driver [driver_of $old_net]
+        if {$readers > 0 || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set inputs [signal_inputs $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old_net
+        set old_net [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+    }
+}
+close $handoff
+global_connect
+puts "scan_insert: $lockup_count lockup latches, chain order in $::env(RESULTS_DIR)/scan_chains.txt"
+
+# Check the chains as built
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set flop_count 0
+    set last ""
+    foreach element [concat {*}$chain_items($index)] {
+        if {$element eq "lockup"} {
+            continue
+        }
+        incr flop_count
+        set last $element
+        set owner $group_of($element)
+        if {$owner ne $chain_group($index) && !($owner eq "register" && $chain_group($index) == 0)} {
+            utl::error FLW 59 "scan_insert: chain $index of group $chain_group($index) holds [$element getName] of group $owner"
+        }
+    }
+    if {[regexp {stage1(\$[^.]*)?$} [clean_name [$last getName]]]} {
+        utl::error FLW 60 "scan_insert: chain $index ends on the first stage [$last getName]"
+    }
+    lappend lengths $flop_count
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+puts "scan_insert: chain lengths $lengths"
+if {$spread > 4} {
+    utl::error FLW 61 "scan_insert: chain lengths differ by $spread flops"
+}
