@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/cunner_ilm.toml
 
 include flow/flow.mk
 
-.PHONY: ci lock bench mutants model synth place
+.PHONY: ci lock bench mutants model synth place picture
 
 # test command of the README
 ci: lock bench flow-place early floorplan-check floorplan-check-cases
@@ -27,3 +27,7 @@ model:
 synth: flow-synth
 
 place: flow-place
+
+# reduce the placed picture for the README (ImageMagick), outside CI
+picture: $(FLOW_RESULTS)/place.checked
+	convert $(FLOW_RESULTS)/placed.png -resize 50% -colors 32 doc/images/placed.png

@@ -82,6 +82,8 @@ set_false_path -hold -from $reset_inputs
 # The chains carry data only in shift mode. In functional mode scan_enable is 0, so scan_in reaches
 # no register through a sensitized pin and scan_out is static, and both are bounded like an
 # asynchronous port instead of taking a functional budget.
+set_input_delay {*}$core_outside 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside 0 [get_ports scan_out*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 # The same static scan ports have no phase relation to clk_core, so they carry no hold check.

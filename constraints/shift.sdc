@@ -59,6 +59,8 @@ foreach group {0 1 2 3} {
 # static by the tester and are bounded like asynchronous ports instead of taking a budget.
 set functional_inputs [get_ports {lookup_valid* lookup_offset* update_valid update_data* reg_request reg_write reg_address* reg_write_data*}]
 set functional_outputs [get_ports {lookup_result_* update_ready update_status* reg_acknowledge reg_read_data*}]
+set_input_delay {*}[at_mean_arrival shift_clk0] 0 $functional_inputs
+set_output_delay {*}[at_mean_arrival shift_clk0] 0 $functional_outputs
 set_max_delay 1000 -ignore_clock_latency -from $functional_inputs
 set_max_delay 1000 -ignore_clock_latency -to $functional_outputs
 # The same static ports have no phase relation to the shift clocks, so they carry no hold check.
