@@ -1,7 +1,7 @@
 Cunner-ILM design review
 ========================
 
-The plan was reviewed before design work by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the design now carries every fix. The last column names the bench run that covers the case, by its plusargs, or the check that does. Results of those runs are kept in the run records.
+The plan was reviewed before design work by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the design now carries every fix. The last column names the bench run that covers the case, by its plusargs, or the check that does. Results of those runs are kept in the run records. Of the checks named, the four-state reset simulation, the scan shift simulation, signoff's timing, power and IR checks, the shift-mode IR run and MBIST on the final netlist have not been run on this design yet.
 
 Plan review
 -----------
@@ -24,7 +24,7 @@ Plan review
      - After the init sweep every live pointer field is 0. The first install took fresh pointer 0 and then retired the old live pointer 0, freeing an entry that its own label uses.
      - high
      - The old live pointer is retired only when its valid bit is set.
-     - ``+test=workload`` and ``+test=random``: installs straight after reset and churn that reuses every entry, with ``FREE_COUNT`` checked
+     - ``+test=limits`` and ``+test=reset_core``: the first install after reset leaves ``DRAINING_COUNT`` at 0 and ``FREE_COUNT`` at 2047. ``+test=workload`` and ``+test=random``: churn that reuses every entry
    * - 3
      - A one-bit batch tag on retire records aliased. After a commit of 128 replacements and an empty commit within its drain, the open batch carried the old tag again, the records stalled, and a nearly full pool deadlocked.
      - high
@@ -121,7 +121,7 @@ These cases were found by reading the plan against the requirements, after the f
      - At the cap, one lost free-list record left 127 entries for a batch of 128 replacements. The last install waited for an entry, and the commit that would release entries waited for it. An install rejected for ECC also lost the pointer it had already taken.
      - high
      - An install that finds no free entry and none draining gets REJECT_NO_ENTRY. The pointer is taken after the index read, so an ECC-rejected install takes none.
-     - ``+test=ecc``: a lost free-list record at the cap ending in REJECT_NO_ENTRY
+     - ``+test=limits``: 128 replacements at the cap after a double error in a free-list record, 127 DONE and one REJECT_NO_ENTRY
    * - 3
      - MBIST could start with a command still in the input register, which later vanished without a status, or with a lookup about to read March data. An all-zero word is a valid codeword, so that lookup could hit with a false entry.
      - high

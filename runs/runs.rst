@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at 1.0 GHz, at the slow corner, with scan flops, clock gates, 5% OCV and the clock uncertainty in. A dash means the stage was not reached. Commits name the RTL and flow that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - CAM depth 128, 112, 96, 64 (synthesis only, see CAM depth record)
+     - 4f7359f
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 35,142 to 33,723
+   * - First placement
+     - 4c5f112 (flow files before commit)
+     - detailed placement
+     - -53.6
+     - -1,257.5
+     - -
+     - -
+     - -
+     - 35,917 (53%)
+   * - Clock tree trial
+     - 4c5f112 (flow files before commit)
+     - clock tree
+     - -3
+     - -
+     - -70
+     - -
+     - -
+     - -
+   * - Placement with split core reset
+     - 5f73fe6
+     - detailed placement
+     - -1.4
+     - -1.4
+     - -
+     - -
+     - -
+     - 35,934 (53.4%)
+
+Records:
+
+- CAM depth from the first synthesis
+- Placement and the core reset's fanout
