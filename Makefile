@@ -4,6 +4,7 @@ SIGNOFF_CONFIG = signoff/cunner_ilm.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 .PHONY: ci lock bench mutants model synth place picture
 
