@@ -51,8 +51,18 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - -
      - -
      - 35,934 (53.4%)
+   * - Clock tree and global route
+     - 5f73fe6
+     - global route
+     - -30.1
+     - -30.9
+     - +9.8
+     - 0
+     - -
+     - 36,648 (54.5%)
 
 Records:
 
 - CAM depth from the first synthesis
 - Placement and the core reset's fanout
+- Clock tree and global route of the placed design
