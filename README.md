@@ -8,7 +8,7 @@ The picture is the placed design of commit 5f73fe6 (`make place picture`).
 
 ## Status
 
-The design is placed at 1 GHz and is not signed off. Clock tree, routing, GDS and the full `signoff run` have not been run on this RTL, so setup and hold in both modes, IR drop, power, DRC and LVS are open.
+The design is placed and globally routed at 1 GHz and is not signed off. Detailed routing, GDS and the full `signoff run` have not been completed on this RTL, so setup and hold in both modes, IR drop, power, DRC and LVS are open.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
@@ -21,6 +21,9 @@ The design is placed at 1 GHz and is not signed off. Clock tree, routing, GDS an
 | Placed setup at SS within 5% of the period | WNS -1.4 ps, TNS -1.4 ps | flow to detailed placement, 5f73fe6 | met |
 | Utilization 54% on a near-square core | 53.4% of 259.3 x 259.5 um | floorplan check, 5f73fe6 | met |
 | 16 chains, four a group, within 4 flops | 417 to 418 flops each | floorplan check, 5f73fe6 | met after placement |
+| Scan shift through every chain | 16 of 16 chains pass with their listed length and polarity | `make scan-shift` on the placed database | pass |
+| No control output unknown after reset (Icarus, four-state) | every control output known at release | `make fourstate` | pass |
+| Global routing without overflow | 0 overflow; the flow sees -30 ps of setup (CAM search) and hold met | clock tree and global route trial, 5f73fe6 | trial only |
 | Setup and hold closed in both modes | not run | | open |
 | Static IR within 3% at 1.25 times the heaviest power | not run | | open |
 | Idle standard-cell power at most 15% of full load | not run | | open |
@@ -32,7 +35,8 @@ Weaknesses that are known and not yet answered:
 - Surviving mutants of the standard draw that no port-level test can show: an error in index data bit 20 (ECC_INJECT reaches only bits 0 and 1), the batch buffer's write enable in scan mode (its clock is already stopped there), a chip enable that only costs power, an MBIST compare that needs a faulty macro, and an engine read-ahead position and pool-issue term that change no value or order at the ports.
 - Survivor 106 of the standard draw (the register reset synchronizer's `ready_kill` inverted) passes under the mutant runner, although the same change made in a copy of the RTL fails seven bench runs with no register acknowledge. The cause has not been found.
 - A second draw (`--seed 2`) leaves 13 survivors and fails the 85% bar on all modules (20 of 30). Four of them were reasoned to be scan-only or to change only timing that the interface leaves free; eight have not been analysed.
-- The worst placed path is the CAM search of lookup port 0 (-1.4 ps). The clock tree trial on an earlier RTL left hold misses from `scan_in` into the first scan inputs.
+- The worst path is the CAM search of lookup port 0: -1.4 ps after placement and -30 ps after global routing. The flow repairs func-mode timing only, so shift-mode hold on the stitch paths has not been repaired or measured.
+- Icarus 13 refuses member selects on the engine's window array, so the four-state simulation runs on a rewritten copy of that one file.
 
 ## Running it
 
@@ -43,8 +47,10 @@ Weaknesses that are known and not yet answered:
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 12 minutes at 8 threads |
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced layout picture for this page | 1 minute |
+| `make fourstate fourstate-case` | the four-state reset simulation and its failing case (Icarus 13) | seconds |
+| `make scan-shift scan-shift-case` | the scan shift simulation on the placed database and its failing case | 2 minutes each |
 
-Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture` uses ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
+Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture` uses ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
 
 ## Contents
 
