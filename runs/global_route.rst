@@ -34,4 +34,6 @@ The repair after global routing, with the routed parasitics, cleared them. Globa
 
 The setup miss after global routing is the CAM search of lookup port 0 (``search_offset`` to ``g_search[0].pending``), as after placement. The search key fans out to all 128 entries from one register in port 0's channel, 200 um north of the CAM. Hold on ``update_valid`` needed a chain of hold buffers, since the input's minimum delay is 0 against a propagated clock.
 
-Not run: shift-mode timing and hold repair (the flow repairs func only), detailed routing to completion, and every signoff check on the routed database.
+Detailed routing was started from this database at 8 threads. The router reported 15,840 violations after its first pass and 1,858 after the first optimization iteration, and it was stopped during the second, so no routed database or DRC figure exists.
+
+Not run: shift-mode timing and hold repair (the flow repairs func only), and every signoff check on the routed database.

@@ -60,6 +60,15 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0
      - -
      - 36,648 (54.5%)
+   * - Detailed route, stopped during its third iteration
+     - 5f73fe6
+     - detailed route (unfinished)
+     - -
+     - -
+     - -
+     - -
+     - 15,840, then 1,858
+     - -
 
 Records:
 
