@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 48,000 cells
+# ceiling on synthesized cells, twice the planned 48,000
 cells = 96000
 
 [timing]
@@ -79,3 +79,8 @@ max = 16.0
 [[goal]]
 figure = "bench_lookup_latency"
 max = 9.0
+
+# near-square outline at 54% utilization: a 259.2 um core, set by the macro row, inside a 263.52 um die
+[[goal]]
+figure = "die_area_um2"
+max = 69450.0
