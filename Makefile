@@ -25,18 +25,19 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
 
-# rebuild to GDS, then the project's own checks, the hand-off views and the full sign-off, outside CI
-signoff: flow-final
+# rebuild to GDS and repair it by ECO, then the project's own checks, the hand-off views and the full
+# sign-off of the repaired database, outside CI
+signoff: flow-eco
 	$(MAKE) -k own-checks handoff HANDOFF_DATABASE=$(FINAL_DATABASE)
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D results=$(FLOW_RESULTS)
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D results=$(FLOW_ECO) --out build/signoff
 
 # the checks that signoff does not make, each followed by its failing cases, on the final database
-FINAL_DATABASE = $(FLOW_RESULTS)/6_final.odb
+FINAL_DATABASE = $(FLOW_ECO)/6_final.odb
 own-checks:
 	$(MAKE) scan-shift scan-shift-case SCAN_DATABASE=$(FINAL_DATABASE) SCAN_BUILD=$(FLOW_PROJECT)/build/scan_shift_final
 	$(MAKE) fourstate fourstate-case
 	$(MAKE) idle-power idle-power-case shift-ir shift-ir-case func-ir func-ir-case POWER_DATABASE=$(FINAL_DATABASE) \
-		POWER_SPEF=$(wildcard $(FLOW_RESULTS)/6_final.spef)
+		POWER_SPEF=$(dir $(FINAL_DATABASE))6_final.spef
 	$(MAKE) final-counts final-counts-case FINAL_COUNTS_DATABASE=$(FINAL_DATABASE)
 
 # model-check the update protocol, outside CI

@@ -29,9 +29,14 @@ export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 
 # Corners for timing and repair
+# The flow reads copies of the register libraries whose clock gates have no `when` on their clock
+# arcs, as sign-off does. With the condition, OpenSTA passes no edge through a gate whose ENA or SE
+# is held at 1, and leaves every register behind it untimed (the unit gates in shift mode).
+export FLOW_LIBERTY = $(WORK_HOME)/liberty
+flow_gate_libraries = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(FLOW_LIBERTY)/$(notdir $(lib:.gz=)),$(lib)))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(call flow_gate_libraries,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(call flow_gate_libraries,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
@@ -63,8 +68,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_before.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_after.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Small clusters keep each leaf buffer next to its sinks, for the 60 ps clock slew at TT.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+# Trees of one clock are matched at their roots to within this many ps after the build.
+export CLOCK_BALANCE_TOLERANCE = 10
+# Clock sinks are split off a leaf above this slew at the slow corner. A slew set by a long leaf wire
+# is about the same at every corner, so the limit stays under sign-off's 60 ps at TT.
+export CLOCK_SLEW_LIMIT = 55
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_before.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,9 +1,27 @@
 # Timing after the tree
 
-# Source the constraints again, so the port budgets count from the built tree
+# Read the functional constraints, so the port budgets count from the built tree and the repair
+# times what sign-off times in that mode
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
+
+# Split the leaves whose far sinks see too slow a clock edge
+source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+repair_clock_slew $::env(CLOCK_SLEW_LIMIT) BUFx8_ASAP7_75t_L
+
+# Balance the group trees at the port registers
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+set port_registers [dict create]
+set port_inputs [get_ports {lookup_valid* lookup_offset* update_valid update_data*}]
+set port_outputs [get_ports {lookup_result_* update_ready update_status*}]
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+        [get_fanin -to $port_outputs -startpoints_only -flat]] {
+    dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+}
+puts "cts_after: [dict size $port_registers] cells at the lookup and update ports"
+set added [balance_clock_roots {clk_core} BUFx8_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) $port_registers]
+puts "cts_after: $added buffers at the group roots"
 
 # Report each macro's clock arrival
 foreach inst [[ord::get_db_block] getInsts] {

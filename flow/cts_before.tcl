@@ -25,3 +25,76 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts_before: $upsized SRAM clock gates upsized to [$strong_gate getName]"
+
+# Upsize the root muxes, which the tree builder takes as given and which drive each tree's root
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+set upsized 0
+foreach port {clk_core clk_reg shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
+    set bterm [$block findBTerm $port]
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "OUTPUT" || [clock_walk_kind [$inst getMaster]] eq "sink"} {
+                continue
+            }
+            set name [[$inst getMaster] getName]
+            if {[clock_walk_kind [$inst getMaster]] eq "gate"} {
+                foreach {weak strong} {x1_ x2_ x2_ x4_} {
+                    set stronger [[ord::get_db] findMaster [string map [list $weak $strong] $name]]
+                    if {[string match *$weak* $name] && $stronger ne "NULL"} {
+                        $inst swapMaster $stronger
+                        incr upsized
+                        break
+                    }
+                }
+            }
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "cts_before: $upsized root mux gates upsized"
+
+# Estimate clock wires on M5, where the router is told to put them
+set_wire_rc -clock -layer M5
+
+# Place each SRAM clock gate beside its macro's clock pin, just outside the macro's halo, so that
+# the gated clock net stays short
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set gate [[$net getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set box [$inst getBBox]
+        set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+        if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+            set x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
+        } else {
+            set x [expr {[$box xMax] + $gap}]
+        }
+        $gate setLocation $x $pin_y
+        $gate setPlacementStatus PLACED
+        incr moved
+    }
+}
+puts "cts_before: $moved SRAM clock gates placed at their macros' clock pins"

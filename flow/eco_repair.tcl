@@ -3,31 +3,59 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Record the routed cells, once, so that the last session knows every cell that the ECO changed
+if {![file exists $::env(ECO_REFERENCE)]} {
+    set reference [open $::env(ECO_REFERENCE) w]
+    foreach inst [$block getInsts] {
+        puts $reference "[$inst getName] [[$inst getMaster] getName]"
+    }
+    close $reference
+}
+set existing [dict create]
+set reference [open $::env(ECO_REFERENCE)]
+while {[gets $reference line] >= 0} {
+    dict set existing {*}$line
+}
+close $reference
+
+# Extract the routed wires as sign-off does: the platform's rules, with the via resistances in ohms
+# set on the technology, since the extractor takes them from there
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(ECO_OUTPUT).spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Read the mode's sign-off constraints
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PROJECT_DIR)/flow/layer_rc.tcl
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
-set_dont_use $::env(DONT_USE_CELLS)
 puts "eco_repair: [file tail $::env(ECO_SDC)] on [file tail $::env(ECO_INPUT)]"
-report_worst_slack -min
-report_worst_slack -max
+foreach corner {slow fast} {
+    puts "eco_repair: before, $corner corner"
+    report_worst_slack -max -corner $corner
+    report_worst_slack -min -corner $corner
+}
+report_check_types -max_slew -max_capacitance -violators
 
-# Lock the placed cells, so that only the new buffers move
+# Lock the placed cells, so that only new and resized cells move
 remove_fillers
-set block [ord::get_db_block]
-set existing [dict create]
 foreach inst [$block getInsts] {
-    dict set existing [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
 
-# Repair with the routed parasitics, setup too where ECO_SETUP is 1
+# Repair slew and capacitance, then timing, with the extracted parasitics
 global_route -start_incremental
-if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+if {$::env(ECO_REPAIR) eq "full"} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     # Pin swaps and buffer removal rewire unchanged cells, which the reroute below would miss.
     repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap \
         -skip_buffer_removal -skip_gate_cloning -verbose
@@ -35,16 +63,16 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
-# Free the resized cells too, and legalize
+# Free the new and resized cells, and legalize them
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $existing $name] && [dict get $existing $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
         $inst setPlacementStatus PLACED
     }
 }
 detailed_placement
 
-# Route again every net that reaches a new or resized cell
+# Destroy the wires of every net that reaches a cell changed since routing
 set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -59,17 +87,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco_repair: $touched nets to route again"
+puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added, $touched routed nets opened"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Unlock, fill and connect the supplies
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
+# Route in the last session only, then unlock, fill and connect the supplies
+if {$::env(ECO_ROUTE)} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
     }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 write_db $::env(ECO_OUTPUT)

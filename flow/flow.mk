@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SOURCE)
 # ORFS runs a script through tee, so pipefail is needed for a failing check to stop make.
 ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco early \
+.PHONY: flow-liberty flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco early \
 	floorplan-check floorplan-check-cases flow-clean
 
 flow-synth:
@@ -30,7 +30,22 @@ flow-synth:
 	$(FLOW_SELF) $(FLOW_RESULTS)/synth.checked
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
 
-flow-floorplan: flow-synth
+# Copy the register libraries with the clock gates' clock arcs unconditional, and stop if a copy
+# has no such arc, since the platform's libraries would then have changed.
+FLOW_LIBERTY = $(FLOW_BUILD)/liberty
+FLOW_GATE_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+FLOW_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
+
+$(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(FLOW_LIBERTY)
+	@count=$$(grep -c '$(FLOW_GATE_CONDITION)' $<); \
+	test "$$count" -gt 0 || { echo "flow: no clock gate arc with a condition in $<"; exit 1; }; \
+	sed '/$(FLOW_GATE_CONDITION)/d' $< > $@.tmp && mv $@.tmp $@; \
+	echo "flow: $(notdir $@) with $$count clock gate arcs made unconditional"
+
+flow-liberty: $(addprefix $(FLOW_LIBERTY)/,$(FLOW_GATE_LIBRARIES))
+
+flow-floorplan: flow-synth flow-liberty
 	@echo "flow: floorplan, macros, taps and power grid"
 	$(ORFS) floorplan
 
@@ -39,7 +54,7 @@ flow-place: flow-floorplan
 	$(ORFS) place
 	$(FLOW_SELF) $(FLOW_RESULTS)/place.checked
 
-flow-cts: flow-place
+flow-cts: flow-place flow-liberty
 	@echo "flow: clock trees, SRAM clocks on the register trees, functional repair"
 	$(ORFS) cts
 	$(FLOW_SELF) $(FLOW_RESULTS)/shift_hold.done
@@ -62,18 +77,21 @@ flow-final: flow-route
 	@echo "flow: fill, final report and GDS"
 	$(ORFS) finish
 
-# Repair the routed design, shift hold first, then functional setup and hold, each mode in a session
-# of its own, then report and stream the result as the variant eco.
+# Repair the routed design with its extracted wires: shift hold first, then functional slew,
+# capacitance, setup and hold, each mode in a session of its own with its sign-off constraints, then
+# route the changed nets, report and stream the result as the variant eco.
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
+FLOW_ECO_OPTIONS = ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt ECO_SLEW_MARGIN=10
 flow-eco: flow-final
 	@echo "flow: timing ECO on the routed design into $(FLOW_ECO)"
+	rm -rf $(FLOW_ECO)
 	mkdir -p $(FLOW_ECO)
-	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_shift \
-		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_OUTPUT=$(FLOW_ECO)/eco_shift.odb
-	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_eco_func ECO_SETUP=1 \
-		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		ECO_SDC=$(FLOW_PROJECT)/constraints/flow.sdc ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_shift $(FLOW_ECO_OPTIONS) \
+		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
+		ECO_OUTPUT=$(FLOW_ECO)/eco_shift.odb
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_eco_func $(FLOW_ECO_OPTIONS) \
+		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_ROUTE=1 \
+		ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/bump_sources.toml $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO)/
 	ln -sf ../base/1_2_yosys.v $(FLOW_ECO)/1_2_yosys.v
