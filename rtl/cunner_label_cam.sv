@@ -37,10 +37,11 @@ module cunner_label_cam
 
   // Load a copy of every port's search key from the lookup input, at the same edge and enable as
   // the port's stage-0 register, so that the key starts beside the entries instead of in the port.
-  // Synthesis merges the equal copies of one port into one register, which is placed by the CAM.
+  // The copies of one port are equal, so keep stops synthesis from merging them into one register.
   // The copies have no reset, since the key is read only while search_valid is high.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_key
     for (genvar port = 0; port < PORTS; port++) begin : g_port
+      (* keep *)
       always_ff @(posedge clock[port]) begin
         if (lookup_valid[port]) begin
           bank_search_offset[bank][port] <= lookup_offset[port];

@@ -77,6 +77,9 @@ module cunner_update_engine
   localparam int CREDIT_W = ORDER_W + 1;
   localparam int SWEEP_W = OFFSET_W + 1;
 
+  // index word fields below the spare bits, which are always written as zero
+  localparam int INDEX_USED_W = 2 * POINTER_W + 3;
+
   localparam logic [1:0] READ_WAIT = 2'd0;
   localparam logic [1:0] READ_BUSY = 2'd1;
   localparam logic [1:0] READ_DONE = 2'd2;
@@ -135,11 +138,10 @@ module cunner_update_engine
 
   // write stage and buffer
   logic stage_valid;
-  logic stage_has_pool;
   logic [OFFSET_W-1:0] stage_address;
   logic [SLOT_W-1:0] stage_slot;
   logic [POINTER_W-1:0] stage_pointer;
-  logic [ENTRY_W-1:0] stage_index;
+  logic [INDEX_USED_W-1:0] stage_index;
   logic [ENTRY_W-1:0] stage_entry;
   logic [WORD_W-1:0] stage_index_word;
   logic [WORD_W-1:0] stage_pool_word;
@@ -147,7 +149,6 @@ module cunner_update_engine
 
   logic [OFFSET_W-1:0] write_address [WRITES];
   logic [SLOT_W-1:0] write_slot [WRITES];
-  logic write_has_pool [WRITES];
   logic [POINTER_W-1:0] write_pool_address [WRITES];
   logic [WORD_W-1:0] write_index_word [WRITES];
   logic [WORD_W-1:0] write_pool_word [WRITES];
@@ -167,6 +168,7 @@ module cunner_update_engine
   logic [PORTS-1:0] write_issue;
   logic [PORTS-1:0] pool_issue;
   logic [PORTS-1:0] write_pending;
+  logic [PORTS-1:0] position_has_pool;
 
   // order list
   logic [7:0] order_tag [ORDER];
@@ -192,7 +194,6 @@ module cunner_update_engine
   logic commit_pulse;
   logic committed_pending;
   logic [7:0] committed_tag;
-  logic [3:0] committed_generation;
   logic batch_finished;
   logic commit_go;
 
@@ -433,7 +434,7 @@ module cunner_update_engine
   cunner_secded_encoder #(
     .DATA_W(ENTRY_W)
   ) u_index_encoder (
-    .data(stage_index),
+    .data(ENTRY_W'(stage_index)),
     .codeword(stage_index_word)
   );
 
@@ -447,7 +448,6 @@ module cunner_update_engine
   always_ff @(posedge gated_clock) begin
     if (rst || table_reset) begin
       stage_valid <= 1'b0;
-      stage_has_pool <= 1'b0;
       stage_address <= '0;
       stage_slot <= '0;
       stage_pointer <= '0;
@@ -456,11 +456,10 @@ module cunner_update_engine
     end else begin
       if (decide_accept) begin
         stage_valid <= 1'b1;
-        stage_has_pool <= !head_command.remove;
         stage_address <= head_command.offset;
         stage_slot <= head_command.slot;
         stage_pointer <= pop_pointer;
-        stage_index <= new_word;
+        stage_index <= new_word[INDEX_USED_W-1:0];
         stage_entry <= head_command.entry;
       end else if (stage_move) begin
         stage_valid <= 1'b0;
@@ -485,7 +484,6 @@ module cunner_update_engine
       for (int i = 0; i < WRITES; i++) begin
         write_address[i] <= '0;
         write_slot[i] <= '0;
-        write_has_pool[i] <= 1'b0;
         write_pool_address[i] <= '0;
         write_index_word[i] <= '0;
         write_pool_word[i] <= '0;
@@ -494,7 +492,6 @@ module cunner_update_engine
       if (stage_move) begin
         write_address[write_tail[WRITE_W-1:0]] <= stage_address;
         write_slot[write_tail[WRITE_W-1:0]] <= stage_slot;
-        write_has_pool[write_tail[WRITE_W-1:0]] <= stage_has_pool;
         write_pool_address[write_tail[WRITE_W-1:0]] <= stage_pointer;
         write_index_word[write_tail[WRITE_W-1:0]] <= stage_index_word;
         write_pool_word[write_tail[WRITE_W-1:0]] <= stage_pool_word;
@@ -509,7 +506,12 @@ module cunner_update_engine
   // Select port requests
 
   always_comb begin
+    index_word_t position_word;
     for (int port = 0; port < PORTS; port++) begin
+      // An install leaves a live pointer in its index word and is the only command that writes the pool.
+      position_word = index_word_t'(write_index_word[write_position[port][WRITE_W-1:0]][ENTRY_W-1:0]);
+      position_has_pool[port] = position_word.live_valid;
+
       index_free[port] = !index_request_valid[port] || index_request_ready[port];
       pool_free[port] = !pool_request_valid[port] || pool_request_ready[port];
       sweep_issue[port] = sweep_active
@@ -520,13 +522,13 @@ module cunner_update_engine
       // Hold the index write until the port has taken the pool write of the same command.
       // The port then performs the pool write first, before the commit can expose it.
       write_ready[port] = (write_position[port] != write_tail)
-        && (!write_has_pool[write_position[port][WRITE_W-1:0]]
+        && (!position_has_pool[port]
             || (pool_sent[port] && !pool_request_valid[port]));
       write_issue[port] = !sweep_active && index_free[port] && !read_found[port] && write_ready[port];
       pool_issue[port] = !sweep_active
         && pool_free[port]
         && (write_position[port] != write_tail)
-        && write_has_pool[write_position[port][WRITE_W-1:0]]
+        && position_has_pool[port]
         && !pool_sent[port];
     end
   end
@@ -693,7 +695,7 @@ module cunner_update_engine
       end else if (take_engine) begin
         prefer_reject <= 1'b1;
         if (committed_pending) begin
-          update_status <= {STATUS_COMMITTED, committed_generation, committed_tag};
+          update_status <= {STATUS_COMMITTED, generation[3:0], committed_tag};
         end else begin
           update_status <= {order_code[order_first], 4'd0, order_tag[order_first]};
         end
@@ -728,7 +730,6 @@ module cunner_update_engine
       commit_pulse <= 1'b0;
       committed_pending <= 1'b0;
       committed_tag <= '0;
-      committed_generation <= '0;
       generation <= '0;
     end else if (table_reset) begin
       commit_pulse <= 1'b0;
@@ -739,7 +740,6 @@ module cunner_update_engine
         generation <= generation + 1'b1;
         committed_pending <= 1'b1;
         committed_tag <= commit_tag;
-        committed_generation <= 4'(generation + 1'b1);
       end else if (take_engine) begin
         committed_pending <= 1'b0;
       end
