@@ -103,6 +103,7 @@ module cunner_update_engine
 
   // read window
   window_command_t window_command [WINDOW];
+  window_command_t appended_command;
   logic [1:0] window_state [WINDOW];
   logic [1:0] window_port [WINDOW];
   logic [1:0] window_tries [WINDOW];
@@ -119,6 +120,8 @@ module cunner_update_engine
   logic [WINDOW_W-1:0] response_id [PORTS];
   logic [PORTS-1:0] read_found;
   logic [WINDOW_W-1:0] read_id [PORTS];
+  logic [OFFSET_W-1:0] read_offset [PORTS];
+  logic [SLOT_W-1:0] read_slot [PORTS];
 
   // decision
   window_command_t head_command;
@@ -268,6 +271,17 @@ module cunner_update_engine
     end
   end
 
+  // Icarus refuses a member select on an element of window_command, so every access to
+  // the array moves a whole word and the fields are taken from a plain struct.
+  always_comb begin
+    window_command_t selected;
+    for (int port = 0; port < PORTS; port++) begin
+      selected = window_command[read_id[port]];
+      read_offset[port] = selected.offset;
+      read_slot[port] = selected.slot;
+    end
+  end
+
   // Decide the head command
 
   assign head_command = window_command[window_head];
@@ -315,6 +329,15 @@ module cunner_update_engine
 
   // Update window entries
 
+  // build the appended command
+  always_comb begin
+    appended_command.slot = fetch_pending_slot;
+    appended_command.remove = fetched.opcode == OP_REMOVE;
+    appended_command.tag = fetched.tag;
+    appended_command.offset = fetched.label[OFFSET_W-1:0];
+    appended_command.entry = fetched.entry;
+  end
+
   always_ff @(posedge gated_clock) begin
     if (rst || table_reset) begin
       window_head <= '0;
@@ -335,11 +358,7 @@ module cunner_update_engine
 
       // append the fetched command
       if (fetch_pending) begin
-        window_command[window_tail].slot <= fetch_pending_slot;
-        window_command[window_tail].remove <= fetched.opcode == OP_REMOVE;
-        window_command[window_tail].tag <= fetched.tag;
-        window_command[window_tail].offset <= fetched.label[OFFSET_W-1:0];
-        window_command[window_tail].entry <= fetched.entry;
+        window_command[window_tail] <= appended_command;
         window_state[window_tail] <= READ_WAIT;
         window_port[window_tail] <= fetch_pending_slot[1:0];
         window_tries[window_tail] <= '0;
@@ -561,8 +580,8 @@ module cunner_update_engine
           index_request_valid[port] <= 1'b1;
           index_request_write[port] <= 1'b0;
           index_request_mark[port] <= 1'b0;
-          index_request_address[port] <= window_command[read_id[port]].offset;
-          index_request_slot[port] <= window_command[read_id[port]].slot;
+          index_request_address[port] <= read_offset[port];
+          index_request_slot[port] <= read_slot[port];
         end else if (write_issue[port]) begin
           index_request_valid[port] <= 1'b1;
           index_request_write[port] <= 1'b1;
@@ -604,7 +623,7 @@ module cunner_update_engine
         if (((ORDER_W + 1)'(k) < order_count)
             && order_accept[order_head[ORDER_W-1:0] + ORDER_W'(k)]
             && (order_address[order_head[ORDER_W-1:0] + ORDER_W'(k)]
-                == window_command[read_id[port]].offset)) begin
+                == read_offset[port])) begin
           write_pending[port] = 1'b1;
         end
       end
