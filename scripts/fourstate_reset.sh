@@ -27,7 +27,7 @@ while [ $# -gt 0 ]; do
 done
 
 # check tools
-for tool in iverilog vvp python3 perl patch timeout; do
+for tool in iverilog vvp python3 patch timeout; do
   command -v "$tool" >/dev/null || give_up "missing tool: $tool"
 done
 [ -n "${FLOW_HOME:-}" ] || give_up "FLOW_HOME is not set"
@@ -63,16 +63,17 @@ rm -rf "$work"
 mkdir -p "$work" || give_up "cannot create $work"
 echo "fourstate: building in $work"
 
-# copy the RTL
-sources=()
-for file in "${rtl[@]}"; do
-  mkdir -p "$work/$(dirname "$file")"
-  cp "$file" "$work/$file" || give_up "cannot copy $file"
-  sources+=("$work/$file")
-done
-
-# apply the case
+# Compile the design from rtl/ itself, and only a case from a patched copy.
+sources=("${rtl[@]}")
 if [ -n "$case_file" ]; then
+  sources=()
+  for file in "${rtl[@]}"; do
+    mkdir -p "$work/$(dirname "$file")"
+    cp "$file" "$work/$file" || give_up "cannot copy $file"
+    sources+=("$work/$file")
+  done
+
+  # apply the case
   echo "fourstate: applying case $(basename "$case_file")"
   patch --directory="$work" --strip=1 --fuzz=0 --no-backup-if-mismatch < "$case_file" \
     || give_up "case $(basename "$case_file") does not apply to the RTL"
@@ -94,53 +95,11 @@ check_cells() {
 # compile
 start=$SECONDS
 echo "fourstate: compiling ${#sources[@]} RTL files, ${#models[@]} macro models and the kit cells"
-if compile compile.log; then
-  check_cells compile.log
-  echo "fourstate: Icarus accepts the RTL unchanged"
-else
-  echo "fourstate: Icarus refuses the RTL unchanged:"
+if ! compile compile.log; then
   grep -E "error|assert|syntax" "$work/compile.log" | sed 's/^/    /'
-
-  # Icarus 13 refuses a member select on an element of an unpacked array of packed structs
-  # (window_command in the update engine) and aborts. Route the reads and the append
-  # through whole-word copies, and stop if the text no longer has the expected shape.
-  echo "fourstate: rewriting the member selects of window_command in cunner_update_engine.sv"
-  perl -0777 -i -pe '
-    my $fields = "";
-    my $writes = 0;
-    s{((?:^[ \t]*window_command\[window_tail\]\.\w+ <= [^;]+;\n)+)}{
-      my $block = $1;
-      my ($indent) = $block =~ /^([ \t]*)/;
-      while ($block =~ /window_command\[window_tail\]\.(\w+) <= ([^;]+);/g) {
-        $fields .= "    appended.$1 = $2;\n";
-        $writes++;
-      }
-      "${indent}window_command[window_tail] <= appended;\n";
-    }me;
-    my $reads = s{window_command\[read_id\[port\]\]\.(offset|slot)\b}{read_$1\[port\]}g;
-    my $added = "  window_command_t appended;\n"
-      . "  logic [OFFSET_W-1:0] read_offset [PORTS];\n"
-      . "  logic [SLOT_W-1:0] read_slot [PORTS];\n\n"
-      . "  always_comb begin\n    appended = window_command[window_tail];\n$fields  end\n\n"
-      . "  always_comb begin\n    window_command_t selected;\n"
-      . "    for (int port = 0; port < PORTS; port++) begin\n"
-      . "      selected = window_command[read_id[port]];\n"
-      . "      read_offset[port] = selected.offset;\n"
-      . "      read_slot[port] = selected.slot;\n    end\n  end\n\n";
-    my $inserted = s{^(  // Gate the branch clock\n)}{$added$1}m;
-    die "expected 5 member writes, found $writes\n" unless $writes == 5;
-    die "expected 3 member reads, found $reads\n" unless $reads == 3;
-    die "no place for the copies\n" unless $inserted == 1;
-    die "a member select of window_command is left\n"
-      if /window_command\[(?:[^\[\]]|\[[^\]]*\])*\]\./;
-  ' "$work/rtl/cunner_update_engine.sv" || give_up "the rewrite does not fit cunner_update_engine.sv"
-  compile compile_rewritten.log || {
-    grep -E "error|assert|syntax" "$work/compile_rewritten.log" | sed 's/^/    /'
-    give_up "compile failed, see $work/compile_rewritten.log"
-  }
-  check_cells compile_rewritten.log
-  echo "fourstate: Icarus accepts the rewritten RTL"
+  give_up "Icarus refuses the RTL, see $work/compile.log"
 fi
+check_cells compile.log
 compile_seconds=$((SECONDS - start))
 
 # simulate

@@ -28,7 +28,7 @@ RTL freeze is declared at commit 1572ac2. The RTL last changed in function at co
 | SLVT at most 35% of cells | 10.6% (5,406 of 51,099 cells without taps and fill) | `make final-counts`, run B | met |
 | Utilization 54% on the planned outline | sized at 53.80%; 54.33% of the 259.2 x 259.2 um core at GDS, after 8.3% cell growth | `make final-counts`, run B | met |
 | Scan shift through every chain | 16 of 16 chains | `make scan-shift` on run B's final database | pass |
-| No control output unknown after reset | every control output known | `make fourstate` | pass |
+| No control output unknown after reset | every control output known | `make fourstate` on the RTL of commit ff88726 | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run B | pass |
 | Netlist equal to the RTL | equiv passes; rtl leaves 979 registers unmatched after Yosys's passes | signoff, run B | open |
 
@@ -44,7 +44,6 @@ Weaknesses that are known and not yet answered:
 - The standard cells of the band sit in its western two thirds, and the south-east of the core is empty, which lengthens the paths to the east ports.
 - The scripted timing ECO (`make flow-eco`) has not been run to completion.
 - The CAM's per-bank key copies are merged by synthesis into one register a port.
-- Icarus 13 refuses member selects on the engine's window array, so the four-state simulation runs on a rewritten copy of that one file.
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 
 ## Running it
