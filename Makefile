@@ -5,6 +5,7 @@ SIGNOFF_CONFIG = signoff/cunner_ilm.toml
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/mbist.mk
 include scripts/power.mk
 include scripts/final_counts.mk
 include scripts/handoff.mk
@@ -34,6 +35,7 @@ signoff: flow-final
 FINAL_DATABASE = $(FLOW_RESULTS)/6_final.odb
 own-checks:
 	$(MAKE) scan-shift scan-shift-case SCAN_DATABASE=$(FINAL_DATABASE) SCAN_BUILD=$(FLOW_PROJECT)/build/scan_shift_final
+	$(MAKE) mbist-faults mbist-faults-case MBIST_DATABASE=$(FINAL_DATABASE) MBIST_BUILD=$(FLOW_PROJECT)/build/mbist_faults_final
 	$(MAKE) fourstate fourstate-case
 	$(MAKE) idle-power idle-power-case shift-ir shift-ir-case func-ir func-ir-case POWER_DATABASE=$(FINAL_DATABASE) \
 		POWER_SPEF=$(wildcard $(FLOW_RESULTS)/6_final.spef)

@@ -14,10 +14,31 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [0:127];
 
+  // stuck-at cell for the MBIST fault sweep
+  string stuck_macro;
+  string stuck_path;
+  int stuck_address = -1;
+  int stuck_bit = 0;
+  int stuck_value = 0;
+
+  // Plant the cell only in the instance whose path ends in +stuck_macro, so that the
+  // other instances of this model stay whole.
+  initial begin
+    stuck_path = $sformatf("%m");
+    if ($value$plusargs("stuck_macro=%s", stuck_macro) && stuck_path.len() >= stuck_macro.len()
+        && stuck_path.substr(stuck_path.len() - stuck_macro.len(), stuck_path.len() - 1) == stuck_macro) begin
+      void'($value$plusargs("stuck_address=%d", stuck_address));
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("stuck_value=%d", stuck_value));
+      $display("%m: bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
+    end
+  end
+
   // replace the masked bits on a write
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (int'(waddr_in) == stuck_address) memory[waddr_in][stuck_bit] <= 1'(stuck_value);
     end
   end
 
