@@ -1172,6 +1172,7 @@ module cunner_ilm_tb;
     wait_core_cycles(2000);
     stop_generator(1);
     settle_and_check();
+    reset_case_core_first_access();
   endtask
 
   // A register access crossed by a register reset, the request either held or dropped.
@@ -1287,6 +1288,7 @@ module cunner_ilm_tb;
     wait_core_cycles(1500);
     stop_generator(1);
     settle_and_check();
+    reset_case_reg_first_access();
   endtask
 
   task automatic test_reset_both();
@@ -1993,6 +1995,108 @@ module cunner_ilm_tb;
         stop_generator(1);
       end
     end
+    settle_and_check();
+    reset_case_minimum_lengths();
+  endtask
+
+  // reset cases
+
+  // Assert the chosen resets for exactly their minimum lengths, starting at a random point
+  // between 0.1 and 0.4 of a clk_core period after its falling edge, away from every edge.
+  task automatic minimum_resets_at_random_phase(bit core, bit register);
+    @(negedge clk_core);
+    #(core_period * (0.1 + 0.003 * random_range(100)));
+    fork
+      if (core) begin
+        rst_core_n = 0;
+        #(CORE_RESET_NS);
+        rst_core_n = 1;
+      end
+      if (register) begin
+        rst_reg_n = 0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1;
+      end
+    join
+  endtask
+
+  task automatic reset_case_core_first_access();
+    logic [31:0] data;
+    progress("reset case: every port accessed in the first cycle after a core reset");
+    start_traffic(8);
+    wait_core_cycles(random_range(300, 100));
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      begin
+        @(posedge rst_core_n);
+        reg_read(STATUS, data);
+      end
+    join
+    if (data != 0) fail("Clocks and resets", $sformatf("STATUS read %08h in the first cycle after a core reset", data));
+
+    // Drop the lookup rate before installing, because the engine reads only in free port cycles.
+    set_lookups(6, 0);
+    stop_generator(0);
+    bring_up(9'(random_range(511)));
+    first_install();
+    settle_and_check();
+  endtask
+
+  task automatic reset_case_reg_first_access();
+    logic [8:0] base = 9'(random_range(511, 1));
+    progress("reset case: write and read in the first cycle after a register reset");
+    start_traffic(6);
+    wait_core_cycles(random_range(300, 100));
+    stop_generator(1);
+    fork
+      pulse_reg_reset(REG_RESET_NS);
+      begin
+        @(posedge rst_reg_n);
+        set_base(base);
+      end
+    join
+    reg_expect(LABEL_BASE, {12'b0, base, 11'b0}, "Clocks and resets");
+    fork
+      pulse_reg_reset(REG_RESET_NS);
+      begin
+        @(posedge rst_reg_n);
+        reg_expect(LABEL_BASE, {12'b0, base, 11'b0}, "Clocks and resets");
+      end
+    join
+    settle_and_check();
+  endtask
+
+  // Minimum-length resets from the state that the run has reached, the core alone, the
+  // register port alone and both together.
+  task automatic reset_case_minimum_lengths();
+    logic [8:0] base;
+    progress("reset case: minimum core reset alone from the run's state");
+    start_traffic(random_range(7, 1));
+    wait_core_cycles(random_range(600, 100));
+    stop_generator(random_range(1));
+    minimum_resets_at_random_phase(1, 0);
+    check_reset_values();
+    bring_up(9'(random_range(511)));
+    first_install();
+
+    progress("reset case: minimum register reset alone from the run's state");
+    start_traffic(random_range(7, 1));
+    wait_core_cycles(random_range(600, 100));
+    base = base_now;
+    minimum_resets_at_random_phase(0, 1);
+    reg_expect(CONTROL, 1, "Clocks and resets");
+    reg_expect(LABEL_BASE, {12'b0, base, 11'b0}, "Clocks and resets");
+    stop_generator(1);
+    settle_and_check();
+
+    progress("reset case: both resets together at minimum length from the run's state");
+    start_traffic(random_range(7, 1));
+    wait_core_cycles(random_range(600, 100));
+    stop_generator(random_range(1));
+    minimum_resets_at_random_phase(1, 1);
+    check_reset_values();
+    bring_up(9'(random_range(511)));
+    first_install();
     settle_and_check();
   endtask
 
