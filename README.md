@@ -28,6 +28,7 @@ RTL freeze is declared at commit 1572ac2. The RTL last changed in function at co
 | SLVT at most 35% of cells | 10.6% (5,406 of 51,099 cells without taps and fill) | `make final-counts`, run B | met |
 | Utilization 54% on the planned outline | sized at 53.80%; 54.33% of the 259.2 x 259.2 um core at GDS, after 8.3% cell growth | `make final-counts`, run B | met |
 | Scan shift through every chain | 16 of 16 chains | `make scan-shift` on run B's final database | pass |
+| MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone, 11 of 11 | `+test=mbist` in signoff `gatesim`, run B; `make mbist-faults` on run B's final database with the models of commit bd34eca | pass |
 | No control output unknown after reset | every control output known | `make fourstate` on the RTL of commit ff88726 | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run B | pass |
 | Netlist equal to the RTL | equiv passes; rtl leaves 979 registers unmatched after Yosys's passes | signoff, run B | open |
@@ -55,7 +56,8 @@ Weaknesses that are known and not yet answered:
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 12 minutes at 8 threads |
 | `make flow-final` | the flow through the clock tree, shift-mode hold repair, routing and GDS | about 2 hours at 8 threads |
 | `make signoff` | `make flow-final`, the project's own checks with their failing cases, the hand-off views, and the full `signoff run` | about 3 hours |
-| `make own-checks` | scan shift, four-state reset, idle power, shift and functional IR, SLVT share and utilization on the final database, each with its failing case | 30 minutes |
+| `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization on the final database, each with its failing case | 30 minutes |
+| `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, Liberty for each mode and corner, and the scan chain order, into `build/handoff` | 5 minutes |
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
@@ -66,8 +68,8 @@ Tools the project needs: the machine's `signoff` command (the project's sign-off
 
 | Path | Contents |
 |---|---|
-| `doc/` | The plan (the specification), the interface, the units, the protocol models, the design review table and the integration notes |
-| `rtl/` | The RTL, one module per file, and `rtl/macro_models/` with the write-overwrite model of each macro |
+| `doc/` | The plan (the specification), the interface, the units, the protocol models, the design review table, the bench's reset cases and the integration notes |
+| `rtl/` | The RTL, one module per file, and `rtl/macro_models/` with the write-overwrite model of each macro, which can hold one planted stuck-at cell |
 | `tb/`, `model/` | The self-checking testbench and its reference model |
 | `murphi/` | The protocol models |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, and `flow.sdc`, which the flow reads |
