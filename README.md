@@ -46,6 +46,7 @@ Weaknesses that are known and not yet answered:
 - The scripted timing ECO (`make flow-eco`) has not been run to completion.
 - The CAM's per-bank key copies are merged by synthesis into one register a port.
 - The pipeline Murphi model has one port; two ports ran past the time limit.
+- The window-array rewrite of commit ff88726 has not been through a layout yet. Its synthesized netlist against run B's final database leaves 4 registers undecided in signoff `equiv` (`u_update_engine.write_pool_word[0..3][38]`), where run B's own netlist passes. signoff `rtl` of that RTL against run B's final database gives what run B gave (978 registers unmatched against 979, and the same 3 retire-list inputs undecided), and a Yosys proof (equiv_simple and equiv_induct, with the branch clock gate taken as transparent) finds the old and the new update engine equal at all 2,395 points.
 
 ## Running it
 
