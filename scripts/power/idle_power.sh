@@ -21,9 +21,9 @@ parse_options "database spef out simulator case window seed threads" "$@"
 [ "$window" -ge 500 ] || give_up "a window of $window cycles is too short to measure"
 simulator=${simulator:-$out/simulator}
 
-check_inputs "$database" "$source_dir/design.tcl" "$source_dir/idle_power.tcl" "$source_dir/power_tb.sv" \
-  "$project/constraints/func.sdc"
-start_run "$out"/*.vcd "$out"/*.log "$out/idle_power.rpt"
+check_inputs "$database" "$source_dir/design.tcl" "$source_dir/idle_power.tcl" "$source_dir/breakdown.tcl" \
+  "$source_dir/breakdown.awk" "$source_dir/power_tb.sv" "$project/constraints/func.sdc"
+start_run "$out"/*.vcd "$out"/*.log "$out"/*.breakdown "$out/idle_power.rpt" "$out/idle_breakdown.rpt"
 
 # Take the plusargs of a case, which alter the idle run only
 case_args=()
@@ -61,10 +61,12 @@ for run in idle full; do
   echo "$check: power of the $run window with OpenROAD"
   POWER_CHECK=$check POWER_RUN=$run POWER_PROJECT=$project POWER_DATABASE=$database POWER_SPEF=$spef \
     POWER_SDC=$project/constraints/func.sdc POWER_MACRO_LIBERTY=1 POWER_VCD=$out/$run.vcd \
+    POWER_BREAKDOWN=$out/$run.breakdown \
     run_openroad 1200 idle_power.tcl "$out/$run.power.log" "report the $run power"
   check_annotation "$out/$run.power.log" $run " for the $run window"
   line=$(grep "^POWER $run " "$out/$run.power.log") || give_up "no power figures for the $run window"
   declare "${run}_power=$(echo "$line" | awk '{ print $4, $6, $8, $10 }')"
+  grep -q "^END $run\$" "$out/$run.breakdown" 2>/dev/null || give_up "no complete breakdown of the $run window"
   rm -f "$out/$run.vcd"
 done
 
@@ -97,7 +99,13 @@ read -r idle_lookups idle_answered idle_transfers idle_statuses _ <<< "$idle_tra
   echo
   echo "Idle standard-cell power is $share% of full load, limit $limit%: $result"
 } > "$out/idle_power.rpt"
-echo "$check: report in $out/idle_power.rpt, $((SECONDS - started)) s in all"
+
+# Write the breakdown by unit and class
+awk -v database="$database" -v window="$window" -v seed="$seed" -f "$source_dir/breakdown.awk" \
+  "$out/idle.breakdown" "$out/full.breakdown" > "$out/idle_breakdown.rpt" ||
+  give_up "the breakdown report could not be written, see $out/idle_breakdown.rpt"
+sed -n '/^Largest idle contributors/,/^$/p' "$out/idle_breakdown.rpt" | sed -n '4,8p' | sed "s/^/$check: idle /"
+echo "$check: report in $out/idle_power.rpt, breakdown in $out/idle_breakdown.rpt, $((SECONDS - started)) s in all"
 
 summary="idle $share% of full load (idle $idle_mw mW, full $full_mw mW, TT, $parasitics)"
 if [ "$result" = PASS ]; then
