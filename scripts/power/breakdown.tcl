@@ -103,7 +103,6 @@ foreach clock [all_clocks] {
     }
 }
 array unset clock_owner
-array unset register_owner
 set gate_list {}
 while {[llength $pending] > 0} {
     lassign [lindex $pending end] net owner

@@ -104,7 +104,7 @@ read -r idle_lookups idle_answered idle_transfers idle_statuses _ <<< "$idle_tra
 awk -v database="$database" -v window="$window" -v seed="$seed" -f "$source_dir/breakdown.awk" \
   "$out/idle.breakdown" "$out/full.breakdown" > "$out/idle_breakdown.rpt" ||
   give_up "the breakdown report could not be written, see $out/idle_breakdown.rpt"
-sed -n '/^Largest idle contributors/,/^$/p' "$out/idle_breakdown.rpt" | sed -n '4,8p' | sed "s/^/$check: idle /"
+grep -A7 '^Largest idle contributors' "$out/idle_breakdown.rpt" | tail -5 | sed "s/^/$check: idle /"
 echo "$check: report in $out/idle_power.rpt, breakdown in $out/idle_breakdown.rpt, $((SECONDS - started)) s in all"
 
 summary="idle $share% of full load (idle $idle_mw mW, full $full_mw mW, TT, $parasitics)"
