@@ -163,7 +163,7 @@ Label CAM
      - Commit. Every entry becomes invalid at this edge
    * - ``lookup_valid[3:0]``, ``lookup_offset[3:0]``
      - in
-     - From the top-level lookup ports. The CAM loads a copy of port ``p``'s search key on ``p``'s root clock when ``lookup_valid[p]`` is high, the same edge and enable as the port's stage-0 register, so that the key fans out to the entries from beside them. The RTL gives each bank a copy, and synthesis merges them into one register a port (no reset: the key is read only under ``search_valid``)
+     - From the top-level lookup ports. The CAM loads a copy of port ``p``'s search key on ``p``'s root clock when ``lookup_valid[p]`` is high, the same edge and enable as the port's stage-0 register, so that the key fans out to the entries from beside them. Each bank has its own copy, 16 registers of 11 bits in all, and the copies carry ``keep`` so that synthesis cannot merge the equal copies of a port into one register (no reset: the key is read only under ``search_valid``)
    * - ``search_valid[3:0]``, ``search_pending[3:0]``
      - in, out
      - Lookup searches. ``search_pending[p]`` is registered: a valid entry holds the key with flag ``p`` set, in the CAM state before the edge

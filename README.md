@@ -30,7 +30,7 @@ RTL freeze is declared at commit 1572ac2. The RTL last changed in function at co
 | Scan shift through every chain | 16 of 16 chains | `make scan-shift` on run B's final database | pass |
 | No control output unknown after reset | every control output known | `make fourstate` | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run B | pass |
-| Netlist equal to the RTL | equiv passes; rtl leaves 979 registers unmatched after Yosys's passes | signoff, run B | open |
+| Netlist equal to the RTL | rtl and equiv pass on the synthesized netlist of commit 6650713; run B's final netlist left 979 registers unmatched | signoff `--only rtl,equiv`, commit 6650713 (synthesis only); run B | open until a layout of that RTL is signed off |
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serve the design, its row in `signoff/pending` starts with `tool:` and a project check stands in. This is the case for functional IR, because signoff charges each fakeram its Liberty power (5.52 mW for the register file) and its `macro_mw` can only add, so the specification's lower macro figures cannot be set there; `make func-ir` measures the drop at those figures. Flat timing across a hierarchy does not apply, because the block is one level.
 
@@ -43,7 +43,7 @@ Weaknesses that are known and not yet answered:
 - Idle power rose from 14.96% (run A) to 16.59% (run B) of full load, with zero-delay activity and no glitch power, and the rise has not been analysed.
 - The standard cells of the band sit in its western two thirds, and the south-east of the core is empty, which lengthens the paths to the east ports.
 - The scripted timing ECO (`make flow-eco`) has not been run to completion.
-- The CAM's per-bank key copies are merged by synthesis into one register a port.
+- The CAM's per-bank key copies, now kept by synthesis, add 132 flops. At 54% the flow sizes a 259.632 x 259.740 um core from that netlist, and the die (69,699 um2) would exceed the 69,450 um2 goal (record *Register matching against the RTL*).
 - Icarus 13 refuses member selects on the engine's window array, so the four-state simulation runs on a rewritten copy of that one file.
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 
