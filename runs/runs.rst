@@ -132,3 +132,4 @@ Records:
 - First pass to GDS and the full sign-off
 - Second pass with the SRAMs timed in the flow
 - Idle power by unit and class
+- Register matching against the RTL

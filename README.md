@@ -31,7 +31,7 @@ RTL freeze is declared at commit 1572ac2. The RTL last changed in function at co
 | MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone, 11 of 11 | `+test=mbist` in signoff `gatesim`, run B; `make mbist-faults` on run B's final database with the models of commit bd34eca | pass |
 | No control output unknown after reset | every control output known | `make fourstate` on the RTL of commit ff88726 | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run B | pass |
-| Netlist equal to the RTL | equiv passes; rtl leaves 979 registers unmatched after Yosys's passes | signoff, run B | open |
+| Netlist equal to the RTL | rtl and equiv pass on the synthesized netlist of commit 6650713; run B's final netlist left 979 registers unmatched | signoff `--only rtl,equiv`, commit 6650713 (synthesis only); run B | open until a layout of that RTL is signed off |
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serve the design, its row in `signoff/pending` starts with `tool:` and a project check stands in. This is the case for functional IR, because signoff charges each fakeram its Liberty power (5.52 mW for the register file) and its `macro_mw` can only add, so the specification's lower macro figures cannot be set there; `make func-ir` measures the drop at those figures. Flat timing across a hierarchy does not apply, because the block is one level.
 
@@ -44,7 +44,7 @@ Weaknesses that are known and not yet answered:
 - Idle power rose from 14.96% (run A) to 16.59% (run B) of full load, with zero-delay activity and no glitch power. The record *Idle power by unit and class* traces the rise to the ungated root trees, which grew by 0.317 mW when the SRAM gates became tree sinks at the macros, and finds 574 registers clocked while idle, most of them in `u_reg_core`.
 - The standard cells of the band sit in its western two thirds, and the south-east of the core is empty, which lengthens the paths to the east ports.
 - The scripted timing ECO (`make flow-eco`) has not been run to completion.
-- The CAM's per-bank key copies are merged by synthesis into one register a port.
+- The CAM's per-bank key copies, now kept by synthesis, add 132 flops. At 54% the flow sizes a 259.632 x 259.740 um core from that netlist, and the die (69,699 um2) would exceed the 69,450 um2 goal (record *Register matching against the RTL*).
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - The window-array rewrite of commit ff88726 has not been through a layout yet. Its synthesized netlist against run B's final database leaves 4 registers undecided in signoff `equiv` (`u_update_engine.write_pool_word[0..3][38]`), where run B's own netlist passes. signoff `rtl` of that RTL against run B's final database gives what run B gave (978 registers unmatched against 979, and the same 3 retire-list inputs undecided), and a Yosys proof (equiv_simple and equiv_induct, with the branch clock gate taken as transparent) finds the old and the new update engine equal at all 2,395 points.
 
