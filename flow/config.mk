@@ -42,6 +42,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # Floorplan
 export TARGET_UTILIZATION = 54
+# The outline frozen at RTL freeze: 960 rows of 0.27 um and 4,800 sites of 0.054 um, set by the macro row
+export CORE_SIDE = 259.2
 # Eight rows between die and core, room for the pins to enter the channels.
 export CORE_MARGIN = 2.16
 export BUMP_PITCH = 50

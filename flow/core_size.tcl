@@ -48,9 +48,15 @@ set side [expr {sqrt(($cell_area + $scan_area + $macro_area) / $target)}]
 set tap_area [expr {($side / $row_height) * ($side / 25.0 + 2) * [master_area $::env(TAP_CELL_NAME)]}]
 set side [expr {sqrt(($cell_area + $scan_area + $tap_area + $macro_area) / $target)}]
 
-# Snap the core to whole rows and sites
+# Snap the core to whole rows and sites, or take the outline frozen at RTL freeze
 set height [expr {ceil($side / $row_height) * $row_height}]
 set width [expr {ceil($side / $site_width) * $site_width}]
+if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) ne ""} {
+    puts [format "core_size: %.3f um sized at %s%% utilization, held at the frozen %.3f um" $side \
+        $::env(TARGET_UTILIZATION) $::env(CORE_SIDE)]
+    set height $::env(CORE_SIDE)
+    set width $::env(CORE_SIDE)
+}
 set margin $::env(CORE_MARGIN)
 set core_right [expr {$margin + $width}]
 set core_top [expr {$margin + $height}]
@@ -60,4 +66,5 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 
 puts [format "core_size: cells %.1f um2, scan %.1f um2, taps %.1f um2, macros %.1f um2, %d flops" \
     $cell_area $scan_area $tap_area $macro_area $flop_count]
-puts [format "core_size: %.3f by %.3f um at %s%% utilization" $width $height $::env(TARGET_UTILIZATION)]
+puts [format "core_size: %.3f by %.3f um, %.2f%% utilization at sizing" $width $height \
+    [expr {100.0 * ($cell_area + $scan_area + $tap_area + $macro_area) / ($width * $height)}]]

@@ -38,11 +38,14 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 puts "eco_repair: [file tail $::env(ECO_SDC)] on [file tail $::env(ECO_INPUT)]"
 foreach corner {slow fast} {
-    puts "eco_repair: before, $corner corner"
+    puts "eco_repair: $::env(ECO_REPAIR) [file rootname [file tail $::env(ECO_SDC)]] $corner"
     report_worst_slack -max -corner $corner
     report_worst_slack -min -corner $corner
 }
 report_check_types -max_slew -max_capacitance -violators
+if {$::env(ECO_REPAIR) eq "none"} {
+    exit
+}
 
 # Lock the placed cells, so that only new and resized cells move
 remove_fillers

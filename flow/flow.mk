@@ -96,6 +96,12 @@ flow-eco: flow-final
 	cp $(FLOW_RESULTS)/bump_sources.toml $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO)/
 	ln -sf ../base/1_2_yosys.v $(FLOW_ECO)/1_2_yosys.v
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	@echo "flow: timing of the repaired design in each mode, with its extracted wires"
+	for mode in func shift; do \
+		$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_3_eco_$$mode $(FLOW_ECO_OPTIONS) \
+			ECO_INPUT=$(FLOW_ECO)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc ECO_REPAIR=none \
+			ECO_ROUTE=0 ECO_OUTPUT=$(FLOW_ECO)/report_$$mode.odb || exit 1; \
+	done
 
 $(FLOW_RESULTS)/synth.checked: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONSTRAINTS)
 	$(ORFS) synth-report
