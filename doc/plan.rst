@@ -214,9 +214,248 @@ Each root is a ``cunner_clock_mux`` on the south edge beside its shift clock pin
    * - 0, own root
      - register front end
 
-In ``func`` the four group trees are balanced to one latency, because functional paths cross groups and the registers on the north and west port paths must clock within 50 ps (5% of the period) of their mean. Each macro's clock gate is an ICGx4 placed at the macro, and the tree builder takes it as a sink of its group's register tree, so the macro clocks one gate delay after the flops around it. Hanging the gates on the tree after it was built clocked the macros 140 to 210 ps late, because the ungated branches lie far from the north edge (run record *First pass to GDS and the full sign-off*). Clock wires are estimated on M5, which gives an insertion delay of about 300 ps (estimate).
+In ``func`` the four group trees are balanced to one latency, because functional paths cross groups and the registers on the north and west port paths must clock within 50 ps (5% of the period) of their mean. Each macro's clock gate (one for each clock pin of the register file) is an ICGx4 placed at the macro, and the tree builder takes it as a sink of its group's register tree, so the macro clocks one gate delay after the flops around it. Hanging the gates on the tree after it was built clocked the macros 140 to 210 ps late, because the ungated branches lie far from the north edge (run record *First pass to GDS and the full sign-off*). Clock wires are estimated on M5, which gives an insertion delay of about 300 ps (estimate).
 
 The ``clk_reg`` and ``clk_core`` crossing is a four-phase request and acknowledge with two-flop synchronizers (``cunner_sync``) and held address, data and read data. It is bounded by ``set_max_delay`` of 1.0 ns with no hold check.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+A macro is clocked only in a cycle in which it is accessed. The wrapper's gate takes as its enable the net that drives the macro's chip enable, ``chip_enable && !scan_mode``, where ``chip_enable`` is the output of the macro's MBIST slice. A functional read or write and every March operation therefore open the gate, and nothing else does. The gate's test enable stays tied low, so in shift mode the gate is closed by ``scan_mode`` and the macro clock stays low. The chip enable pin stays connected, so the macro's own setup check and its model do not change.
+
+The register file gets one gate for each clock pin. The ``rclk`` gate is enabled by ``read_enable && !scan_mode`` and the ``wclk`` gate by ``write_enable && !scan_mode``. The Liberty charges every rising edge at each pin, and the engine's reads and the front end's writes fall in different cycles, so a shared gate would charge both pins for every access. Both gates are ICGx4 cells placed together at the macro as sinks of the group 0 tree. A skew of a few ps between the two pins cannot change a result, because the engine reads a slot at least one edge after the edge that writes it (its copy of ``batch_count`` is one edge late) and March performs one operation a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Macro clock
+     - Functional enable
+     - Launched by
+   * - Index copy p
+     - ``input_read || index_issue``
+     - Port p: stage 0 ``input_valid`` and ``input_force`` (root), index queue count, read pointer and pool-before counts (branch gate)
+   * - Pool copy p
+     - ``stage3_pool_read || pool_issue``
+     - Port p: ``stage3_pool_read`` and ``pool_count`` (branch gate)
+   * - Free list
+     - ``free_flush || free_read``
+     - Allocator: ``drain_record_valid``, ``drain_record_lost``, ``gather_fill``, both free-list pointers, ``free_read_pending``, ``read_left``
+   * - Retire list
+     - ``hold_valid || drain_read``
+     - Allocator: ``hold_valid``, ``drain_busy``, ``drain_wait``, ``retire_read_pointer``, ``retire_mark``
+   * - Register file ``wclk``
+     - ``buffer_write``
+     - Update front end: ``accept_valid``
+   * - Register file ``rclk``
+     - ``buffer_read`` (the engine's fetch)
+     - Update engine: ``sweep_active``, ``commit_pulse``, ``fetch_pending``, ``fetch_slot``, ``batch_known``, ``window_count``
+
+While MBIST holds a macro, its enable is the slice's ``operation_valid`` register (with the operation's write flag for the two register file pins). Every enable is a register term behind one or two gate levels, the slice's multiplexer and the AND with ``scan_mode``, and none depends on a port input. Each access already falls in a cycle in which the owning unit's gate is open, because the same registers are terms of that gate's enable.
+
+The enable is now checked at the gate's latch instead of at the chip enable pin. The gate's CLK pin is a sink of the group tree and can sit up to one ICGx4 delay ahead of the registers that launch the enable. The setup and delay below are the platform Liberty's for ICGx4 at SS.
+
+============================================================= =========
+Memory gate enable at 1.0 GHz                                 ps
+============================================================= =========
+Period                                                        1000
+Setup uncertainty                                             -30
+ICGx4 enable setup at SS                                      -55
+5% late derate on the data path                               -45
+5% on the uncommon clock path and residual skew (estimate)    -45
+Gate clocked ahead of the launching registers                 -40
+Left for clock-to-output, logic and wire                      785
+============================================================= =========
+
+This is 80 ps less than the chip enable has today. The macro pin sees its edge one gate delay after the gate's CLK, and the table allows for one more gate delay between the gate and the launching registers. The longest enable is a pool copy's, which travels about 120 um up the channel with the pointer (260 ps, the need of lookup stage 4). The index copy's enable starts at stage 0 beside the macro's control pins. Hold at the gate is no harder than the hold at the chip enable pin today.
+
+The macro model acts only on a rising clock edge. While the gate is closed the array and ``rd_out`` keep their values, so read data stays that of the macro's last read until its next read, as in a cycle with the chip enable low today. Every consumer samples read data only under the flag of its own read: lookup stages 2 and 5, the engine's read response, the allocator's pick and drain registers, and the slice's compare one cycle after its read. The platform's Verilog model, which returns X at an edge with the chip enable low, no longer gets such an edge in ``func``.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+Every unit except table control already has a branch gate whose enable is built from registers. A unit therefore stops one cycle after its last work, and idle power is set by what stays on the roots. In run B's synthesized netlist (RTL of commit 1572ac2), 572 of the 6,677 flops sit on a root. More than half of them are in the register core, whose 17 counters are clocked at 1 GHz. The change moves the register core and the allocator behind their gates, which leaves 204 flops (3.1%) on the roots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 10 26 16
+
+   * - Unit
+     - On the root today
+     - Gated today
+     - Idle when
+     - Root flops planned
+   * - Lookup port p (x4)
+     - 14: ``input_valid``, ``input_force``, ``input_offset``, ``request_seen``
+     - 436
+     - No lookup in stages 0 to 8, no engine request seen, both queues empty
+     - 14
+   * - CAM bank k (x4)
+     - none
+     - 512
+     - No insert, release, flag set or clear in the bank
+     - none
+   * - CAM search registers, each root
+     - 12: the port's key copy and ``pending``
+     - none
+     - Never, they belong to stages 0 and 1
+     - 12
+   * - Update front end
+     - 66: ``ready_register``, ``input_valid``, ``input_command``
+     - 167
+     - Input, skid and check registers empty, no commit waiting, no reject held
+     - 66
+   * - Update engine
+     - none
+     - 1,610
+     - No command to fetch, window, write buffer and order list empty, no reject, commit or status waiting, sweep over
+     - none
+   * - Allocator
+     - 70: pick and output registers (30), the four counts and the lost flags (40)
+     - 234
+     - Pick and output registers full or no record left, no retire, drain or free-list read, no lost record
+     - none
+   * - Table control
+     - 13: state, timer and its six outputs
+     - none
+     - State ``IDLE``
+     - 13
+   * - MBIST controller
+     - none
+     - 20
+     - Outside a test
+     - none
+   * - MBIST slices (11)
+     - none
+     - 14 to 18 each
+     - Outside a test with no compare due
+     - none
+   * - Register front end (``clk_reg``)
+     - 5: acknowledge synchronizer, ``request_input``, ``core_request``, ``reg_acknowledge``
+     - 57
+     - No access being accepted or captured
+     - 5
+   * - Register core
+     - 301: request synchronizer (2), ``core_acknowledge``, ``mbist_start``, ECC arm (11), 17 counters (272), sweep tracking (2), MBIST status (12)
+     - 37
+     - No access, counted event, armed injection, or MBIST or sweep status change
+     - 3
+   * - Reset synchronizers
+     - 10 core, 3 register
+     - none
+     - Never
+     - 13
+
+Table control keeps its 13 flops on the root, because a gate and its enable would cost about as many cells as they stop.
+
+The register core keeps only the request synchronizer and ``core_acknowledge`` on the root. Its gate's enable becomes the OR of the terms below, each a ``clk_core`` register or a term built only from such registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Enable term
+     - Registers it serves
+   * - ``rst``
+     - Every register, one edge under reset
+   * - ``perform``
+     - Control, label base, ECC arm, counter clears and the read holding register, as today
+   * - ``mbist_start``
+     - Clearing the start pulse and the MBIST status
+   * - ``inject_arm != 0``
+     - Clearing an armed injection when a port or the allocator reports it done
+   * - ``lost_event``, ``corrected_event``, ``uncorrectable_event``, ``status_valid``
+     - Counter increments. Every status opens the gate, and the code is decoded only on the D side
+   * - ``mbist_done``, ``table_reset``, ``sweep_busy``, ``sweep_seen && !init_done``
+     - MBIST result, ``INIT_DONE`` and its tracking
+
+The ports' event flags come from their output registers at the north edge, about 400 um from the register core in the west band, so they are the longest new enable terms. If they miss, the register core registers them once on the root first. A count then lands one cycle later, which the interface allows.
+
+The allocator's pick, output and count registers move behind its gate, with four terms added to its enable: ``lost_event || lost_pending != 0``, ``pick_valid && !out_valid``, a new engine output ``decide_ready`` (the window head has its read, built from engine registers and true whenever ``pop`` can be), and a new register ``pick_bad`` that holds the uncorrectable flag of the record loaded into the pick register. The engine's ``pop`` itself must not be used. It is a decision over the valid count, the head's word and ``pop_valid``, which is too deep for a gate clocked ahead of the engine.
+
+Wake-up
+~~~~~~~
+
+The first stage that samples a port stays on the root, and the unit's gate opens on that stage's registered state. A lookup sampled at edge t sets ``input_valid``, which opens the port's gate and, through ``input_read``, the index copy's gate before edge t + 1. The index read, the CAM's ``pending`` register and every later stage then run at their usual edges, and the result leaves at t + 8. A command transferred at edge t sets the front end's ``input_valid``, which opens its gate for the check at edge t + 1. ``accept_valid`` then opens the CAM bank's gate and the register file's ``wclk`` gate for edge t + 2, and the new ``batch_count`` opens the engine's gate for edge t + 2, which is when an engine on a free clock would take it. Neither path loses a cycle.
+
+The lookup port's ``request_seen`` is the only wake-up that costs a cycle. An engine request to a port whose gate is closed sees ``index_request_ready`` low for one cycle. At full lookup load the ports' gates never close, so the 10 cycles a command derived under Update engine throughput are unchanged. At lower load the ports have free cycles to spare, and the one wake-up cycle per idle period falls in them.
+
+A branch gate sits high in its group's tree, so its enable has much less time than a register. Run B's clock tree report gives the skew from a late register to a port's gate:
+
+::
+
+    723.87 source latency u_core_reset_sync.g_copy[3].u_reset/CLK ^
+   -344.69 target latency g_port[3].u_lookup_port.u_clock_gate.u_icg/CLK ^
+    378.86 setup skew
+
+That leaves about 1000 - 379 - 55 - 45 = 520 ps from the clock of the latest launching register. A ``lookup_valid`` reaches its pin 450 ps after the mean clock at the port registers, which are among the latest sinks. With about 100 ps of input buffer and wire and 60 ps of OR in front of the gate, it would arrive about 90 ps late, and ``update_valid`` (550 ps) about 190 ps late. No port input may therefore enter a gate enable, and no unit is woken by one. This already holds for every gate in the RTL, and a timing report of paths from the inputs to the ``ENA`` pins must stay empty.
+
+The longest enable term today is the CAM banks'. A port's ``index_write_done`` with its mark depends on the port's stage 0 and queue head and travels up to 290 um to the CAM, so it is the path to watch against the 520 ps. If it misses, a bank's enable takes a registered superset instead, a marked write at the head of any port's index queue.
+
+Cases for gating
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Behaviour
+   * - Lookup or command in the cycle after a long idle period
+     - As under Wake-up. The stage-0 and input registers are on the root, and every gate opens on their registered state.
+   * - Gate enable from a late port input
+     - Not allowed, as derived under Wake-up.
+   * - MBIST with lookups running
+     - Forced-miss lookups pass through the ports with their gates open and return at latency 8. Each memory gate follows its slice's ``operation_valid``, so every March operation clocks its macro. The three smaller macros are not clocked for addresses past their depth. The slice compares one cycle after its read, and the stopped clock holds the data for it.
+   * - Shift
+     - ``scan_enable`` opens every branch gate through ``test_enable``. The memory gates keep ``test_enable`` low, ``scan_mode`` closes them and holds the chip enables off. The shift constraints hold ``scan_mode`` at 1, so no clock passes a memory gate in shift, as today. The flops that move behind gates change the group sizes, which scan insertion balances again to within 16 flops.
+   * - ``rst_core_n`` alone
+     - ``rst`` is a term of every unit gate, so one edge under reset clears every unit. ``table_reset`` must be a term of every unit that clears on it (front end, engine, allocator and the register core). The memory gates need no reset term. The read holding register keeps its value, because it loads only on a read performed outside reset, and ``core_acknowledge`` stays on the root, so the crossing behaves as under Resets.
+   * - ``rst_reg_n`` alone
+     - Only the register front end is reset. ``core_acknowledge`` falls on the root when the synchronized request falls, and the register core's gate takes no part.
+   * - Register crossing
+     - The held address, data and write flag from ``clk_reg`` may only reach D pins. A gate enable uses the crossing only through ``perform``, which comes from the synchronizer's output. The crossing's ``set_max_delay`` ignores clock latency, so it does not bound a path to a gate that is clocked 380 ps ahead of the registers.
+
+Bench checks for gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench adds a run ``+test=gating`` and a memory monitor that is bound to each macro model, so that it works on the RTL and on the final netlist. In ``func`` the monitor fails when a macro clock pin rises while its chip enable (read or write enable for the register file) is low, and when a chip enable is high at a rising edge of ``clk_core`` but the macro clock does not rise in that cycle. At the end it reports the accesses and edges of each macro. The run covers the following:
+
+* Lookups on every port after idle gaps of 0 to 20 cycles and of 1,000 cycles, alternating labels whose entries differ, so that a skipped read shows as the previous entry. Every result is checked at latency 8 (``FIGURE lookup_latency``).
+* Single commands after the same gaps, each with its status, and a commit whose drain moves records through the retire and free lists.
+* MBIST with lookups on all four ports, with no fail bit and every March operation seen at its macro.
+* A core reset alone while the units are stopped and during MBIST, and a register reset alone during a register read.
+* An idle window in which no macro clock rises once the drain has ended.
+
+``+test=workload`` runs again with the ports at 0 and at 1 lookup in 8 cycles, and ``FIGURE cycles_per_command`` must stay within 16 in each. The scan shift simulation on the final netlist must see no macro clock edge.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The figures below are run B's. The expected changes are estimates until ``make idle-power``, ``make func-ir`` and signoff run on a build with the gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Run B
+     - Expected
+   * - Idle macro power, platform Liberty (``make idle-power``)
+     - 33.70 mW
+     - About 1.4 mW, the leakage of 11 macros at 0.13 mW
+   * - Full-load macro power, platform Liberty
+     - 33.74 mW
+     - Lower by the cycles in which each macro is not accessed. The index copies are accessed in nearly every cycle at full load, so most of the fall is at the pool copies, the free and retire lists and the register file
+   * - Idle standard-cell share
+     - 16.59% (3.06 of 18.45 mW)
+     - Lower, from the 368 flops that leave the roots and the 11 ICGx4 outputs, which switch every cycle today. At the same full-load power, 15% needs idle cell power at 2.77 mW
+   * - signoff ``ir``, Liberty macro power
+     - 3.0% VDD, 4.8% VSS
+     - Lower at the register file, if signoff takes the simulated activity of the gated macro clocks
+   * - ``make func-ir`` and ``make shift-ir``
+     - 1.857% and 0.538%
+     - Unchanged, because both use the required macro figures
 
 Scan
 ~~~~
@@ -381,7 +620,7 @@ The update stream has the larger outside budget because the DMA sits mid-die. In
 Power and threshold targets
 ---------------------------
 
-Standard-cell power with the clock running and no traffic must be at most 15% of full load. Branch gates stop each port, CAM bank, the engine, the allocator and MBIST, so an idle slice clocks only the roots, the trunks down to the branch gates, the lookup and update input registers and the register front end at 100 MHz. That is about 2% of the flops (estimate), and the rest of idle power is leakage and the trunks. The figure is measured on the final netlist by ``make idle-power``, with the activity of the project's own idle and full-load runs of that netlist (no traffic, against all four ports at 7 lookups in 8 cycles with bulk install and commits). Unassigned slices idle for the life of the line card, so this bar is met by branch gates, not by leaf gating alone.
+Standard-cell power with the clock running and no traffic must be at most 15% of full load. Branch gates stop each port, CAM bank, the engine, the allocator, MBIST and the register core, so an idle slice clocks only the roots, the trunks down to the gates and the registers kept on the roots (listed under Unit clock gates). The rest of idle power is leakage and the trunks. The figure is measured on the final netlist by ``make idle-power``, with the activity of the project's own idle and full-load runs of that netlist (no traffic, against all four ports at 7 lookups in 8 cycles with bulk install and commits). Unassigned slices idle for the life of the line card, so this bar is met by branch gates, not by leaf gating alone.
 
 SLVT cells must be at most 35% of all cells, for the line card's leakage budget. Synthesis may use LVT, RVT and SLVT with LVT named first, so flops and clock buffers are LVT. A comparable ASAP7 netlist mapped this way had 16% SLVT (sign-off tool notes, *closing*, section asap7 at 20,000 cells and more), which leaves room for repair. If the share is exceeded, cells with positive slack are swapped back to LVT. The share is counted on the final netlist.
 
