@@ -11,23 +11,37 @@ module cunner_regfile_128x64 (
   input  logic [63:0] write_data
 );
 
-  logic macro_clock;
+  logic read_macro_enable;
+  logic write_macro_enable;
+  logic read_clock;
+  logic write_clock;
 
-  // stop the macro clock in scan mode
-  cunner_clock_gate u_clock_gate (
+  // One gate for each clock pin, because the Liberty charges every edge at
+  // each pin and reads and writes fall in different cycles.
+  assign read_macro_enable = read_enable && !scan_mode;
+  assign write_macro_enable = write_enable && !scan_mode;
+
+  cunner_clock_gate u_read_clock_gate (
     .clock(clock),
-    .enable(!scan_mode),
+    .enable(read_macro_enable),
     .test_enable(1'b0),
-    .gated_clock(macro_clock)
+    .gated_clock(read_clock)
+  );
+
+  cunner_clock_gate u_write_clock_gate (
+    .clock(clock),
+    .enable(write_macro_enable),
+    .test_enable(1'b0),
+    .gated_clock(write_clock)
   );
 
   fakeregfile_128x64 u_macro (
-    .rclk(macro_clock),
-    .ren_in(read_enable && !scan_mode),
+    .rclk(read_clock),
+    .ren_in(read_macro_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(macro_clock),
-    .wen_in(write_enable && !scan_mode),
+    .wclk(write_clock),
+    .wen_in(write_macro_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),
     .wmask_in({64{1'b1}})

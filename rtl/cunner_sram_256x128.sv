@@ -10,19 +10,23 @@ module cunner_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic macro_enable;
   logic macro_clock;
 
-  // stop the macro clock in scan mode
+  // Clock the macro only in a cycle that accesses it. The test enable stays
+  // low, so scan_mode keeps the macro clock stopped in shift.
+  assign macro_enable = chip_enable && !scan_mode;
+
   cunner_clock_gate u_clock_gate (
     .clock(clock),
-    .enable(!scan_mode),
+    .enable(macro_enable),
     .test_enable(1'b0),
     .gated_clock(macro_clock)
   );
 
   fakeram_256x128 u_macro (
     .clk(macro_clock),
-    .ce_in(chip_enable && !scan_mode),
+    .ce_in(macro_enable),
     .we_in(write_enable),
     .addr_in(address),
     .wd_in(write_data),
