@@ -9,6 +9,7 @@ module cunner_allocator
   input  logic table_reset,
 
   input  logic pop,
+  input  logic decide_ready,
   output logic pop_valid,
   output logic [POINTER_W-1:0] pop_pointer,
   output logic draining,
@@ -59,10 +60,11 @@ module cunner_allocator
   logic gated_clock;
   logic clock_enable;
 
-  // pick and output registers, root clock
+  // pick and output registers
   logic out_valid;
   logic [POINTER_W-1:0] out_pointer;
   logic pick_valid;
+  logic pick_new;
   logic pick_fresh;
   logic [FREE_RECORD_W-1:0] pick_record;
   logic [FREE_CHECK_W-1:0] pick_syndrome;
@@ -132,7 +134,12 @@ module cunner_allocator
     || free_inject_used
     || retire_inject_used
     || (free_words && !free_read_pending && (read_left == '0))
-    || (!pick_valid && (fresh_left || (read_left != '0) || free_words || (gather_fill != '0)));
+    || (!pick_valid && (fresh_left || (read_left != '0) || free_words || (gather_fill != '0)))
+    || (pick_valid && !out_valid)
+    || pick_new
+    || decide_ready
+    || lost_event
+    || (lost_pending != '0);
 
   cunner_clock_gate u_clock_gate (
     .clock(clock),
@@ -260,7 +267,17 @@ module cunner_allocator
   assign pick_drop = pick_valid && !pick_fresh && pick_uncorrectable;
   assign pick_move = pick_valid && !pick_drop && (!out_valid || pop);
 
-  always_ff @(posedge clock) begin
+  // Keep the gate open for the cycle after each load, in which an
+  // uncorrectable record is dropped.
+  always_ff @(posedge gated_clock) begin
+    if (rst || table_reset) begin
+      pick_new <= 1'b0;
+    end else begin
+      pick_new <= take_fresh || take_read || take_gather;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
     if (rst || table_reset) begin
       pick_valid <= 1'b0;
       pick_fresh <= 1'b0;
@@ -416,7 +433,7 @@ module cunner_allocator
 
   assign lost_total = 3'(lost_pending) + 3'(pick_drop) + 3'(drain_record_valid && drain_record_lost);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (rst || table_reset) begin
       free_count <= 12'(LABELS);
       reserved_count <= '0;

@@ -208,6 +208,7 @@ module cunner_ilm
   logic release_valid;
   logic [SLOT_W-1:0] release_slot;
   logic pop;
+  logic decide_ready;
   logic pop_valid;
   logic [POINTER_W-1:0] pop_pointer;
   logic draining;
@@ -530,6 +531,7 @@ module cunner_ilm
     .pool_request_word        (pool_request_word),
     .pool_request_ready       (pool_request_ready),
     .pop                      (pop),
+    .decide_ready             (decide_ready),
     .pop_valid                (pop_valid),
     .pop_pointer              (pop_pointer),
     .draining                 (draining),
@@ -558,6 +560,7 @@ module cunner_ilm
     .rst                 (rst[RESET_ALLOCATOR]),
     .table_reset         (table_reset),
     .pop                 (pop),
+    .decide_ready        (decide_ready),
     .pop_valid           (pop_valid),
     .pop_pointer         (pop_pointer),
     .draining            (draining),

@@ -76,6 +76,7 @@ module cunner_reg_core
   logic perform;
   logic write_access;
   logic read_access;
+  logic clock_enable;
   logic gated_clock;
 
   logic [9:0] inject_arm;
@@ -108,10 +109,25 @@ module cunner_reg_core
     core_acknowledge <= request_sync && (core_acknowledge || perform);
   end
 
-  // branch gate for the written registers
+  // Open the branch gate for an access and for every event that changes a
+  // register. MBIST_STATUS.REFUSED needs no term, because it is read straight
+  // from table control.
+  assign clock_enable = rst
+    || perform
+    || mbist_start
+    || (inject_arm != '0)
+    || lost_event
+    || (corrected_event != '0)
+    || (uncorrectable_event != '0)
+    || status_valid
+    || mbist_done
+    || table_reset
+    || sweep_busy
+    || (sweep_seen && !init_done);
+
   cunner_clock_gate u_clock_gate (
     .clock       (clock),
-    .enable      (perform || rst),
+    .enable      (clock_enable),
     .test_enable (test_enable),
     .gated_clock (gated_clock)
   );
@@ -140,7 +156,7 @@ module cunner_reg_core
   end
 
   // pulse the MBIST start
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (rst) begin
       mbist_start <= 1'b0;
     end else begin
@@ -149,7 +165,7 @@ module cunner_reg_core
   end
 
   // arm and clear ECC injections
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (rst) begin
       inject_arm <= '0;
       inject_double <= 1'b0;
@@ -188,7 +204,7 @@ module cunner_reg_core
   end
 
   // saturating counters, cleared by a write
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     for (int index = 0; index < COUNTERS; index++) begin
       if (rst || count_clear[index]) begin
         counter[index] <= '0;
@@ -199,7 +215,7 @@ module cunner_reg_core
   end
 
   // track the init sweep
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (rst || table_reset) begin
       sweep_seen <= 1'b0;
       init_done <= 1'b0;
@@ -214,7 +230,7 @@ module cunner_reg_core
   end
 
   // load the MBIST result
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (rst || mbist_start) begin
       mbist_status_done <= 1'b0;
       mbist_status_fail <= '0;

@@ -38,6 +38,7 @@ module cunner_update_engine
   input  logic [PORTS-1:0] pool_request_ready,
 
   output logic pop,
+  output logic decide_ready,
   input  logic pop_valid,
   input  logic [POINTER_W-1:0] pop_pointer,
   input  logic draining,
@@ -274,6 +275,10 @@ module cunner_update_engine
   assign head_word = index_word_t'(window_word[window_head]);
   assign head_ecc = window_ecc[window_head];
   assign head_ready = (window_count != '0) && (window_state[window_head] == READ_DONE);
+
+  // A pop can only happen while the head has its read. The allocator's gate
+  // takes this flag, because pop itself is too deep for a gate enable.
+  assign decide_ready = head_ready;
 
   always_comb begin
     decide_code = STATUS_DONE;
