@@ -214,7 +214,45 @@ Each root is a ``cunner_clock_mux`` on the south edge beside its shift clock pin
    * - 0, own root
      - register front end
 
-In ``func`` the four group trees are balanced to one latency, because functional paths cross groups and the registers on the north and west port paths must clock within 50 ps (5% of the period) of their mean. Each macro's clock gate (one for each clock pin of the register file) is an ICGx4 placed at the macro, and the tree builder takes it as a sink of its group's register tree, so the macro clocks one gate delay after the flops around it. Hanging the gates on the tree after it was built clocked the macros 140 to 210 ps late, because the ungated branches lie far from the north edge (run record *First pass to GDS and the full sign-off*). Clock wires are estimated on M5, which gives an insertion delay of about 300 ps (estimate).
+In ``func`` the four group trees are balanced to one latency, because functional paths cross groups and the registers on the north and west port paths must clock within 50 ps (5% of the period) of their mean. Each macro's clock gate (one for each clock pin of the register file) is an ICGx4, and the tree builder takes it as a sink of its group's register tree, so the macro clocks one gate delay after the flops around it. Hanging the gates on the tree after it was built clocked the macros 140 to 210 ps late, because the ungated branches lie far from the north edge (run record *First pass to GDS and the full sign-off*).
+
+Clock tree design
+~~~~~~~~~~~~~~~~~
+
+The trees are built by the flow's tree builder from the root muxes down and then adjusted by script. The targets are the specification's: a clock slew of at most 60 ps at TT on every clock pin, and the port registers of ``clk_core`` within 50 ps of their mean arrival at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+     - Reason
+   * - Buffers
+     - BUFx12, BUFx8 and BUFx4 (LVT)
+     - LVT is named first, so the tree is LVT
+   * - Leaf clusters
+     - at most 16 sinks within 20 um
+     - keeps each leaf buffer beside its sinks
+   * - Clock wires
+     - estimated on M5, routed on M4 to M7
+     - the estimate then matches the routed wire (M5 has 19 ohm/um against the platform's 51)
+   * - Root muxes
+     - upsized one drive step before the build (AO21x2, AND2x4)
+     - each mux drives a whole group tree
+   * - Memory gates
+     - ICGx4, placed 3 um outside the macro beside its clock pin
+     - the gated net is then a few microns long
+   * - Leaf slew
+     - any clock pin above 55 ps at SS after the build has its far sinks split onto a BUFx8 at their centre, up to three passes
+     - a slew set by a long leaf wire is about the same at every corner, so the SS figure bounds the TT one
+   * - Group balance
+     - the mean arrival at the port registers of each group root is measured at SS after the build, and a BUFx8 is added at each early root until it is within 10 ps of the latest
+     - the builder balances one root at a time, and run B's groups differed by 84 ps at SS
+   * - Shift balance
+     - the register root is matched to group 0's root in shift, in the shift session after the tree
+     - both take ``shift_clk0`` in shift, and run B clocked the register tree 150 ps early, which failed hold by 97 ps on 329 paths into the register core
+
+The builder balances the registers on a group root against its gates (the unit gates and the memory gates), which sit one gate and a subtree deeper, so the ungated registers get a chain of delay buffers. This sets the insertion delay at about 700 ps at SS (estimate after the tree, run C). Every picosecond of it that two registers do not share costs 5% OCV, so the group balance adds buffers only at the roots, where every register of the group shares them. The scripts are ``flow/cts_before.tcl``, ``flow/clock_slew.tcl``, ``flow/clock_balance.tcl``, ``flow/cts_after.tcl`` and ``flow/shift_hold.tcl``, and they find the roots, gates and port registers by query.
 
 The ``clk_reg`` and ``clk_core`` crossing is a four-phase request and acknowledge with two-flop synchronizers (``cunner_sync``) and held address, data and read data. It is bounded by ``set_max_delay`` of 1.0 ns with no hold check.
 
