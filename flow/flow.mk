@@ -24,7 +24,7 @@ ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 .PHONY: flow-liberty flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco early \
 	floorplan-check floorplan-check-cases flow-clean
 
-flow-synth:
+flow-synth: flow-liberty
 	@echo "flow: synthesis into $(FLOW_BUILD)"
 	$(ORFS) synth
 	$(FLOW_SELF) $(FLOW_RESULTS)/synth.checked
@@ -45,7 +45,7 @@ $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 
 flow-liberty: $(addprefix $(FLOW_LIBERTY)/,$(FLOW_GATE_LIBRARIES))
 
-flow-floorplan: flow-synth flow-liberty
+flow-floorplan: flow-synth
 	@echo "flow: floorplan, macros, taps and power grid"
 	$(ORFS) floorplan
 
