@@ -643,6 +643,18 @@ module cunner_ilm_tb;
 
   // register accesses
 
+  // Withdraw the request, let the acknowledge fall and free the port.
+  task automatic reg_withdraw();
+    int waited = 0;
+    #1;
+    reg_request = 0;
+    while (reg_acknowledge && waited < 4) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    reg_lock = 0;
+  endtask
+
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit acknowledged);
     int waited;
@@ -674,15 +686,7 @@ module cunner_ilm_tb;
       fail("Register port", $sformatf("no acknowledge for the %s of %03h within %0d clk_reg cycles",
                                       write ? "write" : "read", address, REG_TIMEOUT));
 
-    // withdraw and let the acknowledge fall
-    #1;
-    reg_request = 0;
-    waited = 0;
-    while (reg_acknowledge && waited < 4) begin
-      @(negedge clk_reg);
-      waited++;
-    end
-    reg_lock = 0;
+    reg_withdraw();
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -1612,6 +1616,8 @@ module cunner_ilm_tb;
     wait_core_cycles(2500);
     stop_generator(1);
     settle_and_check();
+    mbist_during_drain();
+    mbist_keeps_injection();
   endtask
 
   task automatic test_limits();
@@ -1783,6 +1789,10 @@ module cunner_ilm_tb;
     progress("300 empty commits");
     for (int i = 0; i < 300; i++) queue_commit();
     wait_commands();
+    settle_and_check();
+    progress($sformatf("closest COMMITTED statuses %0d cycles apart", committed_spacing_min));
+    held_acknowledge();
+    front_end_rate();
     settle_and_check();
 
     // mix batches with frequent commits
@@ -1993,6 +2003,180 @@ module cunner_ilm_tb;
         stop_generator(1);
       end
     end
+    settle_and_check();
+  endtask
+
+  // held register acknowledge
+
+  // Hold the request for some cycles after the acknowledge. The acknowledge
+  // must stay high with steady data until the request falls, then fall within 2 cycles.
+  task automatic reg_read_held(input logic [11:0] address, input int hold_cycles, output logic [31:0] data);
+    int waited;
+    while (reg_lock) @(negedge clk_reg);
+    reg_lock = 1;
+
+    // raise the request between edges
+    @(negedge clk_reg);
+    #1;
+    reg_write = 0;
+    reg_address = address;
+    reg_write_data = '0;
+    reg_request = 1;
+
+    // wait for the acknowledge
+    waited = 0;
+    while (!reg_acknowledge && waited < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    data = reg_read_data;
+    if (!reg_acknowledge)
+      fail("Register port", $sformatf("no acknowledge for the held read of %03h within %0d clk_reg cycles",
+                                      address, REG_TIMEOUT));
+
+    // keep the request high and watch the acknowledge
+    for (int held = 1; held <= hold_cycles && reg_acknowledge; held++) begin
+      @(negedge clk_reg);
+      if (!reg_acknowledge)
+        fail("Register port", $sformatf("reg_acknowledge fell %0d clk_reg cycles into a held request for %03h",
+                                        held, address));
+      else if (reg_read_data != data)
+        fail("Register port", $sformatf("reg_read_data changed from %08h to %08h during a held request",
+                                        data, reg_read_data));
+    end
+
+    reg_withdraw();
+  endtask
+
+  task automatic held_acknowledge();
+    logic [31:0] data;
+    progress("register reads held past the acknowledge");
+    for (int hold = 1; hold <= 6; hold++) begin
+      reg_read_held(LABEL_BASE, hold, data);
+      if (data != {12'b0, base_now, 11'b0})
+        fail("Register port", $sformatf("held read of LABEL_BASE returned %08h, expected %08h", data,
+                                        {12'b0, base_now, 11'b0}));
+    end
+    reg_read_held(VALID_COUNT, 12, data);
+    if (data != model.pending_valid)
+      fail("Register port", $sformatf("held read of VALID_COUNT returned %0d, expected %0d", data,
+                                      model.pending_valid));
+  endtask
+
+  // update stream rate
+
+  bit     rate_watch = 0;
+  int     rate_transfers = 0;
+  int     rate_stalls = 0;
+  longint rate_first_stall = -1;
+
+  // Count offered cycles without a transfer once a burst has started.
+  always @(posedge clk_core) begin
+    if (rate_watch && update_valid) begin
+      if (update_ready) rate_transfers++;
+      else if (rate_transfers > 0) begin
+        if (rate_stalls == 0) rate_first_stall = cycle;
+        rate_stalls++;
+      end
+    end
+  end
+
+  task automatic measure_burst(string name, int expected);
+    int gap = update_gap_percent;
+    update_gap_percent = 0;
+    rate_transfers = 0;
+    rate_stalls = 0;
+    rate_first_stall = -1;
+    rate_watch = 1;
+    wait_commands();
+    rate_watch = 0;
+    update_gap_percent = gap;
+    if (rate_transfers != expected || rate_stalls != 0)
+      fail("Update stream", $sformatf("%s: %0d of %0d commands transferred, update_ready low in %0d offered cycles from cycle %0d",
+                                      name, rate_transfers, expected, rate_stalls, rate_first_stall));
+  endtask
+
+  // The front end checks one command a cycle and stays ready after an
+  // arrival reject, so with the engine quiet a burst is taken without a gap.
+  task automatic front_end_rate();
+    int taken [$];
+    progress("back-to-back installs and arrival rejects");
+    wait_commands();
+    wait_core_cycles(20);
+
+    // send installs into an open batch
+    for (int i = 0; i < 24; i++) queue_command(INSTALL, fresh_offset(0, taken), random_word(), DONE);
+    measure_burst("install burst", 24);
+
+    // send range and opcode rejects
+    wait_core_cycles(20);
+    for (int i = 0; i < 16; i++) begin
+      if (i % 2 == 0) queue_label(INSTALL, {base_now ^ 9'(random_range(511, 1)), 11'(random_word())}, REJECT_RANGE);
+      else queue_label(RESERVED, 20'(random_word()), REJECT_OPCODE);
+    end
+    measure_burst("reject burst", 16);
+
+    queue_commit();
+    wait_commands();
+  endtask
+
+  // commit spacing
+
+  // Every commit starts a drain of at least DRAIN_CYCLES, empty or not, and
+  // the next commit waits for it.
+  localparam int DRAIN_CYCLES = 12;
+  longint committed_last = -1;
+  int     committed_spacing_min = -1;
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n || core_high_edges <= 3) committed_last = -1;
+    else if (update_status_valid && update_status[15:12] == 4'(COMMITTED)) begin
+      if (committed_last >= 0 && cycle - committed_last < DRAIN_CYCLES)
+        fail("Commit", $sformatf("COMMITTED %0d cycles after the previous one, within its drain of %0d cycles",
+                                 cycle - committed_last, DRAIN_CYCLES));
+      if (committed_last >= 0 && (committed_spacing_min < 0 || cycle - committed_last < committed_spacing_min))
+        committed_spacing_min = int'(cycle - committed_last);
+      committed_last = cycle;
+    end
+  end
+
+  // MBIST and the update side
+
+  // A start during the drain of a committed batch must be refused.
+  task automatic mbist_during_drain();
+    int offsets [$];
+    logic [31:0] data;
+    progress("MBIST start during a drain");
+    install_batch(BATCH_LIMIT, 1, offsets);
+    settle_and_check();
+    replace_batch(BATCH_LIMIT, 1);
+    start_mbist();
+    reg_read(STATUS, data);
+    if (!data[2]) progress("STATUS.DRAINING already clear after the start");
+    expect_refusal();
+    settle_and_check();
+  endtask
+
+  // An armed injection is not used by MBIST and stays armed across it.
+  task automatic mbist_keeps_injection();
+    logic [31:0] data;
+    int polls = 0;
+    progress("ECC_INJECT armed across an MBIST run");
+    wait_commands();
+    wait_drained();
+    inject(32'h0001_0200);
+    model.table_reset();
+    lookup_miss_mode = ANSWER;
+    start_mbist();
+    do begin
+      wait_core_cycles(1500);
+      reg_read(MBIST_STATUS, data);
+      polls++;
+    end while (data != 32'h1 && polls < 40);
+    model.settle_latest();
+    if (data != 32'h1) fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected 00000001", data));
+    reg_expect(ECC_INJECT, 32'h0001_0200, "Register map");
+    inject(32'h0);
     settle_and_check();
   endtask
 
