@@ -1071,6 +1071,7 @@ module cunner_ilm_tb;
     wait_core_cycles(400);
     hot.delete();
     settle_and_check();
+    scan_register_read();
   endtask
 
   // A read of LABEL_BASE crossed by a core reset at a given cycle offset.
@@ -2178,6 +2179,70 @@ module cunner_ilm_tb;
     reg_expect(ECC_INJECT, 32'h0001_0200, "Register map");
     inject(32'h0);
     settle_and_check();
+  endtask
+
+  // register root in scan mode
+
+  // Drive one shift_clk0 cycle of 5 ns and note whether reg_acknowledge moved
+  // at the falling edge.
+  task automatic shift_clock_cycle(inout int falling_moves, inout int rising_moves);
+    logic level;
+    level = reg_acknowledge;
+    shift_clk0 = 1;
+    #0.5;
+    if (reg_acknowledge != level) rising_moves++;
+    #2.0;
+    level = reg_acknowledge;
+    shift_clk0 = 0;
+    #0.5;
+    if (reg_acknowledge != level) falling_moves++;
+    #2.0;
+  endtask
+
+  // In scan mode the register root and group 0 run on shift_clk0, so a read
+  // still completes and the front end moves reg_acknowledge at rising edges only.
+  // The other groups stop, so this step ends its run.
+  task automatic scan_register_read();
+    int falling_moves = 0;
+    int rising_moves = 0;
+    int cycles = 0;
+    progress("register read on shift_clk0 in scan mode");
+    set_lookups(0, 0);
+    wait_commands();
+    wait_core_cycles(20);
+    while (reg_lock) @(negedge clk_reg);
+    reg_lock = 1;
+
+    // switch the roots while clk_core, clk_reg and the shift clocks are all low
+    @(negedge clk_reg);
+    @(negedge clk_core);
+    #0.1;
+    scan_mode = 1;
+    repeat (4) shift_clock_cycle(falling_moves, rising_moves);
+
+    // read LABEL_BASE with the request raised in the low phase
+    reg_write = 0;
+    reg_address = LABEL_BASE;
+    reg_request = 1;
+    while (!reg_acknowledge && cycles < 100) begin
+      shift_clock_cycle(falling_moves, rising_moves);
+      cycles++;
+    end
+    if (!reg_acknowledge) fail("Scan", "no acknowledge for a read in scan mode within 100 shift_clk0 cycles");
+    else if (reg_read_data != {12'b0, base_now, 11'b0})
+      fail("Scan", $sformatf("read of LABEL_BASE in scan mode returned %08h, expected %08h", reg_read_data,
+                             {12'b0, base_now, 11'b0}));
+    reg_request = 0;
+    cycles = 0;
+    while (reg_acknowledge && cycles < 10) begin
+      shift_clock_cycle(falling_moves, rising_moves);
+      cycles++;
+    end
+    repeat (4) shift_clock_cycle(falling_moves, rising_moves);
+    reg_lock = 0;
+    if (falling_moves != 0 || rising_moves != 2)
+      fail("Scan", $sformatf("reg_acknowledge moved at %0d rising and %0d falling edges of shift_clk0, expected 2 and 0",
+                             rising_moves, falling_moves));
   endtask
 
   // main
