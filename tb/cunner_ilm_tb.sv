@@ -2010,7 +2010,7 @@ module cunner_ilm_tb;
   // held register acknowledge
 
   // Hold the request for some cycles after the acknowledge. The acknowledge
-  // must stay high with steady data until the request falls, then fall within 2 cycles.
+  // must stay high with steady data until the request falls.
   task automatic reg_read_held(input logic [11:0] address, input int hold_cycles, output logic [31:0] data);
     int waited;
     while (reg_lock) @(negedge clk_reg);
@@ -2183,8 +2183,8 @@ module cunner_ilm_tb;
 
   // register root in scan mode
 
-  // Drive one shift_clk0 cycle of 5 ns and note whether reg_acknowledge moved
-  // at the falling edge.
+  // Drive one shift_clk0 cycle of 5 ns and count the edges at which
+  // reg_acknowledge moved.
   task automatic shift_clock_cycle(inout int falling_moves, inout int rising_moves);
     logic level;
     level = reg_acknowledge;

@@ -36,9 +36,8 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serv
 
 Weaknesses that are known and not yet answered:
 
-- Surviving mutants that no port-level test can show: an error in index data bit 20 (ECC_INJECT reaches only bits 0 and 1), the batch buffer's write enable in scan mode, a chip enable that only costs power, the reset value of a write-buffer slot that is always written before it is read, and in control logic an engine read-ahead position, an MBIST compare that needs a faulty macro and a pool-issue term.
-- Survivor 106 (the register reset synchronizer's `ready_kill` inverted) passes under the mutant runner, although the same change in a copy of the RTL fails seven bench runs. The cause has not been found.
-- A second draw (`--seed 2`) fails the 85% bar on all modules (20 of 30 on an earlier RTL), and eight of its survivors have not been analysed.
+- Surviving mutants of the standard draw that no port-level test shows: an error in index data bit 20 (ECC_INJECT reaches only bits 0 and 1, and the bench may not reach into a macro model), the batch buffer's write enable in scan mode, a chip enable that only costs power. Three survivors in control logic have no test yet: an engine read-ahead position, an MBIST compare that needs a faulty macro and a pool-issue term. A constant bit of the engine's index write word is proved equivalent in some runs and left a survivor in others, because its proof ends near the time limit.
+- The second draw (`--seed 2`) catches 25 of 30 (83.3%) against the 85% bar, and 17 of 20 in control logic. None of its eight survivors has a port-level test, and the record *Mutant draws and their survivors* gives the reason for each. For one of them (the engine's write stage valid after reset) no test was found, but none has been shown impossible.
 - The SRAM clock gates are enabled by `!scan_mode` alone, so every macro is clocked every cycle while idle. This costs macro power, outside the idle target, which counts standard cells.
 - Idle power rose from 14.96% (run A) to 16.59% (run B) of full load, with zero-delay activity and no glitch power, and the rise has not been analysed.
 - The standard cells of the band sit in its western two thirds, and the south-east of the core is empty, which lengthens the paths to the east ports.
