@@ -43,7 +43,7 @@ Results
 
 The seed-2 draw still misses the 85% bar by one mutant. Its five remaining survivors in the "all" draw have no port-level test, as the table below gives. The bar applies to the standard draw, which passes. Note that mutant 28 of the standard draw (a constant bit in the engine's index write word) was proved equivalent in both runs of this record and was a survivor in an earlier run of the same draw, because a proof that is still undecided after about a minute leaves the mutant a survivor.
 
-With the new tests all 12 runs pass on the RTL, and coverage is 99.0% of lines and 98.5% of branches (98.2% before). The runs were made with ``signoff run signoff/cunner_ilm.toml --only lock,design,bench,coverage,mutants``.
+With the new tests all 12 runs pass on the RTL, and coverage is 99.0% of lines and 98.5% of branches (98.2% before). The standard draw's after run was made with ``signoff run signoff/cunner_ilm.toml --only lock,design,bench,coverage,mutants``, which passed every check it ran.
 
 Survivor 106
 ------------
