@@ -39,8 +39,7 @@ read_sdc $::env(ECO_SDC)
 puts "eco_repair: [file tail $::env(ECO_SDC)] on [file tail $::env(ECO_INPUT)]"
 foreach corner {slow fast} {
     puts "eco_repair: $::env(ECO_REPAIR) [file rootname [file tail $::env(ECO_SDC)]] $corner"
-    report_worst_slack -max -corner $corner
-    report_worst_slack -min -corner $corner
+    report_check_types -scenes $corner -max_delay -min_delay -format slack_only
 }
 report_check_types -max_slew -max_capacitance -violators
 if {$::env(ECO_REPAIR) eq "none"} {
