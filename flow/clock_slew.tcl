@@ -11,13 +11,21 @@ proc repair_clock_slew {limit buffer {pass 0}} {
         }
     }
     set count 0
+    set single 0
     dict for {net pins} $late {
+        # Leave a net with one sink, where a buffer would only add a stage
+        if {[llength [get_pins -of_objects [get_nets $net] -filter "direction==input"]] < 2} {
+            incr single
+            continue
+        }
+
+        # Centre the buffer on the pins, since a macro's origin can lie far from its clock pin
         set x 0.0
         set y 0.0
         foreach pin $pins {
-            set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-            set x [expr {$x + [lindex $location 0]}]
-            set y [expr {$y + [lindex $location 1]}]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
         }
         set units [[ord::get_db_block] getDbUnitsPerMicron]
         set count_pins [llength $pins]
@@ -34,7 +42,7 @@ proc repair_clock_slew {limit buffer {pass 0}} {
             incr over
         }
     }
-    puts "clock_slew: pass $pass, $count clock nets split, $over clock pins still above $limit ps"
+    puts "clock_slew: pass $pass, $count clock nets split, $single single sinks left, $over clock pins still above $limit ps"
 
     # Split again what the first buffers left, up to three passes
     if {$over > 0 && $count > 0 && $pass < 2} {
