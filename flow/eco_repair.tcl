@@ -10,14 +10,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {![file exists $::env(ECO_REFERENCE)]} {
     set reference [open $::env(ECO_REFERENCE) w]
     foreach inst [$block getInsts] {
-        puts $reference "[$inst getName] [[$inst getMaster] getName]"
+        if {![[$inst getMaster] isFiller]} {
+            puts $reference "[$inst getName] [[$inst getMaster] getName]"
+        }
     }
     close $reference
 }
 set existing [dict create]
 set reference [open $::env(ECO_REFERENCE)]
 while {[gets $reference line] >= 0} {
-    dict set existing {*}$line
+    regexp {^(\S+) (\S+)$} $line -> name master
+    dict set existing $name $master
 }
 close $reference
 
@@ -89,7 +92,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $existing]}] cells added, $touched routed nets opened"
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        incr added
+    }
+}
+puts "eco_repair: $added cells added, $touched routed nets opened"
 global_route -end_incremental
 
 # Route in the last session only, then unlock, fill and connect the supplies
