@@ -23,7 +23,7 @@ HANDOFF_LIBS_typical = $(call handoff_variable,TC_NLDM_LIB_FILES) $(HANDOFF_MACR
 HANDOFF_LIBS_fast = $(call handoff_variable,BC_NLDM_LIB_FILES) $(HANDOFF_MACRO_LIBS)
 
 HANDOFF_VIEWS = cunner_ilm.gds cunner_ilm.lef cunner_ilm.v cunner_ilm_pg.v cunner_ilm.spef \
-	cunner_ilm_scan_chains.txt $(foreach mode,$(HANDOFF_MODES),cunner_ilm_$(mode).sdc \
+	cunner_ilm_scan_chains.txt cunner_ilm_scan.def $(foreach mode,$(HANDOFF_MODES),cunner_ilm_$(mode).sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),cunner_ilm_$(mode)_$(corner).lib))
 
 # Each session reads one corner, because a timing model written with several corners loaded
@@ -44,24 +44,29 @@ handoff:
 	@rm -f $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_VIEWS))
 	@echo "handoff: views of $(HANDOFF_DATABASE) into $(HANDOFF_BUILD)"
 
-	@echo "handoff: layout and scan chains"
+	@echo "handoff: layout"
 	@if [ -r $(HANDOFF_GDS) ]; then cp $(HANDOFF_GDS) $(HANDOFF_BUILD)/cunner_ilm.gds; \
 		else echo "handoff: $(HANDOFF_GDS) is missing"; fi
-	@if [ -r $(HANDOFF_CHAINS) ]; then cp $(HANDOFF_CHAINS) $(HANDOFF_BUILD)/cunner_ilm_scan_chains.txt; \
-		else echo "handoff: $(HANDOFF_CHAINS) is missing"; fi
+
+	@echo "handoff: scan chains traced on the layout"
+	@HANDOFF_VIEW=scan HANDOFF_CHAINS=$(HANDOFF_CHAINS) HANDOFF_LIBS='$(HANDOFF_LIBS_typical)' $(HANDOFF_SESSION) \
+		-log $(HANDOFF_WORK)/scan.log $(HANDOFF_SOURCE)/handoff.tcl > $(HANDOFF_WORK)/session.out 2>&1 || \
+		{ tail -3 $(HANDOFF_WORK)/session.out; echo "handoff: scan chains failed, see $(HANDOFF_WORK)/scan.log"; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/scan.log
 
 	@echo "handoff: abstract, netlists and parasitics"
 	@HANDOFF_VIEW=physical HANDOFF_LIBS='$(HANDOFF_LIBS_slow)' $(HANDOFF_SESSION) \
-		-log $(HANDOFF_WORK)/physical.log $(HANDOFF_SOURCE)/handoff.tcl > /dev/null || \
-		{ echo "handoff: physical views failed, see $(HANDOFF_WORK)/physical.log"; exit 1; }
+		-log $(HANDOFF_WORK)/physical.log $(HANDOFF_SOURCE)/handoff.tcl > $(HANDOFF_WORK)/session.out 2>&1 || \
+		{ tail -3 $(HANDOFF_WORK)/session.out; echo "handoff: physical views failed, see $(HANDOFF_WORK)/physical.log"; exit 1; }
 	@grep '^handoff:' $(HANDOFF_WORK)/physical.log
 
-	@echo "handoff: constraints of each mode, read at the slow corner"
+	@echo "handoff: constraints of each mode, resolved at every corner"
 	@for mode in $(HANDOFF_MODES); do \
 		HANDOFF_VIEW=constraints HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_PROJECT)/constraints/$$mode.sdc \
-			HANDOFF_LIBS='$(HANDOFF_LIBS_slow)' $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/$$mode.log \
-			$(HANDOFF_SOURCE)/handoff.tcl > /dev/null || \
-			{ echo "handoff: $$mode constraints failed, see $(HANDOFF_WORK)/$$mode.log"; exit 1; }; \
+			HANDOFF_LIBS_slow='$(HANDOFF_LIBS_slow)' HANDOFF_LIBS_typical='$(HANDOFF_LIBS_typical)' \
+			HANDOFF_LIBS_fast='$(HANDOFF_LIBS_fast)' $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/$$mode.log \
+			$(HANDOFF_SOURCE)/handoff.tcl > $(HANDOFF_WORK)/session.out 2>&1 || \
+			{ tail -3 $(HANDOFF_WORK)/session.out; echo "handoff: $$mode constraints failed, see $(HANDOFF_WORK)/$$mode.log"; exit 1; }; \
 		grep '^handoff:' $(HANDOFF_WORK)/$$mode.log; \
 	done
 
@@ -75,8 +80,8 @@ handoff:
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 		HANDOFF_VIEW=model HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_WORK)/$(mode)_model.sdc \
 			HANDOFF_LIBS='$(HANDOFF_LIBS_$(corner))' $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/$(mode)_$(corner).log \
-			$(HANDOFF_SOURCE)/handoff.tcl > /dev/null || \
-			{ echo "handoff: $(mode) model at $(corner) failed, see $(HANDOFF_WORK)/$(mode)_$(corner).log"; exit 1; }; \
+			$(HANDOFF_SOURCE)/handoff.tcl > $(HANDOFF_WORK)/session.out 2>&1 || \
+			{ tail -3 $(HANDOFF_WORK)/session.out; echo "handoff: $(mode) model at $(corner) failed, see $(HANDOFF_WORK)/$(mode)_$(corner).log"; exit 1; }; \
 		grep '^handoff:' $(HANDOFF_WORK)/$(mode)_$(corner).log;))
 
 	@echo "handoff: views written"
@@ -90,3 +95,37 @@ handoff:
 	done; \
 	test $$missing -eq 0 || { echo "handoff: $$missing views missing"; exit 1; }
 	@echo "handoff: every view written"
+
+# Hand-off views read back
+HANDOFF_CHECK_BUILD ?= $(HANDOFF_PROJECT)/build/handoff_check
+HANDOFF_CHECK_CASES = $(wildcard $(HANDOFF_PROJECT)/tests/cases/handoff/*.sh)
+HANDOFF_CHECK = CHECK_LEFS='$(call handoff_variable,TECH_LEF) $(call handoff_variable,SC_LEF) \
+	$(call handoff_variable,ADDITIONAL_LEFS)' CHECK_LIBS_slow='$(HANDOFF_LIBS_slow)' \
+	CHECK_LIBS_typical='$(HANDOFF_LIBS_typical)' CHECK_LIBS_fast='$(HANDOFF_LIBS_fast)' \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(HANDOFF_SOURCE)/handoff_check.sh --views $(HANDOFF_BUILD) --threads $(HANDOFF_THREADS)
+
+.PHONY: handoff-check handoff-check-case
+
+handoff-check:
+	$(HANDOFF_CHECK) --out $(HANDOFF_CHECK_BUILD)/views
+
+# The script exits 1 for a failed view and 2 for a check that could not run, so a case must give 1.
+handoff-check-case:
+	@test -n "$(HANDOFF_CHECK_CASES)" || { echo "handoff_check: no cases in tests/cases/handoff"; exit 1; }
+	@mkdir -p $(HANDOFF_CHECK_BUILD)
+	@for case in $(HANDOFF_CHECK_CASES); do \
+		name=$$(basename $$case .sh); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		stages=$$(sed -n 's/^# stages: //p' $$case); \
+		test -n "$$expect" && test -n "$$stages" || { echo "handoff_check: case $$name names no view or stages"; exit 1; }; \
+		echo "handoff_check: case $$name, expecting $$expect to fail"; \
+		status=0; \
+		$(HANDOFF_CHECK) --case $$case --stages "$$stages" --out $(HANDOFF_CHECK_BUILD)/case_$$name \
+			> $(HANDOFF_CHECK_BUILD)/case_$$name.log 2>&1 || status=$$?; \
+		grep "^handoff_check: \S* FAIL\|could not run" $(HANDOFF_CHECK_BUILD)/case_$$name.log; \
+		test $$status -eq 1 || { echo "handoff_check: case $$name ended with status $$status, not a failed view"; exit 1; }; \
+		grep -q "^handoff_check: $$expect FAIL" $(HANDOFF_CHECK_BUILD)/case_$$name.log || \
+			{ echo "handoff_check: case $$name failed, but not on $$expect"; exit 1; }; \
+	done
+	@echo "handoff_check: every case failed as expected"

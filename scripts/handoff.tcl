@@ -14,9 +14,16 @@ set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_OUT)
 set design cunner_ilm
 
-# Load the corner's libraries and the database
+# Load the libraries and the database
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-if {[info exists ::env(HANDOFF_LIBS)]} {
+if {[info exists ::env(HANDOFF_LIBS_slow)]} {
+    define_corners slow typical fast
+    foreach corner {slow typical fast} {
+        foreach lib $::env(HANDOFF_LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} elseif {[info exists ::env(HANDOFF_LIBS)]} {
     foreach lib $::env(HANDOFF_LIBS) {
         read_liberty $lib
     }
@@ -25,6 +32,48 @@ read_db $::env(HANDOFF_DATABASE)
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
     give_up "$::env(HANDOFF_DATABASE) holds no design"
+}
+
+proc clean_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+# Follow a scan net through buffers and inverters to the one scan input or scan_out port that it feeds
+proc scan_successor {start from} {
+    set found {}
+    set queue [list [list $start 0]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName] $inverted]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            set master_name [$master getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master_name] && $pin eq "SI"} {
+                lappend found [list flop $iterm $inverted]
+            } elseif {[string match DLL* $master_name] && $pin eq "D"} {
+                lappend found [list lockup $iterm $inverted]
+            } elseif {[regexp {^(BUF|INV)} $master_name kind]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        give_up "the scan path from $from reaches [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
 }
 
 # Find out how far the database has come
@@ -83,9 +132,42 @@ switch -- $view {
         }
     }
     constraints {
-        # Write the mode's constraints as the session reads them
+        # Read the mode's constraints on the extracted layout at every corner
+        # at_mean_arrival picks the register nearest the mean clock arrival at all loaded corners, and
+        # sign-off reads the SDC after the SPEF, so the reference pins are chosen the same way here.
+        if {$routed} {
+            read_spef $::env(HANDOFF_SPEF)
+        }
         read_sdc $::env(HANDOFF_SDC)
-        write_sdc -no_timestamp $out/${design}_$::env(HANDOFF_MODE).sdc
+        set mode $::env(HANDOFF_MODE)
+        set written $out/${design}_$mode.sdc
+        write_sdc -no_timestamp $written.body
+
+        # Note the mean clock arrival that each reference pin stands for
+        set header [list "# Cunner-ILM $mode mode, resolved for the layout by scripts/handoff.tcl from constraints/$mode.sdc" \
+            "# Port delays count from the -reference_pin register, which is the one nearest the mean clock arrival." \
+            "# Mean clock arrival at the registers (ps):"]
+        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+            set means {}
+            foreach corner {slow typical fast} {
+                lappend means "$corner [format %.1f [mean_clock_arrival $clock $corner]]"
+            }
+            lappend header "#   $clock [join $means {, }]"
+        }
+        lappend header "set_units -time ps -capacitance fF"
+
+        # Put the header above the written constraints
+        set body [open $written.body]
+        set text [read $body]
+        close $body
+        file delete $written.body
+        set stream [open $written w]
+        puts $stream [join $header "\n"]
+        puts -nonewline $stream $text
+        close $stream
+        foreach line [lrange $header 3 end-1] {
+            puts "handoff: mean arrival of [string trim [string range $line 1 end]] ps"
+        }
     }
     model {
         # Read the mode's constraints without the port drive
@@ -112,6 +194,154 @@ switch -- $view {
         set_clock_latency -source 0 [all_clocks]
         set name ${design}_$::env(HANDOFF_MODE)_$::env(HANDOFF_CORNER)
         write_timing_model -library_name $name -cell_name $design $out/$name.lib
+
+        # Turn the supply ports into pg_pins
+        # write_timing_model lists VDD and VSS as signal inputs, which a top-level tool would try to time
+        # and connect as signals.
+        set stream [open $out/$name.lib]
+        set text [read $stream]
+        close $stream
+        if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+            give_up "$name.lib has no nominal voltage"
+        }
+        set replaced 0
+        foreach {supply type} {VDD primary_power VSS primary_ground} {
+            incr replaced [regsub "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}" $text \
+                "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" text]
+        }
+        if {$replaced != 2} {
+            give_up "$name.lib lists $replaced of the two supplies as plain inputs"
+        }
+        regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);" text
+        set stream [open $out/$name.lib w]
+        puts -nonewline $stream $text
+        close $stream
+    }
+    scan {
+        # Time the shift clocks on the chains
+        # scan_enable is held at 0 here because OpenSTA passes no clock edge through an ICG whose SE is
+        # held at 1, and only the clock of each element is wanted.
+        foreach group {0 1 2 3} {
+            create_clock -name shift_clk$group -period 5000 [get_ports shift_clk$group]
+        }
+        set_case_analysis 1 [get_ports scan_mode]
+        set_case_analysis 0 [get_ports scan_enable]
+
+        # Trace each chain from scan_in to scan_out through buffers and inverters
+        set chains {}
+        for {set index 0} {$index < 16} {incr index} {
+            set scan_in [$block findBTerm "scan_in\[$index\]"]
+            set scan_out [$block findBTerm "scan_out\[$index\]"]
+            if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+                give_up "no scan_in or scan_out port for chain $index"
+            }
+            set net [$scan_in getNet]
+            set from "scan_in\[$index\]"
+            set polarity 0
+            set elements {}
+            while {1} {
+                lassign [scan_successor $net $from] kind target inverted
+                set polarity [expr {$polarity ^ $inverted}]
+                if {$kind eq "port"} {
+                    if {$target ne "scan_out\[$index\]"} {
+                        give_up "chain $index ends at $target"
+                    }
+                    break
+                }
+                set inst [$target getInst]
+                set name [clean_name [$inst getName]]
+                if {$kind eq "flop"} {
+                    set polarity [expr {1 - $polarity}]
+                    set output QN
+                } else {
+                    set output Q
+                }
+                set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
+                if {[llength $clocks] != 1} {
+                    give_up "$name of chain $index is clocked by [llength $clocks] shift clocks"
+                }
+                lappend elements [list $name $kind [[$target getMTerm] getName] $output [get_name $clocks] $polarity]
+                if {[llength $elements] > 2000} {
+                    give_up "chain $index does not reach scan_out"
+                }
+                set net [[$inst findITerm $output] getNet]
+                set from $name
+            }
+            lappend chains $elements
+        }
+
+        # Compare with the order written at scan insertion
+        if {[info exists ::env(HANDOFF_CHAINS)] && [file readable $::env(HANDOFF_CHAINS)]} {
+            set inserted [dict create]
+            set stream [open $::env(HANDOFF_CHAINS)]
+            while {[gets $stream line] >= 0} {
+                if {[regexp {^(\d+) \d+ (\S+) (flop|lockup) \S+ ([01])$} $line -> chain name kind polarity]} {
+                    dict lappend inserted $chain [list $name $kind $polarity]
+                }
+            }
+            close $stream
+            for {set index 0} {$index < 16} {incr index} {
+                set traced [lmap element [lindex $chains $index] {list [lindex $element 0] [lindex $element 1] [lindex $element 5]}]
+                if {![dict exists $inserted $index] || [dict get $inserted $index] ne $traced} {
+                    give_up "chain $index on the layout differs from the order written at scan insertion"
+                }
+            }
+            puts "handoff: every chain matches the order written at scan insertion"
+        } else {
+            puts "handoff: no chain order from scan insertion to compare with"
+        }
+
+        # Write the chain table
+        set table [open $out/${design}_scan_chains.txt w]
+        puts $table "# Cunner-ILM scan chains, traced on [file tail $::env(HANDOFF_DATABASE)] by scripts/handoff.tcl"
+        puts $table "# chain CHAIN group GROUP clock CLOCK in PORT out PORT length FLOPS lockups LATCHES polarity P"
+        puts $table "# CHAIN POSITION INSTANCE flop|lockup IN_PIN OUT_PIN POLARITY"
+        puts $table "# Every flop shifts SI to QN inverted. POLARITY 1 marks an output that holds the inverse of the"
+        puts $table "# bit that entered at scan_in, and the chain's polarity is that of the bit at scan_out."
+        set summary {}
+        for {set index 0} {$index < 16} {incr index} {
+            set elements [lindex $chains $index]
+            set clock [lindex $elements 0 4]
+            set lockups 0
+            foreach element $elements {
+                if {[lindex $element 4] ne $clock} {
+                    give_up "chain $index mixes $clock and [lindex $element 4]"
+                }
+                if {[lindex $element 1] eq "lockup"} {
+                    incr lockups
+                }
+            }
+            set length [expr {[llength $elements] - $lockups}]
+            set group [string range $clock end end]
+            puts $table [format "chain %d group %s clock %s in scan_in\[%d\] out scan_out\[%d\] length %d lockups %d polarity %d" \
+                $index $group $clock $index $index $length $lockups [lindex $elements end 5]]
+            lappend summary "$index:$length"
+        }
+        for {set index 0} {$index < 16} {incr index} {
+            set position 0
+            foreach element [lindex $chains $index] {
+                lassign $element name kind input output clock polarity
+                puts $table "$index $position $name $kind $input $output $polarity"
+                incr position
+            }
+        }
+        close $table
+
+        # Write the same order as a DEF SCANCHAINS section
+        set def [open $out/${design}_scan.def w]
+        puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $design ;"
+        puts $def "UNITS DISTANCE MICRONS [$block getDefUnits] ;\n\nSCANCHAINS 16 ;"
+        for {set index 0} {$index < 16} {incr index} {
+            puts $def "   - chain_$index\n      + START PIN scan_in\[$index\]\n      + ORDERED"
+            foreach element [lindex $chains $index] {
+                lassign $element name kind input output
+                puts $def "         [string map {\[ \\\[ \] \\\]} $name] ( IN $input ) ( OUT $output )"
+            }
+            puts $def "      + STOP PIN scan_out\[$index\] ;"
+        }
+        puts $def "END SCANCHAINS\n\nEND DESIGN"
+        close $def
+        puts "handoff: chain lengths [join $summary { }]"
     }
     default {
         give_up "unknown view $view"
