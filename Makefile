@@ -25,9 +25,9 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
 
-# rebuild to GDS, then the project's own checks, the hand-off views and the full sign-off, outside CI
+# rebuild to GDS, then the project's own checks, the hand-off views read back and the full sign-off, outside CI
 signoff: flow-final
-	$(MAKE) -k own-checks handoff HANDOFF_DATABASE=$(FINAL_DATABASE)
+	$(MAKE) -k own-checks handoff handoff-check handoff-check-case HANDOFF_DATABASE=$(FINAL_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D results=$(FLOW_RESULTS)
 
 # the checks that signoff does not make, each followed by its failing cases, on the final database

@@ -1,35 +1,75 @@
 Cunner-ILM integration notes
 ============================
 
-Cunner-ILM is delivered as one hardened block, ``cunner_ilm``, for the 16 label-map slices of the chip. Its core is 259.2 by 259.2 um, with a row of eight table macros along the north edge and the shared logic below them. Signals use M1 to M7 and the block's power grid uses M8 and M9, so you cannot route over the block. The ports and registers are specified in *Cunner-ILM interface*, and the floorplan and budgets are derived in *Cunner-ILM plan*.
+Cunner-ILM is delivered as one hardened block, ``cunner_ilm``, for the 16 label-map slices of the chip. The die is 263.52 by 263.52 um, with a core of 259.2 by 259.2 um inside a 2.16 um margin. A row of eight table macros stands along the north edge and the shared logic lies in the band below them. Signals use M1 to M7 and the block's power grid uses M8 and M9, so you cannot route over the block. The ports and registers are specified in *Cunner-ILM interface*, and the floorplan and budgets are derived in *Cunner-ILM plan*.
+
+The block is not signed off. Every figure on this page names the run that made it. Until the final run is recorded, the figures are those of run B (RTL of commit 1572ac2, flow of commit 334b380), and the README lists what run B leaves unmet.
 
 Pins
 ----
 
-Every data port is registered just inside its pin. Place the driving and receiving registers of each interface near the pins' edge, because the outside budgets below assume that.
+Every data port is registered just inside its pin, so no macro or logic cone lies on a port path. Place the driving and receiving registers of each interface near the pins' edge, because the outside budgets below assume that.
+
+The table gives where each group of pins lies on the run B abstract, measured from the lower left corner of the die. Within a group the pins stand in the order that the pin placer chose, not in bus order, so you must take each pin's position from the LEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 52 30
+   :widths: 10 42 8 22 18
 
    * - Edge
      - Pins
-     - Signals
-     - Notes
+     - Count
+     - Position (um)
+     - Layer
    * - North
-     - 192
-     - ``lookup_valid[3:0]``, ``lookup_offset[43:0]``, ``lookup_result_valid[3:0]``, ``lookup_result_entry[127:0]``, ``lookup_result_hit[3:0]``, ``lookup_result_corrected[3:0]``, ``lookup_result_error[3:0]``
-     - The 48 pins of port k lie above macro pair k, ports 0 to 3 from west to east.
+     - ``lookup_*`` of port 0
+     - 48
+     - x 28.6 to 42.4
+     - M5
+   * - North
+     - ``lookup_*`` of port 1
+     - 48
+     - x 99.2 to 108.3
+     - M5
+   * - North
+     - ``lookup_*`` of port 2
+     - 48
+     - x 155.1 to 174.1
+     - M5
+   * - North
+     - ``lookup_*`` of port 3
+     - 48
+     - x 221.0 to 239.4
+     - M5
    * - West
-     - 164
-     - ``update_valid``, ``update_data[63:0]``, ``update_ready``, ``update_status_valid``, ``update_status[15:0]``, ``reg_request``, ``reg_write``, ``reg_address[11:0]``, ``reg_write_data[31:0]``, ``reg_acknowledge``, ``reg_read_data[31:0]``, ``clk_reg``, ``rst_reg_n``
-     - Beside the update front end and register block, at the west end of the band.
+     - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - 81
+     - y 7.6 to 46.2
+     - M4
+   * - West
+     - ``update_*``
+     - 83
+     - y 46.4 to 62.2
+     - M4
    * - South
-     - 40
-     - ``clk_core``, ``rst_core_n``, ``shift_clk0`` to ``shift_clk3``, ``scan_mode``, ``scan_enable``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Beside the root clock muxes.
+     - ``rst_core_n``, ``scan_enable``, ``scan_in[15:0]``
+     - 18
+     - x 97.7 to 101.0
+     - M5
+   * - South
+     - ``clk_core``, ``shift_clk0``, ``scan_mode``, ``shift_clk3``, ``shift_clk2``, ``shift_clk1`` (west to east)
+     - 6
+     - x 109.2 to 110.2
+     - M5
+   * - South
+     - ``scan_out[15:0]``
+     - 16
+     - x 242.8 to 255.3
+     - M5
 
-The LEF gives each pin's layer and position.
+The 48 pins of lookup port k lie above the channel of macro pair k. Port k's fields are the slices ``[W*k +: W]`` of each ``lookup_*`` bus.
+
+Fifteen inputs reach no register and five outputs are tied low, so they carry no timing arc in the Liberty views. The inputs are ``reg_address[1:0]``, ``reg_write_data[31:20]`` and ``reg_write_data[10]``, and the outputs are ``reg_read_data[31:27]``. You can leave the inputs undriven only if your flow allows it, and you can ignore the outputs.
 
 Clocks
 ------
@@ -40,89 +80,271 @@ Clocks
 
    * - Clock
      - Frequency
-     - Relation
+     - Use
    * - ``clk_core``
      - 1.0 GHz
-     - Lookup and update ports. Budgets count from the mean clock arrival at the block's port registers, which the Liberty views give.
+     - Lookup and update ports, and every register but the register front end.
    * - ``clk_reg``
      - 100 MHz
-     - Asynchronous to ``clk_core``. Only the register port uses it.
+     - Register port only. Asynchronous to ``clk_core``.
    * - ``shift_clk0`` to ``shift_clk3``
      - 200 MHz
-     - From the chip's test controller. ``shift_clk`` k rises k x 1.25 ns after ``shift_clk0``. Used in shift mode only, and you can hold them low in functional mode.
+     - Shift mode only, from the chip's test controller. ``shift_clk`` k rises k x 1.25 ns after ``shift_clk0``, and falls half a period after its rise. You can hold them low in functional mode.
+
+The stagger spreads the shift current of the four groups over the shift period. The shift constraints and the shift Liberty views define the four clocks with this stagger.
 
 The root clock muxes are plain muxes, not glitch-free. Change ``scan_mode`` only while the clocks on both inputs of the muxes are stopped low.
 
-Reset sequence
---------------
+The insertion delay of each clock is large (the mean arrival at the registers is given under Port budgets). The Liberty views carry it as clock tree path arcs, so time the chip with propagated clocks. With ideal clocks a timing tool takes the insertion delay out of every clock-to-out of the block, which is then about 660 ps too early at the slow corner.
 
-Both resets are synchronized inside the block on assertion and release, so you can drive them from any clock or none, in any order. Bring a slice up as follows:
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The inside part is the period less the outside part and the 30 ps setup uncertainty. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in the constraints. Every minimum outside delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Ports
+     - Clock
+     - Outside in (ps)
+     - Outside out (ps)
+     - Mode
+   * - ``lookup_*``
+     - ``clk_core``
+     - 450
+     - 400
+     - ``func``
+   * - ``update_*``
+     - ``clk_core``
+     - 550
+     - 500
+     - ``func``
+   * - ``reg_*``
+     - ``clk_reg``
+     - 4,000
+     - 4,000
+     - ``func``
+   * - ``scan_in[4k+j]``, ``scan_out[4k+j]``
+     - ``shift_clk`` k
+     - 2,000
+     - 2,000
+     - ``shift``
+
+In ``func`` the scan ports carry no data, and in ``shift`` the tester must hold the functional ports static. These ports are bounded to 1 ns like asynchronous inputs and carry no hold check, and so are both reset inputs in both modes.
+
+The mean clock arrival at the registers of run B is given below. It is the figure that the constraints' reference registers stand for, and you need it if you budget the ports against the Liberty views alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``clk_core``
+     - 551.4
+     - 400.8
+     - 315.3
+   * - ``clk_reg``
+     - 201.0
+     - 139.0
+     - 104.4
+   * - ``shift_clk0``
+     - 575.3
+     - 420.4
+     - 333.9
+   * - ``shift_clk1``
+     - 500.8
+     - 364.6
+     - 288.3
+   * - ``shift_clk2``
+     - 557.0
+     - 406.2
+     - 321.8
+   * - ``shift_clk3``
+     - 519.7
+     - 378.1
+     - 298.6
+
+Reset
+-----
+
+Both resets are synchronized inside the block on assertion and on release, so you can drive them from any clock or none, in any order. Every register resets synchronously, so the clocks must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_core_n``
+     - 64 ns, with both clocks running
+     - Every lookup in flight (no result is returned), every accepted update command without a status, the table contents and every core register, including ``LABEL_BASE`` and ``CONTROL``. ``update_ready`` falls one ``clk_core`` edge before the reset acts. An access that the register front end has already seen acknowledged completes with the data read before the reset.
+   * - ``rst_reg_n``
+     - 50 ns, with both clocks running
+     - The register front end only. An access in progress is not acknowledged and may or may not have taken effect in the core. The core, the table and the lookup ports keep running.
+
+While the core is in reset, register requests wait and are performed after it leaves reset. Bring a slice up as follows:
 
 1. Start ``clk_core`` and ``clk_reg``, with ``scan_mode`` and ``scan_enable`` at 0.
-2. Hold ``rst_core_n`` low for at least 64 ns and ``rst_reg_n`` low for at least 50 ns, then release them.
+2. Hold ``rst_core_n`` and ``rst_reg_n`` low for at least their minimum time, then release them.
 3. Poll ``STATUS.INIT_DONE`` through the register port. The init sweep takes a little over 2048 ``clk_core`` cycles.
 4. Write the slice's label range to ``LABEL_BASE[19:11]``.
 5. Optionally run MBIST by writing ``CONTROL.MBIST_START``. Wait until ``MBIST_STATUS.DONE`` is set and ``MBIST_STATUS.BUSY`` is clear, and check that the 11 fail bits are 0.
 6. Write 1 to ``CONTROL.SLICE_ENABLE``. ``update_ready`` then rises and lookups are answered.
 
-A slice that is not assigned stays disabled. Its lookups miss at the normal latency, and its branch clock gates keep it near idle power.
+A slice that is not assigned stays disabled. Its lookups miss at the normal latency, and its branch clock gates keep its standard cells near idle power.
 
-After any time in shift mode, every register holds shift data. Go through the sequence again before functional use.
+Scan
+----
 
-Scan hand-off
--------------
+``scan_mode`` and ``scan_enable`` are static test controls. Neither is timed as a signal, so change them only while every clock of the block is stopped low.
 
-The block has 16 chains, four for each shift group. Chain 4k + j belongs to group k, is clocked by ``shift_clk`` k and runs from ``scan_in[4k+j]`` to ``scan_out[4k+j]``. The chains are ordered by placement and are within 4 flops of each other in length. To shift, hold ``scan_mode`` and ``scan_enable`` at 1 and run the four shift clocks. The macros are held idle in shift mode and are tested by MBIST instead.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
 
-The scan flop is ``SDFHx1``, which shifts through its inverting QN output, so the shift data is inverted at every flop. One group 0 chain contains the register front end as a segment between two ``DLLx1`` lockup latches. The chain order file lists each chain's flops and latches from ``scan_in`` to ``scan_out``. Your pattern tool must take the order and the inversions from it.
+   * - Mode
+     - ``scan_mode``
+     - ``scan_enable``
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - The roots select ``clk_core`` and ``clk_reg``, and every clock gate follows its enable.
+   * - ``shift``
+     - 1
+     - 1
+     - The roots select the shift clocks, every clock gate is held open, every flop takes its scan input, and every macro's chip enable and clock gate are held off.
+   * - capture
+     - 1
+     - 0
+     - Not signed off and not timed.
 
-Only shift is a timed mode. Capture with ``scan_mode`` at 1 and ``scan_enable`` at 0 is not signed off.
+The block has 16 chains, four for each shift group. Chain 4k + j belongs to group k, is clocked by ``shift_clk`` k and runs from ``scan_in[4k+j]`` to ``scan_out[4k+j]``. In run B the chains hold 417 or 418 flops (6,677 in all), so one load takes 418 shift cycles, or 2.09 us at 200 MHz. The macros are idle in shift mode and are tested by MBIST.
 
-Power connection
-----------------
+The scan flop is ``SDFHx1``, which shifts through its inverting QN output, so the shift data is inverted at every flop. Chain 0 holds the register front end as a segment between two ``DLLx1`` lockup latches, which add no shift cycle. Your pattern tool must take the order, the latches and the inversions from the chain views:
+
+* ``cunner_ilm_scan.def`` holds a DEF ``SCANCHAINS`` section with each chain's start and stop pins and its elements in shift order, from ``scan_in`` to ``scan_out``.
+* ``cunner_ilm_scan_chains.txt`` holds one summary line a chain (group, shift clock, ports, length, lockup latches and the polarity at ``scan_out``) and one line an element with its polarity. Polarity 1 marks an element whose output holds the inverse of the bit that entered at ``scan_in``.
+
+After any time in shift mode every register holds shift data, so go through the reset sequence again before functional use.
+
+Power and IR drop
+-----------------
 
 The block expects VDD and VSS bumps at 50 um pitch over its whole area, in a checkerboard. Each rail's M9 straps run under the pads of that rail's bumps, with M8 straps across them, and the block's M9 supply pins mark where each pad lands. Align the bump array to those pins.
 
-The block's static drop is at most 2.4% of the supply at its heaviest power in each mode, which is the specification's 3% at 1.25 times that power. It is measured from the feed points under the bump pads, so any drop in the bumps, redistribution layer and package comes on top.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Mode
+     - Power
+     - Source (run B, typical corner)
+   * - ``func``, full load
+     - 45.4 mW
+     - ``make func-ir``: standard cells 18.3 mW at the full-load activity, and the 11 macros at the specification's 27.1 mW. This is the heaviest power of the block.
+   * - ``func``, full load
+     - 53.5 mW
+     - signoff ``power``, with the workload activity and the macro power of the platform Liberty.
+   * - ``func``, idle
+     - 3.06 mW
+     - ``make idle-power``, standard cells only. This is 16.59% of the 18.45 mW that the same check measures at full load, above the specification's 15%. The SRAM clock gates are enabled by ``!scan_mode`` alone, so every macro is clocked while idle, and that power is not measured.
+   * - ``shift``
+     - 10.4 mW
+     - ``make shift-ir``, all chains shifting, macros held off.
+
+The specification allows a static drop of 3% of the supply on each rail at 1.25 times the heaviest power of each mode. The block's own share is measured from the feed points under the bump pads. The drops of the chip's levels add to it, so the bumps, the redistribution layer and the package must keep within the rest of the 3% at the same load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - Mode
+     - Load (1.25 times)
+     - Block's drop, VDD / VSS
+     - Left for the chip, worst rail
+     - Run
+   * - ``func``
+     - 56.7 mW
+     - 1.839% / 1.857%
+     - 1.143% (8.0 mV)
+     - B, ``make func-ir``
+   * - ``shift``
+     - 13.0 mW
+     - 0.538% / 0.525%
+     - 2.462% (17.2 mV)
+     - B, ``make shift-ir``
+
+The millivolt figures are at the typical 0.7 V that the IR analysis uses.
+
+Estimates
+---------
+
+The ASAP7 SRAM models (``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_128x64``) have Liberty views at the typical corner only and no layout. The following figures rest on them and are therefore estimates:
+
+* The block's internal setup and hold slack on every path through a macro, at the slow and fast corners. These paths are timed with the typical macro arcs and a 10% derate.
+* The functional power and the functional IR drop, which charge each macro the specification's figure, and signoff's 53.5 mW, which charges the platform Liberty's typical macro power.
+* The GDS, in which each of the 11 macros is an empty cell. DRC and LVS do not see inside the macros.
+
+The port timing of the Liberty views does not rest on the SRAM models, because every port is registered at its pin and no port path or port register clock passes through a macro.
 
 Hand-off views
 --------------
 
+``make handoff`` writes the views from the final database into ``build/handoff``, and ``make handoff-check`` reads each one back. Each check is shown to fail on a spoiled copy of its view (``make handoff-check-case``, cases in ``tests/cases/handoff``). The run record *Hand-off views of run B* gives the results on run B.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 36 34
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The routed layout, macros merged
-   * - LEF
-     - Outline, pins and obstructions on M1 to M9
-   * - Liberty
-     - One view for each corner (slow, fast, typical), each written in a session of its own so that the fast view does not carry slow delays
-   * - Netlist
-     - The final scan-inserted netlist
-   * - SPEF
+     - Read-back check
+   * - ``cunner_ilm.gds``
+     - The routed layout, with empty cells for the macros
+     - One top cell, outline equal to the LEF's, no empty cell but the four SRAM masters, 11 macros placed
+   * - ``cunner_ilm.lef``
+     - Outline, pins and obstructions on M1 to M9, VDD and VSS on M9
+     - Pins equal to the netlist's ports with their directions, every shape inside the outline
+   * - ``cunner_ilm.v``
+     - The scan-inserted netlist without supplies or physical cells
+     - Links on the platform LEF, 11 macros, no tap, filler or decap cell
+   * - ``cunner_ilm_pg.v``
+     - The same netlist with VDD and VSS and every physical cell
+     - Links, every supply pin on VDD or VSS, same logical instances as ``cunner_ilm.v``
+   * - ``cunner_ilm.spef``
      - Extracted parasitics of the final layout
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-   * - Chain order
-     - The chain order file written at scan insertion
+     - Every driver annotated, read at all three corners
+   * - ``cunner_ilm_func.sdc``, ``cunner_ilm_shift.sdc``
+     - Each mode's constraints, resolved for this layout
+     - Read without the sign-off helper, the same endpoints and slacks as the sign-off SDC at all three corners
+   * - ``cunner_ilm_MODE_CORNER.lib``
+     - Timing model of each mode at the slow, typical and fast corners
+     - Every expected arc present, clock-to-out ordered by corner, port figures within 3 ps of the block
+   * - ``cunner_ilm_scan.def``, ``cunner_ilm_scan_chains.txt``
+     - Chain order traced on the final layout
+     - Equal to scan insertion's order, and every link traced back through the netlist
 
-The Makefile builds these views from a clean checkout. Until the block is signed off, they come from the best routed database, and the README states what is not yet met.
+The kit's extraction rules hold one process corner, so one SPEF serves the slow, typical and fast corners.
 
 Constraints
 -----------
 
-The two modes have one SDC each, in ps and fF. Both files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which counts port budgets from the mean clock arrival at the registers. Where you read them at the chip level, that helper must be available, or you replace it with the mean latency that the block's Liberty gives. Set ``::clock_tree_built`` to 1 before you source them on a layout with a built tree, so that clocks are propagated.
+The sign-off constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``) source the sign-off tool's ``sdc.tcl``, which picks for each clock the register nearest the mean clock arrival and counts every port budget from it. That helper is not available at the chip level, so ``make handoff`` reads each SDC on the extracted layout with all three corners loaded and writes out what it resolves. Each port delay then names its reference register with ``-reference_pin``, and the file begins with ``set_units -time ps -capacitance fF`` and a comment with the mean arrivals. You can read these files alone with the block's netlist. If your tool times the block through its Liberty view instead, the reference registers do not exist, and you budget against the mean arrivals above.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+Liberty views
+-------------
 
-   * - File
-     - Contents
-   * - ``constraints/func.sdc``
-     - ``clk_core`` at 1000 ps and ``clk_reg`` at 10,000 ps, uncertainty 30 ps setup and 10 ps hold, 5% derates on cells and nets and 10% on the SRAMs. Case analysis holds ``scan_mode`` and ``scan_enable`` at 0. Budgets outside the block: lookup 450 in and 400 out, update 550 in and 500 out, register 4,000 both ways. Driver ``BUFx2_ASAP7_75t_R`` and a 5 fF load on every port. The crossings between ``clk_reg`` and ``clk_core`` and both reset inputs are bounded by ``set_max_delay`` 1000 with ``-ignore_clock_latency`` and carry no hold check. The scan ports are not timed in this mode.
-   * - ``constraints/shift.sdc``
-     - ``shift_clk0`` to ``shift_clk3`` at 5,000 ps, rising at 0, 1,250, 2,500 and 3,750 ps. Case analysis holds ``scan_mode`` and ``scan_enable`` at 1. Scan ports have 2,000 ps outside in each direction against their own group's shift clock. The reset inputs are bounded as in functional mode, and the functional outputs are not timed, since the tester masks them while shifting.
+Each view is written in a session of its own, so that the fast view does not carry slow delays, and without ``set_driving_cell``, because the timing model would count the driver into every arc. The shift views are written with ``scan_enable`` at 0, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. VDD and VSS are ``pg_pin`` groups.
+
+Note the following when you use the views:
+
+* The arcs carry neither the sign-off derates (5% on cells and nets, 10% on the macros) nor the clock uncertainty. Apply your own on-chip variation at the chip level. In run B the derates make the setup requirement of ``lookup_offset[0]`` at the slow corner 29 ps larger than the view's, and its hold requirement 45 ps larger, before the uncertainty.
+* Only the late clock-to-out is kept, and it serves as the early one too. In run B the view's early clock-to-out of ``update_ready`` at the slow corner is 123 ps later than the block's, so a hold check at its receiver is optimistic by that much. Only four outputs were compared, so keep a margin on hold checks at the block's outputs or check them on the block's netlist.
+* Time the chip with propagated clocks (see Clocks).

@@ -99,7 +99,9 @@ def read_liberty_arcs(path):
     return pins
 
 
-def check_liberty(views):
+def check_liberty(views, work):
+    # A port that no register reads, or that a tie cell drives, has no arc to carry
+    static = set((work / "static_ports.txt").read_text().split())
     failures = {}
     models = {}
     for mode in MODES:
@@ -113,7 +115,7 @@ def check_liberty(views):
             models[name] = pins
             faults = []
             for direction, pattern, clock in EXPECTED_ARCS[mode]:
-                matched = [pin for pin in pins if re.fullmatch(pattern, pin)]
+                matched = [pin for pin in pins if re.fullmatch(pattern, pin) and pin not in static]
                 if not matched:
                     faults.append(f"no port matches {pattern}")
                 for pin in matched:
@@ -234,8 +236,10 @@ def main():
         failed |= judge("gds", failures, detail)
 
     if arguments.step == "liberty":
-        for name, faults in check_liberty(arguments.views).items():
-            failed |= judge(f"liberty_{name}", faults, "every expected arc present, clock-to-out ordered by corner")
+        static = (arguments.work / "static_ports.txt").read_text().split()
+        for name, faults in check_liberty(arguments.views, arguments.work).items():
+            failed |= judge(f"liberty_{name}", faults, f"every expected arc present apart from {len(static)} "
+                            "unloaded or tied ports, clock-to-out ordered by corner")
 
     if arguments.step == "constraints":
         for mode, faults in compare_constraints(arguments.work).items():

@@ -116,7 +116,7 @@ if stage timing; then
     done
   done
   session compare_sdc python3 "$source_dir/handoff_check.py" constraints --views "$views" --work "$work"
-  expected="$expected spef_slow spef_typical spef_fast sdc_func sdc_shift"
+  expected="$expected spef sdc_func sdc_shift"
 fi
 
 if stage ports; then

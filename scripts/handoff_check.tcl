@@ -108,6 +108,9 @@ proc compare_constraints {mode with_cases} {
     if {$with_cases && $mode eq "shift"} {
         set_case_analysis 0 [get_ports scan_enable]
     }
+    # Propagate the clocks on the model too, because with ideal clocks a timing tool takes the block's
+    # insertion delay (its clock tree path arcs) out of every clock-to-out.
+    set_propagated_clock [all_clocks]
     foreach {direction port clock} [compared_ports $mode] {
         if {$direction eq "input"} {
             set_input_delay 0 -clock $clock [get_ports $port]
@@ -184,17 +187,36 @@ switch -- $session {
         if {$macros != 11} {
             lappend failures "$macros macros, not 11"
         }
+        # List the ports, and those that no register reads or that a tie cell drives
         set ports {}
+        set static {}
         foreach bterm [$block getBTerms] {
-            lappend ports "[clean_name [$bterm getName]] [$bterm getIoType]"
+            set name [clean_name [$bterm getName]]
+            lappend ports "$name [$bterm getIoType]"
+            set net [$bterm getNet]
+            set loads 0
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {([$bterm getIoType] eq "INPUT" && $loads == 0) || $tied} {
+                lappend static $name
+            }
         }
         set ports [lsort $ports]
         write_lines $out/ports.txt $ports
+        write_lines $out/static_ports.txt [lsort $static]
         write_lines $out/counts.txt [list "instances $count" "macros $macros"]
         if {[llength $failures] > 0} {
             report netlist FAIL [join $failures {, }]
         } else {
-            report netlist PASS "$count instances, $macros macros, [llength $ports] ports"
+            report netlist PASS "$count instances, $macros macros, [llength $ports] ports, [llength $static] of them unloaded or tied"
         }
 
         # Write a top level around the block for the Liberty views
@@ -513,22 +535,51 @@ switch -- $session {
         set mode $::env(CHECK_MODE)
         set kind $::env(CHECK_KIND)
 
-        # Check that every driver is annotated at every corner
+        # Check that every driver with a load is annotated
+        # Clock tree dummy loads and unloaded input ports drive nets without wire, which the SPEF
+        # cannot annotate. The kit's extraction rules hold one process corner, so the one SPEF serves
+        # all three corners.
         if {$kind eq "handoff"} {
-            foreach corner $corners {
-                with_output_to_variable text {
-                    report_parasitic_annotation -corner $corner
+            set block [ord::get_db_block]
+            with_output_to_variable text {
+                report_parasitic_annotation -report_unannotated
+            }
+            set unloaded 0
+            set missing {}
+            foreach line [split $text "\n"] {
+                set name [string trim $line]
+                if {$name eq "" || [string match Found* $name]} {
+                    continue
                 }
-                if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
-                    ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-                    report spef_$corner FAIL "unparsed annotation report: [string trim $text]"
-                } elseif {![regexp {\*DESIGN "cunner_ilm"} $head]} {
-                    report spef_$corner FAIL "the SPEF names another design"
-                } elseif {$unannotated + $partial > 0} {
-                    report spef_$corner FAIL "$unannotated drivers unannotated and $partial partly annotated"
+                if {[regexp {^(.*)/([^/]+)$} $name -> instance pin]} {
+                    set net [[[$block findInst $instance] findITerm $pin] getNet]
                 } else {
-                    report spef_$corner PASS "every driver annotated"
+                    set net [[$block findBTerm $name] getNet]
                 }
+                set loads 0
+                if {$net ne "NULL"} {
+                    foreach iterm [$net getITerms] {
+                        incr loads [$iterm isInputSignal]
+                    }
+                    foreach bterm [$net getBTerms] {
+                        incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
+                    }
+                }
+                if {$loads == 0} {
+                    incr unloaded
+                } else {
+                    lappend missing $name
+                }
+            }
+            if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+                ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+                report spef FAIL "unparsed annotation report: [string range [string trim $text] 0 200]"
+            } elseif {![regexp {\*DESIGN "cunner_ilm"} $head]} {
+                report spef FAIL "the SPEF names another design"
+            } elseif {[llength $missing] + $partial > 0} {
+                report spef FAIL "[llength $missing] loaded drivers unannotated, such as [lindex $missing 0], and $partial partly annotated"
+            } else {
+                report spef PASS "every loaded driver annotated ($unloaded drive no load), read at slow, typical and fast"
             }
         }
 
@@ -561,6 +612,19 @@ switch -- $session {
                 }
             }
         }
+        # Count the scan inputs that the constraints time
+        # With scan_enable held at 1, OpenSTA passes no clock edge through a clock gate, so the flops
+        # behind a gate take no check on SI.
+        set timed 0
+        set scan_inputs [get_pins -hierarchical */SI]
+        foreach pin $scan_inputs {
+            set ends [find_timing_paths -to $pin -path_delay max -corner slow]
+            if {[llength $ends] > 0 && ![[lindex $ends 0] is_unconstrained]} {
+                incr timed
+            }
+        }
+        lappend lines "scan inputs timed $timed of [llength $scan_inputs]"
+        puts "handoff_check: note $mode $kind constraints time $timed of [llength $scan_inputs] scan inputs"
         lappend lines {*}[port_figures $mode "$mode slow signoff" {-corner slow}]
         lappend lines {*}[port_figures $mode "$mode fast signoff" {-corner fast}]
         write_lines $out/timing_${mode}_$kind.txt $lines
@@ -577,7 +641,6 @@ switch -- $session {
         read_spef [need_file $views/$design.spef]
         set mode $::env(CHECK_MODE)
         compare_constraints $mode 1
-        set_propagated_clock [all_clocks]
         write_lines $out/block_${mode}_$::env(CHECK_CORNER).txt [port_figures $mode "$mode $::env(CHECK_CORNER) block" {}]
         puts "handoff_check: block $mode $::env(CHECK_CORNER) timed"
     }

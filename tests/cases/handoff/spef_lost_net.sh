@@ -1,5 +1,5 @@
 # Parasitics without the net behind scan_out[2]
-# expect: spef_slow
+# expect: spef
 # stages: timing
 net=$(awk '/^\*NAME_MAP/ { map = 1 } map && $2 == "scan_out_2_buffered" { print $1; exit }' cunner_ilm.spef)
 [ -n "$net" ] || { echo "no scan_out_2_buffered in the SPEF"; exit 1; }
