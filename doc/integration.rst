@@ -69,7 +69,7 @@ The table gives where each group of pins lies on the run B abstract, measured fr
 
 The 48 pins of lookup port k lie above the channel of macro pair k. Port k's fields are the slices ``[W*k +: W]`` of each ``lookup_*`` bus.
 
-Fifteen inputs reach no register and five outputs are tied low, so they carry no timing arc in the Liberty views. The inputs are ``reg_address[1:0]``, ``reg_write_data[31:20]`` and ``reg_write_data[10]``, and the outputs are ``reg_read_data[31:27]``. You can leave the inputs undriven only if your flow allows it, and you can ignore the outputs.
+Fifteen inputs reach no register and five outputs are tied low, so they carry no timing arc in the Liberty views. The inputs are ``reg_address[1:0]``, ``reg_write_data[31:20]`` and ``reg_write_data[10]``, and the outputs are ``reg_read_data[31:27]``. You can tie these inputs to any value and leave these outputs open.
 
 Clocks
 ------
@@ -326,7 +326,7 @@ Hand-off views
      - Read without the sign-off helper, the same endpoints and slacks as the sign-off SDC at all three corners
    * - ``cunner_ilm_MODE_CORNER.lib``
      - Timing model of each mode at the slow, typical and fast corners
-     - Every expected arc present, clock-to-out ordered by corner, port figures within 3 ps of the block
+     - Every expected arc present, clock-to-out ordered by corner, port figures within 3 ps or 1% of the block
    * - ``cunner_ilm_scan.def``, ``cunner_ilm_scan_chains.txt``
      - Chain order traced on the final layout
      - Equal to scan insertion's order, and every link traced back through the netlist
@@ -336,7 +336,7 @@ The kit's extraction rules hold one process corner, so one SPEF serves the slow,
 Constraints
 -----------
 
-The sign-off constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``) source the sign-off tool's ``sdc.tcl``, which picks for each clock the register nearest the mean clock arrival and counts every port budget from it. That helper is not available at the chip level, so ``make handoff`` reads each SDC on the extracted layout with all three corners loaded and writes out what it resolves. Each port delay then names its reference register with ``-reference_pin``, and the file begins with ``set_units -time ps -capacitance fF`` and a comment with the mean arrivals. You can read these files alone with the block's netlist. If your tool times the block through its Liberty view instead, the reference registers do not exist, and you budget against the mean arrivals above.
+The sign-off constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``) source the sign-off tool's ``sdc.tcl``, which picks for each clock the register nearest the mean clock arrival and counts every port budget from it. That helper is not available at the chip level, so ``make handoff`` reads each SDC on the extracted layout with all three corners loaded and writes out what it resolves. Each port delay then names its reference register with ``-reference_pin``. The file begins with a comment that gives the mean arrivals, followed by ``set_units -time ps -capacitance fF``, which makes a tool warn if its library units differ. You can read these files alone with the block's netlist. If your tool times the block through its Liberty view instead, the reference registers do not exist, and you budget against the mean arrivals above.
 
 Liberty views
 -------------

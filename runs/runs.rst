@@ -131,3 +131,4 @@ Records:
 - Clock tree and global route of the placed design
 - First pass to GDS and the full sign-off
 - Second pass with the SRAMs timed in the flow
+- Hand-off views of run B

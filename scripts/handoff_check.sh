@@ -129,7 +129,7 @@ if stage ports; then
         sta -no_splash -exit "$source_dir/handoff_check.tcl"
     done
   done
-  session compare_ports python3 "$source_dir/handoff_check.py" ports --views "$views" --work "$work" --record "$out/ports.txt"
+  session compare_ports python3 "$source_dir/handoff_check.py" ports --views "$views" --work "$work" --record "$out/port_comparison.txt"
   expected="$expected ports"
 fi
 

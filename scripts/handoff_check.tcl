@@ -397,7 +397,7 @@ switch -- $session {
             }
         }
         set missing [array size unlisted]
-        if {$missing > 0} {
+        if {$missing > 0 && [llength $failures] == 0} {
             lappend failures "$missing scan elements of the netlist are in no chain, such as [lindex [array names unlisted] 0]"
         }
         if {[llength $failures] > 0} {

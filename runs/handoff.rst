@@ -1,0 +1,180 @@
+Hand-off views of run B
+=======================
+
+``make handoff`` wrote every view from run B's final database (RTL of commit 1572ac2, flow of commit 334b380) with the hand-off scripts of commit e2a3875, at 2 threads in 5 minutes 45 seconds. ``make handoff-check`` then read each view back in 5 minutes 26 seconds, and ``make handoff-check-case`` ran the nine failing cases. Every view passed, and every case failed on its own view.
+
+::
+
+   handoff: every chain matches the order written at scan insertion
+   handoff: chain lengths 0:418 1:418 2:417 3:417 4:418 5:417 6:417 7:417 8:418 9:417 10:417 11:417 12:418 13:417 14:417 15:417
+   handoff: mean arrival of clk_core slow 551.4, typical 400.8, fast 315.3 ps
+   handoff_check: scan PASS 16 chains, 6677 flops, every link traced on the netlist
+   handoff_check: spef PASS every loaded driver annotated (588 drive no load), read at slow, typical and fast
+   handoff_check: sdc_func PASS same endpoints, slacks and port figures as the sign-off SDC at every corner
+   handoff_check: ports PASS 48 figures, Liberty within 3 ps or 1% of the block at slow and fast
+   handoff_check: PASS every view
+
+Three views were wrong before this pass. The mode SDCs were resolved in a session at the slow corner without parasitics, so ``at_mean_arrival`` chose its reference registers on unextracted wire. Every lookup, update and register budget therefore counted from another register than the one that sign-off chooses on the extracted layout. Read against the sign-off SDC on that layout, those files gave 223 differing report lines in ``func`` and 63 in ``shift``, with slacks up to 17 ps apart in ``func`` and up to 1.8 ns apart on the functional inputs of ``shift``, whose bounds count from the reference register too. The SDCs are now resolved after the SPEF with all three corners loaded, as sign-off reads them, and give the same endpoints and slacks.
+
+The Liberty views listed VDD and VSS as signal inputs, which a chip-level tool would time and connect as signals. They are now ``pg_pin`` groups with a voltage map. The chain order was a copy of the list written at scan insertion, without shift clocks or ports. It is now traced on the final layout through every buffer and inverter, compared with insertion's list, and written as a DEF ``SCANCHAINS`` section and a table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Before (commit 87aab7a)
+     - After (commit e2a3875)
+   * - SDC, func and shift
+     - reference registers chosen without parasitics at slow only, 223 and 63 report lines differ from sign-off's reading
+     - chosen after the SPEF at all corners, no line differs
+   * - Liberty supplies
+     - VDD and VSS as signal inputs
+     - ``pg_pin`` groups
+   * - Chain order
+     - copy of scan insertion's list
+     - traced on the layout, DEF and table, equal to insertion's list
+   * - Read-back
+     - file sizes only
+     - 15 verdicts, nine failing cases
+
+The first read-back also failed three checks of its own. The SPEF check counted 588 unannotated drivers, which are 573 clock tree dummy loads and 15 inputs that no register reads, so it now judges only drivers with a load. The same 15 inputs and five tied-low outputs have no Liberty arc, and the check now skips ports that the netlist leaves unloaded or ties. The clock-to-out of the model came out 659 ps short, because the top level was timed with ideal clocks and OpenSTA then takes the block's clock tree path arcs out. The model is now timed with propagated clocks, and the integration notes say so.
+
+Port timing
+-----------
+
+Each figure counts from the clock edge at the block's clock port, as a Liberty arc does. The Liberty column times a top level that holds only the view. The block column times the netlist with the SPEF under the same conditions as the view (no derates, no uncertainty, 5 fF load, no driving cell). The sign-off column reads the hand-off SDC with its derates, and is empty in ``shift`` because that SDC holds ``scan_enable`` at 1, which leaves these ports without a timed path (see below). The early clock-to-out is listed but not judged, because ``write_timing_model`` keeps only the late one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Port
+     - Figure
+     - Liberty (ps)
+     - Block (ps)
+     - Sign-off (ps)
+   * - func
+     - slow
+     - ``lookup_offset[0]``
+     - setup / hold
+     - -304.2 / 398.7
+     - -304.2 / 398.7
+     - -275.2 / 443.4
+   * - func
+     - slow
+     - ``update_data[0]``
+     - setup / hold
+     - -235.1 / 348.0
+     - -235.1 / 348.0
+     - -196.4 / 382.6
+   * - func
+     - slow
+     - ``lookup_result_entry[0]``
+     - clock-to-out late / early
+     - 672.3 / 669.6
+     - 672.5 / 642.1
+     - 721.6 / 622.9
+   * - func
+     - slow
+     - ``update_ready``
+     - clock-to-out late / early
+     - 793.1 / 791.6
+     - 794.7 / 668.4
+     - 849.8 / 647.8
+   * - func
+     - fast
+     - ``lookup_offset[0]``
+     - setup / hold
+     - -183.0 / 248.6
+     - -183.0 / 248.6
+     - -159.6 / 266.4
+   * - func
+     - fast
+     - ``update_data[0]``
+     - setup / hold
+     - -184.9 / 222.9
+     - -184.9 / 222.9
+     - -155.4 / 237.4
+   * - func
+     - fast
+     - ``lookup_result_entry[0]``
+     - clock-to-out late / early
+     - 387.0 / 386.8
+     - 387.3 / 373.0
+     - 402.3 / 349.6
+   * - func
+     - fast
+     - ``update_ready``
+     - clock-to-out late / early
+     - 458.6 / 458.4
+     - 460.1 / 397.7
+     - 477.7 / 372.9
+   * - shift
+     - slow
+     - ``scan_in[0]``
+     - setup / hold
+     - -376.4 / 443.1
+     - -376.4 / 443.1
+     - none
+   * - shift
+     - slow
+     - ``scan_in[13]``
+     - setup / hold
+     - -418.2 / 472.1
+     - -418.2 / 472.1
+     - none
+   * - shift
+     - slow
+     - ``scan_out[0]``
+     - clock-to-out late / early
+     - 813.3 / 806.0
+     - 813.5 / 774.0
+     - none
+   * - shift
+     - slow
+     - ``scan_out[13]``
+     - clock-to-out late / early
+     - 765.8 / 762.0
+     - 766.0 / 731.1
+     - none
+   * - shift
+     - fast
+     - ``scan_in[0]``
+     - setup / hold
+     - -224.5 / 255.4
+     - -224.5 / 255.4
+     - none
+   * - shift
+     - fast
+     - ``scan_in[13]``
+     - setup / hold
+     - -246.3 / 274.9
+     - -246.3 / 274.9
+     - none
+   * - shift
+     - fast
+     - ``scan_out[0]``
+     - clock-to-out late / early
+     - 466.9 / 463.2
+     - 467.2 / 447.9
+     - none
+   * - shift
+     - fast
+     - ``scan_out[13]``
+     - clock-to-out late / early
+     - 434.7 / 429.4
+     - 435.0 / 414.8
+     - none
+
+Setup and hold agree to the tenth of a picosecond and the late clock-to-out within 1.6 ps, which the check holds to 3 ps or 1%. The sign-off derates add 23 to 39 ps to each setup requirement, 15 to 45 ps to each hold requirement and 15 to 55 ps to each late clock-to-out. The early clock-to-out of the view is up to 123 ps later than the block's (``update_ready``, slow), so a chip-level hold check at that output is optimistic by as much.
+
+Open and unchecked
+------------------
+
+* In shift mode the hand-off SDC, like ``constraints/shift.sdc``, holds ``scan_enable`` at 1, and OpenSTA then passes no clock edge through a clock gate. Read on run B's netlist it times only 443 of the 6,677 scan inputs, against all 6,677 with ``scan_enable`` at 0 (``handoff_check: note shift reference constraints time 443 of 6677 scan inputs``). The shift Liberty views are written with ``scan_enable`` at 0 and cover every chain. The constraints are unchanged.
+* The SDC check compares the top 20 endpoints of every path group at each corner and the port figures, not every endpoint. It reads the sign-off SDC in one session with all three corners, while sign-off reads it once for each corner, and whether sign-off's per-corner sessions choose the same reference registers was not checked.
+* The typical Liberty views are compared with the block but not judged, and only four ports a mode were compared.
+* The DEF ``SCANCHAINS`` section was read back by the project's own parser only. No pattern tool or DEF reader on this machine took it.
+* One SPEF serves all three corners because the kit's extraction rules hold one process corner. The GDS holds the 11 macros as empty cells, because the kit has no SRAM layout.
+* These are run B's views. The final run must repeat ``make handoff`` and ``make handoff-check`` on its own database.

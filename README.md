@@ -30,6 +30,7 @@ RTL freeze is declared at commit 1572ac2. The RTL last changed in function at co
 | Scan shift through every chain | 16 of 16 chains | `make scan-shift` on run B's final database | pass |
 | No control output unknown after reset | every control output known | `make fourstate` | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run B | pass |
+| Hand-off views read back | 15 of 15 checks pass; Liberty port figures within 1.6 ps of the block | `make handoff-check` on run B's views | pass |
 | Netlist equal to the RTL | equiv passes; rtl leaves 979 registers unmatched after Yosys's passes | signoff, run B | open |
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serve the design, its row in `signoff/pending` starts with `tool:` and a project check stands in. This is the case for functional IR, because signoff charges each fakeram its Liberty power (5.52 mW for the register file) and its `macro_mw` can only add, so the specification's lower macro figures cannot be set there; `make func-ir` measures the drop at those figures. Flat timing across a hierarchy does not apply, because the block is one level.
@@ -46,6 +47,8 @@ Weaknesses that are known and not yet answered:
 - The CAM's per-bank key copies are merged by synthesis into one register a port.
 - Icarus 13 refuses member selects on the engine's window array, so the four-state simulation runs on a rewritten copy of that one file.
 - The pipeline Murphi model has one port; two ports ran past the time limit.
+- `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA then passes no clock edge through a clock gate, so that SDC times only 443 of the 6,677 scan inputs of run B. The shift Liberty views are written with `scan_enable` at 0 and cover every chain.
+- The Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B).
 
 ## Running it
 
@@ -55,9 +58,11 @@ Weaknesses that are known and not yet answered:
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` | 8 minutes |
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 12 minutes at 8 threads |
 | `make flow-final` | the flow through the clock tree, shift-mode hold repair, routing and GDS | about 2 hours at 8 threads |
-| `make signoff` | `make flow-final`, the project's own checks with their failing cases, the hand-off views, and the full `signoff run` | about 3 hours |
+| `make signoff` | `make flow-final`, the project's own checks with their failing cases, the hand-off views read back with their failing cases, and the full `signoff run` | about 3 hours |
 | `make own-checks` | scan shift, four-state reset, idle power, shift and functional IR, SLVT share and utilization on the final database, each with its failing case | 30 minutes |
-| `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, Liberty for each mode and corner, and the scan chain order, into `build/handoff` | 5 minutes |
+| `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, Liberty for each mode and corner, and the scan chain order as a DEF and a table, into `build/handoff` | 6 minutes at 2 threads |
+| `make handoff-check` | reads every hand-off view back and compares the Liberty port timing with the block's | 6 minutes at 2 threads |
+| `make handoff-check-case` | the nine spoiled views of `tests/cases/handoff`, each of which must fail its own check | 25 minutes at 2 threads |
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
 
