@@ -95,7 +95,7 @@ The stagger spreads the shift current of the four groups over the shift period. 
 
 The root clock muxes are plain muxes, not glitch-free. Change ``scan_mode`` only while the clocks on both inputs of the muxes are stopped low.
 
-The insertion delay of each clock is large (the mean arrival at the registers is given under Port budgets). The Liberty views carry it as clock tree path arcs, so time the chip with propagated clocks. With ideal clocks a timing tool takes the insertion delay out of every clock-to-out of the block, which is then about 660 ps too early at the slow corner.
+The insertion delay of each clock is large (the mean arrival at the registers is given under Port budgets). The Liberty views carry it as clock tree path arcs, so time the chip with propagated clocks. With ideal clocks OpenSTA takes the insertion delay out of every clock-to-out of the block, which then comes out about 660 ps early at the slow corner (run B).
 
 Port budgets
 ------------

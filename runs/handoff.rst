@@ -1,7 +1,7 @@
 Hand-off views of run B
 =======================
 
-``make handoff`` wrote every view from run B's final database (RTL of commit 1572ac2, flow of commit 334b380) with the hand-off scripts of commit e2a3875, at 2 threads in 5 minutes 45 seconds. ``make handoff-check`` then read each view back in 5 minutes 26 seconds, and ``make handoff-check-case`` ran the nine failing cases. Every view passed, and every case failed on its own view.
+``make handoff`` wrote every view from run B's final database (RTL of commit 1572ac2, flow of commit 334b380) with the hand-off scripts of commit e2a3875, at 2 threads in 5 minutes 45 seconds. ``make handoff-check`` then read each view back in 6 minutes, and ``make handoff-check-case`` ran the nine failing cases in 25 minutes. Every view passed, and every case failed on its own view.
 
 ::
 

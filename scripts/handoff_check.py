@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views read back: GDS, Liberty arcs and the port comparison."""
+"""Hand-off views read back"""
 
 import argparse
 import re

@@ -18,7 +18,6 @@ set session $::env(CHECK_SESSION)
 set views $::env(CHECK_VIEWS)
 set out $::env(CHECK_OUT)
 set design cunner_ilm
-set modes {func shift}
 set corners {slow typical fast}
 
 proc clean_name {name} {
@@ -103,14 +102,18 @@ proc compare_constraints {mode with_cases} {
             eval $line
         }
     }
+
     # The shift model is written with scan_enable at 0, because OpenSTA passes no clock edge through
     # an ICG whose SE is held at 1, so the block is compared the same way.
     if {$with_cases && $mode eq "shift"} {
         set_case_analysis 0 [get_ports scan_enable]
     }
+
     # Propagate the clocks on the model too, because with ideal clocks a timing tool takes the block's
     # insertion delay (its clock tree path arcs) out of every clock-to-out.
     set_propagated_clock [all_clocks]
+
+    # Time the compared ports from the clock edge
     foreach {direction port clock} [compared_ports $mode] {
         if {$direction eq "input"} {
             set_input_delay 0 -clock $clock [get_ports $port]
