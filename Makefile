@@ -26,10 +26,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
 
-# rebuild to GDS and repair it by ECO, then the project's own checks, the hand-off views and the full
-# sign-off of the repaired database, outside CI
+# rebuild to GDS and repair it by ECO, then the project's own checks, the hand-off views read back and
+# the full sign-off of the repaired database, outside CI
 signoff: flow-eco
-	$(MAKE) -k own-checks handoff HANDOFF_DATABASE=$(FINAL_DATABASE)
+	$(MAKE) -k own-checks handoff handoff-check handoff-check-case HANDOFF_DATABASE=$(FINAL_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D results=$(FLOW_ECO) --out build/signoff
 
 # the checks that signoff does not make, each followed by its failing cases, on the final database

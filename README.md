@@ -32,6 +32,8 @@ RTL freeze is declared at commit 1572ac2. The RTL last changed in function at co
 | No control output unknown after reset | every control output known | `make fourstate` on the RTL of commit ff88726 | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run B | pass |
 | Netlist equal to the RTL | rtl and equiv pass on the synthesized netlist of commit 6650713; run B's final netlist left 979 registers unmatched | signoff `--only rtl,equiv`, commit 6650713 (synthesis only); run B | open until a layout of that RTL is signed off |
+| Hand-off views read back | 15 of 15 checks pass; Liberty port figures within 1.6 ps of the block | `make handoff-check` on run B's views | pass |
+| Netlist equal to the RTL | equiv passes; rtl leaves 979 registers unmatched after Yosys's passes | signoff, run B | open |
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serve the design, its row in `signoff/pending` starts with `tool:` and a project check stands in. This is the case for functional IR, because signoff charges each fakeram its Liberty power (5.52 mW for the register file) and its `macro_mw` can only add, so the specification's lower macro figures cannot be set there; `make func-ir` measures the drop at those figures. Flat timing across a hierarchy does not apply, because the block is one level.
 
@@ -46,6 +48,8 @@ Weaknesses that are known and not yet answered:
 - The CAM's per-bank key copies, now kept by synthesis, add 132 flops. At 54% the flow sizes a 259.632 x 259.740 um core from that netlist, and the die (69,699 um2) would exceed the 69,450 um2 goal (record *Register matching against the RTL*).
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - The window-array rewrite of commit ff88726 has not been through a layout yet. Its synthesized netlist against run B's final database leaves 4 registers undecided in signoff `equiv` (`u_update_engine.write_pool_word[0..3][38]`), where run B's own netlist passes. signoff `rtl` of that RTL against run B's final database gives what run B gave (978 registers unmatched against 979, and the same 3 retire-list inputs undecided), and a Yosys proof (equiv_simple and equiv_induct, with the branch clock gate taken as transparent) finds the old and the new update engine equal at all 2,395 points.
+- `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA then passes no clock edge through a clock gate, so that SDC times only 443 of the 6,677 scan inputs of run B. The shift Liberty views are written with `scan_enable` at 0 and cover every chain.
+- The Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B).
 
 ## Running it
 
@@ -59,6 +63,11 @@ Weaknesses that are known and not yet answered:
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization on the final database, each with its failing case | 30 minutes |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, Liberty for each mode and corner, and the scan chain order, into `build/handoff` | 5 minutes |
+| `make signoff` | `make flow-final`, the project's own checks with their failing cases, the hand-off views read back with their failing cases, and the full `signoff run` | about 3 hours |
+| `make own-checks` | scan shift, four-state reset, idle power, shift and functional IR, SLVT share and utilization on the final database, each with its failing case | 30 minutes |
+| `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, Liberty for each mode and corner, and the scan chain order as a DEF and a table, into `build/handoff` | 6 minutes at 2 threads |
+| `make handoff-check` | reads every hand-off view back and compares the Liberty port timing with the block's | 6 minutes at 2 threads |
+| `make handoff-check-case` | the nine spoiled views of `tests/cases/handoff`, each of which must fail its own check | 25 minutes at 2 threads |
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
 
