@@ -9,6 +9,8 @@ POWER_DATABASE ?= $(POWER_RESULTS)/6_final.odb
 POWER_SPEF ?= $(if $(filter $(POWER_RESULTS)/6_final.odb,$(abspath $(POWER_DATABASE))),$(POWER_RESULTS)/6_final.spef)
 POWER_BUILD ?= $(POWER_PROJECT)/build/power
 POWER_THREADS ?= 4
+# required or liberty: the macro power that make func-ir charges
+FUNC_IR_MACROS ?= required
 POWER_CASES = $(POWER_PROJECT)/tests/cases/power
 POWER_OPTIONS = --database $(POWER_DATABASE) --spef "$(POWER_SPEF)" --simulator $(POWER_BUILD)/simulator \
 	--threads $(POWER_THREADS)
@@ -22,7 +24,7 @@ shift-ir:
 	$(POWER_SOURCE)/power/shift_ir.sh $(POWER_OPTIONS) --out $(POWER_BUILD)/shift
 
 func-ir:
-	$(POWER_SOURCE)/power/func_ir.sh $(POWER_OPTIONS) --out $(POWER_BUILD)/func
+	$(POWER_SOURCE)/power/func_ir.sh $(POWER_OPTIONS) --macros $(FUNC_IR_MACROS) --out $(POWER_BUILD)/func
 
 # A case passes only when its check fails (status 1) for the reason that the case names.
 # Status 2 means that the run could not be made.

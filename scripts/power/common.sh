@@ -34,7 +34,7 @@ parse_options() {
     case $name in
       spef) spef=${2:+$(realpath -ms "$2")} ;;
       case) case_file=$(realpath -ms "$2") ;;
-      window|seed|threads) printf -v "$name" '%s' "$2" ;;
+      window|seed|threads|macros) printf -v "$name" '%s' "$2" ;;
       *) printf -v "$name" '%s' "$(realpath -ms "$2")" ;;
     esac
     shift 2
@@ -102,12 +102,14 @@ check_annotation() {
   echo "$check: $label VCD annotated $annotated pins, $unannotated left out"
 }
 
-# Analyze both rails of a mode with the macros charged their required figures
+# Analyze both rails of a mode
+# Figures of "liberty" charge each macro its platform Liberty power at the simulated activity.
 analyze_rails() {
-  local mode=$1 vcd=$2 figures=$3
+  local mode=$1 vcd=$2 figures=$3 liberty=0
+  [ "$figures" != liberty ] || liberty=1
   echo "$check: power and IR drop with OpenROAD"
   POWER_CHECK=$check POWER_MODE=$mode POWER_PROJECT=$project POWER_DATABASE=$database POWER_SPEF=$spef \
-    POWER_SDC=$project/constraints/$mode.sdc POWER_MACRO_LIBERTY=0 POWER_VCD=$vcd \
+    POWER_SDC=$project/constraints/$mode.sdc POWER_MACRO_LIBERTY=$liberty POWER_VCD=$vcd \
     POWER_MACRO_MW=$figures POWER_SOURCES=$sources POWER_CASE=$case_file POWER_OUT=$out \
     POWER_SUPPLY=$supply POWER_PAD_UM=$pad_um \
     run_openroad 1800 shift_ir.tcl "$out/$mode.ir.log" "finish the analysis"
@@ -116,12 +118,12 @@ analyze_rails() {
 # Take the charged power from the analysis log
 read_charged_power() {
   local log=$1 mode=$2
-  read -r cell_power macros macro_power parasitics < <(awk -v mode="$mode" \
+  read -r cell_power macro_count macro_power parasitics < <(awk -v mode="$mode" \
     '$1 == "POWER" && $2 == mode { print $4, $6, $8, $10 }' "$log") || true
   [ -n "${parasitics:-}" ] || give_up "no power figures in $log"
   parasitics=${parasitics//_/ }
-  [ "$macros" -gt 0 ] || give_up "the database holds no macro"
-  read -r cells_mw macro_mw_total total_mw < <(awk -v cells="$cell_power" -v macros="$macros" -v each="$macro_power" \
+  [ "$macro_count" -gt 0 ] || give_up "the database holds no macro"
+  read -r cells_mw macro_mw_total total_mw < <(awk -v cells="$cell_power" -v macros="$macro_count" -v each="$macro_power" \
     'BEGIN { printf "%.4f %.4f %.4f\n", 1e3 * cells, 1e3 * macros * each, 1e3 * (cells + macros * each) }')
 }
 

@@ -70,7 +70,7 @@ judge_rails
   echo "Feed points  $sources, pads of $pad_um um${case_file:+, case $(basename "$case_file")}"
   echo "Corner       TT, typical NLDM Liberty, $supply V"
   echo "Activity     $window shift cycles, 16 chains of up to $longest flops, 0011 on every chain"
-  echo "Power        cells $cells_mw mW, $macros macros at $macro_mw mW, $total_mw mW in all"
+  echo "Power        cells $cells_mw mW, $macro_count macros at $macro_mw mW, $total_mw mW in all"
   echo "Grid load    $loaded_VDD mW on VDD and $loaded_VSS mW on VSS, the instance power that the analysis placed on each rail"
   echo
   printf "%-5s %16s %18s %18s %8s\n" rail "drop at 1x (mV)" "drop at ${scale}x (mV)" "share at ${scale}x (%)" result

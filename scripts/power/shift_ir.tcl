@@ -2,14 +2,13 @@
 
 source [file dirname [info script]]/design.tcl
 
-# Take the cell power
-set cell_power [expr {[lindex $figures 3] - [lindex $figures 19] - [lindex $figures 23]}]
-
-# Charge every macro its required figure
-# POWER_MACRO_MW is one figure for every macro or a list of master and figure pairs. The macro
-# Liberty must stay unread. With it loaded the grid analysis still draws the Liberty power at
-# the macro on top of the figure set below, while its printed total shows the figure only.
+# Charge every macro its required figure or its Liberty power
+# POWER_MACRO_MW is one figure for every macro or a list of master and figure pairs. With the
+# macro Liberty loaded the grid analysis draws the Liberty power at the macro on top of any
+# figure set here, while its printed total shows the figure only. A run that charges figures
+# must therefore leave the macro Liberty unread, and a Liberty run sets no figure.
 set mode [expr {[info exists ::env(POWER_MODE)] ? $::env(POWER_MODE) : "shift"}]
+set from_liberty $::env(POWER_MACRO_LIBERTY)
 set table $::env(POWER_MACRO_MW)
 set charged [dict create]
 set macros 0
@@ -19,27 +18,59 @@ foreach inst [$block getInsts] {
         continue
     }
     set master [[$inst getMaster] getName]
-    if {[llength [get_lib_cells -quiet */$master]] > 0} {
-        puts "$check: FAIL Liberty power of macro $master would be added to its required figure"
-        exit 2
-    }
-    if {[llength $table] == 1} {
-        set figure $table
-    } elseif {[dict exists $table $master]} {
-        set figure [dict get $table $master]
+    set cell [get_cells -quiet [$inst getName]]
+    if {$from_liberty} {
+        if {[llength $cell] != 1 || [llength [get_lib_cells -quiet */$master]] == 0} {
+            puts "$check: FAIL no Liberty power for macro [$inst getName]"
+            exit 2
+        }
+        set figure [expr {1e3 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+        set enables [get_pins -quiet -of_objects $cell -filter "name == ce_in || name == ren_in || name == wen_in"]
+        if {[llength $enables] == 0} {
+            puts "$check: FAIL macro $master has no chip enable pin"
+            exit 2
+        }
+        set duties {}
+        foreach pin $enables {
+            lappend duties "[get_property $pin name] [format %.3f [lindex [get_property $pin activity] 1]]"
+        }
+        puts [format "%s: %s %s %.3f mW, enable duty %s" $check [get_full_name $cell] $master $figure [join $duties {, }]]
     } else {
-        puts "$check: FAIL no required power for macro $master"
-        exit 2
+        if {[llength [get_lib_cells -quiet */$master]] > 0} {
+            puts "$check: FAIL Liberty power of macro $master would be added to its required figure"
+            exit 2
+        }
+        if {[llength $table] == 1} {
+            set figure $table
+        } elseif {[dict exists $table $master]} {
+            set figure [dict get $table $master]
+        } else {
+            puts "$check: FAIL no required power for macro $master"
+            exit 2
+        }
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$figure * 1e-3}]
     }
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$figure * 1e-3}]
     set macro_total [expr {$macro_total + $figure * 1e-3}]
-    dict incr charged $master
+    dict lappend charged $master $figure
     incr macros
 }
-if {[llength $table] > 1} {
-    dict for {master count} $charged {
-        puts "$check: $count x $master charged [dict get $table $master] mW each"
+if {$from_liberty || [llength $table] > 1} {
+    dict for {master figures_mw} $charged {
+        set each [lindex $figures_mw 0]
+        if {$from_liberty} {
+            set each [format %.3f [expr {[tcl::mathop::+ {*}$figures_mw] / [llength $figures_mw]}]]
+        }
+        puts "$check: [llength $figures_mw] x $master charged $each mW each"
     }
+}
+
+# Take the cell power
+# Liberty macro power counts in the macro group only when its Liberty names the cell a macro,
+# so it is taken off the total instance by instance.
+if {$from_liberty} {
+    set cell_power [expr {[lindex $figures 3] - [lindex $figures 23] - $macro_total}]
+} else {
+    set cell_power [expr {[lindex $figures 3] - [lindex $figures 19] - [lindex $figures 23]}]
 }
 set macro_power [expr {$macros > 0 ? $macro_total / $macros : 0}]
 puts [format "POWER %s cells %.6e macros %d each %.6e parasitics %s" $mode $cell_power $macros $macro_power \
