@@ -622,7 +622,7 @@ Table macros (8 x ``fakeram7_2048x39``)     3.0 mW each               0.05 mW ea
 Measured by                                 ``make func-ir``          ``make shift-ir``
 =========================================== ========================= =========================
 
-signoff takes macro power from the platform Liberty and adds ``macro_mw`` on top. The Liberty charges 1.345 pJ on each clock edge, which is 2.69 mW at 1 GHz, and 0.13 mW of leakage, 2.82 mW for a single-clock fakeram. The register file has two clock pins and gets 5.51 mW. ``macro_mw`` therefore carries only the excess of the required figure, 0.18 mW for each ``fakeram7_2048x39`` and nothing for the other three, whose Liberty figure is already higher. signoff's ``func`` analysis then charges 35.2 mW of macro power against the required 27.1 mW, most of the excess at the register file, and ``macro_mw`` cannot be negative, so signoff's ``ir`` is not a measure of the specification's load. ``make func-ir`` therefore measures the functional drop with each macro at its required figure and the activity of the project's full-load run, and ``make shift-ir`` does the same for shift. Both read the macro power from these figures alone and refuse to run with the macro Liberty loaded, because the grid analysis would add the Liberty's power on top.
+signoff takes macro power from the platform Liberty and adds ``macro_mw`` on top. The Liberty charges 1.345 pJ on each clock edge, which is 2.69 mW at 1 GHz, and 0.13 mW of leakage, 2.82 mW for a single-clock fakeram. The register file has two clock pins and gets 5.51 mW. ``macro_mw`` therefore carries only the excess of the required figure, 0.18 mW for each ``fakeram7_2048x39`` and nothing for the other three, whose Liberty figure is already higher. signoff's ``func`` analysis then charges 35.2 mW of macro power against the required 27.1 mW, most of the excess at the register file, and ``macro_mw`` cannot be negative, so signoff's ``ir`` is not a measure of the specification's load. ``make func-ir`` therefore measures the functional drop with each macro at its required figure and the activity of the project's full-load run, and ``make shift-ir`` does the same for shift. Both read the macro power from these figures alone and refuse to run with the macro Liberty loaded, because the grid analysis would add the Liberty's power on top. To compare with signoff, ``make func-ir FUNC_IR_MACROS=liberty`` charges each macro its Liberty power at the simulated activity instead, and sets no figure.
 
 At 1.6 W/mm2, with each rail's bumps 50 um apart and feed points under a 16 um pad, an ASAP7 grid to M9 drops about 1.3% (sign-off tool notes, *closing*, section asap7 at 20,000 cells and more). Here each bump serves twice that area, which gives about 2.6% at 1.6 W/mm2. The block stays within 2.4% up to about 1.5 W/mm2, or 100 mW over its 0.067 mm2 (estimate).
 

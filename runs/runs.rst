@@ -133,3 +133,4 @@ Records:
 - Second pass with the SRAMs timed in the flow
 - Idle power by unit and class
 - Register matching against the RTL
+- Functional IR against signoff's ir

@@ -33,7 +33,7 @@ RTL freeze is declared at commit 1572ac2. The RTL last changed in function at co
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run B | pass |
 | Netlist equal to the RTL | rtl and equiv pass on the synthesized netlist of commit 6650713; run B's final netlist left 979 registers unmatched | signoff `--only rtl,equiv`, commit 6650713 (synthesis only); run B | open until a layout of that RTL is signed off |
 
-Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serve the design, its row in `signoff/pending` starts with `tool:` and a project check stands in. This is the case for functional IR, because signoff charges each fakeram its Liberty power (5.52 mW for the register file) and its `macro_mw` can only add, so the specification's lower macro figures cannot be set there; `make func-ir` measures the drop at those figures. Flat timing across a hierarchy does not apply, because the block is one level.
+Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serve the design, its row in `signoff/pending` starts with `tool:` and a project check stands in. This is the case for functional IR, because signoff charges each fakeram its Liberty power (5.52 mW for the register file) and its `macro_mw` can only add, so the specification's lower macro figures cannot be set there; `make func-ir` measures the drop at those figures, and with `FUNC_IR_MACROS=liberty` at the Liberty's, which lands within 10% of signoff's figure when both use the same feed points (Functional IR against signoff's ir). Flat timing across a hierarchy does not apply, because the block is one level.
 
 Weaknesses that are known and not yet answered:
 
