@@ -1,7 +1,7 @@
 Functional IR against signoff's ir
 ==================================
 
-``make func-ir`` can now charge each macro its platform Liberty power at the simulated activity instead of the required figure. You select it with ``FUNC_IR_MACROS=liberty``, and the default stays ``required``. The Liberty run also prints the power and the chip enable duty of every macro, which gives the access rates used below. It was run on run B's routed database and SPEF (flow 334b380, RTL 1572ac2) at 3 threads, with the same 2000-cycle full-load window and seed 1 as before.
+``make func-ir`` can now charge each macro its platform Liberty power at the simulated activity instead of the required figure. You select it with ``FUNC_IR_MACROS=liberty``, and the default stays ``required``. The Liberty run also prints the power and the chip enable duty of every macro, which gives the access rates used below. It was run with the check of commit 82c7d7d on run B's routed database and SPEF (flow 334b380, RTL 1572ac2) at 3 threads, with the same 2000-cycle full-load window and seed 1 as before.
 
 ::
 
