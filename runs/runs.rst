@@ -134,3 +134,4 @@ Records:
 - Idle power by unit and class
 - Register matching against the RTL
 - Hand-off views of run B
+- Functional IR against signoff's ir

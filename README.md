@@ -35,7 +35,7 @@ RTL freeze is declared at commit 1572ac2. The RTL last changed in function at co
 | Hand-off views read back | 15 of 15 checks pass; Liberty port figures within 1.6 ps of the block | `make handoff-check` on run B's views | pass |
 | Netlist equal to the RTL | equiv passes; rtl leaves 979 registers unmatched after Yosys's passes | signoff, run B | open |
 
-Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serve the design, its row in `signoff/pending` starts with `tool:` and a project check stands in. This is the case for functional IR, because signoff charges each fakeram its Liberty power (5.52 mW for the register file) and its `macro_mw` can only add, so the specification's lower macro figures cannot be set there; `make func-ir` measures the drop at those figures. Flat timing across a hierarchy does not apply, because the block is one level.
+Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serve the design, its row in `signoff/pending` starts with `tool:` and a project check stands in. This is the case for functional IR, because signoff charges each fakeram its Liberty power (5.52 mW for the register file) and its `macro_mw` can only add, so the specification's lower macro figures cannot be set there; `make func-ir` measures the drop at those figures, and with `FUNC_IR_MACROS=liberty` at the Liberty's, which lands within 10% of signoff's figure when both use the same feed points (Functional IR against signoff's ir). Flat timing across a hierarchy does not apply, because the block is one level.
 
 Weaknesses that are known and not yet answered:
 
