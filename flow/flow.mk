@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SOURCE)
 # ORFS runs a script through tee, so pipefail is needed for a failing check to stop make.
 ORFS_RUN = $(ORFS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run
 
-.PHONY: flow-liberty flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco early \
+.PHONY: flow-bump-sources flow-liberty flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco early \
 	floorplan-check floorplan-check-cases flow-clean
 
 flow-synth: flow-liberty
@@ -117,6 +117,11 @@ $(FLOW_RESULTS)/place.checked: $(FLOW_PLACED) $(FLOW_CONSTRAINTS)
 	@echo "flow: timing and image after placement"
 	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/report_placed.tcl CHECK_DATABASE=3_place.odb
 	touch $@
+
+# Write the bump feed points again from the built grid
+flow-bump-sources:
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/bump_sources_run.tcl CHECK_DATABASE=2_floorplan.odb \
+		RUN_LOG_NAME_STEM=2_5_bump_sources
 
 early:
 	cd $(FLOW_PROJECT) && signoff run signoff/cunner_ilm.toml -j $(FLOW_THREADS) --early $(FLOW_PLACED) \
