@@ -141,3 +141,54 @@ proc balance_clock_roots {ports buffer tolerance {filter {}}} {
     }
     return $added
 }
+
+# Delay the early port registers, a leaf at a time, until every one is within the target of the
+# mean arrival of all of them. Only early pins move, so a late one is reached by raising the mean.
+proc balance_port_registers {pins buffer target} {
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set mean [clock_mean_arrival $pins]
+        set latest 0.0
+        foreach pin $pins {
+            set arrival [get_property [get_pins $pin] arrival_max_rise]
+            if {$arrival > $latest} {
+                set latest $arrival
+                set latest_pin $pin
+            }
+        }
+
+        # Take the pins below the target, and while the latest is beyond it, every pin far enough
+        # below the mean to raise the mean towards it
+        set threshold [expr {min($mean, max($mean - $target, $latest - 2 * $target))}]
+        set early [dict create]
+        foreach pin $pins {
+            if {[get_property [get_pins $pin] arrival_max_rise] < $threshold} {
+                dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+            }
+        }
+        puts [format "clock_balance: pass %d, port registers from %.1f ps below to %.1f ps above a mean of %.1f ps, %d leaves early" \
+            $pass [expr {$mean - [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]]}] \
+            [expr {$latest - $mean}] $mean [dict size $early]]
+        puts "clock_balance: latest port register $latest_pin"
+        if {[dict size $early] == 0} {
+            break
+        }
+        dict for {net group} $early {
+            set x 0.0
+            set y 0.0
+            foreach pin $group {
+                lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+            set units [[ord::get_db_block] getDbUnitsPerMicron]
+            set count [llength $group]
+            insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins [lmap pin $group { get_pins $pin }] \
+                -location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]] \
+                -buffer_name clock_skew_${pass}_$added -net_name clock_skew_${pass}_$added
+            incr added
+        }
+        estimate_parasitics -placement
+    }
+    return $added
+}

@@ -1,7 +1,8 @@
 # Clock leaf slew repair
 
-# Split the far sinks of each clock net whose sinks see more than the limit onto a buffer placed
-# at their centre. The tree builder leaves some leaves with long wires to a few sinks.
+# Move a tree buffer whose sinks all see more than the limit to their centre, and split the far
+# sinks of any other such net onto a buffer placed at their centre. The tree builder leaves some
+# leaves with long wires to their sinks.
 proc repair_clock_slew {limit buffer {pass 0}} {
     set late [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -12,10 +13,29 @@ proc repair_clock_slew {limit buffer {pass 0}} {
     }
     set count 0
     set single 0
+    set moved 0
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
     dict for {net pins} $late {
         # Leave a net with one sink, where a buffer would only add a stage
-        if {[llength [get_pins -of_objects [get_nets $net] -filter "direction==input"]] < 2} {
+        set sinks [get_pins -of_objects [get_nets $net] -filter "direction==input"]
+        if {[llength $sinks] < 2} {
             incr single
+            continue
+        }
+
+        # Move a tree buffer whose sinks are all slow to their centre, which adds no stage
+        set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]]
+        if {[llength $pins] == [llength $sinks] && [string match BUF* [[$driver getMaster] getName]] && $pass == 0} {
+            set x 0.0
+            set y 0.0
+            foreach pin $sinks {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+            $driver setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+            $driver setPlacementStatus PLACED
+            incr moved
             continue
         }
 
@@ -27,7 +47,6 @@ proc repair_clock_slew {limit buffer {pass 0}} {
             set x [expr {$x + $pin_x}]
             set y [expr {$y + $pin_y}]
         }
-        set units [[ord::get_db_block] getDbUnitsPerMicron]
         set count_pins [llength $pins]
         insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $pins \
             -location [list [expr {$x / $count_pins / $units}] [expr {$y / $count_pins / $units}]] \
@@ -42,10 +61,10 @@ proc repair_clock_slew {limit buffer {pass 0}} {
             incr over
         }
     }
-    puts "clock_slew: pass $pass, $count clock nets split, $single single sinks left, $over clock pins still above $limit ps"
+    puts "clock_slew: pass $pass, $moved tree buffers moved, $count clock nets split, $single single sinks left, $over clock pins still above $limit ps"
 
     # Split again what the first buffers left, up to three passes
-    if {$over > 0 && $count > 0 && $pass < 2} {
+    if {$over > 0 && $count + $moved > 0 && $pass < 2} {
         incr count [repair_clock_slew $limit $buffer [expr {$pass + 1}]]
     }
     return $count

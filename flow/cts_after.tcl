@@ -23,6 +23,18 @@ puts "cts_after: [dict size $port_registers] cells at the lookup and update port
 set added [balance_clock_roots {clk_core} BUFx8_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) $port_registers]
 puts "cts_after: $added buffers at the group roots"
 
+# Delay the early port registers towards their mean
+set port_pins {}
+foreach root [clock_roots clk_core] {
+    foreach pin [clock_root_sinks $root] {
+        if {[dict exists $port_registers [string map {\\ {}} [lindex [split $pin /] 0]]]} {
+            lappend port_pins $pin
+        }
+    }
+}
+set added [balance_port_registers $port_pins BUFx4_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)]
+puts "cts_after: $added buffers ahead of early port registers"
+
 # Report each macro's clock arrival
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICGx4* [[$inst getMaster] getName]]} {
