@@ -80,13 +80,12 @@ module cunner_reg_frontend (
     .gated_clock (gated_clock)
   );
 
-  // hold the access for the core, sampled from the pins as it starts
+  // Hold the access for the core, sampled from the pins as it starts. These
+  // registers have no reset: a register reset can drop core_request while the
+  // core's synchronized copy is still high, and the core may then perform the
+  // access once, so the bus must not change under it.
   always_ff @(posedge gated_clock) begin
-    if (rst) begin
-      core_write <= 1'b0;
-      core_address <= '0;
-      core_write_data <= '0;
-    end else if (accept) begin
+    if (accept) begin
       core_write <= reg_write;
       core_address <= reg_address[11:2];
       core_write_data <= reg_write_data;
