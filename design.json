@@ -75,6 +75,7 @@
     "top": "cunner_ilm_tb",
     "files": [
       "model/cunner_model.sv",
+      "tb/cunner_macro_monitor.sv",
       "tb/cunner_ilm_tb.sv"
     ],
     "inc": [],
@@ -83,7 +84,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=gating",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",

@@ -14,6 +14,9 @@
 //   lost free-list record at the cap       limits, 128 replacements after a double free-list record: 127 DONE, 1 REJECT_NO_ENTRY
 //   MBIST while a command is in flight     mbist, start during an install stream: REFUSED, every install DONE
 //   core reset during a register read      reset_core, sweep: one acknowledge, data of before or after the reset, state of one write
+//   repeat label one beat behind           gating, two commands on one label on consecutive beats: DONE, REJECT_REPEAT
+//   register reset under a waiting request reset_reg, core release swept over the front end's reset edge: held read or none
+//   macro clocked only when accessed       every run, macro monitors: no edge without an access, no access without an edge
 
 module cunner_ilm_tb;
 
@@ -174,6 +177,8 @@ module cunner_ilm_tb;
   int          update_gap_percent;
   longint      statuses_total;
   longint      transfers_total;
+  longint      last_transfer;
+  longint      previous_transfer;
 
   // label base and slice state as the bench set them
   logic [8:0] base_now;
@@ -191,6 +196,10 @@ module cunner_ilm_tb;
   // idle watch
   bit           idle_watch;
   logic [194:0] idle_snapshot;
+
+  // macro clock monitors
+  longint macro_edges;
+  bit     monitor_report;
 
   // traffic generator
   bit generator_on;
@@ -453,6 +462,8 @@ module cunner_ilm_tb;
       bit behind = model.commit_tag >= 0;
       command = model.transfer(now + 1, present_data, base_now, base_alternate, base_window, behind);
       transfers_total++;
+      previous_transfer = last_transfer;
+      last_transfer = now;
       if (present_expect >= 0) check_expectation(command, present_expect);
       presenting = 0;
     end
@@ -1045,6 +1056,7 @@ module cunner_ilm_tb;
 
   task automatic test_idle();
     int offsets [$];
+    longint edges_before;
     bring_up(9'(random_range(511)));
     set_lookups(5, 0);
     install_batch(48, 1, offsets);
@@ -1056,8 +1068,12 @@ module cunner_ilm_tb;
     wait_core_cycles(20);
     idle_snapshot = output_snapshot();
     idle_watch = 1;
+    edges_before = macro_edges;
     wait_core_cycles(16000);
     idle_watch = 0;
+    if (macro_edges != edges_before)
+      fail("Memory clock gates", $sformatf("%0d macro clock edges in an idle window after the drain",
+                                           macro_edges - edges_before));
 
     // check that lookups are still answered
     progress("traffic after idle");
@@ -1067,6 +1083,229 @@ module cunner_ilm_tb;
     wait_core_cycles(400);
     hot.delete();
     settle_and_check();
+  endtask
+
+  // Wait until no macro has been clocked for 40 cycles, so every gate is closed.
+  task automatic wait_gates_closed();
+    longint edges_seen = macro_edges;
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 40 && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+      quiet = (macro_edges == edges_seen) ? quiet + 1 : 0;
+      edges_seen = macro_edges;
+    end
+    if (quiet < 40) fail("Memory clock gates", "macros still clocked 4000 cycles after the traffic stopped");
+  endtask
+
+  // Each step ends in one shared settle_and_check, because Verilator inlines
+  // every call of a timed task into the run's coroutine and a long one takes
+  // many minutes to compile.
+  task automatic test_gating();
+    int offsets [$];
+    int taken [$];
+    int gaps [$] = '{0, 1, 2, 3, 5, 8, 13, 20, 1000};
+    logic [31:0] data;
+    longint edges_before;
+    longint start_cycle;
+    longint start_count;
+    real per_command;
+    bit was_reset;
+
+    // idle window with no macro clock edge, then traffic
+    test_idle();
+
+    for (int step = 0; step < 19; step++) begin
+      was_reset = 0;
+      case (step)
+
+        // look up after idle gaps, labels with different entries
+        0: begin
+          progress("lookups after idle gaps");
+          install_batch(16, 1, offsets);
+          wait_drained();
+          hot = offsets;
+          hot_percent = 100;
+          foreach (gaps[i]) begin
+            set_lookups(0, 0);
+            wait_core_cycles(gaps[i]);
+            set_lookups(8, 0);
+            wait_core_cycles(2);
+          end
+          set_lookups(0, 0);
+          hot.delete();
+        end
+
+        // send single commands after the same gaps, then replace enough labels to pass the free list
+        1: begin
+          progress("single commands after idle gaps");
+          foreach (gaps[i]) begin
+            wait_core_cycles(gaps[i]);
+            queue_command(INSTALL, fresh_offset(0, taken), random_word(), DONE);
+            wait_commands();
+          end
+          queue_commit();
+          wait_commands();
+          replace_batch(20, 1);
+        end
+
+        // send back-to-back commands on one label into a closed front end
+        2: begin
+          progress("back-to-back commands with one label");
+          for (int round = 0; round < 4; round++) begin
+            int label;
+            taken.delete();
+            label = fresh_offset(round % 2, taken);
+            wait_gates_closed();
+            queue_command(INSTALL, label, random_word(), DONE);
+            queue_command(round < 2 ? INSTALL : REMOVE, label, random_word(), REJECT_REPEAT);
+            wait_commands();
+            if (last_transfer != previous_transfer + 1)
+              fail("bench", $sformatf("the two commands on one label were transferred %0d cycles apart",
+                                      last_transfer - previous_transfer));
+            queue_commit();
+            wait_commands();
+          end
+        end
+
+        // meet a closed port with an engine request and a 7-in-8 burst right behind it
+        3: begin
+          progress("closed ports meeting a 7-in-8 burst");
+          for (int delay = 0; delay <= 8; delay++) begin
+            longint sent;
+            taken.delete();
+            wait_gates_closed();
+            sent = transfers_total;
+            queue_command(INSTALL, fresh_offset(delay % 2, taken), random_word(), DONE);
+            while (transfers_total == sent) @(negedge clk_core);
+            wait_core_cycles(delay);
+            set_lookups(7, 1);
+            wait_core_cycles(60);
+            set_lookups(0, 0);
+            wait_commands();
+          end
+          queue_commit();
+        end
+
+        // refuse MBIST while the register core is idle
+        4: begin
+          progress("MBIST refusal with the register core idle");
+          install_batch(3, 0, offsets);
+          wait_gates_closed();
+          start_mbist();
+          wait_core_cycles(200);
+          expect_refusal();
+          queue_commit();
+        end
+
+        // run MBIST with lookups on every port, then reset the core during a second run
+        5, 6: begin
+          int polls;
+          progress(step == 5 ? "MBIST with lookups" : "core reset during MBIST");
+          set_lookups(5, 0);
+          model.table_reset();
+          lookup_miss_mode = ANSWER;
+          edges_before = macro_edges;
+          start_mbist();
+          ready_low_required = 1;
+          ready_low_reason = "MBIST";
+          wait_mbist_busy();
+          ready_low_required = 0;
+          if (step == 6) begin
+            wait_core_cycles(5000);
+            pulse_core_reset(CORE_RESET_NS);
+            was_reset = 1;
+          end else begin
+            polls = 0;
+            do begin
+              wait_core_cycles(1500);
+              reg_read(MBIST_STATUS, data);
+              polls++;
+            end while (data[1] && polls < 40);
+            if (data != 32'h1)
+              fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected 00000001", data));
+            if (macro_edges - edges_before < 8 * 10 * LABELS)
+              fail("Memory clock gates", $sformatf("%0d macro clock edges during MBIST, fewer than the March operations",
+                                                   macro_edges - edges_before));
+            wait_core_cycles(100);
+          end
+        end
+
+        // leave counters and lists in a used state
+        7: begin
+          progress("traffic before the resets");
+          set_lookups(0, 0);
+          start_traffic(6);
+          wait_core_cycles(800);
+          stop_generator(1);
+          set_lookups(0, 0);
+        end
+
+        // reset at minimum length with the gates closed: core, register, both
+        8, 9, 10: begin
+          progress("reset at minimum length with the gates closed");
+          wait_gates_closed();
+          case (step)
+            8: pulse_core_reset(CORE_RESET_NS);
+            9: pulse_reg_reset(REG_RESET_NS);
+            default: pulse_both(CORE_RESET_NS, REG_RESET_NS, 0.0);
+          endcase
+          if (step == 9) reg_expect(LABEL_BASE, {12'b0, base_now, 11'b0}, "Clocks and resets");
+          else was_reset = 1;
+        end
+
+        // reset the register port alone during a read, with the gates closed
+        11: begin
+          progress("register reset during a read with the gates closed");
+          for (int offset = 0; offset < 4; offset++) begin
+            wait_gates_closed();
+            reg_reset_across_access(offset, 0, offset % 2);
+          end
+        end
+
+        // measure the update rate with light lookup load, then with small batches at full load
+        default: begin
+          int rate = (step < 14) ? step - 12 : 7;
+          int size = (step < 14) ? 0 : step - 13;
+          set_lookups(rate, 1);
+          hot_percent = 0;
+          set_mix(45, 45, 10, 0, 0, 0, 0);
+          if (size == 0) set_batches(48, 96, 0);
+          else set_batches(size, size, 0);
+          valid_ceiling = 1500;
+          generator_avoid_faults = 1;
+          generator_on = 1;
+          wait_core_cycles(300);
+          start_cycle = cycle;
+          start_count = statuses_total;
+          wait_core_cycles(size == 0 ? 4000 : 2000);
+          per_command = real'(cycle - start_cycle) / real'(statuses_total - start_count);
+          stop_generator(1);
+          set_lookups(0, 0);
+          if (size == 0) begin
+            progress($sformatf("%0.2f cycles per command at %0d lookups in 8", per_command, rate));
+            if (per_command > 16.0)
+              fail("Update stream", $sformatf("%0.2f cycles per command at %0d lookups in 8, more than 16",
+                                              per_command, rate));
+          end else begin
+            progress($sformatf("%0.2f cycles per command in batches of %0d at 7 lookups in 8", per_command, size));
+          end
+        end
+      endcase
+
+      // access every interface in the first cycle after a core reset
+      if (was_reset) begin
+        set_lookups(7, 1);
+        check_reset_values();
+        bring_up(9'(random_range(511)));
+        offsets.delete();
+        install_batch(1, 1, offsets);
+        set_lookups(0, 0);
+      end
+      settle_and_check();
+    end
+    progress($sformatf("lookup latency %0d cycles", latency_max));
   endtask
 
   // A read of LABEL_BASE crossed by a core reset at a given cycle offset.
@@ -1240,6 +1479,66 @@ module cunner_ilm_tb;
     base_now = data[19:11];
   endtask
 
+  // A read of FREE_COUNT waits while the core is in reset, and a register reset
+  // withdraws it. The front end's reset acts at the fourth clk_reg edge after
+  // rst_reg_n falls, and the core's release is swept over that edge in steps of
+  // 0.25 ns. A write to an unlisted address then returns the read holding
+  // register in reg_read_data, which must hold the bench's last read or
+  // FREE_COUNT, never another register.
+  task automatic reg_reset_under_waiting_read();
+    int performed = 0;
+    progress("register reset withdrawing a read that waits for the core");
+    for (int step = 0; step < 33; step++) begin
+      logic [31:0] marker = {12'b0, 9'(random_range(511, 1)), 11'b0};
+      logic [31:0] data;
+      real start;
+      bit acknowledged;
+
+      // load the holding register with a marker
+      set_base(marker[19:11]);
+      reg_expect(LABEL_BASE, marker, "Clocks and resets");
+
+      // hold the read in the core reset
+      while (reg_lock) @(negedge clk_reg);
+      reg_lock = 1;
+      @(negedge clk_core);
+      #(core_period / 4);
+      rst_core_n = 0;
+      start = $realtime;
+      #5;
+      reg_write = 0;
+      reg_address = FREE_COUNT;
+      reg_request = 1;
+
+      // withdraw it with a register reset, and release the core near the front end's reset edge
+      do @(posedge clk_reg); while ($realtime < start + 32.0);
+      fork
+        begin
+          #1;
+          rst_reg_n = 0;
+          reg_request = 0;
+          #(REG_RESET_NS);
+          rst_reg_n = 1;
+        end
+        begin
+          #(36.75 - 4.0 + 0.25 * step);
+          rst_core_n = 1;
+        end
+      join
+      repeat (6) @(negedge clk_reg);
+      reg_lock = 0;
+
+      // read the holding register through a write's acknowledge
+      reg_access(1, 12'h064, 32'hFFFF_FFFF, data, acknowledged);
+      if (data == LABELS) performed++;
+      else if (data != marker)
+        fail("Clocks and resets", $sformatf("core release at %0.2f ns from the register reset edge: the core performed an access that was not held (read data %08h, expected %08h or %08h)",
+                                            0.25 * step - 4.0, data, marker, LABELS));
+    end
+    progress($sformatf("the withdrawn read was performed once in %0d of 33 phases", performed));
+    bring_up(9'(random_range(511)));
+  endtask
+
   task automatic test_reset_reg();
     logic [31:0] data;
     int length;
@@ -1281,6 +1580,8 @@ module cunner_ilm_tb;
     for (int offset = 0; offset <= length + 1; offset++)
       for (int variant = 0; variant < 4; variant++)
         reg_reset_across_access(offset, variant[0], variant[1]);
+
+    reg_reset_under_waiting_read();
 
     // run traffic and check the counters after the sweep
     start_traffic(6);
@@ -1522,6 +1823,18 @@ module cunner_ilm_tb;
     if (busy_seen) progress("MBIST_STATUS.BUSY was set while the start waited to be refused");
   endtask
 
+  // Poll until MBIST_STATUS.BUSY rises, then settle the emptied table in the model.
+  task automatic wait_mbist_busy();
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(MBIST_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 20);
+    if (!data[1]) fail("MBIST", "MBIST_STATUS.BUSY never rose");
+    model.settle_latest();
+  endtask
+
   task automatic test_mbist();
     int offsets [$];
     int taken [$];
@@ -1567,13 +1880,7 @@ module cunner_ilm_tb;
     ready_low_required = 1;
     ready_low_reason = "MBIST";
     queue_command(INSTALL, stream, random_word(), DONE);
-    polls = 0;
-    do begin
-      reg_read(MBIST_STATUS, data);
-      polls++;
-    end while (!data[1] && polls < 20);
-    if (!data[1]) fail("MBIST", "MBIST_STATUS.BUSY never rose");
-    model.settle_latest();
+    wait_mbist_busy();
     reg_read(STATUS, data);
     if (data[31:1] != {15'b0, generation, 4'b0, 3'b100})
       fail("MBIST", $sformatf("STATUS read %08h during MBIST", data));
@@ -2035,6 +2342,10 @@ module cunner_ilm_tb;
     commit_reported = -1;
     idle_watch = 0;
     idle_snapshot = '0;
+    macro_edges = 0;
+    monitor_report = 0;
+    last_transfer = -1;
+    previous_transfer = -1;
     generator_on = 0;
     generator_avoid_faults = 1;
     set_mix(40, 40, 10, 5, 2, 2, 1);
@@ -2103,6 +2414,7 @@ module cunner_ilm_tb;
       "mbist":  watchdog_ns = 120000;
       "limits": watchdog_ns = 120000;
       "ecc":    watchdog_ns = 120000;
+      "gating": watchdog_ns = 160000;
       default:  watchdog_ns = 80000;
     endcase
     fork
@@ -2149,6 +2461,7 @@ module cunner_ilm_tb;
       "commit":     test_commit();
       "collisions": test_collisions();
       "random":     test_random();
+      "gating":     test_gating();
       default:      fail("bench", $sformatf("unknown test %s", test_name));
     endcase
 
@@ -2159,6 +2472,8 @@ module cunner_ilm_tb;
     if (model.outstanding.num() > 0)
       fail("Update stream", $sformatf("%0d commands ended without a status", model.outstanding.num()));
     flush_model_notes();
+    monitor_report = 1;
+    #1;
     progress($sformatf("%0d lookups (%0d hits) and %0d commands checked", lookups_checked, hits_checked,
                        transfers_total));
     if (error_count == 0) $display("BENCH PASS");
