@@ -75,7 +75,6 @@
     "top": "cunner_ilm_tb",
     "files": [
       "model/cunner_model.sv",
-      "tb/cunner_macro_monitor.sv",
       "tb/cunner_ilm_tb.sv"
     ],
     "inc": [],

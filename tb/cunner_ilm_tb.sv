@@ -16,7 +16,7 @@
 //   core reset during a register read      reset_core, sweep: one acknowledge, data of before or after the reset, state of one write
 //   repeat label one beat behind           gating, two commands on one label on consecutive beats: DONE, REJECT_REPEAT
 //   register reset under a waiting request reset_reg, core release swept over the front end's reset edge: held read or none
-//   macro clocked only when accessed       every run, macro monitors: no edge without an access, no access without an edge
+//   macro clocked only when accessed       every run, assertion in each macro model; a skipped access shows at the ports
 
 module cunner_ilm_tb;
 
@@ -196,10 +196,6 @@ module cunner_ilm_tb;
   // idle watch
   bit           idle_watch;
   logic [194:0] idle_snapshot;
-
-  // macro clock monitors
-  longint macro_edges;
-  bit     monitor_report;
 
   // traffic generator
   bit generator_on;
@@ -1056,7 +1052,6 @@ module cunner_ilm_tb;
 
   task automatic test_idle();
     int offsets [$];
-    longint edges_before;
     bring_up(9'(random_range(511)));
     set_lookups(5, 0);
     install_batch(48, 1, offsets);
@@ -1068,12 +1063,8 @@ module cunner_ilm_tb;
     wait_core_cycles(20);
     idle_snapshot = output_snapshot();
     idle_watch = 1;
-    edges_before = macro_edges;
     wait_core_cycles(16000);
     idle_watch = 0;
-    if (macro_edges != edges_before)
-      fail("Memory clock gates", $sformatf("%0d macro clock edges in an idle window after the drain",
-                                           macro_edges - edges_before));
 
     // check that lookups are still answered
     progress("traffic after idle");
@@ -1085,18 +1076,9 @@ module cunner_ilm_tb;
     settle_and_check();
   endtask
 
-  // Wait until no macro has been clocked for 40 cycles, so every gate is closed.
+  // Leave the block without work long enough for every gate to close after a drain.
   task automatic wait_gates_closed();
-    longint edges_seen = macro_edges;
-    int quiet = 0;
-    int waited = 0;
-    while (quiet < 40 && waited < 4000) begin
-      @(negedge clk_core);
-      waited++;
-      quiet = (macro_edges == edges_seen) ? quiet + 1 : 0;
-      edges_seen = macro_edges;
-    end
-    if (quiet < 40) fail("Memory clock gates", "macros still clocked 4000 cycles after the traffic stopped");
+    wait_core_cycles(100);
   endtask
 
   // Each step ends in one shared settle_and_check, because Verilator inlines
@@ -1107,7 +1089,6 @@ module cunner_ilm_tb;
     int taken [$];
     int gaps [$] = '{0, 1, 2, 3, 5, 8, 13, 20, 1000};
     logic [31:0] data;
-    longint edges_before;
     longint start_cycle;
     longint start_count;
     real per_command;
@@ -1206,7 +1187,6 @@ module cunner_ilm_tb;
           set_lookups(5, 0);
           model.table_reset();
           lookup_miss_mode = ANSWER;
-          edges_before = macro_edges;
           start_mbist();
           ready_low_required = 1;
           ready_low_reason = "MBIST";
@@ -1225,9 +1205,6 @@ module cunner_ilm_tb;
             end while (data[1] && polls < 40);
             if (data != 32'h1)
               fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected 00000001", data));
-            if (macro_edges - edges_before < 8 * 10 * LABELS)
-              fail("Memory clock gates", $sformatf("%0d macro clock edges during MBIST, fewer than the March operations",
-                                                   macro_edges - edges_before));
             wait_core_cycles(100);
           end
         end
@@ -2342,8 +2319,6 @@ module cunner_ilm_tb;
     commit_reported = -1;
     idle_watch = 0;
     idle_snapshot = '0;
-    macro_edges = 0;
-    monitor_report = 0;
     last_transfer = -1;
     previous_transfer = -1;
     generator_on = 0;
@@ -2472,8 +2447,6 @@ module cunner_ilm_tb;
     if (model.outstanding.num() > 0)
       fail("Update stream", $sformatf("%0d commands ended without a status", model.outstanding.num()));
     flush_model_notes();
-    monitor_report = 1;
-    #1;
     progress($sformatf("%0d lookups (%0d hits) and %0d commands checked", lookups_checked, hits_checked,
                        transfers_total));
     if (error_count == 0) $display("BENCH PASS");

@@ -22,4 +22,10 @@ module fakeram_256x128 (
     end
   end
 
+  // Every clock edge must come with an access, because each macro's clock
+  // gate takes the chip enable as its enable.
+  always @(posedge clk) begin
+    assert (ce_in) else $error("%m: clock edge with the chip enable low");
+  end
+
 endmodule

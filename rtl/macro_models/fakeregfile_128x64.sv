@@ -28,4 +28,14 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Every clock edge must come with an access, because each clock pin has
+  // its own gate enabled by the pin's enable.
+  always @(posedge wclk) begin
+    assert (wen_in) else $error("%m: wclk edge with the write enable low");
+  end
+
+  always @(posedge rclk) begin
+    assert (ren_in) else $error("%m: rclk edge with the read enable low");
+  end
+
 endmodule
