@@ -1755,10 +1755,12 @@ module cunner_ilm_tb;
     queue_command(INSTALL, anchors[21], random_word(), DONE);
     queue_commit();
     settle_and_check();
+    reg_expect(ECC_INJECT, 0, "Register map");
     inject(32'h0001_0200);
     queue_command(REMOVE, anchors[22], 0, DONE);
     queue_commit();
     settle_and_check();
+    reg_expect(ECC_INJECT, 32'h0001_0000, "Register map");
     if (model.lost != 1) fail("bench", $sformatf("retire injection lost %0d records, meant 1", model.lost));
 
     // replace labels until the fresh pointers run out and the double free-list record is read
