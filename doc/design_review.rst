@@ -137,3 +137,63 @@ These cases were found by reading the plan against the requirements, after the f
      - medium
      - The read holding register has no reset. The front end withdraws its request as soon as it captures the acknowledge, and the core reset's minimum length of 64 ns covers that withdrawal.
      - ``+test=reset_core``: a core reset alone in each cycle of a register read
+
+Review of the clock gating
+--------------------------
+
+These cases were found by reading the plan's clocking part (memory and unit clock gates) against the requirements. Finding 6 changed the RTL (commit 94ca89a). Finding 3 is answered by a compare that the RTL already had, and finding 4 by a register that stays on the root, so neither changed the design. The others changed the plan's budgets, statements and bench checks. The items the review left undecided are decided in the plan under Memory clock gates, Unit clock gates, Wake-up and Cases for gating, and its list of missing bench cases is in ``+test=gating``. The runs named below passed on a local Verilator build of commit d2cf1ba.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design, or reason for none
+     - Covered by
+   * - 1
+     - The branch-gate enable budget left out the setup uncertainty and the OCV on the long uncommon clock path. Recomputed, it is 446 ps, not 520 ps, which leaves about 12 ps for a CAM bank's ``index_write_done`` term and about 65 ps for the register core's event terms.
+     - medium
+     - The plan budgets branch gates with the same rows as the memory gates, places each branch gate at the unit it feeds, and requires the early STA to report the ``ENA`` slack of every gate. The registered superset for the CAM banks and registered event flags for the register core are the fallbacks if that slack is negative. No RTL change until the early STA reports these enables.
+     - early STA of the next layout run (not yet run)
+   * - 2
+     - The throughput sentence claimed 13 cycles a command for batches of 4 or more. By the plan's own estimate a batch of 4 takes 16.25 and a batch of 1 takes 35.
+     - medium
+     - The plan gives the estimate for each batch size and the measured rates. No design change.
+     - ``+test=gating``: 16.13, 13.33, 12.05, 12.74 and 12.05 cycles a command for batches of 1 to 5 at 7 lookups in 8 (reported, the goal is measured in ``+test=workload``)
+   * - 3
+     - A command with the label of the command accepted one beat earlier is checked before that command reaches the CAM, so it would pass the arrival check.
+     - high if unanswered
+     - None needed. The front end already compares the arriving offset with the accepted command's while ``accept_valid`` is high. The plan now states the compare. With the compare removed, the bench case fails with DONE where REJECT_REPEAT is expected.
+     - ``+test=gating``: two commands on one label on consecutive beats into a closed front end, four rounds
+   * - 4
+     - ``MBIST_STATUS.REFUSED`` could be lost if the register core's gate were closed when table control refuses a start.
+     - medium
+     - None needed. REFUSED is held by table control on the root and read through the read multiplexer, so the register core stores nothing for it. The plan states this.
+     - ``+test=gating``: a start refused 200 cycles after the write with the register core idle
+   * - 5
+     - The macro monitor compared the macro clock with ``clk_core`` at the pin, which on a netlist with about 724 ps of insertion delay pairs the wrong cycle.
+     - medium
+     - No reference clock is used. signoff does not let the bench reach inside the design, so the monitor became an assertion in each macro model that the clock rises only with the chip enable high, which needs only the macro's own pins and runs on every netlist. A missed access is caught at the ports. Every simulation of the block is zero-delay in any case.
+     - every bench run, through the macro models. With the wrappers before the change every run stops at the first edge
+   * - 6
+     - ``rst_reg_n`` cleared the held address, data and write flag while the core's synchronized request was still high. A core leaving reset in that window performed an access on the cleared bus.
+     - medium
+     - The held registers have no reset and change only on a new access, so a cut access is performed once as itself or not at all. This changed the RTL.
+     - ``+test=reset_reg``: the core's release swept over the front end's reset edge in 33 steps of 0.25 ns. It failed in 8 phases before the fix and passes in all after it
+   * - 7
+     - A port woken by an engine request and met by a 7-in-8 burst delays the engine's write by 8 cycles, not 1, and no run covered it.
+     - low
+     - The plan states the 8-cycle case and why throughput still holds. No design change.
+     - ``+test=gating``: a command followed by a 7-in-8 burst 0 to 8 cycles later
+   * - 8
+     - The plan counted 11 memory gates, gave an insertion delay of about 300 ps against run B's 724 ps, and claimed an IR fall without saying how signoff gets the gated macro activity.
+     - medium
+     - The plan counts 12 gates, takes the insertion delay from run B, estimates the full-load macro power at about 25.3 mW, and leaves the signoff ``ir`` claim open until both IR analyses are run at one power.
+     - signoff ``power`` and ``ir`` on the next layout run (not yet run)
+   * - 9
+     - "Paths from the inputs to the ``ENA`` pins must stay empty" conflicts with ``scan_mode`` reaching all 12 memory gates.
+     - low
+     - The plan names ``scan_mode`` as the only input allowed to reach a gate enable, held by case analysis in each mode.
+     - early STA of the next layout run (not yet run)

@@ -16,7 +16,7 @@ A lookup of offset L on port p reads index word L from the port's own index copy
 Commands and batches
 ~~~~~~~~~~~~~~~~~~~~
 
-The update front end checks one command a cycle, in order, for opcode, range, repeat and batch full. A repeat is found by the CAM's arrival search against the open batch. A command that passes enters the CAM and the batch buffer at slot ``batch_count``. After an arrival reject the stream stays ready.
+The update front end checks one command a cycle, in order, for opcode, range, repeat and batch full. A repeat is found by the CAM's arrival search against the open batch, and by an 11-bit compare with the command accepted in the cycle before, which enters the CAM only at the end of the check cycle. A command that passes enters the CAM and the batch buffer at slot ``batch_count``. After an arrival reject the stream stays ready.
 
 The update engine walks the batch buffer in order. For each install or remove of L it proceeds as follows:
 
@@ -119,7 +119,21 @@ The CAM search is the tightest stage. If it does not close, the search moves to 
 Update engine throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Engine accesses use only cycles in which a port's macro is free, and each port leaves at least one in 8 (7 lookups in any 8 cycles). A command needs one free cycle on every port for its index write and one more on one port for its read. The pool write uses the same bubble three stages later, so it costs nothing extra. That is 5 port-cycles a command, against 4 x 1/8 = 0.5 free port-cycles a cycle, so one command every 10 cycles at full lookup load. The specification asks for one every 16. A commit waits for every status of its batch, so the engine's pipeline empties once a batch, which costs about the latency of one command (about 25 cycles, estimate). A batch of n commands and its commit then take about 10n + 25 cycles, which stays within 13 cycles a command, commits counted, for n of 4 or more. The bench measures this as ``FIGURE cycles_per_command`` in ``+test=workload``.
+Engine accesses use only cycles in which a port's macro is free, and each port leaves at least one in 8 (7 lookups in any 8 cycles). A command needs one free cycle on every port for its index write and one more on one port for its read. The pool write uses the same bubble three stages later, so it costs nothing extra. That is 5 port-cycles a command, against 4 x 1/8 = 0.5 free port-cycles a cycle, so one command every 10 cycles at full lookup load. The specification asks for one every 16. A commit waits for every status of its batch, so the engine's pipeline empties once a batch, which costs about the latency of one command (about 25 cycles, estimate). A batch of n commands and its commit then take about 10n + 25 cycles, commits counted.
+
+===== ================== =====================
+n     Cycles (est.)      Cycles a command
+===== ================== =====================
+1     35                 35
+2     45                 22.5
+4     65                 16.25
+5     75                 15
+8     105                13.1
+9     115                12.8
+48    505                10.5
+===== ================== =====================
+
+By this estimate the rate of one command in 16 cycles holds for batches of 5 commands or more, and 13 cycles for 9 or more. The estimate is pessimistic. ``+test=gating`` measured 16.13, 13.33, 12.05, 12.74 and 12.05 cycles a command for batches of 1 to 5 at 7 lookups in 8 (RTL of commit d2cf1ba), so only a stream of single-command batches misses 16, by 1%. With the port gates, a batch after an idle period pays one or two wake-up cycles more (about 10n + 27), because the engine pipeline stays empty for about 25 cycles at a commit and a port's gate closes after about 10 idle cycles. The bench measures the rate as ``FIGURE cycles_per_command`` in ``+test=workload`` with batches of 48 to 96 commands. ``+test=gating`` checks it with the ports at 0 and 1 lookup in 8 and reports it for batches of 1 to 5 at full load.
 
 Memories
 --------
@@ -214,7 +228,7 @@ Each root is a ``cunner_clock_mux`` on the south edge beside its shift clock pin
    * - 0, own root
      - register front end
 
-In ``func`` the four group trees are balanced to one latency, because functional paths cross groups and the registers on the north and west port paths must clock within 50 ps (5% of the period) of their mean. Each macro's clock gate (one for each clock pin of the register file) is an ICGx4 placed at the macro, and the tree builder takes it as a sink of its group's register tree, so the macro clocks one gate delay after the flops around it. Hanging the gates on the tree after it was built clocked the macros 140 to 210 ps late, because the ungated branches lie far from the north edge (run record *First pass to GDS and the full sign-off*). Clock wires are estimated on M5, which gives an insertion delay of about 300 ps (estimate).
+In ``func`` the four group trees are balanced to one latency, because functional paths cross groups and the registers on the north and west port paths must clock within 50 ps (5% of the period) of their mean. Each macro's clock gate (one for each clock pin of the register file, 12 in all) is an ICGx4 placed at the macro, and the tree builder takes its CLK pin as a sink of its group's register tree and balances that pin with the flops. The macro therefore clocks one gate delay after the flops around it. Hanging the gates on the tree after it was built clocked the macros 140 to 210 ps late, because the ungated branches lie far from the north edge (run record *First pass to GDS and the full sign-off*). Run B's trees have an insertion delay of about 724 ps from the ``clk_core`` pin to the latest sinks, and the skews between gates and registers scale with it.
 
 The ``clk_reg`` and ``clk_core`` crossing is a four-phase request and acknowledge with two-flop synchronizers (``cunner_sync``) and held address, data and read data. It is bounded by ``set_max_delay`` of 1.0 ns with no hold check.
 
@@ -251,9 +265,9 @@ The register file gets one gate for each clock pin. The ``rclk`` gate is enabled
      - ``buffer_read`` (the engine's fetch)
      - Update engine: ``sweep_active``, ``commit_pulse``, ``fetch_pending``, ``fetch_slot``, ``batch_known``, ``window_count``
 
-While MBIST holds a macro, its enable is the slice's ``operation_valid`` register (with the operation's write flag for the two register file pins). Every enable is a register term behind one or two gate levels, the slice's multiplexer and the AND with ``scan_mode``, and none depends on a port input. Each access already falls in a cycle in which the owning unit's gate is open, because the same registers are terms of that gate's enable.
+While MBIST holds a macro, its enable is the slice's ``operation_valid`` register (with the operation's write flag for the two register file pins). Every enable is a register term behind one or two gate levels, the slice's multiplexer and the AND with ``scan_mode``. ``scan_mode`` is the only input of the block that reaches a gate enable. It is static in each mode and set by case analysis, so a timing report of paths from the inputs to the ``ENA`` pins, with ``scan_mode`` held, must stay empty. Each access already falls in a cycle in which the owning unit's gate is open, because the same registers are terms of that gate's enable.
 
-The enable is now checked at the gate's latch instead of at the chip enable pin. The gate's CLK pin is a sink of the group tree and can sit up to one ICGx4 delay ahead of the registers that launch the enable. The setup and delay below are the platform Liberty's for ICGx4 at SS.
+The enable is now checked at the gate's latch instead of at the chip enable pin. The gate's CLK pin is balanced with the flops, and the table keeps one ICGx4 delay (40 ps) as a margin for a gate that the tree builder leaves ahead of the registers that launch the enable, until the early STA reports the ``ENA`` slack of every gate. The setup and delay below are the platform Liberty's for ICGx4 at SS.
 
 ============================================================= =========
 Memory gate enable at 1.0 GHz                                 ps
@@ -369,18 +383,29 @@ The register core keeps only the request synchronizer and ``core_acknowledge`` o
    * - ``mbist_done``, ``table_reset``, ``sweep_busy``, ``sweep_seen && !init_done``
      - MBIST result, ``INIT_DONE`` and its tracking
 
-The ports' event flags come from their output registers at the north edge, about 400 um from the register core in the west band, so they are the longest new enable terms. If they miss, the register core registers them once on the root first. A count then lands one cycle later, which the interface allows.
+The 17 counters count exactly these events: lost records (``lost_event``), corrected and uncorrectable lookups of each port (``corrected_event`` and ``uncorrectable_event``, four each) and the statuses of codes 2 to 9 (``status_valid`` with the code). ``MBIST_STATUS.REFUSED`` needs no term. It is held by table control, which stays on the root, and the read multiplexer takes it from there on every read, so a refusal raised while the register core's gate is closed is never lost.
 
-The allocator's pick, output and count registers move behind its gate, with four terms added to its enable: ``lost_event || lost_pending != 0``, ``pick_valid && !out_valid``, a new engine output ``decide_ready`` (the window head has its read, built from engine registers and true whenever ``pop`` can be), and a new register ``pick_bad`` that holds the uncorrectable flag of the record loaded into the pick register. The engine's ``pop`` itself must not be used. It is a decision over the valid count, the head's word and ``pop_valid``, which is too deep for a gate clocked ahead of the engine.
+The ports' event flags come from their output registers at the north edge, about 400 um from the register core in the west band, so they are the longest new enable terms (about 380 ps, estimate). They enter the enable directly. If the early STA shows negative ``ENA`` slack on this gate, the register core registers the ten flags and the status code once on the root first, which adds 14 root flops, and a count then lands one cycle later, which the interface allows.
+
+The allocator's pick, output and count registers move behind its gate, with five terms added to its enable:
+
+* ``lost_event`` and ``lost_pending != 0``, to clear the lost-record flags.
+* ``pick_valid && !out_valid``, for the move from the pick to the output register.
+* ``decide_ready``, a new engine output that is high while the window head has its read. It is built from engine registers and is true whenever ``pop`` can be. The engine's ``pop`` itself must not be used. It is a decision over the valid count, the head's word and ``pop_valid``, which is too deep for a gate enable.
+* ``pick_new``, a new register that is set for one cycle after the pick register loads. An uncorrectable record is dropped in exactly that cycle. It replaces a flag holding the record's uncorrectable bit, which would need a second decoder at the pick register's input.
+
+``commit`` is already a term, so ``retire_mark`` and the counts load at the commit edge. The register core and the allocator together leave 3 flops on the roots, and the planned total stays at 204.
 
 Wake-up
 ~~~~~~~
 
 The first stage that samples a port stays on the root, and the unit's gate opens on that stage's registered state. A lookup sampled at edge t sets ``input_valid``, which opens the port's gate and, through ``input_read``, the index copy's gate before edge t + 1. The index read, the CAM's ``pending`` register and every later stage then run at their usual edges, and the result leaves at t + 8. A command transferred at edge t sets the front end's ``input_valid``, which opens its gate for the check at edge t + 1. ``accept_valid`` then opens the CAM bank's gate and the register file's ``wclk`` gate for edge t + 2, and the new ``batch_count`` opens the engine's gate for edge t + 2, which is when an engine on a free clock would take it. Neither path loses a cycle.
 
-The lookup port's ``request_seen`` is the only wake-up that costs a cycle. An engine request to a port whose gate is closed sees ``index_request_ready`` low for one cycle. At full lookup load the ports' gates never close, so the 10 cycles a command derived under Update engine throughput are unchanged. At lower load the ports have free cycles to spare, and the one wake-up cycle per idle period falls in them.
+The lookup port's ``request_seen`` is the only wake-up that costs a cycle. An engine request to a port whose gate is closed sees ``index_request_ready`` low for one cycle, because ready is formed from the gate's own enable and a push into a closed gate would be lost. An engine read or write that has left a port's queue keeps the gate open through the stage flags of the engine access (stages 1 to 3).
 
-A branch gate sits high in its group's tree, so its enable has much less time than a register. Run B's clock tree report gives the skew from a late register to a port's gate:
+The cost can reach 8 cycles when a lookup burst follows the wake-up. Port p is idle with its gate closed, an engine request arrives at edge e, and lookups are sampled at edges e + 1 to e + 7, which is legal at 7 in 8. The push then lands at e + 1 and the write takes macro edge e + 9, where a free-running port would have taken edge e + 1. The throughput requirement still holds, because the idle time that let the gate close left at least 9 free slots. At 1 lookup in 8 a lookup is always in stages 0 to 8, so the port gates never close and ``+test=workload`` does not meet this case. ``+test=gating`` drives it with the burst starting 0 to 8 cycles after the command.
+
+In run B a branch gate sits high in its group's tree, so its enable has much less time than a register. Run B's clock tree report gives the skew from a late register to a port's gate:
 
 ::
 
@@ -388,9 +413,28 @@ A branch gate sits high in its group's tree, so its enable has much less time th
    -344.69 target latency g_port[3].u_lookup_port.u_clock_gate.u_icg/CLK ^
     378.86 setup skew
 
-That leaves about 1000 - 379 - 55 - 45 = 520 ps from the clock of the latest launching register. A ``lookup_valid`` reaches its pin 450 ps after the mean clock at the port registers, which are among the latest sinks. With about 100 ps of input buffer and wire and 60 ps of OR in front of the gate, it would arrive about 90 ps late, and ``update_valid`` (550 ps) about 190 ps late. No port input may therefore enter a gate enable, and no unit is woken by one. This already holds for every gate in the RTL, and a timing report of paths from the inputs to the ``ENA`` pins must stay empty.
+The branch-gate enable is budgeted with the same rows as the memory gates, the skew taking the place of the gate's lead.
 
-The longest enable term today is the CAM banks'. A port's ``index_write_done`` with its mark depends on the port's stage 0 and queue head and travels up to 290 um to the CAM, so it is the path to watch against the 520 ps. If it misses, a bank's enable takes a registered superset instead, a marked write at the head of any port's index queue.
+============================================================= =========
+Branch gate enable at 1.0 GHz                                 ps
+============================================================= =========
+Period                                                        1000
+Skew from the latest launching register to the gate (run B)   -379
+Setup uncertainty                                             -30
+ICGx4 enable setup at SS                                      -55
+5% late derate on the data path                               -45
+5% on the uncommon clock path (long at this skew)             -45
+Left for clock-to-output, logic and wire                      446
+============================================================= =========
+
+The 379 ps is one pin pair, and every gate sees its own skew. Branch gates must therefore be placed at the unit they feed, deeper in the tree than in run B, which shortens both the skew and the enable wires. The flow does not set this placement yet. The early STA must report the ``ENA`` slack of every gate.
+
+A ``lookup_valid`` reaches its pin 450 ps after the mean clock at the port registers, which are among the latest sinks. With about 100 ps of input buffer and wire and 60 ps of OR in front of the gate, it would arrive about 160 ps late, and ``update_valid`` (550 ps) about 260 ps late. No port input may therefore enter a gate enable, and no unit is woken by one. This already holds for every gate in the RTL. ``scan_mode`` is the one exception, as under Memory clock gates.
+
+The longest enable terms are the CAM banks' and the register core's:
+
+* A port's ``index_write_done`` with its mark depends on the port's stage 0 and queue head and travels up to 290 um to the CAM. It needs about 434 ps (estimate: clock-to-output 50, stage-0 and queue-head logic 90, wire 174, two ORs 120), which leaves about 12 ps with the bank's gate at the CAM. Run B's reports have not been read for these enables. If the early STA shows negative slack, a bank's enable takes a registered superset instead, a marked write at the head of any port's index queue, which is never high at idle.
+* The register core's event terms from the north output registers need about 380 ps (estimate: 50 clock-to-output, 240 for 400 um, 90 for the wide OR), which leaves about 65 ps. The fallback is given under Unit clock gates.
 
 Cases for gating
 ~~~~~~~~~~~~~~~~
@@ -410,24 +454,35 @@ Cases for gating
    * - Shift
      - ``scan_enable`` opens every branch gate through ``test_enable``. The memory gates keep ``test_enable`` low, ``scan_mode`` closes them and holds the chip enables off. The shift constraints hold ``scan_mode`` at 1, so no clock passes a memory gate in shift, as today. The flops that move behind gates change the group sizes, which scan insertion balances again to within 16 flops.
    * - ``rst_core_n`` alone
-     - ``rst`` is a term of every unit gate, so one edge under reset clears every unit. ``table_reset`` must be a term of every unit that clears on it (front end, engine, allocator and the register core). The memory gates need no reset term. The read holding register keeps its value, because it loads only on a read performed outside reset, and ``core_acknowledge`` stays on the root, so the crossing behaves as under Resets.
+     - ``rst`` is a term of every unit gate, so one edge under reset clears every unit. ``table_reset`` must be a term of every unit that clears on it (front end, engine, allocator and the register core). The memory gates need no reset term. The init sweep starts because ``sweep_active`` resets to 1, on ``rst`` and on ``table_reset``, and the engine's gate is open under both. The read holding register keeps its value, because it loads only on a read performed outside reset, and ``core_acknowledge`` stays on the root, so the crossing behaves as under Resets.
    * - ``rst_reg_n`` alone
-     - Only the register front end is reset. ``core_acknowledge`` falls on the root when the synchronized request falls, and the register core's gate takes no part.
+     - Only the register front end is reset, and its gate opens on the internal reset of the ``clk_reg`` domain. ``core_acknowledge`` falls on the root when the synchronized request falls, and the register core's gate takes no part.
    * - Register crossing
      - The held address, data and write flag from ``clk_reg`` may only reach D pins. A gate enable uses the crossing only through ``perform``, which comes from the synchronizer's output. The crossing's ``set_max_delay`` ignores clock latency, so it does not bound a path to a gate that is clocked 380 ps ahead of the registers.
+   * - Capture (``scan_mode`` 1, ``scan_enable`` 0)
+     - Not a mode of the block. The roots select the shift clocks, the branch gates follow their functional enables and the memory gates stay closed. No constraint covers it, and the test controller must not pulse a shift clock in this state, because only ``func`` and ``shift`` are timed.
+   * - Register file pins after a commit
+     - ``commit_pulse`` and ``sweep_active`` appear in the ``rclk`` row only because they block the fetch. The engine reads slot s only once its copy of ``batch_count``, taken one edge after the front end's, covers s, so a read always falls at least one edge after the write of its slot, also in the batch after a commit.
 
 Bench checks for gating
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench adds a run ``+test=gating`` and a memory monitor that is bound to each macro model, so that it works on the RTL and on the final netlist. In ``func`` the monitor fails when a macro clock pin rises while its chip enable (read or write enable for the register file) is low, and when a chip enable is high at a rising edge of ``clk_core`` but the macro clock does not rise in that cycle. At the end it reports the accesses and edges of each macro. The run covers the following:
+Each macro model asserts that its clock rises only with its chip enable high (for the register file, each clock pin with its own enable). The model sees only its own pins, so the assertion holds in every bench run on the RTL and on the netlists, and it stops a run at the first edge without an access. The reverse case, an access whose edge is missing, cannot be seen at the macro pins without a reference clock. A bench monitor bound to the models could take one, but signoff does not let the bench reach inside the design, so a missed access is caught at the ports: lookups read labels whose entries differ, commands are checked by their status and later lookups, and March C- sets a fail bit. Whether a macro is clocked in an idle window is not visible at the ports either, and is measured by ``make idle-power`` as macro power.
 
-* Lookups on every port after idle gaps of 0 to 20 cycles and of 1,000 cycles, alternating labels whose entries differ, so that a skipped read shows as the previous entry. Every result is checked at latency 8 (``FIGURE lookup_latency``).
+The run ``+test=gating`` takes a gate as closed after 100 cycles without work, which the bench cannot observe, and covers the following:
+
+* Lookups on every port after idle gaps of 0 to 20 cycles and of 1,000 cycles, on labels whose entries differ, so that a skipped read shows as the previous entry. Every result is checked at latency 8 (``FIGURE lookup_latency``).
 * Single commands after the same gaps, each with its status, and a commit whose drain moves records through the retire and free lists.
-* MBIST with lookups on all four ports, with no fail bit and every March operation seen at its macro.
+* MBIST with lookups on all four ports, with no fail bit, so that no March operation was lost at a closed gate.
 * A core reset alone while the units are stopped and during MBIST, and a register reset alone during a register read.
-* An idle window in which no macro clock rises once the drain has ended.
+* The idle window of ``+test=idle``, with no output change for 16,000 cycles.
+* Resets at their minimum length (core, register, both) from a used state with every gate closed, each followed by a lookup, a register access and a command in the first cycle that accepts them.
+* An MBIST start refused while the register core is idle, with ``MBIST_STATUS.REFUSED`` read afterwards.
+* Two commands with one label on consecutive beats into a closed front end, the second rejected as a repeat.
+* A closed port meeting an engine request and a 7-in-8 burst that starts 0 to 8 cycles after the command.
+* The update rate with the ports at 0 and at 1 lookup in 8 cycles, which must stay within 16 cycles a command, and the rate for batches of 1 to 5 commands at full load, which is reported.
 
-``+test=workload`` runs again with the ports at 0 and at 1 lookup in 8 cycles, and ``FIGURE cycles_per_command`` must stay within 16 in each. The scan shift simulation on the final netlist must see no macro clock edge.
+The run replaces ``+test=idle`` in the bench's list and runs its steps first, because the bench takes at most twelve runs. The scan shift simulation on the final netlist must see no macro clock edge.
 
 Expected power
 ~~~~~~~~~~~~~~
@@ -446,16 +501,20 @@ The figures below are run B's. The expected changes are estimates until ``make i
      - About 1.4 mW, the leakage of 11 macros at 0.13 mW
    * - Full-load macro power, platform Liberty
      - 33.74 mW
-     - Lower by the cycles in which each macro is not accessed. The index copies are accessed in nearly every cycle at full load, so most of the fall is at the pool copies, the free and retire lists and the register file
+     - About 25.3 mW: index copies 4 x 2.82, pool copies 4 x 2.75 (7/8 + 0.1 accesses a cycle), free list 0.2, retire list 0.67, register file 0.67 (0.1 writes and 0.1 reads a cycle), plus the 1.44 mW of ``macro_mw``
    * - Idle standard-cell share
      - 16.59% (3.06 of 18.45 mW)
-     - Lower, from the 368 flops that leave the roots and the 11 ICGx4 outputs, which switch every cycle today. At the same full-load power, 15% needs idle cell power at 2.77 mW
+     - Lower, from the 368 flops that leave the roots and the 12 ICGx4 outputs, which switch every cycle today. At the same full-load power, 15% needs idle cell power at 2.77 mW
    * - signoff ``ir``, Liberty macro power
      - 3.0% VDD, 4.8% VSS
-     - Lower at the register file, if signoff takes the simulated activity of the gated macro clocks
+     - About 3.9% on VSS if the drop scales with the total power (53.6 to 43.7 mW), still above 3%, unless the worst VSS node sits at the register file. Unchanged if signoff charges every macro its Liberty power at the full clock rate
    * - ``make func-ir`` and ``make shift-ir``
      - 1.857% and 0.538%
      - Unchanged, because both use the required macro figures
+
+signoff's power and IR checks take their activity from the bench run named ``workload``, whose macro clocks are now gated. Whether signoff scales a macro's Liberty power with the toggle rate of its clock pin in that activity has not been checked, and neither has the location of signoff's worst VSS node. The two IR analyses also differ by 2.6 times (4.8% against 1.857%) while their total powers differ by 1.18 times (53.6 against 45.6 mW), and that gap is not explained by the macro figures alone. The grid is not claimed to close under signoff ``ir`` until both analyses have been run at one power and compared.
+
+The shift-mode load holds the branch gates open through their test enables. The memory gates are closed by ``scan_mode`` in shift, so each macro is charged its required shift figure of 0.05 mW, which is leakage-level power with no clock edge.
 
 Scan
 ~~~~
@@ -474,10 +533,11 @@ At an estimated 6,800 flops, a group holds 1,700 and a chain 425, and one load t
 Resets
 ------
 
-Both resets are synchronized on assertion and on release in their own domain (``cunner_reset_sync``: a two-flop ``cunner_sync``, then one more flop). The synchronized reset (``ready_kill``) drops ``update_ready`` one edge before the internal reset acts, so no transfer is accepted by logic that is being reset. The internal reset leaves the last flop as a registered signal and is timed to every register as an ordinary ``clk_core`` path. Every register resets synchronously except the synchronizer flops and the register read holding register. No ASAP7 scan flop has an asynchronous reset.
+Both resets are synchronized on assertion and on release in their own domain (``cunner_reset_sync``: a two-flop ``cunner_sync``, then one more flop). The synchronized reset (``ready_kill``) drops ``update_ready`` one edge before the internal reset acts, so no transfer is accepted by logic that is being reset. The internal reset leaves the last flop as a registered signal and is timed to every register as an ordinary ``clk_core`` path. Every register resets synchronously except the synchronizer flops, the register read holding register and the register front end's held address, data and write flag. No ASAP7 scan flop has an asynchronous reset.
 
 * A core reset alone discards lookups in flight, accepted commands without a status, the table and every core register. The read holding register keeps its value, and the front end withdraws its request as soon as it has captured an acknowledge. An access that the front end has seen acknowledged is therefore completed with the data read before the reset and is not performed again.
 * A register reset alone clears only the front end. An access in progress is not acknowledged. The front end takes a new request once the core's acknowledge has fallen, so an access that the core was still performing completes first.
+* A register reset drops ``core_request`` at once, while the core's synchronized copy stays high for two more ``clk_core`` edges. If the core leaves its own reset in that window, it performs the access. The held address, data and write flag therefore have no reset and change only when the front end accepts a new access, so the cut access is performed once as itself or not at all.
 * While the core is in reset, register requests wait.
 
 Minimum lengths
@@ -644,6 +704,9 @@ The locked limits are kept in ``signoff/cunner_ilm.limits.toml`` and the configu
      - ``make model``
    * - Index-read assertion in the engine
      - No index write of L is pending when L is read
+     - every bench run
+   * - Clock assertion in each macro model
+     - No macro clock edge without an access
      - every bench run
    * - Floorplan and scan check (``scripts/check_floorplan.tcl``)
      - Utilization, keep-outs, pin sides, macro orientation and order, chains and routing layers on the placed design

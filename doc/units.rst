@@ -49,7 +49,7 @@ Wrappers
      - ``reset_n`` through a ``cunner_sync``, then one more flop. ``ready_kill`` is the synchronized reset, ``reset`` the flop after it
    * - ``cunner_sram_2048x39``
      - ``clock``, ``scan_mode``, ``chip_enable``, ``write_enable``, ``address[10:0]``, ``write_data[38:0]``, ``read_data[38:0]``
-     - ``fakeram7_2048x39``. Chip enable and the macro's clock gate are held off by ``scan_mode``
+     - ``fakeram7_2048x39``. The clock gate's enable is ``chip_enable && !scan_mode``, which also drives the macro's chip enable
    * - ``cunner_sram_256x128``
      - as above, ``address[7:0]``, data 128
      - ``fakeram_256x128``
@@ -58,9 +58,9 @@ Wrappers
      - ``fakeram7_256x32``
    * - ``cunner_regfile_128x64``
      - ``clock``, ``scan_mode``, ``read_enable``, ``read_address[6:0]``, ``read_data[63:0]``, ``write_enable``, ``write_address[6:0]``, ``write_data[63:0]``
-     - ``fakeregfile_128x64``, one clock for both ports, full write mask
+     - ``fakeregfile_128x64``, full write mask. ``rclk`` has its own gate enabled by ``read_enable && !scan_mode``, and ``wclk`` one enabled by ``write_enable && !scan_mode``
 
-A macro reads at the rising edge at which its chip enable is high and write enable low, and drives ``read_data`` after that edge until its next read. A write replaces the word. The project's own model of each macro (``rtl/macro_models/``, named as the macro) behaves exactly so, and is the model that every simulation uses. The wrappers hold no other logic.
+Each wrapper clocks its macro only in a cycle that accesses it, through a ``cunner_clock_gate`` whose test enable is tied low, so ``scan_mode`` keeps the macro clock stopped in shift mode. A macro reads at the rising edge at which its chip enable is high and write enable low, and drives ``read_data`` after that edge until its next read. A write replaces the word. The project's own model of each macro (``rtl/macro_models/``, named as the macro) behaves exactly so, and is the model that every simulation uses. The wrappers hold no other logic.
 
 SEC-DED
 -------
@@ -245,6 +245,9 @@ Update engine
    * - ``pop``, ``pop_valid``, ``pop_pointer``, ``draining``
      - out, in, in, in
      - Allocator. ``pop_valid`` is high when a pointer can be taken in this cycle. With none and ``draining`` low, an install is rejected with no entry
+   * - ``decide_ready``
+     - out
+     - The window head has its index read. High in every cycle in which ``pop`` can be, and a term of the allocator's gate enable
    * - ``retire_valid``, ``retire_pointer``, ``retire_offset``, ``retire_ready``
      - out, out, out, in
      - Allocator retire list
@@ -266,6 +269,8 @@ Allocator
 
 ``cunner_allocator``, group 2. A fresh-pointer counter hands out 0 to 2047 first. The free list is a FIFO of records in the 256x128 macro, eight to a word, with a write gathering register and a read register. The retire list is a FIFO of records in the 256x32 macro. On ``commit`` the retire list's write pointer becomes the mark, and after ``DRAIN_CYCLES`` the records up to the mark move to the free list. An uncorrectable record is dropped and ``lost_event`` pulses.
 
+Every register of the allocator is behind its branch gate. Besides the work of the lists, the enable holds the gate open for ``decide_ready``, for a pick waiting to move to the empty output register, for the cycle after the pick register loads (``pick_new``), in which an uncorrectable record is dropped, and while a lost record is being reported.
+
 .. list-table::
    :header-rows: 1
 
@@ -278,6 +283,9 @@ Allocator
    * - ``pop``, ``pop_valid``, ``pop_pointer[10:0]``, ``draining``
      - in, out, out, out
      -
+   * - ``decide_ready``
+     - in
+     - From the engine, keeps the gate open for a pop
    * - ``retire_valid``, ``retire_pointer``, ``retire_offset``, ``retire_ready``
      - in, in, in, out
      -
@@ -335,4 +343,6 @@ MBIST
 Register block
 --------------
 
-``cunner_reg_frontend`` runs on the register root and holds the outside handshake. ``cunner_reg_core`` runs in group 0 and holds the registers and counters. The crossing is a four-phase handshake: the front end raises ``core_request`` with address, write flag and data held, the core synchronizes it, performs the access, loads the read holding register (never reset) and raises ``core_acknowledge``, which the front end synchronizes. The front end captures the read data, withdraws ``core_request`` at once, and acknowledges the outside. It takes no new request until the synchronized acknowledge is low.
+``cunner_reg_frontend`` runs on the register root and holds the outside handshake. ``cunner_reg_core`` runs in group 0 and holds the registers and counters. The crossing is a four-phase handshake: the front end raises ``core_request`` with address, write flag and data held, the core synchronizes it, performs the access, loads the read holding register (never reset) and raises ``core_acknowledge``, which the front end synchronizes. The front end captures the read data, withdraws ``core_request`` at once, and acknowledges the outside. It takes no new request until the synchronized acknowledge is low. The held address, write flag and data have no reset, so a register reset that drops ``core_request`` never changes the bus under a request that the core still sees.
+
+Only the request synchronizer and ``core_acknowledge`` of the register core run on the root. Every other register is behind the branch gate, whose enable is the OR of ``rst``, ``perform``, ``mbist_start``, an armed injection, the counted events (``lost_event``, ``corrected_event``, ``uncorrectable_event``, ``status_valid``), ``mbist_done``, ``table_reset``, ``sweep_busy`` and ``sweep_seen && !init_done``. ``MBIST_STATUS.REFUSED`` is read from table control and stored nowhere in the core.

@@ -39,7 +39,7 @@ Weaknesses that are known and not yet answered:
 - Surviving mutants that no port-level test can show: an error in index data bit 20 (ECC_INJECT reaches only bits 0 and 1), the batch buffer's write enable in scan mode, a chip enable that only costs power, the reset value of a write-buffer slot that is always written before it is read, and in control logic an engine read-ahead position, an MBIST compare that needs a faulty macro and a pool-issue term.
 - Survivor 106 (the register reset synchronizer's `ready_kill` inverted) passes under the mutant runner, although the same change in a copy of the RTL fails seven bench runs. The cause has not been found.
 - A second draw (`--seed 2`) fails the 85% bar on all modules (20 of 30 on an earlier RTL), and eight of its survivors have not been analysed.
-- The SRAM clock gates are enabled by `!scan_mode` alone, so every macro is clocked every cycle while idle. This costs macro power, outside the idle target, which counts standard cells.
+- Since commits 9bc10df and f303d40 each SRAM macro is clocked only in a cycle that accesses it, and the register core and the allocator sit behind their branch gates. No layout has been built from this RTL, so idle power, signoff `ir` and the enable slack of the gates have not been measured on it.
 - Idle power rose from 14.96% (run A) to 16.59% (run B) of full load, with zero-delay activity and no glitch power, and the rise has not been analysed.
 - The standard cells of the band sit in its western two thirds, and the south-east of the core is empty, which lengthens the paths to the east ports.
 - The scripted timing ECO (`make flow-eco`) has not been run to completion.
