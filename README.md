@@ -37,6 +37,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. Where the command cannot serv
 Weaknesses that are known and not yet answered:
 
 - Surviving mutants that no port-level test can show: an error in index data bit 20 (ECC_INJECT reaches only bits 0 and 1), the batch buffer's write enable in scan mode, a chip enable that only costs power, the reset value of a write-buffer slot that is always written before it is read, and in control logic an engine read-ahead position, an MBIST compare that needs a faulty macro and a pool-issue term.
+- Survivor 101 of the control draw on the gated RTL (the allocator's `retire_inject_used` inverted) passes every run. The inverted flag keeps the allocator's gate open at idle, and it shifts an armed retire-list injection to a later record only while the allocator is busy when the injection is armed, and no port shows which record took it. The ECC_INJECT reads added to `+test=ecc` catch an inversion of the flag's uses alone, but not this mutant. The read enable of the batch buffer in scan mode (survivor 18) joins the write enable in the list above.
 - Survivor 106 (the register reset synchronizer's `ready_kill` inverted) passes under the mutant runner, although the same change in a copy of the RTL fails seven bench runs. The cause has not been found.
 - A second draw (`--seed 2`) fails the 85% bar on all modules (20 of 30 on an earlier RTL), and eight of its survivors have not been analysed.
 - Since commits 9bc10df and f303d40 each SRAM macro is clocked only in a cycle that accesses it, and the register core and the allocator sit behind their branch gates. No layout has been built from this RTL, so idle power, signoff `ir` and the enable slack of the gates have not been measured on it.
