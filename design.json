@@ -83,7 +83,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=gating",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
