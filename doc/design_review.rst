@@ -141,7 +141,7 @@ These cases were found by reading the plan against the requirements, after the f
 Review of the clock gating
 --------------------------
 
-These cases were found by reading the plan's clocking part (memory and unit clock gates) against the requirements. Finding 6 changed the RTL (commit 94ca89a). Finding 3 is answered by a compare that the RTL already had, and finding 4 by a register that stays on the root, so neither changed the design. The others changed the plan's budgets, statements and bench checks. The items the review left undecided are decided in the plan under Memory clock gates, Unit clock gates, Wake-up and Cases for gating, and its list of missing bench cases is in ``+test=gating``. The runs named below passed on a local Verilator build of commit d2cf1ba.
+These cases were found by reading the plan's clocking part (memory and unit clock gates) against the requirements. Finding 6 changed the RTL (commit 94ca89a). Finding 3 is answered by a compare that the RTL already had, and finding 4 by a register that stays on the root, so neither changed the design. The others changed the plan's budgets, statements and bench checks. The items the review left undecided are decided in the plan under Memory clock gates, Unit clock gates, Wake-up and Cases for gating, and its list of missing bench cases is in ``+test=gating``. The runs named below pass in signoff's bench, coverage and mutants checks at commit 40ab7c0. Equivalence of this RTL with a netlist has not been checked, because signoff's ``equiv`` and ``rtl`` compare the final layout's netlist and no layout has been built from it.
 
 .. list-table::
    :header-rows: 1
