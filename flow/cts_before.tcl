@@ -1,10 +1,10 @@
 # SRAM clock gates before the tree
 
 # Upsize each SRAM's clock gate, which drives the macro's clock pin alone. The tree builder then
-# takes the gate as a sink of its group's register tree, placed at the macro, and an ICGx1 there
-# gave 0.76 ns of slew.
+# takes the gate as a sink of its group's register tree, placed at the macro. An ICGx1 there gave
+# 0.76 ns of slew, and an ICGx4 about 80 ps at SS on the macro's 25 fF clock pin.
 set block [ord::get_db_block]
-set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set strong_gate [[ord::get_db] findMaster ICGx8_ASAP7_75t_R]
 set upsized 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
         }
         foreach driver [$net getITerms] {
             set gate [$driver getInst]
-            if {[$driver isOutputSignal] && [string match ICGx1* [[$gate getMaster] getName]]} {
+            if {[$driver isOutputSignal] && [string match ICGx1_* [[$gate getMaster] getName]]} {
                 $gate swapMaster $strong_gate
                 incr upsized
             }

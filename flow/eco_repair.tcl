@@ -60,6 +60,23 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance, then timing, with the extracted parasitics
 global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "full"} {
+    # Upsize the driver of every clock pin above the tree's slew limit by one step
+    set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx8_ASAP7_75t_R}
+    set upsized [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew eq "" || $slew <= $::env(CLOCK_SLEW_LIMIT)} {
+            continue
+        }
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        set master [get_property $driver ref_name]
+        if {[dict exists $stronger $master] && ![dict exists $upsized [get_full_name $driver]]} {
+            replace_cell $driver [dict get $stronger $master]
+            dict set upsized [get_full_name $driver] $master
+        }
+    }
+    puts "eco_repair: [dict size $upsized] clock drivers upsized for slew"
+
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     # Pin swaps and buffer removal rewire unchanged cells, which the reroute below would miss.
     repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap \
