@@ -254,14 +254,17 @@ The trees are built by the flow's tree builder from the root muxes down and then
      - upsized one drive step before the build (AO21x2, AND2x4)
      - each mux drives a whole group tree
    * - Memory gates
-     - ICGx4, placed 3 um outside the macro beside its clock pin
-     - the gated net is then a few microns long
+     - ICGx8, placed 3 um outside the macro beside its clock pin
+     - the gated net is then a few microns long, and an ICGx4 gave about 80 ps at SS on the macro's 25 fF clock pin
    * - Leaf slew
-     - any clock pin above 55 ps at SS after the build has its far sinks split onto a BUFx8 at their centre, up to three passes
+     - any clock pin above 55 ps at SS after the build has its tree buffer moved to the centre of its sinks when all of them are slow, or else its far sinks split onto a BUFx8 at their centre, up to three passes, and the ECO upsizes the driver of any clock pin still above it
      - a slew set by a long leaf wire is about the same at every corner, so the SS figure bounds the TT one
    * - Group balance
      - the mean arrival at the port registers of each group root is measured at SS after the build, and a BUFx8 is added at each early root until it is within 10 ps of the latest
      - the builder balances one root at a time, and run B's groups differed by 84 ps at SS
+   * - Port registers
+     - after the group balance, early port registers get a BUFx8 ahead of their leaf until every one is within 25 ps of the mean at SS, and while the latest is beyond that, the registers below the mean are delayed to raise it
+     - the spread inside a group (free registers against gated ones, split leaves) reached 100 ps on run E's tree
    * - Shift balance
      - the register root is matched to group 0's root in shift, in the shift session after the tree
      - both take ``shift_clk0`` in shift, and run B clocked the register tree 150 ps early, which failed hold by 97 ps on 329 paths into the register core
