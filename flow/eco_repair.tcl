@@ -36,6 +36,11 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# Estimate the wires of new nets as the flow does, clock nets on M5
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/layer_rc.tcl
+set_wire_rc -clock -layer M5
+
 # Read the mode's sign-off constraints
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
