@@ -1,7 +1,7 @@
 Cunner-ILM design review
 ========================
 
-The plan was reviewed before design work by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the design now carries every fix. The last column names the bench run that covers the case, by its plusargs, or the check that does. Results of those runs are kept in the run records. Of the checks named, the four-state reset simulation, the scan shift simulation, signoff's timing, power and IR checks, the shift-mode IR run and MBIST on the final netlist have not been run on this design yet.
+The plan was reviewed before design work by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below came with a failing case, and the design now carries every fix. The last column names the bench run that covers the case, by its plusargs, or the check that does. Results of those runs are kept in the run records. The four-state reset simulation, the scan shift simulation, signoff's timing, power and IR checks, the shift-mode IR run and MBIST on the final netlist have since been run, and the run records give their results.
 
 Plan review
 -----------
@@ -197,3 +197,44 @@ These cases were found by reading the plan's clocking part (memory and unit cloc
      - low
      - The plan names ``scan_mode`` as the only input allowed to reach a gate enable, held by case analysis in each mode.
      - early STA of the next layout run (not yet run)
+
+Changes after RTL freeze
+------------------------
+
+Each change below answers a report of a sign-off run, a check or a review, which is its reason for changing the frozen RTL. Each reran the bench, coverage and mutants before it landed, and equivalence and the ``rtl`` check ran on the next layout (run E).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - 1
+     - Every SRAM clock gate was enabled by ``!scan_mode`` alone, so every macro was clocked every cycle, idle or not. signoff ``ir`` read 3.0% on VDD and 4.8% on VSS against 2.4% on run B, worst at the register file, which the Liberty charges on both clock pins every edge.
+     - high
+     - Each memory gate opens on its macro's chip enable (read, write or MBIST access) and is closed in scan mode. The register file has one gate for each clock pin. Commit 9bc10df.
+     - ``+test=gating`` and every bench run through the macro models' clock assertion; signoff ``ir`` and ``power`` on run E
+   * - 2
+     - Idle standard-cell power was 16.59% of full load against 15% on run B. 574 registers were clocked while idle, 302 of them in the register core (its 17 event counters) and 70 in the allocator (record *Idle power by unit and class*).
+     - high
+     - The register core and the allocator keep only their request synchronizer, acknowledge and first stages on the root, and the rest moves behind their branch gates, with one enable term for each event. Commit f303d40.
+     - ``+test=gating`` (latency 8, 10.14 cycles a command); ``make idle-power`` on run E
+   * - 3
+     - signoff ``rtl`` left 979 registers unmatched on run B. Synthesis merged the CAM's per-bank search-key copies into one register a port, and merged the engine's ``stage_has_pool``, ``write_has_pool`` and ``committed_generation`` into the registers whose values they always equalled (record *Register matching against the RTL*).
+     - medium
+     - The engine's duplicate registers are removed and read from the registers they copied, and the CAM key copies carry ``keep``, so each bank has its own copy in the netlist. Commit 6650713.
+     - signoff ``rtl`` and ``equiv`` on run E
+   * - 4
+     - Icarus 13 refused the member selects on the engine's window array, so the four-state reset check ran on a rewritten copy of the engine's file, not on the design.
+     - low
+     - The window array is written and read as whole words. Commit ff88726.
+     - ``make fourstate`` on the RTL as it is; signoff ``equiv`` on run E
+   * - 5
+     - Finding 6 of the clock gating review: ``rst_reg_n`` cleared the crossing's held bus while the core's synchronized request was still high.
+     - medium
+     - The held registers have no reset. Commit 94ca89a.
+     - ``+test=reset_reg``, 33 release phases
+
