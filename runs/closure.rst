@@ -41,3 +41,38 @@ The flow now makes run-time copies of the six SS and FF register libraries with 
      - -10.9
 
 The flow's final report (``6_report``) also gives -33.6 ps of setup. The fast corner differs by 3 to 4 ps, and the flow is the more pessimistic of the two. The flow's slow-corner hold in ``func`` read -9.0 ps where signoff passes; that path has not been read.
+
+Shift-mode hold
+---------------
+
+The 329 endpoints of run B were D pins of scan flops in ``u_reg_core`` and ``u_reg_frontend``, launched by the register tree and captured by group 0's tree, both on ``shift_clk0`` in shift. The SDFH cells' D hold arc has an unconditional table beside the ones conditioned on ``!SE``, so these paths are checked in shift although ``scan_enable`` holds every flop on SI, and a capture cycle would use them. No exception was written. The register tree now gets buffers at its root in the shift session until its mean arrival is within 10 ps of group 0's (6 BUFx8 on run C, where it went from 427 ps to 558 ps against 551 ps at SS, estimate), and the session's hold repair then sees every path, since it reads the same register libraries as signoff.
+
+On run C the shift session closed at +10 ps after the tree, and routing left -20.8 ps at SS on ``scan_in[0]`` into the update front end's stitch (signoff). The ECO's shift session repairs that with the extracted wires.
+
+Clock trees
+-----------
+
+Run B's 93 ps of port register skew came from the four group trees, which the builder balanced one root at a time. At SS their means at the port registers were 551, 629, 635 and 565 ps (run B's signoff SPEF, this record's measurement). Its 186 ps of clock slew at TT came from leaves whose buffer stood up to 60 um from its sinks (``clkbuf_3_3_0_g_port[2].u_index_mbist.clock_regs`` at x = 85 um, its 23 sinks at x = 24 to 44 um). The design of the trees is now in the plan (section *Clock tree design*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run B (signoff)
+     - Run C (signoff, before the ECO)
+   * - Port register skew, func SS
+     - 93 ps, 99 of 385 over
+     - 63 ps, 81 of 385 over
+   * - Port register skew, func TT
+     - 74 ps
+     - 53 ps, 12 of 385 over
+   * - Clock slew, TT
+     - 186 ps, 76 pins over
+     - 114 ps, 16 pins over
+
+Run C balanced only the group roots. Its remaining skew is the spread inside a group: free registers against gated ones, and registers behind the buffers that split slow leaves, which added a stage. Its slew buffers were placed at the sinks' instance origins, which for a macro is 170 um from its clock pin (found on run D's first tree and fixed before run D's second). Runs D and E add the leaf balance of the port registers and move a slow leaf's buffer to its sinks instead of splitting it where all its sinks are slow. On run E's tree the port registers came from 76 ps below to 103 ps above their mean before the leaf balance and from 47 ps below to 46 ps above after it (SS, estimate), with 229 BUFx4 ahead of early leaves.
+
+Functional setup
+----------------
+
+Run B's -56 ps path ran from ``u_update_frontend.arrival_offset[10]``, clocked 663 ps after the source on group 2's free tree, to ``u_update_frontend.buffer_data[11]``, clocked 430 ps after it behind the front end's gate on group 0. The 233 ps of skew between the two groups was the cause, not the logic depth (780 ps of data path through one comparison and the buffer's write mux). No RTL was restructured. With the groups balanced, run C's worst setup after the tree moved to the CAM search path and closed at +0.8 ps in the flow, and routing left -33.6 ps on ``u_label_cam.bank_search_offset[136]`` to ``u_label_cam.g_search[0].pending``, 2 endpoints (signoff, before the ECO).
