@@ -1078,7 +1078,6 @@ module cunner_ilm_tb;
     wait_core_cycles(400);
     hot.delete();
     settle_and_check();
-    scan_register_read();
   endtask
 
   // Leave the block without work long enough for every gate to close after a drain.
@@ -1288,6 +1287,9 @@ module cunner_ilm_tb;
       settle_and_check();
     end
     progress($sformatf("lookup latency %0d cycles", latency_max));
+
+    // stops groups 1 to 3, so it comes last
+    scan_register_read();
   endtask
 
   // A read of LABEL_BASE crossed by a core reset at a given cycle offset.
@@ -2781,7 +2783,7 @@ module cunner_ilm_tb;
 
     case (test_name)
       "workload":   test_workload();
-      "idle":       test_idle();
+      "idle":       begin test_idle(); scan_register_read(); end
       "reset_core": test_reset_core();
       "reset_reg":  test_reset_reg();
       "reset_both": test_reset_both();
