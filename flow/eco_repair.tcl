@@ -123,6 +123,17 @@ foreach inst [$block getInsts] {
 puts "eco_repair: $added cells added, $touched routed nets opened"
 global_route -end_incremental
 
+# Route every signal net again from a new global route where ECO_REROUTE is 1, since the
+# incremental detailed route of run E's ECO broke 3,011 untouched routed nets and crashed
+if {$::env(ECO_ROUTE) && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -congestion_iterations 30 -verbose
+}
+
 # Route in the last session only, then unlock, fill and connect the supplies
 if {$::env(ECO_ROUTE)} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -79,7 +79,8 @@ flow-final: flow-route
 
 # Repair the routed design with its extracted wires: shift hold first, then functional slew,
 # capacitance, setup and hold, each mode in a session of its own with its sign-off constraints, then
-# route the changed nets, report and stream the result as the variant eco.
+# route every signal net again from a new global route, report and stream the result as the variant
+# eco. An incremental detailed route of the changed nets broke 3,011 other nets on run E and crashed.
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
 FLOW_ECO_OPTIONS = ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt ECO_SLEW_MARGIN=10
 flow-eco: flow-final
@@ -90,7 +91,7 @@ flow-eco: flow-final
 		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO)/eco_shift.odb
 	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_eco_func $(FLOW_ECO_OPTIONS) \
-		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_ROUTE=1 \
+		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_ROUTE=1 ECO_REROUTE=1 \
 		ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/bump_sources.toml $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO)/
