@@ -3,7 +3,7 @@ Cunner-ILM integration notes
 
 Cunner-ILM is delivered as one hardened block, ``cunner_ilm``, for the 16 label-map slices of the chip. The die is 263.52 by 263.52 um, with a core of 259.2 by 259.2 um inside a 2.16 um margin. A row of eight table macros stands along the north edge and the shared logic lies in the band below them. Signals use M1 to M7 and the block's power grid uses M8 and M9, so you cannot route over the block. The ports and registers are specified in *Cunner-ILM interface*, and the floorplan and budgets are derived in *Cunner-ILM plan*.
 
-The block is not signed off. Every figure on this page names the run that made it. Until the final run is recorded, the figures are those of run B (RTL of commit 1572ac2, flow of commit 334b380), and the README lists what run B leaves unmet.
+The block is not signed off, and the README lists what the release run (run E) leaves unmet. Every figure on this page names the run that made it. The power and IR figures are run E's (RTL of commit dfeda49). The pin positions, port budgets, clock arrivals and scan chain lengths are those of run B (RTL of commit 1572ac2, flow of commit 334b380), whose views were written and read back, because the views of run E's final database have not been written.
 
 Pins
 ----
@@ -245,16 +245,16 @@ The block expects VDD and VSS bumps at 50 um pitch over its whole area, in a che
 
    * - Mode
      - Power
-     - Source (run B, typical corner)
+     - Source (run E before its ECO, typical corner)
    * - ``func``, full load
-     - 45.4 mW
-     - ``make func-ir``: standard cells 18.3 mW at the full-load activity, and the 11 macros at the specification's 27.1 mW. This is the heaviest power of the block.
+     - 45.2 mW
+     - ``make func-ir``: standard cells 18.1 mW at the full-load activity, and the 11 macros at the specification's 27.1 mW. This is the heaviest power of the block.
    * - ``func``, full load
-     - 53.5 mW
-     - signoff ``power``, with the workload activity and the macro power of the platform Liberty.
+     - 38.8 mW
+     - signoff ``power``, with the workload activity and the macro power of the platform Liberty. Each SRAM is clocked only when it is accessed.
    * - ``func``, idle
-     - 3.06 mW
-     - ``make idle-power``, standard cells only. This is 16.59% of the 18.45 mW that the same check measures at full load, above the specification's 15%. The SRAM clock gates are enabled by ``!scan_mode`` alone, so every macro is clocked while idle, and that power is not measured.
+     - 4.32 mW
+     - ``make idle-power``: 2.91 mW of standard cells, which is 16.00% of the 18.15 mW that the same check measures at full load, above the specification's 15%, and 1.42 mW of macro leakage.
    * - ``shift``
      - 10.4 mW
      - ``make shift-ir``, all chains shifting, macros held off.
@@ -271,15 +271,17 @@ The specification allows a static drop of 3% of the supply on each rail at 1.25 
      - Left for the chip, worst rail
      - Run
    * - ``func``
-     - 56.7 mW
-     - 1.839% / 1.857%
-     - 1.143% (8.0 mV)
-     - B, ``make func-ir``
+     - 56.5 mW
+     - 1.875% / 1.721%
+     - 1.125% (7.9 mV)
+     - E, ``make func-ir``
    * - ``shift``
      - 13.0 mW
-     - 0.538% / 0.525%
-     - 2.462% (17.2 mV)
-     - B, ``make shift-ir``
+     - 0.529% / 0.520%
+     - 2.471% (17.3 mV)
+     - E, ``make shift-ir``
+
+signoff's own ``ir`` check on run E, at the workload's power with the platform Liberty's macro power (38.8 mW, not scaled), gives 1.654% on VDD and 1.533% on VSS against its 2.4%.
 
 The millivolt figures are at the typical 0.7 V that the IR analysis uses.
 
@@ -289,7 +291,7 @@ Estimates
 The ASAP7 SRAM models (``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_128x64``) have Liberty views at the typical corner only and no layout. The following figures rest on them and are therefore estimates:
 
 * The block's internal setup and hold slack on every path through a macro, at the slow and fast corners. These paths are timed with the typical macro arcs and a 10% derate.
-* The functional power and the functional IR drop, which charge each macro the specification's figure, and signoff's 53.5 mW, which charges the platform Liberty's typical macro power.
+* The functional power and the functional IR drop, which charge each macro the specification's figure, and signoff's 38.8 mW, which charges the platform Liberty's typical macro power.
 * The GDS, in which each of the 11 macros is an empty cell. DRC and LVS do not see inside the macros.
 
 The port timing of the Liberty views does not rest on the SRAM models, because every port is registered at its pin and no port path or port register clock passes through a macro.

@@ -76,3 +76,67 @@ Functional setup
 ----------------
 
 Run B's -56 ps path ran from ``u_update_frontend.arrival_offset[10]``, clocked 663 ps after the source on group 2's free tree, to ``u_update_frontend.buffer_data[11]``, clocked 430 ps after it behind the front end's gate on group 0. The 233 ps of skew between the two groups was the cause, not the logic depth (780 ps of data path through one comparison and the buffer's write mux). No RTL was restructured. With the groups balanced, run C's worst setup after the tree moved to the CAM search path and closed at +0.8 ps in the flow, and routing left -33.6 ps on ``u_label_cam.bank_search_offset[136]`` to ``u_label_cam.g_search[0].pending``, 2 endpoints (signoff, before the ECO).
+
+Run E at sign-off
+-----------------
+
+Run E is the release RTL (commit dfeda49) to GDS in 86 minutes at 8 threads, with the router at 0 violations, and signed off in full before any ECO (``build/signoff_e``):
+
+::
+
+   SIGNOFF FAIL cunner_ilm (not signed off): 26 passed; failed: slack, record; open: clocks, electrical;
+   not applicable: frozen, antenna, levels, faults
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   fail port_skew/func/SS/clk_core: 0.18262 ns (at most 0.05), ... 483 of 517 port registers over
+   fail setup/shift/SS: -0.11266 ns (at least 0), update_data[41] to u_update_frontend.arrival_offset[9]$_SDFFE_PP0P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run B (signoff)
+     - Run E before the ECO (signoff)
+   * - Setup, func SS
+     - -56 ps, 98 endpoints
+     - -32 ps, 71 endpoints (CAM search into ``pending``)
+   * - Setup, shift SS
+     - pass
+     - -113 ps, 242 endpoints (functional inputs against their 1,000 ps bound)
+   * - Hold, func
+     - -9 ps at FF, 21 endpoints
+     - -32 ps at SS, -25 ps at FF, 189 endpoints at FF (lookup inputs)
+   * - Hold, shift
+     - -97 ps at FF, 329 endpoints
+     - -76 ps at SS, 42 endpoints at FF (``scan_in`` into the CAM key copies)
+   * - Slew, SS
+     - 30 pins, 365 ps
+     - 105 pins, 443 ps (the shift clock input of a cloned root mux)
+   * - Port register skew, SS
+     - 93 ps, 99 of 385
+     - 183 ps, 483 of 517
+   * - Clock slew, TT
+     - 186 ps, 76 pins
+     - 94 ps, 1 pin (``u_core_reset_sync.g_copy[5].u_reset``)
+   * - ``rtl``
+     - 979 registers unmatched
+     - pass
+   * - ``ir``
+     - 3.0% VDD, 4.8% VSS
+     - pass
+   * - Power (signoff, workload)
+     - 53.5 mW
+     - 38.8 mW
+
+The port registers are where the trees failed. The balancing was done on the estimated clock wires after the tree, and the routed trees moved apart again: with signoff's SS parasitics the group means at the port registers are 729, 738, 765 and 799 ps, 70 ps apart, where the estimate had them within 10 ps. The 229 skew buffers that the leaf balance added sit on those trees too. The kept CAM key copies (176 of the 517 port registers) are clocked by several leaves each. The balance has to be measured on extracted wires to hold, which means doing it in the ECO stage, and that has not been written.
+
+The shift-mode setup miss is new. ``constraints/shift.sdc`` bounds the functional inputs, which the tester holds static in shift, by ``set_max_delay 1000 -ignore_clock_latency``. Run E's hold repair padded those inputs for the port registers that clock late, and the padded path plus the input buffer exceeds 1,000 ps without the clock latency that the functional budget counts. The bound is the project's own choice, not the specification's.
+
+Functional hold, slew and the ECO
+---------------------------------
+
+Run E's functional hold misses are the lookup and update inputs into their first registers (``lookup_valid[3]`` into ``g_port[3].u_lookup_port.input_valid``), whose minimum outside delay is 0 against the mean clock arrival while the registers clock up to 183 ps later. The slew misses are the shift clock's input pins of the root muxes, where the tree step's repair cloned one mux (``clone_1__82162_``), and the scan inputs of CAM key copies. Both classes are for the ECO stage, which repairs them with the extracted wires.
+
+The ECO stage ran to completion only on run E, and only after two faults in it were found on runs C and D: the list of routed cells was read back as Tcl words, which unescaped the bus names and opened 15,950 nets on run C (fixed in commit b9e8ff8, which reads the list by line), and the incremental detailed route of run E's first ECO found 3,011 untouched nets broken and crashed with signal 11. The last session now destroys every signal wire and routes the design again from a new global route.
+
+On run E the shift session added 236 cells (hold at SS from -76.5 ps on ``shift_clk2`` and -113 ps on the functional inputs), and the functional session upsized 18 clock drivers for slew, buffered 44 slew violations with 75 buffers, closed setup at +0.2 ps and hold at +9.7 ps on the extracted wires, and added 854 cells in all.

@@ -123,6 +123,33 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0
      - 0 router, drc pass
      - 7,370 cells
+   * - Run C: run B's placement with the designed trees, to GDS, signoff timing before the ECO
+     - 2e0f296 to 1d55af0 (RTL 1572ac2)
+     - GDS
+     - -33.6 (signoff and flow)
+     - -58 (flow)
+     - -20.8 shift SS, -12.0 func FF (signoff)
+     - 0
+     - 0 router
+     - -
+   * - Run D: RTL with the SRAM gates, trees with slew buffers at macro origins
+     - 1a878fe
+     - detailed route, stopped (the merge of later RTL restarted it)
+     - -0.1 (flow, global route)
+     - -
+     - +10 (flow, global route)
+     - 0
+     - 0 router
+     - -
+   * - Run E: release RTL, trees balanced at the port registers, to GDS, full sign-off
+     - dfeda49, tree of aaa83e0
+     - GDS
+     - -112.7 shift (functional inputs), -32.3 func (signoff)
+     - -8,659 shift, -510 func (signoff)
+     - -76.4 shift SS, -25.3 func FF (signoff)
+     - 0
+     - 0 router, drc pass
+     - 7,567 cells (54.62%)
 
 Records:
 
@@ -135,3 +162,4 @@ Records:
 - Register matching against the RTL
 - Hand-off views of run B
 - Functional IR against signoff's ir
+- Closure of run B's misses
