@@ -140,3 +140,37 @@ Run E's functional hold misses are the lookup and update inputs into their first
 The ECO stage ran to completion only on run E, and only after two faults in it were found on runs C and D: the list of routed cells was read back as Tcl words, which unescaped the bus names and opened 15,950 nets on run C (fixed in commit b9e8ff8, which reads the list by line), and the incremental detailed route of run E's first ECO found 3,011 untouched nets broken and crashed with signal 11. The last session now destroys every signal wire and routes the design again from a new global route.
 
 On run E the shift session added 236 cells (hold at SS from -76.5 ps on ``shift_clk2`` and -113 ps on the functional inputs), and the functional session upsized 18 clock drivers for slew, buffered 44 slew violations with 75 buffers, closed setup at +0.2 ps and hold at +9.7 ps on the extracted wires, and added 854 cells in all.
+
+The repaired database was routed again in full (0 violations) and signed off in full with ``--record`` (``build/signoff_e_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run E before the ECO
+     - Run E after the ECO
+   * - Setup, func SS
+     - -32 ps, 71 endpoints
+     - -142 ps, 197 endpoints (``lookup_valid`` into the CAM key copies)
+   * - Setup, shift SS
+     - -113 ps, 242 endpoints
+     - -290 ps, 301 endpoints
+   * - Hold, func
+     - -32 ps at SS, 189 endpoints at FF
+     - -14 ps at FF, 6 endpoints
+   * - Hold, shift
+     - -76 ps at SS, 42 endpoints at FF
+     - -17 ps at FF, 3 endpoints
+   * - Slew, SS
+     - 105 pins, 443 ps
+     - 17 pins, 402 ps
+
+The ECO fixed most of the hold and slew misses and made setup on the port inputs worse. Its functional session closed setup at +0.2 ps and hold at +9.7 ps on the extracted wires of the incrementally repaired database, but the full reroute that followed changed every wire, and the hold buffers on the lookup inputs, which the port registers that clock late need, cost those inputs their setup against the 450 ps outside budget. Setup and hold on one input path conflict because the port registers of one input port clock far apart. The next step is to balance the port registers on the extracted wires at the start of the ECO, before the repair, and to route only the changed nets once the incremental route can be made to hold. Neither has been written.
+
+What is left
+------------
+
+* Port register skew and the timing misses that follow from it, as above.
+* The shift SDC's 1,000 ps bound on functional inputs, which the hold padding now exceeds. The bound is the project's own, and a bound that counts the clock latency as the functional budget does would be consistent with it.
+* Idle power at 16.00% (run E before the ECO). The root trees grew with the balancing buffers, and the builder's 110 BUFx12 delay buffers draw 0.84 mW. A swap to BUFx4 on run E's database saved about 0.3 mW in a vectorless estimate; it has not been built.
+* Three well-founded attempts were not reached for the clock classes: runs C and E each changed the trees, and the extracted-wire balance is the third.
