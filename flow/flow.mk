@@ -96,6 +96,7 @@ flow-eco: flow-final
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/bump_sources.toml $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO)/
 	ln -sf ../base/1_2_yosys.v $(FLOW_ECO)/1_2_yosys.v
+	ln -sf ../base/1_synth.odb $(FLOW_ECO)/1_synth.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@echo "flow: timing of the repaired design in each mode, with its extracted wires"
 	for mode in func shift; do \

@@ -27,10 +27,10 @@ RTL freeze was declared at commit 1572ac2. Five changes followed, each for a rep
 | Slew, capacitance, port buffers | 17 slew misses at SS after the ECO (105 before), worst 402 ps against 320 ps on the shift clock input of a cloned root mux; capacitance and port buffers pass | signoff `electrical`, run E after and before its ECO | open |
 | Static IR within 3% at 1.25 times the heaviest power (2.4% at that power) | signoff `ir` 1.654% VDD, 1.533% VSS at the workload; `make func-ir` 1.875% VDD, 1.721% VSS at 1.25 times 45.2 mW with the specification's macro figures | signoff, run E; `make func-ir`, run E | met |
 | Shift-mode IR | 0.529% VDD, 0.520% VSS at 1.25 times 10.4 mW | `make shift-ir`, run E | met |
-| Idle standard-cell power at most 15% of full load | 16.00% (2.91 mW against 18.15 mW) | `make idle-power`, run E | open |
-| SLVT at most 35% of cells | 11.5% (6,169 of 53,554 cells without taps, fill and decap) | `make final-counts`, run E | met |
-| Utilization 54% on the frozen outline | 53.97% at sizing as the check derives it (the flow's estimate is 54.11%); 54.62% of the 259.2 x 259.2 um core at GDS, after 9.3% cell growth | `make final-counts`, run E | met |
-| Scan shift through every chain | 16 of 16 chains | `make scan-shift`, run E | pass |
+| Idle standard-cell power at most 15% of full load | 15.90% (2.90 mW against 18.22 mW) after the ECO; 16.00% before it | `make idle-power`, run E after and before its ECO | open |
+| SLVT at most 35% of cells | 11.4% (6,231 of 54,644 cells without taps, fill and decap) | `make final-counts`, run E after its ECO | met |
+| Utilization 54% on the frozen outline | 53.97% at sizing as the check derives it (the flow's estimate is 54.11%); 54.75% of the 259.2 x 259.2 um core after the ECO, after 10.5% cell growth | `make final-counts`, run E after its ECO | met |
+| Scan shift through every chain | 16 of 16 chains | `make scan-shift`, run E after and before its ECO | pass |
 | MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone (12 runs) | `+test=mbist` in signoff `gatesim`, run E; `make mbist-faults`, run E | pass |
 | No control output unknown after reset | every control output known | `make fourstate` on the RTL as it is | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc (258 rules), lvs and routing pass; ASAP7 has no antenna rules | signoff, run E | pass |
@@ -41,7 +41,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. signoff's `ir` now passes, si
 Known weaknesses and open items:
 
 - Port register skew and the shift and functional timing misses above, each in `signoff/pending` with its cause. The trees are balanced on estimated wires after the tree step, and routing moved the group trees 70 ps apart again (record *Closure of run B's misses*). Balancing on the extracted wires in the ECO stage has not been written.
-- Idle power is 16.00% of full load. The ungated root trees draw 2.35 mW of the 2.91 mW, 0.84 mW of it in 110 BUFx12 delay buffers that the tree builder adds to balance the free registers against the gated ones. Swapping them for BUFx4 on run E's database saved about 0.3 mW in a vectorless estimate (not a measurement), which is about the margin to 15%. It has not been built.
+- Idle power is 15.90% of full load after the ECO (16.00% before it). The ungated root trees draw 2.35 mW of the 2.91 mW, 0.84 mW of it in 110 BUFx12 delay buffers that the tree builder adds to balance the free registers against the gated ones. Swapping them for BUFx4 on run E's database saved about 0.3 mW in a vectorless estimate (not a measurement), which is about the margin to 15%. It has not been built.
 - The ECO's last session routes every signal net again, because the incremental route crashed on run E. It takes a full detailed route (about 45 minutes).
 - `constraints/shift.sdc` bounds the functional inputs, which are static in shift, by 1,000 ps without clock latency. That bound is the project's own choice, and on run E the hold padding of those inputs exceeds it.
 - Surviving mutants that no port-level test shows: an error in index data bit 20 (ECC_INJECT reaches only bits 0 and 1, and the bench may not reach into a macro model), the batch buffer's write enable in scan mode, a chip enable that only costs power. The record *Mutant draws and their survivors* lists the control survivors and the second draw (`--seed 2`: 25 of 30, under the 85% bar, and 17 of 20).
