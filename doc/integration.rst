@@ -3,7 +3,7 @@ Cunner-ILM integration notes
 
 Cunner-ILM is delivered as one hardened block, ``cunner_ilm``, for the 16 label-map slices of the chip. The die is 263.52 by 263.52 um, with a core of 259.2 by 259.2 um inside a 2.16 um margin. A row of eight table macros stands along the north edge and the shared logic lies in the band below them. Signals use M1 to M7 and the block's power grid uses M8 and M9, so you cannot route over the block. The ports and registers are specified in *Cunner-ILM interface*, and the floorplan and budgets are derived in *Cunner-ILM plan*.
 
-The block is not signed off, and the README lists what the release run (run E) leaves unmet. Every figure on this page names the run that made it. The power and IR figures are run E's (RTL of commit dfeda49). The pin positions, port budgets, clock arrivals and scan chain lengths are those of run B (RTL of commit 1572ac2, flow of commit 334b380), whose views were written and read back, because the views of run E's final database have not been written.
+The block is not signed off, and the README lists what the release run (run E) leaves unmet. Every figure on this page names the run that made it. The power and IR figures are run E's (RTL of commit dfeda49). The pin positions, port budgets, clock arrivals and scan chain lengths given here are those of run B (RTL of commit 1572ac2, flow of commit 334b380). The views of run E after its ECO were written and read back by ``make handoff handoff-check``, but this page's run B figures have not been replaced by theirs.
 
 Pins
 ----

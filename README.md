@@ -34,7 +34,7 @@ RTL freeze was declared at commit 1572ac2. Five changes followed, each for a rep
 | MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone (12 runs) | `+test=mbist` in signoff `gatesim`, run E; `make mbist-faults`, run E | pass |
 | No control output unknown after reset | every control output known | `make fourstate` on the RTL as it is | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc (258 rules), lvs and routing pass; ASAP7 has no antenna rules | signoff, run E | pass |
-| Hand-off views read back | 15 of 15 checks pass; Liberty port figures within 1.6 ps of the block | `make handoff-check` on run B's views; not yet run on run E | pass on run B |
+| Hand-off views read back | every view passes its check; Liberty port figures within 3 ps or 1% of the block at slow and fast (48 figures); the handoff SDCs time 6,810 of 6,810 scan inputs in func | `make handoff handoff-check` on run E after its ECO; failing cases on run B's views | pass |
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. signoff's `ir` now passes, since each SRAM is clocked only when accessed and each bump is fed at its own net's strap crossing, so the `tool:` row for it is gone. `make func-ir` still runs with the specification's macro figures and stands as the project's own measure at 1.25 times the heaviest power. Flat timing across a hierarchy does not apply, because the block is one level.
 
@@ -49,7 +49,7 @@ Known weaknesses and open items:
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA with the platform's libraries then passes no clock through a clock gate. The flow and signoff read libraries without the gates' `when` conditions; a chip-level tool reading the hand-off views must do the same, which `doc/integration.rst` states.
 - The Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B).
-- The hand-off views were written and read back on run B's database. They have not been written from run E's.
+- The hand-off views' failing cases (`make handoff-check-case`) ran on run B's views, not on run E's.
 
 ## Running it
 
