@@ -93,8 +93,9 @@ proc clock_mean_arrival {pins} {
 
 # Delay the early roots of each clock port until their means are within tolerance of the latest.
 # Sinks of a root are measured only where their cell is a key of the filter, with names unescaped,
-# when a filter is given.
-proc balance_clock_roots {ports buffer tolerance {filter {}}} {
+# when a filter is given. With estimate 0 the wires keep their extracted parasitics, and a new net
+# between a buffer and its driver is taken as having none.
+proc balance_clock_roots {ports buffer tolerance {filter {}} {estimate 1}} {
     set master [[ord::get_db] findMaster $buffer]
     set added 0
     foreach port $ports {
@@ -131,7 +132,9 @@ proc balance_clock_roots {ports buffer tolerance {filter {}}} {
                 insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -buffer_name $name \
                     -net_name ${name}_clock -location [list [expr {[lindex $location 0] / 1000.0}] \
                     [expr {[lindex $location 1] / 1000.0}]]
-                estimate_parasitics -placement
+                if {$estimate} {
+                    estimate_parasitics -placement
+                }
                 incr count
                 incr added
             }
@@ -144,7 +147,7 @@ proc balance_clock_roots {ports buffer tolerance {filter {}}} {
 
 # Delay the early port registers, a leaf at a time, until every one is within the target of the
 # mean arrival of all of them. Only early pins move, so a late one is reached by raising the mean.
-proc balance_port_registers {pins buffer target} {
+proc balance_port_registers {pins buffer target {estimate 1}} {
     set added 0
     for {set pass 0} {$pass < 4} {incr pass} {
         set mean [clock_mean_arrival $pins]
@@ -188,7 +191,9 @@ proc balance_port_registers {pins buffer target} {
                 -buffer_name clock_skew_${pass}_$added -net_name clock_skew_${pass}_$added
             incr added
         }
-        estimate_parasitics -placement
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
     }
     return $added
 }

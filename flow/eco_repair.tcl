@@ -54,6 +54,40 @@ if {$::env(ECO_REPAIR) eq "none"} {
     exit
 }
 
+# Rebalance the trees on the extracted wires, where the balance after the tree step did not hold
+if {$::env(ECO_REPAIR) eq "clocks"} {
+    source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
+    # Downsize the tree builder's delay chains, whose BUFx12 cells draw most of the idle clock power
+    set downsized 0
+    foreach cell [get_cells -quiet delaybuf_*] {
+        if {[get_property $cell ref_name] eq "BUFx12_ASAP7_75t_L"} {
+            replace_cell $cell BUFx4_ASAP7_75t_L
+            incr downsized
+        }
+    }
+    puts "eco_repair: $downsized delay buffers downsized to BUFx4"
+
+    # Balance the group roots, then the port register leaves
+    set port_registers [dict create]
+    set port_inputs [get_ports {lookup_valid* lookup_offset* update_valid update_data*}]
+    set port_outputs [get_ports {lookup_result_* update_ready update_status*}]
+    foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+            [get_fanin -to $port_outputs -startpoints_only -flat]] {
+        dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+    balance_clock_roots {clk_core} BUFx8_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) $port_registers 0
+    set port_pins {}
+    foreach root [clock_roots clk_core] {
+        foreach pin [clock_root_sinks $root] {
+            if {[dict exists $port_registers [string map {\\ {}} [lindex [split $pin /] 0]]]} {
+                lappend port_pins $pin
+            }
+        }
+    }
+    balance_port_registers $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET) 0
+}
+
 # Lock the placed cells, so that only new and resized cells move
 remove_fillers
 foreach inst [$block getInsts] {
@@ -64,7 +98,9 @@ foreach inst [$block getInsts] {
 
 # Repair slew and capacitance, then timing, with the extracted parasitics
 global_route -start_incremental
-if {$::env(ECO_REPAIR) eq "full"} {
+if {$::env(ECO_REPAIR) eq "clocks"} {
+    puts "eco_repair: clocks rebalanced, timing is repaired in the next sessions"
+} elseif {$::env(ECO_REPAIR) eq "full"} {
     # Upsize the driver of every clock pin above the tree's slew limit by one step
     set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx8_ASAP7_75t_R}
     set upsized [dict create]
