@@ -174,3 +174,15 @@ What is left
 * The shift SDC's 1,000 ps bound on functional inputs, which the hold padding now exceeds. The bound is the project's own, and a bound that counts the clock latency as the functional budget does would be consistent with it.
 * Idle power at 16.00% (run E before the ECO). The root trees grew with the balancing buffers, and the builder's 110 BUFx12 delay buffers draw 0.84 mW. A swap to BUFx4 on run E's database saved about 0.3 mW in a vectorless estimate; it has not been built.
 * Three well-founded attempts were not reached for the clock classes: runs C and E each changed the trees, and the extracted-wire balance is the third.
+
+Release check
+-------------
+
+``signoff run signoff/cunner_ilm.toml --release`` on run E after its ECO (``build/signoff_release``):
+
+::
+
+   SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, clocks, electrical;
+   not applicable: frozen, antenna, levels, faults
+
+The release bars count the three open checks as failures, and ``record`` passes against the figures that the full run of the same database wrote. Release 1.0 is therefore not declared.

@@ -8,7 +8,7 @@ The picture is the routed design of run E after its ECO (RTL of commit dfeda49),
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared, because signoff's release bars allow nothing open. The latest run (run E, after its ECO) ends SIGNOFF FAIL on slack, clocks and electrical, with every other check of `signoff run` passing, and each miss stands in `signoff/pending` with its figure and cause. The specification's functional, verification, power, IR, area and integration targets are met except idle power. The record *Closure of run B's misses* in runs/ follows each class from run B through runs C, D and E, failed attempts included.
+The design is **not signed off**, and release 1.0 is not declared. `signoff run --release` on run E after its ECO gives `SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, clocks, electrical`, because the release bars count an open item as a failure. The latest run (run E, after its ECO) ends SIGNOFF FAIL on slack, clocks and electrical, with every other check of `signoff run` passing, and each miss stands in `signoff/pending` with its figure and cause. The specification's functional, verification, power, IR, area and integration targets are met except idle power. The record *Closure of run B's misses* in runs/ follows each class from run B through runs C, D and E, failed attempts included.
 
 Run E is the RTL of commit dfeda49 (unchanged since) taken from synthesis to GDS at 8 threads in 86 minutes, with the tree step of commit aaa83e0. Its routed database was then repaired by the ECO stage (`make flow-eco`) as of commit 9348ee5: shift hold in one session, then functional slew, setup and hold in a second, both with the routed wires extracted as signoff extracts them, followed by a new global and detailed route of every signal net. The current commit differs from run E in the tree step only: it builds the SRAM gates as ICGx8 and the port register skew buffers as BUFx8, which the ECO applied to run E by upsizing only where a clock pin was slow (the skew buffers it did not reach stay BUFx4). A rebuild at the current commit has not been run. The ECO repaired most hold and slew misses, but it left functional setup worse (-142 ps against -32 ps) on the lookup inputs: after routing the port registers clock up to 183 ps apart, so the hold padding that the late ones need costs the same inputs their setup. The trees are balanced on estimated wires, and the balance has to be made on the extracted wires, in the ECO, before the repair. That has not been written. `runs/signoff.csv` holds run E's figures after the ECO. `make signoff` from a clean checkout takes about 2 hours 40 minutes at 8 threads (86 minutes to GDS, about 45 for the ECO, about 25 for the full sign-off run, with the own checks and hand-off views beside it); that time is the sum of run E's stages, not one timed run.
 
