@@ -3,6 +3,43 @@
 # The root muxes split each clock into trees that the tree builder balances one at a time, so the
 # trees of one clock are matched here after the build, with buffers at the early roots.
 
+# Find the centre of a list of pins in database units
+proc pin_centre {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# List the cells at the lookup and update ports, keyed by unescaped name
+proc port_register_cells {} {
+    set cells [dict create]
+    set port_inputs [get_ports {lookup_valid* lookup_offset* update_valid update_data*}]
+    set port_outputs [get_ports {lookup_result_* update_ready update_status*}]
+    foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+            [get_fanin -to $port_outputs -startpoints_only -flat]] {
+        dict set cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+    return $cells
+}
+
+# List the clock pins of those cells below the roots of a clock port
+proc port_register_pins {port cells} {
+    set pins {}
+    foreach root [clock_roots $port] {
+        foreach pin [clock_root_sinks $root] {
+            if {[dict exists $cells [string map {\\ {}} [lindex [split $pin /] 0]]]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
 # Classify a master for the walk through the clock network
 proc clock_walk_kind {master} {
     set name [$master getName]
@@ -177,17 +214,11 @@ proc balance_port_registers {pins buffer target {estimate 1}} {
             break
         }
         dict for {net group} $early {
-            set x 0.0
-            set y 0.0
-            foreach pin $group {
-                lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found pin_x pin_y
-                set x [expr {$x + $pin_x}]
-                set y [expr {$y + $pin_y}]
-            }
+            set objects [lmap pin $group { get_pins $pin }]
             set units [[ord::get_db_block] getDbUnitsPerMicron]
-            set count [llength $group]
-            insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins [lmap pin $group { get_pins $pin }] \
-                -location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]] \
+            lassign [pin_centre $objects] x y
+            insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $objects \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
                 -buffer_name clock_skew_${pass}_$added -net_name clock_skew_${pass}_$added
             incr added
         }

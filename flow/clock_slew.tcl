@@ -26,30 +26,17 @@ proc repair_clock_slew {limit buffer {pass 0}} {
         # Move a tree buffer whose sinks are all slow to their centre, which adds no stage
         set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]]
         if {[llength $pins] == [llength $sinks] && [string match BUF* [[$driver getMaster] getName]] && $pass == 0} {
-            set x 0.0
-            set y 0.0
-            foreach pin $sinks {
-                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-                set x [expr {$x + $pin_x}]
-                set y [expr {$y + $pin_y}]
-            }
-            $driver setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+            lassign [pin_centre $sinks] x y
+            $driver setLocation [expr {round($x)}] [expr {round($y)}]
             $driver setPlacementStatus PLACED
             incr moved
             continue
         }
 
         # Centre the buffer on the pins, since a macro's origin can lie far from its clock pin
-        set x 0.0
-        set y 0.0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
-        }
-        set count_pins [llength $pins]
+        lassign [pin_centre $pins] x y
         insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $pins \
-            -location [list [expr {$x / $count_pins / $units}] [expr {$y / $count_pins / $units}]] \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] \
             -buffer_name clock_slew_${pass}_$count -net_name clock_slew_${pass}_$count
         incr count
     }

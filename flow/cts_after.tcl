@@ -7,31 +7,18 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
 # Split the leaves whose far sinks see too slow a clock edge
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 repair_clock_slew $::env(CLOCK_SLEW_LIMIT) BUFx8_ASAP7_75t_L
 
 # Balance the group trees at the port registers
-source $::env(PROJECT_DIR)/flow/clock_balance.tcl
-set port_registers [dict create]
-set port_inputs [get_ports {lookup_valid* lookup_offset* update_valid update_data*}]
-set port_outputs [get_ports {lookup_result_* update_ready update_status*}]
-foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
-        [get_fanin -to $port_outputs -startpoints_only -flat]] {
-    dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
-}
+set port_registers [port_register_cells]
 puts "cts_after: [dict size $port_registers] cells at the lookup and update ports"
 set added [balance_clock_roots {clk_core} BUFx8_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) $port_registers]
 puts "cts_after: $added buffers at the group roots"
 
 # Delay the early port registers towards their mean
-set port_pins {}
-foreach root [clock_roots clk_core] {
-    foreach pin [clock_root_sinks $root] {
-        if {[dict exists $port_registers [string map {\\ {}} [lindex [split $pin /] 0]]]} {
-            lappend port_pins $pin
-        }
-    }
-}
+set port_pins [port_register_pins clk_core $port_registers]
 set added [balance_port_registers $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)]
 puts "cts_after: $added buffers ahead of early port registers"
 

@@ -69,22 +69,9 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     puts "eco_repair: $downsized delay buffers downsized to BUFx4"
 
     # Balance the group roots, then the port register leaves
-    set port_registers [dict create]
-    set port_inputs [get_ports {lookup_valid* lookup_offset* update_valid update_data*}]
-    set port_outputs [get_ports {lookup_result_* update_ready update_status*}]
-    foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
-            [get_fanin -to $port_outputs -startpoints_only -flat]] {
-        dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
-    }
+    set port_registers [port_register_cells]
     balance_clock_roots {clk_core} BUFx8_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) $port_registers 0
-    set port_pins {}
-    foreach root [clock_roots clk_core] {
-        foreach pin [clock_root_sinks $root] {
-            if {[dict exists $port_registers [string map {\\ {}} [lindex [split $pin /] 0]]]} {
-                lappend port_pins $pin
-            }
-        }
-    }
+    set port_pins [port_register_pins clk_core $port_registers]
     balance_port_registers $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET) 0
 }
 
