@@ -228,3 +228,194 @@ proc balance_port_registers {pins buffer target {estimate 1}} {
     }
     return $added
 }
+
+# Latency of each register clock pin of a clock at one corner, midway between early and late, in
+# ps and keyed by the pin's name without escapes, and their mean. This is the mean arrival that the
+# port budgets count from, measured by the helper that the sign-off SDC sources.
+proc clock_latencies {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $corner]} {
+        error "clock_balance: no latency of $clock at corner $corner, only at [dict keys $means]"
+    }
+    set found [dict create]
+    dict for {pin corners} $pins {
+        dict set found [sta::get_full_name $pin] [expr {[dict get $corners $corner] * 1e12}]
+    }
+    return [list $found [expr {[dict get $means $corner] * 1e12}]]
+}
+
+# The input and output pins of a buffer
+proc clock_buffer_pins {inst} {
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set input $iterm
+        } elseif {[$iterm getIoType] eq "OUTPUT"} {
+            set output $iterm
+        }
+    }
+    return [list $input $output]
+}
+
+# Spread of the port registers about the clock's mean latency, in ps: {below above count}
+proc port_register_spread {latency mean ports} {
+    set below 0.0
+    set above 0.0
+    foreach pin $ports {
+        set offset [expr {[dict get $latency $pin] - $mean}]
+        set below [expr {min($below, $offset)}]
+        set above [expr {max($above, $offset)}]
+    }
+    return [list $below $above [llength $ports]]
+}
+
+# Bring the port registers to the clock's mean latency, since the port budgets count from it and
+# sign-off holds every port register to within 5% of the period of it. First take out delay
+# buffers above port registers later than half the tolerance (the tree builder's delay chains and
+# the balance buffers of the tree step), one for each branch in a pass and the one nearest them
+# first, as long as no register below comes out more than three times the tolerance early.
+# Removing a buffer moves every register below it earlier by its delay and the mean by their share
+# of all registers; a buffer above so many registers that the mean moves by a picosecond or more is
+# kept, since that moves the port registers on the gated trees, which have no delay buffers, late
+# against the mean. Then delay the port registers earlier than half the tolerance, a leaf at a time.
+proc centre_port_registers {clock corner port_pins buffer tolerance} {
+    set block [ord::get_db_block]
+    set ports [lmap pin $port_pins { string map {\\ {}} $pin }]
+    set port [dict create]
+    foreach pin $ports {
+        dict set port $pin 1
+    }
+    set removed 0
+    for {set pass 0} {$pass < 24} {incr pass} {
+        lassign [clock_latencies $clock $corner] latency mean
+        foreach pin $ports {
+            if {![dict exists $latency $pin]} {
+                error "clock_balance: port register $pin has no latency on $clock"
+            }
+        }
+        lassign [port_register_spread $latency $mean $ports] below above count
+        puts [format "clock_balance: pass %d, %d port registers from %.1f ps to %+.1f ps about a mean of %.1f ps" \
+            $pass $count $below $above $mean]
+        set registers [dict size $latency]
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(delaybuf_|clock_skew_|clock_balance_)} [$inst getName]]} {
+                continue
+            }
+            lassign [clock_buffer_pins $inst] input output
+            if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set sinks [lmap pin [clock_root_sinks [$output getNet]] { string map {\\ {}} $pin }]
+            set below_ports [lmap pin $sinks { expr {[dict exists $port $pin] ? $pin : [continue]} }]
+            if {![llength $below_ports]} {
+                continue
+            }
+            set timed [llength [lmap pin $sinks { expr {[dict exists $latency $pin] ? $pin : [continue]} }]]
+            set below [dict create]
+            foreach pin $below_ports {
+                dict set below $pin 1
+            }
+            # The buffer's late delay at the slow corner, taken back to midway by the 5% derate
+            set name [$inst getName]
+            set delay [expr {([get_property [get_pins $name/[[$output getMTerm] getName]] arrival_max_rise] \
+                - [get_property [get_pins $name/[[$input getMTerm] getName]] arrival_max_rise]) / 1.05}]
+            set shift [expr {$delay * $timed / $registers}]
+            set latest -1e9
+            set earliest 1e9
+            foreach pin $below_ports {
+                set offset [expr {[dict get $latency $pin] - $mean}]
+                set latest [expr {max($latest, $offset)}]
+                set earliest [expr {min($earliest, $offset)}]
+            }
+            if {$shift < 1.0 && $latest + $shift > $tolerance / 2.0 && $earliest + $shift - $delay >= -3.0 * $tolerance} {
+                lappend candidates [list [format %.3f $latest] $timed $name $below_ports]
+            }
+        }
+        # Take the candidate nearest the latest port registers of each branch (the latest first,
+        # then the one with the fewest registers below it), and none whose port registers another
+        # one taken has
+        set taken [dict create]
+        set chosen {}
+        foreach candidate [lsort -real -decreasing -index 0 [lsort -integer -increasing -index 1 $candidates]] {
+            lassign $candidate latest timed name below_ports
+            set free 1
+            foreach pin $below_ports {
+                if {[dict exists $taken $pin]} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            foreach pin $below_ports {
+                dict set taken $pin 1
+            }
+            lappend chosen $name
+        }
+        if {![llength $chosen]} {
+            break
+        }
+        puts "clock_balance: removing [llength $chosen] delay buffers: $chosen"
+        # remove_buffers takes names, and with none that it finds it removes every buffer
+        if {[llength [get_cells $chosen]] != [llength $chosen]} {
+            error "clock_balance: not every delay buffer was found: $chosen"
+        }
+        set before [llength [$block getInsts]]
+        set joined {}
+        foreach name $chosen {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    lappend joined [[$iterm getNet] getName]
+                }
+            }
+        }
+        remove_buffers {*}$chosen
+        # The net that stays keeps routed wires that end on the removed buffer: take them off, so
+        # that the net is routed again
+        foreach name $joined {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        if {$before - [llength [$block getInsts]] != [llength $chosen]} {
+            error "clock_balance: remove_buffers took [expr {$before - [llength [$block getInsts]]}] cells for [llength $chosen] named"
+        }
+        incr removed [llength $chosen]
+    }
+
+    # Delay the early port registers a leaf at a time
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        lassign [clock_latencies $clock $corner] latency mean
+        set early [dict create]
+        foreach pin $port_pins {
+            if {[dict get $latency [string map {\\ {}} $pin]] < $mean - $tolerance / 2.0} {
+                dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+            }
+        }
+        lassign [port_register_spread $latency $mean $ports] below above count
+        puts [format "clock_balance: leaf pass %d, %d port registers from %.1f ps to %+.1f ps about a mean of %.1f ps, %d leaves early" \
+            $pass $count $below $above $mean [dict size $early]]
+        if {[dict size $early] == 0} {
+            break
+        }
+        dict for {net group} $early {
+            set objects [lmap pin $group { get_pins $pin }]
+            set units [[ord::get_db_block] getDbUnitsPerMicron]
+            lassign [pin_centre $objects] x y
+            insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $objects \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name clock_centre_${pass}_$added -net_name clock_centre_${pass}_$added
+            incr added
+        }
+    }
+    lassign [clock_latencies $clock $corner] latency mean
+    lassign [port_register_spread $latency $mean $ports] below above count
+    puts [format "clock_balance: %d delay buffers removed, %d added; %d port registers from %.1f ps to %+.1f ps about a mean of %.1f ps" \
+        $removed $added $count $below $above $mean]
+    return [list $removed $added]
+}

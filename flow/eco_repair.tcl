@@ -41,6 +41,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_DIR)/flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
 # Read the mode's sign-off constraints
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -56,7 +58,6 @@ if {$::env(ECO_REPAIR) eq "none"} {
 
 # Rebalance the trees on the extracted wires, where the balance after the tree step did not hold
 if {$::env(ECO_REPAIR) eq "clocks"} {
-    source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 
     # Downsize the tree builder's delay chains, whose BUFx12 cells draw most of the idle clock power
     set downsized 0
@@ -68,11 +69,10 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     }
     puts "eco_repair: $downsized delay buffers downsized to BUFx4"
 
-    # Balance the group roots, then the port register leaves
-    set port_registers [port_register_cells]
-    balance_clock_roots {clk_core} BUFx8_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) $port_registers 0
-    set port_pins [port_register_pins clk_core $port_registers]
-    balance_port_registers $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET) 0
+    # Bring the port registers to the clock's mean latency at the slow corner, which the port
+    # budgets count from: the tree step balanced them against their own mean instead
+    set port_pins [port_register_pins clk_core [port_register_cells]]
+    centre_port_registers clk_core slow $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)
 }
 
 # Lock the placed cells, so that only new and resized cells move
@@ -105,10 +105,48 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     }
     puts "eco_repair: [dict size $upsized] clock drivers upsized for slew"
 
+    # Upsize the drivers of the root muxes' inputs above 80% of the cells' 320 ps slew limit: the
+    # shift clock inputs are clocks only in shift mode, so repair_design leaves them here
+    set stronger_data {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+        BUFx3_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    set muxes 0
+    foreach port {clk_core clk_reg shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
+        foreach root [clock_roots $port] {
+            set mux [[$root getFirstOutput] getInst]
+            foreach iterm [$mux getITerms] {
+                if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set pin [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
+                set slew [get_property $pin slew_max_rise]
+                if {$slew eq "" || $slew <= 0.8 * 320} {
+                    continue
+                }
+                set source [[$iterm getNet] getFirstOutput]
+                if {$source eq "NULL"} {
+                    continue
+                }
+                set driver [$source getInst]
+                set master [[$driver getMaster] getName]
+                if {[dict exists $stronger_data $master] && ![dict exists $upsized [$driver getName]]} {
+                    replace_cell [get_cells [$driver getName]] [dict get $stronger_data $master]
+                    dict set upsized [$driver getName] $master
+                    incr muxes
+                }
+            }
+        }
+    }
+    puts "eco_repair: $muxes drivers of root mux inputs upsized for slew"
+
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     # Pin swaps and buffer removal rewire unchanged cells, which the reroute below would miss.
     repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap \
         -skip_buffer_removal -skip_gate_cloning -verbose
+    # The nets that the repair made or changed have no extracted wires, and their slew after
+    # routing went past the limit in run E's ECO: repair slew and capacitance once more with every
+    # net's wires estimated from the placement
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 } else {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }

@@ -77,8 +77,8 @@ flow-final: flow-route
 	@echo "flow: fill, final report and GDS"
 	$(ORFS) finish
 
-# Repair the routed design with its extracted wires: shift hold first, then functional slew,
-# capacitance, setup and hold, each mode in a session of its own with its sign-off constraints, then
+# Repair the routed design with its extracted wires: the port registers brought to the functional
+# clock's mean latency first, then shift hold, then functional slew, capacitance, setup and hold, each mode in a session of its own with its sign-off constraints, then
 # route every signal net again from a new global route, report and stream the result as the variant
 # eco. An incremental detailed route of the changed nets broke 3,011 other nets on run E and crashed.
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
@@ -87,8 +87,11 @@ flow-eco: flow-final
 	@echo "flow: timing ECO on the routed design into $(FLOW_ECO)"
 	rm -rf $(FLOW_ECO)
 	mkdir -p $(FLOW_ECO)
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_0_eco_clocks $(FLOW_ECO_OPTIONS) \
+		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=clocks ECO_ROUTE=0 \
+		ECO_OUTPUT=$(FLOW_ECO)/eco_clocks.odb
 	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_shift $(FLOW_ECO_OPTIONS) \
-		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
+		ECO_INPUT=$(FLOW_ECO)/eco_clocks.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO)/eco_shift.odb
 	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_eco_func $(FLOW_ECO_OPTIONS) \
 		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_ROUTE=1 ECO_REROUTE=1 \
