@@ -233,7 +233,7 @@ In ``func`` the four group trees are balanced to one latency, because functional
 Clock tree design
 ~~~~~~~~~~~~~~~~~
 
-The trees are built by the flow's tree builder from the root muxes down and then adjusted by script. The targets are the specification's: a clock slew of at most 60 ps at TT on every clock pin, and the port registers of ``clk_core`` within 50 ps of their mean arrival at every corner.
+The trees are built by the flow's tree builder from the root muxes down and then adjusted by script. The targets are the specification's: a clock slew of at most 60 ps at TT on every clock pin, and the port registers of ``clk_core`` within 50 ps of the clock's mean arrival at every corner. That mean is taken over every register of the clock (clock gates and macros left out), midway between the early and the late arrival, and it is the point that the port budgets count from (``at_mean_arrival`` in the SDC).
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +265,9 @@ The trees are built by the flow's tree builder from the root muxes down and then
    * - Port registers
      - after the group balance, early port registers get a BUFx8 ahead of their leaf until every one is within 25 ps of the mean at SS, and while the latest is beyond that, the registers below the mean are delayed to raise it
      - the spread inside a group (free registers against gated ones, split leaves) reached 100 ps on run E's tree
+   * - Port registers on extracted wires
+     - the ECO's first session measures every register's latency at SS on the extracted wires as sign-off does, removes the builder's delay buffers and the two balance steps' buffers above port registers more than 12.5 ps after the clock's mean (the buffer nearest them first, one a branch each pass, none that moves the mean by 1 ps or more, and none that leaves a register below it 75 ps early), then delays port registers more than 12.5 ps early by a BUFx8 ahead of their leaf
+     - the two steps above balance the port registers against their own mean on estimated wires, and on run E's routed trees that left them 0 to 208 ps after the clock's mean; the port registers on the gated trees have no delay buffer above them, so the mean is held where it is
    * - Shift balance
      - the register root is matched to group 0's root in shift, in the shift session after the tree
      - both take ``shift_clk0`` in shift, and run B clocked the register tree 150 ps early, which failed hold by 97 ps on 329 paths into the register core

@@ -137,6 +137,33 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
         }
     }
     puts "eco_repair: $muxes drivers of root mux inputs upsized for slew"
+    # A root mux input still above that after the upsizing is at the far end of a long wire: give
+    # it a buffer of its own beside it, in the second round only, where the wires are those of the
+    # first round's route
+    set buffered 0
+    set mux_ports [expr {$::env(ECO_MUX_BUFFERS) ? {clk_core clk_reg shift_clk0 shift_clk1 shift_clk2 shift_clk3} : {}}]
+    foreach port $mux_ports {
+        foreach root [clock_roots $port] {
+            set mux [[$root getFirstOutput] getInst]
+            foreach iterm [$mux getITerms] {
+                if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set pin [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
+                set slew [get_property $pin slew_max_rise]
+                if {$slew eq "" || $slew <= 0.8 * 320} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                set units [[ord::get_db_block] getDbUnitsPerMicron]
+                insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+                    -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                    -buffer_name mux_input_$buffered -net_name mux_input_$buffered
+                incr buffered
+            }
+        }
+    }
+    puts "eco_repair: $buffered root mux inputs buffered for slew"
 
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     # Pin swaps and buffer removal rewire unchanged cells, which the reroute below would miss.

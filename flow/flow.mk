@@ -77,33 +77,55 @@ flow-final: flow-route
 	@echo "flow: fill, final report and GDS"
 	$(ORFS) finish
 
-# Repair the routed design with its extracted wires: the port registers brought to the functional
-# clock's mean latency first, then shift hold, then functional slew, capacitance, setup and hold, each mode in a session of its own with its sign-off constraints, then
-# route every signal net again from a new global route, report and stream the result as the variant
-# eco. An incremental detailed route of the changed nets broke 3,011 other nets on run E and crashed.
+# Repair the routed design with its extracted wires, in two rounds of sessions, each mode in a
+# session of its own with its sign-off constraints. The first round brings the port registers to the
+# functional clock's mean latency, repairs shift hold, then functional slew, capacitance, setup and
+# hold, and routes every signal net again from a new global route (variant eco1). Its repairs were
+# timed with the changed clock nets unrouted, which left run E 80 ps short of hold after the route,
+# so the second round repairs shift hold and the functional checks again on the routed and extracted
+# clock trees, routes again, and reports and streams the result as the variant eco. An incremental
+# detailed route of the changed nets broke 3,011 other nets on run E and crashed.
+FLOW_ECO1 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco1
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
-FLOW_ECO_OPTIONS = ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt ECO_SLEW_MARGIN=10
+FLOW_ECO_OPTIONS = ECO_SLEW_MARGIN=10
+FLOW_ECO_SESSION = $(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl $(FLOW_ECO_OPTIONS)
+
+# The views that the final report and the stream read beside the routed database
+define flow_eco_views
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(1)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/bump_sources.toml $(FLOW_RESULTS)/scan_chains.txt $(1)/
+	ln -sf ../base/1_2_yosys.v $(1)/1_2_yosys.v
+	ln -sf ../base/1_synth.odb $(1)/1_synth.odb
+endef
+
 flow-eco: flow-final
-	@echo "flow: timing ECO on the routed design into $(FLOW_ECO)"
-	rm -rf $(FLOW_ECO)
-	mkdir -p $(FLOW_ECO)
-	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_0_eco_clocks $(FLOW_ECO_OPTIONS) \
+	@echo "flow: timing ECO on the routed design into $(FLOW_ECO1), then $(FLOW_ECO)"
+	rm -rf $(FLOW_ECO1) $(FLOW_ECO)
+	mkdir -p $(FLOW_ECO1) $(FLOW_ECO)
+	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_0_eco_clocks ECO_REFERENCE=$(FLOW_ECO1)/routed_cells.txt \
 		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=clocks ECO_ROUTE=0 \
-		ECO_OUTPUT=$(FLOW_ECO)/eco_clocks.odb
-	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_1_eco_shift $(FLOW_ECO_OPTIONS) \
-		ECO_INPUT=$(FLOW_ECO)/eco_clocks.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
+		ECO_OUTPUT=$(FLOW_ECO1)/eco_clocks.odb
+	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_1_eco_shift ECO_REFERENCE=$(FLOW_ECO1)/routed_cells.txt \
+		ECO_INPUT=$(FLOW_ECO1)/eco_clocks.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
+		ECO_OUTPUT=$(FLOW_ECO1)/eco_shift.odb
+	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_2_eco_func ECO_REFERENCE=$(FLOW_ECO1)/routed_cells.txt \
+		ECO_INPUT=$(FLOW_ECO1)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_MUX_BUFFERS=0 \
+		ECO_ROUTE=1 ECO_REROUTE=1 \
+		ECO_OUTPUT=$(FLOW_ECO1)/6_1_fill.odb
+	$(call flow_eco_views,$(FLOW_ECO1))
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report
+	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_4_eco_shift ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
+		ECO_INPUT=$(FLOW_ECO1)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO)/eco_shift.odb
-	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_eco_func $(FLOW_ECO_OPTIONS) \
-		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_ROUTE=1 ECO_REROUTE=1 \
+	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_5_eco_func ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
+		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_MUX_BUFFERS=1 \
+		ECO_ROUTE=1 ECO_REROUTE=1 \
 		ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/bump_sources.toml $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO)/
-	ln -sf ../base/1_2_yosys.v $(FLOW_ECO)/1_2_yosys.v
-	ln -sf ../base/1_synth.odb $(FLOW_ECO)/1_synth.odb
+	$(call flow_eco_views,$(FLOW_ECO))
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@echo "flow: timing of the repaired design in each mode, with its extracted wires"
 	for mode in func shift; do \
-		$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl RUN_LOG_NAME_STEM=7_3_eco_$$mode $(FLOW_ECO_OPTIONS) \
+		$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_6_eco_$$mode ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
 			ECO_INPUT=$(FLOW_ECO)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc ECO_REPAIR=none \
 			ECO_ROUTE=0 ECO_OUTPUT=$(FLOW_ECO)/report_$$mode.odb || exit 1; \
 	done
