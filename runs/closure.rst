@@ -167,13 +167,75 @@ The repaired database was routed again in full (0 violations) and signed off in 
 
 The ECO fixed most of the hold and slew misses and made setup on the port inputs worse. Its functional session closed setup at +0.2 ps and hold at +9.7 ps on the extracted wires of the incrementally repaired database, but the full reroute that followed changed every wire, and the hold buffers on the lookup inputs, which the port registers that clock late need, cost those inputs their setup against the 450 ps outside budget. Setup and hold on one input path conflict because the port registers of one input port clock far apart. The next step is to balance the port registers on the extracted wires at the start of the ECO, before the repair, and to route only the changed nets once the incremental route can be made to hold. Neither has been written.
 
+Port registers against the clock's mean
+---------------------------------------
+
+signoff's ``clocks`` check holds each port register within 50 ps of the mean latency of all the clock's registers (clock gates and macros left out, midway between early and late), which is also the point that ``at_mean_arrival`` gives the port budgets. The tree step and the ECO's first clock session (commit 4909c85) balanced the port registers against their own mean instead. That first session, run on run E's routed database as the variant ``eco2``, brought the port registers to 32 ps below and 34 ps above their own mean, and signoff (``--only slack,clocks,electrical``, ``build/signoff_e_eco2``) still found them 157 ps from the clock's mean at SS (104 ps at TT, 84 ps at FF), with functional setup at -343 ps: every port register was late. A measurement on ``eco2``'s routed database with signoff's SS parasitics grouped the clock's 7,800 registers by the gate above them: the gated registers sat at 630 to 750 ps and the port registers at 790 to 815 ps (midway, SS). The free registers' branches carried a chain of nine delay buffers below each root mux (``delaybuf_92`` to ``delaybuf_100`` on group 0, about 250 ps at SS), with which the builder balances them against the gated branches, and the tree step's leaf buffers added up to 75 ps more.
+
+The ECO's clock session (commit 804a6ff, ``centre_port_registers`` in ``flow/clock_balance.tcl``) now measures every register's latency with the helper that the SDC sources, at the slow corner on the extracted wires, and removes delay buffers (the builder's chains and both balance steps' buffers) above port registers that are more than 12.5 ps late, nearest them first, keeping any buffer whose removal would move the mean by 1 ps or more. Then it delays port registers more than 12.5 ps early by a BUFx8 at their leaf. A first version took a buffer list as one argument, so ``remove_buffers`` matched none and removed all 12,257 buffers; the session was stopped, and the proc now checks the names and the count. A second version let the group roots' balance buffers go, which pulled the mean 16 ps earlier and left the gated trees' port registers late; that is why the 1 ps rule exists. On run E's routed database (variant ``eco3``) it removed 201 delay buffers and added 34:
+
+::
+
+   clock_balance: pass 0, 517 port registers from 0.0 ps to +208.4 ps about a mean of 630.5 ps
+   clock_balance: 201 delay buffers removed, 34 added; 517 port registers from -11.1 ps to +37.5 ps about a mean of 619.3 ps
+
+The latest port registers left are the update engine's status registers behind the engine's gate, which have no delay buffer above them. signoff on ``eco3`` (``--only slack,clocks,electrical``, ``build/signoff_e_eco3``) passed ``port_skew`` at every corner. Its functional hold missed by 80.6 ps at SS on scan stitch paths from the now early free registers into the CAM banks (``u_label_cam.bank_search_offset[10]`` to ``g_bank[0].u_bank.entry_offset[189]/SI``), although the ECO's functional session had closed hold at +9.2 ps. The flow's own report of ``eco3``'s routed database agreed with signoff (-80.61 ps hold SS, -61.09 ps FF), so the difference was in the session before the route: the clock nets that the clock session had joined carried no wires there. ``make flow-eco`` therefore runs a second round of the shift and functional sessions on the routed result, then routes again (commit 8862659), and the second round's functional session also puts a BUFx8 beside a root mux input that stays above 256 ps after its driver's upsizing. ``eco3`` gave an idle power of 13.86% (``make idle-power``, ``build/power_e_eco3``), against 15.90% after the first ECO, since the removed delay buffers no longer toggle.
+
+The second round on ``eco3`` (variant ``eco4``) added 288 cells in shift (hold +10.0 ps on the extracted wires) and 1,188 in the functional session (setup +0.015 ps, hold +10.0 ps), two buffers at root mux inputs, and routed to 0 violations.
+
+signoff in full with ``--record`` on ``eco4`` (``build/signoff_e_eco4``), against the first ECO alone and the clock session's first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First ECO (``build/signoff_e_eco``)
+     - Clock session, one round (``eco3``)
+     - Two rounds (``eco4``)
+   * - Setup, func SS
+     - -142 ps, 197 endpoints
+     - -98 ps, 94 endpoints
+     - -25 ps, 23 endpoints (the core reset's distribution)
+   * - Setup, shift SS
+     - -290 ps, 301 endpoints
+     - -148 ps, 119 endpoints
+     - -47 ps, 80 endpoints (functional inputs against their bound)
+   * - Hold, func
+     - -14 ps at FF, 6 endpoints
+     - -81 ps at SS, -61 ps at FF
+     - passes at every corner
+   * - Hold, shift
+     - -17 ps at FF, 3 endpoints
+     - -81 ps at SS, -61 ps at FF
+     - passes at every corner
+   * - Port registers from the clock's mean
+     - 181 ps at SS
+     - passes at every corner
+     - passes at every corner
+   * - Slew
+     - 17 pins at SS, 402 ps
+     - 7 pins at SS, 366 ps
+     - passes
+   * - Idle power (``make idle-power``)
+     - 15.90%
+     - 13.86%
+     - 13.78%
+
+::
+
+   SIGNOFF OPEN cunner_ilm (not signed off): 28 passed; open: slack; not applicable: frozen,
+   antenna, levels, faults, record
+
+Worst hold is +2.1 ps (signoff figure ``hold_slack_ns``), signoff ``ir`` reads 1.59% on VDD and 1.48% on VSS, and ``make scan-shift`` passes 16 of 16 chains and ``make final-counts`` gives 11.6% SLVT and 54.85% utilization on ``eco4``. The hand-off views, the MBIST fault sweep, the four-state check, ``make func-ir`` and ``make shift-ir`` were not run on ``eco4``, and neither was ``signoff run --release``.
+
+The functional setup miss left is the core reset from copy 1 of its synchronizer, a free register on group 2, into lookup port 1's result registers behind their gate, through five hold buffers that earlier rounds put on the reset tree and five placement buffers. The shift setup miss is the lookup inputs into the CAM key copies against ``constraints/shift.sdc``'s bound of 1,000 ps on the static functional inputs. That bound counts from the reference register's clock latency (about 600 ps at SS) as well as through the inputs' hold padding for functional mode. Both are in ``signoff/pending``. Neither was repaired: a third round would take another full route.
+
 What is left
 ------------
 
-* Port register skew and the timing misses that follow from it, as above.
-* The shift SDC's 1,000 ps bound on functional inputs, which the hold padding now exceeds. The bound is the project's own, and a bound that counts the clock latency as the functional budget does would be consistent with it.
-* Idle power at 16.00% (run E before the ECO). The root trees grew with the balancing buffers, and the builder's 110 BUFx12 delay buffers draw 0.84 mW. A swap to BUFx4 on run E's database saved about 0.3 mW in a vectorless estimate; it has not been built.
-* Three well-founded attempts were not reached for the clock classes: runs C and E each changed the trees, and the extracted-wire balance is the third.
+* The two setup misses of ``eco4`` above.
+* The shift SDC's 1,000 ps bound on functional inputs counts from the reference register's clock latency. The bound is the project's own; one that counts from the port, as ``-ignore_clock_latency`` suggests, would be consistent with it, and has not been written.
+* The ECO takes two full routes, because the first round times its repairs with the changed clock nets unrouted. Routing the clock session's changes before the repair sessions would take one, and has not been written.
 
 Release check
 -------------

@@ -150,6 +150,15 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0
      - 0 router, drc pass
      - 7,567 cells (54.62%)
+   * - Run E after its two-round ECO (variant eco4): port registers centred on the clock's mean, repairs twice, two full routes, full sign-off
+     - dfeda49, tree of aaa83e0, ECO of 8862659
+     - GDS
+     - -47.4 shift (functional inputs), -25.3 func (signoff)
+     - -1,711 shift, -170 func (signoff)
+     - met in both modes at every corner (signoff)
+     - 0
+     - 0 router, drc pass
+     - 7,716.9 cells (54.85%)
 
 Records:
 
