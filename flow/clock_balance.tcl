@@ -182,6 +182,21 @@ proc balance_clock_roots {ports buffer tolerance {filter {}} {estimate 1}} {
     return $added
 }
 
+# Put a buffer at the centre of each group of early clock pins ({net pins} in a dict), ahead of
+# those pins only, named PREFIX_N from the count given; return the count after them
+proc buffer_leaf_groups {early buffer prefix added} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {net group} $early {
+        set objects [lmap pin $group { get_pins $pin }]
+        lassign [pin_centre $objects] x y
+        insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $objects \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+            -buffer_name ${prefix}_$added -net_name ${prefix}_$added
+        incr added
+    }
+    return $added
+}
+
 # Delay the early port registers, a leaf at a time, until every one is within the target of the
 # mean arrival of all of them. Only early pins move, so a late one is reached by raising the mean.
 proc balance_port_registers {pins buffer target {estimate 1}} {
@@ -213,15 +228,7 @@ proc balance_port_registers {pins buffer target {estimate 1}} {
         if {[dict size $early] == 0} {
             break
         }
-        dict for {net group} $early {
-            set objects [lmap pin $group { get_pins $pin }]
-            set units [[ord::get_db_block] getDbUnitsPerMicron]
-            lassign [pin_centre $objects] x y
-            insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $objects \
-                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-                -buffer_name clock_skew_${pass}_$added -net_name clock_skew_${pass}_$added
-            incr added
-        }
+        set added [buffer_leaf_groups $early $buffer clock_skew_$pass $added]
         if {$estimate} {
             estimate_parasitics -placement
         }
@@ -403,15 +410,7 @@ proc centre_port_registers {clock corner port_pins buffer tolerance} {
         if {[dict size $early] == 0} {
             break
         }
-        dict for {net group} $early {
-            set objects [lmap pin $group { get_pins $pin }]
-            set units [[ord::get_db_block] getDbUnitsPerMicron]
-            lassign [pin_centre $objects] x y
-            insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $objects \
-                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-                -buffer_name clock_centre_${pass}_$added -net_name clock_centre_${pass}_$added
-            incr added
-        }
+        set added [buffer_leaf_groups $early $buffer clock_centre_$pass $added]
     }
     lassign [clock_latencies $clock $corner] latency mean
     lassign [port_register_spread $latency $mean $ports] below above count

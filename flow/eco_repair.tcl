@@ -43,6 +43,31 @@ set_wire_rc -clock -layer M5
 
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 
+# The connected input pins of the clock root muxes, as database pins
+proc root_mux_inputs {} {
+    set inputs {}
+    foreach port {clk_core clk_reg shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
+        foreach root [clock_roots $port] {
+            set mux [[$root getFirstOutput] getInst]
+            foreach iterm [$mux getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+                    lappend inputs $iterm
+                }
+            }
+        }
+    }
+    return $inputs
+}
+
+# The timing pin of a database pin, and whether its slew is now above a limit in ps
+proc timing_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc slew_above {iterm limit} {
+    set slew [get_property [timing_pin $iterm] slew_max_rise]
+    return [expr {$slew ne "" && $slew > $limit}]
+}
+
 # Read the mode's sign-off constraints
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -110,30 +135,17 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     set stronger_data {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
         BUFx3_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
     set muxes 0
-    foreach port {clk_core clk_reg shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
-        foreach root [clock_roots $port] {
-            set mux [[$root getFirstOutput] getInst]
-            foreach iterm [$mux getITerms] {
-                if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
-                    continue
-                }
-                set pin [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
-                set slew [get_property $pin slew_max_rise]
-                if {$slew eq "" || $slew <= 0.8 * 320} {
-                    continue
-                }
-                set source [[$iterm getNet] getFirstOutput]
-                if {$source eq "NULL"} {
-                    continue
-                }
-                set driver [$source getInst]
-                set master [[$driver getMaster] getName]
-                if {[dict exists $stronger_data $master] && ![dict exists $upsized [$driver getName]]} {
-                    replace_cell [get_cells [$driver getName]] [dict get $stronger_data $master]
-                    dict set upsized [$driver getName] $master
-                    incr muxes
-                }
-            }
+    foreach iterm [root_mux_inputs] {
+        set source [[$iterm getNet] getFirstOutput]
+        if {![slew_above $iterm [expr {0.8 * 320}]] || $source eq "NULL"} {
+            continue
+        }
+        set driver [$source getInst]
+        set master [[$driver getMaster] getName]
+        if {[dict exists $stronger_data $master] && ![dict exists $upsized [$driver getName]]} {
+            replace_cell [get_cells [$driver getName]] [dict get $stronger_data $master]
+            dict set upsized [$driver getName] $master
+            incr muxes
         }
     }
     puts "eco_repair: $muxes drivers of root mux inputs upsized for slew"
@@ -141,26 +153,18 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     # it a buffer of its own beside it, in the second round only, where the wires are those of the
     # first round's route
     set buffered 0
-    set mux_ports [expr {$::env(ECO_MUX_BUFFERS) ? {clk_core clk_reg shift_clk0 shift_clk1 shift_clk2 shift_clk3} : {}}]
-    foreach port $mux_ports {
-        foreach root [clock_roots $port] {
-            set mux [[$root getFirstOutput] getInst]
-            foreach iterm [$mux getITerms] {
-                if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
-                    continue
-                }
-                set pin [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
-                set slew [get_property $pin slew_max_rise]
-                if {$slew eq "" || $slew <= 0.8 * 320} {
-                    continue
-                }
-                lassign [$iterm getAvgXY] found x y
-                set units [[ord::get_db_block] getDbUnitsPerMicron]
-                insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
-                    -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-                    -buffer_name mux_input_$buffered -net_name mux_input_$buffered
-                incr buffered
+    if {$::env(ECO_MUX_BUFFERS)} {
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        foreach iterm [root_mux_inputs] {
+            if {![slew_above $iterm [expr {0.8 * 320}]]} {
+                continue
             }
+            set pin [timing_pin $iterm]
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name mux_input_$buffered -net_name mux_input_$buffered
+            incr buffered
         }
     }
     puts "eco_repair: $buffered root mux inputs buffered for slew"
