@@ -226,7 +226,7 @@ signoff in full with ``--record`` on ``eco4`` (``build/signoff_e_eco4``), agains
    SIGNOFF OPEN cunner_ilm (not signed off): 28 passed; open: slack; not applicable: frozen,
    antenna, levels, faults, record
 
-Worst hold is +2.1 ps (signoff figure ``hold_slack_ns``), signoff ``ir`` reads 1.59% on VDD and 1.48% on VSS, and ``make scan-shift`` passes 16 of 16 chains and ``make final-counts`` gives 11.6% SLVT and 54.85% utilization on ``eco4``. The hand-off views, the MBIST fault sweep, the four-state check, ``make func-ir`` and ``make shift-ir`` were not run on ``eco4``, and neither was ``signoff run --release``.
+Worst hold is +2.1 ps (signoff figure ``hold_slack_ns``), signoff ``ir`` reads 1.59% on VDD and 1.48% on VSS, and ``make scan-shift`` passes 16 of 16 chains and ``make final-counts`` gives 11.6% SLVT and 54.85% utilization on ``eco4``. The hand-off views, the MBIST fault sweep, the four-state check, ``make func-ir`` and ``make shift-ir`` were not run on ``eco4``.
 
 The functional setup miss left is the core reset from copy 1 of its synchronizer, a free register on group 2, into lookup port 1's result registers behind their gate, through five hold buffers that earlier rounds put on the reset tree and five placement buffers. The shift setup miss is the lookup inputs into the CAM key copies against ``constraints/shift.sdc``'s bound of 1,000 ps on the static functional inputs. That bound counts from the reference register's clock latency (about 600 ps at SS) as well as through the inputs' hold padding for functional mode. Both are in ``signoff/pending``. Neither was repaired: a third round would take another full route.
 
@@ -240,11 +240,11 @@ What is left
 Release check
 -------------
 
-``signoff run signoff/cunner_ilm.toml --release`` on run E after its ECO (``build/signoff_release``):
+``signoff run signoff/cunner_ilm.toml --release`` on run E after its two-round ECO (``eco4``, ``build/signoff_release_eco4``):
 
 ::
 
-   SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, clocks, electrical;
+   SIGNOFF FAIL cunner_ilm (not signed off): 29 passed; failed: slack;
    not applicable: frozen, antenna, levels, faults
 
-The release bars count the three open checks as failures, and ``record`` passes against the figures that the full run of the same database wrote. Release 1.0 is therefore not declared.
+The release bars count the two open setup misses as failures, and ``record`` passes against the figures that the full run of the same database wrote. Release 1.0 is therefore not declared. On run E after its first ECO the same command gave 27 passed, with slack, clocks and electrical failed.

@@ -8,7 +8,7 @@ The picture is the routed design of run E after its two-round ECO (variant `eco4
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The latest run is run E after its two-round ECO (the variant `eco4`), signed off in full with `--record` (`build/signoff_e_eco4`): `SIGNOFF OPEN cunner_ilm (not signed off): 28 passed; open: slack`. Two setup misses stay open, each in `signoff/pending` with its figure and cause: -25 ps at SS on 23 endpoints of the core reset's distribution in functional mode, and -47 ps at SS on 80 endpoints in shift mode, where `constraints/shift.sdc` bounds the static functional inputs. Hold in both modes, port register skew, clock slew and electrical slew now pass. `signoff run --release` was last run on run E after its first ECO (`SIGNOFF FAIL`, 27 passed; failed: slack, clocks, electrical), not on `eco4`. The specification's functional, verification, power, IR, area and integration targets are met. The record *Closure of run B's misses* in runs/ follows each class from run B through runs C, D and E, failed attempts included.
+The design is **not signed off**, and release 1.0 is not declared. The latest run is run E after its two-round ECO (the variant `eco4`), signed off in full with `--record` (`build/signoff_e_eco4`): `SIGNOFF OPEN cunner_ilm (not signed off): 28 passed; open: slack`. Two setup misses stay open, each in `signoff/pending` with its figure and cause: -25 ps at SS on 23 endpoints of the core reset's distribution in functional mode, and -47 ps at SS on 80 endpoints in shift mode, where `constraints/shift.sdc` bounds the static functional inputs. Hold in both modes, port register skew, clock slew and electrical slew now pass. `signoff run --release` on `eco4` gives `SIGNOFF FAIL cunner_ilm (not signed off): 29 passed; failed: slack`, since the release bars count an open item as a failure (27 passed, with slack, clocks and electrical failed, after the first ECO alone). The specification's functional, verification, power, IR, area and integration targets are met. The record *Closure of run B's misses* in runs/ follows each class from run B through runs C, D and E, failed attempts included.
 
 Run E is the RTL of commit dfeda49 (unchanged since) taken from synthesis to GDS at 8 threads in 86 minutes, with the tree step of commit aaa83e0. Its routed database was then repaired by the ECO stage (`make flow-eco`) of commit 8862659 in two rounds, each session with the routed wires extracted as signoff extracts them: a clock session that brings the port registers to the clock's mean latency (201 of the tree builder's and the balance steps' delay buffers removed, 34 added), shift hold, functional slew, setup and hold, and a new global and detailed route of every signal net (variant `eco3`); then shift hold and the functional repair again on the routed trees, and a second full route (variant `eco4`). The first round's functional session ran without the root mux input buffers, which `ECO_MUX_BUFFERS=0` keeps out of it in `make flow-eco`. The current commit differs from run E in the tree step only: it builds the SRAM gates as ICGx8 and the port register skew buffers as BUFx8. A rebuild at the current commit has not been run. `runs/signoff.csv` holds the figures of `eco4`. `make signoff` from a clean checkout takes about 3 hours 50 minutes at 8 threads (86 minutes to GDS, about 115 for the two ECO rounds, about 30 for the full sign-off run, with the own checks and hand-off views beside it); that time is the sum of run E's stages, not one timed run.
 
