@@ -70,10 +70,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-set_input_delay {*}$reg_outside 0 [get_ports rst_reg_n]
+# Both resets are asynchronous and enter through reset synchronizers, so they are bounded like a
+# crossing. The bound counts the port's own path alone (-ignore_clock_latency), so the delays name
+# each clock without a reference register, whose clock latency would be added to the path.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]
-# Both resets are asynchronous and enter through reset synchronizers, so they are bounded like a crossing.
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 # A reset has no phase relation to the clock, so it carries no hold check.
 set_false_path -hold -from $reset_inputs
@@ -81,9 +83,10 @@ set_false_path -hold -from $reset_inputs
 # Scan ports
 # The chains carry data only in shift mode. In functional mode scan_enable is 0, so scan_in reaches
 # no register through a sensitized pin and scan_out is static, and both are bounded like an
-# asynchronous port instead of taking a functional budget.
-set_input_delay {*}$core_outside 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+# asynchronous port instead of taking a functional budget, counted from the port alone as the
+# resets are.
+set_input_delay -clock clk_core 0 [get_ports scan_in*]
+set_output_delay -clock clk_core 0 [get_ports scan_out*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 # The same static scan ports have no phase relation to clk_core, so they carry no hold check.

@@ -59,8 +59,11 @@ foreach group {0 1 2 3} {
 # static by the tester and are bounded like asynchronous ports instead of taking a budget.
 set functional_inputs [get_ports {lookup_valid* lookup_offset* update_valid update_data* reg_request reg_write reg_address* reg_write_data*}]
 set functional_outputs [get_ports {lookup_result_* update_ready update_status* reg_acknowledge reg_read_data*}]
-set_input_delay {*}[at_mean_arrival shift_clk0] 0 $functional_inputs
-set_output_delay {*}[at_mean_arrival shift_clk0] 0 $functional_outputs
+# Their bound counts the port's own path alone (-ignore_clock_latency), so their delays name the
+# clock without the reference register: a -reference_pin would add that register's clock latency,
+# about 600 ps, to the path from the port.
+set_input_delay -clock shift_clk0 0 $functional_inputs
+set_output_delay -clock shift_clk0 0 $functional_outputs
 set_max_delay 1000 -ignore_clock_latency -from $functional_inputs
 set_max_delay 1000 -ignore_clock_latency -to $functional_outputs
 # The same static ports have no phase relation to the shift clocks, so they carry no hold check.
@@ -69,8 +72,9 @@ set_false_path -hold -to $functional_outputs
 
 # Resets
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]
-set_input_delay {*}[at_mean_arrival shift_clk0] 0 $reset_inputs
-# Both resets are asynchronous and enter through reset synchronizers, so they are bounded like a crossing.
+# Both resets are asynchronous and enter through reset synchronizers, so they are bounded like a
+# crossing, from the port alone as the functional ports above.
+set_input_delay -clock shift_clk0 0 $reset_inputs
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 # A reset has no phase relation to the clock, so it carries no hold check.
 set_false_path -hold -from $reset_inputs

@@ -19,12 +19,12 @@ puts "cts_after: $added buffers at the group roots"
 
 # Delay the early port registers towards their mean
 set port_pins [port_register_pins clk_core $port_registers]
-set added [balance_port_registers $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)]
+set added [balance_port_registers $port_pins BUFx4_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)]
 puts "cts_after: $added buffers ahead of early port registers"
 
 # Report each macro's clock arrival
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICGx8* [[$inst getMaster] getName]]} {
+    if {[string match ICGx4* [[$inst getMaster] getName]]} {
         set name [$inst getName]
         puts "cts_after: $name clocks its macro at [get_property [get_pins $name/GCLK] arrival_max_rise] ps"
     }

@@ -2,9 +2,10 @@
 
 # Upsize each SRAM's clock gate, which drives the macro's clock pin alone. The tree builder then
 # takes the gate as a sink of its group's register tree, placed at the macro. An ICGx1 there gave
-# 0.76 ns of slew, and an ICGx4 about 80 ps at SS on the macro's 25 fF clock pin.
+# 0.76 ns of slew. The Liberty's gates end at ICGx5; run E's ICGx4 gates met the clock slew limit at
+# sign-off after its ECO.
 set block [ord::get_db_block]
-set strong_gate [[ord::get_db] findMaster ICGx8_ASAP7_75t_R]
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set upsized 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {

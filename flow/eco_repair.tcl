@@ -113,8 +113,9 @@ global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "clocks"} {
     puts "eco_repair: clocks rebalanced, timing is repaired in the next sessions"
 } elseif {$::env(ECO_REPAIR) eq "full"} {
-    # Upsize the driver of every clock pin above the tree's slew limit by one step
-    set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx8_ASAP7_75t_R}
+    # Upsize the buffer that drives a clock pin above the tree's slew limit by one step. The SRAM
+    # gates stay ICGx4: the Liberty has no ICG above ICGx5.
+    set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
     set upsized [dict create]
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max_rise]
@@ -171,7 +172,9 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
 
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     # Pin swaps and buffer removal rewire unchanged cells, which the reroute below would miss.
-    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap \
+    # ECO_SETUP_MARGIN is the setup slack that the repair leaves for the route that follows: hold
+    # buffers are inserted only where that much setup slack stays
+    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap \
         -skip_buffer_removal -skip_gate_cloning -verbose
     # The nets that the repair made or changed have no extracted wires, and their slew after
     # routing went past the limit in run E's ECO: repair slew and capacitance once more with every

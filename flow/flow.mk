@@ -83,7 +83,9 @@ flow-final: flow-route
 # hold, and routes every signal net again from a new global route (variant eco1). Its repairs were
 # timed with the changed clock nets unrouted, which left run E 80 ps short of hold after the route,
 # so the second round repairs shift hold and the functional checks again on the routed and extracted
-# clock trees, routes again, and reports and streams the result as the variant eco. An incremental
+# clock trees, routes again, and reports and streams the result as the variant eco. The second
+# round's repair leaves 25 ps of setup slack for its route: with none, run E's setup moved from
+# +0.015 ps at the repair to -25 ps after the route and extraction. An incremental
 # detailed route of the changed nets broke 3,011 other nets on run E and crashed.
 FLOW_ECO1 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco1
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
@@ -109,7 +111,7 @@ flow-eco: flow-final
 		ECO_INPUT=$(FLOW_ECO1)/eco_clocks.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO1)/eco_shift.odb
 	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_2_eco_func ECO_REFERENCE=$(FLOW_ECO1)/routed_cells.txt \
-		ECO_INPUT=$(FLOW_ECO1)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_MUX_BUFFERS=0 \
+		ECO_INPUT=$(FLOW_ECO1)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_MUX_BUFFERS=0 ECO_SETUP_MARGIN=0 \
 		ECO_ROUTE=1 ECO_REROUTE=1 \
 		ECO_OUTPUT=$(FLOW_ECO1)/6_1_fill.odb
 	$(call flow_eco_views,$(FLOW_ECO1))
@@ -118,7 +120,7 @@ flow-eco: flow-final
 		ECO_INPUT=$(FLOW_ECO1)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO)/eco_shift.odb
 	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_5_eco_func ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
-		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_MUX_BUFFERS=1 \
+		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 \
 		ECO_ROUTE=1 ECO_REROUTE=1 \
 		ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
 	$(call flow_eco_views,$(FLOW_ECO))
