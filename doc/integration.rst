@@ -132,7 +132,7 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
      - 2,000
      - ``shift``
 
-In ``func`` the scan ports carry no data, and in ``shift`` the tester must hold the functional ports static. These ports are bounded to 1 ns like asynchronous inputs and carry no hold check, and so are both reset inputs in both modes.
+In ``func`` the scan ports carry no data, and in ``shift`` the tester must hold the functional ports static. These ports are bounded to 1 ns like asynchronous inputs and carry no hold check, and so are both reset inputs in both modes. The bound covers the path between the port and its register alone, so these ports' delays name the clock without a reference register.
 
 The mean clock arrival at the registers of run B is given below. It is the figure that the constraints' reference registers stand for, and you need it if you budget the ports against the Liberty views alone.
 

@@ -254,16 +254,16 @@ The trees are built by the flow's tree builder from the root muxes down and then
      - upsized one drive step before the build (AO21x2, AND2x4)
      - each mux drives a whole group tree
    * - Memory gates
-     - ICGx8, placed 3 um outside the macro beside its clock pin
-     - the gated net is then a few microns long, and an ICGx4 gave about 80 ps at SS on the macro's 25 fF clock pin
+     - ICGx4, placed 3 um outside the macro beside its clock pin
+     - the gated net is then a few microns long, and an ICGx1 there gave 0.76 ns of slew. The Liberty has no gate above ICGx5, and the ICGx4 gates met the clock slew limit at sign-off on run E
    * - Leaf slew
-     - any clock pin above 55 ps at SS after the build has its tree buffer moved to the centre of its sinks when all of them are slow, or else its far sinks split onto a BUFx8 at their centre, up to three passes, and the ECO upsizes the driver of any clock pin still above it
+     - any clock pin above 55 ps at SS after the build has its tree buffer moved to the centre of its sinks when all of them are slow, or else its far sinks split onto a BUFx8 at their centre, up to three passes, and the ECO upsizes the buffer that drives any clock pin still above it
      - a slew set by a long leaf wire is about the same at every corner, so the SS figure bounds the TT one
    * - Group balance
      - the mean arrival at the port registers of each group root is measured at SS after the build, and a BUFx8 is added at each early root until it is within 10 ps of the latest
      - the builder balances one root at a time, and run B's groups differed by 84 ps at SS
    * - Port registers
-     - after the group balance, early port registers get a BUFx8 ahead of their leaf until every one is within 25 ps of the mean at SS, and while the latest is beyond that, the registers below the mean are delayed to raise it
+     - after the group balance, early port registers get a BUFx4 ahead of their leaf until every one is within 25 ps of the mean at SS, and while the latest is beyond that, the registers below the mean are delayed to raise it
      - the spread inside a group (free registers against gated ones, split leaves) reached 100 ps on run E's tree
    * - Port registers on extracted wires
      - the ECO's first session measures every register's latency at SS on the extracted wires as sign-off does, removes the builder's delay buffers and the two balance steps' buffers above port registers more than 12.5 ps after the clock's mean (the buffer nearest them first, one a branch each pass, none that moves the mean by 1 ps or more, and none that leaves a register below it 75 ps early), then delays port registers more than 12.5 ps early by a BUFx8 ahead of their leaf
