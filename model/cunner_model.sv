@@ -106,6 +106,16 @@ package cunner_model_pkg;
     return faults;
   endfunction
 
+  // Errors in different bits of one word add up, and two are uncorrectable.
+  function automatic logic [7:0] add_faults(logic [7:0] first, logic [7:0] second);
+    logic [7:0] faults;
+    for (int port = 0; port < PORTS; port++) begin
+      int level = fault_at(first, port) + fault_at(second, port);
+      faults[2*port +: 2] = 2'((level > DOUBLE) ? DOUBLE : level);
+    end
+    return faults;
+  endfunction
+
   class table_version;
     record_t rec [LABELS];
   endclass
@@ -147,6 +157,9 @@ package cunner_model_pkg;
     longint     index_done_cycle [LABELS];
     int         index_previous_version [LABELS];
     bit         index_open [LABELS];
+
+    // stuck-at cells planted in index copies
+    logic [7:0] index_stuck [LABELS];
 
     // injection armed while writes were queued
     bit         unknown_window;
@@ -193,6 +206,7 @@ package cunner_model_pkg;
 
     function new();
       latest = 0;
+      foreach (index_stuck[offset]) index_stuck[offset] = '0;
       core_reset();
     endfunction
 
@@ -206,9 +220,9 @@ package cunner_model_pkg;
       for (int offset = 0; offset < LABELS; offset++) begin
         empty.rec[offset] = '0;
         pending[offset] = '0;
-        index_fault[offset] = '0;
-        index_next[offset] = '0;
-        index_previous[offset] = '0;
+        index_fault[offset] = index_stuck[offset];
+        index_next[offset] = index_stuck[offset];
+        index_previous[offset] = index_stuck[offset];
         index_done_cycle[offset] = -1;
         index_previous_version[offset] = 0;
         index_open[offset] = 0;
@@ -326,6 +340,12 @@ package cunner_model_pkg;
       return "";
     endfunction
 
+    // Plant the cell before the first reset, whose sweep writes the word. The model
+    // takes the stored bit to differ from each written one, which the test must arrange.
+    function void stick_index(int offset, int port);
+      index_stuck[offset][2*port +: 2] = 2'(SINGLE);
+    endfunction
+
     function bit pointer_available();
       if (fresh_used < LABELS) return 1;
       foreach (free_list[i]) if (free_list[i] != DOUBLE) return 1;
@@ -358,7 +378,7 @@ package cunner_model_pkg;
     endfunction
 
     function void write_index(int offset);
-      index_next[offset] = spread(arm_index, armed_level());
+      index_next[offset] = add_faults(spread(arm_index, armed_level()), index_stuck[offset]);
       arm_index = '0;
       index_open[offset] = 1;
       if (unknown_window) begin

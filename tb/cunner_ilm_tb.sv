@@ -123,6 +123,12 @@ module cunner_ilm_tb;
   int           error_count;
   cunner_model  model;
 
+  // stuck-at cell that the run line plants in a macro model
+  string stuck_macro;
+  int    stuck_address;
+  int    stuck_bit;
+  int    stuck_value;
+
   // clock-domain bookkeeping
   longint cycle;
   int     core_low_edges;
@@ -2573,6 +2579,128 @@ module cunner_ilm_tb;
     settle_and_check();
   endtask
 
+  // stored-word upsets
+
+  // The run line must plant exactly the cell that the test was written for.
+  function automatic bit stuck_cell_is(string macro, int address_low, int address_high, int bit_low,
+                                       int bit_high, int value);
+    if (stuck_macro == macro && stuck_address >= address_low && stuck_address <= address_high &&
+        stuck_bit >= bit_low && stuck_bit <= bit_high && stuck_value == value)
+      return 1;
+    fail("bench", $sformatf("%s needs a cell in %s, words %0d to %0d, bits %0d to %0d, stuck at %0d; the run line gave %s word %0d bit %0d at %0d",
+                            test_name, macro, address_low, address_high, bit_low, bit_high, value,
+                            (stuck_macro == "") ? "none," : stuck_macro, stuck_address, stuck_bit, stuck_value));
+    return 0;
+  endfunction
+
+  // Bit 20 of port 0's index word at the label is stuck at 1. The sweep writes 0
+  // there, and bit 20 is previous_pointer[9], which every later write leaves at 0
+  // while the run has taken fewer than 512 pool entries. The stored bit therefore
+  // always differs from the written one, so port 0 must correct every lookup of
+  // the label and flag it, and ports 1 to 3 must read it clean.
+  task automatic test_index_upset();
+    int label;
+    int one [$];
+    int offsets [$];
+    if (!stuck_cell_is("g_port[0].u_index_ram.u_macro", 0, LABELS - 1, 20, 20, 1)) return;
+    label = stuck_address;
+    one.push_back(label);
+    bring_up(9'(random_range(511)));
+    set_lookups(4, 0);
+
+    // look up the swept word
+    progress($sformatf("lookups of offset %03h before its install", label));
+    watch_labels(one, 300);
+
+    // install the label in a batch of 17
+    progress("install");
+    install_batch(16, 0, offsets);
+    queue_command(INSTALL, label, random_word(), DONE);
+    queue_commit();
+    wait_commands();
+    watch_labels(one, 400);
+
+    // replace it and look it up while the batch is open, which reads the previous pointer
+    progress("replacement held open, then committed");
+    queue_command(INSTALL, label, random_word(), DONE);
+    wait_commands();
+    watch_labels(one, 400);
+    queue_commit();
+    wait_commands();
+    watch_labels(one, 300);
+
+    // remove it
+    progress("remove");
+    queue_command(REMOVE, label, 0, DONE);
+    queue_commit();
+    wait_commands();
+    watch_labels(one, 300);
+    settle_and_check();
+
+    // stop the lookups and read the counters exactly
+    progress($sformatf("port 0 corrected %0d lookups, ports 1 to 3 %0d, %0d pool entries taken", seen_corrected[0],
+                       seen_corrected[1] + seen_corrected[2] + seen_corrected[3], model.fresh_used));
+    set_lookups(0, 0);
+    wait_core_cycles(20);
+    for (int port = 0; port < PORTS; port++) begin
+      reg_expect(CORRECTED_0 + 12'(4 * port), seen_corrected[port], "Register map");
+      reg_expect(UNCORRECTABLE_0 + 12'(4 * port), 0, "Register map");
+    end
+    if (seen_corrected[0] < 200 || seen_uncorrectable[0] != 0)
+      fail("bench", $sformatf("port 0 saw %0d corrected and %0d uncorrectable lookups, meant at least 200 and 0",
+                              seen_corrected[0], seen_uncorrectable[0]));
+    if (model.fresh_used >= 512) fail("bench", "512 or more pool entries taken, so bit 20 may have been written 1");
+  endtask
+
+  // The free list's first word holds a cell stuck at 1 in its first record, not
+  // in bit 1. Pointer 0 retires first, so that record is written as the codeword
+  // of 0 (all zeros) and the cell always differs. DOUBLE stays set with no
+  // injection armed, which must add no second error, so the record is corrected
+  // when the fresh pointers run out and nothing is lost.
+  task automatic test_free_upset();
+    int first;
+    int offsets [$];
+    int taken [$];
+    int rounds = 0;
+    if (!stuck_cell_is("u_free_ram.u_macro", 0, 0, 0, 15, 1) || stuck_bit == 1) begin
+      if (stuck_bit == 1) fail("bench", "free_upset needs its cell away from bit 1");
+      return;
+    end
+    bring_up(9'(random_range(511)));
+    set_lookups(2, 0);
+    inject(32'h0001_0000);
+
+    // install the label that takes pointer 0, then the rest of a full batch
+    progress("installs");
+    install_batch(1, 1, offsets);
+    first = offsets[0];
+    install_batch(BATCH_LIMIT - 1, 1, offsets);
+
+    // replace the first label first, so that pointer 0 leads the free list
+    progress("replacements until the fresh pointers run out");
+    taken.push_back(first);
+    queue_command(INSTALL, first, random_word(), DONE);
+    for (int i = 1; i < BATCH_LIMIT; i++) queue_command(INSTALL, fresh_offset(1, taken), random_word(), DONE);
+    queue_commit();
+    wait_commands();
+    while (model.fresh_used < LABELS && rounds < 20) begin
+      replace_batch(BATCH_LIMIT, 1);
+      rounds++;
+    end
+
+    // take entries from the free list
+    progress("replacements from the free list");
+    replace_batch(BATCH_LIMIT, 1);
+    settle_and_check();
+    reg_expect(LOST_COUNT, 0, "Counters");
+    reg_expect(ECC_INJECT, 32'h0001_0000, "Register map");
+    if (model.fresh_used < LABELS || model.free_list.size() + BATCH_LIMIT > model.free_written)
+      fail("bench", $sformatf("%0d fresh pointers and %0d of %0d free-list records taken, meant 2048 and at least %0d",
+                              model.fresh_used, model.free_written - model.free_list.size(), model.free_written,
+                              BATCH_LIMIT));
+    inject(32'h0);
+  endtask
+
   // register root in scan mode
 
   // Drive one shift_clk0 cycle of 5 ns and count the edges at which
@@ -2728,8 +2856,15 @@ module cunner_ilm_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -2;
+    if (!$value$plusargs("stuck_macro=%s", stuck_macro)) stuck_macro = "";
+    if (!$value$plusargs("stuck_address=%d", stuck_address)) stuck_address = -1;
+    if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
+    if (!$value$plusargs("stuck_value=%d", stuck_value)) stuck_value = 0;
     seed_random(seed);
     model = new;
+    for (int port = 0; port < PORTS; port++)
+      if (stuck_macro == $sformatf("g_port[%0d].u_index_ram.u_macro", port) && stuck_address >= 0 && stuck_address < LABELS)
+        model.stick_index(stuck_address, port);
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
 
     // start the clocks, clk_reg at 10 ns with a phase that never meets a clk_core edge
@@ -2794,6 +2929,8 @@ module cunner_ilm_tb;
       "collisions": test_collisions();
       "random":     test_random();
       "gating":     test_gating();
+      "index_upset": test_index_upset();
+      "free_upset":  test_free_upset();
       default:      fail("bench", $sformatf("unknown test %s", test_name));
     endcase
 
