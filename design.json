@@ -87,15 +87,13 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=ecc",
+      "+test=ecc +then=index_upset +stuck_macro=g_port[0].u_index_ram.u_macro +stuck_address=1234 +stuck_bit=20 +stuck_value=1",
       "+test=mbist",
       "+test=limits",
-      "+test=commit",
+      "+test=commit +then=free_upset +stuck_macro=u_free_ram.u_macro +stuck_address=0 +stuck_bit=7 +stuck_value=1",
       "+test=collisions",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=index_upset +stuck_macro=g_port[0].u_index_ram.u_macro +stuck_address=1234 +stuck_bit=20 +stuck_value=1",
-      "+test=free_upset +stuck_macro=u_free_ram.u_macro +stuck_address=0 +stuck_bit=7 +stuck_value=1"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

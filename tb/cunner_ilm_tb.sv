@@ -2595,9 +2595,10 @@ module cunner_ilm_tb;
 
   // Bit 20 of port 0's index word at the label is stuck at 1. The sweep writes 0
   // there, and bit 20 is previous_pointer[9], which every later write leaves at 0
-  // while the run has taken fewer than 512 pool entries. The stored bit therefore
-  // always differs from the written one, so port 0 must correct every lookup of
-  // the label and flag it, and ports 1 to 3 must read it clean.
+  // while fewer than 512 pool entries have been taken since the reset. The stored
+  // bit therefore always differs from the written one, so port 0 must correct and
+  // flag every lookup of the label, and ports 1 to 3 must read it clean. Other
+  // tests may run with the cell planted, because no command picks a faulty label.
   task automatic test_index_upset();
     int label;
     int one [$];
@@ -2653,10 +2654,12 @@ module cunner_ilm_tb;
   endtask
 
   // The free list's first word holds a cell stuck at 1 in its first record, not
-  // in bit 1. Pointer 0 retires first, so that record is written as the codeword
-  // of 0 (all zeros) and the cell always differs. DOUBLE stays set with no
-  // injection armed, which must add no second error, so the record is corrected
-  // when the fresh pointers run out and nothing is lost.
+  // in bit 1. Pointer 0 retires first after the reset, so that record is written
+  // as the codeword of 0 (all zeros) and the cell always differs. DOUBLE stays set
+  // with no injection armed, which must add no second error, so the record is
+  // corrected when the fresh pointers run out and nothing is lost. Other tests may
+  // run with the cell planted if they arm no free-list injection, because a single
+  // error in a free-list record is corrected without a trace.
   task automatic test_free_upset();
     int first;
     int offsets [$];
@@ -2769,6 +2772,8 @@ module cunner_ilm_tb;
 
   initial begin
     int watchdog_ns;
+    string then_name;
+    string tests [$];
 
     // clear every bench variable, the gate-level runs start them at random
     error_count = 0;
@@ -2852,6 +2857,7 @@ module cunner_ilm_tb;
 
     // read the options
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
@@ -2916,23 +2922,38 @@ module cunner_ilm_tb;
     endcase
     progress("resets released");
 
-    case (test_name)
-      "workload":   test_workload();
-      "idle":       begin test_idle(); scan_register_read(); end
-      "reset_core": test_reset_core();
-      "reset_reg":  test_reset_reg();
-      "reset_both": test_reset_both();
-      "ecc":        test_ecc();
-      "mbist":      test_mbist();
-      "limits":     test_limits();
-      "commit":     test_commit();
-      "collisions": test_collisions();
-      "random":     test_random();
-      "gating":     test_gating();
-      "index_upset": test_index_upset();
-      "free_upset":  test_free_upset();
-      default:      fail("bench", $sformatf("unknown test %s", test_name));
-    endcase
+    // run the test, then the one that +then names after a core reset
+    tests.push_back(test_name);
+    if (then_name != "") tests.push_back(then_name);
+    foreach (tests[step]) begin
+      if (step > 0) begin
+        set_lookups(0, 0);
+        generator_on = 0;
+        hot.delete();
+        wait_commands();
+        wait_core_cycles(12);
+        test_name = tests[step];
+        progress("core reset before this test");
+        pulse_core_reset(CORE_RESET_NS);
+      end
+      case (tests[step])
+        "workload":    test_workload();
+        "idle":        begin test_idle(); scan_register_read(); end
+        "reset_core":  test_reset_core();
+        "reset_reg":   test_reset_reg();
+        "reset_both":  test_reset_both();
+        "ecc":         test_ecc();
+        "mbist":       test_mbist();
+        "limits":      test_limits();
+        "commit":      test_commit();
+        "collisions":  test_collisions();
+        "random":      test_random();
+        "gating":      test_gating();
+        "index_upset": test_index_upset();
+        "free_upset":  test_free_upset();
+        default:       fail("bench", $sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     // let the last results arrive
     set_lookups(0, 0);
