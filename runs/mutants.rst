@@ -114,7 +114,7 @@ Seed-2 survivors
    * - 30
      - ``cunner_allocator``
      - Every free-list write flips stored bit 1 while DOUBLE is set, not only the free list's own injection.
-     - None at the ports. The single error lies in the word's first record and is corrected with no flag or counter. A test needs a second error in the same stored record, which only an upset inside the macro model can add (see below).
+     - Caught by ``+test=commit +then=free_upset``, in which a stuck-at cell adds the second error to the same stored record. The mutant is number 32 of the draw on commit 699ae20 (see Stored-word upsets).
    * - 98 (control)
      - ``cunner_update_engine``
      - A table reset no longer clears ``committed_pending`` and ``commit_pulse``.
@@ -135,11 +135,81 @@ Seed-2 survivors
 Standard-draw survivors
 -----------------------
 
-After the changes, the standard draw leaves six survivors. Mutant 8 (port 0's index corrector ignores data bit 20) needs a stored index word with bit 20 flipped, and ``ECC_INJECT`` reaches only bits 0 and 1. Mutant 13 (the batch buffer's write enable in scan mode) acts only in scan mode, in which the bench does not run the update side. Mutant 27 (port 0's index chip enable stuck on) only costs power. Mutants 92 (an engine read-ahead position), 101 (an MBIST compare, which needs a faulty macro) and 108 (a pool-issue term) are in control logic, and no test for them was written in this pass.
+After the changes, the standard draw leaves six survivors. Mutant 8 (port 0's index corrector ignores data bit 20) needs a stored index word with bit 20 flipped, which ``ECC_INJECT`` cannot make because it reaches only bits 0 and 1. It is now caught by ``+test=ecc +then=index_upset`` (see Stored-word upsets). Mutant 13 (the batch buffer's write enable in scan mode) acts only in scan mode, in which the bench does not run the update side. Mutant 27 (port 0's index chip enable stuck on) only costs power. Mutants 92 (an engine read-ahead position), 101 (an MBIST compare, which needs a faulty macro) and 108 (a pool-issue term) are in control logic, and no test for them was written in this pass.
+
+Stored-word upsets
+------------------
+
+Mutant 8 of the standard draw and the free-list mutant of the seed-2 draw need an error that ``ECC_INJECT`` cannot make. The bench now plants it with the stuck-at cell that the macro models already carry for the MBIST fault sweep. The run line names the cell (``+stuck_macro``, ``+stuck_address``, ``+stuck_bit`` and ``+stuck_value``), and the model matches it against its own instance path, so the RTL, mutant and gate-level benches all take it without a reference into ``dut``. The macro models are unchanged. The testbench reads the same plusargs, and the reference model treats a stuck index cell as a single error in that copy of the word.
+
+Signoff's ``design`` check allows twelve bench runs, and the bench already had twelve. Each new test therefore runs behind an existing one. ``+then=NAME`` starts a second test after a core reset, in the same run. Two run lines in ``design.json`` changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run line
+     - Cell
+     - Why the stored bit differs from the written one
+   * - ``+test=ecc +then=index_upset +stuck_macro=g_port[0].u_index_ram.u_macro +stuck_address=1234 +stuck_bit=20 +stuck_value=1``
+     - Port 0's index copy, word 1234 (offset 4d2), bit 20 at 1
+     - Bit 20 is ``previous_pointer[9]``. The init sweep writes 0, and every later write of the word leaves it at 0 while fewer than 512 pool entries have been taken since the reset. The test takes 18 and fails if it reaches 512.
+   * - ``+test=commit +then=free_upset +stuck_macro=u_free_ram.u_macro +stuck_address=0 +stuck_bit=7 +stuck_value=1``
+     - Free list word 0, bit 7 (pointer bit 7 of the first record) at 1
+     - The test replaces the label that holds pointer 0 first, so the first free-list record is the codeword of pointer 0, which is all zeros.
+
+``index_upset`` looks the label up on all four ports before its install, after it, while a replacement is open (which reads the previous pointer from the word), after the commit and after a remove. Every lookup must give the model's result, which on port 0 means ``lookup_result_corrected`` high and ``lookup_result_error`` low, and on ports 1 to 3 a clean result. With the lookups stopped, ``CORRECTED_p`` must equal the corrected results that the bench saw (622 on port 0 and none on the others in the after run), and every ``UNCORRECTABLE_p`` must read 0. Under mutant 8 the corrector still repairs the data but reports the error as uncorrectable, so port 0 returns a miss with the error flag. The ``ecc`` test ahead of it never commands the faulty label, but its random lookups read it, so they catch the mutant first:
+
+.. code-block:: text
+
+   CHECK FAIL t=2519.0 ns cycle 2519 [Lookup ports] lookup sampled at cycle 2511: port 0 offset 4d2: got miss entry 00000000 error, expected miss corrected (versions 3 to 3)
+   BENCH FAIL: 633 checks failed
+
+A stuck-at cell together with DOUBLE does give the free-list mutant the second error that it needs. ``free_upset`` sets ``ECC_INJECT.DOUBLE`` with no injection armed and replaces labels until the 2048 fresh pointers are used, then takes a batch of 128 entries from the free list. On the RTL the stuck bit is a single error in the first record, which the allocator corrects without a trace, so ``LOST_COUNT`` must stay 0 and ``FREE_COUNT`` must equal the model's count. The mutant flips stored bit 1 on every free-list write while DOUBLE is set, so the first record has two errors and is dropped:
+
+.. code-block:: text
+
+   CHECK FAIL t=31753.7 ns cycle 31754 [Counters] register 00c read 1919, expected 1920 to 1920
+   CHECK FAIL t=32073.7 ns cycle 32074 [Counters] register 01c read 1, expected 0 to 0
+
+The RTL has changed since commit 1572ac2, so both draws now hold other mutants under other numbers. The "before" rows below were run on commit 699ae20 and the "after" rows on commit 5ded210, which changes only the bench, the model and ``design.json``. The standard draw's after run was made with ``signoff run signoff/cunner_ilm.toml --only lock,design,bench,coverage,mutants -j 1``, which passed every check it ran. All 12 runs pass on the RTL, coverage is 99.0% of lines and 98.5% of branches, and the runs take 5.3 s together. The seed-2 runs were made with ``--only mutants --seed 2 -j 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench
+     - All modules
+     - Control logic
+     - Verdict
+   * - Standard
+     - 699ae20
+     - 28 of 30 (93.3%), 3 proved equivalent
+     - 16 of 20 (80%), 1 proved equivalent, 1 set aside
+     - pass
+   * - Standard
+     - 5ded210
+     - 29 of 30 (96.7%), 3 proved equivalent
+     - 16 of 20 (80%), 1 proved equivalent, 1 set aside
+     - pass
+   * - Seed 2
+     - 699ae20
+     - 24 of 30 (80%), 3 proved equivalent
+     - 17 of 20 (85%), 1 set aside
+     - fail
+   * - Seed 2
+     - 5ded210
+     - 25 of 30 (83.3%), 3 proved equivalent
+     - 17 of 20 (85%), 1 set aside
+     - fail
+
+The standard draw's one remaining survivor in the "all" draw is mutant 18 (the batch buffer's read enable in scan mode), and its control survivors are 92, 101, 102 and 104. The seed-2 draw still misses the 85% bar by one mutant. Its survivors are 1 (port 1's branch gate), 12 (the register front end's reset of ``request_input``), 14 (port 1's pool chip enable stuck on), 25 (the engine's write stage valid after a reset), 28 (engine reads during the init sweep), and 98, 99 and 100 in control logic.
 
 Not done
 --------
 
-The bench cannot corrupt a stored word in a macro model by a hierarchical reference. ``signoff run --only design`` fails ``bench/inside`` on ``dut.g_port[0].u_index_ram.u_macro.memory``, and the mutant and gate-level benches use flat netlists, in which that path does not exist. Mutants 8 and 30 need such an upset. It could be added to the macro models in ``rtl/macro_models/`` as a request that the bench posts through a package, so that no reference into ``dut`` is needed. This has not been done.
+Gate-level simulation was not run for the two runs that plant a stuck-at cell. The cell was seen in the RTL runs and in the mutant runs on the flat netlist (``g_port[0].u_index_ram.u_macro: bit 20 of word 1234 stuck at 1``), but not on the synthesized or final netlist. The stored bits were not read back from the macro models, because the bench may not reach into ``dut``. That they differ from the written ones follows from the words written, as the table above gives, and from the two mutants that fail.
+
+No test was written for the remaining seed-2 survivors (1, 12, 14, 25 and 28 in the "all" draw), so that draw still fails its bar.
 
 Gate-level simulation was not run with the new bench. Its runs need the synthesized and final netlists, and the scan-mode read at the end of ``+test=idle`` is new to them. No test was written for survivors 25 of the seed-2 draw or 92, 101 and 108 of the standard draw.

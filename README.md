@@ -44,7 +44,7 @@ Known weaknesses and open items:
 - The ECO routes every signal net again in each round, because the incremental route crashed on run E, so it takes two full detailed routes (about 40 minutes each). Its first round times its repairs with the changed clock nets unrouted, which is why a second round is needed.
 - The port registers on the gated trees have no delay buffer above them, so the clock session can only move the free ones; the latest port registers left after it are the update engine's status registers, 37.5 ps after the mean at SS on the session's wires.
 - Idle power is within the bar mainly because the clock session removed 201 delay buffers; the remaining root trees are still the largest idle consumer (the check's breakdown report gives the split by unit and class).
-- Surviving mutants that no port-level test shows: an error in index data bit 20 (ECC_INJECT reaches only bits 0 and 1, and the bench may not reach into a macro model), the batch buffer's write enable in scan mode, a chip enable that only costs power. The record *Mutant draws and their survivors* lists the control survivors and the second draw (`--seed 2`: 25 of 30, under the 85% bar, and 17 of 20).
+- Surviving mutants that no port-level test shows: in the standard draw on commit 5ded210 only the batch buffer's read enable in scan mode is left (29 of 30 caught, and 16 of 20 in control logic). The error in index data bit 20 is now caught by a stuck-at cell that the `ecc` run plants in port 0's index macro. The record *Mutant draws and their survivors* lists the control survivors and the second draw (`--seed 2` on commit 5ded210: 25 of 30, under the 85% bar, and 17 of 20).
 - Survivor 101 of the control draw on the gated RTL (the allocator's `retire_inject_used` inverted) keeps the allocator's gate open while idle and moves an armed injection while busy, which no port shows.
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA with the platform's libraries then passes no clock through a clock gate. The flow and signoff read libraries without the gates' `when` conditions; a chip-level tool reading the hand-off views must do the same, which `doc/integration.rst` states.
