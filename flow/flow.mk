@@ -77,17 +77,19 @@ flow-final: flow-route
 	@echo "flow: fill, final report and GDS"
 	$(ORFS) finish
 
-# Repair the routed design with its extracted wires, in two rounds of sessions, each mode in a
+# Repair the routed design with its extracted wires, in three rounds of sessions, each mode in a
 # session of its own with its sign-off constraints. The first round brings the port registers to the
 # functional clock's mean latency, repairs shift hold, then functional slew, capacitance, setup and
 # hold, and routes every signal net again from a new global route (variant eco1). Its repairs were
 # timed with the changed clock nets unrouted, which left run E 80 ps short of hold after the route,
 # so the second round repairs shift hold and the functional checks again on the routed and extracted
-# clock trees, routes again, and reports and streams the result as the variant eco. The second
-# round's repair leaves 25 ps of setup slack for its route: with none, run E's setup moved from
-# +0.015 ps at the repair to -25 ps after the route and extraction. An incremental
-# detailed route of the changed nets broke 3,011 other nets on run E and crashed.
+# clock trees and routes everything again (variant eco2). Its repair leaves 25 ps of setup slack for
+# that route: with none, run E's setup moved from +0.015 ps at the repair to -25 ps after it. The
+# third round repairs the few misses that the second route leaves, on its extracted wires, and
+# routes only the nets that it changed (variant eco). An incremental detailed route after the first
+# round's 1,000 changes broke 3,011 other nets on run E and crashed.
 FLOW_ECO1 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco1
+FLOW_ECO2 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco2
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
 FLOW_ECO_OPTIONS = ECO_SLEW_MARGIN=10
 FLOW_ECO_SESSION = $(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl $(FLOW_ECO_OPTIONS)
@@ -100,34 +102,36 @@ define flow_eco_views
 	ln -sf ../base/1_synth.odb $(1)/1_synth.odb
 endef
 
+# One round of shift hold and functional repair: the round's folder, its input, its stem, the
+# functional session's options
+define flow_eco_round
+	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=$(3)_shift ECO_REFERENCE=$(1)/routed_cells.txt \
+		ECO_INPUT=$(2) ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
+		ECO_OUTPUT=$(1)/eco_shift.odb
+	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=$(3)_func ECO_REFERENCE=$(1)/routed_cells.txt \
+		ECO_INPUT=$(1)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full $(4) \
+		ECO_OUTPUT=$(1)/6_1_fill.odb
+	$(call flow_eco_views,$(1))
+endef
+
 flow-eco: flow-final
-	@echo "flow: timing ECO on the routed design into $(FLOW_ECO1), then $(FLOW_ECO)"
-	rm -rf $(FLOW_ECO1) $(FLOW_ECO)
-	mkdir -p $(FLOW_ECO1) $(FLOW_ECO)
+	@echo "flow: timing ECO on the routed design into $(FLOW_ECO1), $(FLOW_ECO2), then $(FLOW_ECO)"
+	rm -rf $(FLOW_ECO1) $(FLOW_ECO2) $(FLOW_ECO)
+	mkdir -p $(FLOW_ECO1) $(FLOW_ECO2) $(FLOW_ECO)
 	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_0_eco_clocks ECO_REFERENCE=$(FLOW_ECO1)/routed_cells.txt \
 		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=clocks ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO1)/eco_clocks.odb
-	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_1_eco_shift ECO_REFERENCE=$(FLOW_ECO1)/routed_cells.txt \
-		ECO_INPUT=$(FLOW_ECO1)/eco_clocks.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
-		ECO_OUTPUT=$(FLOW_ECO1)/eco_shift.odb
-	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_2_eco_func ECO_REFERENCE=$(FLOW_ECO1)/routed_cells.txt \
-		ECO_INPUT=$(FLOW_ECO1)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_MUX_BUFFERS=0 ECO_SETUP_MARGIN=0 \
-		ECO_ROUTE=1 ECO_REROUTE=1 \
-		ECO_OUTPUT=$(FLOW_ECO1)/6_1_fill.odb
-	$(call flow_eco_views,$(FLOW_ECO1))
+	$(call flow_eco_round,$(FLOW_ECO1),$(FLOW_ECO1)/eco_clocks.odb,7_1_eco,\
+		ECO_MUX_BUFFERS=0 ECO_SETUP_MARGIN=0 ECO_ROUTE=1 ECO_REROUTE=1)
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report
-	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_4_eco_shift ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
-		ECO_INPUT=$(FLOW_ECO1)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
-		ECO_OUTPUT=$(FLOW_ECO)/eco_shift.odb
-	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_5_eco_func ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
-		ECO_INPUT=$(FLOW_ECO)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 \
-		ECO_ROUTE=1 ECO_REROUTE=1 \
-		ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
-	$(call flow_eco_views,$(FLOW_ECO))
+	$(call flow_eco_round,$(FLOW_ECO2),$(FLOW_ECO1)/6_final.odb,7_4_eco,\
+		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ROUTE=1 ECO_REROUTE=1)
+	$(call flow_eco_round,$(FLOW_ECO),$(FLOW_ECO2)/6_1_fill.odb,7_7_eco,\
+		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ROUTE=1 ECO_REROUTE=0)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@echo "flow: timing of the repaired design in each mode, with its extracted wires"
 	for mode in func shift; do \
-		$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_6_eco_$$mode ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
+		$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_9_eco_$$mode ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
 			ECO_INPUT=$(FLOW_ECO)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc ECO_REPAIR=none \
 			ECO_ROUTE=0 ECO_OUTPUT=$(FLOW_ECO)/report_$$mode.odb || exit 1; \
 	done
