@@ -26,11 +26,17 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
 
-# rebuild to GDS and repair it by ECO, then the project's own checks, the hand-off views read back and
-# the full sign-off of the repaired database, outside CI
+# rebuild to GDS and repair it by ECO, then the project's own checks and the hand-off views read back
+# beside the full sign-off of the repaired database, outside CI
 signoff: flow-eco
-	$(MAKE) -k own-checks handoff handoff-check handoff-check-case HANDOFF_DATABASE=$(FINAL_DATABASE)
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D results=$(FLOW_ECO) --out build/signoff
+	@mkdir -p build
+	@echo "signoff: own checks and hand-off views in the background, log in build/own_checks.log"
+	@{ $(MAKE) -k own-checks handoff handoff-check handoff-check-case HANDOFF_DATABASE=$(FINAL_DATABASE) \
+		> build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D results=$(FLOW_ECO) --out build/signoff; result=$$?; \
+	wait; grep -h "PASS\|FAIL\|failed\|Error" build/own_checks.log | tail -40; \
+	own=$$(cat build/own_checks.status); echo "signoff: sign-off run status $$result, own checks status $$own"; \
+	test $$result -eq 0 && test $$own -eq 0
 
 # the checks that signoff does not make, each followed by its failing cases, on the final database
 FINAL_DATABASE = $(FLOW_ECO)/6_final.odb

@@ -174,8 +174,13 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     # Pin swaps and buffer removal rewire unchanged cells, which the reroute below would miss.
     # ECO_SETUP_MARGIN is the setup slack that the repair leaves for the route that follows: hold
     # buffers are inserted only where that much setup slack stays
-    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap \
-        -skip_buffer_removal -skip_gate_cloning -verbose
+    # ECO_ALL_MOVES lets the last round remove buffers, swap pins and clone gates as well, which
+    # rewires unchanged cells: the incremental global route then gives those nets new guides
+    set moves {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
+    if {$::env(ECO_ALL_MOVES)} {
+        set moves {}
+    }
+    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves -verbose
     # The nets that the repair made or changed have no extracted wires, and their slew after
     # routing went past the limit in run E's ECO: repair slew and capacitance once more with every
     # net's wires estimated from the placement
@@ -218,15 +223,19 @@ foreach inst [$block getInsts] {
 puts "eco_repair: $added cells added, $touched routed nets opened"
 global_route -end_incremental
 
-# Route every signal net again from a new global route where ECO_REROUTE is 1, since the
-# incremental detailed route of run E's ECO broke 3,011 untouched routed nets and crashed
-if {$::env(ECO_ROUTE) && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+# Route every signal net again where ECO_REROUTE is set: from a new global route where it is 1,
+# or along the guides that the routed database keeps where it is 0. An incremental detailed route
+# of the changed nets alone broke 3,011 untouched nets on run E and crashed, and on its third
+# round it reached 767,845 violations.
+if {$::env(ECO_ROUTE) && [info exists ::env(ECO_REROUTE)]} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -congestion_iterations 30 -verbose
+    if {$::env(ECO_REROUTE)} {
+        global_route -congestion_iterations 30 -verbose
+    }
 }
 
 # Route in the last session only, then unlock, fill and connect the supplies

@@ -85,9 +85,9 @@ flow-final: flow-route
 # so the second round repairs shift hold and the functional checks again on the routed and extracted
 # clock trees and routes everything again (variant eco2). Its repair leaves 25 ps of setup slack for
 # that route: with none, run E's setup moved from +0.015 ps at the repair to -25 ps after it. The
-# third round repairs the few misses that the second route leaves, on its extracted wires, and
-# routes only the nets that it changed (variant eco). An incremental detailed route after the first
-# round's 1,000 changes broke 3,011 other nets on run E and crashed.
+# third round repairs what the second route leaves, on its extracted wires and with every move of
+# the repair, and routes every net again along the guides that the database keeps, so that the
+# wires change little (variant eco).
 FLOW_ECO1 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco1
 FLOW_ECO2 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco2
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
@@ -122,12 +122,12 @@ flow-eco: flow-final
 		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=clocks ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO1)/eco_clocks.odb
 	$(call flow_eco_round,$(FLOW_ECO1),$(FLOW_ECO1)/eco_clocks.odb,7_1_eco,\
-		ECO_MUX_BUFFERS=0 ECO_SETUP_MARGIN=0 ECO_ROUTE=1 ECO_REROUTE=1)
+		ECO_MUX_BUFFERS=0 ECO_SETUP_MARGIN=0 ECO_ALL_MOVES=0 ECO_ROUTE=1 ECO_REROUTE=1)
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report
 	$(call flow_eco_round,$(FLOW_ECO2),$(FLOW_ECO1)/6_final.odb,7_4_eco,\
-		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ROUTE=1 ECO_REROUTE=1)
+		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=0 ECO_ROUTE=1 ECO_REROUTE=1)
 	$(call flow_eco_round,$(FLOW_ECO),$(FLOW_ECO2)/6_1_fill.odb,7_7_eco,\
-		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ROUTE=1 ECO_REROUTE=0)
+		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=1 ECO_ROUTE=1 ECO_REROUTE=0)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@echo "flow: timing of the repaired design in each mode, with its extracted wires"
 	for mode in func shift; do \
