@@ -230,6 +230,48 @@ Worst hold is +2.1 ps (signoff figure ``hold_slack_ns``), signoff ``ir`` reads 1
 
 The functional setup miss left is the core reset from copy 1 of its synchronizer, a free register on group 2, into lookup port 1's result registers behind their gate, through five hold buffers that earlier rounds put on the reset tree and five placement buffers. The shift setup miss is the lookup inputs into the CAM key copies against ``constraints/shift.sdc``'s bound of 1,000 ps on the static functional inputs. That bound counts from the reference register's clock latency (about 600 ps at SS) as well as through the inputs' hold padding for functional mode. Both are in ``signoff/pending``. Neither was repaired: a third round would take another full route.
 
+Static port bounds and the last repairs
+---------------------------------------
+
+The 80 shift setup misses of ``eco4`` were ``lookup_valid`` paths into the CAM key copies against the 1,000 ps bound on static functional inputs. The bound is a ``set_max_delay -ignore_clock_latency``, but the ports' input delay named the reference register through ``at_mean_arrival``, so the path started at that register's clock latency (about 600 ps at SS) instead of at the port. The static and asynchronous ports of both modes (functional ports and resets in shift, scan ports and resets in ``func``) now name their clock alone. signoff's ``slack``, ``sdc``, ``constrained`` and ``exceptions`` on ``eco4`` with the new constraints (``build/signoff_sdc_eco4``) passed every shift item, with the worst shift setup at +203 ps (SS), and left the functional figures as they were.
+
+The functional misses of ``eco4`` had passed the second round's repair at +0.015 ps and lost 25 ps in the route and extraction that followed. The second round now repairs to a setup margin of 25 ps, which the hold repair also keeps. Run again on ``eco3`` (variant ``eco5``), the repair reached +15.1 ps, with one update input short of the margin, and hold again took 894 buffers to +10.0 ps. signoff on ``eco5`` (run stopped after ``slack`` and ``electrical`` to free memory for the rebuild, ``build/signoff_e_eco5``):
+
+::
+
+   fail hold/func/FF: -0.000567 ns (at least 0), u_allocator.gather[4][6]$_SDFFCE_PN0P_/QN to u_free_ram.u_macro/wd_in[70]; 3 of 14316 endpoints miss
+   fail hold/shift/FF: -1.6e-05 ns (at least 0), ... to u_label_cam.g_bank[0].u_bank.entry_offset[62]$_SDFFE_PP0P_/D; 1 of 13648 endpoints miss
+   fail setup/func/SS: -0.019054 ns (at least 0), u_update_engine.write_tail[2]$_SDFFE_PP0P_/QN to scan_balance_gate_2/ENA; 2 of 14338 endpoints miss
+   fail slew/func/SS: 1 pins over; worst mux_input_117229/A 0.3551 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``eco4``
+     - ``eco5`` (25 ps margin)
+   * - Setup, func SS
+     - -25 ps, 23 endpoints
+     - -19 ps, 2 endpoints
+   * - Setup, shift SS
+     - -47 ps, 80 endpoints (the old bound)
+     - passes
+   * - Hold, func FF
+     - passes
+     - -0.6 ps, 3 endpoints
+   * - Hold, shift FF
+     - passes
+     - -0.02 ps, 1 endpoint
+   * - Slew
+     - passes
+     - 1 pin, 355 ps
+
+The setup miss is a clock gate enable. ``scan_balance_gate_2`` is a copy of the update engine's gate that scan insertion put on group 3's root, so its clock pin sits high in the tree (317 ps at SS) while the enable is launched under the engine's own gate (714 ps) and crosses long wires. The slew miss is the input of a buffer that the second round put beside a root mux, at the far end of its wire.
+
+A third round therefore repairs what the second route leaves, on that route's extracted wires. Its first form routed only the changed nets: on ``eco5`` (variant ``eco6``) it repaired with the second round's moves to -15.1 ps of estimated setup at the same enable and took 217 hold buffers, and its detailed route reached 767,845 violations a third of the way through its first pass, so it was stopped. The round now routes every net again along the guides that the routed database keeps (56,349 of 56,364 signal nets carry guides in ``eco5``), and its repair may also remove buffers, swap pins and clone gates, since every wire is routed again anyway. The repair alone, on the same input, then reached +10.7 ps of estimated setup with 50 resized cells and 5 pin swaps, and took 55 hold buffers to +10.0 ps. The full third round has not been run on run E; it runs in the rebuild below.
+
+The rebuild also found that the tree step of commit f37a0a3 named ICGx8 for the SRAM gates, a cell that the Liberty does not have (its gates end at ICGx5): ``cts_before.tcl`` would have failed on it, and the ECO's driver upsizing had counted 11 swaps to it that did nothing. The tree step is back to run E's ICGx4 gates and BUFx4 port register buffers. The change of the static port bounds moved one endpoint of the tree step's setup repair (988 violating endpoints against run E's 989), so the rebuild's databases differ from run E's from the tree step on; its placement is identical.
+
 What is left
 ------------
 

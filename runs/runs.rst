@@ -159,6 +159,24 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0
      - 0 router, drc pass
      - 7,716.9 cells (54.85%)
+   * - Run E, second round again on eco3 with a 25 ps setup margin (variant eco5), signoff slack, electrical and the checks before them
+     - dfeda49, tree of aaa83e0, ECO of 699ae20
+     - GDS
+     - -19.1 func, at one clock gate enable (signoff); shift passes
+     - -38 func (signoff)
+     - -0.6 func FF (3 endpoints), -0.02 shift FF (1) (signoff)
+     - 0
+     - 0 router
+     - -
+   * - Run E, third round on eco5 with an incremental detailed route (variant eco6), stopped
+     - dfeda49, tree of aaa83e0, ECO of 39139ca
+     - detailed route, third of the first pass
+     - -15.1 func (repair estimate)
+     - -
+     - +10.0 (repair estimate)
+     - -
+     - 767,845 router violations
+     - -
 
 Records:
 
