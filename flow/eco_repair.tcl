@@ -81,6 +81,20 @@ if {$::env(ECO_REPAIR) eq "none"} {
     exit
 }
 
+# Swap threshold voltages only, which keeps every footprint and wire, for the last few picoseconds
+if {$::env(ECO_REPAIR) eq "vt"} {
+    source $::env(PROJECT_DIR)/flow/vt_swap.tcl
+    set faster [vt_repair max $::env(ECO_VT_LIMIT) SL min $::env(ECO_VT_LIMIT)]
+    set slower [vt_repair min $::env(ECO_VT_LIMIT) R max $::env(ECO_VT_LIMIT)]
+    puts "eco_repair: $faster cells swapped faster, $slower slower"
+    foreach corner {slow fast} {
+        puts "eco_repair: vt [file rootname [file tail $::env(ECO_SDC)]] $corner after the swaps"
+        report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+    }
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
+
 # Rebalance the trees on the extracted wires, where the balance after the tree step did not hold
 if {$::env(ECO_REPAIR) eq "clocks"} {
 

@@ -87,9 +87,12 @@ flow-final: flow-route
 # that route: with none, run E's setup moved from +0.015 ps at the repair to -25 ps after it. The
 # third round repairs what the second route leaves, on its extracted wires and with every move of
 # the repair, and routes every net again along the guides that the database keeps, so that the
-# wires change little (variant eco).
+# wires change little (variant eco3). That route still moved the rebuild's setup by 31 ps, so a last
+# session swaps threshold voltages alone on the extracted wires, which changes no footprint and no
+# wire (variant eco).
 FLOW_ECO1 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco1
 FLOW_ECO2 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco2
+FLOW_ECO3 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco3
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
 FLOW_ECO_OPTIONS = ECO_SLEW_MARGIN=10
 FLOW_ECO_SESSION = $(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl $(FLOW_ECO_OPTIONS)
@@ -115,9 +118,9 @@ define flow_eco_round
 endef
 
 flow-eco: flow-final
-	@echo "flow: timing ECO on the routed design into $(FLOW_ECO1), $(FLOW_ECO2), then $(FLOW_ECO)"
-	rm -rf $(FLOW_ECO1) $(FLOW_ECO2) $(FLOW_ECO)
-	mkdir -p $(FLOW_ECO1) $(FLOW_ECO2) $(FLOW_ECO)
+	@echo "flow: timing ECO on the routed design into $(FLOW_ECO1), $(FLOW_ECO2), $(FLOW_ECO3), then $(FLOW_ECO)"
+	rm -rf $(FLOW_ECO1) $(FLOW_ECO2) $(FLOW_ECO3) $(FLOW_ECO)
+	mkdir -p $(FLOW_ECO1) $(FLOW_ECO2) $(FLOW_ECO3) $(FLOW_ECO)
 	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_0_eco_clocks ECO_REFERENCE=$(FLOW_ECO1)/routed_cells.txt \
 		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=clocks ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO1)/eco_clocks.odb
@@ -126,8 +129,12 @@ flow-eco: flow-final
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report
 	$(call flow_eco_round,$(FLOW_ECO2),$(FLOW_ECO1)/6_final.odb,7_4_eco,\
 		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=0 ECO_ROUTE=1 ECO_REROUTE=1)
-	$(call flow_eco_round,$(FLOW_ECO),$(FLOW_ECO2)/6_1_fill.odb,7_7_eco,\
+	$(call flow_eco_round,$(FLOW_ECO3),$(FLOW_ECO2)/6_1_fill.odb,7_7_eco,\
 		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=1 ECO_ROUTE=1 ECO_REROUTE=0)
+	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_8_eco_vt ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
+		ECO_INPUT=$(FLOW_ECO3)/6_1_fill.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=vt ECO_VT_LIMIT=5 \
+		ECO_ROUTE=0 ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
+	$(call flow_eco_views,$(FLOW_ECO))
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@echo "flow: timing of the repaired design in each mode, with its extracted wires"
 	for mode in func shift; do \
