@@ -91,7 +91,16 @@ if {$::env(ECO_REPAIR) eq "vt"} {
         puts "eco_repair: vt [file rootname [file tail $::env(ECO_SDC)]] $corner after the swaps"
         report_check_types -scenes $corner -max_delay -min_delay -format slack_only
     }
-    write_db $::env(ECO_OUTPUT)
+
+    # List the swaps for flow/vt_apply.tcl instead of writing this database
+    set swaps [open $::env(ECO_OUTPUT) w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $existing $name] && [dict get $existing $name] ne [[$inst getMaster] getName]} {
+            puts $swaps "[list $name [[$inst getMaster] getName]]"
+        }
+    }
+    close $swaps
     exit
 }
 

@@ -133,7 +133,9 @@ flow-eco: flow-final
 		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=1 ECO_ROUTE=1 ECO_REROUTE=0)
 	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_8_eco_vt ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
 		ECO_INPUT=$(FLOW_ECO3)/6_1_fill.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=vt ECO_VT_LIMIT=5 \
-		ECO_ROUTE=0 ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
+		ECO_ROUTE=0 ECO_OUTPUT=$(FLOW_ECO)/vt_swaps.txt
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/vt_apply.tcl RUN_LOG_NAME_STEM=7_8_eco_vt_apply \
+		ECO_INPUT=$(FLOW_ECO3)/6_1_fill.odb ECO_SWAPS=$(FLOW_ECO)/vt_swaps.txt ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb
 	$(call flow_eco_views,$(FLOW_ECO))
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@echo "flow: timing of the repaired design in each mode, with its extracted wires"
