@@ -3,7 +3,7 @@ Cunner-ILM integration notes
 
 Cunner-ILM is delivered as one hardened block, ``cunner_ilm``, for the 16 label-map slices of the chip. The die is 263.52 by 263.52 um, with a core of 259.2 by 259.2 um inside a 2.16 um margin. A row of eight table macros stands along the north edge and the shared logic lies in the band below them. Signals use M1 to M7 and the block's power grid uses M8 and M9, so you cannot route over the block. The ports and registers are specified in *Cunner-ILM interface*, and the floorplan and budgets are derived in *Cunner-ILM plan*.
 
-The block is not signed off, and the README lists what the release run (run E) leaves unmet. Every figure on this page names the run that made it. The power and IR figures are run E's (RTL of commit dfeda49). The pin positions, port budgets, clock arrivals and scan chain lengths given here are those of run B (RTL of commit 1572ac2, flow of commit 334b380). The views of run E after its ECO were written and read back by ``make handoff handoff-check``, but this page's run B figures have not been replaced by theirs.
+The README gives the block's sign-off state. Every figure on this page names the run that made it. The power and IR figures are run F's (RTL of commit dfeda49), measured before its threshold voltage swap session, which changed 12 cells and no wire. The pin positions, port budgets, clock arrivals and scan chain lengths given here are those of run B (RTL of commit 1572ac2, flow of commit 334b380). The pins and budgets have not changed since. The views of run F were written and read back by ``make handoff handoff-check``, but this page's run B clock arrivals and chain lengths have not been replaced by theirs.
 
 Pins
 ----
@@ -245,16 +245,16 @@ The block expects VDD and VSS bumps at 50 um pitch over its whole area, in a che
 
    * - Mode
      - Power
-     - Source (run E before its ECO, typical corner)
+     - Source (run F, typical corner)
    * - ``func``, full load
-     - 45.2 mW
-     - ``make func-ir``: standard cells 18.1 mW at the full-load activity, and the 11 macros at the specification's 27.1 mW. This is the heaviest power of the block.
+     - 44.5 mW
+     - ``make func-ir``: standard cells 17.4 mW at the full-load activity, and the 11 macros at the specification's 27.1 mW. This is the heaviest power of the block.
    * - ``func``, full load
-     - 38.8 mW
+     - 38.1 mW
      - signoff ``power``, with the workload activity and the macro power of the platform Liberty. Each SRAM is clocked only when it is accessed.
    * - ``func``, idle
-     - 4.32 mW
-     - ``make idle-power``: 2.91 mW of standard cells, which is 16.00% of the 18.15 mW that the same check measures at full load, above the specification's 15%, and 1.42 mW of macro leakage.
+     - 3.83 mW
+     - ``make idle-power``: 2.41 mW of standard cells, which is 13.78% of the 17.50 mW that the same check measures at full load, within the specification's 15%, and 1.42 mW of macro leakage.
    * - ``shift``
      - 10.4 mW
      - ``make shift-ir``, all chains shifting, macros held off.
@@ -271,17 +271,17 @@ The specification allows a static drop of 3% of the supply on each rail at 1.25 
      - Left for the chip, worst rail
      - Run
    * - ``func``
-     - 56.5 mW
-     - 1.875% / 1.721%
-     - 1.125% (7.9 mV)
-     - E, ``make func-ir``
+     - 55.6 mW
+     - 1.857% / 1.702%
+     - 1.143% (8.0 mV)
+     - F, ``make func-ir``
    * - ``shift``
      - 13.0 mW
-     - 0.529% / 0.520%
+     - 0.529% / 0.505%
      - 2.471% (17.3 mV)
-     - E, ``make shift-ir``
+     - F, ``make shift-ir``
 
-signoff's own ``ir`` check on run E, at the workload's power with the platform Liberty's macro power (38.8 mW, not scaled), gives 1.654% on VDD and 1.533% on VSS against its 2.4%.
+signoff's own ``ir`` check on run F, at the workload's power with the platform Liberty's macro power (38.1 mW, not scaled), gives 1.63% on VDD and 1.51% on VSS against its 2.4%.
 
 The millivolt figures are at the typical 0.7 V that the IR analysis uses.
 

@@ -272,12 +272,86 @@ A third round therefore repairs what the second route leaves, on that route's ex
 
 The rebuild also found that the tree step of commit f37a0a3 named ICGx8 for the SRAM gates, a cell that the Liberty does not have (its gates end at ICGx5): ``cts_before.tcl`` would have failed on it, and the ECO's driver upsizing had counted 11 swaps to it that did nothing. The tree step is back to run E's ICGx4 gates and BUFx4 port register buffers. The change of the static port bounds moved one endpoint of the tree step's setup repair (988 violating endpoints against run E's 989), so the rebuild's databases differ from run E's from the tree step on; its placement is identical.
 
+Rebuild from a clean checkout (run F)
+-------------------------------------
+
+Run F is main rebuilt in a fresh clone. Synthesis to global route ran at commit 699ae20 (35 minutes), detailed route to GDS at the same commit (57 minutes), and ``make signoff`` at commit f62ca6a (three ECO rounds in 2 hours 51 minutes, then the sign-off run beside the own checks and hand-off views). Its placement is identical to run E's. The rounds went as follows (slack at SS from the sessions' own reports on the extracted wires, hold at the worst corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair
+     - After its route
+   * - 1: clock session, shift hold, functional repair, new global route
+     - 200 delay buffers removed and 33 added, port registers -12.4 to +37.4 ps about the mean of 619.2 ps; 127 setup endpoints repaired
+     - (second round's input)
+   * - 2: 25 ps setup margin, new global route
+     - setup to -0.23 ps at ``scan_balance_gate_2/ENA``, 845 hold buffers to +10.0 ps
+     - setup -51 ps, hold -21.5 ps
+   * - 3: every repair move, route along the kept guides
+     - setup +25.1 ps, 159 hold buffers to +10.0 ps
+     - signoff: setup -6.3 ps on 33 endpoints, hold -6.8 ps on one scan stitch path
+   * - Threshold voltage swaps, no route
+     - 11 cells to SLVT, one scan flop to RVT: setup +0.42 ps, hold +2.04 ps
+     - no wire changed
+
+signoff on the third round's database (``make signoff``'s own run) passed every check apart from ``slack`` and ``record``:
+
+::
+
+   fail setup/func/SS: -0.006265 ns (at least 0), u_update_frontend.arrival_offset[8]$_SDFFE_PP0P_/QN to u_update_frontend.buffer_data[53]$_SDFFE_PP0P_/D; 33 of 14338 endpoints miss
+   fail hold/func/FF: -0.006766 ns (at least 0), u_label_cam.bank_search_offset[64]$_DFFE_PP_/QN to u_label_cam.g_bank[1].u_bank.entry_offset[252]$_SDFFE_PP0P_/SI; 1 of 14316 endpoints miss
+   SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, record
+
+The route along the kept guides moved setup by 31 ps, not by the few picoseconds hoped for, so another round of repair and route would not have converged. A threshold voltage swap keeps the cell's footprint and pins, so it needs no route, and its timing on the extracted wires is the timing that signoff reads. The session (``ECO_REPAIR=vt``) swaps the cells of paths below +5 ps to SLVT one at a time, and keeps a swap only where it leaves the worst hold slack above +5 ps or no worse than before; then it does the same for hold with RVT against setup. Its first form wrote the database after extracting it, and signoff's ``lvs`` then found six M2 shapes of the database missing from the GDS: the extractor orders the routed wires in place. The session now lists its swaps, and ``flow/vt_apply.tcl`` applies them to the routed database as it was.
+
+The swap session was added to ``make flow-eco`` after run F's ``make signoff`` and run on its database with the flow's commands, so the final database (variant ``vt2`` of the clone, ``eco`` in the flow) is not the output of one ``make signoff``.
+
+signoff on the final database with ``--record`` (``build/signoff_f_final``):
+
+::
+
+   PASS  slack        33 of 33 items passed
+   PASS  lvs          7 of 7 items passed
+   figures: ... power_mw=38.147 period_ns=1 setup_slack_ns=0.000417 hold_slack_ns=0.00204 timed_endpoints=28400 ...
+   SIGNOFF PASS cunner_ilm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run E, ``eco4``
+     - Run F, third round
+     - Run F, final
+   * - Setup, func SS
+     - -25 ps, 23 endpoints
+     - -6.3 ps, 33 endpoints
+     - +0.42 ps
+   * - Setup, shift SS
+     - -47 ps, 80 endpoints
+     - passes
+     - +204 ps
+   * - Hold, func
+     - passes
+     - -6.8 ps at FF, 1 endpoint
+     - +2.04 ps at FF
+   * - Hold, shift
+     - passes
+     - -6.8 ps at FF, 1 endpoint
+     - +2.04 ps at FF
+   * - IR (signoff)
+     - 1.59% / 1.48%
+     - passes
+     - 1.63% / 1.51%
+
+
 What is left
 ------------
 
-* The two setup misses of ``eco4`` above.
-* The shift SDC's 1,000 ps bound on functional inputs counts from the reference register's clock latency. The bound is the project's own; one that counts from the port, as ``-ignore_clock_latency`` suggests, would be consistent with it, and has not been written.
-* The ECO takes two full routes, because the first round times its repairs with the changed clock nets unrouted. Routing the clock session's changes before the repair sessions would take one, and has not been written.
+* A ``make signoff`` from a clean checkout at the current commit, which includes the swap session, has not been run. It would take about 5 hours at 8 threads.
+* The margins after the swap session are thin (+0.42 ps setup, +2.04 ps hold on the session's wires).
+* The own checks and the hand-off views ran on the third round's database, before the 12 swaps.
 
 Release check
 -------------

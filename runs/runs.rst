@@ -177,6 +177,24 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - -
      - 767,845 router violations
      - -
+   * - Run F: clean clone of main, to GDS, three ECO rounds (make signoff), full sign-off
+     - dfeda49, flow of 699ae20, ECO of f62ca6a
+     - GDS
+     - -6.3 func (signoff); shift passes
+     - -51.7 func (signoff)
+     - -6.8 func and shift, one scan stitch path (signoff)
+     - 0
+     - 0 router, drc and lvs pass
+     - 7,731.1 cells (54.87%)
+   * - Run F after its threshold voltage swaps (12 cells, no route), full sign-off with --release --record
+     - ECO of 35d694a
+     - GDS
+     - +0.42 func SS (signoff)
+     - 0
+     - +2.04 func and shift FF (signoff)
+     - 0
+     - 0 router, drc and lvs pass
+     - 7,731.1 cells (54.87%)
 
 Records:
 
