@@ -356,11 +356,11 @@ What is left
 Release check
 -------------
 
-``signoff run signoff/cunner_ilm.toml --release`` on run E after its two-round ECO (``eco4``, ``build/signoff_release_eco4``):
+``signoff run signoff/cunner_ilm.toml --release`` on run F's final database (``build/signoff_f_release``), after the ``--record`` run:
 
 ::
 
-   SIGNOFF FAIL cunner_ilm (not signed off): 29 passed; failed: slack;
-   not applicable: frozen, antenna, levels, faults
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS cunner_ilm: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release bars count the two open setup misses as failures, and ``record`` passes against the figures that the full run of the same database wrote. Release 1.0 is therefore not declared. On run E after its first ECO the same command gave 27 passed, with slack, clocks and electrical failed.
+Release 1.0 is declared on this database. On run E after its two-round ECO the same command gave 29 passed with ``slack`` failed, and after its first ECO 27 passed.

@@ -8,9 +8,9 @@ The picture is the routed design of run F after its ECO (RTL of commit dfeda49),
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/cunner_ilm.toml --record` on run F after its last ECO session gives `SIGNOFF PASS cunner_ilm: 29 passed; not applicable: frozen, antenna, levels, faults, record` (`build/signoff_f_final`, figures in `runs/signoff.csv`). `signoff/pending` is empty. Setup and hold pass in both modes at SS, TT and FF, with the worst setup at +0.42 ps (func, SS) and the worst hold at +2.04 ps (func and shift, FF). The release run (`--release`) and release 1.0 are described below the table. The record *Closure of run B's misses* in runs/ follows each class of violation from run B through runs C to F, failed attempts included.
+The design is **signed off**: `signoff run signoff/cunner_ilm.toml --record` on run F after its last ECO session gives `SIGNOFF PASS cunner_ilm: 29 passed; not applicable: frozen, antenna, levels, faults, record` (`build/signoff_f_final`, figures in `runs/signoff.csv`). `signoff/pending` is empty. Setup and hold pass in both modes at SS, TT and FF, with the worst setup at +0.42 ps (func, SS) and the worst hold at +2.04 ps (func and shift, FF). `signoff run --release` on the same database gives `SIGNOFF PASS cunner_ilm: 30 passed; not applicable: frozen, antenna, levels, faults` (`build/signoff_f_release`), with `record` passing against `runs/signoff.csv`. **Release 1.0** is declared on that database, built by the flow of commit 35d694a from the RTL of commit dfeda49, with the caveat on `make signoff` given below. The record *Closure of run B's misses* in runs/ follows each class of violation from run B through runs C to F, failed attempts included.
 
-Run F is the rebuild from a clean clone of main. Synthesis to global route (commit 699ae20) took 35 minutes and detailed route to GDS 57 minutes at 8 threads, beside other runs. `make signoff` at commit f62ca6a then ran the three ECO rounds in 2 hours 51 minutes and its full sign-off run with the own checks and hand-off views beside it. That run gave `SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, record` (`build/signoff` of the clone): setup -6.3 ps at SS on 33 endpoints and hold -6.8 ps on one scan stitch path, with every other check passing. The last ECO session, which swaps threshold voltages alone, was added to `make flow-eco` at commits 8badca2 and 35d694a and run on that database with the same commands as the flow runs them. Its result is the final database. Because the swap session came after the rebuild, the final database is not the output of one `make signoff` run, and `make signoff` at the current commit has not been run from a clean checkout. Its time is about 5 hours at 8 threads, the sum of run F's stages.
+Run F is the rebuild from a clean clone of main. Synthesis to global route (commit 699ae20) took 35 minutes and detailed route to GDS 57 minutes at 8 threads, beside other runs. `make signoff` at commit f62ca6a then ran the three ECO rounds in 2 hours 51 minutes and its full sign-off run with the own checks and hand-off views beside it. That run gave `SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, record` (`build/signoff` of the clone): setup -6.3 ps at SS on 33 endpoints and hold -6.8 ps on one scan stitch path, with every other check passing. The last ECO session, which swaps threshold voltages alone, was added to `make flow-eco` at commits 8badca2 and 35d694a and run on that database with the same commands as the flow runs them. Its result is the final database. Because the swap session came after the rebuild, the final database is not the output of one `make signoff` run, and `make signoff` at the current commit has not been run from a clean checkout. Run F took 5 hours 25 minutes in all at 8 threads beside other runs (92 minutes to GDS and 3 hours 54 minutes for `make signoff`), and the swap sessions add about 6 minutes.
 
 The own checks (scan shift, MBIST faults, four-state, idle power, shift and functional IR, final counts) and the hand-off views ran on run F before its swap session, each with its failing cases. The swap session changed the threshold voltage of 12 cells and no wire, and those checks have not been run again on the final database.
 
