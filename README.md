@@ -12,7 +12,7 @@ The design is **signed off**: `signoff run signoff/cunner_ilm.toml --record` on 
 
 Run F is the rebuild from a clean clone of main. Synthesis to global route (commit 699ae20) took 35 minutes and detailed route to GDS 57 minutes at 8 threads, beside other runs. `make signoff` at commit f62ca6a then ran the three ECO rounds in 2 hours 51 minutes and its full sign-off run with the own checks and hand-off views beside it. That run gave `SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, record` (`build/signoff` of the clone): setup -6.3 ps at SS on 33 endpoints and hold -6.8 ps on one scan stitch path, with every other check passing. The last ECO session, which swaps threshold voltages alone, was added to `make flow-eco` at commits 8badca2 and 35d694a and run on that database with the same commands as the flow runs them. Its result is the final database. Because the swap session came after the rebuild, the final database is not the output of one `make signoff` run, and `make signoff` at the current commit has not been run from a clean checkout. Run F took 5 hours 25 minutes in all at 8 threads beside other runs (92 minutes to GDS and 3 hours 54 minutes for `make signoff`), and the swap sessions add about 6 minutes.
 
-The own checks (scan shift, MBIST faults, four-state, idle power, shift and functional IR, final counts) and the hand-off views ran on run F before its swap session, each with its failing cases. The swap session changed the threshold voltage of 12 cells and no wire, and those checks have not been run again on the final database.
+The own checks (scan shift, MBIST faults, four-state, idle power, shift and functional IR, final counts) ran on the final database with `make own-checks`, each followed by its failing cases, and all passed. The hand-off views and their failing cases ran in `make signoff` on run F before its swap session, which changed the threshold voltage of 12 cells and no wire.
 
 RTL freeze was declared at commit 1572ac2. Five changes followed, each for a report of a run, a check or a review, and `doc/design_review.rst` lists them: access-driven SRAM clock gates and unit gates in the register core and allocator (signoff `ir` and idle power), the register matching fixes (signoff `rtl`), the engine's window array written as whole words (four-state check), and the register crossing's held bus (clock gating review). The die outline is frozen at 263.52 x 263.52 um with a 259.2 x 259.2 um core. The kept CAM key copies raised the synthesized area, and sizing at 54% now asks for 259.454 um, so the flow holds the frozen core and reports 54.11% at sizing (`flow/core_size.tcl`).
 
@@ -27,13 +27,13 @@ RTL freeze was declared at commit 1572ac2. Five changes followed, each for a rep
 | Setup and hold in both modes at SS, TT and FF | pass in both modes at every corner; worst setup +0.42 ps (func SS), worst hold +2.04 ps (func and shift FF). Before the last ECO session: setup -6.3 ps (func SS, 33 endpoints), hold -6.8 ps (one scan stitch path) | signoff `slack`, run F | pass |
 | Port registers within 50 ps of the clock's mean; clock slew at most 60 ps at TT | pass at every corner; the ECO's clock session put the port registers at -12.4 to +37.4 ps about the mean of 619.2 ps (SS, session estimate) | signoff `clocks`, run F | pass |
 | Slew, capacitance, port buffers | pass at every corner in both modes | signoff `electrical`, run F | pass |
-| Static IR within 3% at 1.25 times the heaviest power (2.4% at that power) | signoff `ir` 1.63% VDD, 1.51% VSS at the workload; `make func-ir` 1.857% VDD, 1.702% VSS at 1.25 times 44.5 mW with the specification's macro figures | signoff `ir`, run F; `make func-ir`, run F before its swap session | met |
-| Shift-mode IR | 0.529% VDD, 0.505% VSS at 1.25 times 10.4 mW | `make shift-ir`, run F before its swap session | met |
-| Idle standard-cell power at most 15% of full load | 13.78% (2.41 mW against 17.50 mW) | `make idle-power`, run F before its swap session | met |
-| SLVT at most 35% of cells | 11.8% (6,600 of 55,951 cells without taps, fill and decap) | `make final-counts`, run F before its swap session | met |
-| Utilization 54% on the frozen outline | 53.97% at sizing as the check derives it (the flow's estimate is 54.11%); 54.87% of the 259.2 x 259.2 um core after the ECO, after 11.6% cell growth | `make final-counts`, run F before its swap session | met |
-| Scan shift through every chain | 16 of 16 chains | `make scan-shift`, run F before its swap session | pass |
-| MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone (12 runs) | `+test=mbist` in signoff `gatesim`, run F; `make mbist-faults`, run F before its swap session | pass |
+| Static IR within 3% at 1.25 times the heaviest power (2.4% at that power) | signoff `ir` 1.63% VDD, 1.51% VSS at the workload; `make func-ir` 1.857% VDD, 1.702% VSS at 1.25 times 44.5 mW with the specification's macro figures | signoff `ir`, run F; `make func-ir`, run F | met |
+| Shift-mode IR | 0.529% VDD, 0.505% VSS at 1.25 times 10.4 mW | `make shift-ir`, run F | met |
+| Idle standard-cell power at most 15% of full load | 13.79% (2.41 mW against 17.50 mW) | `make idle-power`, run F | met |
+| SLVT at most 35% of cells | 11.8% (6,611 of 55,951 cells without taps, fill and decap) | `make final-counts`, run F | met |
+| Utilization 54% on the frozen outline | 53.97% at sizing as the check derives it (the flow's estimate is 54.11%); 54.87% of the 259.2 x 259.2 um core after the ECO, after 11.6% cell growth | `make final-counts`, run F | met |
+| Scan shift through every chain | 16 of 16 chains | `make scan-shift`, run F | pass |
+| MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone (12 runs) | `+test=mbist` in signoff `gatesim`, run F; `make mbist-faults`, run F | pass |
 | No control output unknown after reset | every control output known | `make fourstate` on the RTL as it is | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run F | pass |
 | Hand-off views read back | every view passes its check, including the SDCs against the sign-off SDC at every corner | `make handoff handoff-check` on run F before its swap session | pass |
