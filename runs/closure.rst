@@ -351,7 +351,7 @@ What is left
 
 * A ``make signoff`` from a clean checkout at the current commit, which includes the swap session, has not been run. It would take about 5 hours at 8 threads.
 * The margins after the swap session are thin (+0.42 ps setup, +2.04 ps hold on the session's wires).
-* The hand-off views and their failing cases ran on the third round's database, before the 12 swaps. The own checks ran again on the final database and passed.
+* The hand-off views' failing cases ran on the third round's database, before the 12 swaps. The own checks and the hand-off views ran again on the final database and passed.
 
 Release check
 -------------

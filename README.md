@@ -12,7 +12,7 @@ The design is **signed off**: `signoff run signoff/cunner_ilm.toml --record` on 
 
 Run F is the rebuild from a clean clone of main. Synthesis to global route (commit 699ae20) took 35 minutes and detailed route to GDS 57 minutes at 8 threads, beside other runs. `make signoff` at commit f62ca6a then ran the three ECO rounds in 2 hours 51 minutes and its full sign-off run with the own checks and hand-off views beside it. That run gave `SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, record` (`build/signoff` of the clone): setup -6.3 ps at SS on 33 endpoints and hold -6.8 ps on one scan stitch path, with every other check passing. The last ECO session, which swaps threshold voltages alone, was added to `make flow-eco` at commits 8badca2 and 35d694a and run on that database with the same commands as the flow runs them. Its result is the final database. Because the swap session came after the rebuild, the final database is not the output of one `make signoff` run, and `make signoff` at the current commit has not been run from a clean checkout. Run F took 5 hours 25 minutes in all at 8 threads beside other runs (92 minutes to GDS and 3 hours 54 minutes for `make signoff`), and the swap sessions add about 6 minutes.
 
-The own checks (scan shift, MBIST faults, four-state, idle power, shift and functional IR, final counts) ran on the final database with `make own-checks`, each followed by its failing cases, and all passed. The hand-off views and their failing cases ran in `make signoff` on run F before its swap session, which changed the threshold voltage of 12 cells and no wire.
+The own checks (scan shift, MBIST faults, four-state, idle power, shift and functional IR, final counts) ran on the final database with `make own-checks`, each followed by its failing cases, and all passed. The hand-off views were written from the final database and read back with `make handoff handoff-check`, and all passed. Their failing cases ran in `make signoff` on run F before its swap session, which changed the threshold voltage of 12 cells and no wire.
 
 RTL freeze was declared at commit 1572ac2. Five changes followed, each for a report of a run, a check or a review, and `doc/design_review.rst` lists them: access-driven SRAM clock gates and unit gates in the register core and allocator (signoff `ir` and idle power), the register matching fixes (signoff `rtl`), the engine's window array written as whole words (four-state check), and the register crossing's held bus (clock gating review). The die outline is frozen at 263.52 x 263.52 um with a 259.2 x 259.2 um core. The kept CAM key copies raised the synthesized area, and sizing at 54% now asks for 259.454 um, so the flow holds the frozen core and reports 54.11% at sizing (`flow/core_size.tcl`).
 
@@ -36,7 +36,7 @@ RTL freeze was declared at commit 1572ac2. Five changes followed, each for a rep
 | MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone (12 runs) | `+test=mbist` in signoff `gatesim`, run F; `make mbist-faults`, run F | pass |
 | No control output unknown after reset | every control output known | `make fourstate` on the RTL as it is | pass |
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run F | pass |
-| Hand-off views read back | every view passes its check, including the SDCs against the sign-off SDC at every corner | `make handoff handoff-check` on run F before its swap session | pass |
+| Hand-off views read back | every view passes its check, including the SDCs against the sign-off SDC at every corner | `make handoff handoff-check` on run F; failing cases on run F before its swap session | pass |
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the specification's macro figures and stands as the project's own measure at 1.25 times the heaviest power. Flat timing across a hierarchy does not apply, because the block is one level.
 
@@ -52,7 +52,7 @@ Known weaknesses and open items:
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA with the platform's libraries then passes no clock through a clock gate. The flow and signoff read libraries without the gates' `when` conditions; a chip-level tool reading the hand-off views must do the same, which `doc/integration.rst` states.
 - The Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B).
-- The hand-off views and their failing cases ran on run F before its swap session, whose 12 cells differ only in threshold voltage.
+- The hand-off views' failing cases ran on run F before its swap session, whose 12 cells differ only in threshold voltage.
 
 ## Running it
 
