@@ -3,14 +3,14 @@ Cunner-ILM integration notes
 
 Cunner-ILM is delivered as one hardened block, ``cunner_ilm``, for the 16 label-map slices of the chip. The die is 263.52 by 263.52 um, with a core of 259.2 by 259.2 um inside a 2.16 um margin. A row of eight table macros stands along the north edge and the shared logic lies in the band below them. Signals use M1 to M7 and the block's power grid uses M8 and M9, so you cannot route over the block. The ports and registers are specified in *Cunner-ILM interface*, and the floorplan and budgets are derived in *Cunner-ILM plan*.
 
-The README gives the block's sign-off state. Every figure on this page names the run that made it. The power and IR figures are run F's (RTL of commit dfeda49), measured before its threshold voltage swap session, which changed 12 cells and no wire. The pin positions, port budgets, clock arrivals and scan chain lengths given here are those of run B (RTL of commit 1572ac2, flow of commit 334b380). The pins and budgets have not changed since. The views of run F were written and read back by ``make handoff handoff-check``, but this page's run B clock arrivals and chain lengths have not been replaced by theirs.
+The README gives the block's sign-off state. Every figure on this page names the run that made it. The pin positions, clock arrivals, scan chain lengths, power and IR figures are those of run F (RTL of commit dfeda49). The power and IR figures were measured before its threshold voltage swap session, which changed 12 cells and no wire, and the pins, arrivals and chains were read from the hand-off views of its final database. The port budgets are those of the constraints and have not changed since run B.
 
 Pins
 ----
 
 Every data port is registered just inside its pin, so no macro or logic cone lies on a port path. Place the driving and receiving registers of each interface near the pins' edge, because the outside budgets below assume that.
 
-The table gives where each group of pins lies on the run B abstract, measured from the lower left corner of the die. Within a group the pins stand in the order that the pin placer chose, not in bus order, so you must take each pin's position from the LEF.
+The table gives where each group of pins lies on the run F abstract, measured from the lower left corner of the die. Within a group the pins stand in the order that the pin placer chose, not in bus order, so you must take each pin's position from the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +24,12 @@ The table gives where each group of pins lies on the run B abstract, measured fr
    * - North
      - ``lookup_*`` of port 0
      - 48
-     - x 28.6 to 42.4
+     - x 26.8 to 42.4
      - M5
    * - North
      - ``lookup_*`` of port 1
      - 48
-     - x 99.2 to 108.3
+     - x 89.4 to 108.3
      - M5
    * - North
      - ``lookup_*`` of port 2
@@ -39,32 +39,37 @@ The table gives where each group of pins lies on the run B abstract, measured fr
    * - North
      - ``lookup_*`` of port 3
      - 48
-     - x 221.0 to 239.4
+     - x 221.0 to 238.4
      - M5
    * - West
      - ``reg_*``, ``clk_reg``, ``rst_reg_n``
      - 81
-     - y 7.6 to 46.2
+     - y 20.7 to 46.2
      - M4
    * - West
      - ``update_*``
      - 83
-     - y 46.4 to 62.2
+     - y 46.4 to 80.2
      - M4
    * - South
-     - ``rst_core_n``, ``scan_enable``, ``scan_in[15:0]``
-     - 18
-     - x 97.7 to 101.0
+     - ``scan_enable``, ``scan_in[15:0]``
+     - 17
+     - x 97.7 to 100.8
      - M5
    * - South
-     - ``clk_core``, ``shift_clk0``, ``scan_mode``, ``shift_clk3``, ``shift_clk2``, ``shift_clk1`` (west to east)
+     - ``shift_clk1``, ``shift_clk2``, ``shift_clk3``, ``scan_mode``, ``shift_clk0``, ``clk_core`` (west to east)
      - 6
-     - x 109.2 to 110.2
+     - x 151.6 to 152.6
+     - M5
+   * - South
+     - ``rst_core_n``
+     - 1
+     - x 160.5
      - M5
    * - South
      - ``scan_out[15:0]``
      - 16
-     - x 242.8 to 255.3
+     - x 214.0 to 230.4
      - M5
 
 The 48 pins of lookup port k lie above the channel of macro pair k. Port k's fields are the slices ``[W*k +: W]`` of each ``lookup_*`` bus.
@@ -95,7 +100,7 @@ The stagger spreads the shift current of the four groups over the shift period. 
 
 The root clock muxes are plain muxes, not glitch-free. Change ``scan_mode`` only while the clocks on both inputs of the muxes are stopped low.
 
-The insertion delay of each clock is large (the mean arrival at the registers is given under Port budgets). The Liberty views carry it as clock tree path arcs, so time the chip with propagated clocks. With ideal clocks OpenSTA takes the insertion delay out of every clock-to-out of the block, which then comes out about 660 ps early at the slow corner (run B).
+The insertion delay of each clock is large (the mean arrival at the registers is given under Port budgets). The Liberty views carry it as clock tree path arcs, so time the chip with propagated clocks. With ideal clocks OpenSTA takes the insertion delay out of every clock-to-out of the block, which then comes out early by about the mean arrival given under Port budgets (620 ps for ``clk_core`` at the slow corner in run F).
 
 Port budgets
 ------------
@@ -134,7 +139,7 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
 
 In ``func`` the scan ports carry no data, and in ``shift`` the tester must hold the functional ports static. These ports are bounded to 1 ns like asynchronous inputs and carry no hold check, and so are both reset inputs in both modes. The bound covers the path between the port and its register alone, so these ports' delays name the clock without a reference register.
 
-The mean clock arrival at the registers of run B is given below. It is the figure that the constraints' reference registers stand for, and you need it if you budget the ports against the Liberty views alone.
+The mean clock arrival at the registers of run F's final database is given below, as the hand-off constraints state it. It is the figure that the constraints' reference registers stand for, and you need it if you budget the ports against the Liberty views alone.
 
 .. list-table::
    :header-rows: 1
@@ -145,29 +150,29 @@ The mean clock arrival at the registers of run B is given below. It is the figur
      - Typical (ps)
      - Fast (ps)
    * - ``clk_core``
-     - 551.4
-     - 400.8
-     - 315.3
+     - 619.8
+     - 458.1
+     - 365.8
    * - ``clk_reg``
-     - 201.0
-     - 139.0
-     - 104.4
+     - 450.4
+     - 326.7
+     - 255.6
    * - ``shift_clk0``
-     - 575.3
-     - 420.4
-     - 333.9
+     - 526.3
+     - 382.2
+     - 299.1
    * - ``shift_clk1``
-     - 500.8
-     - 364.6
-     - 288.3
+     - 486.0
+     - 348.5
+     - 269.2
    * - ``shift_clk2``
-     - 557.0
-     - 406.2
-     - 321.8
+     - 533.8
+     - 389.5
+     - 304.5
    * - ``shift_clk3``
-     - 519.7
-     - 378.1
-     - 298.6
+     - 475.6
+     - 346.4
+     - 271.2
 
 Reset
 -----
@@ -225,7 +230,7 @@ Scan
      - 0
      - Not signed off and not timed.
 
-The block has 16 chains, four for each shift group. Chain 4k + j belongs to group k, is clocked by ``shift_clk`` k and runs from ``scan_in[4k+j]`` to ``scan_out[4k+j]``. In run B the chains hold 417 or 418 flops (6,677 in all), so one load takes 418 shift cycles, or 2.09 us at 200 MHz. The macros are idle in shift mode and are tested by MBIST.
+The block has 16 chains, four for each shift group. Chain 4k + j belongs to group k, is clocked by ``shift_clk`` k and runs from ``scan_in[4k+j]`` to ``scan_out[4k+j]``. In run F the chains hold 425 or 426 flops (6,810 in all), so one load takes 426 shift cycles, or 2.13 us at 200 MHz. The macros are idle in shift mode and are tested by MBIST.
 
 The scan flop is ``SDFHx1``, which shifts through its inverting QN output, so the shift data is inverted at every flop. Chain 0 holds the register front end as a segment between two ``DLLx1`` lockup latches, which add no shift cycle. Your pattern tool must take the order, the latches and the inversions from the chain views:
 
@@ -299,7 +304,7 @@ The port timing of the Liberty views does not rest on the SRAM models, because e
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database into ``build/handoff``, and ``make handoff-check`` reads each one back. Each check is shown to fail on a spoiled copy of its view (``make handoff-check-case``, cases in ``tests/cases/handoff``). The run record *Hand-off views of run B* gives the results on run B.
+``make handoff`` writes the views from the final database into ``build/handoff``, and ``make handoff-check`` reads each one back. Each check is shown to fail on a spoiled copy of its view (``make handoff-check-case``, cases in ``tests/cases/handoff``). The run record *Hand-off views of run B* gives the results on run B. On run F's final database every view passes its read-back check again, as the run record *Closure of run B's misses* gives under *Rebuild from a clean checkout (run F)*.
 
 .. list-table::
    :header-rows: 1
