@@ -88,7 +88,7 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=ecc +then=index_upset +stuck_macro=g_port[0].u_index_ram.u_macro +stuck_address=1234 +stuck_bit=20 +stuck_value=1",
-      "+test=mbist",
+      "+test=mbist +stuck_macro=g_port[1].u_pool_ram.u_macro +stuck_address=2047 +stuck_bit=12 +stuck_value=1",
       "+test=limits",
       "+test=commit +then=free_upset +stuck_macro=u_free_ram.u_macro +stuck_address=0 +stuck_bit=7 +stuck_value=1",
       "+test=collisions",

@@ -40,6 +40,9 @@ module cunner_ilm_tb;
   localparam real CORE_RESET_NS = 64.0;
   localparam real REG_RESET_NS  = 50.0;
   localparam int  REG_TIMEOUT   = 400;
+  localparam int  MACROS        = 11;
+  localparam int  FLUSH_PHASES  = 30;
+  localparam int  FLUSH_LEAD    = 1;
 
   // clocks and resets
   logic clk_core;
@@ -1213,8 +1216,9 @@ module cunner_ilm_tb;
               reg_read(MBIST_STATUS, data);
               polls++;
             end while (data[1] && polls < 40);
-            if (data != 32'h1)
-              fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected 00000001", data));
+            if (data != mbist_finished_status())
+              fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected %08h", data,
+                                      mbist_finished_status()));
             wait_core_cycles(100);
           end
         end
@@ -1530,6 +1534,50 @@ module cunner_ilm_tb;
     bring_up(9'(random_range(511)));
   endtask
 
+  // A write of LABEL_BASE raised under the register reset and dropped after a
+  // given number of clk_reg edges from the release. The front end takes a
+  // request only once rst_reg_n has been high for 3 edges, so the first edge
+  // that can take it is the fourth, and a request dropped before that edge is
+  // never performed or acknowledged.
+  task automatic reg_reset_withdrawn_request();
+    progress("register writes raised under a register reset and dropped before the fourth edge");
+    for (int edges = 0; edges <= 3; edges++) begin
+      logic [31:0] previous = {12'b0, base_now, 11'b0};
+      logic [31:0] value = previous ^ {12'b0, 9'(random_range(511, 1)), 11'b0};
+      bit acknowledged = 0;
+      while (reg_lock) @(negedge clk_reg);
+      reg_lock = 1;
+
+      // raise the request once the reset has acted
+      @(negedge clk_reg);
+      #2;
+      rst_reg_n = 0;
+      repeat (4) @(negedge clk_reg);
+      #1;
+      reg_write = 1;
+      reg_address = LABEL_BASE;
+      reg_write_data = value;
+      reg_request = 1;
+      @(negedge clk_reg);
+      #2;
+      rst_reg_n = 1;
+
+      // drop it after the chosen number of rising edges, then watch the acknowledge
+      repeat (edges) @(posedge clk_reg);
+      #1;
+      reg_request = 0;
+      repeat (20) begin
+        @(negedge clk_reg);
+        if (reg_acknowledge) acknowledged = 1;
+      end
+      reg_lock = 0;
+      if (acknowledged)
+        fail("Clocks and resets", $sformatf("a write dropped %0d clk_reg edges after the register reset was acknowledged",
+                                            edges));
+      reg_expect(LABEL_BASE, previous, "Clocks and resets");
+    end
+  endtask
+
   task automatic test_reset_reg();
     logic [31:0] data;
     int length;
@@ -1573,6 +1621,7 @@ module cunner_ilm_tb;
         reg_reset_across_access(offset, variant[0], variant[1]);
 
     reg_reset_under_waiting_read();
+    reg_reset_withdrawn_request();
 
     // run traffic and check the counters after the sweep
     start_traffic(6);
@@ -1778,6 +1827,20 @@ module cunner_ilm_tb;
     reg_expect(ECC_INJECT, 32'h0001_0000, "Register map");
     if (model.lost != 1) fail("bench", $sformatf("retire injection lost %0d records, meant 1", model.lost));
 
+    // Arm a single retire injection, then send a batch of new labels with one
+    // replacement at its end, a different count each round. The new labels
+    // keep the allocator busy and retire nothing, so the replacement's record
+    // is the first retire write and must take the injection.
+    progress("retire injection behind new installs");
+    for (int round = 0; round < 6; round++) begin
+      inject(32'h0000_0200);
+      for (int i = 0; i < round; i++) queue_command(INSTALL, fresh_offset(0, taken), random_word(), DONE);
+      queue_command(INSTALL, anchors[23 + round], random_word(), DONE);
+      queue_commit();
+      wait_commands();
+      reg_expect(ECC_INJECT, 0, "Register map");
+    end
+
     // replace labels until the fresh pointers run out and the double free-list record is read
     progress("free list");
     set_lookups(2, 0);
@@ -1868,6 +1931,7 @@ module cunner_ilm_tb;
     progress("MBIST run");
     generation = 8'(model.generation);
     stream = model.pick_offset(0, 1);
+    check_pool_cell_unused();
     model.table_reset();
     lookup_miss_mode = ANSWER;
     start_mbist();
@@ -1894,7 +1958,8 @@ module cunner_ilm_tb;
       polls++;
     end while (data[1] && polls < 40);
     if (data[1]) fail("MBIST", "MBIST_STATUS.BUSY still set after 60000 cycles");
-    if (data != 32'h1) fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected 00000001", data));
+    if (data != mbist_finished_status())
+      fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected %08h", data, mbist_finished_status()));
     wait_commands();
     ready_watch = 0;
     if (ready_first_high >= 0 && ready_first_high < last_busy_raise)
@@ -1907,6 +1972,14 @@ module cunner_ilm_tb;
     wait_core_cycles(200);
     settle_and_check();
     if (model.generation % 256 != generation) fail("bench", "generation moved across MBIST");
+
+    // run each port at full rate in turn after the sweep
+    for (int port = 1; port < PORTS; port++) begin
+      full_rate_port(port, 2, 0);
+      lookup_rate[port] = 6;
+      queue_commit();
+      wait_commands();
+    end
 
     // run traffic from the empty table
     start_traffic(6);
@@ -2104,6 +2177,72 @@ module cunner_ilm_tb;
     settle_and_check();
   endtask
 
+  // Arm a single free-list injection against the flush of a batch of eight
+  // retired records, the commit one core cycle later in each round. The
+  // injection must land on the first flush after the register write, so
+  // ECC_INJECT[8] reads 0 after this drain if the write came first, or after
+  // the next flush if not. The sweep must see both, so that it crossed the flush.
+  task automatic free_injection_across_flush();
+    int offsets [$];
+    int first = 0;
+    int later = 0;
+    logic [31:0] data;
+    progress($sformatf("free-list injection armed across a flush, %0d phases", FLUSH_PHASES));
+    install_batch(8, 1, offsets);
+    for (int phase = 0; phase < FLUSH_PHASES; phase++) begin
+      replace_batch(8, 0);
+      @(negedge clk_reg);
+      fork
+        begin
+          wait_core_cycles(phase);
+          queue_commit();
+        end
+        begin
+          repeat (FLUSH_LEAD) @(negedge clk_reg);
+          reg_write_word(ECC_INJECT, 32'h0000_0100);
+        end
+      join
+      wait_commands();
+      wait_drained();
+      reg_read(ECC_INJECT, data);
+      if (!data[8]) begin
+        first++;
+        continue;
+      end
+      later++;
+      replace_batch(8, 1);
+      wait_drained();
+      reg_read(ECC_INJECT, data);
+      if (data[8]) begin
+        fail("Register map", $sformatf("ECC_INJECT[8] still set after two flushes, armed at phase %0d", phase));
+        reg_write_word(ECC_INJECT, 0);
+      end
+    end
+    progress($sformatf("the flush took the injection in %0d phases and the next flush in %0d", first, later));
+    if (first == 0 || later == 0) fail("bench", "the injection sweep did not cross the flush");
+  endtask
+
+  bit done_forbidden = 0;
+
+  always @(negedge clk_core)
+    if (done_forbidden && update_status_valid && update_status[15:12] == 4'(DONE))
+      fail("Update stream", $sformatf("DONE for tag %0d while a port looked up in every cycle", update_status[7:0]));
+
+  // A port that looks up in every cycle leaves the engine no slot, so no
+  // command can reach that port's copy of the table. No DONE may be given
+  // until the port slows down, which the caller does.
+  task automatic full_rate_port(int port, int count, bit replace);
+    int taken [$];
+    progress($sformatf("port %0d at full rate", port));
+    wait_commands();
+    lookup_rate[port] = 8;
+    for (int i = 0; i < count; i++) queue_command(INSTALL, fresh_offset(replace, taken), random_word(), DONE);
+    wait_core_cycles(4);
+    done_forbidden = 1;
+    wait_core_cycles(396);
+    done_forbidden = 0;
+  endtask
+
   task automatic test_collisions();
     int offsets [$];
     int taken [$];
@@ -2206,15 +2345,12 @@ module cunner_ilm_tb;
     end
 
     // run one port at every cycle, which stalls updates
-    progress("port at full rate");
     set_lookups(6, 0);
-    lookup_rate[1] = 8;
-    taken.delete();
-    for (int i = 0; i < 6; i++) queue_command(INSTALL, fresh_offset(1, taken), random_word(), DONE);
-    wait_core_cycles(400);
+    full_rate_port(1, 6, 1);
     lookup_rate[1] = 7;
     queue_commit();
     settle_and_check();
+    free_injection_across_flush();
 
     // clear the counters with a write
     set_lookups(0, 0);
@@ -2564,6 +2700,7 @@ module cunner_ilm_tb;
     wait_commands();
     wait_drained();
     inject(32'h0001_0200);
+    check_pool_cell_unused();
     model.table_reset();
     lookup_miss_mode = ANSWER;
     start_mbist();
@@ -2571,13 +2708,41 @@ module cunner_ilm_tb;
       wait_core_cycles(1500);
       reg_read(MBIST_STATUS, data);
       polls++;
-    end while (data != 32'h1 && polls < 40);
+    end while (data[1:0] != 2'b01 && polls < 40);
     model.settle_latest();
-    if (data != 32'h1) fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected 00000001", data));
+    if (data != mbist_finished_status())
+      fail("MBIST", $sformatf("MBIST_STATUS read %08h after the run, expected %08h", data, mbist_finished_status()));
     reg_expect(ECC_INJECT, 32'h0001_0200, "Register map");
     inject(32'h0);
     settle_and_check();
+    check_pool_cell_unused();
   endtask
+
+  // MBIST_STATUS after a finished run. A cell planted by the run line must set
+  // the FAIL bit of its own macro and no other.
+  function automatic logic [31:0] mbist_finished_status();
+    string names [MACROS] = '{"g_port[0].u_index_ram.u_macro", "g_port[1].u_index_ram.u_macro",
+                              "g_port[2].u_index_ram.u_macro", "g_port[3].u_index_ram.u_macro",
+                              "g_port[0].u_pool_ram.u_macro", "g_port[1].u_pool_ram.u_macro",
+                              "g_port[2].u_pool_ram.u_macro", "g_port[3].u_pool_ram.u_macro",
+                              "u_free_ram.u_macro", "u_retire_ram.u_macro", "u_buffer_ram.u_macro"};
+    int depths [MACROS] = '{2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 256, 256, 128};
+    int widths [MACROS] = '{39, 39, 39, 39, 39, 39, 39, 39, 128, 32, 64};
+    logic [MACROS-1:0] fail_bits = '0;
+    foreach (names[i])
+      if (stuck_macro == names[i] && stuck_address >= 0 && stuck_address < depths[i] && stuck_bit < widths[i])
+        fail_bits[i] = 1;
+    return {5'b0, fail_bits, 16'h0001};
+  endfunction
+
+  // A cell planted in a pool copy must stay out of the lookups' way, so every
+  // pointer handed out since the last table reset must lie below it.
+  function automatic void check_pool_cell_unused();
+    for (int port = 0; port < PORTS; port++)
+      if (stuck_macro == $sformatf("g_port[%0d].u_pool_ram.u_macro", port) && model.fresh_used > stuck_address)
+        fail("bench", $sformatf("%0d fresh pointers taken, so pool word %0d with its stuck cell may have been read",
+                                model.fresh_used, stuck_address));
+  endfunction
 
   // stored-word upsets
 
