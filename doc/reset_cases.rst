@@ -39,6 +39,9 @@ Cases
    * - Register reset in each cycle of a register transfer
      - ``+test=reset_reg``
      - "register reset swept over a N-cycle transfer", reads and writes, request held or dropped
+   * - Register request raised under a register reset and dropped before the front end may take it
+     - ``+test=reset_reg``
+     - "register writes raised under a register reset and dropped before the fourth edge", dropped 0 to 3 ``clk_reg`` edges after the release
    * - Both resets in each cycle of a register read
      - ``+test=reset_both``
      - "both resets swept over a register read"

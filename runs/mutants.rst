@@ -1,16 +1,200 @@
 Mutant draws and their survivors
 ================================
 
-Signoff's ``mutants`` check changes one bit of the RTL as Yosys reads it (an operator, a condition, a constant, a register or a reset) and counts the mutant as caught when a bench run fails or hangs. The bars are 26 of 30 mutants drawn over all modules and 14 of 20 more in control logic. The standard draw is part of ``make bench``. A second draw is made with ``--seed``:
+Signoff's ``mutants`` check changes one bit of the RTL as Yosys reads it (an operator, a condition, a constant, a register or a reset) and counts the mutant as caught when a bench run fails or hangs. The bars are 26 of 30 mutants drawn over all modules and 14 of 20 more in control logic. The standard draw is part of ``make bench``, and you make the second draw with ``--seed``:
 
 .. code-block:: sh
 
-   signoff run signoff/cunner_ilm.toml --only mutants --seed 2 --out build/signoff_seed2
+   signoff run signoff/cunner_ilm.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench -j 4
+   signoff run signoff/cunner_ilm.toml --only mutants --seed 2 --out build/signoff_seed2 -j 4
 
-This record covers both draws on the frozen RTL (commit 1572ac2, unchanged at commit 87aab7a). The "before" runs used the bench of commit 87aab7a, and the "after" runs the bench of commit 93aee79.
+The draw follows the text of the RTL, so a mutant keeps its number while the RTL stays the same. The RTL has not changed since commit dfeda49. Under the ``--out`` folder, ``mutants/mutants.csv`` lists every mutant with its verdict, and ``mutants/runs/NUMBER.log`` holds the run that decided it.
 
 Results
 -------
+
+The "before" runs used the bench of commit bf18d31 and the "after" runs the bench of commit 4ab9e16, which changes only ``tb/cunner_ilm_tb.sv`` and the ``mbist`` run line in ``design.json``. Both pairs were made with the two commands above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench
+     - All modules
+     - Control logic
+     - Verdict
+   * - Standard
+     - bf18d31
+     - 29 of 30 (96.7%), 3 proved equivalent
+     - 16 of 20 (80%), 1 proved equivalent, 1 set aside
+     - pass
+   * - Standard
+     - 4ab9e16
+     - 29 of 30 (96.7%), 3 proved equivalent
+     - 18 of 20 (90%), 1 proved equivalent, 1 set aside
+     - pass
+   * - Seed 2
+     - bf18d31
+     - 25 of 30 (83.3%), 3 proved equivalent
+     - 17 of 20 (85%), 1 set aside
+     - fail
+   * - Seed 2
+     - 4ab9e16
+     - 27 of 30 (90%), 3 proved equivalent
+     - 18 of 20 (90%), 1 set aside
+     - pass
+
+Both draws now pass their bars. The new tests catch mutants 101 and 102 of the standard draw and 12, 25 and 100 of the seed-2 draw. All 12 runs pass on the RTL in the standard after run, which passed every check it ran. Coverage is 99.2% of lines and 98.7% of branches (99.0% and 98.5% before), and the MBIST slice's fail branch, which no run reached before, is now covered. The 12 runs took 7.4 s together in that run (signoff's ``rtl_simulation_s``), against 7.5 s in the before run.
+
+Survivors
+---------
+
+The table holds every survivor of both draws on the bench of commit bf18d31, under the numbers of today's draws. A survivor of the control-logic draw is marked "control".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 17 32 36
+
+   * - Draw
+     - Mutant
+     - Module
+     - Change
+     - Test that catches it, or why none can
+   * - Standard
+     - 18
+     - ``cunner_regfile_128x64`` (batch buffer)
+     - The read clock gate and the read enable ignore ``scan_mode``, so the batch buffer can be read in scan mode.
+     - None. It acts only in scan mode while the update engine holds its read enable, and the data goes only to the engine. The specification defines nothing at the ports in scan mode beyond holding the macros idle, and an idle macro differs from a read one only at its pins. The macro model cannot tell, because it does not see ``scan_mode``.
+   * - Standard
+     - 92 (control)
+     - ``cunner_update_engine``
+     - One read-ahead position of the engine's window is never chosen for its index read, so that command is read once it moves up.
+     - None. Only the cycle of the read moves, and with it the DONE. The specification fixes no time for a DONE.
+   * - Standard
+     - 101 (control)
+     - ``cunner_allocator``
+     - ``retire_inject_used`` inverted. It toggles while the allocator's gate is open and ``ECC_INJECT[9]`` is set, so an armed retire injection can miss the first retire write.
+     - ``+test=ecc``, "retire injection behind new installs".
+   * - Standard
+     - 102 (control)
+     - ``cunner_mbist_slice`` (pool copy 1)
+     - The slice never compares a read, so MBIST cannot fail port 1's pool copy.
+     - ``+test=mbist``, which now plants a stuck cell in that macro.
+   * - Standard
+     - 104 (control)
+     - ``cunner_update_engine``
+     - ``pool_free[3]`` stuck at 1, so the engine could issue a pool write on port 3 over one that the port has not taken.
+     - None. The term is redundant. ``pool_request_valid[3]`` is high only while ``pool_sent[3]`` is set, and ``pool_issue[3]`` needs ``pool_sent[3]`` low, so ``pool_free[3]`` is 1 whenever the other terms hold. This was not proved with a tool.
+   * - Seed 2
+     - 1
+     - ``cunner_lookup_port`` (port 1)
+     - The branch gate is always open, so the engine's requests are taken one cycle sooner after an idle period.
+     - None. Only the cycle in which an engine access is taken moves, and no rule at the ports fixes it.
+   * - Seed 2
+     - 12
+     - ``cunner_reg_frontend``
+     - ``request_input`` loses its reset, so after a register reset the front end samples ``reg_request`` at the third ``clk_reg`` edge instead of the fourth.
+     - ``+test=reset_reg``, "register writes raised under a register reset and dropped before the fourth edge".
+   * - Seed 2
+     - 14
+     - ``cunner_sram_2048x39`` (pool copy 1)
+     - The chip enable is stuck on, so the macro reads in every idle cycle.
+     - None. Stage 5 loads the pool data at the edge after its own read, before an extra read changes it, and MBIST compares the same way. Only power changes.
+   * - Seed 2
+     - 25
+     - ``cunner_update_engine``
+     - The write stage is valid after a reset, so every sweep is followed by a write of word 0 to offset 0 on all four copies.
+     - ``+test=mbist``, "port N at full rate" after the MBIST run.
+   * - Seed 2
+     - 28
+     - ``cunner_update_engine``
+     - Engine reads may be issued during the init sweep.
+     - None. Reads come only from the command window. A reset or table reset empties it at the edge that starts the sweep, and no command is fetched while the sweep runs, so the window is empty in every sweep cycle. This was not proved with a tool.
+   * - Seed 2
+     - 98 (control)
+     - ``cunner_sram_256x128`` (free list)
+     - The macro's clock gate ignores ``scan_mode``.
+     - None, for the reason given for standard mutant 18.
+   * - Seed 2
+     - 99 (control)
+     - ``cunner_update_engine``
+     - A table reset no longer clears ``committed_pending`` and ``commit_pulse``.
+     - None. The table is reset only at the end of an MBIST run. The run starts only with the engine idle, and no command is accepted during it, so both are already low. This was not proved with a tool.
+   * - Seed 2
+     - 100 (control)
+     - ``cunner_allocator``
+     - ``free_inject_used`` is set by a flush without an armed free-list injection instead of one with it. An injection armed at the edge of such a flush is then never applied.
+     - ``+test=collisions``, "free-list injection armed across a flush".
+
+Tests added
+-----------
+
+Each new test runs inside an existing run, so the bench keeps its twelve runs. The macro models are unchanged.
+
+MBIST with a stuck cell
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``mbist`` run line now plants bit 12 of word 2047 of port 1's pool copy stuck at 1:
+
+.. code-block:: text
+
+   +test=mbist +stuck_macro=g_port[1].u_pool_ram.u_macro +stuck_address=2047 +stuck_bit=12 +stuck_value=1
+
+March C- reads 0 from that cell, so both MBIST runs of the test must end with ``MBIST_STATUS`` at DONE and exactly one FAIL bit, bit 21 for pool copy 1. The bench takes the expected FAIL field from the run line, so the ``gating`` run, which plants no cell, still expects none. The run never hands out pointer 2047, so no lookup reads the faulty word, and the bench checks this before each MBIST run. Under mutant 102 of the standard draw:
+
+.. code-block:: text
+
+   CHECK FAIL t=32973.7 ns cycle 32974 [MBIST] MBIST_STATUS read 00000001 after the run, expected 00200001
+
+Retire injection behind new installs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=ecc`` arms ``ECC_INJECT[9]`` six times. Each time a batch of 0 to 5 new labels and one replacement follows. Only the replacement writes the retire list, so it must take the injection, and ``ECC_INJECT`` must read 0 after the commit. The new labels hold the allocator's gate open for a different number of cycles in each round. Mutant 101 of the standard draw needs that, because its flag toggles only while the gate is open, so the injection lands in some rounds and not in others:
+
+.. code-block:: text
+
+   CHECK FAIL t=22753.7 ns cycle 22754 [Register map] register 060 read 00000200, expected 00000000
+
+Register write dropped under a register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=reset_reg`` raises a write of ``LABEL_BASE`` while ``rst_reg_n`` is low and drops it 0 to 3 rising ``clk_reg`` edges after the release. The front end may accept a request once ``rst_reg_n`` has been high for 3 edges, so the bench takes the fourth edge as the first that can take one. A request dropped before it must not be acknowledged, and ``LABEL_BASE`` must keep its value. Mutant 12 of the seed-2 draw samples the request at the third edge, and performs and acknowledges the write dropped after it:
+
+.. code-block:: text
+
+   CHECK FAIL t=30273.7 ns cycle 30274 [Register port] reg_acknowledge rose with no request
+   CHECK FAIL t=30423.7 ns cycle 30424 [Clocks and resets] a write dropped 3 clk_reg edges after the register reset was acknowledged
+
+Ports at full rate after the MBIST sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port that looks up in every cycle leaves the engine no slot, so no install can reach that port's copy, and a DONE says that every copy is written. After its MBIST run, ``+test=mbist`` runs ports 1, 2 and 3 at full rate in turn, each for 400 cycles with two installs behind it, and no DONE may come until the port slows down. The full-rate step of ``+test=collisions`` on port 1 now makes the same check.
+
+Mutant 25 of the seed-2 draw writes word 0 to offset 0 on every copy after each sweep. That is the sweep's own word, but the write earns a write credit on each port whose engine gate is still open when it lands. After the power-up sweep the engine is idle and the gate has closed, so nothing changes. After the MBIST sweep the install that waited through the run holds the gate open, and the spare credit lets a DONE out before the stalled copy is written:
+
+.. code-block:: text
+
+   CHECK FAIL t=35453.0 ns cycle 35453 [Update stream] DONE for tag 190 while a port looked up in every cycle
+
+Free-list injection across a flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=collisions`` commits eight replacements 30 times, with the commit one core cycle later in each round against a write of ``ECC_INJECT[8]`` at a fixed ``clk_reg`` edge. The eight retired records fill one free-list word. Its flush must take the injection if the register write came first, and the next flush must take it if not. ``ECC_INJECT[8]`` must therefore read 0 after the drain, or after one more batch of eight. The bench requires both outcomes within the sweep, which shows that the sweep crossed the flush (14 and 16 of the 30 rounds on the RTL). Mutant 100 of the seed-2 draw loses the injection when the register write lands at the flush's own edge:
+
+.. code-block:: text
+
+   CHECK FAIL t=24493.7 ns cycle 24494 [Register map] ECC_INJECT[8] still set after two flushes, armed at phase 15
+
+Earlier runs
+------------
+
+The earlier rounds of this record ran on older RTL, so their mutant numbers differ from today's.
+
+Commits 87aab7a and 93aee79
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both draws ran on the RTL of commit 1572ac2, the "before" runs with the bench of commit 87aab7a and the "after" runs with that of commit 93aee79.
+
 
 .. list-table::
    :header-rows: 1
@@ -41,12 +225,10 @@ Results
      - 17 of 20 (85%)
      - fail
 
-The seed-2 draw still misses the 85% bar by one mutant. Its five remaining survivors in the "all" draw have no port-level test, as the table below gives. The bar applies to the standard draw, which passes. Note that mutant 28 of the standard draw (a constant bit in the engine's index write word) was proved equivalent in both runs of this record and was a survivor in an earlier run of the same draw, because a proof that is still undecided after about a minute leaves the mutant a survivor.
-
-With the new tests all 12 runs pass on the RTL, and coverage is 99.0% of lines and 98.5% of branches (98.2% before). The standard draw's after run was made with ``signoff run signoff/cunner_ilm.toml --only lock,design,bench,coverage,mutants``, which passed every check it ran.
+Mutant 28 of that standard draw (a constant bit in the engine's index write word) was proved equivalent in both runs and was a survivor in an earlier run of the same draw, because a proof that is still undecided after about a minute leaves the mutant a survivor.
 
 Survivor 106
-------------
+~~~~~~~~~~~~
 
 The standard draw's mutant 106 is reported as ``u_register_reset_sync.reset_n_synced inverted in '!reset_n_synced', in the logic of u_reg_frontend.ready_kill``. It survived the bench of commit 87aab7a, while ``ready_kill`` inverted at the register front end fails every run.
 
@@ -64,81 +246,8 @@ With the mutant on, every access is still performed and acknowledged, but ``reg_
 
 The four-phase handshake requires ``reg_acknowledge`` to stay high until ``reg_request`` falls. The ``held_acknowledge`` task in ``+test=commit`` now holds the request for 1 to 12 cycles after the acknowledge and checks that the acknowledge and the read data hold. The after run catches mutant 106 with ``reg_acknowledge fell 1 clk_reg cycles into a held request for 004``.
 
-Seed-2 survivors
-----------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 16 34 44
-
-   * - Mutant
-     - Module
-     - Change
-     - Test that catches it, or why none can
-   * - 1
-     - ``cunner_lookup_port``
-     - Port 1's branch gate is always open, so its pool request ready no longer waits one cycle after an idle period.
-     - None. Only the cycle in which the engine's pool write is taken moves, and no rule at the ports fixes that cycle. A test would have to pin the RTL's own status timing.
-   * - 2
-     - ``cunner_allocator``
-     - A drain with nothing to move ends at once instead of after ``DRAIN_CYCLES``, so the next commit does not wait.
-     - Caught by ``+test=commit``. A monitor checks that COMMITTED statuses are at least ``DRAIN_CYCLES`` (12) cycles apart. The RTL's closest pair is 15 cycles apart, and the mutant's first failing pair 4 cycles.
-   * - 4
-     - ``cunner_update_frontend``
-     - Every transfer is taken for a commit, so ``update_ready`` falls for a cycle after each one.
-     - Caught by ``+test=commit``, ``front_end_rate``. A burst of 24 installs must be taken in 24 consecutive cycles.
-   * - 12
-     - ``cunner_table_control``
-     - An MBIST start is not refused while a drain runs.
-     - Caught by ``+test=mbist``, ``mbist_during_drain``. A start right after a commit of 128 replacements must be refused.
-   * - 17
-     - ``cunner_sram_2048x39``
-     - Port 0's index macro is clocked in scan mode.
-     - None. Chip enable is low in scan mode, so the macro model does nothing on the extra edges. The change costs only power.
-   * - 21
-     - ``cunner_clock_mux``
-     - The register root runs on inverted ``shift_clk0`` in scan mode.
-     - Caught by ``+test=idle``, ``scan_register_read``. A read in scan mode must move ``reg_acknowledge`` only at rising edges of ``shift_clk0``.
-   * - 25
-     - ``cunner_update_engine``
-     - The write stage is valid after a reset. A write of word 0 to label 0 follows the sweep and gives each port one spare write credit.
-     - None found. The word equals the sweep's, and a spare credit lets a DONE status come one index write early. The CAM answers a committed label on each port until its index write lands, so no lookup shows it. This has not been proved.
-   * - 27
-     - ``cunner_update_engine``
-     - Engine reads may be issued during the init sweep.
-     - None. No command can be in the engine's window during a sweep, because ``update_ready`` is low from reset or from the MBIST start to the end of the sweep, and MBIST starts only with the update side idle.
-   * - 29
-     - ``cunner_allocator``
-     - A reset of the table pulses the retire list's injection done, which clears ``ECC_INJECT[9]``.
-     - Caught by ``+test=mbist``, ``mbist_keeps_injection``. A retire injection armed before MBIST must still read back after the run.
-   * - 30
-     - ``cunner_allocator``
-     - Every free-list write flips stored bit 1 while DOUBLE is set, not only the free list's own injection.
-     - Caught by ``+test=commit +then=free_upset``, in which a stuck-at cell adds the second error to the same stored record. The mutant is number 32 of the draw on commit 699ae20 (see Stored-word upsets).
-   * - 98 (control)
-     - ``cunner_update_engine``
-     - A table reset no longer clears ``committed_pending`` and ``commit_pulse``.
-     - None. The table is reset only by MBIST, which starts once the engine is idle, when both are already low.
-   * - 99 (control)
-     - ``cunner_allocator``
-     - The injection-used flag is set by a flush without an armed injection instead of one with it.
-     - None directed. It shows only when ``ECC_INJECT[8]`` is written in the one core cycle after a free-list flush. Register writes cross from ``clk_reg``, so no port-level test can place a write in that cycle. The register clears the armed bit before any second flush, because flushes are at least 8 records apart.
-   * - 100 (control)
-     - ``cunner_update_frontend``
-     - The front end stalls for a cycle after every arrival reject.
-     - Caught by ``+test=commit``, ``front_end_rate``. A burst of 16 range and opcode rejects must be taken in 16 consecutive cycles.
-   * - 103 (control)
-     - ``cunner_update_engine``
-     - The reset value of the status order codes changes.
-     - None. Every slot is written at its decision before it is read.
-
-Standard-draw survivors
------------------------
-
-After the changes, the standard draw leaves six survivors. Mutant 8 (port 0's index corrector ignores data bit 20) needs a stored index word with bit 20 flipped, which ``ECC_INJECT`` cannot make because it reaches only bits 0 and 1. It is now caught by ``+test=ecc +then=index_upset`` (see Stored-word upsets). Mutant 13 (the batch buffer's write enable in scan mode) acts only in scan mode, in which the bench does not run the update side. Mutant 27 (port 0's index chip enable stuck on) only costs power. Mutants 92 (an engine read-ahead position), 101 (an MBIST compare, which needs a faulty macro) and 108 (a pool-issue term) are in control logic, and no test for them was written in this pass.
-
 Stored-word upsets
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Mutant 8 of the standard draw and the free-list mutant of the seed-2 draw need an error that ``ECC_INJECT`` cannot make. The bench now plants it with the stuck-at cell that the macro models already carry for the MBIST fault sweep. The run line names the cell (``+stuck_macro``, ``+stuck_address``, ``+stuck_bit`` and ``+stuck_value``), and the model matches it against its own instance path, so the RTL, mutant and gate-level benches all take it without a reference into ``dut``. The macro models are unchanged. The testbench reads the same plusargs, and the reference model treats a stuck index cell as a single error in that copy of the word.
 
@@ -203,13 +312,16 @@ The RTL has changed since commit 1572ac2, so both draws now hold other mutants u
      - 17 of 20 (85%), 1 set aside
      - fail
 
-The standard draw's one remaining survivor in the "all" draw is mutant 18 (the batch buffer's read enable in scan mode), and its control survivors are 92, 101, 102 and 104. The seed-2 draw still misses the 85% bar by one mutant. Its survivors are 1 (port 1's branch gate), 12 (the register front end's reset of ``request_input``), 14 (port 1's pool chip enable stuck on), 25 (the engine's write stage valid after a reset), 28 (engine reads during the init sweep), and 98, 99 and 100 in control logic.
 
 Not done
 --------
 
-Gate-level simulation was not run for the two runs that plant a stuck-at cell. The cell was seen in the RTL runs and in the mutant runs on the flat netlist (``g_port[0].u_index_ram.u_macro: bit 20 of word 1234 stuck at 1``), but not on the synthesized or final netlist. The stored bits were not read back from the macro models, because the bench may not reach into ``dut``. That they differ from the written ones follows from the words written, as the table above gives, and from the two mutants that fail.
+Gate-level simulation was not run with the new bench, because its runs need the synthesized and final netlists of a full flow. The stuck cell in port 1's pool copy and the new steps have been seen only in RTL and mutant runs.
 
-No test was written for the remaining seed-2 survivors (1, 12, 14, 25 and 28 in the "all" draw), so that draw still fails its bar.
+No test was written for survivors 18, 92 and 104 of the standard draw or 1, 14, 28, 98 and 99 of the seed-2 draw, for the reasons in the table. Mutants 104, 28 and 99 are argued to be equivalent from the RTL, but no proof was run.
 
-Gate-level simulation was not run with the new bench. Its runs need the synthesized and final netlists, and the scan-mode read at the end of ``+test=idle`` is new to them. No test was written for survivors 25 of the seed-2 draw or 92, 101 and 108 of the standard draw.
+The check at 3 edges in "register write dropped under a register reset" rests on a reading of the specification (*Cunner-ILM interface*, Clocks and resets). "Accepts a request once ``rst_reg_n`` has been high for 3 ``clk_reg`` edges" is read as: the fourth edge is the first that may take a request. If the third edge may take one, a request dropped after it may be performed, and the check at 3 edges is wrong. The specification should name the edge.
+
+The retire and free-list tests step their timing one core cycle at a time over a range chosen against the RTL. The free-list sweep checks that it crossed the flush. The retire rounds have no such check, so a change of the allocator's timing could leave them all on one side of the flag's toggle.
+
+The MBIST fault sweep (``scripts/mbist_faults.sh``) and the other flow checks were not run.
