@@ -34,7 +34,7 @@ The core reset takes effect 3 ``clk_core`` edges after ``rst_core_n`` falls. ``u
 
 The core leaves reset 3 ``clk_core`` edges after ``rst_core_n`` rises. Lookups sampled at the first two edges after the rise are ignored, a lookup sampled at the third may be ignored, and every later lookup is answered. After reset the block runs the init sweep (2048 cycles plus a few), during which lookups return a miss and ``update_ready`` is low. ``STATUS.INIT_DONE`` rises when the sweep ends.
 
-The register reset clears only the register front end. An access that is in progress when ``rst_reg_n`` falls is not acknowledged, and it may or may not have taken effect in the core. The front end accepts a request once ``rst_reg_n`` has been high for 3 ``clk_reg`` edges and the core has finished any access that it was performing. A request held high through the reset is then performed once.
+The register reset clears only the register front end. An access that is in progress when ``rst_reg_n`` falls is not acknowledged, and it may or may not have taken effect in the core. A request sampled at the first three ``clk_reg`` edges after ``rst_reg_n`` rises is never taken, and one sampled at the fourth may be taken. From the fifth edge on, the front end takes a request once the core has finished any access that it was performing. A request held high through the reset is then performed once.
 
 While the core is in reset, register requests wait. They are performed and acknowledged after the core leaves reset. A register access is never performed twice: the minimum core reset length covers the time that the front end needs to see the acknowledge of an access and withdraw its request.
 

@@ -13,7 +13,7 @@ The draw follows the text of the RTL, so a mutant keeps its number while the RTL
 Results
 -------
 
-The "before" runs used the bench of commit bf18d31 and the "after" runs the bench of commit 4ab9e16, which changes only ``tb/cunner_ilm_tb.sv`` and the ``mbist`` run line in ``design.json``. Both pairs were made with the two commands above.
+The "before" runs used the bench of commit bf18d31 and the "after" runs the bench of commit 1fde69f, which changes only ``tb/cunner_ilm_tb.sv`` and the ``mbist`` run line in ``design.json``. Both pairs were made with the two commands above.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ The "before" runs used the bench of commit bf18d31 and the "after" runs the benc
      - 16 of 20 (80%), 1 proved equivalent, 1 set aside
      - pass
    * - Standard
-     - 4ab9e16
+     - 1fde69f
      - 29 of 30 (96.7%), 3 proved equivalent
      - 18 of 20 (90%), 1 proved equivalent, 1 set aside
      - pass
@@ -39,7 +39,7 @@ The "before" runs used the bench of commit bf18d31 and the "after" runs the benc
      - 17 of 20 (85%), 1 set aside
      - fail
    * - Seed 2
-     - 4ab9e16
+     - 1fde69f
      - 27 of 30 (90%), 3 proved equivalent
      - 18 of 20 (90%), 1 set aside
      - pass

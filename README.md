@@ -47,7 +47,7 @@ Known weaknesses and open items:
 - The clock gate copy `scan_balance_gate_2`, which scan insertion put on group 3's root for the update engine, is clocked near the top of its tree while its enable is launched under the engine's gate, and it was the worst setup endpoint in each round.
 - The port registers on the gated trees have no delay buffer above them, so the clock session can only move the free ones; the latest port registers left after it are the update engine's status registers, 37.4 ps after the mean at SS on the session's wires.
 - Idle power is within the bar mainly because the clock session removes about 200 delay buffers; the remaining root trees are still the largest idle consumer (the check's breakdown report gives the split by unit and class).
-- Surviving mutants that no port-level test shows: on the bench of commit 4ab9e16 the standard draw catches 29 of 30 and 18 of 20 in control logic, and the second draw (`--seed 2`) 27 of 30 and 18 of 20, so both pass. The `mbist` run now plants a stuck cell in port 1's pool copy, and the tests added there and in the `ecc`, `reset_reg` and `collisions` runs catch the allocator's `retire_inject_used`, the MBIST compare, the register front end's reset of `request_input`, the engine's write stage after a sweep and the free-list injection flag. Each survivor left acts only in scan mode, moves only timing or power, or is argued to be equivalent. The record *Mutant draws and their survivors* lists every survivor with its reason.
+- Surviving mutants that no port-level test shows: on the bench of commit 1fde69f the standard draw catches 29 of 30 and 18 of 20 in control logic, and the second draw (`--seed 2`) 27 of 30 and 18 of 20, so both pass. The `mbist` run now plants a stuck cell in port 1's pool copy, and the tests added there and in the `ecc`, `reset_reg` and `collisions` runs catch the allocator's `retire_inject_used`, the MBIST compare, the register front end's reset of `request_input`, the engine's write stage after a sweep and the free-list injection flag. Each survivor left acts only in scan mode, moves only timing or power, or is argued to be equivalent. The record *Mutant draws and their survivors* lists every survivor with its reason.
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA with the platform's libraries then passes no clock through a clock gate. The flow and signoff read libraries without the gates' `when` conditions; a chip-level tool reading the hand-off views must do the same, which `doc/integration.rst` states.
 - The Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B).
