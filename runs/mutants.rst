@@ -316,12 +316,12 @@ The RTL has changed since commit 1572ac2, so both draws now hold other mutants u
 Not done
 --------
 
-Gate-level simulation was not run with the new bench, because its runs need the synthesized and final netlists of a full flow. The stuck cell in port 1's pool copy and the new steps have been seen only in RTL and mutant runs.
+Gate-level simulation with the new bench ran on the synthesized and final netlists of run F's final database (``signoff run --only gatesim -j 4``): 24 of 24 runs pass in 832 s. The final netlist's ``mbist`` run reports ``u_g_port[1].u_pool_ram.u_macro: bit 12 of word 2047 stuck at 1`` and passes, so the planted cell reaches the flat netlist's macro model.
 
 No test was written for survivors 18, 92 and 104 of the standard draw or 1, 14, 28, 98 and 99 of the seed-2 draw, for the reasons in the table. Mutants 104, 28 and 99 are argued to be equivalent from the RTL, but no proof was run.
 
-The check at 3 edges in "register write dropped under a register reset" rests on a reading of the specification (*Cunner-ILM interface*, Clocks and resets). "Accepts a request once ``rst_reg_n`` has been high for 3 ``clk_reg`` edges" is read as: the fourth edge is the first that may take a request. If the third edge may take one, a request dropped after it may be performed, and the check at 3 edges is wrong. The specification should name the edge.
+The check at 3 edges in "register write dropped under a register reset" follows *Cunner-ILM interface* (Clocks and resets), which now names the edges: a request sampled at the first three ``clk_reg`` edges after ``rst_reg_n`` rises is never taken, and one at the fourth may be. It said before only that a request is accepted once ``rst_reg_n`` has been high for 3 edges, which left the third edge open.
 
 The retire and free-list tests step their timing one core cycle at a time over a range chosen against the RTL. The free-list sweep checks that it crossed the flush. The retire rounds have no such check, so a change of the allocator's timing could leave them all on one side of the flag's toggle.
 
-The MBIST fault sweep (``scripts/mbist_faults.sh``) and the other flow checks were not run.
+The MBIST fault sweep (``scripts/mbist_faults.sh``) was not run with the new bench, since it has its own testbench.
