@@ -3,7 +3,7 @@ Cunner-ILM integration notes
 
 Cunner-ILM is delivered as one hardened block, ``cunner_ilm``, for the 16 label-map slices of the chip. The die is 263.52 by 263.52 um, with a core of 259.2 by 259.2 um inside a 2.16 um margin. A row of eight table macros stands along the north edge and the shared logic lies in the band below them. Signals use M1 to M7 and the block's power grid uses M8 and M9, so you cannot route over the block. The ports and registers are specified in *Cunner-ILM interface*, and the floorplan and budgets are derived in *Cunner-ILM plan*.
 
-The README gives the block's sign-off state. Every figure on this page names the run that made it. The pin positions, clock arrivals, scan chain lengths, power and IR figures are those of run F (RTL of commit dfeda49). The power and IR figures were measured before its threshold voltage swap session, which changed 12 cells and no wire, and the pins, arrivals and chains were read from the hand-off views of its final database. The port budgets are those of the constraints and have not changed since run B.
+The README gives the block's sign-off state. Every figure on this page names the run that made it. The pin positions, clock arrivals, scan chain lengths, power and IR figures are those of run F (RTL of commit dfeda49). The power and IR figures were measured before its threshold voltage swap session, which changed 12 cells and no wire, and the pins, arrivals and chains were read from the hand-off views of its final database. The port budgets are those of the constraints and have not changed since run B. Run G, the released build, repeats run F's final database exactly, so every run F figure here holds for it.
 
 Pins
 ----

@@ -346,12 +346,47 @@ signoff on the final database with ``--record`` (``build/signoff_f_final``):
      - 1.63% / 1.51%
 
 
+One make signoff from a clean checkout (run G)
+----------------------------------------------
+
+Run G is ``make signoff`` in a fresh clone of main at commit bf18d31, started on an empty build folder at 8 threads. It runs every stage from synthesis through the three ECO rounds and the threshold voltage session, then the full sign-off run beside the own checks and the hand-off views with their failing cases. No step was run by hand.
+
+The databases of synthesis, placement and the clock trees have the same hashes as run F's. The global route database differs in its byte order only: its route guides are identical and its log is the same line for line, as is the written SDC apart from the order of two derate lines. From detailed routing on, every database and every ECO session's log matches run F's apart from run times, and the threshold voltage session lists the same 12 swaps. The final ``6_final.odb`` and ``6_final.v`` carry the same MD5 sums as those of run F's final database, which had been made by hand with the flow's commands. The GDS differs in its header only.
+
+The sign-off run of ``make signoff`` (``build/signoff`` of the clone):
+
+::
+
+   PASS  slack        33 of 33 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... power_mw=38.147 period_ns=1 setup_slack_ns=0.000417 hold_slack_ns=0.00204 timed_endpoints=28400 ...
+   SIGNOFF PASS cunner_ilm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``lock`` is not applicable in the clone, because the locked limits that it compares are not beside the clone. It passes in the release run below.
+
+The own checks and hand-off views beside it (``build/own_checks.log`` of the clone) all pass, and each failing case fails:
+
+::
+
+   scan_shift: PASS 16 of 16 chains
+   mbist_faults: PASS 12 runs
+   fourstate: PASS
+   idle_power: PASS idle 13.79% of full load (idle 2.4123 mW, full 17.4993 mW, TT, extracted parasitics)
+   shift_ir: PASS VDD 0.529%, VSS 0.505% of 0.7 V at 1.25x shift power
+   func_ir: PASS VDD 1.857%, VSS 1.702% of 0.7 V at 1.25x full-load power
+   final_counts: PASS slvt_share 11.8% (6611 SLVT of 55951 cells without taps, fill and decap), limit 35%
+   final_counts: PASS utilization final 54.87% (cells 7731.1 um2 and macros 29132.3 um2 over 67184.6 um2)
+   handoff_check: PASS every view
+   handoff_check: every case failed as expected
+   signoff: sign-off run status 0, own checks status 0
+
+``make signoff`` ended with status 0 after 19,516 s (5 hours 25 minutes) at 8 threads, with a test run of CI beside it for 22 minutes.
+
 What is left
 ------------
 
-* A ``make signoff`` from a clean checkout at the current commit, which includes the swap session, has not been run. It would take about 5 hours at 8 threads.
-* The margins after the swap session are thin (+0.42 ps setup, +2.04 ps hold on the session's wires).
-* The hand-off views' failing cases ran on the third round's database, before the 12 swaps. The own checks and the hand-off views ran again on the final database and passed.
+* The margins are thin (+0.42 ps setup, +2.04 ps hold on the extracted wires). A chip that times the block flat with its netlist may read hold inside the block a few picoseconds worse than the block alone, so such a chip should expect a few hold repairs inside it.
 
 Release check
 -------------
@@ -363,4 +398,13 @@ Release check
    PASS  record       17 of 17 items passed
    SIGNOFF PASS cunner_ilm: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.0 is declared on this database. On run E after its two-round ECO the same command gave 29 passed with ``slack`` failed, and after its first ECO 27 passed.
+The same command at commit 578a6fc on run G's database (``build/signoff_g_release``), with the bench that catches five more mutants:
+
+::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... power_mw=38.147 period_ns=1 setup_slack_ns=0.000417 hold_slack_ns=0.00204 timed_endpoints=28400 ...
+   SIGNOFF PASS cunner_ilm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.0 is declared on run G's database, which is identical to run F's final database. Its mutant figures are 29 of 30 and 18 of 20, and coverage is 99.2% of lines and 98.7% of branches. On run E after its two-round ECO the same command gave 29 passed with ``slack`` failed, and after its first ECO 27 passed.

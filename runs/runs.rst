@@ -195,6 +195,15 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0
      - 0 router, drc and lvs pass
      - 7,731.1 cells (54.87%)
+   * - Run G: one make signoff from a clean clone, every stage scripted, final database identical to run F's
+     - bf18d31
+     - GDS
+     - +0.42 func SS (signoff)
+     - 0
+     - +2.04 func and shift FF (signoff)
+     - 0
+     - 0 router, drc and lvs pass
+     - 7,731.1 cells (54.87%)
 
 Records:
 

@@ -4,45 +4,45 @@ Cunner-ILM is one slice of a router ASIC's incoming label map. It maps 2048 labe
 
 ![Routed layout of run F: eight table macros in four facing pairs along the north edge, the shared logic in the band below](doc/images/routed.png)
 
-The picture is the routed design of run F after its ECO (RTL of commit dfeda49), from the flow's final report.
+The picture is the routed design of run F after its ECO (RTL of commit dfeda49), from the flow's final report. Run G's final database is identical to it.
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/cunner_ilm.toml --record` on run F after its last ECO session gives `SIGNOFF PASS cunner_ilm: 29 passed; not applicable: frozen, antenna, levels, faults, record` (`build/signoff_f_final`, figures in `runs/signoff.csv`). `signoff/pending` is empty. Setup and hold pass in both modes at SS, TT and FF, with the worst setup at +0.42 ps (func, SS) and the worst hold at +2.04 ps (func and shift, FF). `signoff run --release` on the same database gives `SIGNOFF PASS cunner_ilm: 30 passed; not applicable: frozen, antenna, levels, faults` (`build/signoff_f_release`), with `record` passing against `runs/signoff.csv`. **Release 1.0** is declared on that database, built by the flow of commit 35d694a from the RTL of commit dfeda49, with the caveat on `make signoff` given below. The record *Closure of run B's misses* in runs/ follows each class of violation from run B through runs C to F, failed attempts included.
+The design is **signed off**. Run G is one `make signoff` from a clean clone of main at commit bf18d31, with an empty build folder at 8 threads: synthesis, placement, the clock trees, routing, the three ECO rounds, the threshold voltage session, and the full sign-off run with the own checks and hand-off views beside it. Its sign-off run gives `SIGNOFF PASS cunner_ilm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`build/signoff` of the clone; `lock` has nothing to compare against in a clone outside the project's workspace, and passes in the release run below), and every own check and hand-off view passes with each failing case failing (`build/own_checks.log`). `make signoff` took 5 hours 25 minutes (19,516 s) from the empty build folder, of which the flow to GDS took about 95 minutes, the three ECO rounds and the threshold voltage session about 2 hours 55 minutes, and the sign-off run beside the own checks about an hour. `signoff/pending` is empty. Setup and hold pass in both modes at SS, TT and FF, with the worst setup at +0.42 ps (func, SS) and the worst hold at +2.04 ps (func and shift, FF).
 
-Run F is the rebuild from a clean clone of main. Synthesis to global route (commit 699ae20) took 35 minutes and detailed route to GDS 57 minutes at 8 threads, beside other runs. `make signoff` at commit f62ca6a then ran the three ECO rounds in 2 hours 51 minutes and its full sign-off run with the own checks and hand-off views beside it. That run gave `SIGNOFF FAIL cunner_ilm (not signed off): 27 passed; failed: slack, record` (`build/signoff` of the clone): setup -6.3 ps at SS on 33 endpoints and hold -6.8 ps on one scan stitch path, with every other check passing. The last ECO session, which swaps threshold voltages alone, was added to `make flow-eco` at commits 8badca2 and 35d694a and run on that database with the same commands as the flow runs them. Its result is the final database. Because the swap session came after the rebuild, the final database is not the output of one `make signoff` run, and `make signoff` at the current commit has not been run from a clean checkout. Run F took 5 hours 25 minutes in all at 8 threads beside other runs (92 minutes to GDS and 3 hours 54 minutes for `make signoff`), and the swap sessions add about 6 minutes.
+Run G's final database is identical to run F's final database, whose last session had been run by hand: `6_final.odb` and the final netlist carry the same MD5 sums, and so does every database up to detailed routing and the list of threshold voltage swaps. `runs/signoff.csv` was recorded by `signoff run --record` on run F's final database (`build/signoff_f_final`), so it is the record of this database too.
 
-The own checks (scan shift, MBIST faults, four-state, idle power, shift and functional IR, final counts) ran on the final database with `make own-checks`, each followed by its failing cases, and all passed. The hand-off views were written from the final database and read back with `make handoff handoff-check`, and all passed. Their failing cases ran in `make signoff` on run F before its swap session, which changed the threshold voltage of 12 cells and no wire.
+**Release 1.0** is declared on run G's database, built at commit bf18d31 from the RTL of commit dfeda49. `signoff run signoff/cunner_ilm.toml --release` at commit 578a6fc, which differs from bf18d31 only in the testbench, the interface text and the records, gives `SIGNOFF PASS cunner_ilm: 30 passed; not applicable: frozen, antenna, levels, faults` on it (`build/signoff_g_release`), with `record` passing against `runs/signoff.csv`. The record *Closure of run B's misses* in runs/ follows each class of violation from run B through runs C to G, failed attempts included.
 
 RTL freeze was declared at commit 1572ac2. Five changes followed, each for a report of a run, a check or a review, and `doc/design_review.rst` lists them: access-driven SRAM clock gates and unit gates in the register core and allocator (signoff `ir` and idle power), the register matching fixes (signoff `rtl`), the engine's window array written as whole words (four-state check), and the register crossing's held bus (clock gating review). The die outline is frozen at 263.52 x 263.52 um with a 259.2 x 259.2 um core. The kept CAM key copies raised the synthesized area, and sizing at 54% now asks for 259.454 um, so the flow holds the frozen core and reports 54.11% at sizing (`flow/core_size.tcl`).
 
 | Target | Measured | Run | State |
 |---|---|---|---|
-| Lookup latency at most 9 cycles | 8 cycles | signoff `goals`, run F | met |
-| Engine throughput at most 16 cycles a command | 10.14 cycles (`+test=workload`); 16.13 for batches of one command at full lookup load (`+test=gating`, reported) | signoff `goals`, run F | met |
-| About 48,000 cells, die within 69,450 um2 | 48,637 synthesized cells; die 69,443 um2 | signoff `size` and `goals`, run F | met |
-| Bench, gate-level simulation, mutants | 12 runs pass on RTL; 24 gate-level runs pass on the synthesized and final netlists; mutants 29 of 30 and 16 of 20 | signoff, run F | pass |
-| Coverage at least 90% of lines and branches | 99.0% of lines, 98.5% of branches | signoff `coverage`, run F; in CI | pass |
-| Netlist equal to the RTL | `rtl` 21,520 of 21,529 compare points proved, 9 on 20,000 random cycles; `equiv` pass | signoff, run F | pass |
-| Setup and hold in both modes at SS, TT and FF | pass in both modes at every corner; worst setup +0.42 ps (func SS), worst hold +2.04 ps (func and shift FF). Before the last ECO session: setup -6.3 ps (func SS, 33 endpoints), hold -6.8 ps (one scan stitch path) | signoff `slack`, run F | pass |
-| Port registers within 50 ps of the clock's mean; clock slew at most 60 ps at TT | pass at every corner; the ECO's clock session put the port registers at -12.4 to +37.4 ps about the mean of 619.2 ps (SS, session estimate) | signoff `clocks`, run F | pass |
-| Slew, capacitance, port buffers | pass at every corner in both modes | signoff `electrical`, run F | pass |
-| Static IR within 3% at 1.25 times the heaviest power (2.4% at that power) | signoff `ir` 1.63% VDD, 1.51% VSS at the workload; `make func-ir` 1.857% VDD, 1.702% VSS at 1.25 times 44.5 mW with the specification's macro figures | signoff `ir`, run F; `make func-ir`, run F | met |
-| Shift-mode IR | 0.529% VDD, 0.505% VSS at 1.25 times 10.4 mW | `make shift-ir`, run F | met |
-| Idle standard-cell power at most 15% of full load | 13.79% (2.41 mW against 17.50 mW) | `make idle-power`, run F | met |
-| SLVT at most 35% of cells | 11.8% (6,611 of 55,951 cells without taps, fill and decap) | `make final-counts`, run F | met |
-| Utilization 54% on the frozen outline | 53.97% at sizing as the check derives it (the flow's estimate is 54.11%); 54.87% of the 259.2 x 259.2 um core after the ECO, after 11.6% cell growth | `make final-counts`, run F | met |
-| Scan shift through every chain | 16 of 16 chains | `make scan-shift`, run F | pass |
-| MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone (12 runs) | `+test=mbist` in signoff `gatesim`, run F; `make mbist-faults`, run F | pass |
+| Lookup latency at most 9 cycles | 8 cycles | signoff `goals`, run G | met |
+| Engine throughput at most 16 cycles a command | 10.14 cycles (`+test=workload`); 16.13 for batches of one command at full lookup load (`+test=gating`, reported) | signoff `goals`, run G | met |
+| About 48,000 cells, die within 69,450 um2 | 48,637 synthesized cells; die 69,443 um2 | signoff `size` and `goals`, run G | met |
+| Bench, gate-level simulation, mutants | 12 runs pass on RTL; 24 gate-level runs pass on the synthesized and final netlists; mutants 29 of 30 and 18 of 20 (16 of 20 on the bench of bf18d31 in run G's own run) | `signoff run --release` at 578a6fc on run G | pass |
+| Coverage at least 90% of lines and branches | 99.2% of lines, 98.7% of branches (99.0% and 98.5% in run G's own run) | signoff `coverage`, release run on run G; in CI | pass |
+| Netlist equal to the RTL | `rtl` 21,520 of 21,529 compare points proved, 9 on 20,000 random cycles; `equiv` pass | signoff, run G | pass |
+| Setup and hold in both modes at SS, TT and FF | pass in both modes at every corner; worst setup +0.42 ps (func SS), worst hold +2.04 ps (func and shift FF). Before the threshold voltage session (signed off on run F, whose third-round database run G repeats): setup -6.3 ps (func SS, 33 endpoints), hold -6.8 ps (one scan stitch path) | signoff `slack`, run G | pass |
+| Port registers within 50 ps of the clock's mean; clock slew at most 60 ps at TT | pass at every corner; the ECO's clock session put the port registers at -12.4 to +37.4 ps about the mean of 619.2 ps (SS, session estimate) | signoff `clocks`, run G | pass |
+| Slew, capacitance, port buffers | pass at every corner in both modes | signoff `electrical`, run G | pass |
+| Static IR within 3% at 1.25 times the heaviest power (2.4% at that power) | signoff `ir` 1.63% VDD, 1.51% VSS at the workload; `make func-ir` 1.857% VDD, 1.702% VSS at 1.25 times 44.5 mW with the specification's macro figures | signoff `ir`, run G; `make func-ir`, run G | met |
+| Shift-mode IR | 0.529% VDD, 0.505% VSS at 1.25 times 10.4 mW | `make shift-ir`, run G | met |
+| Idle standard-cell power at most 15% of full load | 13.79% (2.41 mW against 17.50 mW) | `make idle-power`, run G | met |
+| SLVT at most 35% of cells | 11.8% (6,611 of 55,951 cells without taps, fill and decap) | `make final-counts`, run G | met |
+| Utilization 54% on the frozen outline | 53.97% at sizing as the check derives it (the flow's estimate is 54.11%); 54.87% of the 259.2 x 259.2 um core after the ECO, after 11.6% cell growth | `make final-counts`, run G | met |
+| Scan shift through every chain | 16 of 16 chains | `make scan-shift`, run G | pass |
+| MBIST passes on every macro on the final netlist | 11 of 11 macros pass, started through the register port; a stuck-at cell planted in each macro in turn is reported on that macro alone (12 runs) | `+test=mbist` in signoff `gatesim`, run G; `make mbist-faults`, run G | pass |
 | No control output unknown after reset | every control output known | `make fourstate` on the RTL as it is | pass |
-| DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run F | pass |
-| Hand-off views read back | every view passes its check, including the SDCs against the sign-off SDC at every corner | `make handoff handoff-check` on run F; failing cases on run F before its swap session | pass |
+| DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff, run G | pass |
+| Hand-off views read back | every view passes its check, including the SDCs against the sign-off SDC at every corner | `make handoff handoff-check handoff-check-case` in run G's `make signoff` | pass |
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the specification's macro figures and stands as the project's own measure at 1.25 times the heaviest power. Flat timing across a hierarchy does not apply, because the block is one level.
 
 Known weaknesses and open items:
 
-- The final timing margins are thin: the swap session left +0.42 ps of setup at SS and +2.04 ps of hold at FF on its extracted wires. Each route of the ECO moved setup by 25 to 51 ps from its repair, the third round's route along the kept guides by 31 ps, so the rounds do not close timing alone and the swap session closes the last picoseconds.
+- The final timing margins are thin: the threshold voltage session leaves +0.42 ps of setup at SS and +2.04 ps of hold at FF on the extracted wires. A chip that times the block flat with its netlist may read hold inside it a few picoseconds worse than the block alone. Each route of the ECO moved setup by 25 to 51 ps from its repair, the third round's route along the kept guides by 31 ps, so the rounds do not close timing alone and the swap session closes the last picoseconds.
 - The ECO takes three detailed routes of the whole design (about 45 minutes each at 8 threads). An incremental route of the changed nets alone broke thousands of untouched nets on run E and reached 767,845 violations on its third round.
 - The clock gate copy `scan_balance_gate_2`, which scan insertion put on group 3's root for the update engine, is clocked near the top of its tree while its enable is launched under the engine's gate, and it was the worst setup endpoint in each round.
 - The port registers on the gated trees have no delay buffer above them, so the clock session can only move the free ones; the latest port registers left after it are the update engine's status registers, 37.4 ps after the mean at SS on the session's wires.
@@ -51,7 +51,6 @@ Known weaknesses and open items:
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA with the platform's libraries then passes no clock through a clock gate. The flow and signoff read libraries without the gates' `when` conditions; a chip-level tool reading the hand-off views must do the same, which `doc/integration.rst` states.
 - The Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B).
-- The hand-off views' failing cases ran on run F before its swap session, whose 12 cells differ only in threshold voltage.
 
 ## Running it
 
