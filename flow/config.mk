@@ -64,6 +64,14 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
 export SCAN_CHAINS = 16
 export SCAN_GROUPS = 4
 
+# Spare cells, placed after scan insertion and repair so that the chains never see them
+# An 18 um grid gives 98 clusters over the band and channels, with no register more than 17.6 um
+# from one (run G's resized database).
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_insert.tcl
+export SPARE_PITCH = 18
+export SPARE_REACH = 20
+export SPARE_FLAVOUR = R
+
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the constraints are read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -265,7 +265,17 @@ for {set donor 0} {$donor < $group_count} {incr donor} {
                     }
                     [$copy findITerm CLK] connect $root_net($receiver)
                     [$copy findITerm GCLK] connect $copy_net
-                    lassign [center_of $inst] x y
+
+                    # Place the copy at its enable's driver. Its clock pin is early on the new
+                    # root while the enable is launched under the unit's own gate, so the enable
+                    # wire must stay short. Run G's copy at its first flop was the worst setup
+                    # endpoint in every ECO round.
+                    set enable_driver [driver_of [[$gate findITerm ENA] getNet]]
+                    if {$enable_driver ne ""} {
+                        lassign [center_of [$enable_driver getInst]] x y
+                    } else {
+                        lassign [center_of $inst] x y
+                    }
                     $copy setLocation $x $y
                     $copy setPlacementStatus PLACED
                     set gate_copy($gate,$receiver) $copy_net
