@@ -198,6 +198,41 @@ These cases were found by reading the plan's clocking part (memory and unit cloc
      - The plan names ``scan_mode`` as the only input allowed to reach a gate enable, held by case analysis in each mode.
      - early STA of the next layout run (not yet run)
 
+Release 1.1 plan review
+-----------------------
+
+The plan for release 1.1 (spare cells and early timing arcs, with the RTL and function of release 1.0) was reviewed in the same way before work began. The rows continue the numbering of the plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - 17
+     - The readiness trial routed its change with the ECO's whole-design detailed route, which moved setup by 25 to 51 ps on release 1.0, and its pass list held no slack check. A trial copy tens of picoseconds negative would have passed.
+     - high
+     - The metal ECO stage routes only the nets that the change touches and holds every other wire. The trial must pass ``slack`` and ``electrical`` in both modes, and a goal bounds ``nets_rerouted`` to the nets the change touched.
+     - the readiness trial's sign-off run (record *Spare readiness trial*)
+   * - 18
+     - Spare scan flops outside the chains broke the project's own checks. 200 spare ``SDFH`` flops added after global placement stop scan insertion, fail the chains item of the floorplan check in CI and the hand-off scan check, and push the sizing utilization past its bound.
+     - high
+     - Spares are placed after scan insertion, ahead of detailed placement. The scan, hand-off and utilization checks leave out ``spare_*`` and print their count. The cell ceiling and the sizing utilization do not count spares.
+     - CI's floorplan check and its case with an ordinary flop left out of the chains; ``make own-checks`` and ``make handoff-check`` on release 1.1
+   * - 19
+     - Neither clock for the spare flops fitted the budgets and checks. On ungated leaves they add about 0.25 mW at idle, all the room left under 15%, and new leaves. With tied clocks the constraint check of ``make place`` fails on unclocked registers.
+     - high
+     - Each spare flop hangs on the branch gate of the unit whose area its cluster sits in, which is closed at idle and timed.
+     - ``make idle-power`` and ``make place`` on release 1.1
+   * - 20
+     - The tools cannot write the early clock-to-output that the plan promised. Written as before, the early view carries the late arcs (791.6 ps against 668.4 ps at ``update_ready``, slow corner), and the model writer makes no view that holds both.
+     - high
+     - The project writes an early view for each mode at the slow and fast corners from the block's minimum arrivals and hold requirements, to be read with ``read_liberty -min``. Each view is written in a session of its own corner.
+     - ``make handoff-check`` on every port, early and late, and its case in which the early view carries the late arcs
+
 Changes after RTL freeze
 ------------------------
 

@@ -666,6 +666,39 @@ South     40     ``scan_*`` (34), ``shift_clk0`` to ``shift_clk3``, ``clk_core``
 
 Every data port is registered at the edge, on the input side and on the output side, so no macro or logic cone lies on a port path. Signals route on M1 to M7.
 
+Spare cells
+-----------
+
+Release 1.1 places spare cells through the standard-cell area, so that a late fix can be made in the metal layers alone. The spares must absorb a fix of a few tens of gates and a few registers in any unit, with wires as short as the unit's own local nets.
+
+A cluster holds eleven cells in one row strip, 6.10 um wide (1.65 um2):
+
+========== ============== ===== ==========================================
+Role       Cell           Count Use
+========== ============== ===== ==========================================
+``tie``    ``TIELOx1``    1     holds every input of the cluster low
+``nand``   ``NAND2x1``    1     two-input NAND
+``nor``    ``NOR2x1``     1     two-input NOR
+``inv0``   ``INVx2``      2     inverters (also ``inv1``)
+``aoi``    ``AOI21x1``    1     AND-OR-invert
+``oai``    ``OAI21x1``    1     OR-AND-invert
+``xor``    ``XOR2x1``     1     exclusive OR, for a parity or compare fix
+``buf``    ``BUFx8``      1     drives a long or heavily loaded net
+``flop0``  ``SDFHx1``     2     registers (also ``flop1``)
+========== ============== ===== ==========================================
+
+Every cell is RVT, the flavour of 37,400 of the 55,951 logic cells in release 1.0's final netlist (run G), because a threshold voltage is set by a base layer and cannot change in a metal-only fix. Each instance is named ``spare_<cluster>_<role>``.
+
+The clusters sit on an 18 um grid over every area that holds registers, the band and the four port channels: each grid tile that holds a register gets one cluster at the centre of its registers, and a cluster is added at the farthest register until every register lies within 20 um of a cluster. On run G's placement that gives 98 clusters, and no register is more than 17.6 um from one. A fix in any unit therefore finds at least 8 gates and 2 flops within 20 um, and about four clusters (32 gates and 8 flops) within two grid pitches. In all the spares are 1,078 cells (2.2% of the 48,637 synthesized cells), 784 gates and 196 flops, with about 161 um2 of area, or 0.24 points of utilization on the 259.2 um core. They are not synthesized, so the cell ceiling and the sizing utilization do not count them.
+
+The spares are placed by ``flow/spare_insert.tcl`` in the flow's hook ahead of detailed placement. Scan insertion has by then stitched and checked the chains, and repair has sized the design, so the grid follows where the logic went and neither step sees a spare. Each strip is put on the free row span nearest its point, clear of taps and macro keep-outs, and placed FIRM, so that detailed placement legalizes the logic around it. The gates, the tie cells and their tie nets are dont_touch, so that repair neither sizes, buffers nor removes them. The flops are left free, because a dont_touch flop stops the tree builder (ODB-0370).
+
+One ``TIELOx1`` drives every input of its cluster, the flops' ``D``, ``SI`` and ``SE`` included, and every output is left open. A fix cuts a pin from the tie net and connects it to its new net, in metal only.
+
+A spare flop's clock pin hangs on the branch gate of the nearest gated register, which is the branch of the unit whose area the cluster sits in, in that unit's shift group. That branch is closed when the slice is idle, so the spare flops draw no idle clock power, and it is timed, so the constraint check of ``make place`` needs no exception for them. The register front end's gate, on ``clk_reg``, is never chosen.
+
+Spares join no scan chain. They are added after the chains are stitched, so the chain lengths and order do not depend on them, and a fix that takes a spare flop must not have to cut a chain. The project's scan, hand-off and utilization checks leave out the ``spare_*`` instances and print their count on a line of their own. Their leakage is about 2 uW (estimate).
+
 Power grid
 ----------
 

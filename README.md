@@ -6,6 +6,14 @@ Cunner-ILM is one slice of a router ASIC's incoming label map. It maps 2048 labe
 
 The picture is the routed design of run F after its ECO (RTL of commit dfeda49), from the flow's final report. Run G's final database is identical to it.
 
+## Releases
+
+| Release | Built at | RTL | MD5 of `6_final.odb` / `6_final.v` | Verdict | Setup / hold (ps) | Cells | Utilization | Idle power | SLVT | IR (signoff, VDD / VSS) | Run | Rebuild |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | bf18d31 | dfeda49 | `3e3d29203532c591ee107dcf3020934b` / `5b6a34a4771113cc7eb83ce53a4aed5c` | SIGNOFF PASS, 30 checks in the release run at 578a6fc | +0.42 (func SS) / +2.04 (FF) | 48,637 synthesized | 54.87% | 13.79% | 11.8% | 1.63% / 1.51% | G | `git checkout bf18d31`, then `make signoff` with an empty `build/` (about 5.5 hours at 8 threads) |
+
+Open items of release 1.0: thin timing margins, spare cells not carried, Liberty views with the late clock-to-output alone (see *Known weaknesses* below). The figures in this README are release 1.0's unless a row names another run.
+
 ## Status
 
 The design is **signed off**. Run G is one `make signoff` from a clean clone of main at commit bf18d31, with an empty build folder at 8 threads: synthesis, placement, the clock trees, routing, the three ECO rounds, the threshold voltage session, and the full sign-off run with the own checks and hand-off views beside it. Its sign-off run gives `SIGNOFF PASS cunner_ilm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`build/signoff` of the clone; `lock` has nothing to compare against in a clone outside the project's workspace, and passes in the release run below), and every own check and hand-off view passes with each failing case failing (`build/own_checks.log`). `make signoff` took 5 hours 25 minutes (19,516 s) from the empty build folder, of which the flow to GDS took about 95 minutes, the three ECO rounds and the threshold voltage session about 2 hours 55 minutes, and the sign-off run beside the own checks about an hour. `signoff/pending` is empty. Setup and hold pass in both modes at SS, TT and FF, with the worst setup at +0.42 ps (func, SS) and the worst hold at +2.04 ps (func and shift, FF).
