@@ -1,5 +1,7 @@
 # Spare cells
 
+# ORFS sources this file inside a procedure, so the names that the procedures share are global.
+global block blocked branch_of rows_at row_height site_width
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
