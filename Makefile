@@ -10,7 +10,7 @@ include scripts/power.mk
 include scripts/final_counts.mk
 include scripts/handoff.mk
 
-.PHONY: ci lock bench mutants model synth place picture signoff own-checks
+.PHONY: ci lock bench mutants model synth place picture picture-final signoff own-checks
 
 # test command of the README
 ci: lock bench flow-place early floorplan-check floorplan-check-cases
@@ -59,3 +59,14 @@ place: flow-place
 # reduce the placed picture for the README (ImageMagick), outside CI
 picture: $(FLOW_RESULTS)/place.checked
 	convert $(FLOW_RESULTS)/placed.png -resize 50% -colors 32 doc/images/placed.png
+
+# the final layout with each spare cluster outlined in white (ImageMagick), outside CI
+PICTURE_DATABASE ?= $(FINAL_DATABASE)
+PICTURE_BUILD = build/picture
+picture-final:
+	@mkdir -p $(PICTURE_BUILD)
+	PICTURE_DATABASE=$(PICTURE_DATABASE) PICTURE_IMAGE=$(PICTURE_BUILD)/final.png PICTURE_BOXES=$(PICTURE_BUILD)/boxes.txt \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 2 -exit flow/picture.tcl
+	test -s $(PICTURE_BUILD)/boxes.txt
+	convert $(PICTURE_BUILD)/final.png -fill none -stroke white -strokewidth 3 -draw "$$(cat $(PICTURE_BUILD)/boxes.txt)" \
+		-resize 55% -colors 64 doc/images/final.png
