@@ -53,20 +53,39 @@ proc clean_name {name} {
 }
 
 # Sort the instances
+# Spare cells (spare_*) are counted apart and left out of the utilization and the chains, because
+# they are added after sizing and never join a chain. Their halo check is the same as any cell's.
 set macros {}
 set cells {}
+set spares {}
+set spare_flops 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
         lappend macros $inst
-    } else {
-        lappend cells $inst
+        continue
+    }
+    lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+        set spare($inst) 1
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isSequential]} {
+            incr spare_flops
+        }
     }
 }
+puts [format "check_floorplan: spares: %d instances, %d of them flops, %.1f um2, left out of utilization and chains" \
+    [llength $spares] $spare_flops $spare_area]
 
 # Check utilization of cells, taps and macros
 set tolerance 3.0
 set used 0.0
 foreach inst [$block getInsts] {
+    if {[info exists spare($inst)]} {
+        continue
+    }
     set master [$inst getMaster]
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -336,7 +355,9 @@ proc next_link {net} {
 # Sort the flops and walk each chain from its scan_in
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[info exists spare($inst)]} {
+        continue
+    } elseif {[string match SDFH* $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^(DFF|SDF|DHL)} $master]} {
         lappend plain_flops $inst
@@ -370,6 +391,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[string match DLL* [[$inst getMaster] getName]]} {
             lappend sequence lockup
             set net [[$inst findITerm Q] getNet]
+        } elseif {[info exists spare($inst)]} {
+            lappend chain_problems "chain $chain holds the spare [$inst getName]"
+            set net [[$inst findITerm QN] getNet]
         } else {
             incr length
             incr visited
