@@ -8,6 +8,7 @@ include scripts/scan.mk
 include scripts/mbist.mk
 include scripts/power.mk
 include scripts/final_counts.mk
+include scripts/spares.mk
 include scripts/handoff.mk
 
 .PHONY: ci lock bench mutants model synth place picture signoff own-checks
@@ -47,6 +48,7 @@ own-checks:
 	$(MAKE) idle-power idle-power-case shift-ir shift-ir-case func-ir func-ir-case POWER_DATABASE=$(FINAL_DATABASE) \
 		POWER_SPEF=$(dir $(FINAL_DATABASE))6_final.spef
 	$(MAKE) final-counts final-counts-case FINAL_COUNTS_DATABASE=$(FINAL_DATABASE)
+	$(MAKE) spares spares-case SPARES_DATABASE=$(FINAL_DATABASE) SPARES_REFERENCE=$(FLOW_PLACED)
 
 # model-check the update protocol, outside CI
 model:
