@@ -4,6 +4,7 @@ SIGNOFF_CONFIG = signoff/cunner_ilm.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/cases.mk
 include scripts/scan.mk
 include scripts/mbist.mk
 include scripts/power.mk

@@ -24,28 +24,5 @@ final-counts:
 
 # Each case spoils a copy of the database. The check must then exit 1 with every item the case names failed.
 final-counts-case:
-	@test -n "$(FINAL_COUNTS_CASES)" || { echo "final_counts: no cases in tests/cases/final_counts"; exit 1; }
-	@test -r $(FINAL_COUNTS_DATABASE) || { echo "final_counts: $(FINAL_COUNTS_DATABASE) is missing"; exit 2; }
-	@for case in $(FINAL_COUNTS_CASES); do \
-		name=$$(basename $$case .tcl); \
-		expect=$$(sed -n 's/^# expect: //p' $$case); \
-		test -n "$$expect" || { echo "final_counts: case $$name names no item"; exit 1; }; \
-		echo "final_counts: case $$name, expecting a failed $$expect"; \
-		folder=$(FINAL_COUNTS_BUILD)/case_$$name; \
-		rm -rf $$folder; \
-		mkdir -p $$folder; \
-		CASE_SOURCE=$(FINAL_COUNTS_DATABASE) CASE_DATABASE=$$folder/final.odb \
-			openroad -no_splash -threads $(FINAL_COUNTS_THREADS) -exit $$case > $$folder/case.log 2>&1; \
-		grep '^case:' $$folder/case.log; \
-		test -s $$folder/final.odb || { echo "final_counts: case $$name wrote no database"; exit 1; }; \
-		status=0; \
-		FINAL_DATABASE=$$folder/final.odb $(FINAL_COUNTS_RUN) $(FINAL_COUNTS_SOURCE)/final_counts.tcl \
-			> $$folder/check.log 2>&1 || status=$$?; \
-		grep '^final_counts: \(FAIL\|could not run\)' $$folder/check.log; \
-		test $$status -eq 1 || { echo "final_counts: case $$name ended with status $$status, not a failed item"; exit 1; }; \
-		for item in $$expect; do \
-			grep -q "^final_counts: FAIL $$item " $$folder/check.log || \
-				{ echo "final_counts: case $$name failed, but not on $$item"; exit 1; }; \
-		done; \
-	done
-	@echo "final_counts: every case failed as expected"
+	$(call database_cases,final_counts,$(FINAL_COUNTS_CASES),$(FINAL_COUNTS_DATABASE),$(FINAL_COUNTS_BUILD),\
+		FINAL_DATABASE,$(FINAL_COUNTS_RUN) $(FINAL_COUNTS_SOURCE)/final_counts.tcl,$(FINAL_COUNTS_THREADS))

@@ -90,8 +90,10 @@ set dbu [$block getDbUnitsPerMicron]
 puts "final_counts: final $::env(FINAL_DATABASE)"
 
 # Sort the instances by kind and threshold
-array set count {logic 0 tap 0 fill 0 decap 0 macro 0 L 0 R 0 SL 0 SRAM 0 all_SL 0}
-array set area {logic 0.0 tap 0.0 fill 0.0 decap 0.0 macro 0.0 scan 0.0}
+# Spare cells (spare_*) are counted apart and left out of every figure below, because they are added
+# after sizing and hold no logic of the design until an ECO uses them.
+array set count {logic 0 tap 0 fill 0 decap 0 macro 0 L 0 R 0 SL 0 SRAM 0 all_SL 0 spare 0 spare_flop 0}
+array set area {logic 0.0 tap 0.0 fill 0.0 decap 0.0 macro 0.0 scan 0.0 spare 0.0}
 set unknown {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -100,6 +102,14 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         incr count(macro)
         set area(macro) [expr {$area(macro) + $size}]
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr count(spare)
+        if {[$master isSequential]} {
+            incr count(spare_flop)
+        }
+        set area(spare) [expr {$area(spare) + $size}]
         continue
     }
     if {![regexp {_ASAP7_75t_(L|R|SL|SRAM)$} $name -> vt]} {
@@ -138,6 +148,8 @@ puts [format "final_counts: %d standard cells, of which %d physical-only (%d tap
     $standard $physical $count(tap) $count(fill) $count(decap) $count(macro)]
 puts [format "final_counts: thresholds without physical-only cells: %d LVT, %d RVT, %d SLVT, %d SRAM" \
     $count(L) $count(R) $count(SL) $count(SRAM)]
+puts [format "final_counts: spares: %d instances, %d of them flops, %.1f um2, left out of the counts, SLVT share and utilization" \
+    $count(spare) $count(spare_flop) $area(spare)]
 
 # Check the SLVT share
 # The checked share counts only cells with logic. Fill and decap come in every threshold and would

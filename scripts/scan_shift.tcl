@@ -23,6 +23,35 @@ if {[info exists ::env(SCAN_CASE)] && $::env(SCAN_CASE) ne ""} {
     source $::env(SCAN_CASE)
 }
 
+# Leave the spare cells out of the netlist
+# Spares (spare_*) join no chain and have every input tied, so they are removed from the copy in memory
+# and their tie nets with them. The gates and tie nets are dont_touch, which must be cleared first.
+set tie_nets {}
+foreach net [$block getNets] {
+    if {[string match spare_*_tie [$net getName]]} {
+        $net setDoNotTouch 0
+        lappend tie_nets $net
+    }
+}
+set spare_count 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+        if {[[$inst getMaster] isSequential]} {
+            incr spare_flops
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
+foreach net $tie_nets {
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan_shift: spares: $spare_count instances, $spare_flops of them flops, left out of the netlist"
+
 # List the masters, so that each gets a model
 set masters [dict create]
 foreach inst [$block getInsts] {

@@ -1,28 +1,13 @@
 # Spare flop in a chain
 # expect: chains
 
+source [file join [file dirname [info script]] .. chain_list.tcl]
 read_db $::env(RESULTS_DIR)/$::env(CHECK_DATABASE)
 set block [ord::get_db_block]
-
-# Find a flop in the middle of chain 9 and the first spare flop
-set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt]
-set name ""
-while {[gets $chain_list line] >= 0} {
-    lassign $line chain position instance kind
-    if {$chain eq "9" && $kind eq "flop" && $position == 200} {
-        set name $instance
-    }
-}
-close $chain_list
-set flop NULL
-foreach inst [$block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] eq $name} {
-        set flop $inst
-    }
-}
+set flop [chain_flops $::env(RESULTS_DIR)/scan_chains.txt 9 200 1]
 set spare [$block findInst spare_0_flop0]
-if {$flop eq "NULL" || $spare eq "NULL"} {
-    puts "case: FAIL no flop at position 200 of chain 9 or no spare_0_flop0"
+if {$spare eq "NULL"} {
+    puts "case: FAIL no spare_0_flop0"
     exit 1
 }
 
@@ -38,5 +23,5 @@ $spare_si connect $upstream
 $flop_si disconnect
 $flop_si connect $stitch
 [$spare findITerm QN] connect $stitch
-puts "case: spare_0_flop0 stitched into chain 9 ahead of $name"
+puts "case: spare_0_flop0 stitched into chain 9 ahead of [$flop getName]"
 write_db $::env(CASE_DATABASE)
