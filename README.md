@@ -62,7 +62,8 @@ Known weaknesses and open items:
 | `make flow-final` | the flow through the clock trees, shift-mode hold repair, routing and GDS | about 90 minutes at 8 threads |
 | `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
 | `make signoff` | `make flow-eco`, then the full `signoff run` of the repaired database with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`) | see Status |
-| `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization on the final database, each with its failing case | 30 minutes |
+| `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
+| `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the six spoiled copies of `tests/cases/spares` | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, Liberty for each mode and corner, and the scan chain order as a DEF and a table, into `build/handoff` | 6 minutes at 2 threads |
 | `make handoff-check` | reads every hand-off view back and compares the Liberty port timing with the block's | 6 minutes at 2 threads |
