@@ -809,5 +809,8 @@ The locked limits are kept in ``signoff/cunner_ilm.limits.toml`` and the configu
    * - Utilization and outline
      - 54% and the outline derived above
      - ``make signoff``
+   * - Spare cells (``scripts/spare_check.tcl``)
+     - Every spare of the placed design still in place with its master, inputs on its own tie net, outputs open, out of the chains and clocked behind a branch gate. It prints the counts and the farthest register
+     - ``make signoff``
 
 Each of these checks must be seen to fail once on a bad input. A check that cannot run counts as failed.
