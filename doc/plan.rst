@@ -693,7 +693,7 @@ The clusters sit on an 18 um grid over every area that holds registers, the band
 
 The spares are placed by ``flow/spare_insert.tcl`` in the flow's hook ahead of detailed placement. Scan insertion has by then stitched and checked the chains, and repair has sized the design, so the grid follows where the logic went and neither step sees a spare. Each strip is put on the free row span nearest its point, clear of taps and macro keep-outs, and placed FIRM, so that detailed placement legalizes the logic around it. The gates, the tie cells and their tie nets are dont_touch, so that repair neither sizes, buffers nor removes them. The flops are left free, because a dont_touch flop stops the tree builder (ODB-0370).
 
-One ``TIELOx1`` drives every input of its cluster, the flops' ``D``, ``SI`` and ``SE`` included, and every output is left open. A fix cuts a pin from the tie net and connects it to its new net, in metal only.
+One ``TIELOx1`` drives every input of its cluster, the flops' ``D``, ``SI`` and ``SE`` included, through the net ``spare_<cluster>_low``, and every output is left open. A fix cuts a pin from the tie net and connects it to its new net, in metal only. The tie net must not carry its tie cell's name: a net and an instance of one name share an entry of the SPEF name map, so the parasitics reader takes the net's nodes for the cell's pins, and Yosys refuses the netlist.
 
 A spare flop's clock pin hangs on the branch gate of the nearest gated register, which is the branch of the unit whose area the cluster sits in, in that unit's shift group. That branch is closed when the slice is idle, so the spare flops draw no idle clock power, and it is timed, so the constraint check of ``make place`` needs no exception for them. The register front end's gate, on ``clk_reg``, is never chosen.
 

@@ -218,7 +218,7 @@ while {1} {
         lappend blocked($row_y) [list $cursor [expr {$cursor + $strip_width}]]
 
         # Tie every input low, and clock the flops from the nearest unit's branch
-        set tie_net [odb::dbNet_create $block "spare_${cluster}_tie"]
+        set tie_net [odb::dbNet_create $block "spare_${cluster}_low"]
         set clock [nearest_branch $x $y]
         if {$clock eq "NULL"} {
             utl::error FLW 82 "spare_insert: no branch gate for cluster $cluster"
@@ -259,7 +259,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    if {[string match spare_*_tie [$net getName]]} {
+    if {[string match spare_*_low [$net getName]]} {
         $net setDoNotTouch 1
     }
 }

@@ -28,7 +28,7 @@ if {[info exists ::env(SCAN_CASE)] && $::env(SCAN_CASE) ne ""} {
 # and their tie nets with them. The gates and tie nets are dont_touch, which must be cleared first.
 set tie_nets {}
 foreach net [$block getNets] {
-    if {[string match spare_*_tie [$net getName]]} {
+    if {[string match spare_*_low [$net getName]]} {
         $net setDoNotTouch 0
         lappend tie_nets $net
     }

@@ -173,7 +173,7 @@ if {[llength $centres] > 0} {
 # Check that every input is on its own cluster's tie net, and every clock pin on a net
 set floating {}
 foreach inst $spares {
-    set tie spare_$cluster_of($inst)_tie
+    set tie spare_$cluster_of($inst)_low
     foreach iterm [signal_pins $inst INPUT] {
         set net [$iterm getNet]
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -192,7 +192,7 @@ result inputs [expr {[llength $floating] == 0}] \
 set driving {}
 set tie_nets {}
 foreach inst $spares {
-    set tie spare_$cluster_of($inst)_tie
+    set tie spare_$cluster_of($inst)_low
     foreach iterm [signal_pins $inst OUTPUT] {
         set net [$iterm getNet]
         if {$role_of($inst) eq "tie" && [net_name $net] eq $tie} {
@@ -203,7 +203,7 @@ foreach inst $spares {
     }
 }
 foreach net $tie_nets {
-    regexp {^spare_(\d+)_tie$} [net_name $net] -> cluster
+    regexp {^spare_(\d+)_low$} [net_name $net] -> cluster
     foreach iterm [$net getITerms] {
         if {![string match spare_${cluster}_* [clean_name [[$iterm getInst] getName]]]} {
             lappend driving "[net_name $net] reaches [pin_name $iterm]"

@@ -11,7 +11,7 @@ if {$inst eq "NULL"} {
     exit 1
 }
 $inst setDoNotTouch 0
-[$block findNet spare_2_tie] setDoNotTouch 0
+[$block findNet spare_2_low] setDoNotTouch 0
 odb::dbInst_destroy $inst
 puts "case: spare_2_xor deleted"
 write_db $::env(CASE_DATABASE)
