@@ -11,6 +11,7 @@ HANDOFF_CHAINS ?= $(HANDOFF_RESULTS)/scan_chains.txt
 HANDOFF_THREADS ?= 3
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_EARLY_CORNERS = slow fast
 HANDOFF_WORK = $(HANDOFF_BUILD)/work
 
 # Platform variables are taken from ORFS with the design configuration, only when a recipe runs.
@@ -24,7 +25,8 @@ HANDOFF_LIBS_fast = $(call handoff_variable,BC_NLDM_LIB_FILES) $(HANDOFF_MACRO_L
 
 HANDOFF_VIEWS = cunner_ilm.gds cunner_ilm.lef cunner_ilm.v cunner_ilm_pg.v cunner_ilm.spef \
 	cunner_ilm_scan_chains.txt cunner_ilm_scan.def $(foreach mode,$(HANDOFF_MODES),cunner_ilm_$(mode).sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),cunner_ilm_$(mode)_$(corner).lib))
+	$(foreach corner,$(HANDOFF_CORNERS),cunner_ilm_$(mode)_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_EARLY_CORNERS),cunner_ilm_$(mode)_$(corner)_early.lib))
 
 # Each session reads one corner, because a timing model written with several corners loaded
 # takes the slow delays into the fast view.
@@ -33,6 +35,13 @@ HANDOFF_SESSION = HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_OUT=$(HANDOFF_BUI
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES='$(call handoff_variable,RCX_RULES)' \
 	LAYER_RC=$(HANDOFF_PROJECT)/flow/layer_rc.tcl \
 	openroad -no_splash -threads $(HANDOFF_THREADS) -exit
+
+# One timing view session (view, mode, corner, log name), with only that corner's libraries loaded
+handoff_timing = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF_WORK)/$(2)_model.sdc \
+	HANDOFF_LIBS='$(HANDOFF_LIBS_$(3))' $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/$(4).log \
+	$(HANDOFF_SOURCE)/handoff.tcl > $(HANDOFF_WORK)/session.out 2>&1 || \
+	{ tail -3 $(HANDOFF_WORK)/session.out; echo "handoff: $(1) $(2) at $(3) failed, see $(HANDOFF_WORK)/$(4).log"; exit 1; }; \
+	grep '^handoff:' $(HANDOFF_WORK)/$(4).log;
 
 .PHONY: handoff
 
@@ -77,12 +86,10 @@ handoff:
 		sed '/^[[:space:]]*set_driving_cell/d' $$source > $(HANDOFF_WORK)/$${mode}_model.sdc; \
 		echo "handoff: $$(grep -c set_driving_cell $$source) set_driving_cell lines left out of $$mode"; \
 	done
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-		HANDOFF_VIEW=model HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_WORK)/$(mode)_model.sdc \
-			HANDOFF_LIBS='$(HANDOFF_LIBS_$(corner))' $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/$(mode)_$(corner).log \
-			$(HANDOFF_SOURCE)/handoff.tcl > $(HANDOFF_WORK)/session.out 2>&1 || \
-			{ tail -3 $(HANDOFF_WORK)/session.out; echo "handoff: $(mode) model at $(corner) failed, see $(HANDOFF_WORK)/$(mode)_$(corner).log"; exit 1; }; \
-		grep '^handoff:' $(HANDOFF_WORK)/$(mode)_$(corner).log;))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,model,$(mode),$(corner),$(mode)_$(corner))))
+
+	@echo "handoff: early views of each mode at the slow and fast corners"
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_EARLY_CORNERS),$(call handoff_timing,early,$(mode),$(corner),$(mode)_$(corner)_early)))
 
 	@echo "handoff: views written"
 	@missing=0; \
