@@ -431,6 +431,32 @@ switch -- $view {
             lappend chains $elements
         }
 
+        # Leave the spare flops out and find any other flop in no chain
+        # Spare cells (spare_*) are tied off and join no chain by design.
+        set chained [dict create]
+        foreach elements $chains {
+            foreach element $elements {
+                dict set chained [lindex $element 0] 1
+            }
+        }
+        set spares 0
+        set unchained {}
+        foreach inst [$block getInsts] {
+            set name [clean_name [$inst getName]]
+            if {![regexp {^(SDF|DLL)} [[$inst getMaster] getName]] || [dict exists $chained $name]} {
+                continue
+            }
+            if {[string match spare_* $name]} {
+                incr spares
+            } else {
+                lappend unchained $name
+            }
+        }
+        puts "handoff: $spares spare flops (spare_*) left out of the chains"
+        if {[llength $unchained] > 0} {
+            give_up "[llength $unchained] scan flops are in no chain, such as [lindex $unchained 0]"
+        }
+
         # Compare with the order written at scan insertion
         if {[info exists ::env(HANDOFF_CHAINS)] && [file readable $::env(HANDOFF_CHAINS)]} {
             set inserted [dict create]

@@ -296,13 +296,21 @@ switch -- $session {
             }
         }
 
-        # Index the scan elements of the netlist
+        # Index the scan elements of the netlist, leaving out the spare flops
+        set spares 0
         foreach inst [$block getInsts] {
-            set instance([clean_name [$inst getName]]) $inst
-            if {[regexp {^(SDF|DLL)} [[$inst getMaster] getName]]} {
-                set unlisted([clean_name [$inst getName]]) 1
+            set name [clean_name [$inst getName]]
+            set instance($name) $inst
+            if {![regexp {^(SDF|DLL)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[string match spare_* $name]} {
+                incr spares
+            } else {
+                set unlisted($name) 1
             }
         }
+        puts "handoff_check: note $spares spare flops (spare_*) left out of the scan check"
         if {[dict size $summary] != 16 || [dict size $chains] != 16 || [dict size $def_chains] != 16} {
             lappend failures "[dict size $summary] chain summaries, [dict size $chains] chains and [dict size $def_chains] DEF chains, not 16"
         }
