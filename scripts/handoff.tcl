@@ -38,18 +38,6 @@ proc clean_name {name} {
     return [string map {\\ {}} $name]
 }
 
-# Look a load up in a one-dimensional table as a timing tool does, straight between and beyond the points
-proc table_value {index values load} {
-    if {[llength $index] < 2} {
-        return [lindex $values 0]
-    }
-    set last [expr {[llength $index] - 2}]
-    for {set point 0} {$point < $last && $load > [lindex $index [expr {$point + 1}]]} {incr point} {}
-    lassign [lrange $index $point [expr {$point + 1}]] low high
-    lassign [lrange $values $point [expr {$point + 1}]] at_low at_high
-    return [expr {$at_low + ($at_high - $at_low) * ($load - $low) / ($high - $low)}]
-}
-
 # Follow a scan net through buffers and inverters to the one scan input or scan_out port that it feeds
 proc scan_successor {start from} {
     set found {}
@@ -234,16 +222,15 @@ switch -- $view {
         # write_timing_model builds every clock-to-out arc from the late path alone, so a chip-level hold
         # check against its view takes the latest arrival as the earliest. The early view is therefore
         # written here: a copy of the late view of the same mode and corner in which every clock-to-out
-        # table gives the block's earliest arrival and every hold arc the block's hold requirement, rising
-        # and falling apart. Both are timed on the extracted block with propagated clocks, no derate and
-        # 5 fF on each output, as the read-back compares them. Setup and clock tree path arcs are kept.
+        # table holds the block's earliest arrival and slew at each load of the table, and every hold arc
+        # the block's hold requirement, rising and falling apart. Both are timed on the extracted block
+        # with propagated clocks and no derate, as the late view is. Setup and clock tree path arcs are kept.
         set mode $::env(HANDOFF_MODE)
         set late ${design}_${mode}_$::env(HANDOFF_CORNER)
         set name ${late}_early
         if {!$routed} {
             give_up "the database is not routed, and the early view is timed on extracted wire only"
         }
-        read_spef $::env(HANDOFF_SPEF)
 
         # Take the clocks and case analysis of the mode
         set clock_lines 0
@@ -282,6 +269,8 @@ switch -- $view {
                 lappend [expr {$type eq "hold_rising" ? "holds" : "outputs"}] [list $pin $related]
             } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance] && ![info exists pin_load($pin)]} {
                 set pin_load($pin) $capacitance
+            } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index] && ![info exists loads($pin)]} {
+                set loads($pin) [lmap load [split $index ,] {string trim $load}]
             }
         }
         if {[llength $holds] == 0 || [llength $outputs] == 0} {
@@ -296,20 +285,36 @@ switch -- $view {
         foreach arc $outputs {
             lassign $arc pin related
             set_output_delay 0 -add_delay -clock $related [get_ports $pin]
-            set_load 5 [get_ports $pin]
         }
 
-        # Measure the earliest clock-to-out
-        foreach arc $outputs {
-            lassign $arc pin related
-            set edge_time [lindex [[get_clocks $related] waveform] 0]
-            foreach edge {rise fall} {
-                set ends [find_timing_paths -path_delay min -from [get_clocks $related] -${edge}_to [get_ports $pin]]
-                if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
-                    give_up "no early path to $pin ($edge) from $related"
+        # Measure the earliest clock-to-out and its slew at each load of the late table
+        # A timing tool adds an output pin's own capacitance to the load that indexes the table, so that
+        # capacitance is taken off the load set on the port. Loads below it cannot occur and repeat the
+        # figure at no outside load. OpenSTA keeps the reduced parasitics of a port's net when its load
+        # changes, so the SPEF is read again after each change of load.
+        set columns [llength $loads([lindex $outputs 0 0])]
+        for {set column 0} {$column < $columns} {incr column} {
+            foreach arc $outputs {
+                set pin [lindex $arc 0]
+                if {[llength $loads($pin)] != $columns} {
+                    give_up "$late.lib tables $pin at [llength $loads($pin)] loads, not $columns"
                 }
-                set figures([list $pin $related rising_edge cell_$edge]) \
-                    [sta::time_sta_ui [expr {[[lindex $ends 0] data_arrival_time] - $edge_time}]]
+                set_load [expr {max(0.0, [lindex $loads($pin) $column] - $pin_load($pin))}] [get_ports $pin]
+            }
+            read_spef $::env(HANDOFF_SPEF)
+            foreach arc $outputs {
+                lassign $arc pin related
+                set edge_time [lindex [[get_clocks $related] waveform] 0]
+                foreach edge {rise fall} {
+                    set ends [find_timing_paths -path_delay min -from [get_clocks $related] -${edge}_to [get_ports $pin]]
+                    if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+                        give_up "no early path to $pin ($edge) from $related"
+                    }
+                    set arrival [expr {[[lindex $ends 0] data_arrival_time] - $edge_time}]
+                    lappend figures([list $pin $related rising_edge cell_$edge]) [format %.5f [sta::time_sta_ui $arrival]]
+                    lappend figures([list $pin $related rising_edge ${edge}_transition]) \
+                        [format %.5f [get_property [get_ports $pin] slew_min_$edge]]
+                }
             }
         }
 
@@ -324,20 +329,15 @@ switch -- $view {
                 set end [lindex $ends 0]
                 set data [expr {[$end data_arrival_time] - [[lindex [get_property $end points] 0] arrival]}]
                 set figures([list $pin $related hold_rising ${edge}_constraint]) \
-                    [sta::time_sta_ui [expr {[$end target_clk_delay] - $data + [$end margin]}]]
+                    [format %.5f [sta::time_sta_ui [expr {[$end target_clk_delay] - $data + [$end margin]}]]]
             }
         }
 
         # Write the late view again with the early figures
-        # The early clock-to-out table is the late one moved by a constant, so that it gives the early
-        # figure at 5 fF and keeps the load slope of the output stage, which both paths share. OpenSTA keeps
-        # the reduced parasitics of a port's net when its load changes, so the block is not timed again at
-        # each load of the table. A timing tool adds the pin's own capacitance to the load that indexes it.
         set pin ""
         set related ""
         set type ""
         set table ""
-        set index {}
         set replaced 0
         set written {}
         foreach line $lines {
@@ -351,25 +351,13 @@ switch -- $view {
             } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
             } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
             } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\) \{} $line -> table]} {
-                set index {}
-            } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> loads]} {
-                set index [split $loads ,]
-            } elseif {[regexp {^(\s*)values\("([^"]+)"\);} $line -> indent values] &&
-                    [info exists figures([list $pin $related $type $table])]} {
-                set figure $figures([list $pin $related $type $table])
-                set values [split $values ,]
-                if {$type eq "rising_edge"} {
-                    set shift [expr {$figure - [table_value $index $values [expr {$pin_load($pin) + 5}]]}]
-                    set values [lmap value $values {format %.5f [expr {$value + $shift}]}]
-                } else {
-                    set values [list [format %.5f $figure]]
-                }
-                set line "${indent}values(\"[join $values ,]\");"
+            } elseif {[regexp {^(\s*)values\(} $line -> indent] && [info exists figures([list $pin $related $type $table])]} {
+                set line "${indent}values(\"[join $figures([list $pin $related $type $table]) ,]\");"
                 incr replaced
             }
             lappend written $line
         }
-        set expected [expr {2 * ([llength $holds] + [llength $outputs])}]
+        set expected [expr {2 * [llength $holds] + 4 * [llength $outputs]}]
         if {$replaced != $expected} {
             give_up "$replaced tables of $name.lib replaced, not $expected"
         }
