@@ -9,8 +9,9 @@ from pathlib import Path
 DESIGN = "cunner_ilm"
 MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
+EARLY_CORNERS = ("slow", "fast")
 
-# Ports that must carry a setup and hold arc, or a clock-to-out arc, to the clock named
+# Ports that each mode times, which must carry a setup and hold arc, or a clock-to-out arc, to the clock named
 EXPECTED_ARCS = {
     "func": [
         ("input", r"lookup_valid\[\d+\]|lookup_offset\[\d+\]|update_valid|update_data\[\d+\]", "clk_core"),
@@ -66,15 +67,23 @@ def check_gds(path, width, height, macros):
     return failures, detail
 
 
+# Line forms of a written Liberty view: a group, a simple attribute, a complex attribute and a group's end
+LIBERTY_LINE = re.compile(r'\w+\s*\([^()]*\)\s*\{|\w+\s*:\s*("[^"]*"|[^";{}]+);?|\w+\s*\(("[^"]*"|[^"(){};]*)(,\s*[^(){};]+)*\);|\}|')
+
+
 def read_liberty_arcs(path):
-    """Return {pin: {'direction': d, 'arcs': [(related, type, first value)]}} from a written model."""
+    """Return {pin: {'direction': d, 'arcs': [(related, type, values)]}} and the lines that fit no form."""
     pins = {}
+    unparsed = []
     pin = None
     arc = None
     depth = 0
     pin_depth = None
     for line in Path(path).read_text().splitlines():
         text = line.strip()
+        if not LIBERTY_LINE.fullmatch(text):
+            unparsed.append(text)
+            continue
         match = re.match(r'(pg_)?pin\("([^"]+)"\)\s*\{', text)
         if match and not match.group(1):
             pin = match.group(2)
@@ -83,113 +92,196 @@ def read_liberty_arcs(path):
         elif pin and text.startswith("direction") and arc is None:
             pins[pin]["direction"] = text.split(":")[1].strip(" ;")
         elif pin and text.startswith("timing()"):
-            arc = {"related": None, "type": None, "value": None}
+            arc = {"related": None, "type": None, "values": None}
         elif arc is not None and text.startswith("related_pin"):
             arc["related"] = text.split(":")[1].strip(' ;"')
         elif arc is not None and text.startswith("timing_type"):
             arc["type"] = text.split(":")[1].strip(" ;")
-        elif arc is not None and text.startswith("values(") and arc["value"] is None:
-            arc["value"] = float(text.split('"')[1].split(",")[0])
+        elif arc is not None and text.startswith("values(") and arc["values"] is None:
+            try:
+                arc["values"] = [float(value) for value in text.split('"')[1].split(",")]
+            except (IndexError, ValueError):
+                unparsed.append(text)
         depth += text.count("{") - text.count("}")
         if arc is not None and depth <= pin_depth + 1:
-            pins[pin]["arcs"].append((arc["related"], arc["type"], arc["value"]))
+            pins[pin]["arcs"].append((arc["related"], arc["type"], arc["values"]))
             arc = None
         if pin and depth <= pin_depth:
             pin = None
-    return pins
+    return pins, unparsed
+
+
+def view_names(mode):
+    """The Liberty views of a mode: (name, corner, early)"""
+    names = [(f"{mode}_{corner}", corner, False) for corner in CORNERS]
+    return names + [(f"{mode}_{corner}_early", corner, True) for corner in EARLY_CORNERS]
+
+
+def expected_ports(mode, directions, static):
+    """The ports that the mode times, with their direction and clock, apart from unloaded or tied ports"""
+    ports = []
+    for direction, pattern, clock in EXPECTED_ARCS[mode]:
+        for port in sorted(directions):
+            if re.fullmatch(pattern, port) and port not in static:
+                bit = re.search(r"\[(\d+)\]", port)
+                ports.append((direction, port, clock.format(group=int(bit.group(1)) // 4 if bit else 0)))
+    return ports
+
+
+def write_compared(views, work):
+    """List the compared ports of each mode and corner: the timed ports, and every other output with a clock-to-out arc"""
+    directions = dict(line.split() for line in (work / "ports.txt").read_text().splitlines())
+    static = set((work / "static_ports.txt").read_text().split())
+    for mode in MODES:
+        timed = expected_ports(mode, directions, static)
+        for corner in CORNERS:
+            entries = list(timed)
+            path = views / f"{DESIGN}_{mode}_{corner}.lib"
+            pins = read_liberty_arcs(path)[0] if path.is_file() else {}
+            names = {port for _, port, _ in timed}
+            for pin in sorted(pins):
+                for related, kind, _ in pins[pin]["arcs"]:
+                    if kind == "rising_edge" and pin not in names and pin not in static:
+                        entries.append(("output", pin, related))
+            (work / f"compared_{mode}_{corner}.txt").write_text(
+                "".join(f"{direction} {port} {clock}\n" for direction, port, clock in entries))
+            say(f"note {mode} {corner} compares {len(timed)} timed ports and {len(entries) - len(timed)} bounded outputs")
 
 
 def check_liberty(views, work):
-    # A port that no register reads, or that a tie cell drives, has no arc to carry
+    directions = dict(line.split() for line in (work / "ports.txt").read_text().splitlines())
     static = set((work / "static_ports.txt").read_text().split())
     failures = {}
     models = {}
     for mode in MODES:
-        for corner in CORNERS:
-            name = f"{mode}_{corner}"
+        for name, corner, early in view_names(mode):
             path = views / f"{DESIGN}_{name}.lib"
             if not path.is_file():
                 failures[name] = ["missing"]
                 continue
-            pins = read_liberty_arcs(path)
+            pins, unparsed = read_liberty_arcs(path)
             models[name] = pins
-            faults = []
-            for direction, pattern, clock in EXPECTED_ARCS[mode]:
-                matched = [pin for pin in pins if re.fullmatch(pattern, pin) and pin not in static]
-                if not matched:
-                    faults.append(f"no port matches {pattern}")
-                for pin in matched:
-                    bit = re.search(r"\[(\d+)\]", pin)
-                    related = clock.format(group=int(bit.group(1)) // 4 if bit else 0)
-                    types = {kind for source, kind, _ in pins[pin]["arcs"] if source == related}
-                    wanted = {"setup_rising", "hold_rising"} if direction == "input" else {"rising_edge"}
-                    if not wanted <= types:
-                        faults.append(f"{pin} lacks {' and '.join(sorted(wanted - types))} to {related}")
+            faults = [f"unparsed line '{line}'" for line in unparsed]
+            for direction, port, related in expected_ports(mode, directions, static):
+                if port not in pins:
+                    faults.append(f"no pin {port}")
+                    continue
+                types = {kind for source, kind, _ in pins[port]["arcs"] if source == related}
+                wanted = {"setup_rising", "hold_rising"} if direction == "input" else {"rising_edge"}
+                if not wanted <= types:
+                    faults.append(f"{port} lacks {' and '.join(sorted(wanted - types))} to {related}")
             failures[name] = faults
 
-        # The faster corner must give the shorter clock-to-out on every output
-        for slower, faster in (("slow", "typical"), ("typical", "fast")):
-            if f"{mode}_{slower}" not in models or f"{mode}_{faster}" not in models:
+        # An early view must hold the arcs of its late view, so that a tool can pair them
+        for corner in EARLY_CORNERS:
+            late, early = models.get(f"{mode}_{corner}"), models.get(f"{mode}_{corner}_early")
+            if late is None or early is None:
                 continue
-            for pin, entry in models[f"{mode}_{faster}"].items():
-                for related, kind, value in entry["arcs"]:
-                    if kind != "rising_edge":
-                        continue
-                    other = [v for r, k, v in models[f"{mode}_{slower}"].get(pin, {"arcs": []})["arcs"]
-                             if r == related and k == kind]
-                    if other and value >= other[0]:
-                        failures[f"{mode}_{faster}"].append(
-                            f"{pin} clock-to-out {value:.1f} ps is not below {other[0]:.1f} ps at {slower}")
+            for pin, entry in late.items():
+                arcs = {(related, kind) for related, kind, _ in entry["arcs"]}
+                if pin not in early or {(related, kind) for related, kind, _ in early[pin]["arcs"]} != arcs:
+                    failures[f"{mode}_{corner}_early"].append(f"{pin} does not carry the arcs of the late view")
+
+        # The faster corner must give the shorter clock-to-out on every output
+        for suffix, pairs in (("", (("slow", "typical"), ("typical", "fast"))), ("_early", (("slow", "fast"),))):
+            for slower, faster in pairs:
+                slow_pins, fast_pins = models.get(f"{mode}_{slower}{suffix}"), models.get(f"{mode}_{faster}{suffix}")
+                if slow_pins is None or fast_pins is None:
+                    continue
+                for pin, entry in fast_pins.items():
+                    for related, kind, values in entry["arcs"]:
+                        if kind != "rising_edge" or not values:
+                            continue
+                        other = [v for r, k, v in slow_pins.get(pin, {"arcs": []})["arcs"]
+                                 if r == related and k == kind and v]
+                        if other and values[0] >= other[0][0]:
+                            failures[f"{mode}_{faster}{suffix}"].append(
+                                f"{pin} clock-to-out {values[0]:.1f} ps is not below {other[0][0]:.1f} ps at {slower}")
     return failures
 
 
-def read_figures(path, sources=("block", "liberty", "signoff")):
+FIGURES = {"input": ("setup_rise", "setup_fall", "hold_rise", "hold_fall"),
+           "output": ("late_rise", "late_fall", "early_rise", "early_fall")}
+
+
+def read_figures(path, mode, corner, source, strict=True):
+    """Return {(port, figure): ps or None} from a timing session's lines, and the lines that do not parse"""
     figures = {}
+    unparsed = []
     for line in Path(path).read_text().splitlines():
-        words = line.split()
-        if len(words) != 6 or not words[0] in MODES:
+        match = re.fullmatch(r"(\S+) (\S+) (\S+) (\S+) (\w+) (-?\d+\.\d+|none)", line)
+        if not match or match.group(5) not in FIGURES["input"] + FIGURES["output"]:
+            if strict:
+                unparsed.append(line)
             continue
-        mode, corner, source, port, side, value = words
-        if source in sources:
-            figures[(mode, corner, source, port, side)] = None if value == "none" else float(value)
-    return figures
+        if match.group(1, 2, 3) != (mode, corner, source):
+            if strict:
+                unparsed.append(line)
+            continue
+        value = match.group(6)
+        figures[(match.group(4), match.group(5))] = None if value == "none" else float(value)
+    return figures, unparsed
 
 
 def compare_ports(work, record):
-    directions = dict(line.split() for line in (work / "ports.txt").read_text().splitlines())
-    figures = {}
-    for path in sorted(work.glob("block_*.txt")) + sorted(work.glob("liberty_*.txt")):
-        figures.update(read_figures(path, ("block", "liberty")))
-    for path in sorted(work.glob("timing_*_handoff.txt")):
-        figures.update(read_figures(path, ("signoff",)))
-    failures = []
+    """Judge each Liberty view's figures against the block's: {view: (faults, detail)} and the record's rows"""
+    verdicts = {}
     rows = []
-    keys = sorted({key[:2] + key[3:] for key in figures if key[2] == "liberty"},
-                  key=lambda key: (MODES.index(key[0]), CORNERS.index(key[1]), key[2], key[3]))
-    for mode, corner, port, side in keys:
-        model = figures.get((mode, corner, "liberty", port, side))
-        block = figures.get((mode, corner, "block", port, side))
-        signoff = figures.get((mode, corner, "signoff", port, side))
-        output = directions.get(port) == "OUTPUT"
-        if output:
-            what = "clock-to-out late" if side == "max" else "clock-to-out early"
-        else:
-            what = "setup" if side == "max" else "hold"
-        if corner in ("slow", "fast") and block is None:
-            failures.append(f"{mode} {corner} {port} {what}: the block gives no figure")
-        gap = None if model is None or block is None else model - block
-        # write_timing_model keeps only the late clock-to-out, so the early one is listed but not held to the block
-        judged = corner in ("slow", "fast") and not (output and side == "min")
-        if judged and (gap is None or abs(gap) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(block))):
-            failures.append(f"{mode} {corner} {port} {what}: Liberty {model} ps against the block's {block} ps")
-        rows.append((mode, corner, port, what, model, block, gap, signoff, judged))
+    for mode in MODES:
+        for corner in CORNERS:
+            compared = [line.split() for line in (work / f"compared_{mode}_{corner}.txt").read_text().splitlines()]
+            sources = {}
+            faults = {}
+            for source in ("block", "liberty", "early"):
+                path = work / f"{source}_{mode}_{corner}.txt"
+                if source == "early" and corner not in EARLY_CORNERS:
+                    continue
+                if not path.is_file():
+                    sources[source] = {}
+                    faults[source] = [f"no {source} figures"]
+                    continue
+                sources[source], unparsed = read_figures(path, mode, corner, source)
+                faults[source] = [f"unparsed {source} line '{line}'" for line in unparsed]
+            handoff = work / f"timing_{mode}_handoff.txt"
+            signoff = read_figures(handoff, mode, corner, "signoff", strict=False)[0] if handoff.is_file() else {}
+
+            # The late view is judged alone, and the early view read for min beside it
+            views = [("liberty", f"{mode}_{corner}", ("setup", "hold", "late"))]
+            if corner in EARLY_CORNERS:
+                views.append(("early", f"{mode}_{corner}_early", ("hold", "early")))
+            for source, view, judged_kinds in views:
+                view_faults = faults[source] + faults["block"]
+                worst = (0.0, None)
+                count = 0
+                for direction, port, clock in compared:
+                    for figure in FIGURES[direction]:
+                        block = sources["block"].get((port, figure))
+                        model = sources[source].get((port, figure))
+                        judged = figure.split("_")[0] in judged_kinds
+                        gap = None if model is None or block is None else model - block
+                        if judged:
+                            count += 1
+                            if block is None:
+                                view_faults.append(f"{port} {figure}: the block gives no figure")
+                            elif model is None:
+                                view_faults.append(f"{port} {figure}: no arc in the view")
+                            elif abs(gap) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(block)):
+                                view_faults.append(f"{port} {figure}: {model:.1f} ps against the block's {block:.1f} ps")
+                            if gap is not None and abs(gap) >= abs(worst[0]):
+                                worst = (gap, f"{port} {figure}")
+                        rows.append((view, port, clock, figure, model, block, gap, signoff.get((port, figure)), judged))
+                if count == 0:
+                    view_faults.append("no figure compared")
+                detail = (f"{count} figures on {len(compared)} ports within {TOLERANCE_PS:.0f} ps or {TOLERANCE_SHARE:.0%} "
+                          f"of the block, worst {worst[0]:+.1f} ps ({worst[1]})")
+                verdicts[f"ports_{view}"] = (view_faults, detail)
     if record:
         with open(record, "w") as stream:
-            stream.write("mode corner port figure liberty_ps block_ps difference_ps signoff_ps judged\n")
-            for mode, corner, port, what, model, block, gap, signoff, judged in rows:
+            stream.write("view port clock figure view_ps block_ps difference_ps signoff_ps judged\n")
+            for view, port, clock, figure, model, block, gap, signoff, judged in rows:
                 values = ["-" if value is None else f"{value:.1f}" for value in (model, block, gap, signoff)]
-                stream.write(f"{mode} {corner} {port} {what.replace(' ', '_')} {' '.join(values)} {'yes' if judged else 'no'}\n")
-    return failures, len(rows)
+                stream.write(f"{view} {port} {clock} {figure} {' '.join(values)} {'yes' if judged else 'no'}\n")
+    return verdicts
 
 
 def compare_constraints(work):
@@ -222,7 +314,7 @@ def judge(view, faults, detail):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("gds", "liberty", "constraints", "ports"))
+    parser.add_argument("step", choices=("gds", "compared", "liberty", "constraints", "ports"))
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--record", type=Path)
@@ -235,20 +327,23 @@ def main():
         failures, detail = check_gds(arguments.views / f"{DESIGN}.gds", width, height, int(counts["macros"]))
         failed |= judge("gds", failures, detail)
 
+    if arguments.step == "compared":
+        write_compared(arguments.views, arguments.work)
+
     if arguments.step == "liberty":
         static = (arguments.work / "static_ports.txt").read_text().split()
         for name, faults in check_liberty(arguments.views, arguments.work).items():
+            extra = ", the late view's arcs" if name.endswith("_early") else ""
             failed |= judge(f"liberty_{name}", faults, f"every expected arc present apart from {len(static)} "
-                            "unloaded or tied ports, clock-to-out ordered by corner")
+                            f"unloaded or tied ports, clock-to-out ordered by corner{extra}")
 
     if arguments.step == "constraints":
         for mode, faults in compare_constraints(arguments.work).items():
             failed |= judge(f"sdc_{mode}", faults, "same endpoints, slacks and port figures as the sign-off SDC at every corner")
 
     if arguments.step == "ports":
-        failures, count = compare_ports(arguments.work, arguments.record)
-        failed |= judge("ports", failures, f"{count} figures, Liberty within {TOLERANCE_PS:.0f} ps or "
-                        f"{TOLERANCE_SHARE:.0%} of the block at slow and fast")
+        for view, (faults, detail) in compare_ports(arguments.work, arguments.record).items():
+            failed |= judge(view, faults, detail)
     return 1 if failed else 0
 
 

@@ -9,6 +9,7 @@ out=$project/build/handoff_check
 case_file=
 threads=2
 stages="physical arcs timing ports"
+early_corners="slow fast"
 
 usage() {
   echo "usage: $0 [--views DIR] [--out DIR] [--case FILE.sh] [--stages 'physical arcs timing ports'] [--threads N]"
@@ -87,6 +88,7 @@ stage() {
 # The netlist session writes the port list and the top level that the later stages read.
 echo "handoff_check: netlists and scan chains"
 openroad_session netlist netlist
+session compared python3 "$source_dir/handoff_check.py" compared --views "$views" --work "$work"
 expected="netlist scan"
 
 if stage physical; then
@@ -103,6 +105,9 @@ if stage arcs; then
   for mode in func shift; do
     for corner in slow typical fast; do
       expected="$expected liberty_${mode}_$corner"
+    done
+    for corner in $early_corners; do
+      expected="$expected liberty_${mode}_${corner}_early"
     done
   done
 fi
@@ -127,10 +132,15 @@ if stage ports; then
       openroad_session "block_${mode}_$corner" block CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_LIBS="${!libraries}"
       session "liberty_${mode}_$corner" env CHECK_SESSION=liberty CHECK_MODE=$mode CHECK_CORNER=$corner \
         sta -no_splash -exit "$source_dir/handoff_check.tcl"
+      expected="$expected ports_${mode}_$corner"
+    done
+    for corner in $early_corners; do
+      session "early_${mode}_$corner" env CHECK_SESSION=liberty CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_EARLY=1 \
+        sta -no_splash -exit "$source_dir/handoff_check.tcl"
+      expected="$expected ports_${mode}_${corner}_early"
     done
   done
   session compare_ports python3 "$source_dir/handoff_check.py" ports --views "$views" --work "$work" --record "$out/port_comparison.txt"
-  expected="$expected ports"
 fi
 
 # Judge the views

@@ -78,25 +78,19 @@ proc load_netlist {file} {
 }
 
 # Ports compared between the Liberty views and the block, with their clocks
-proc compared_ports {mode} {
-    if {$mode eq "func"} {
-        return {
-            input lookup_offset[0] clk_core
-            input update_data[0] clk_core
-            output lookup_result_entry[0] clk_core
-            output update_ready clk_core
+proc compared_ports {mode corner} {
+    set ports {}
+    foreach line [read_lines $::out/compared_${mode}_$corner.txt] {
+        if {![regexp {^(input|output) (\S+) (\S+)$} $line -> direction port clock]} {
+            give_up "unparsed line in compared_${mode}_$corner.txt: $line"
         }
+        lappend ports $direction $port $clock
     }
-    return {
-        input scan_in[0] shift_clk0
-        input scan_in[13] shift_clk3
-        output scan_out[0] shift_clk0
-        output scan_out[13] shift_clk3
-    }
+    return $ports
 }
 
 # Set the clocks and case analysis of the written SDC, without its budgets, derates or uncertainty
-proc compare_constraints {mode with_cases} {
+proc compare_constraints {mode corner with_cases} {
     foreach line [read_lines $::views/$::design\_$mode.sdc] {
         if {[regexp {^create_clock } $line] || ($with_cases && [regexp {^set_case_analysis } $line])} {
             eval $line
@@ -114,47 +108,81 @@ proc compare_constraints {mode with_cases} {
     set_propagated_clock [all_clocks]
 
     # Time the compared ports from the clock edge
-    foreach {direction port clock} [compared_ports $mode] {
+    foreach {direction port clock} [compared_ports $mode $corner] {
         if {$direction eq "input"} {
-            set_input_delay 0 -clock $clock [get_ports $port]
+            set_input_delay 0 -add_delay -clock $clock [get_ports $port]
         } else {
-            set_output_delay 0 -clock $clock [get_ports $port]
+            set_output_delay 0 -add_delay -clock $clock [get_ports $port]
             set_load 5 [get_ports $port]
         }
     }
 }
 
-# Measure each compared port: setup and hold at an input, latest and earliest clock-to-out at an output
+# Measure each compared port for a rising and a falling port: setup and hold at an input, latest and
+# earliest clock-to-out at an output
 # The figures are taken as write_timing_model takes them: from the clock edge at the block's clock
 # port, with the clock latency inside and without uncertainty.
-proc port_figures {mode label corner_option} {
+proc port_figures {mode corner label corner_option} {
     set lines {}
-    foreach {direction port clock} [compared_ports $mode] {
-        set edge [lindex [[get_clocks $clock] waveform] 0]
+    foreach {direction port clock} [compared_ports $mode $corner] {
+        set edge_time [lindex [[get_clocks $clock] waveform] 0]
         foreach side {max min} {
-            set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$corner_option \
-                [expr {$direction eq "input" ? "-from" : "-to"}] [get_ports $port]]
-            if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
-                lappend lines "$label $port $side none"
-                continue
-            }
-            set end [lindex $ends 0]
-            set arrival [$end data_arrival_time]
-            if {$direction eq "input"} {
-                set data [expr {$arrival - [[lindex [get_property $end points] 0] arrival]}]
-                set latency [$end target_clk_delay]
-                if {$side eq "max"} {
-                    set figure [expr {$data + [$end margin] - $latency}]
+            foreach edge {rise fall} {
+                if {$direction eq "input"} {
+                    set figure [expr {$side eq "max" ? "setup" : "hold"}]_$edge
+                    set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$corner_option \
+                        -${edge}_from [get_ports $port]]
                 } else {
-                    set figure [expr {$latency - $data + [$end margin]}]
+                    set figure [expr {$side eq "max" ? "late" : "early"}]_$edge
+                    set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$corner_option \
+                        -from [get_clocks $clock] -${edge}_to [get_ports $port]]
                 }
-            } else {
-                set figure [expr {$arrival - $edge}]
+                if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+                    lappend lines "$label $port $figure none"
+                    continue
+                }
+                set end [lindex $ends 0]
+                set arrival [$end data_arrival_time]
+                if {$direction eq "input"} {
+                    set data [expr {$arrival - [[lindex [get_property $end points] 0] arrival]}]
+                    set latency [$end target_clk_delay]
+                    if {$side eq "max"} {
+                        set value [expr {$data + [$end margin] - $latency}]
+                    } else {
+                        set value [expr {$latency - $data + [$end margin]}]
+                    }
+                } else {
+                    set value [expr {$arrival - $edge_time}]
+                }
+                lappend lines [format "%s %s %s %.1f" $label $port $figure [sta::time_sta_ui $value]]
             }
-            lappend lines [format "%s %s %s %.1f" $label $port $side [sta::time_sta_ui $figure]]
         }
     }
     return $lines
+}
+
+# List the signal pins of a Liberty cell with their directions, and its supply pins
+proc liberty_pins {cell} {
+    set pins {}
+    set supplies {}
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+        set port [$iterator next]
+        if {[$port is_pwr_gnd]} {
+            lappend supplies [$port name]
+        } elseif {[$port is_bus]} {
+            set members [$port member_iterator]
+            while {[$members has_next]} {
+                set member [$members next]
+                lappend pins "[$member name] [string toupper [sta::liberty_port_direction $member]]"
+            }
+            $members finish
+        } else {
+            lappend pins "[$port name] [string toupper [sta::liberty_port_direction $port]]"
+        }
+    }
+    $iterator finish
+    return [list [lsort $pins] [lsort $supplies]]
 }
 
 switch -- $session {
@@ -636,8 +664,8 @@ switch -- $session {
         }
         lappend lines "scan inputs timed $timed of [llength $scan_inputs]"
         puts "handoff_check: note $mode $kind constraints time $timed of [llength $scan_inputs] scan inputs"
-        lappend lines {*}[port_figures $mode "$mode slow signoff" {-corner slow}]
-        lappend lines {*}[port_figures $mode "$mode fast signoff" {-corner fast}]
+        lappend lines {*}[port_figures $mode slow "$mode slow signoff" {-corner slow}]
+        lappend lines {*}[port_figures $mode fast "$mode fast signoff" {-corner fast}]
         write_lines $out/timing_${mode}_$kind.txt $lines
         puts "handoff_check: timing $mode $kind [llength $lines] lines"
     }
@@ -651,59 +679,53 @@ switch -- $session {
         }
         read_spef [need_file $views/$design.spef]
         set mode $::env(CHECK_MODE)
-        compare_constraints $mode 1
-        write_lines $out/block_${mode}_$::env(CHECK_CORNER).txt [port_figures $mode "$mode $::env(CHECK_CORNER) block" {}]
+        set corner $::env(CHECK_CORNER)
+        compare_constraints $mode $corner 1
+        write_lines $out/block_${mode}_$corner.txt [port_figures $mode $corner "$mode $corner block" {}]
         puts "handoff_check: block $mode $::env(CHECK_CORNER) timed"
     }
     liberty {
-        # Time the compared ports on the timing model alone
+        # Time the compared ports on the timing model alone, or with the early view read for min beside it
         set mode $::env(CHECK_MODE)
         set corner $::env(CHECK_CORNER)
-        set lib [need_file $views/${design}_${mode}_$corner.lib]
-        if {[catch {read_liberty $lib} message]} {
-            report liberty_${mode}_$corner FAIL "does not read: $message"
-            exit 1
+        set early [expr {[info exists ::env(CHECK_EARLY)] && $::env(CHECK_EARLY)}]
+        set views_read [list late ${design}_${mode}_$corner -max]
+        if {$early} {
+            lappend views_read early ${design}_${mode}_${corner}_early -min
         }
-        set cell [sta::find_liberty_cell $design]
-        if {$cell eq "NULL" || $cell eq ""} {
-            report liberty_${mode}_$corner FAIL "no cell $design"
-            exit 1
-        }
-
-        # Compare the model ports with the netlist ports
-        set pins {}
-        set supplies {}
-        set iterator [$cell liberty_port_iterator]
-        while {[$iterator has_next]} {
-            set port [$iterator next]
-            if {[$port is_pwr_gnd]} {
-                lappend supplies [$port name]
-            } elseif {[$port is_bus]} {
-                set members [$port member_iterator]
-                while {[$members has_next]} {
-                    set member [$members next]
-                    lappend pins "[$member name] [string toupper [sta::liberty_port_direction $member]]"
-                }
-                $members finish
-            } else {
-                lappend pins "[$port name] [string toupper [sta::liberty_port_direction $port]]"
-            }
-        }
-        $iterator finish
         set ports [read_lines $out/ports.txt]
-        if {[lsort $pins] ne $ports} {
-            report liberty_${mode}_$corner FAIL "ports differ from the netlist: [llength $pins] against [llength $ports]"
-            exit 1
-        }
-        if {[lsort $supplies] ne {VDD VSS}} {
-            report liberty_${mode}_$corner FAIL "supply pins {$supplies}, not VDD and VSS"
-            exit 1
+        foreach {kind name side} $views_read {
+            set view [expr {$kind eq "late" ? "liberty_${mode}_$corner" : "liberty_${mode}_${corner}_early"}]
+            set lib [need_file $views/$name.lib]
+            if {[catch {read_liberty {*}[expr {$early ? $side : ""}] $lib} message]} {
+                report $view FAIL "does not read: $message"
+                exit 1
+            }
+            set library [sta::find_liberty $name]
+            set cell [expr {$library eq "NULL" || $library eq "" ? "NULL" : [$library find_liberty_cell $design]}]
+            if {$cell eq "NULL" || $cell eq ""} {
+                report $view FAIL "no cell $design in a library named $name"
+                exit 1
+            }
+
+            # Compare the model ports with the netlist ports
+            lassign [liberty_pins $cell] pins supplies
+            if {$pins ne $ports} {
+                set lost [lmap port $ports {expr {$port in $pins ? [continue] : $port}}]
+                report $view FAIL "ports differ from the netlist: [llength $pins] against [llength $ports], [llength $lost] missing such as [lindex $lost 0]"
+                exit 1
+            }
+            if {$supplies ne {VDD VSS}} {
+                report $view FAIL "supply pins {$supplies}, not VDD and VSS"
+                exit 1
+            }
         }
         read_verilog [need_file $out/wrapper.v]
         link_design handoff_top
-        compare_constraints $mode 0
-        write_lines $out/liberty_${mode}_$corner.txt [port_figures $mode "$mode $corner liberty" {}]
-        puts "handoff_check: liberty $mode $corner timed"
+        compare_constraints $mode $corner 0
+        set label [expr {$early ? "early" : "liberty"}]
+        write_lines $out/${label}_${mode}_$corner.txt [port_figures $mode $corner "$mode $corner $label" {}]
+        puts "handoff_check: $label $mode $corner timed"
     }
     default {
         give_up "unknown session $session"

@@ -1,5 +1,5 @@
 # Slow functional model with the setup of lookup_offset[0] 40 ps short
-# expect: ports
+# expect: ports_func_slow
 # stages: ports
 python3 - <<'PYTHON'
 import re
