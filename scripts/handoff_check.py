@@ -112,9 +112,8 @@ def read_liberty_arcs(path):
 
 
 def view_names(mode):
-    """The Liberty views of a mode: (name, corner, early)"""
-    names = [(f"{mode}_{corner}", corner, False) for corner in CORNERS]
-    return names + [(f"{mode}_{corner}_early", corner, True) for corner in EARLY_CORNERS]
+    """The Liberty views of a mode, late at every corner and early at the slow and fast corners"""
+    return [f"{mode}_{corner}" for corner in CORNERS] + [f"{mode}_{corner}_early" for corner in EARLY_CORNERS]
 
 
 def expected_ports(mode, directions, static):
@@ -154,7 +153,7 @@ def check_liberty(views, work):
     failures = {}
     models = {}
     for mode in MODES:
-        for name, corner, early in view_names(mode):
+        for name in view_names(mode):
             path = views / f"{DESIGN}_{name}.lib"
             if not path.is_file():
                 failures[name] = ["missing"]
