@@ -178,3 +178,107 @@ Open and unchecked
 * The DEF ``SCANCHAINS`` section was read back by the project's own parser only. No pattern tool or DEF reader on this machine took it.
 * One SPEF serves all three corners because the kit's extraction rules hold one process corner. The GDS holds the 11 macros as empty cells, because the kit has no SRAM layout.
 * These are run B's views. The final run must repeat ``make handoff`` and ``make handoff-check`` on its own database.
+
+Early views
+-----------
+
+The late views keep only the latest clock-to-out, so a chip that reads them alone checks hold at the block's outputs against the latest arrival. ``make handoff`` now also writes an early view of each mode at the slow and fast corners (``cunner_ilm_MODE_CORNER_early.lib``), and ``make handoff-check`` compares every port that a mode times and every output with a clock-to-out arc with the block, both views at once. The late views are left as ``write_timing_model`` writes them, and on release 1.0's database they came out byte for byte equal to the released ones.
+
+``make -k handoff handoff-check handoff-check-case`` ran at 2 threads with the scripts of commit ea29921 on a copy of release 1.0's final database (run G's ``eco/6_final.odb``, MD5 ``3e3d29203532c591ee107dcf3020934b``). ``make handoff`` took 17 minutes, of which each of the four early sessions took 3 minutes, and ``make handoff-check`` took 763 s and ``make handoff-check-case`` about 34 minutes, 63.5 minutes in all. The same targets ran at 1 thread with commit db741eb, which differs only in a refactor of the read-back, on a copy of run H's routed database before its ECO (``base/6_final.odb``, MD5 ``6b7c30685d90ba4f7267af7c9cae4920``), where ``make handoff-check`` took 1,053 s.
+
+::
+
+   handoff: cunner_ilm_func_slow_early.lib holds the early figures of 144 hold and 206 clock-to-out arcs
+   handoff_check: ports_func_slow_early PASS 700 figures on 350 ports within 3 ps or 1% of the block, worst +0.6 ps (lookup_result_error[3] early_fall)
+   handoff_check: ports_func_fast FAIL 4 faults: lookup_result_corrected[0] late_rise: 493.6 ps against the block's 501.8 ps; ...
+   handoff_check: FAIL ports_func_typical ports_func_fast ports_shift_typical ports_shift_fast
+
+The early view is the late view with every clock-to-out table and every hold arc replaced by the block's own figures. Each session loads its own corner alone, times the extracted block with propagated clocks and no derate, and takes the clocks and case analysis from the mode's hand-off SDC. Two properties of OpenSTA shaped it. A tool that reads a view adds the output pin's own capacitance, which ``write_timing_model`` sets to the port net's wire, to the load that indexes the table, so each column is timed with that capacitance taken off the port's load. OpenSTA also keeps the reduced parasitics of a port's net when its load changes after a timing update (the earliest rising clock-to-out of ``update_status[0]`` at slow stays at 778.98 ps as the load is raised from 0 to 5 fF on release 1.0's database), so the SPEF is read again for each column. Read that way it gives 795.64 ps at 5 fF, as a fresh session does.
+
+.. list-table:: ``update_ready``, func, slow, earliest clock-to-out rising / falling (ps)
+   :header-rows: 1
+
+   * - Read at chip level
+     - Release 1.0, view
+     - Release 1.0, block
+     - Run H, view
+     - Run H, block
+   * - Late view alone (before)
+     - 916.4 / 917.7
+     - 795.0 / 790.6
+     - 1,037.4 / 1,035.7
+     - 856.7 / 851.2
+   * - Late view with the early view for min (after)
+     - 795.0 / 790.6
+     - 795.0 / 790.6
+     - 856.7 / 851.2
+     - 856.7 / 851.2
+
+Read alone, the late views are optimistic for hold at every output. On release 1.0's database the optimism is 6.3 to 127.1 ps, worst at ``update_ready`` falling at slow (93.3 ps at typical, 72.5 ps at fast). On run H's it is 6.2 to 186.5 ps, worst at ``update_ready`` in ``shift`` at slow.
+
+Each figure below is the view's worst difference from the block, in ps, on release 1.0's database and on run H's. A figure fails beyond 3 ps or 1% of the block's. Setup and hold agree within 0.1 ps in every view on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Latest clock-to-out
+     - Earliest clock-to-out
+     - Release 1.0
+     - Run H
+   * - ``func_slow``, ``shift_slow``
+     - -7.2 / -7.2
+     - not judged
+     - pass
+     - pass
+   * - ``func_typical``
+     - -7.9 / -7.9
+     - not judged
+     - fail, 2 figures
+     - fail, 2 figures
+   * - ``func_fast``
+     - -8.2 / -8.2
+     - not judged
+     - fail, 4 figures
+     - fail, 8 figures
+   * - ``shift_typical``
+     - -7.9 / -7.9
+     - not judged
+     - fail, 4 figures
+     - fail, 3 figures
+   * - ``shift_fast``
+     - -8.2 / -8.2
+     - not judged
+     - fail, 10 figures
+     - fail, 10 figures
+   * - every early view
+     - not judged
+     - +0.6 / +0.5
+     - pass
+     - pass
+
+The late views fail at the typical and fast corners, where 1% is smaller than their error. The failing outputs are ``lookup_result_corrected[0]``, ``lookup_result_error[0]`` and ``update_status[0]``, ``[1]`` and ``[7]``, whose port nets carry 6.6 to 11.2 fF of wire inside the block. Their late tables rise more slowly with load than the block does. For ``lookup_result_corrected[0]`` at slow on release 1.0's database the late table gives 877.8, 883.8 and 894.4 ps at 11.52, 23.04 and 46.08 fF, against 884.7, 907.6 and 953.6 ps for the block with the SPEF read at each load, so the latest clock-to-out of the view grows more optimistic as the chip's load grows. Only the 5 fF point is judged. The late views are kept as the model writer makes them, so this stays open.
+
+On release 1.0's database every other view passed, and every one of the 13 cases failed on its own view. The new cases are ``ports_early_from_late`` (the slow functional early view carries the late arcs, 412 faults), ``liberty_early_lost_hold``, ``liberty_unparsed_line`` and ``scan_flop_out_of_chain``.
+
+Spare cells
+~~~~~~~~~~~
+
+The chain tracing and the read-back leave out every ``spare_*`` instance. On the placed test database with 98 spare clusters (``spare_try/spared.odb``) the tracing printed ``handoff: 196 spare flops (spare_*) left out of the chains``, and the read-back of a netlist written from it printed ``handoff_check: note 196 spare flops (spare_*) left out of the scan check`` and passed. With one spare flop renamed ``stray_flop``, ``make handoff`` stopped with ``1 scan flops are in no chain, such as stray_flop``. On run H's routed database both printed 196 and the scan check passed.
+
+Run H's SPEF fails its read-back::
+
+   handoff_check: spef FAIL 2156 loaded drivers unannotated, such as spare_0_tie/L, and 98 partly annotated
+
+Each cluster's tie cell and its tie net carry the same name, ``spare_<cluster>_tie``, so the SPEF's name map holds the name twice (``*8115 spare_95_tie`` and ``*61156 spare_95_tie``), and OpenSTA reads a node of the tie net such as ``spare_95_tie:55`` as a pin of the tie cell (``pin spare_95_tie:55 not found``, until OpenSTA stops at its limit of 1,000 such warnings). The tie nets then lose their parasitics. The names are set by the spare insertion, so the fix lies there and is not part of this change.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* The late views fail ``make handoff-check`` at the typical and fast corners on both databases. Either the late clock-to-out tables are written by the project too, or the failing outputs are accepted with a stated margin.
+* Run H's SPEF fails on the spare tie names, as above.
+* The early tables are compared with the block at 5 fF only. At heavy loads they can lie above the late tables, because the late tables are too shallow.
+* The typical corner has no early view.
+* Inputs that a mode bounds like asynchronous inputs carry only the bound's setup arc and are not compared.
+* The views were read by OpenSTA alone. No other chip-level tool read the ``-min`` pair.
+* Run H's ECO database was not ready, so the release 1.1 candidate's final views were not read.
