@@ -118,8 +118,8 @@ proc compare_constraints {mode corner with_cases} {
     }
 }
 
-# Measure each compared port for a rising and a falling port: setup and hold at an input, latest and
-# earliest clock-to-out at an output
+# Measure each compared port, rising and falling: setup and hold at an input, latest and earliest
+# clock-to-out at an output
 # The figures are taken as write_timing_model takes them: from the clock edge at the block's clock
 # port, with the clock latency inside and without uncertainty.
 proc port_figures {mode corner label corner_option} {
