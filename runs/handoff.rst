@@ -184,7 +184,7 @@ Early views
 
 The late views keep only the latest clock-to-out, so a chip that reads them alone checks hold at the block's outputs against the latest arrival. ``make handoff`` now also writes an early view of each mode at the slow and fast corners (``cunner_ilm_MODE_CORNER_early.lib``), and ``make handoff-check`` compares every port that a mode times and every output with a clock-to-out arc with the block, both views at once. The late views are left as ``write_timing_model`` writes them, and on release 1.0's database they came out byte for byte equal to the released ones.
 
-``make -k handoff handoff-check handoff-check-case`` ran at 2 threads with the scripts of commit ea29921 on a copy of release 1.0's final database (run G's ``eco/6_final.odb``, MD5 ``3e3d29203532c591ee107dcf3020934b``). ``make handoff`` took 17 minutes, of which each of the four early sessions took 3 minutes, and ``make handoff-check`` took 763 s and ``make handoff-check-case`` about 34 minutes, 63.5 minutes in all. The same targets ran at 1 thread with commit db741eb, which differs only in a refactor of the read-back, on a copy of run H's routed database before its ECO (``base/6_final.odb``, MD5 ``6b7c30685d90ba4f7267af7c9cae4920``), where ``make handoff-check`` took 1,053 s.
+``make -k handoff handoff-check handoff-check-case`` ran at 2 threads with the scripts of commit ea29921 on a copy of release 1.0's final database (run G's ``eco/6_final.odb``, MD5 ``3e3d29203532c591ee107dcf3020934b``). ``make handoff`` took 17 minutes, of which each of the four early sessions took 3 minutes, and ``make handoff-check`` took 763 s and ``make handoff-check-case`` about 34 minutes, 63.5 minutes in all. The same targets ran at 1 thread with commit db741eb, which differs only in a refactor of the read-back, on a copy of run H's routed database before its ECO (``base/6_final.odb``, MD5 ``6b7c30685d90ba4f7267af7c9cae4920``), where ``make handoff`` took 20 minutes, ``make handoff-check`` 1,053 s and the cases 34 minutes, 71.7 minutes in all.
 
 ::
 
@@ -259,7 +259,7 @@ Each figure below is the view's worst difference from the block, in ps, on relea
 
 The late views fail at the typical and fast corners, where 1% is smaller than their error. The failing outputs are ``lookup_result_corrected[0]``, ``lookup_result_error[0]`` and ``update_status[0]``, ``[1]`` and ``[7]``, whose port nets carry 6.6 to 11.2 fF of wire inside the block. Their late tables rise more slowly with load than the block does. For ``lookup_result_corrected[0]`` at slow on release 1.0's database the late table gives 877.8, 883.8 and 894.4 ps at 11.52, 23.04 and 46.08 fF, against 884.7, 907.6 and 953.6 ps for the block with the SPEF read at each load, so the latest clock-to-out of the view grows more optimistic as the chip's load grows. Only the 5 fF point is judged. The late views are kept as the model writer makes them, so this stays open.
 
-On release 1.0's database every other view passed, and every one of the 13 cases failed on its own view. The new cases are ``ports_early_from_late`` (the slow functional early view carries the late arcs, 412 faults), ``liberty_early_lost_hold``, ``liberty_unparsed_line`` and ``scan_flop_out_of_chain``.
+On release 1.0's database every other view passed, and every one of the 13 cases failed on its own view. On run H's database every case failed on its own view too, but ``spef_lost_net`` only adds one unannotated driver to a view that fails already (see below). The new cases are ``ports_early_from_late`` (the slow functional early view carries the late arcs, 412 faults), ``liberty_early_lost_hold``, ``liberty_unparsed_line`` and ``scan_flop_out_of_chain``.
 
 Spare cells
 ~~~~~~~~~~~
