@@ -217,6 +217,155 @@ switch -- $view {
         puts -nonewline $stream $text
         close $stream
     }
+    early {
+        # Early view
+        # write_timing_model builds every clock-to-out arc from the late path alone, so a chip-level hold
+        # check against its view takes the latest arrival as the earliest. The early view is therefore
+        # written here: a copy of the late view of the same mode and corner in which every clock-to-out
+        # table holds the block's earliest arrival and slew at each load of the table, and every hold arc
+        # the block's hold requirement, rising and falling apart. Both are timed on the extracted block
+        # with propagated clocks and no derate, as the late view is. Setup and clock tree path arcs are kept.
+        set mode $::env(HANDOFF_MODE)
+        set late ${design}_${mode}_$::env(HANDOFF_CORNER)
+        set name ${late}_early
+        if {!$routed} {
+            give_up "the database is not routed, and the early view is timed on extracted wire only"
+        }
+
+        # Take the clocks and case analysis of the mode
+        set clock_lines 0
+        set stream [open $out/${design}_$mode.sdc]
+        foreach line [split [read $stream] "\n"] {
+            if {[regexp {^(create_clock|set_case_analysis) } $line]} {
+                eval $line
+                incr clock_lines
+            }
+        }
+        close $stream
+        if {$clock_lines == 0} {
+            give_up "${design}_$mode.sdc holds no clock"
+        }
+        # The shift views are timed with scan_enable at 0, as the late view is.
+        if {$mode eq "shift"} {
+            set_case_analysis 0 [get_ports scan_enable]
+        }
+        set_propagated_clock [all_clocks]
+
+        # List the arcs of the late view
+        set stream [open $out/$late.lib]
+        set lines [split [read $stream] "\n"]
+        close $stream
+        set pin ""
+        set holds {}
+        set outputs {}
+        foreach line $lines {
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+                set related ""
+            } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+            } elseif {[regexp {^\s*timing_type : (hold_rising|rising_edge);} $line -> type]} {
+                if {$related eq ""} {
+                    give_up "$late.lib has a $type arc on $pin without a related pin"
+                }
+                lappend [expr {$type eq "hold_rising" ? "holds" : "outputs"}] [list $pin $related]
+            } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance] && ![info exists pin_load($pin)]} {
+                set pin_load($pin) $capacitance
+            } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index] && ![info exists loads($pin)]} {
+                set loads($pin) [lmap load [split $index ,] {string trim $load}]
+            }
+        }
+        if {[llength $holds] == 0 || [llength $outputs] == 0} {
+            give_up "$late.lib has [llength $holds] hold arcs and [llength $outputs] clock-to-out arcs"
+        }
+
+        # Time every port from the clock edge at the block's clock port
+        foreach arc $holds {
+            lassign $arc pin related
+            set_input_delay 0 -add_delay -clock $related [get_ports $pin]
+        }
+        foreach arc $outputs {
+            lassign $arc pin related
+            set_output_delay 0 -add_delay -clock $related [get_ports $pin]
+        }
+
+        # Measure the earliest clock-to-out and its slew at each load of the late table
+        # A timing tool adds an output pin's own capacitance to the load that indexes the table, so that
+        # capacitance is taken off the load set on the port. Loads below it cannot occur and repeat the
+        # figure at no outside load. OpenSTA keeps the reduced parasitics of a port's net when its load
+        # changes, so the SPEF is read again after each change of load.
+        set columns [llength $loads([lindex $outputs 0 0])]
+        for {set column 0} {$column < $columns} {incr column} {
+            foreach arc $outputs {
+                set pin [lindex $arc 0]
+                if {[llength $loads($pin)] != $columns} {
+                    give_up "$late.lib tables $pin at [llength $loads($pin)] loads, not $columns"
+                }
+                set_load [expr {max(0.0, [lindex $loads($pin) $column] - $pin_load($pin))}] [get_ports $pin]
+            }
+            read_spef $::env(HANDOFF_SPEF)
+            foreach arc $outputs {
+                lassign $arc pin related
+                set edge_time [lindex [[get_clocks $related] waveform] 0]
+                foreach edge {rise fall} {
+                    set ends [find_timing_paths -path_delay min -from [get_clocks $related] -${edge}_to [get_ports $pin]]
+                    if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+                        give_up "no early path to $pin ($edge) from $related"
+                    }
+                    set arrival [expr {[[lindex $ends 0] data_arrival_time] - $edge_time}]
+                    lappend figures([list $pin $related rising_edge cell_$edge]) [format %.5f [sta::time_sta_ui $arrival]]
+                    lappend figures([list $pin $related rising_edge ${edge}_transition]) \
+                        [format %.5f [get_property [get_ports $pin] slew_min_$edge]]
+                }
+            }
+        }
+
+        # Measure the hold requirement at each input
+        foreach arc $holds {
+            lassign $arc pin related
+            foreach edge {rise fall} {
+                set ends [find_timing_paths -path_delay min -${edge}_from [get_ports $pin]]
+                if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+                    give_up "no early path from $pin ($edge) on $related"
+                }
+                set end [lindex $ends 0]
+                set data [expr {[$end data_arrival_time] - [[lindex [get_property $end points] 0] arrival]}]
+                set figures([list $pin $related hold_rising ${edge}_constraint]) \
+                    [format %.5f [sta::time_sta_ui [expr {[$end target_clk_delay] - $data + [$end margin]}]]]
+            }
+        }
+
+        # Write the late view again with the early figures
+        set pin ""
+        set related ""
+        set type ""
+        set table ""
+        set replaced 0
+        set written {}
+        foreach line $lines {
+            if {[regexp {^library \(} $line]} {
+                set line "library ($name) \{"
+            } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
+                set line "${indent}comment : \"Earliest clock-to-out and hold of $design in $mode mode, for read_liberty -min beside $late\";"
+            } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+                set related ""
+                set type ""
+            } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+            } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\) \{} $line -> table]} {
+            } elseif {[regexp {^(\s*)values\(} $line -> indent] && [info exists figures([list $pin $related $type $table])]} {
+                set line "${indent}values(\"[join $figures([list $pin $related $type $table]) ,]\");"
+                incr replaced
+            }
+            lappend written $line
+        }
+        set expected [expr {2 * [llength $holds] + 4 * [llength $outputs]}]
+        if {$replaced != $expected} {
+            give_up "$replaced tables of $name.lib replaced, not $expected"
+        }
+        set stream [open $out/$name.lib w]
+        puts -nonewline $stream [join $written "\n"]
+        close $stream
+        puts "handoff: $name.lib holds the early figures of [llength $holds] hold and [llength $outputs] clock-to-out arcs"
+    }
     scan {
         # Time the shift clocks on the chains
         # scan_enable is held at 0 here because OpenSTA passes no clock edge through an ICG whose SE is
@@ -268,6 +417,32 @@ switch -- $view {
                 set from $name
             }
             lappend chains $elements
+        }
+
+        # Leave the spare flops out and find any other flop in no chain
+        # Spare cells (spare_*) are tied off and join no chain by design.
+        set chained [dict create]
+        foreach elements $chains {
+            foreach element $elements {
+                dict set chained [lindex $element 0] 1
+            }
+        }
+        set spares 0
+        set unchained {}
+        foreach inst [$block getInsts] {
+            set name [clean_name [$inst getName]]
+            if {![regexp {^(SDF|DLL)} [[$inst getMaster] getName]] || [dict exists $chained $name]} {
+                continue
+            }
+            if {[string match spare_* $name]} {
+                incr spares
+            } else {
+                lappend unchained $name
+            }
+        }
+        puts "handoff: $spares spare flops (spare_*) left out of the chains"
+        if {[llength $unchained] > 0} {
+            give_up "[llength $unchained] scan flops are in no chain, such as [lindex $unchained 0]"
         }
 
         # Compare with the order written at scan insertion
