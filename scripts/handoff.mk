@@ -38,6 +38,7 @@ HANDOFF_SESSION = HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_OUT=$(HANDOFF_BUI
 
 # One timing view session (view, mode, corner, log name), with only that corner's libraries loaded
 handoff_timing = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF_WORK)/$(2)_model.sdc \
+	HANDOFF_EARLY=$(if $(filter $(3),$(HANDOFF_EARLY_CORNERS)),1,0) \
 	HANDOFF_LIBS='$(HANDOFF_LIBS_$(3))' $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/$(4).log \
 	$(HANDOFF_SOURCE)/handoff.tcl > $(HANDOFF_WORK)/session.out 2>&1 || \
 	{ tail -3 $(HANDOFF_WORK)/session.out; echo "handoff: $(1) $(2) at $(3) failed, see $(HANDOFF_WORK)/$(4).log"; exit 1; }; \
@@ -88,8 +89,8 @@ handoff:
 	done
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,model,$(mode),$(corner),$(mode)_$(corner))))
 
-	@echo "handoff: early views of each mode at the slow and fast corners"
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_EARLY_CORNERS),$(call handoff_timing,early,$(mode),$(corner),$(mode)_$(corner)_early)))
+	@echo "handoff: late clock-to-out of each model, and early views at the slow and fast corners"
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,arcs,$(mode),$(corner),$(mode)_$(corner)_arcs)))
 
 	@echo "handoff: views written"
 	@missing=0; \

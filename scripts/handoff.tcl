@@ -38,6 +38,40 @@ proc clean_name {name} {
     return [string map {\\ {}} $name]
 }
 
+# Write a copy of a timing view in which the tables measured on one side replace the model's
+proc write_view {lines name source side comment expected} {
+    upvar figures figures
+    set pin ""
+    set related ""
+    set type ""
+    set table ""
+    set replaced 0
+    set written {}
+    foreach line $lines {
+        if {[regexp {^library \(} $line]} {
+            set line "library ($name) \{"
+        } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
+            set line "${indent}comment : \"$comment\";"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\) \{} $line -> table]} {
+        } elseif {[regexp {^(\s*)values\(} $line -> indent] && [info exists figures($side,[list $pin $related $type $table])]} {
+            set line "${indent}values(\"[join $figures($side,[list $pin $related $type $table]) ,]\");"
+            incr replaced
+        }
+        lappend written $line
+    }
+    if {$replaced != $expected} {
+        give_up "$replaced tables of $name.lib replaced from $source.lib, not $expected"
+    }
+    set stream [open $::out/$name.lib w]
+    puts -nonewline $stream [join $written "\n"]
+    close $stream
+}
+
 # Follow a scan net through buffers and inverters to the one scan input or scan_out port that it feeds
 proc scan_successor {start from} {
     set found {}
@@ -217,19 +251,22 @@ switch -- $view {
         puts -nonewline $stream $text
         close $stream
     }
-    early {
-        # Early view
-        # write_timing_model builds every clock-to-out arc from the late path alone, so a chip-level hold
-        # check against its view takes the latest arrival as the earliest. The early view is therefore
-        # written here: a copy of the late view of the same mode and corner in which every clock-to-out
-        # table holds the block's earliest arrival and slew at each load of the table, and every hold arc
-        # the block's hold requirement, rising and falling apart. Both are timed on the extracted block
-        # with propagated clocks and no derate, as the late view is. Setup and clock tree path arcs are kept.
+    arcs {
+        # Late and early views
+        # write_timing_model builds every clock-to-out arc from the late path alone, and at a few outputs
+        # (lookup_result_corrected[0] among them) its late arcs were up to 8 ps early and rose too slowly
+        # with load. Every clock-to-out table of the late view is therefore replaced here by the block's
+        # latest arrival and slew at each load of the table. At the slow and fast corners an early view is
+        # also written from the same tables, holding the earliest arrival and slew, and each hold arc the
+        # block's hold requirement, rising and falling apart. Both are timed on the extracted block with
+        # propagated clocks and without derate or uncertainty, because write_timing_model's setup and hold
+        # arcs leave them out too. Setup and clock tree path arcs are kept.
         set mode $::env(HANDOFF_MODE)
         set late ${design}_${mode}_$::env(HANDOFF_CORNER)
-        set name ${late}_early
+        set early [expr {[info exists ::env(HANDOFF_EARLY)] && $::env(HANDOFF_EARLY)}]
+        set sides [expr {$early ? {max min} : {max}}]
         if {!$routed} {
-            give_up "the database is not routed, and the early view is timed on extracted wire only"
+            give_up "the database is not routed, and the late and early arcs are timed on extracted wire only"
         }
 
         # Take the clocks and case analysis of the mode
@@ -245,13 +282,13 @@ switch -- $view {
         if {$clock_lines == 0} {
             give_up "${design}_$mode.sdc holds no clock"
         }
-        # The shift views are timed with scan_enable at 0, as the late view is.
+        # The shift views are timed with scan_enable at 0, as the model is written.
         if {$mode eq "shift"} {
             set_case_analysis 0 [get_ports scan_enable]
         }
         set_propagated_clock [all_clocks]
 
-        # List the arcs of the late view
+        # List the arcs of write_timing_model's view
         set stream [open $out/$late.lib]
         set lines [split [read $stream] "\n"]
         close $stream
@@ -287,7 +324,7 @@ switch -- $view {
             set_output_delay 0 -add_delay -clock $related [get_ports $pin]
         }
 
-        # Measure the earliest clock-to-out and its slew at each load of the late table
+        # Measure the latest and earliest clock-to-out and slew at each load of the table
         # A timing tool adds an output pin's own capacitance to the load that indexes the table, so that
         # capacitance is taken off the load set on the port. Loads below it cannot occur and repeat the
         # figure at no outside load. OpenSTA keeps the reduced parasitics of a port's net when its load
@@ -305,66 +342,48 @@ switch -- $view {
             foreach arc $outputs {
                 lassign $arc pin related
                 set edge_time [lindex [[get_clocks $related] waveform] 0]
-                foreach edge {rise fall} {
-                    set ends [find_timing_paths -path_delay min -from [get_clocks $related] -${edge}_to [get_ports $pin]]
-                    if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
-                        give_up "no early path to $pin ($edge) from $related"
+                foreach side $sides {
+                    foreach edge {rise fall} {
+                        set ends [find_timing_paths -path_delay $side -from [get_clocks $related] -${edge}_to [get_ports $pin]]
+                        if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+                            give_up "no $side path to $pin ($edge) from $related"
+                        }
+                        set arrival [expr {[[lindex $ends 0] data_arrival_time] - $edge_time}]
+                        lappend figures($side,[list $pin $related rising_edge cell_$edge]) [format %.5f [sta::time_sta_ui $arrival]]
+                        lappend figures($side,[list $pin $related rising_edge ${edge}_transition]) \
+                            [format %.5f [get_property [get_ports $pin] slew_${side}_$edge]]
                     }
-                    set arrival [expr {[[lindex $ends 0] data_arrival_time] - $edge_time}]
-                    lappend figures([list $pin $related rising_edge cell_$edge]) [format %.5f [sta::time_sta_ui $arrival]]
-                    lappend figures([list $pin $related rising_edge ${edge}_transition]) \
-                        [format %.5f [get_property [get_ports $pin] slew_min_$edge]]
                 }
             }
         }
 
         # Measure the hold requirement at each input
-        foreach arc $holds {
-            lassign $arc pin related
-            foreach edge {rise fall} {
-                set ends [find_timing_paths -path_delay min -${edge}_from [get_ports $pin]]
-                if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
-                    give_up "no early path from $pin ($edge) on $related"
+        if {$early} {
+            foreach arc $holds {
+                lassign $arc pin related
+                foreach edge {rise fall} {
+                    set ends [find_timing_paths -path_delay min -${edge}_from [get_ports $pin]]
+                    if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+                        give_up "no early path from $pin ($edge) on $related"
+                    }
+                    set end [lindex $ends 0]
+                    set data [expr {[$end data_arrival_time] - [[lindex [get_property $end points] 0] arrival]}]
+                    set figures(min,[list $pin $related hold_rising ${edge}_constraint]) \
+                        [format %.5f [sta::time_sta_ui [expr {[$end target_clk_delay] - $data + [$end margin]}]]]
                 }
-                set end [lindex $ends 0]
-                set data [expr {[$end data_arrival_time] - [[lindex [get_property $end points] 0] arrival]}]
-                set figures([list $pin $related hold_rising ${edge}_constraint]) \
-                    [format %.5f [sta::time_sta_ui [expr {[$end target_clk_delay] - $data + [$end margin]}]]]
             }
         }
 
-        # Write the late view again with the early figures
-        set pin ""
-        set related ""
-        set type ""
-        set table ""
-        set replaced 0
-        set written {}
-        foreach line $lines {
-            if {[regexp {^library \(} $line]} {
-                set line "library ($name) \{"
-            } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
-                set line "${indent}comment : \"Earliest clock-to-out and hold of $design in $mode mode, for read_liberty -min beside $late\";"
-            } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
-                set related ""
-                set type ""
-            } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
-            } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
-            } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\) \{} $line -> table]} {
-            } elseif {[regexp {^(\s*)values\(} $line -> indent] && [info exists figures([list $pin $related $type $table])]} {
-                set line "${indent}values(\"[join $figures([list $pin $related $type $table]) ,]\");"
-                incr replaced
-            }
-            lappend written $line
+        # Write the late view over the model, and the early view beside it
+        write_view $lines $late $late max "Latest clock-to-out of $design in $mode mode, timed on the block" \
+            [expr {4 * [llength $outputs]}]
+        puts "handoff: $late.lib holds the late figures of [llength $outputs] clock-to-out arcs"
+        if {$early} {
+            write_view $lines ${late}_early $late min \
+                "Earliest clock-to-out and hold of $design in $mode mode, for read_liberty -min beside $late" \
+                [expr {2 * [llength $holds] + 4 * [llength $outputs]}]
+            puts "handoff: ${late}_early.lib holds the early figures of [llength $holds] hold and [llength $outputs] clock-to-out arcs"
         }
-        set expected [expr {2 * [llength $holds] + 4 * [llength $outputs]}]
-        if {$replaced != $expected} {
-            give_up "$replaced tables of $name.lib replaced, not $expected"
-        }
-        set stream [open $out/$name.lib w]
-        puts -nonewline $stream [join $written "\n"]
-        close $stream
-        puts "handoff: $name.lib holds the early figures of [llength $holds] hold and [llength $outputs] clock-to-out arcs"
     }
     scan {
         # Time the shift clocks on the chains
