@@ -353,8 +353,8 @@ Liberty views
 
 Each mode comes as a pair of views at the slow and fast corners, and as a late view alone at the typical corner:
 
-* The late view (``cunner_ilm_func_slow.lib``) is written by OpenSTA's ``write_timing_model``. It carries setup and hold at every input and the latest clock-to-out at every output. The model writer builds each clock-to-out arc from the late path alone, so this view gives the latest arrival as the earliest one too.
-* The early view (``cunner_ilm_func_slow_early.lib``) is written by ``make handoff`` from the same block. It has the late view's library format, cell, pins and arcs, but each clock-to-out gives the block's earliest arrival, rising and falling apart, and each hold arc the block's hold requirement. Setup and clock tree path arcs are those of the late view.
+* The late view (``cunner_ilm_func_slow.lib``) is written by OpenSTA's ``write_timing_model``, after which ``make handoff`` replaces every clock-to-out table with the block's latest arrival and slew, timed on the extracted block at each load of the table. It carries setup and hold at every input and the latest clock-to-out at every output. Read alone, it gives the latest arrival as the earliest one too.
+* The early view (``cunner_ilm_func_slow_early.lib``) is written by ``make handoff`` from the same block and in the same session. It has the late view's library format, cell, pins and arcs, but each clock-to-out gives the block's earliest arrival, rising and falling apart, and each hold arc the block's hold requirement. Setup and clock tree path arcs are those of the late view.
 
 Read the late view for max analysis and the early view for min analysis at each corner, for example in OpenSTA:
 
@@ -368,12 +368,12 @@ Read the late view for max analysis and the early view for min analysis at each 
 
 Your setup checks at the block's ports then use the late figures and your hold checks the early ones. If you read only the late view, a hold check at a receiver of the block's outputs is optimistic by the difference between the two. In run B that difference was 123 ps at ``update_ready`` at the slow corner. Release 1.1's own hand-off run will give the differences of its views in the run record *Hand-off views of run B*, under *Early views*. The typical corner has no early view, so check hold at the slow and fast corners.
 
-Each view is written in a session of its own, so that the fast view does not carry slow delays, and without ``set_driving_cell``, because the timing model would count the driver into every arc. The shift views are written with ``scan_enable`` at 0, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. VDD and VSS are ``pg_pin`` groups.
+The views of each corner are written in sessions of their own, so that the fast views do not carry slow delays, and without ``set_driving_cell``, because the timing model would count the driver into every arc. The shift views are written with ``scan_enable`` at 0, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. VDD and VSS are ``pg_pin`` groups.
 
 Note the following when you use the views:
 
 * The arcs carry neither the sign-off derates (5% on cells and nets, 10% on the macros) nor the clock uncertainty. Apply your own on-chip variation at the chip level. In run B the derates make the setup requirement of ``lookup_offset[0]`` at the slow corner 29 ps larger than the view's, and its hold requirement 45 ps larger, before the uncertainty.
-* Every figure of both views counts from the clock edge at the block's clock port. The early tables are timed on the block at each load of the table, and the read-back compares both views with the block at 5 fF on each output.
-* At a few outputs, such as ``lookup_result_corrected[0]``, the late tables of ``write_timing_model`` rise more slowly with load than the block does. The late clock-to-out there is early by more than the read-back allows at the typical and fast corners, and at heavy loads the early view can give a later clock-to-out than the late view. The run record *Hand-off views of run B* gives the figures under *Early views*. Check setup at these outputs on the block's netlist until the late views are corrected.
+* Every figure of both views counts from the clock edge at the block's clock port. The clock-to-out tables of both views are timed on the block at each load of the table, and the read-back compares both views with the block at 5 fF on each output.
+* The clock-to-out tables are not ``write_timing_model``'s own. At a few outputs whose port nets carry long wire inside the block, such as ``lookup_result_corrected[0]``, the model writer's late arcs were up to 8 ps early and rose far more slowly with load than the block does. The run record *Hand-off views of run B* gives the figures under *Late clock-to-out*.
 * The ports that a mode bounds like asynchronous inputs (the scan ports in ``func``, the functional ports in ``shift`` and both resets) carry no hold arc in either view, because their constraints hold no hold check.
 * Time the chip with propagated clocks (see Clocks).

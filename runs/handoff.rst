@@ -182,7 +182,7 @@ Open and unchecked
 Early views
 -----------
 
-The late views keep only the latest clock-to-out, so a chip that reads them alone checks hold at the block's outputs against the latest arrival. ``make handoff`` now also writes an early view of each mode at the slow and fast corners (``cunner_ilm_MODE_CORNER_early.lib``), and ``make handoff-check`` compares every port that a mode times and every output with a clock-to-out arc with the block, both views at once. The late views are left as ``write_timing_model`` writes them, and on release 1.0's database they came out byte for byte equal to the released ones.
+The late views keep only the latest clock-to-out, so a chip that reads them alone checks hold at the block's outputs against the latest arrival. ``make handoff`` now also writes an early view of each mode at the slow and fast corners (``cunner_ilm_MODE_CORNER_early.lib``), and ``make handoff-check`` compares every port that a mode times and every output with a clock-to-out arc with the block, both views at once. The late views were left as ``write_timing_model`` writes them, and on release 1.0's database they came out byte for byte equal to the released ones.
 
 ``make -k handoff handoff-check handoff-check-case`` ran at 2 threads with the scripts of commit ea29921 on a copy of release 1.0's final database (run G's ``eco/6_final.odb``, MD5 ``3e3d29203532c591ee107dcf3020934b``). ``make handoff`` took 17 minutes, of which each of the four early sessions took 3 minutes, and ``make handoff-check`` took 763 s and ``make handoff-check-case`` about 34 minutes, 63.5 minutes in all. The same targets ran at 1 thread with commit db741eb, which differs only in a refactor of the read-back, on a copy of run H's routed database before its ECO (``base/6_final.odb``, MD5 ``6b7c30685d90ba4f7267af7c9cae4920``), where ``make handoff`` took 20 minutes, ``make handoff-check`` 1,053 s and the cases 34 minutes, 71.7 minutes in all.
 
@@ -257,9 +257,61 @@ Each figure below is the view's worst difference from the block, in ps, on relea
      - pass
      - pass
 
-The late views fail at the typical and fast corners, where 1% is smaller than their error. The failing outputs are ``lookup_result_corrected[0]``, ``lookup_result_error[0]`` and ``update_status[0]``, ``[1]`` and ``[7]``, whose port nets carry 6.6 to 11.2 fF of wire inside the block. Their late tables rise more slowly with load than the block does. For ``lookup_result_corrected[0]`` at slow on release 1.0's database the late table gives 877.8, 883.8 and 894.4 ps at 11.52, 23.04 and 46.08 fF, against 884.7, 907.6 and 953.6 ps for the block with the SPEF read at each load, so the latest clock-to-out of the view grows more optimistic as the chip's load grows. Only the 5 fF point is judged. The late views are kept as the model writer makes them, so this stays open.
+The late views fail at the typical and fast corners, where 1% is smaller than their error. The failing outputs are ``lookup_result_corrected[0]``, ``lookup_result_error[0]`` and ``update_status[0]``, ``[1]`` and ``[7]``, whose port nets carry 6.6 to 11.2 fF of wire inside the block. Their late tables rise more slowly with load than the block does. For ``lookup_result_corrected[0]`` at slow on release 1.0's database the late table gives 877.8, 883.8 and 894.4 ps at 11.52, 23.04 and 46.08 fF, against 884.7, 907.6 and 953.6 ps for the block with the SPEF read at each load, so the latest clock-to-out of the view grows more optimistic as the chip's load grows. Only the 5 fF point is judged. The late tables are now timed on the block too (see Late clock-to-out).
 
 On release 1.0's database every other view passed, and every one of the 13 cases failed on its own view. On run H's database every case failed on its own view too, but ``spef_lost_net`` only adds one unannotated driver to a view that fails already (see below). The new cases are ``ports_early_from_late`` (the slow functional early view carries the late arcs, 412 faults), ``liberty_early_lost_hold``, ``liberty_unparsed_line`` and ``scan_flop_out_of_chain``.
+
+Late clock-to-out
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` now writes the clock-to-out tables of the late views from the block as well. After ``write_timing_model`` has written each model, one session per mode and corner times the extracted block as the early view is timed (propagated clocks, clocks and case analysis of the hand-off SDC, the output pin's own capacitance taken off each load, the SPEF read again for each column) and writes the latest arrival and slew over the model's clock-to-out tables. At the slow and fast corners the same session then writes the early view from the minimum paths. No derate or uncertainty is applied, because ``write_timing_model``'s setup and hold arcs carry none (they agree with the block timed without them to 0.1 ps). Setup, hold and clock tree path arcs of the late view stay the model writer's.
+
+``make handoff``, ``make handoff-check`` and ``make handoff-check-case`` ran with the scripts of commit c704408 on a copy of release 1.0's final database (run G's ``eco/6_final.odb``, MD5 ``3e3d29203532c591ee107dcf3020934b``). ``make handoff`` took 19 minutes at 2 threads, of which each of the six sessions that time the clock-to-out tables took about 2 minutes. ``make handoff-check`` took 678 s at 2 threads, with the cases running beside it at 1 thread. The early views came out byte for byte equal to those of the previous run.
+
+::
+
+   handoff: cunner_ilm_func_fast.lib holds the late figures of 206 clock-to-out arcs
+   handoff: cunner_ilm_func_fast_early.lib holds the early figures of 144 hold and 206 clock-to-out arcs
+   handoff_check: ports_func_fast PASS 988 figures on 350 ports within 3 ps or 1% of the block, worst +0.6 ps (lookup_result_error[3] late_rise)
+   handoff_check: PASS every view
+
+Each figure below is the view's worst difference from the block at 5 fF, in ps, on release 1.0's database. Setup and hold agree within 0.1 ps in every view, before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Latest clock-to-out, before
+     - Latest clock-to-out, after
+     - Earliest clock-to-out, after
+     - Verdict, before / after
+   * - ``func_slow``, ``shift_slow``
+     - -7.2
+     - +0.6
+     - +0.6
+     - pass / pass
+   * - ``func_typical``
+     - -7.9
+     - +0.6
+     - no early view
+     - fail, 2 figures / pass
+   * - ``shift_typical``
+     - -7.9
+     - +0.6
+     - no early view
+     - fail, 4 figures / pass
+   * - ``func_fast``
+     - -8.2
+     - +0.6
+     - +0.5
+     - fail, 4 figures / pass
+   * - ``shift_fast``
+     - -8.2
+     - +0.6
+     - +0.5
+     - fail, 10 figures / pass
+
+The new tables follow the block at every load. At ``lookup_result_corrected[0]`` in ``func`` at slow the late table now gives 884.7, 907.6 and 953.6 ps at 11.52, 23.04 and 46.08 fF, the block's figures above. At 737.28 fF the model writer's tables were up to 1,252 ps below the block's (``lookup_result_corrected[0]`` falling, fast), and the early views lay up to 1,237 ps above the late ones. Now every late table lies at least 7.0 ps above its early table at every load (``reg_acknowledge``, fast). No late clock-to-out came out below the model writer's, and no slew more than 0.5 ps below it.
 
 Spare cells
 ~~~~~~~~~~~
@@ -275,9 +327,9 @@ Each cluster's tie cell and its tie net carry the same name, ``spare_<cluster>_t
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
-* The late views fail ``make handoff-check`` at the typical and fast corners on both databases. Either the late clock-to-out tables are written by the project too, or the failing outputs are accepted with a stated margin.
+* Run H's databases were not handed off again with the late tables timed on the block.
 * Run H's SPEF fails on the spare tie names, as above.
-* The early tables are compared with the block at 5 fF only. At heavy loads they can lie above the late tables, because the late tables are too shallow.
+* Both views are compared with the block at 5 fF only. The other loads of the tables were compared only between the late and early views of the same run.
 * The typical corner has no early view.
 * Inputs that a mode bounds like asynchronous inputs carry only the bound's setup arc and are not compared.
 * The views were read by OpenSTA alone. No other chip-level tool read the ``-min`` pair.
