@@ -266,7 +266,7 @@ Late clock-to-out
 
 ``make handoff`` now writes the clock-to-out tables of the late views from the block as well. After ``write_timing_model`` has written each model, one session per mode and corner times the extracted block as the early view is timed (propagated clocks, clocks and case analysis of the hand-off SDC, the output pin's own capacitance taken off each load, the SPEF read again for each column) and writes the latest arrival and slew over the model's clock-to-out tables. At the slow and fast corners the same session then writes the early view from the minimum paths. No derate or uncertainty is applied, because ``write_timing_model``'s setup and hold arcs carry none (they agree with the block timed without them to 0.1 ps). Setup, hold and clock tree path arcs of the late view stay the model writer's.
 
-``make handoff``, ``make handoff-check`` and ``make handoff-check-case`` ran with the scripts of commit c704408 on a copy of release 1.0's final database (run G's ``eco/6_final.odb``, MD5 ``3e3d29203532c591ee107dcf3020934b``). ``make handoff`` took 19 minutes at 2 threads, of which each of the six sessions that time the clock-to-out tables took about 2 minutes. ``make handoff-check`` took 678 s at 2 threads, with the cases running beside it at 1 thread. The early views came out byte for byte equal to those of the previous run.
+``make handoff``, ``make handoff-check`` and ``make handoff-check-case`` ran with the scripts of commit c704408 on a copy of release 1.0's final database (run G's ``eco/6_final.odb``, MD5 ``3e3d29203532c591ee107dcf3020934b``). ``make handoff`` took 19 minutes at 2 threads, of which each of the six sessions that time the clock-to-out tables took about 2 minutes. ``make handoff-check`` took 678 s at 2 threads, and ``make handoff-check-case`` ran beside it at 1 thread in 37 minutes. Every view passed, and every one of the 14 cases failed on its own view. The new case ``ports_late_optimistic`` sets the clock-to-out of ``lookup_result_corrected[0]`` in the typical functional view 10 ps early, and the read-back fails it (``630.5 ps against the block's 640.5 ps``). The early views came out byte for byte equal to those of the previous run.
 
 ::
 
