@@ -3,6 +3,7 @@
 SIGNOFF_CONFIG = signoff/cunner_ilm.toml
 
 include flow/flow.mk
+include flow/metal_eco.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/mbist.mk

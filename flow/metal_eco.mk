@@ -1,0 +1,42 @@
+# Cunner-ILM metal-only ECO
+
+# A change rewires pins of cells already placed, spares above all, on a routed final database. Only
+# the nets it touches are routed again, every other wire is held as it is, and the result is a
+# variant of its own.
+METAL_ECO_CHANGE ?=
+METAL_ECO_INPUT ?= $(FLOW_ECO)
+METAL_ECO_VARIANT ?= metal
+METAL_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cunner_ilm/$(METAL_ECO_VARIANT)
+METAL_ECO_WORK = $(FLOW_BUILD)/metal_eco/$(METAL_ECO_VARIANT)
+METAL_ECO_SESSION = $(ORFS_RUN) FLOW_VARIANT=$(METAL_ECO_VARIANT) METAL_ECO_WORK=$(METAL_ECO_WORK)
+METAL_ECO_CASES = $(wildcard $(FLOW_PROJECT)/tests/cases/metal_eco/*.tcl)
+
+# Route the touched nets of the patched database in the work folder, then write and check the variant
+define metal_eco_route
+	$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_route.tcl RUN_LOG_NAME_STEM=8_2_metal_route
+	$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_splice.tcl RUN_LOG_NAME_STEM=8_3_metal_splice \
+		METAL_ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb
+	cp -L $(METAL_ECO_INPUT)/6_1_fill.sdc $(METAL_ECO_INPUT)/scan_chains.txt $(METAL_ECO_INPUT)/bump_sources.toml \
+		$(METAL_ECO_INPUT)/1_2_yosys.v $(METAL_ECO_INPUT)/1_synth.odb $(METAL_ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
+	python3 $(FLOW_SOURCE)/metal_eco_compare.py --start $(METAL_ECO_WORK)/start.def \
+		--routed $(METAL_ECO_WORK)/routed.def --final $(METAL_ECO_RESULTS)/6_final.def \
+		--touched $(METAL_ECO_WORK)/touched.txt
+endef
+
+.PHONY: metal-eco metal-eco-route metal-eco-case
+
+metal-eco: flow-liberty
+	@test -n "$(METAL_ECO_CHANGE)" || { echo "metal_eco: name the change in METAL_ECO_CHANGE"; exit 1; }
+	@test -r $(METAL_ECO_INPUT)/6_final.odb || { echo "metal_eco: no 6_final.odb in $(METAL_ECO_INPUT)"; exit 1; }
+	@echo "metal_eco: $(notdir $(METAL_ECO_CHANGE)) on $(METAL_ECO_INPUT) into $(METAL_ECO_RESULTS)"
+	rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_WORK)
+	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_WORK)
+	$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_change.tcl RUN_LOG_NAME_STEM=8_1_metal_change \
+		METAL_ECO_START=$(METAL_ECO_INPUT)/6_final.odb METAL_ECO_CHANGE=$(abspath $(METAL_ECO_CHANGE))
+	$(metal_eco_route)
+
+# The same from a patched database already in the work folder
+metal-eco-route: flow-liberty
+	mkdir -p $(METAL_ECO_RESULTS)
+	$(metal_eco_route)

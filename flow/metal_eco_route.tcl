@@ -1,0 +1,117 @@
+# Route the touched nets alone
+
+# Work from the DEF: making nets special in a session read from the .odb crashes the router.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+set work $::env(METAL_ECO_WORK)
+read_def $work/patched.def
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+
+set touched [dict create]
+set listing [open $work/touched.txt]
+while {[gets $listing name] >= 0} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 91 "metal_eco: touched net $name is not in the patched DEF"
+    }
+    dict set touched $name $net
+}
+close $listing
+
+# Hold every other net: its wires become special wires, which the routers take as fixed shapes
+set held 0
+set unrouted 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        $net setSpecial
+        incr unrouted
+        continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    set paths [odb::new_dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+puts "metal_eco: $held routed nets held as special wires, $unrouted nets without wires held"
+
+# Route globally, then in detail
+source $::env(PROJECT_DIR)/flow/grt_before.tcl
+global_route -allow_congestion -verbose
+detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+proc wire_summary {wire} {
+    global path path_shape block
+    set segments 0
+    set vias 0
+    set length 0
+    set paths [odb::new_dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                incr vias
+            } else {
+                incr segments
+                incr length [expr {max([$shape getDX], [$shape getDY])}]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+    return [format "%d segments, %d vias, %.2f um" $segments $vias [expr {$length / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Stop on any violation or open net
+set violations 0
+set report [open $work/route_drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+}
+close $report
+set open_nets 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$wire eq "NULL" && $terms > 1} {
+        puts "metal_eco: FAIL touched net $name has no wires"
+        incr open_nets
+    } elseif {$wire ne "NULL"} {
+        puts "metal_eco: rerouted $name, [wire_summary $wire]"
+    }
+}
+puts "metal_eco: $violations routing violations, $open_nets touched nets without wires"
+if {$violations || $open_nets} {
+    utl::error FLW 92 "metal_eco: the touched nets did not route clean"
+}
+write_def $work/routed.def
