@@ -9,6 +9,8 @@ METAL_ECO_VARIANT ?= metal
 METAL_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cunner_ilm/$(METAL_ECO_VARIANT)
 METAL_ECO_WORK = $(FLOW_BUILD)/metal_eco/$(METAL_ECO_VARIANT)
 METAL_ECO_SESSION = $(ORFS_RUN) FLOW_VARIANT=$(METAL_ECO_VARIANT) METAL_ECO_WORK=$(METAL_ECO_WORK)
+METAL_ECO_COMPARE = python3 $(FLOW_SOURCE)/metal_eco_compare.py --start $(METAL_ECO_WORK)/start.def \
+	--routed $(METAL_ECO_WORK)/routed.def --touched $(METAL_ECO_WORK)/touched.txt
 METAL_ECO_CASES = $(wildcard $(FLOW_PROJECT)/tests/cases/metal_eco/*.tcl)
 
 # Route the touched nets of the patched database in the work folder, then write and check the variant
@@ -19,12 +21,10 @@ define metal_eco_route
 	cp -L $(METAL_ECO_INPUT)/6_1_fill.sdc $(METAL_ECO_INPUT)/scan_chains.txt $(METAL_ECO_INPUT)/bump_sources.toml \
 		$(METAL_ECO_INPUT)/1_2_yosys.v $(METAL_ECO_INPUT)/1_synth.odb $(METAL_ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
-	python3 $(FLOW_SOURCE)/metal_eco_compare.py --start $(METAL_ECO_WORK)/start.def \
-		--routed $(METAL_ECO_WORK)/routed.def --final $(METAL_ECO_RESULTS)/6_final.def \
-		--touched $(METAL_ECO_WORK)/touched.txt
+	$(METAL_ECO_COMPARE) --final $(METAL_ECO_RESULTS)/6_final.def
 endef
 
-.PHONY: metal-eco metal-eco-route metal-eco-case
+.PHONY: metal-eco metal-eco-route metal-eco-timing metal-eco-case
 
 metal-eco: flow-liberty
 	@test -n "$(METAL_ECO_CHANGE)" || { echo "metal_eco: name the change in METAL_ECO_CHANGE"; exit 1; }
@@ -40,3 +40,46 @@ metal-eco: flow-liberty
 metal-eco-route: flow-liberty
 	mkdir -p $(METAL_ECO_RESULTS)
 	$(metal_eco_route)
+
+# Slack at the touched nets' pins in both modes, on the start and on the variant
+metal-eco-timing: flow-liberty
+	for database in $(METAL_ECO_INPUT)/6_final.odb $(METAL_ECO_RESULTS)/6_final.odb; do \
+		for mode in func shift; do \
+			$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_timing.tcl METAL_ECO_TIMED=$$database \
+				METAL_ECO_MODE=$$mode RUN_LOG_NAME_STEM=8_4_metal_timing_$${mode}_$$(basename $$(dirname $$database)) || exit 1; \
+		done; \
+	done
+
+# Each case must make the stage fail with the words it expects: a change that is not metal-only, run
+# on the stage's input, or a held net spoiled in the variant's final database
+metal-eco-case: flow-liberty
+	@test -n "$(METAL_ECO_CASES)" || { echo "metal_eco: no cases in tests/cases/metal_eco"; exit 1; }
+	@test -r $(METAL_ECO_RESULTS)/6_final.odb || { echo "metal_eco: no $(METAL_ECO_RESULTS)/6_final.odb, run metal-eco first"; exit 1; }
+	@for case in $(METAL_ECO_CASES); do \
+		name=$$(basename $$case .tcl); \
+		spoils=$$(sed -n 's/^# spoils: //p' $$case); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		folder=$(METAL_ECO_WORK)/case_$$name; \
+		rm -rf $$folder; \
+		mkdir -p $$folder; \
+		echo "metal_eco: case $$name spoils the $$spoils, expecting '$$expect'"; \
+		status=0; \
+		if test "$$spoils" = change; then \
+			$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_change.tcl RUN_LOG_NAME_STEM=case_$$name \
+				METAL_ECO_WORK=$$folder METAL_ECO_START=$(METAL_ECO_INPUT)/6_final.odb METAL_ECO_CHANGE=$$case \
+				> $$folder/check.log 2>&1 || status=$$?; \
+		elif test "$$spoils" = wires; then \
+			$(METAL_ECO_SESSION) RUN_SCRIPT=$$case RUN_LOG_NAME_STEM=case_$$name \
+				CASE_SOURCE=$(METAL_ECO_RESULTS)/6_final.odb CASE_DEF=$$folder/final.def > $$folder/case.log 2>&1 || \
+				{ echo "metal_eco: case $$name could not spoil the database"; exit 1; }; \
+			grep '^case:' $$folder/case.log; \
+			$(METAL_ECO_COMPARE) --final $$folder/final.def > $$folder/check.log 2>&1 || status=$$?; \
+		else \
+			echo "metal_eco: case $$name names no known spoil"; exit 1; \
+		fi; \
+		grep 'metal_eco: FAIL' $$folder/check.log; \
+		test $$status -ne 0 || { echo "metal_eco: case $$name passed, which it should not"; exit 1; }; \
+		grep -q "metal_eco: FAIL.*$$expect" $$folder/check.log || \
+			{ echo "metal_eco: case $$name failed, but not with '$$expect'"; exit 1; }; \
+	done
+	@echo "metal_eco: every case failed as expected"

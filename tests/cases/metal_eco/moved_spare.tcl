@@ -1,0 +1,22 @@
+# Moved spare
+# spoils: change
+# expect: was resized or moved
+
+set block [ord::get_db_block]
+
+# Take the first spare input off its tie net, and shift that spare one site to the right
+foreach net [$block getNets] {
+    if {[string match spare_*_tie [$net getName]]} {
+        break
+    }
+}
+foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+        break
+    }
+}
+set spare [$iterm getInst]
+$iterm disconnect
+lassign [$spare getLocation] x y
+$spare setLocation [expr {$x + 54}] $y
+puts "case: [$spare getName] moved from $x to [expr {$x + 54}]"
