@@ -24,7 +24,11 @@ set register [find_cell $register_name]
 set inverter [find_cell $inverter_name]
 set flop [find_cell spare_${cluster}_flop0]
 set gate [find_cell spare_${cluster}_nor]
-set tie [$block findNet spare_${cluster}_tie]
+foreach iterm [[find_cell spare_${cluster}_tie] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set tie [$iterm getNet]
+    }
+}
 
 # Check that the copy is clocked by the register's gate and that the spares are still free
 proc clock_source {net} {

@@ -66,15 +66,17 @@ foreach flop [$block getInsts] {
             lassign [pin_slacks [$inst getName]/D] d_setup d_hold
             lassign [pin_slacks [$inverter getName]/Y] y_setup y_hold
             set distance [expr {(abs($x - $flop_x) + abs($y - $flop_y)) / double($units)}]
-            lappend rows [list $cluster [$inst getName] [$inverter getName] $distance $d_setup $d_hold $y_setup $y_hold]
+            set fanout [llength [[[$inverter findITerm Y] getNet] getITerms]]
+            lappend rows [list $cluster [$inst getName] [$inverter getName] $distance $d_setup $d_hold $y_setup $y_hold \
+                [[$inverter getMaster] getName] [expr {$fanout - 1}]]
         }
     }
 }
 
 # Widest setup margin first
 foreach row [lsort -real -decreasing -index 4 $rows] {
-    lassign $row cluster register inverter distance d_setup d_hold y_setup y_hold
-    puts [format "spare_trial: cluster %s register %s inverter %s %.1f um D setup %s hold %s, inverter setup %s hold %s" \
-        $cluster $register $inverter $distance $d_setup $d_hold $y_setup $y_hold]
+    lassign $row cluster register inverter distance d_setup d_hold y_setup y_hold master loads
+    puts [format "spare_trial: cluster %s register %s inverter %s (%s, %d loads) %.1f um D setup %s hold %s, inverter setup %s hold %s" \
+        $cluster $register $inverter $master $loads $distance $d_setup $d_hold $y_setup $y_hold]
 }
 puts "spare_trial: [llength $rows] candidates in $::env(METAL_ECO_MODE) mode"

@@ -18,5 +18,6 @@ foreach iterm [$net getITerms] {
 set spare [$iterm getInst]
 $iterm disconnect
 lassign [$spare getLocation] x y
+$spare setPlacementStatus PLACED
 $spare setLocation [expr {$x + 54}] $y
 puts "case: [$spare getName] moved from $x to [expr {$x + 54}]"
