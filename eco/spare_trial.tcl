@@ -3,9 +3,9 @@
 # A spare flop takes a copy of a register, and the cluster's NOR2, its other input on the tie
 # cell, inverts the copy to drive the loads of the register's inverter. The loads see the same
 # value a cycle after the same D, so the function is unchanged.
-set cluster 0
-set register_name ""
-set inverter_name ""
+set cluster 83
+set register_name {g_port\[2\].u_lookup_port.stage2_syndrome\[5\]$_SDFF_PP0_}
+set inverter_name _67529_
 foreach {variable name} {cluster SPARE_TRIAL_CLUSTER register_name SPARE_TRIAL_REGISTER inverter_name SPARE_TRIAL_INVERTER} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
@@ -56,6 +56,10 @@ foreach iterm [list [$flop findITerm D] [$gate findITerm A] [$gate findITerm B]]
 }
 puts "spare_trial: $register_name copied into spare_${cluster}_flop0, clocked from [$source getName]"
 
+# Lift dont_touch from the tie net and the gate while they are rewired, and set it again after
+$tie setDoNotTouch 0
+$gate setDoNotTouch 0
+
 # Take D from the register
 set data [[$register findITerm D] getNet]
 [$flop findITerm D] disconnect
@@ -71,4 +75,6 @@ set copy [odb::dbNet_create $block spare_trial_copy]
 set loads [[$inverter findITerm Y] getNet]
 [$inverter findITerm Y] disconnect
 [$gate findITerm Y] connect $loads
+$tie setDoNotTouch 1
+$gate setDoNotTouch 1
 puts "spare_trial: [$loads getName] now driven by spare_${cluster}_nor, $inverter_name left without a load"
