@@ -31,20 +31,7 @@ foreach iterm [[find_cell spare_${cluster}_tie] getITerms] {
 }
 
 # Check that the copy is clocked by the register's gate and that the spares are still free
-proc clock_source {net} {
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return "NULL"
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return "NULL"
-}
+source [file join [file dirname [info script]] spare_clock_source.tcl]
 set source [clock_source [[$register findITerm CLK] getNet]]
 if {$source eq "NULL" || $source ne [clock_source [[$flop findITerm CLK] getNet]]} {
     utl::error FLW 99 "spare_trial: spare_${cluster}_flop0 and $register_name are not clocked from one gate"

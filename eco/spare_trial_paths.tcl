@@ -4,21 +4,7 @@ source $::env(PROJECT_DIR)/flow/metal_eco_sta.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Follow a clock net up through the tree's buffers to the gate or root that drives it
-proc clock_source {net} {
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return "NULL"
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return "NULL"
-}
+source [file join [file dirname [info script]] spare_clock_source.tcl]
 
 proc centre {inst} {
     set box [$inst getBBox]

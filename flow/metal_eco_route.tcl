@@ -22,11 +22,25 @@ while {[gets $listing name] >= 0} {
 }
 close $listing
 
+# Run a script on each segment and via of a wire, with the shape in the named variable
+proc each_shape {variable wire script} {
+    upvar 1 $variable shape
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::new_dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            uplevel 1 $script
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+}
+
 # Hold every other net: its wires become special wires, which the routers take as fixed shapes
 set held 0
 set unrouted 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
         continue
@@ -38,25 +52,19 @@ foreach net [$block getNets] {
         continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    set paths [odb::new_dbWirePathItr]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                odb::dbSBox_create $special $via $x $y NONE
-            } else {
-                odb::dbSBox_create $special [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    each_shape shape $wire {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
             }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] \
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
     }
-    odb::delete_dbWirePathItr $paths
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
@@ -69,25 +77,19 @@ global_route -allow_congestion -verbose
 detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 proc wire_summary {wire} {
-    global path path_shape block
     set segments 0
     set vias 0
     set length 0
-    set paths [odb::new_dbWirePathItr]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                incr vias
-            } else {
-                incr segments
-                incr length [expr {max([$shape getDX], [$shape getDY])}]
-            }
+    each_shape shape $wire {
+        if {[$shape isVia]} {
+            incr vias
+        } else {
+            incr segments
+            incr length [expr {max([$shape getDX], [$shape getDY])}]
         }
     }
-    odb::delete_dbWirePathItr $paths
-    return [format "%d segments, %d vias, %.2f um" $segments $vias [expr {$length / double([$block getDbUnitsPerMicron])}]]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    return [format "%d segments, %d vias, %.2f um" $segments $vias [expr {$length / double($units)}]]
 }
 
 # Stop on any violation or open net
