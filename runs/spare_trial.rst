@@ -1,0 +1,130 @@
+Spare readiness trial
+=====================
+
+The spares of release 1.1 are ready only if a metal-only change can use them and close. The trial wires one spare gate and one spare flop into a path with slack to spare in both modes, through the metal ECO stage (``make metal-eco``), on a scratch copy of a routed final database. Its result is not shipped.
+
+The metal ECO stage
+-------------------
+
+``make metal-eco METAL_ECO_CHANGE=FILE`` takes a change, a Tcl file that only disconnects and connects pins of placed cells, and the routed final database in ``METAL_ECO_INPUT``. It runs in four sessions:
+
+1. The change is sourced on a copy of the database. The session stops if a cell was added, removed, resized or moved, or if a supply net was rewired. A net is touched when its pins differ from the start, or when the change created it. The touched nets lose their wires, and the patched database is written as a ``.odb`` and a DEF.
+2. A scratch session reads the patched DEF. Every other net is made special, with each of its segments and vias as a special wire, so that the global and detailed routers take it as fixed metal. The touched nets are then routed. The session stops on any router violation or a touched net left without wires.
+3. The new wires are read from the scratch DEF and encoded into the patched database, which is written as ``6_1_fill.odb`` of the variant ``METAL_ECO_VARIANT``. ORFS's final report and GDS steps then write ``6_final.*`` beside the views that sign-off reads.
+4. ``flow/metal_eco_compare.py`` compares the variant's final DEF with the start, entry by entry. It lists the touched nets, the nets rerouted in the scratch route, and the nets whose pins or wires differ from the start, and fails unless every cell, pin and supply wire is unchanged, only touched nets differ, and each of those carries exactly the scratch route.
+
+The scratch session works from the DEF because making nets special in a session read from the ``.odb`` crashes the router. ``make metal-eco-timing`` reports the worst slack of each mode and corner and the slack at every pin of the touched nets, on the start and on the variant, with the SPEF of each. ``make metal-eco-case`` runs the two spoiled cases of ``tests/cases/metal_eco``: a change that also moves a spare fails the first session, and a held net whose wires are destroyed after the route fails the comparison.
+
+The change
+----------
+
+``eco/spare_trial.tcl`` copies a register into the cluster's spare flop ``flop0`` (D from the register's D net, SE and SI left on the tie net, CLK already on a leaf of the same clock gate), and drives the loads of the register's output inverter from the cluster's ``nor``, whose input B stays on the tie net, so that it inverts the copy. The inverter is left without a load and its input stays on the register. The loads see the same value a cycle after the same D as before, so the function in ``func`` mode is unchanged. In ``shift`` mode the copy is not in a chain, so it takes D while the register shifts, and the moved loads follow the copy instead of the chain. They feed only functional logic. The copy cannot be scanned, which costs a little fault coverage.
+
+The change touches four nets: the register's D net, the copy's output net ``spare_trial_copy``, the loads' net, and the cluster's tie net. The trial's goal ``nets_rerouted`` is therefore at most 4.
+
+``eco/spare_trial_paths.tcl`` lists the candidates: registers within 30 um of a cluster whose flop hangs from the same clock gate, with an inverter on their output, and the worst setup and hold slack at the register's D and at the inverter's output. In run H's routed base database it found 2,860 in both modes. The trial takes lookup port 2's ``stage2_syndrome[5]`` register (a SEC-DED syndrome bit), 2.6 um from cluster 83, with at least 419.6 ps of setup and 103.6 ps of hold at both pins in both modes.
+
+Tie net names
+-------------
+
+``flow/spare_insert.tcl`` names each cluster's tie cell and its tie net alike, ``spare_<cluster>_tie``. A netlist written from such a database declares a wire and a cell of one name, and Yosys stops on it. On run H's routed base database, sign-off's ``frozen`` fails before it compares anything:
+
+::
+
+   ERROR frozen       0 of 1 items passed, 67 s
+           error run: yosys exited with 1: .../frozen/start.v:337468: ERROR: Cannot add cell `\spare_0_tie' because a signal with the same name was already created at .../frozen/start.v:8256.7-8256.18!
+
+All 98 clusters clash. The same will stop every sign-off check that reads the final netlist (``equiv``, ``rtl``, ``structure``, ``crossings``, ``gatesim``) on release 1.1 until the tie nets or tie cells are renamed in ``flow/spare_insert.tcl``. So that the rest of the trial could run, ``eco/spare_tie_rename.tcl`` renames every clashing tie net to ``spare_<cluster>_low`` in a copy of the database, which changes no layout. That copy is the start of each trial below, and ``frozen`` compares the trial with it, not with the database as the flow wrote it.
+
+Development on release 1.0
+--------------------------
+
+Release 1.0 has no spares, so the stage was developed on a copy of its final database with stand-in spares (a TIELOx1, a NOR2x1 and an SDFHx1) placed in place of fill cells and routed by the stage itself. The first stand-ins were placed under an existing M2 wire of net ``_20174_``, and the SDFHx1 has an M2 rectangle in its SE pin, so the trial on them failed sign-off's ``lvs`` with ``1 shorts: _20174_ to spare_900_tie``. The short came from placing a cell under finished wires, which the real spares never are. The second stand-ins were placed where no M1 or M2 wire crossed them.
+
+On the second stand-ins the change touched 4 nets, which routed in 20 s of detailed routing with no violation, and the comparison passed:
+
+::
+
+   metal_eco: 56502 routed nets held as special wires, 15 nets without wires held
+   metal_eco: 0 routing violations, 0 touched nets without wires
+   metal_eco: 4 nets with wires that differ from the start: _11051_ _35328_ spare_900_low spare_trial_copy
+   metal_eco: PASS 4 nets rerouted, every other wire as at the start
+
+Sign-off's ``frozen`` (base layers, pins, outline) and ``lvs`` passed, and ``nets_rerouted`` was 4. The worst slack of every group, mode and corner was the same to 0.01 ps before and after the change (``make metal-eco-timing``: func setup +0.42 ps at slow, hold +2.04 ps at fast), because no other wire moved.
+
+Run H, routed base database
+---------------------------
+
+The trial ran on run H's ``6_final.odb`` before its ECO (results of ``base``, copied at 11:15 UTC, tie nets renamed). The change touched ``_09408_`` (the register's D net), ``_29913_`` (the loads), ``spare_83_low`` (20 pins, every input of cluster 83) and ``spare_trial_copy``. The stage took 6 minutes 52 seconds at 4 threads, of which the scratch route took 67 s and the final report and GDS 5 minutes.
+
+::
+
+   metal_eco: 51731 routed nets held as special wires, 15 nets without wires held
+   metal_eco: rerouted spare_83_low, 30 segments, 33 vias, 6.72 um
+   metal_eco: rerouted _09408_, 7 segments, 7 vias, 3.38 um
+   metal_eco: rerouted _29913_, 14 segments, 16 vias, 12.30 um
+   metal_eco: rerouted spare_trial_copy, 8 segments, 10 vias, 4.84 um
+   metal_eco: 0 routing violations, 0 touched nets without wires
+   metal_eco: PASS 4 nets rerouted, every other wire as at the start
+
+``signoff run signoff/cunner_ilm_trial.toml --only frozen,slack,electrical,drc,lvs,routing,goals,placement,bench`` (``build/h_metal/signoff_trial_base``, 40 minutes at 4 jobs; ``placement`` and ``bench`` give the figures of the locked goals) gave:
+
+::
+
+   PASS  frozen       3 of 3 items passed, 137 s
+   PASS  lvs          7 of 7 items passed, 235 s
+   PASS  routing      6 of 6 items passed, 1059 s
+   PASS  drc          3 of 3 items passed, 2039 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  electrical   7 of 13 items passed, 296 s
+   FAIL  slack        26 of 33 items passed, 297 s
+   SIGNOFF FAIL cunner_ilm-trial (not signed off): 7 passed; failed: slack, electrical; not run: ...
+
+``nets_rerouted`` was 4, with no cell added, removed, resized or moved, and the router and the deck found no violation. ``slack`` and ``electrical`` fail because this database is the one that run H's ECO exists to repair: the same run on the start (``build/h_metal/signoff_runh_base_start``) fails the same items, with the same 74 slew misses at SS led by ``clone_1__82162_/A1`` (0.43 ns against 0.32) and the slacks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off slack (ps)
+     - Before
+     - After
+   * - func setup SS / TT / FF
+     - -13.642 / +135.797 / +197.550
+     - -13.620 / +135.781 / +197.661
+   * - func hold SS / TT / FF
+     - -23.683 / -20.891 / -23.576
+     - -23.674 / -20.876 / -23.473
+   * - shift setup SS / TT / FF
+     - +185.100 / +436.138 / +581.440
+     - unchanged
+   * - shift hold SS / TT / FF
+     - -13.842 / -12.908 / -21.261
+     - unchanged
+
+The functional figures moved by at most 0.11 ps, from the coupling of the four new wires to their neighbours. At the trial's own pins, worst of slow and fast (``make metal-eco-timing``, with the final report's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup before (ps)
+     - Setup after (ps)
+     - Hold before (ps)
+     - Hold after (ps)
+   * - register D (``_09408_``)
+     - 419.6
+     - 415.3
+     - 162.8
+     - 164.2
+   * - copy D (``spare_83_flop0/D``)
+     - 
+     - 409.2
+     - 
+     - 163.0
+   * - loads of ``_29913_``, from ``_67529_`` before and ``spare_83_nor`` after
+     - 505.4
+     - 503.3
+     - 103.6
+     - 103.3
+
+These are ``func`` figures. In ``shift`` the setup slack at the same pins is 4.4 to 4.5 ns and the hold slack is the same as in ``func``.
