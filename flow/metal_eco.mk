@@ -8,7 +8,11 @@ METAL_ECO_INPUT ?= $(FLOW_ECO)
 METAL_ECO_VARIANT ?= metal
 METAL_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/cunner_ilm/$(METAL_ECO_VARIANT)
 METAL_ECO_WORK = $(FLOW_BUILD)/metal_eco/$(METAL_ECO_VARIANT)
-METAL_ECO_SESSION = $(ORFS_RUN) FLOW_VARIANT=$(METAL_ECO_VARIANT) METAL_ECO_WORK=$(METAL_ECO_WORK)
+# The router's last iteration. A clean route of a few nets ends in two or three, and a route that
+# cannot close spends about a minute on each up to this limit.
+METAL_ECO_ROUTE_ITERATIONS ?= 64
+METAL_ECO_SESSION = $(ORFS_RUN) FLOW_VARIANT=$(METAL_ECO_VARIANT) METAL_ECO_WORK=$(METAL_ECO_WORK) \
+	METAL_ECO_ROUTE_ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS)
 METAL_ECO_COMPARE = python3 $(FLOW_SOURCE)/metal_eco_compare.py --start $(METAL_ECO_WORK)/start.def \
 	--routed $(METAL_ECO_WORK)/routed.def --touched $(METAL_ECO_WORK)/touched.txt
 METAL_ECO_CASES = $(wildcard $(FLOW_PROJECT)/tests/cases/metal_eco/*.tcl)
@@ -51,7 +55,8 @@ metal-eco-timing: flow-liberty
 	done
 
 # Each case must make the stage fail with the words it expects: a change that is not metal-only, run
-# on the stage's input, or a held net spoiled in the variant's final database
+# on the stage's input, a patched database whose touched nets cannot be routed, or a held net
+# spoiled in the variant's final database
 metal-eco-case: flow-liberty
 	@test -n "$(METAL_ECO_CASES)" || { echo "metal_eco: no cases in tests/cases/metal_eco"; exit 1; }
 	@test -r $(METAL_ECO_RESULTS)/6_final.odb || { echo "metal_eco: no $(METAL_ECO_RESULTS)/6_final.odb, run metal-eco first"; exit 1; }
@@ -68,6 +73,15 @@ metal-eco-case: flow-liberty
 			$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_change.tcl RUN_LOG_NAME_STEM=case_$$name \
 				METAL_ECO_WORK=$$folder METAL_ECO_START=$(METAL_ECO_INPUT)/6_final.odb METAL_ECO_CHANGE=$$case \
 				> $$folder/check.log 2>&1 || status=$$?; \
+			grep '^case:' $$folder/check.log; \
+		elif test "$$spoils" = route; then \
+			cp $(METAL_ECO_WORK)/touched.txt $$folder/; \
+			$(METAL_ECO_SESSION) RUN_SCRIPT=$$case RUN_LOG_NAME_STEM=case_$$name \
+				CASE_SOURCE=$(METAL_ECO_WORK)/patched.odb CASE_DEF=$$folder/patched.def > $$folder/case.log 2>&1 || \
+				{ echo "metal_eco: case $$name could not spoil the database"; exit 1; }; \
+			grep '^case:' $$folder/case.log; \
+			$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_route.tcl RUN_LOG_NAME_STEM=case_$$name \
+				METAL_ECO_WORK=$$folder METAL_ECO_ROUTE_ITERATIONS=3 > $$folder/check.log 2>&1 || status=$$?; \
 		elif test "$$spoils" = wires; then \
 			$(METAL_ECO_SESSION) RUN_SCRIPT=$$case RUN_LOG_NAME_STEM=case_$$name \
 				CASE_SOURCE=$(METAL_ECO_RESULTS)/6_final.odb CASE_DEF=$$folder/final.def > $$folder/case.log 2>&1 || \

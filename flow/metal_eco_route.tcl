@@ -74,7 +74,7 @@ puts "metal_eco: $held routed nets held as special wires, $unrouted nets without
 # Route globally, then in detail
 source $::env(PROJECT_DIR)/flow/grt_before.tcl
 global_route -allow_congestion -verbose
-detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $work/route_drc.rpt -droute_end_iter $::env(METAL_ECO_ROUTE_ITERATIONS) -verbose 1
 
 proc wire_summary {wire} {
     set segments 0
@@ -112,8 +112,9 @@ dict for {name net} $touched {
         puts "metal_eco: rerouted $name, [wire_summary $wire]"
     }
 }
-puts "metal_eco: $violations routing violations, $open_nets touched nets without wires"
 if {$violations || $open_nets} {
+    puts "metal_eco: FAIL the touched nets did not route clean: $violations routing violations, $open_nets without wires"
     utl::error FLW 92 "metal_eco: the touched nets did not route clean"
 }
+puts "metal_eco: 0 routing violations, 0 touched nets without wires"
 write_def $work/routed.def

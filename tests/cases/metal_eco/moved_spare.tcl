@@ -5,17 +5,23 @@
 set block [ord::get_db_block]
 
 # Take the first spare input off its tie net, and shift that spare one site to the right
-foreach net [$block getNets] {
-    if {[string match spare_*_tie [$net getName]]} {
+foreach inst [$block getInsts] {
+    if {[string match spare_*_tie [$inst getName]]} {
         break
     }
 }
-foreach iterm [$net getITerms] {
+foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set tie [$iterm getNet]
+    }
+}
+foreach iterm [$tie getITerms] {
     if {[$iterm isInputSignal]} {
         break
     }
 }
 set spare [$iterm getInst]
+$tie setDoNotTouch 0
 $iterm disconnect
 lassign [$spare getLocation] x y
 $spare setPlacementStatus PLACED
