@@ -13,7 +13,7 @@ The metal ECO stage
 3. The new wires are read from the scratch DEF and encoded into the patched database, which is written as ``6_1_fill.odb`` of the variant ``METAL_ECO_VARIANT``. ORFS's final report and GDS steps then write ``6_final.*`` beside the views that sign-off reads.
 4. ``flow/metal_eco_compare.py`` compares the variant's final DEF with the start, entry by entry. It lists the touched nets, the nets rerouted in the scratch route, and the nets whose pins or wires differ from the start, and fails unless every cell, pin and supply wire is unchanged, only touched nets differ, and each of those carries exactly the scratch route.
 
-The scratch session works from the DEF because making nets special in a session read from the ``.odb`` crashes the router. ``make metal-eco-timing`` reports the worst slack of each mode and corner and the slack at every pin of the touched nets, on the start and on the variant, with the SPEF of each. ``make metal-eco-case`` runs the two spoiled cases of ``tests/cases/metal_eco``: a change that also moves a spare fails the first session, and a held net whose wires are destroyed after the route fails the comparison.
+The scratch session works from the DEF because making nets special in a session read from the ``.odb`` crashes the router. ``make metal-eco-timing`` reports the worst slack of each mode and corner and the slack at every pin of the touched nets, on the start and on the variant, with the SPEF of each. ``make metal-eco-case`` runs the three spoiled cases of ``tests/cases/metal_eco``, each of which must fail. On run H's base trial below, a change that also moves a spare failed the first session (``cell spare_97_flop1 was resized or moved``), obstructions over the cells of a touched net failed the route (``82 routing violations`` after 3 iterations), and a held net whose wires were destroyed after the route failed the comparison (``net _00000_ differs from the start but was not touched``).
 
 The change
 ----------
