@@ -17,14 +17,17 @@ METAL_ECO_COMPARE = python3 $(FLOW_SOURCE)/metal_eco_compare.py --start $(METAL_
 	--routed $(METAL_ECO_WORK)/routed.def --touched $(METAL_ECO_WORK)/touched.txt
 METAL_ECO_CASES = $(wildcard $(FLOW_PROJECT)/tests/cases/metal_eco/*.tcl)
 
-# Route the touched nets of the patched database in the work folder, then write and check the variant
+# Route the touched nets of the patched database in the work folder, then write and check the variant.
+# The final report skips its timing and drop reports: metal-eco-timing times the change, and no
+# supply wire changes.
 define metal_eco_route
 	$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_route.tcl RUN_LOG_NAME_STEM=8_2_metal_route
 	$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_splice.tcl RUN_LOG_NAME_STEM=8_3_metal_splice \
 		METAL_ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb
 	cp -L $(METAL_ECO_INPUT)/6_1_fill.sdc $(METAL_ECO_INPUT)/scan_chains.txt $(METAL_ECO_INPUT)/bump_sources.toml \
 		$(METAL_ECO_INPUT)/1_2_yosys.v $(METAL_ECO_INPUT)/1_synth.odb $(METAL_ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
+		do-6_report do-gds
 	$(METAL_ECO_COMPARE) --final $(METAL_ECO_RESULTS)/6_final.def
 endef
 
