@@ -55,7 +55,7 @@ Sign-off's ``frozen`` (base layers, pins, outline) and ``lvs`` passed, and ``net
 Run H, routed base database
 ---------------------------
 
-The trial ran on run H's ``6_final.odb`` before its ECO (results of ``base``, copied at 11:15 UTC, tie nets renamed). The change touched ``_09408_`` (the register's D net), ``_29913_`` (the loads), ``spare_83_low`` (20 pins, every input of cluster 83) and ``spare_trial_copy``. The stage took 6 minutes 52 seconds at 4 threads, of which the scratch route took 67 s and the final report and GDS 5 minutes.
+The trial ran on run H's ``6_final.odb`` before its ECO (results of ``base``, copied at 11:15 UTC, tie nets renamed). The change touched ``_09408_`` (the register's D net), ``_29913_`` (the loads), ``spare_83_low`` (20 pins, every input of cluster 83) and ``spare_trial_copy``. The stage took 6 minutes 52 seconds at 4 threads, of which the scratch route took 67 s and the final report 5 minutes. The final report now skips its timing and drop reports, and the same trial then took 2 minutes 39 seconds with the same wires in every net.
 
 ::
 

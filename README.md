@@ -61,7 +61,7 @@ Known weaknesses and open items:
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 15 minutes at 8 threads |
 | `make flow-final` | the flow through the clock trees, shift-mode hold repair, routing and GDS | about 90 minutes at 8 threads |
 | `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
-| `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, and the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 6 minutes at 4 threads |
+| `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, and the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads |
 | `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the two spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
 | `make signoff` | `make flow-eco`, then the full `signoff run` of the repaired database with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`) | see Status |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization on the final database, each with its failing case | 30 minutes |
