@@ -128,3 +128,92 @@ The functional figures moved by at most 0.11 ps, from the coupling of the four n
      - 103.3
 
 These are ``func`` figures. In ``shift`` the setup slack at the same pins is 4.4 to 4.5 ns and the hold slack is the same as in ``func``.
+
+Run H, final database after the ECO
+-----------------------------------
+
+The trial then ran on run H's ``6_final.odb`` of the variant ``eco`` (written at 13:55 UTC, copied at 14:00, tie nets renamed), the release 1.1 candidate. The register, its inverter and cluster 83 were as in the base database. The stage took 2 minutes 33 seconds and touched the same 4 nets:
+
+::
+
+   metal_eco: 54351 routed nets held as special wires, 15 nets without wires held
+   metal_eco: rerouted spare_83_low, 27 segments, 30 vias, 6.83 um
+   metal_eco: rerouted _09408_, 4 segments, 4 vias, 3.25 um
+   metal_eco: rerouted _29913_, 9 segments, 11 vias, 11.81 um
+   metal_eco: rerouted spare_trial_copy, 5 segments, 6 vias, 4.40 um
+   metal_eco: 0 routing violations, 0 touched nets without wires
+   metal_eco: PASS 4 nets rerouted, every other wire as at the start
+
+The trial's sign-off (``build/h_metal/signoff_trial_eco``, same command as above) gave:
+
+::
+
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  frozen       3 of 3 items passed, 108 s
+   PASS  lvs          7 of 7 items passed, 182 s
+   FAIL  electrical   7 of 13 items passed, 214 s
+           fail slew/func/SS: 1 pins over; worst mux_input_114792/A 0.338 ns (at most 0.32)
+   PASS  slack        33 of 33 items passed, 215 s
+   PASS  bench        20 of 20 items passed, 632 s
+   PASS  routing      6 of 6 items passed, 697 s
+   PASS  drc          3 of 3 items passed, 1685 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL cunner_ilm-trial (not signed off): 8 passed; failed: electrical; not run: ...
+
+``frozen`` passed with ``nets_rerouted`` 4 and no cell added, removed, resized or moved, ``slack`` passed in both modes at every corner, and the router and the deck found no violation. The one failure is not the trial's: the same ``slack`` and ``electrical`` run on the start (``build/h_metal/signoff_runh_eco_start``) fails the same six items on the same pin, ``mux_input_114792/A`` at 0.338 ns against 0.32 ns at SS, an input buffer of a clock root mux that run H's ECO added. Release 1.1 needs that fixed whether or not a spare is ever used. With it fixed, the trial closes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off slack (ps)
+     - Before
+     - After
+   * - func setup SS / TT / FF
+     - +22.806 / +134.488 / +190.275
+     - +22.816 / +134.484 / +190.920
+   * - func hold SS / TT / FF
+     - +18.180 / +15.574 / +7.358
+     - unchanged
+   * - shift setup SS / TT / FF
+     - +231.223 / +476.769 / +605.545
+     - unchanged
+   * - shift hold SS / TT / FF
+     - +18.180 / +15.574 / +7.358
+     - unchanged
+
+At the trial's own pins (``make metal-eco-timing``, worst of slow and fast, ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup before (ps)
+     - Setup after (ps)
+     - Hold before (ps)
+     - Hold after (ps)
+   * - register D (``_09408_``)
+     - 393.6
+     - 389.7
+     - 143.4
+     - 144.8
+   * - copy D (``spare_83_flop0/D``)
+     - 
+     - 383.0
+     - 
+     - 144.2
+   * - loads of ``_29913_``, from ``_67529_`` before and ``spare_83_nor`` after
+     - 506.4
+     - 506.8
+     - 105.0
+     - 103.6
+
+In ``shift`` the setup slack at these pins is 4.4 to 4.5 ns and the hold slack is the same as in ``func``. The copy's extra load on the D net costs the register 3.9 ps of its 393.6 ps, and the NOR2 drives the two loads as fast as the INVx1 did.
+
+What was not checked
+--------------------
+
+- The trial's ``frozen`` compares with the renamed copy of each start. Against run H's databases as written it cannot run, because of the tie net names above.
+- Function was argued, not simulated: ``equiv``, ``rtl``, ``gatesim`` and ``structure`` were not run on the trial, and with the tie net names as they are they would stop on the netlist. The inverter left without a load and the copy's unread scan pins were not judged.
+- ``clocks``, ``sdc``, ``constrained``, ``parasitics``, ``ir``, ``power`` and the project's own checks were not run on the trial. The copy adds no clock pin, since its CLK was already on the tree.
+- The stage's route check and comparison each have a failing case, but a splice that loses a net's wires is only caught by the comparison, which has no case of its own for it.
+- The stage held and rerouted signal nets only. A change that rewires a supply or special net is refused, and one that needs a new cell is out of its scope.
