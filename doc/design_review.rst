@@ -216,22 +216,22 @@ The plan for release 1.1 (spare cells and early timing arcs, with the RTL and fu
      - The readiness trial routed its change with the ECO's whole-design detailed route, which moved setup by 25 to 51 ps on release 1.0, and its pass list held no slack check. A trial copy tens of picoseconds negative would have passed.
      - high
      - The metal ECO stage routes only the nets that the change touches and holds every other wire. The trial must pass ``slack`` and ``electrical`` in both modes, and a goal bounds ``nets_rerouted`` to the nets the change touched.
-     - the readiness trial's sign-off run (record *Spare readiness trial*)
+     - the readiness trial on run H's final database (record *Spare readiness trial*): 4 nets rerouted and every other wire held, ``frozen``, ``slack``, ``lvs``, ``routing`` and ``drc`` pass, ``electrical`` fails on a miss that the start database already had
    * - 18
      - Spare scan flops outside the chains broke the project's own checks. 200 spare ``SDFH`` flops added after global placement stop scan insertion, fail the chains item of the floorplan check in CI and the hand-off scan check, and push the sizing utilization past its bound.
      - high
      - Spares are placed after scan insertion, ahead of detailed placement. The scan, hand-off and utilization checks leave out ``spare_*`` and print their count. The cell ceiling and the sizing utilization do not count spares.
-     - CI's floorplan check and its case with an ordinary flop left out of the chains; ``make own-checks`` and ``make handoff-check`` on release 1.1
+     - CI's floorplan check on run H's placement, with the cases ``unchained_flop`` and ``chained_spare``; ``make own-checks`` and ``make handoff-check`` on run H, which leave out 1,078 spares and 196 spare flops
    * - 19
      - Neither clock for the spare flops fitted the budgets and checks. On ungated leaves they add about 0.25 mW at idle, all the room left under 15%, and new leaves. With tied clocks the constraint check of ``make place`` fails on unclocked registers.
      - high
      - Each spare flop hangs on the branch gate of the unit whose area its cluster sits in, which is closed at idle and timed.
-     - ``make idle-power`` and ``make place`` on release 1.1
+     - the constraint check of ``make place`` on run H in both modes; ``make idle-power`` on run H (12.68%)
    * - 20
      - The tools cannot write the early clock-to-output that the plan promised. Written as before, the early view carries the late arcs (791.6 ps against 668.4 ps at ``update_ready``, slow corner), and the model writer makes no view that holds both.
      - high
      - The project writes an early view for each mode at the slow and fast corners from the block's minimum arrivals and hold requirements, to be read with ``read_liberty -min``. Each view is written in a session of its own corner.
-     - ``make handoff-check`` on every port, early and late, and its case in which the early view carries the late arcs
+     - ``make handoff-check`` on run H, every timed port early and late within 0.5 ps, and the case ``ports_early_from_late``
 
 Changes after RTL freeze
 ------------------------

@@ -204,6 +204,24 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0
      - 0 router, drc and lvs pass
      - 7,731.1 cells (54.87%)
+   * - Run H: release 1.1's spare cells and gate copies at their enables, clean clone to the ECO's final database, tie nets renamed in a copy (eco_low), full sign-off
+     - e15f9ec, resumed at 96c5e55 from detailed placement
+     - GDS
+     - +22.8 func SS (signoff)
+     - 0
+     - +7.36 func and shift FF (signoff)
+     - 0
+     - 0 router; drc, lvs and routing pass; one slew miss (electrical)
+     - 7,568.5 cells without the 161.5 um2 of spares (54.63%)
+   * - Run H with a metal-only fix through spare_95_buf (eco_fix), sign-off checks that the change reaches
+     - 8894985 (change), metal ECO of 89c5647
+     - GDS
+     - +22.8 func SS (signoff)
+     - 0
+     - +7.36 func and shift FF (signoff)
+     - 0
+     - 0 router; electrical, lvs and frozen pass
+     - as run H
 
 Records:
 
@@ -217,3 +235,6 @@ Records:
 - Hand-off views of run B
 - Functional IR against signoff's ir
 - Closure of run B's misses
+- Spare cells in the checks of run H
+- Spare readiness trial
+- Spare cells and the new closure (run H)

@@ -1,0 +1,122 @@
+Spare cells and the new closure (run H)
+=======================================
+
+Run H is the first run of release 1.1: the RTL, bench and constraints of release 1.0 with 98 spare clusters placed ahead of detailed placement, and with scan balancing's clock gate copies placed at their enable's driver. It is ``make flow-eco`` in a fresh clone of main at commit e15f9ec, on an empty build folder at 8 threads.
+
+The first attempt stopped at detailed placement:
+
+::
+
+   Error: detail_place.tcl, 5 can't read "block": no such variable
+
+ORFS sources a hook inside a procedure, and the insertion's procedures read names that were not declared global. Commit 96c5e55 declares them, and the same clone, pulled to that commit, went on from the resized database, so synthesis, the floorplan, global placement and scan insertion are those of e15f9ec. Nothing else changed between the two commits. The flow then ran to the ECO's final database without a step by hand, in 4 hours (14,456 s) from detailed placement.
+
+Spare cells
+-----------
+
+``spare_insert: 98 clusters of 11 cells, 1078 cells`` and ``spare_insert: farthest register 17.6 um from a cluster`` at insertion. The spare check measures 14.6 um on the routed database, after detailed placement and to the centre of each cluster's cells, where the insertion measures on the resized placement. The constraint check of ``make place`` passed in both modes with the spare flops on their branch gates, and ``signoff run --early`` on the placed database passed with the same 28,400 timed endpoints and 1,928 excepted ones as release 1.0, since the spare flops' data pins are tied and carry no path.
+
+Each tie net carried its tie cell's name (``spare_<cluster>_tie``). The hand-off read-back of run H's routed database then failed its SPEF item, ``2156 loaded drivers unannotated, such as spare_0_tie/L``, because a net and an instance of one name share an entry of the SPEF name map, and Yosys refused a netlist written from the database. Commit 26a1409 names the tie nets ``spare_<cluster>_low``. Run H had been built before it, so its final database was renamed in a copy (variant ``eco_low``, 98 nets renamed, no wire or cell changed), and the flow's final report and GDS were written again from it. Every figure below is of that variant. A rebuild from a commit after 26a1409 names the nets at insertion.
+
+The clock gate copy
+-------------------
+
+Scan balancing moves 963 flops from group 1 to the short groups and gives three of them a copy of their unit's branch gate on the new root. In release 1.0 the copy ``scan_balance_gate_2`` (the update engine's gate, on group 3's root) was placed at its first flop, far from the engine, and was the worst setup endpoint at every stage. Run H places each copy at the driver of its enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own figures, slow corner)
+     - Run G
+     - Run H
+   * - Repair after the tree, ``scan_balance_gate_2/ENA``
+     - -110.3 ps
+     - +0.2 ps
+   * - Global route, worst setup
+     - -63.3 ps (``scan_balance_gate_2/ENA``)
+     - +0.3 ps
+   * - Detailed route, final report WNS and TNS
+     - -43.3 ps, -597 ps
+     - -13.6 ps, -16 ps
+   * - ECO round 1 routed, final report WNS
+     - -139.7 ps
+     - -96.3 ps
+   * - Third round's repair input, func setup SS and hold FF
+     - -51.1 ps, -14.4 ps
+     - -15.4 ps, -2.6 ps
+   * - After the third route, func setup SS and hold FF
+     - -6.3 ps, -6.8 ps
+     - +24.6 ps, +7.4 ps
+   * - Threshold voltage swaps
+     - 12
+     - 0
+
+The last two rows are the ECO session's figures on the extracted wires. Shift mode after the third route holds +7.4 ps of hold at FF (``shift_clk1``) and +18.2 ps at SS. Run H's worst path after detailed routing is no longer the gate copy but ``lookup_offset[2]`` into the CAM's search key register, an input crossing the band from the north edge.
+
+Sign-off
+--------
+
+``signoff run signoff/cunner_ilm.toml -D results=<eco_low> --record`` (``build/signoff_h``, 6 threads):
+
+::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst mux_input_114792/A 0.338 ns (at most 0.32)
+           fail slew/shift/FF: 1 pins over; worst mux_input_114792/A 0.3273 ns (at most 0.32)
+   PASS  slack        33 of 33 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... cell_area_um2=7729.9 power_mw=38.193 period_ns=1 setup_slack_ns=0.022806 hold_slack_ns=0.007358 timed_endpoints=28400 ...
+   SIGNOFF FAIL cunner_ilm (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passes, ``equiv`` and ``rtl`` against the RTL of release 1.0 included. Setup is +22.8 ps at SS and hold +7.36 ps at FF in both modes, against +0.42 ps and +2.04 ps in release 1.0. The one miss is the slew at the input of ``mux_input_114792``, a ``BUFx8`` that the ECO's second round put beside the clone of group 3's root clock mux at the north edge. Its input is the ``scan_mode`` net from the input buffer on the south edge, about 330 um away, and the ECO places the buffer at the mux, so the whole wire stays ahead of it.
+
+Own checks and hand-off views
+-----------------------------
+
+``make own-checks`` on the ``eco_low`` database, with its placed database as the spares' reference, ended with status 0 and every failing case failing (``build/h_main/own_h.log``):
+
+::
+
+   scan_shift: PASS 16 of 16 chains
+   mbist_faults: PASS 12 runs
+   fourstate: PASS
+   idle_power: PASS idle 12.68% of full load (idle 2.2401 mW, full 17.6613 mW, TT, extracted parasitics)
+   shift_ir: PASS VDD 0.536%, VSS 0.496% of 0.7 V at 1.25x shift power
+   func_ir: PASS VDD 1.691%, VSS 1.561% of 0.7 V at 1.25x full-load power
+   final_counts: spares: 1078 instances, 196 of them flops, 161.5 um2, left out of the counts, SLVT share and utilization
+   final_counts: PASS slvt_share 11.7% (6274 SLVT of 53806 cells without taps, fill and decap), limit 35%
+   final_counts: PASS utilization final 54.63% (cells 7568.5 um2 and macros 29132.3 um2 over 67184.6 um2)
+   spares: largest distance 14.59 um from a register to its nearest cluster
+   spares: PASS placement 1078 spares placed, 1078 in the final database, 0 missing or changed
+   spares: PASS clocks 196 spare flops, 0 not behind a clock gate, 18 gates clock the rest
+
+Idle power falls from 13.79% to 12.68% and the cells grow by 9.3% from sizing to the final database against 11.6% in run G, because the ECO had less to repair. The spare flops sit behind closed branch gates at idle, as planned.
+
+``make handoff handoff-check handoff-check-case`` on the same database passes every view. The early and late views agree with the block within 0.5 ps at every timed port (350 in ``func``, 222 in ``shift``), the SPEF annotates every loaded driver, the scan check traces 6,810 flops in 16 chains and leaves out the 196 spare flops, and every spoiled view fails its own check.
+
+Spare readiness
+---------------
+
+The readiness trial (record *Spare readiness trial*) wired ``spare_83_flop0`` and ``spare_83_nor`` into lookup port 2's syndrome path on run H's final database. The metal ECO stage rerouted the 4 nets that the change touched and held every other wire, and the trial's sign-off passed ``frozen``, ``slack``, ``lvs``, ``routing``, ``drc``, ``goals`` and ``placement``. Its ``electrical`` failed on the miss below, which the start database already had.
+
+That miss was then cleared with the spares themselves. ``eco/root_mux_slew.tcl`` feeds the long ``scan_mode`` wire through ``spare_95_buf``, 30 um from the wire's middle:
+
+::
+
+   root_mux_slew: mux_input_114792 fed through spare_95_buf, 30 um from the wire's middle
+   metal_eco: rerouted net179, 23 segments, 27 vias, 203.10 um
+   metal_eco: rerouted spare_95_buf_out, 8 segments, 10 vias, 182.10 um
+   metal_eco: PASS 3 nets rerouted, every other wire as at the start
+
+On that variant (``eco_fix``, ``build/signoff_h_fix``) signoff's ``electrical`` passes 13 of 13 items, ``slack`` 33 of 33 with the same worst setup and hold, and ``parasitics``, ``placement``, ``structure``, ``equiv``, ``lvs`` and ``corners`` pass. The trial configuration's ``frozen`` against ``eco_low`` passes with 3 nets rerouted and no cell added, removed, resized or moved. The other checks were not run on that variant, and the spare check would count ``spare_95_buf`` as a spare output driving a net, because it does not yet know which spares a fix has used.
+
+What is left
+------------
+
+* The root mux input buffer of the ECO's second round is placed at the mux, so a long input wire stays ahead of it. Run H missed the slew limit there by 18 ps, and only a metal change with a spare cleared it. Before the release, either the ECO places that buffer at the middle of its wire, or ``make signoff`` runs the metal change as a stage and the spare check learns which spares a fix has used.
+* Release 1.1 is not declared. It needs one clean ``make signoff`` at a commit after 26a1409 (with the tie nets named at insertion) that gives SIGNOFF PASS, ``signoff run --release`` on its database with ``runs/signoff.csv`` recorded on it, and the integration notes' figures taken from that run.
+* Run H is not a single clean run: it was resumed from detailed placement at the next commit, and its tie nets were renamed in a copy. Its figures show the closure that the spares and the gate copies allow, but they are not a release's.
+* ``runs/signoff.csv`` still holds release 1.0's figures. Run H's full sign-off was run with ``--record``, and the file it wrote was not committed, because run H is not the release.

@@ -2,9 +2,9 @@
 
 Cunner-ILM is one slice of a router ASIC's incoming label map. It maps 2048 labels of the chip's dynamic MPLS range to 32-bit entries and answers four lookup ports every cycle at a fixed latency of 8 cycles. Each port reads its own SEC-DED protected copy of the index and the entry pool. An update engine installs batches of commands from a 64-bit command stream make-before-break, so that a whole batch goes live in one cycle at its commit. MBIST covers all 11 memories concurrently, a register port runs on its own 100 MHz clock, and four staggered shift clocks drive 16 scan chains. The block is built flat as the level `cunner_ilm` in ASAP7 at 1.0 GHz, with about 48,000 cells and 11 SRAM macros, using OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Routed layout of run F: eight table macros in four facing pairs along the north edge, the shared logic in the band below](doc/images/routed.png)
+![Final layout of run H without its wires: eight table macros in four facing pairs along the north edge, the shared logic in the band below, and the 98 spare clusters outlined in white](doc/images/final.png)
 
-The picture is the routed design of run F after its ECO (RTL of commit dfeda49), from the flow's final report. Run G's final database is identical to it.
+The picture is run H's final database (release 1.1 in progress) drawn by `make picture-final`, with the wires hidden and each spare cluster outlined. The clusters follow the registers, in the band's western two thirds and the four port channels. Release 1.0's routed picture, from the flow's final report of run F, is `doc/images/routed.png`.
 
 ## Releases
 
@@ -13,6 +13,32 @@ The picture is the routed design of run F after its ECO (RTL of commit dfeda49),
 | 1.0 | bf18d31 | dfeda49 | `3e3d29203532c591ee107dcf3020934b` / `5b6a34a4771113cc7eb83ce53a4aed5c` | SIGNOFF PASS, 30 checks in the release run at 578a6fc | +0.42 (func SS) / +2.04 (FF) | 48,637 synthesized | 54.87% | 13.79% | 11.8% | 1.63% / 1.51% | G | `git checkout bf18d31`, then `make signoff` with an empty `build/` (about 5.5 hours at 8 threads) |
 
 Open items of release 1.0: thin timing margins, spare cells not carried, Liberty views with the late clock-to-output alone (see *Known weaknesses* below). The figures in this README are release 1.0's unless a row names another run.
+
+Release 1.1 (spare cells and early timing arcs, with the RTL, bench and function of release 1.0) is **not declared yet**. Its first closure, run H, is described below; the release waits for one clean `make signoff` that gives SIGNOFF PASS.
+
+## Release 1.1 in progress
+
+Release 1.1 places 98 clusters of eleven spare cells (1,078 cells, 196 of them flops) through the band and the port channels, so that a late fix can be made in metal alone, and adds hand-off timing models with early as well as late arcs. The spare plan is in the plan's section *Spare cells*, the review of the release's plan in `doc/design_review.rst` (rows 17 to 20), and the closure in the record *Spare cells and the new closure (run H)*.
+
+Run H is `make flow-eco` in a fresh clone of main at commit e15f9ec, resumed at 96c5e55 from detailed placement after a fault in the spare insertion hook, at 8 threads. Its final database was then copied with the spare tie nets renamed to the names that commit 26a1409 gives them at insertion (variant `eco_low`, no wire or cell changed). Figures of run H:
+
+| Item | Release 1.0 (run G) | Run H (`eco_low`) |
+|---|---|---|
+| Worst setup, func SS (signoff) | +0.42 ps | +22.8 ps |
+| Worst hold, FF (signoff) | +2.04 ps | +7.36 ps (func and shift) |
+| Threshold voltage swaps after the ECO | 12 | 0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `electrical` failed on one slew (338 ps against 320 ps) |
+| Idle power | 13.79% | 12.68% |
+| Shift-mode IR, VDD / VSS | 0.529% / 0.505% | 0.536% / 0.496% |
+| Functional IR, VDD / VSS | 1.857% / 1.702% | 1.691% / 1.561% |
+| SLVT share, utilization after the ECO | 11.8%, 54.87% | 11.7%, 54.63% (spares left out) |
+| Scan shift, MBIST faults, four-state reset | pass | pass: 16 of 16 chains, 12 runs, every control output known |
+| Spare check | none | pass: 98 clusters, every input tied in its cluster, every output open, 1,078 of 1,078 in place, none in a chain, every flop behind a branch gate; farthest register 14.6 um |
+| Hand-off views read back, early and late at every port | late views only, a few ports | every view passes, early and late, at every timed port (worst +0.5 ps) |
+
+The one sign-off miss of run H is a slew of 338 ps against 320 ps at the input of `mux_input_114792`, the buffer that the ECO's second round put beside the clone of group 3's root clock mux at the north edge, at the end of about 330 um of `scan_mode` wire from its input buffer on the south edge. The ECO places that buffer at the mux, so the long wire stays ahead of it. A metal-only change that feeds the wire through the spare `BUFx8` of cluster 95, 30 um from the wire's middle (`eco/root_mux_slew.tcl`, by `make metal-eco`), rerouted three nets and held every other wire: on that variant signoff's `electrical`, `slack`, `parasitics`, `placement`, `structure`, `equiv`, `lvs` and `corners` pass, and `frozen` against `eco_low` passes with 0 cells added, removed, resized or moved. The rest of sign-off was not run on that variant.
+
+Left for release 1.1: move the cause of the slew into the flow (place the root mux input buffer at the middle of its wire, or run the metal change as a stage of `make signoff` with the used spare counted as used by the spare check), then one clean `make signoff`, `signoff run --release` with `runs/signoff.csv` recorded on it, `make handoff handoff-check handoff-check-case` on it, the integration notes' figures from that run, and release 1.1's row in the table above.
 
 ## Status
 
@@ -51,14 +77,14 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 Known weaknesses and open items:
 
 - The final timing margins are thin: the threshold voltage session leaves +0.42 ps of setup at SS and +2.04 ps of hold at FF on the extracted wires. A chip that times the block flat with its netlist may read hold inside it a few picoseconds worse than the block alone. Each route of the ECO moved setup by 25 to 51 ps from its repair, the third round's route along the kept guides by 31 ps, so the rounds do not close timing alone and the swap session closes the last picoseconds.
-- The ECO takes three detailed routes of the whole design (about 45 minutes each at 8 threads). An incremental route of the changed nets alone broke thousands of untouched nets on run E and reached 767,845 violations on its third round.
-- The clock gate copy `scan_balance_gate_2`, which scan insertion put on group 3's root for the update engine, is clocked near the top of its tree while its enable is launched under the engine's gate, and it was the worst setup endpoint in each round.
+- The ECO takes three detailed routes of the whole design (about 45 minutes each at 8 threads). An incremental route of the changed nets alone broke thousands of untouched nets on run E and reached 767,845 violations on its third round. `make metal-eco` routes only the changed nets with every other net held, but it takes no new or moved cells, so it serves metal-only changes and not the timing ECO.
+- In release 1.0 the clock gate copy `scan_balance_gate_2`, which scan insertion put on group 3's root for the update engine, is clocked near the top of its tree while its enable is launched under the engine's gate, and it was the worst setup endpoint in each round. Scan insertion now places each copy at its enable's driver, and in run H the endpoint closed at the tree's repair (+0.2 ps against -110.3 ps).
 - The port registers on the gated trees have no delay buffer above them, so the clock session can only move the free ones; the latest port registers left after it are the update engine's status registers, 37.4 ps after the mean at SS on the session's wires.
 - Idle power is within the bar mainly because the clock session removes about 200 delay buffers; the remaining root trees are still the largest idle consumer (the check's breakdown report gives the split by unit and class).
 - Surviving mutants that no port-level test shows: on the bench of commit 1fde69f the standard draw catches 29 of 30 and 18 of 20 in control logic, and the second draw (`--seed 2`) 27 of 30 and 18 of 20, so both pass. The `mbist` run now plants a stuck cell in port 1's pool copy, and the tests added there and in the `ecc`, `reset_reg` and `collisions` runs catch the allocator's `retire_inject_used`, the MBIST compare, the register front end's reset of `request_input`, the engine's write stage after a sweep and the free-list injection flag. Each survivor left acts only in scan mode, moves only timing or power, or is argued to be equivalent. The record *Mutant draws and their survivors* lists every survivor with its reason.
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA with the platform's libraries then passes no clock through a clock gate. The flow and signoff read libraries without the gates' `when` conditions; a chip-level tool reading the hand-off views must do the same, which `doc/integration.rst` states.
-- The Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B).
+- Release 1.0's Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B). The hand-off now writes an early view for each mode at the slow and fast corners and the late clock-to-out tables from the block's own timing (run H). The read-back judges the tables at 5 fF only, and the typical corner has no early view.
 
 ## Running it
 
@@ -70,19 +96,20 @@ Known weaknesses and open items:
 | `make flow-final` | the flow through the clock trees, shift-mode hold repair, routing and GDS | about 90 minutes at 8 threads |
 | `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
 | `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, and the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads |
-| `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the two spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
+| `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the three spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
 | `make signoff` | `make flow-eco`, then the full `signoff run` of the repaired database with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`) | see Status |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the six spoiled copies of `tests/cases/spares` | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
-| `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, Liberty for each mode and corner, and the scan chain order as a DEF and a table, into `build/handoff` | 6 minutes at 2 threads |
-| `make handoff-check` | reads every hand-off view back and compares the Liberty port timing with the block's | 6 minutes at 2 threads |
-| `make handoff-check-case` | the nine spoiled views of `tests/cases/handoff`, each of which must fail its own check | 25 minutes at 2 threads |
+| `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, a late Liberty view for each mode and corner and an early one for each mode at the slow and fast corners, and the scan chain order as a DEF and a table, into `build/handoff` | 20 minutes at 2 threads |
+| `make handoff-check` | reads every hand-off view back and compares the early and late Liberty timing of every timed port with the block's, within 3 ps or 1% | 12 minutes at 2 threads |
+| `make handoff-check-case` | the fourteen spoiled views of `tests/cases/handoff`, each of which must fail its own check | 35 minutes at 2 threads |
 | `make flow-bump-sources` | writes the bump feed points again from a built floorplan | 1 minute |
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
+| `make picture-final` | the final layout without wires and with each spare cluster outlined, as `doc/images/final.png` (ImageMagick) | 1 minute |
 
-Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture` uses ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
+Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture` and `make picture-final` use ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
 
 ## Contents
 
