@@ -220,7 +220,7 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0
      - +7.36 func and shift FF (signoff)
      - 0
-     - 0 router; electrical, lvs and frozen pass
+     - 0 router; electrical, routing, drc, lvs and frozen pass
      - as run H
 
 Records:

@@ -36,7 +36,7 @@ Run H is `make flow-eco` in a fresh clone of main at commit e15f9ec, resumed at 
 | Spare check | none | pass: 98 clusters, every input tied in its cluster, every output open, 1,078 of 1,078 in place, none in a chain, every flop behind a branch gate; farthest register 14.6 um |
 | Hand-off views read back, early and late at every port | late views only, a few ports | every view passes, early and late, at every timed port (worst +0.5 ps) |
 
-The one sign-off miss of run H is a slew of 338 ps against 320 ps at the input of `mux_input_114792`, the buffer that the ECO's second round put beside the clone of group 3's root clock mux at the north edge, at the end of about 330 um of `scan_mode` wire from its input buffer on the south edge. The ECO places that buffer at the mux, so the long wire stays ahead of it. A metal-only change that feeds the wire through the spare `BUFx8` of cluster 95, 30 um from the wire's middle (`eco/root_mux_slew.tcl`, by `make metal-eco`), rerouted three nets and held every other wire: on that variant signoff's `electrical`, `slack`, `parasitics`, `placement`, `structure`, `equiv`, `lvs` and `corners` pass, and `frozen` against `eco_low` passes with 0 cells added, removed, resized or moved. The rest of sign-off was not run on that variant.
+The one sign-off miss of run H is a slew of 338 ps against 320 ps at the input of `mux_input_114792`, the buffer that the ECO's second round put beside the clone of group 3's root clock mux at the north edge, at the end of about 330 um of `scan_mode` wire from its input buffer on the south edge. The ECO places that buffer at the mux, so the long wire stays ahead of it. A metal-only change that feeds the wire through the spare `BUFx8` of cluster 95, 30 um from the wire's middle (`eco/root_mux_slew.tcl`, by `make metal-eco`), rerouted three nets and held every other wire: on that variant the 11 sign-off checks that the change can reach pass (`electrical`, `slack`, `clocks`, `parasitics`, `routing`, `drc`, `lvs`, `placement`, `structure`, `equiv`, `corners`), and `frozen` against `eco_low` passes with 0 cells added, removed, resized or moved. The rest of sign-off was not run on that variant.
 
 Left for release 1.1: move the cause of the slew into the flow (place the root mux input buffer at the middle of its wire, or run the metal change as a stage of `make signoff` with the used spare counted as used by the spare check), then one clean `make signoff`, `signoff run --release` with `runs/signoff.csv` recorded on it, `make handoff handoff-check handoff-check-case` on it, the integration notes' figures from that run, and release 1.1's row in the table above.
 
