@@ -95,7 +95,7 @@ Own checks and hand-off views
 
 Idle power falls from 13.79% to 12.68% and the cells grow by 9.3% from sizing to the final database against 11.6% in run G, because the ECO had less to repair. The spare flops sit behind closed branch gates at idle, as planned.
 
-``make handoff handoff-check handoff-check-case`` on the same database passes every view, and every one of the 14 spoiled views fails its own check. The early and late views agree with the block within 0.5 ps at every timed port (350 in ``func``, 222 in ``shift``), the SPEF annotates every loaded driver, the scan check traces 6,810 flops in 16 chains and leaves out the 196 spare flops, and every spoiled view fails its own check.
+``make handoff handoff-check handoff-check-case`` on the same database passes every view, and every one of the 14 spoiled views fails its own check. The early and late views agree with the block within 0.5 ps at every timed port (350 in ``func``, 222 in ``shift``), the SPEF annotates every loaded driver, the scan check traces 6,810 flops in 16 chains and leaves out the 196 spare flops.
 
 Spare readiness
 ---------------
@@ -112,6 +112,8 @@ That miss was then cleared with the spares themselves. ``eco/root_mux_slew.tcl``
    metal_eco: PASS 3 nets rerouted, every other wire as at the start
 
 On that variant (``eco_fix``, ``build/signoff_h_fix``) the 11 checks that the change can reach pass: ``electrical`` 13 of 13 items, ``slack`` 33 of 33 with the same worst setup and hold (+22.8 ps, +7.36 ps), and ``clocks``, ``parasitics``, ``routing``, ``drc``, ``lvs``, ``placement``, ``structure``, ``equiv`` and ``corners``. The trial configuration's ``frozen`` against ``eco_low`` passes with 3 nets rerouted and no cell added, removed, resized or moved. The other checks were not run on that variant, and the spare check would count ``spare_95_buf`` as a spare output driving a net, because it does not yet know which spares a fix has used.
+
+CI, the test command of the README, passed on a clean clone of commit 8894985 with an empty home folder in 1,398 s, with the floorplan check's new cases (``unchained_flop`` and ``chained_spare``) failing as expected.
 
 What is left
 ------------
