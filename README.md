@@ -38,11 +38,11 @@ Run H is `make flow-eco` in a fresh clone of main at commit e15f9ec, resumed at 
 
 The one sign-off miss of run H is a slew of 338 ps against 320 ps at the input of `mux_input_114792`, the buffer that the ECO's second round put beside the clone of group 3's root clock mux at the north edge, at the end of about 330 um of `scan_mode` wire from its input buffer on the south edge. The ECO places that buffer at the mux, so the long wire stays ahead of it. A metal-only change that feeds the wire through the spare `BUFx8` of cluster 95, 30 um from the wire's middle (`eco/root_mux_slew.tcl`, by `make metal-eco`), rerouted three nets and held every other wire: on that variant the 11 sign-off checks that the change can reach pass (`electrical`, `slack`, `clocks`, `parasitics`, `routing`, `drc`, `lvs`, `placement`, `structure`, `equiv`, `corners`), and `frozen` against `eco_low` passes with 0 cells added, removed, resized or moved. The rest of sign-off was not run on that variant.
 
-Left for release 1.1: move the cause of the slew into the flow (place the root mux input buffer at the middle of its wire, or run the metal change as a stage of `make signoff` with the used spare counted as used by the spare check), then one clean `make signoff`, `signoff run --release` with `runs/signoff.csv` recorded on it, `make handoff handoff-check handoff-check-case` on it, the integration notes' figures from that run, and release 1.1's row in the table above.
+The miss stands in `signoff/pending`. Left for release 1.1: move the cause of the slew into the flow (place the root mux input buffer at the middle of its wire, or run the metal change as a stage of `make signoff` with the used spare counted as used by the spare check), then one clean `make signoff`, `signoff run --release` with `runs/signoff.csv` recorded on it, `make handoff handoff-check handoff-check-case` on it, the integration notes' figures from that run, and release 1.1's row in the table above.
 
-## Status
+## Status of release 1.0
 
-The design is **signed off**. Run G is one `make signoff` from a clean clone of main at commit bf18d31, with an empty build folder at 8 threads: synthesis, placement, the clock trees, routing, the three ECO rounds, the threshold voltage session, and the full sign-off run with the own checks and hand-off views beside it. Its sign-off run gives `SIGNOFF PASS cunner_ilm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`build/signoff` of the clone; `lock` has nothing to compare against in a clone outside the project's workspace, and passes in the release run below), and every own check and hand-off view passes with each failing case failing (`build/own_checks.log`). `make signoff` took 5 hours 25 minutes (19,516 s) from the empty build folder, of which the flow to GDS took about 95 minutes, the three ECO rounds and the threshold voltage session about 2 hours 55 minutes, and the sign-off run beside the own checks about an hour. `signoff/pending` is empty. Setup and hold pass in both modes at SS, TT and FF, with the worst setup at +0.42 ps (func, SS) and the worst hold at +2.04 ps (func and shift, FF).
+Release 1.0 is **signed off**. Run G is one `make signoff` from a clean clone of main at commit bf18d31, with an empty build folder at 8 threads: synthesis, placement, the clock trees, routing, the three ECO rounds, the threshold voltage session, and the full sign-off run with the own checks and hand-off views beside it. Its sign-off run gives `SIGNOFF PASS cunner_ilm: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`build/signoff` of the clone; `lock` has nothing to compare against in a clone outside the project's workspace, and passes in the release run below), and every own check and hand-off view passes with each failing case failing (`build/own_checks.log`). `make signoff` took 5 hours 25 minutes (19,516 s) from the empty build folder, of which the flow to GDS took about 95 minutes, the three ECO rounds and the threshold voltage session about 2 hours 55 minutes, and the sign-off run beside the own checks about an hour. `signoff/pending` is empty. Setup and hold pass in both modes at SS, TT and FF, with the worst setup at +0.42 ps (func, SS) and the worst hold at +2.04 ps (func and shift, FF).
 
 Run G's final database is identical to run F's final database, whose last session had been run by hand: `6_final.odb` and the final netlist carry the same MD5 sums, and so does every database up to detailed routing and the list of threshold voltage swaps. `runs/signoff.csv` was recorded by `signoff run --record` on run F's final database (`build/signoff_f_final`), so it is the record of this database too.
 
@@ -97,7 +97,7 @@ Known weaknesses and open items:
 | `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
 | `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, and the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads |
 | `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the three spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
-| `make signoff` | `make flow-eco`, then the full `signoff run` of the repaired database with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`) | see Status |
+| `make signoff` | `make flow-eco`, then the full `signoff run` of the repaired database with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`) | see Status of release 1.0 |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the six spoiled copies of `tests/cases/spares` | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
