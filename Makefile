@@ -29,20 +29,33 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
 
-# rebuild to GDS and repair it by ECO, then the project's own checks and the hand-off views read back
-# beside the full sign-off of the repaired database, outside CI
-signoff: flow-eco
+# The metal-only changes that the release carries, made by the metal ECO stage on the repaired
+# database: the root mux input wires that the ECO leaves too long are split at a spare buffer.
+FLOW_METAL_CHANGE = eco/root_mux_slew.tcl
+FLOW_METAL_VARIANT = release
+FLOW_METAL = $(FLOW_BUILD)/results/asap7/cunner_ilm/$(FLOW_METAL_VARIANT)
+
+.PHONY: flow-metal
+flow-metal: flow-eco
+	$(MAKE) metal-eco METAL_ECO_CHANGE=$(FLOW_METAL_CHANGE) METAL_ECO_VARIANT=$(FLOW_METAL_VARIANT)
+
+# Flags of the sign-off run, such as --release --record for the run that declares a release
+SIGNOFF_FLAGS ?=
+
+# rebuild to GDS, repair it by ECO and make the metal-only changes, then the project's own checks and
+# the hand-off views read back beside the full sign-off of the final database, outside CI
+signoff: flow-metal
 	@mkdir -p build
 	@echo "signoff: own checks and hand-off views in the background, log in build/own_checks.log"
 	@{ $(MAKE) -k own-checks handoff handoff-check handoff-check-case HANDOFF_DATABASE=$(FINAL_DATABASE) \
 		> build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D results=$(FLOW_ECO) --out build/signoff; result=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) -D results=$(FLOW_METAL) --out build/signoff; result=$$?; \
 	wait; grep -h "PASS\|FAIL\|failed\|Error" build/own_checks.log | tail -40; \
 	own=$$(cat build/own_checks.status); echo "signoff: sign-off run status $$result, own checks status $$own"; \
 	test $$result -eq 0 && test $$own -eq 0
 
 # the checks that signoff does not make, each followed by its failing cases, on the final database
-FINAL_DATABASE = $(FLOW_ECO)/6_final.odb
+FINAL_DATABASE = $(FLOW_METAL)/6_final.odb
 own-checks:
 	$(MAKE) scan-shift scan-shift-case SCAN_DATABASE=$(FINAL_DATABASE) SCAN_BUILD=$(FLOW_PROJECT)/build/scan_shift_final
 	$(MAKE) mbist-faults mbist-faults-case MBIST_DATABASE=$(FINAL_DATABASE) MBIST_BUILD=$(FLOW_PROJECT)/build/mbist_faults_final
@@ -50,7 +63,8 @@ own-checks:
 	$(MAKE) idle-power idle-power-case shift-ir shift-ir-case func-ir func-ir-case POWER_DATABASE=$(FINAL_DATABASE) \
 		POWER_SPEF=$(dir $(FINAL_DATABASE))6_final.spef
 	$(MAKE) final-counts final-counts-case FINAL_COUNTS_DATABASE=$(FINAL_DATABASE)
-	$(MAKE) spares spares-case SPARES_DATABASE=$(FINAL_DATABASE) SPARES_REFERENCE=$(FLOW_PLACED)
+	$(MAKE) spares spares-case SPARES_DATABASE=$(FINAL_DATABASE) SPARES_REFERENCE=$(FLOW_PLACED) \
+		SPARES_USED=$(dir $(FINAL_DATABASE))spares_used.txt
 
 # model-check the update protocol, outside CI
 model:

@@ -5,6 +5,7 @@
 # its scan_mode buffer reads 338 ps at its input against the 320 ps limit, at the end of about 330 um
 # from the scan_mode input buffer on the south edge. This change splits every such wire of more than
 # 200 um at the spare BUFx8 nearest its middle. scan_mode is held in both modes, so no path moves.
+# make signoff runs it as the metal ECO stage's change on the repaired database (flow-metal).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set longest [expr {200 * $units}]

@@ -24,6 +24,7 @@ define metal_eco_route
 	$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_route.tcl RUN_LOG_NAME_STEM=8_2_metal_route
 	$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_splice.tcl RUN_LOG_NAME_STEM=8_3_metal_splice \
 		METAL_ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb
+	cp $(METAL_ECO_WORK)/spares_used.txt $(METAL_ECO_RESULTS)/
 	cp -L $(METAL_ECO_INPUT)/6_1_fill.sdc $(METAL_ECO_INPUT)/scan_chains.txt $(METAL_ECO_INPUT)/bump_sources.toml \
 		$(METAL_ECO_INPUT)/1_2_yosys.v $(METAL_ECO_INPUT)/1_synth.odb $(METAL_ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \

@@ -15,6 +15,15 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+proc inst_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $nets
+}
+
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
@@ -23,6 +32,12 @@ proc cell_state {inst} {
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [cell_state $inst]
+}
+set spares_before [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        dict set spares_before [$inst getName] [inst_nets $inst]
+    }
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -91,6 +106,18 @@ foreach net $touched {
 }
 close $listing
 puts "metal_eco: [llength $touched] nets touched"
+
+# List the spares whose pins the change rewired, for the spare check
+set listing [open $work/spares_used.txt w]
+puts $listing "# spares rewired by [file tail $::env(METAL_ECO_CHANGE)], written by the metal ECO stage"
+dict for {name nets} $spares_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [inst_nets $inst] ne $nets} {
+        puts $listing $name
+        puts "metal_eco: spare $name used"
+    }
+}
+close $listing
 
 write_def $work/patched.def
 write_db $work/patched.odb

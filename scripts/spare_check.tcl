@@ -58,6 +58,30 @@ foreach name {SPARES_DATABASE SPARES_REFERENCE SPARES_CHAINS} {
     }
 }
 
+# Take the spares that a metal-only change has used, when a list is named
+# A named list that is missing is a check that cannot be made, not an empty list.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file readable $::env(SPARES_USED)]} {
+        give_up "$::env(SPARES_USED) is missing"
+    }
+    set listing [open $::env(SPARES_USED)]
+    while {[gets $listing line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} {
+            continue
+        }
+        if {![regexp {^spare_\d+_[a-z]+\d?$} $line]} {
+            give_up "unparsed line in $::env(SPARES_USED): $line"
+        }
+        dict set used $line 1
+    }
+    close $listing
+    puts "spares: used list $::env(SPARES_USED), [dict size $used] spares"
+} else {
+    puts "spares: no used list, every spare is taken as free"
+}
+
 # Take the spares of the placed database
 set reference_db [odb::dbDatabase_create]
 odb::read_db $reference_db $::env(SPARES_REFERENCE)
@@ -100,6 +124,7 @@ foreach inst [$block getInsts] {
             continue
         }
         lappend spares $inst
+        set cluster_named($name) $cluster
         set cluster_of($inst) $cluster
         set role_of($inst) $role
         lappend members($cluster) $inst
@@ -170,9 +195,43 @@ if {[llength $centres] > 0} {
     puts "spares: no cluster to measure [llength $registers] registers against"
 }
 
-# Check that every input is on its own cluster's tie net, and every clock pin on a net
+# Check that each used spare is wired in whole: every input on a driven net, every output on a net with loads
+set used_problems {}
+set used_count 0
+foreach inst $spares {
+    set name [clean_name [$inst getName]]
+    if {![dict exists $used $name]} {
+        continue
+    }
+    incr used_count
+    foreach iterm [signal_pins $inst INPUT] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] == 0} {
+            lappend used_problems "[pin_name $iterm] undriven on [net_name $net]"
+        }
+    }
+    foreach iterm [signal_pins $inst OUTPUT] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            lappend used_problems "[pin_name $iterm] drives no load on [net_name $net]"
+        }
+    }
+}
+foreach name [dict keys $used] {
+    if {![info exists cluster_named($name)]} {
+        lappend used_problems "$name is listed but not in the final database"
+    }
+}
+result used [expr {[llength $used_problems] == 0}] \
+    "[dict size $used] spares listed as used by metal changes, $used_count found, [llength $used_problems] not wired in whole [examples $used_problems]"
+puts "spares: [expr {[llength $spares] - $used_count}] spares free, $used_count used"
+
+# Check that every free spare's input is on its own cluster's tie net, and every clock pin on a net
 set floating {}
 foreach inst $spares {
+    if {[dict exists $used [clean_name [$inst getName]]]} {
+        continue
+    }
     set tie spare_$cluster_of($inst)_low
     foreach iterm [signal_pins $inst INPUT] {
         set net [$iterm getNet]
@@ -188,10 +247,13 @@ foreach inst $spares {
 result inputs [expr {[llength $floating] == 0}] \
     "[llength $floating] spare inputs off their cluster's tie net [examples $floating]"
 
-# Check that no output drives a net other than the tie net, and that each tie net stays in its cluster
+# Check that no free spare's output drives a net other than the tie net, and that each tie net stays in its cluster
 set driving {}
 set tie_nets {}
 foreach inst $spares {
+    if {[dict exists $used [clean_name [$inst getName]]]} {
+        continue
+    }
     set tie spare_$cluster_of($inst)_low
     foreach iterm [signal_pins $inst OUTPUT] {
         set net [$iterm getNet]

@@ -7,10 +7,14 @@ SPARES_DATABASE ?= $(SPARES_PROJECT)/build/cunner_ilm/results/asap7/cunner_ilm/b
 SPARES_CHAINS ?= $(dir $(SPARES_DATABASE))scan_chains.txt
 SPARES_THREADS ?= 3
 SPARES_CASES = $(wildcard $(SPARES_PROJECT)/tests/cases/spares/*.tcl)
+# The list of spares that metal-only changes have used, which the metal ECO stage writes; empty when
+# no change was made. It is exported, since the used-spare case spoils a spare that it names.
+SPARES_USED ?=
+export SPARES_USED
 
 # The spares are compared with the placed database, which an ECO variant keeps in base/.
 SPARES_REFERENCE ?= $(SPARES_PROJECT)/build/cunner_ilm/results/asap7/cunner_ilm/base/3_place.odb
-SPARES_RUN = SPARES_REFERENCE=$(SPARES_REFERENCE) SPARES_CHAINS=$(SPARES_CHAINS) \
+SPARES_RUN = SPARES_REFERENCE=$(SPARES_REFERENCE) SPARES_CHAINS=$(SPARES_CHAINS) SPARES_USED=$(SPARES_USED) \
 	openroad -no_splash -threads $(SPARES_THREADS) -exit
 
 .PHONY: spares spares-case
