@@ -699,6 +699,11 @@ A spare flop's clock pin hangs on the branch gate of the nearest gated register,
 
 Spares join no scan chain. They are added after the chains are stitched, so the chain lengths and order do not depend on them, and a fix that takes a spare flop must not have to cut a chain. The project's scan, hand-off and utilization checks leave out the ``spare_*`` instances and print their count on a line of their own. Their leakage is about 2 uW (estimate).
 
+Metal-only changes in the build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that can be made in metal alone is made by the metal ECO stage (``make metal-eco``), which rewires pins of placed cells, routes only the nets that the change touches and holds every other wire. ``make signoff`` runs the changes that the release carries as that stage's last step on the repaired database (``flow-metal``, variant ``release``), and signs off that variant. Release 1.1 carries one: ``eco/root_mux_slew.tcl`` splits each root clock mux input wire of more than 200 um, which the ECO's second round leaves ahead of the buffer that it puts at the mux, at the free spare ``BUFx8`` nearest the wire's middle. The stage lists the spares whose pins a change rewired in ``spares_used.txt`` beside the database. The spare check takes that list: a listed spare must be wired in whole (every input on a driven net, every output on a net with a load) and still in place, and every other spare must still be free.
+
 Power grid
 ----------
 
@@ -810,7 +815,7 @@ The locked limits are kept in ``signoff/cunner_ilm.limits.toml`` and the configu
      - 54% and the outline derived above
      - ``make signoff``
    * - Spare cells (``scripts/spare_check.tcl``)
-     - Every spare of the placed design still in place with its master, inputs on its own tie net, outputs open, out of the chains and clocked behind a branch gate. It prints the counts and the farthest register
+     - Every spare of the placed design still in place with its master, out of the chains and clocked behind a branch gate; a free spare with its inputs on its own tie net and its outputs open, a spare that a metal-only change used wired in whole. It prints the counts, the used spares and the farthest register
      - ``make signoff``
 
 Each of these checks must be seen to fail once on a bad input. A check that cannot run counts as failed.

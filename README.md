@@ -38,7 +38,7 @@ Run H is `make flow-eco` in a fresh clone of main at commit e15f9ec, resumed at 
 
 The one sign-off miss of run H is a slew of 338 ps against 320 ps at the input of `mux_input_114792`, the buffer that the ECO's second round put beside the clone of group 3's root clock mux at the north edge, at the end of about 330 um of `scan_mode` wire from its input buffer on the south edge. The ECO places that buffer at the mux, so the long wire stays ahead of it. A metal-only change that feeds the wire through the spare `BUFx8` of cluster 95, 30 um from the wire's middle (`eco/root_mux_slew.tcl`, by `make metal-eco`), rerouted three nets and held every other wire: on that variant the 11 sign-off checks that the change can reach pass (`electrical`, `slack`, `clocks`, `parasitics`, `routing`, `drc`, `lvs`, `placement`, `structure`, `equiv`, `corners`), and `frozen` against `eco_low` passes with 0 cells added, removed, resized or moved. The rest of sign-off was not run on that variant.
 
-The miss stands in `signoff/pending`. Left for release 1.1: move the cause of the slew into the flow (place the root mux input buffer at the middle of its wire, or run the metal change as a stage of `make signoff` with the used spare counted as used by the spare check), then one clean `make signoff`, `signoff run --release` with `runs/signoff.csv` recorded on it, `make handoff handoff-check handoff-check-case` on it, the integration notes' figures from that run, and release 1.1's row in the table above.
+`make signoff` now runs that change as its last flow stage (`make flow-metal`, variant `release`), and the spare check takes the list of spares that the stage used: a listed spare must be wired in whole, every other spare must still be free, and the case `used_input` fails it. On run H's `eco_low` the stage rerouted the same 3 nets and wrote a `6_final.def` and `6_final.v` with the same MD5 sums as `eco_fix`, and the spare check with its seven cases passed there. `signoff/pending` is empty again. Left for release 1.1: one clean `make signoff` with `SIGNOFF_FLAGS="--release --record"` (run I), the integration notes' figures from that run, and release 1.1's row in the table above.
 
 ## Status of release 1.0
 
@@ -97,9 +97,10 @@ Known weaknesses and open items:
 | `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
 | `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, and the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads |
 | `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the three spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
-| `make signoff` | `make flow-eco`, then the full `signoff run` of the repaired database with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`) | see Status of release 1.0 |
+| `make flow-metal` | `make flow-eco`, then the metal ECO stage with the change that the release carries (`eco/root_mux_slew.tcl`) into the variant `release`, with the list of the spares it used | 3 minutes after `flow-eco` |
+| `make signoff` | `make flow-metal`, then the full `signoff run` of the variant `release` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--release --record` to the sign-off run | see Status of release 1.0 |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
-| `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the six spoiled copies of `tests/cases/spares` | 1 minute |
+| `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the seven spoiled copies of `tests/cases/spares`; `SPARES_USED` names the list of spares that metal-only changes used, each of which must be wired in whole | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, a late Liberty view for each mode and corner and an early one for each mode at the slow and fast corners, and the scan chain order as a DEF and a table, into `build/handoff` | 20 minutes at 2 threads |
 | `make handoff-check` | reads every hand-off view back and compares the early and late Liberty timing of every timed port with the block's, within 3 ps or 1% | 12 minutes at 2 threads |
