@@ -115,10 +115,17 @@ On that variant (``eco_fix``, ``build/signoff_h_fix``) the 11 checks that the ch
 
 CI, the test command of the README, passed on a clean clone of commit 8894985 with an empty home folder in 1,398 s, with the floorplan check's new cases (``unchained_flop`` and ``chained_spare``) failing as expected.
 
+The change as a flow stage
+--------------------------
+
+Commit 4715782 makes the change the last flow step of ``make signoff``: ``make flow-metal`` runs the metal ECO stage with ``eco/root_mux_slew.tcl`` on the variant ``eco`` into the variant ``release``, and sign-off, the own checks and the hand-off views read ``release``. The stage's first session lists in ``spares_used.txt`` each spare whose pins the change rewired, and the spare check takes that list (``SPARES_USED``): a listed spare must be still in place with every input on a driven net and every output on a net with a load, and every other spare must be free as before. The case ``used_input`` takes input ``A`` off the first listed spare and must fail the check's ``used`` item.
+
+On run H's ``eco_low``, ``make metal-eco METAL_ECO_CHANGE=eco/root_mux_slew.tcl METAL_ECO_VARIANT=release_test`` at that commit (8 threads, about 4 minutes) touched the same three nets, wrote ``spares_used.txt`` with ``spare_95_buf``, and gave a ``6_final.def`` and ``6_final.v`` with the same MD5 sums as ``eco_fix`` (``eb5b21fa...``, ``25c44e05...``). ``make spares spares-case`` on ``eco_fix`` with that list passed every item (``used`` 1 of 1, 1,077 spares free) and every one of the seven cases failed as expected; without the list the same database fails ``inputs`` and ``outputs`` on ``spare_95_buf``.
+
 What is left
 ------------
 
-* The root mux input buffer of the ECO's second round is placed at the mux, so a long input wire stays ahead of it. Run H missed the slew limit there by 18 ps, and only a metal change with a spare cleared it. Before the release, either the ECO places that buffer at the middle of its wire, or ``make signoff`` runs the metal change as a stage and the spare check learns which spares a fix has used.
+* The root mux input buffer of the ECO's second round is still placed at the mux, so a long input wire stays ahead of it, and the flow clears the slew with a spare buffer in its metal stage. That spends one of the 98 spare buffers before the release; placing the ECO's buffer at the middle of its wire would leave every spare free.
 * Release 1.1 is not declared. It needs one clean ``make signoff`` at a commit after 26a1409 (with the tie nets named at insertion) that gives SIGNOFF PASS, ``signoff run --release`` on its database with ``runs/signoff.csv`` recorded on it, and the integration notes' figures taken from that run.
 * Run H is not a single clean run: it was resumed from detailed placement at the next commit, and its tie nets were renamed in a copy. Its figures show the closure that the spares and the gate copies allow, but they are not a release's.
 * ``runs/signoff.csv`` still holds release 1.0's figures. Run H's full sign-off was run with ``--record``, and the file it wrote was not committed, because run H is not the release.
