@@ -39,7 +39,8 @@ FLOW_METAL = $(FLOW_BUILD)/results/asap7/cunner_ilm/$(FLOW_METAL_VARIANT)
 flow-metal: flow-eco
 	$(MAKE) metal-eco METAL_ECO_CHANGE=$(FLOW_METAL_CHANGE) METAL_ECO_VARIANT=$(FLOW_METAL_VARIANT)
 
-# Flags of the sign-off run, such as --release --record for the run that declares a release
+# Flags of the sign-off run, such as --record. signoff refuses --release with --record: a release run
+# compares its figures with a record written in a run of its own.
 SIGNOFF_FLAGS ?=
 
 # rebuild to GDS, repair it by ECO and make the metal-only changes, then the project's own checks and
