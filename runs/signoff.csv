@@ -1,16 +1,16 @@
 name,figure,value
 cunner_ilm,bench_cycles_per_command,10.14
 cunner_ilm,bench_lookup_latency,8
-cunner_ilm,cell_area_um2,7731.12
+cunner_ilm,cell_area_um2,7729.94
 cunner_ilm,core_area_um2,67184.6
 cunner_ilm,die_area_um2,69442.8
 cunner_ilm,excepted_endpoints,1928
 cunner_ilm,exceptions,20
-cunner_ilm,hold_slack_ns,0.00204
+cunner_ilm,hold_slack_ns,0.007357
 cunner_ilm,max_delays_ns,1
 cunner_ilm,period_ns,1
-cunner_ilm,power_mw,38.1472
-cunner_ilm,setup_slack_ns,0.000417
+cunner_ilm,power_mw,38.1932
+cunner_ilm,setup_slack_ns,0.022823
 cunner_ilm,synth_cells,48637
 cunner_ilm,timed_endpoints,28400
-cunner_ilm,wire_length_um,460942
+cunner_ilm,wire_length_um,459055
