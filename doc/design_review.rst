@@ -221,17 +221,17 @@ The plan for release 1.1 (spare cells and early timing arcs, with the RTL and fu
      - Spare scan flops outside the chains broke the project's own checks. 200 spare ``SDFH`` flops added after global placement stop scan insertion, fail the chains item of the floorplan check in CI and the hand-off scan check, and push the sizing utilization past its bound.
      - high
      - Spares are placed after scan insertion, ahead of detailed placement. The scan, hand-off and utilization checks leave out ``spare_*`` and print their count. The cell ceiling and the sizing utilization do not count spares.
-     - CI's floorplan check on run H's placement, with the cases ``unchained_flop`` and ``chained_spare``; ``make own-checks`` and ``make handoff-check`` on run H, which leave out 1,078 spares and 196 spare flops
+     - CI's floorplan check on run H's placement, with the cases ``unchained_flop`` and ``chained_spare``; ``make own-checks`` and ``make handoff-check`` on run H and on run I (release 1.1), which leave out 1,078 spares and 196 spare flops, and ``make spares`` with its seven cases on run I
    * - 19
      - Neither clock for the spare flops fitted the budgets and checks. On ungated leaves they add about 0.25 mW at idle, all the room left under 15%, and new leaves. With tied clocks the constraint check of ``make place`` fails on unclocked registers.
      - high
      - Each spare flop hangs on the branch gate of the unit whose area its cluster sits in, which is closed at idle and timed.
-     - the constraint check of ``make place`` on run H in both modes; ``make idle-power`` on run H (12.68%)
+     - the constraint check of ``make place`` on run H and on run I in both modes; ``make idle-power`` on run H and on run I (12.68%)
    * - 20
      - The tools cannot write the early clock-to-output that the plan promised. Written as before, the early view carries the late arcs (791.6 ps against 668.4 ps at ``update_ready``, slow corner), and the model writer makes no view that holds both.
      - high
      - The project writes an early view for each mode at the slow and fast corners from the block's minimum arrivals and hold requirements, to be read with ``read_liberty -min``. Each view is written in a session of its own corner.
-     - ``make handoff-check`` on run H, every timed port early and late within 0.5 ps, and the case ``ports_early_from_late``
+     - ``make handoff-check`` on run H and on run I (release 1.1), every timed port early and late within 0.5 ps, and the case ``ports_early_from_late``
 
 Changes after RTL freeze
 ------------------------

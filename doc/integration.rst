@@ -3,14 +3,14 @@ Cunner-ILM integration notes
 
 Cunner-ILM is delivered as one hardened block, ``cunner_ilm``, for the 16 label-map slices of the chip. The die is 263.52 by 263.52 um, with a core of 259.2 by 259.2 um inside a 2.16 um margin. A row of eight table macros stands along the north edge and the shared logic lies in the band below them. Signals use M1 to M7 and the block's power grid uses M8 and M9, so you cannot route over the block. The ports and registers are specified in *Cunner-ILM interface*, and the floorplan and budgets are derived in *Cunner-ILM plan*.
 
-The README gives the block's sign-off state. Every figure on this page names the run that made it. The pin positions, clock arrivals, scan chain lengths, power and IR figures are those of run F (RTL of commit dfeda49). The power and IR figures were measured before its threshold voltage swap session, which changed 12 cells and no wire, and the pins, arrivals and chains were read from the hand-off views of its final database. The port budgets are those of the constraints and have not changed since run B. Run G, the released build, repeats run F's final database exactly, so every run F figure here holds for it.
+The README gives the block's sign-off state. Every figure on this page names the run that made it. The pin positions, clock arrivals, scan chain lengths, power and IR figures are those of run I, the clean ``make signoff`` of release 1.1 at commit 4715782 (RTL of commit dfeda49), on its final database (the variant ``release``). The pins, arrivals and chains were read from the hand-off views that the same ``make signoff`` wrote, and the power and IR figures from its own checks and its sign-off run. The port budgets are those of the constraints and have not changed since run B. The pin positions and chain lengths are the same as those of release 1.0 (run G).
 
 Pins
 ----
 
 Every data port is registered just inside its pin, so no macro or logic cone lies on a port path. Place the driving and receiving registers of each interface near the pins' edge, because the outside budgets below assume that.
 
-The table gives where each group of pins lies on the run F abstract, measured from the lower left corner of the die. Within a group the pins stand in the order that the pin placer chose, not in bus order, so you must take each pin's position from the LEF.
+The table gives where each group of pins lies on the run I abstract, measured from the lower left corner of the die. Within a group the pins stand in the order that the pin placer chose, not in bus order, so you must take each pin's position from the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ The stagger spreads the shift current of the four groups over the shift period. 
 
 The root clock muxes are plain muxes, not glitch-free. Change ``scan_mode`` only while the clocks on both inputs of the muxes are stopped low.
 
-The insertion delay of each clock is large (the mean arrival at the registers is given under Port budgets). The Liberty views carry it as clock tree path arcs, so time the chip with propagated clocks. With ideal clocks OpenSTA takes the insertion delay out of every clock-to-out of the block, which then comes out early by about the mean arrival given under Port budgets (620 ps for ``clk_core`` at the slow corner in run F).
+The insertion delay of each clock is large (the mean arrival at the registers is given under Port budgets). The Liberty views carry it as clock tree path arcs, so time the chip with propagated clocks. With ideal clocks OpenSTA takes the insertion delay out of every clock-to-out of the block, which then comes out early by about the mean arrival given under Port budgets (653 ps for ``clk_core`` at the slow corner in run I).
 
 Port budgets
 ------------
@@ -139,7 +139,7 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
 
 In ``func`` the scan ports carry no data, and in ``shift`` the tester must hold the functional ports static. These ports are bounded to 1 ns like asynchronous inputs and carry no hold check, and so are both reset inputs in both modes. The bound covers the path between the port and its register alone, so these ports' delays name the clock without a reference register.
 
-The mean clock arrival at the registers of run F's final database is given below, as the hand-off constraints state it. It is the figure that the constraints' reference registers stand for, and you need it if you budget the ports against the Liberty views alone.
+The mean clock arrival at the registers of run I's final database is given below, as the hand-off constraints state it. It is the figure that the constraints' reference registers stand for, and you need it if you budget the ports against the Liberty views alone.
 
 .. list-table::
    :header-rows: 1
@@ -150,29 +150,29 @@ The mean clock arrival at the registers of run F's final database is given below
      - Typical (ps)
      - Fast (ps)
    * - ``clk_core``
-     - 619.8
-     - 458.1
-     - 365.8
+     - 653.3
+     - 476.7
+     - 375.6
    * - ``clk_reg``
-     - 450.4
-     - 326.7
-     - 255.6
+     - 445.6
+     - 323.3
+     - 253.1
    * - ``shift_clk0``
-     - 526.3
-     - 382.2
-     - 299.1
+     - 560.0
+     - 407.1
+     - 318.3
    * - ``shift_clk1``
-     - 486.0
-     - 348.5
-     - 269.2
+     - 488.2
+     - 350.1
+     - 270.7
    * - ``shift_clk2``
-     - 533.8
-     - 389.5
-     - 304.5
+     - 523.5
+     - 380.0
+     - 295.5
    * - ``shift_clk3``
-     - 475.6
-     - 346.4
-     - 271.2
+     - 466.3
+     - 341.7
+     - 267.5
 
 Reset
 -----
@@ -230,7 +230,7 @@ Scan
      - 0
      - Not signed off and not timed.
 
-The block has 16 chains, four for each shift group. Chain 4k + j belongs to group k, is clocked by ``shift_clk`` k and runs from ``scan_in[4k+j]`` to ``scan_out[4k+j]``. In run F the chains hold 425 or 426 flops (6,810 in all), so one load takes 426 shift cycles, or 2.13 us at 200 MHz. The macros are idle in shift mode and are tested by MBIST.
+The block has 16 chains, four for each shift group. Chain 4k + j belongs to group k, is clocked by ``shift_clk`` k and runs from ``scan_in[4k+j]`` to ``scan_out[4k+j]``. In run I the chains hold 425 or 426 flops (6,810 in all), so one load takes 426 shift cycles, or 2.13 us at 200 MHz. The macros are idle in shift mode and are tested by MBIST.
 
 The scan flop is ``SDFHx1``, which shifts through its inverting QN output, so the shift data is inverted at every flop. Chain 0 holds the register front end as a segment between two ``DLLx1`` lockup latches, which add no shift cycle. Your pattern tool must take the order, the latches and the inversions from the chain views:
 
@@ -250,18 +250,18 @@ The block expects VDD and VSS bumps at 50 um pitch over its whole area, in a che
 
    * - Mode
      - Power
-     - Source (run F, typical corner)
+     - Source (run I, typical corner)
    * - ``func``, full load
-     - 44.5 mW
-     - ``make func-ir``: standard cells 17.4 mW at the full-load activity, and the 11 macros at the specification's 27.1 mW. This is the heaviest power of the block.
+     - 44.7 mW
+     - ``make func-ir``: standard cells 17.6 mW at the full-load activity, and the 11 macros at the specification's 27.1 mW. This is the heaviest power of the block.
    * - ``func``, full load
-     - 38.1 mW
+     - 38.2 mW
      - signoff ``power``, with the workload activity and the macro power of the platform Liberty. Each SRAM is clocked only when it is accessed.
    * - ``func``, idle
-     - 3.83 mW
-     - ``make idle-power``: 2.41 mW of standard cells, which is 13.78% of the 17.50 mW that the same check measures at full load, within the specification's 15%, and 1.42 mW of macro leakage.
+     - 3.66 mW
+     - ``make idle-power``: 2.24 mW of standard cells, which is 12.68% of the 17.66 mW that the same check measures at full load, within the specification's 15%, and 1.42 mW of macro leakage.
    * - ``shift``
-     - 10.4 mW
+     - 10.3 mW
      - ``make shift-ir``, all chains shifting, macros held off.
 
 The specification allows a static drop of 3% of the supply on each rail at 1.25 times the heaviest power of each mode. The block's own share is measured from the feed points under the bump pads. The drops of the chip's levels add to it, so the bumps, the redistribution layer and the package must keep within the rest of the 3% at the same load.
@@ -276,17 +276,17 @@ The specification allows a static drop of 3% of the supply on each rail at 1.25 
      - Left for the chip, worst rail
      - Run
    * - ``func``
-     - 55.6 mW
-     - 1.857% / 1.702%
-     - 1.143% (8.0 mV)
-     - F, ``make func-ir``
+     - 55.8 mW
+     - 1.691% / 1.561%
+     - 1.309% (9.2 mV)
+     - I, ``make func-ir``
    * - ``shift``
-     - 13.0 mW
-     - 0.529% / 0.505%
-     - 2.471% (17.3 mV)
-     - F, ``make shift-ir``
+     - 12.9 mW
+     - 0.536% / 0.496%
+     - 2.464% (17.2 mV)
+     - I, ``make shift-ir``
 
-signoff's own ``ir`` check on run F, at the workload's power with the platform Liberty's macro power (38.1 mW, not scaled), gives 1.63% on VDD and 1.51% on VSS against its 2.4%.
+signoff's own ``ir`` check on run I, at the workload's power with the platform Liberty's macro power (38.2 mW, not scaled), gives 1.32% on VDD and 1.35% on VSS against its 2.4%.
 
 The millivolt figures are at the typical 0.7 V that the IR analysis uses.
 
@@ -296,7 +296,7 @@ Estimates
 The ASAP7 SRAM models (``fakeram7_2048x39``, ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_128x64``) have Liberty views at the typical corner only and no layout. The following figures rest on them and are therefore estimates:
 
 * The block's internal setup and hold slack on every path through a macro, at the slow and fast corners. These paths are timed with the typical macro arcs and a 10% derate.
-* The functional power and the functional IR drop, which charge each macro the specification's figure, and signoff's 38.8 mW, which charges the platform Liberty's typical macro power.
+* The functional power and the functional IR drop, which charge each macro the specification's figure, and signoff's 38.2 mW (run I), which charges the platform Liberty's typical macro power.
 * The GDS, in which each of the 11 macros is an empty cell. DRC and LVS do not see inside the macros.
 
 The port timing of the Liberty views does not rest on the SRAM models, because every port is registered at its pin and no port path or port register clock passes through a macro.
@@ -304,7 +304,7 @@ The port timing of the Liberty views does not rest on the SRAM models, because e
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database into ``build/handoff``, and ``make handoff-check`` reads each one back. Each check is shown to fail on a spoiled copy of its view (``make handoff-check-case``, cases in ``tests/cases/handoff``). The run record *Hand-off views of run B* gives the results on run B. On run F's final database every view passes its read-back check again, as the run record *Closure of run B's misses* gives under *Rebuild from a clean checkout (run F)*.
+``make handoff`` writes the views from the final database into ``build/handoff``, and ``make handoff-check`` reads each one back. Each check is shown to fail on a spoiled copy of its view (``make handoff-check-case``, cases in ``tests/cases/handoff``). The run record *Hand-off views of run B* gives the results on run B. On run I's final database, in release 1.1's own ``make signoff``, every view passes its read-back check, early views included, and each of the fourteen spoiled views fails its own check.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ Read the late view for max analysis and the early view for min analysis at each 
    read_liberty -corner fast -max cunner_ilm_func_fast.lib
    read_liberty -corner fast -min cunner_ilm_func_fast_early.lib
 
-Your setup checks at the block's ports then use the late figures and your hold checks the early ones. If you read only the late view, a hold check at a receiver of the block's outputs is optimistic by the difference between the two. In run B that difference was 123 ps at ``update_ready`` at the slow corner. Release 1.1's own hand-off run will give the differences of its views in the run record *Hand-off views of run B*, under *Early views*. The typical corner has no early view, so check hold at the slow and fast corners.
+Your setup checks at the block's ports then use the late figures and your hold checks the early ones. If you read only the late view, a hold check at a receiver of the block's outputs is optimistic by the difference between the two. In run I, release 1.1's own ``make signoff``, the late view's clock-to-out of ``update_ready`` at the slow corner is 1,011.3 ps for a rising output and the early view's 849.8 ps, so the difference there is 161.5 ps (123 ps in run B). The read-back of run I found every early and late figure of every view within 0.5 ps of the block's at 5 fF (350 timed ports in ``func``, 222 in ``shift``). The typical corner has no early view, so check hold at the slow and fast corners.
 
 The views of each corner are written in sessions of their own, so that the fast views do not carry slow delays, and without ``set_driving_cell``, because the timing model would count the driver into every arc. The shift views are written with ``scan_enable`` at 0, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. VDD and VSS are ``pg_pin`` groups.
 

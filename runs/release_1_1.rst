@@ -122,10 +122,37 @@ Commit 4715782 makes the change the last flow step of ``make signoff``: ``make f
 
 On run H's ``eco_low``, ``make metal-eco METAL_ECO_CHANGE=eco/root_mux_slew.tcl METAL_ECO_VARIANT=release_test`` at that commit (8 threads, about 4 minutes) touched the same three nets, wrote ``spares_used.txt`` with ``spare_95_buf``, and gave a ``6_final.def`` and ``6_final.v`` with the same MD5 sums as ``eco_fix`` (``eb5b21fa...``, ``25c44e05...``). ``make spares spares-case`` on ``eco_fix`` with that list passed every item (``used`` 1 of 1, 1,077 spares free) and every one of the seven cases failed as expected; without the list the same database fails ``inputs`` and ``outputs`` on ``spare_95_buf``.
 
+The release run (run I)
+----------------------
+
+Run I is ``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone of main at commit 4715782 with an empty build folder, at 8 threads, started at 15:31 UTC. The flow reached GDS at about 16:50, the ECO's clock session started at 16:51, the threshold voltage session found nothing to swap at 19:12, the report sessions ended at 19:18, and the metal stage wrote the variant ``release`` by 19:22:
+
+::
+
+   root_mux_slew: mux_input_114792 fed through spare_95_buf, 30 um from the wire's middle
+   metal_eco: spare spare_95_buf used
+   metal_eco: PASS 3 nets rerouted, every other wire as at the start
+
+Every log of the ECO's eleven sessions (``7_0`` to ``7_9``, compared line by line without paths, times, memory figures and the message-limit warning) agrees with run H's, and so do the repair tables of the tree and global route. The variant ``release`` has the same ``6_final.def`` (``eb5b21fa1e279beda3a7332597ab63c6``) and ``6_final.v`` (``25c44e05a1edbe95d4c58df9f743d1fe``) as run H's ``eco_fix``; its ``6_final.odb`` has MD5 ``d33d7f39aa351b8f1dd33a1d066e4b4e``.
+
+The sign-off step of ``make signoff`` stopped at once: signoff refuses ``--release`` with ``--record`` (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``). The own checks and hand-off views ran beside it as usual and ended with status 0. ``make signoff`` took 18,411 s and exited with status 2, from the refused sign-off step alone. The sign-off was then made in two runs of its own on the variant ``release``:
+
+* ``signoff run signoff/cunner_ilm.toml --record -j 8 -D results=build/cunner_ilm/results/asap7/cunner_ilm/release`` at 4715782 (``build/signoff_record``, 1,616 s): ``SIGNOFF PASS cunner_ilm: 29 passed; not applicable: frozen, antenna, levels, faults, record``. Its ``runs/signoff.csv`` is commit b1ef61e.
+* ``signoff run signoff/cunner_ilm.toml --release -j 8`` on the same variant at b1ef61e (``build/signoff_release``, 1,641 s): ``SIGNOFF PASS cunner_ilm: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``lock`` and ``record`` passing.
+
+Figures of the release run: setup +22.8 ps (func SS), +133.5 ps (TT), +190.8 ps (FF), shift +231.2 ps (SS); hold +7.36 ps (func and shift FF), +18.2 ps (SS); worst slew 290 ps against 320 ps at SS (``_49246_/Y``); ``clk_core`` port registers within 48.7 ps of the mean at SS; clock slew 45.6 ps at TT; signoff ``ir`` 1.32% VDD, 1.35% VSS; power 38.2 mW; mutants 29 of 30 and 18 of 20; coverage 99.2% of lines and 98.7% of branches; router and deck 0 violations.
+
+Own checks on the variant ``release`` (``build/own_checks.log``), each followed by its failing cases, which all failed as expected:
+
+* ``make scan-shift``: 16 of 16 chains, 1,078 spares (196 flops) left out of the netlist.
+* ``make mbist-faults``: 12 runs pass; ``make fourstate``: every control output known.
+* ``make idle-power``: 12.68% (2.2402 mW against 17.6617 mW); ``make shift-ir``: VDD 0.536%, VSS 0.496% at 1.25 times 10.33 mW; ``make func-ir``: VDD 1.691%, VSS 1.561% at 1.25 times 44.68 mW.
+* ``make final-counts``: SLVT 11.7% (6,274 of 53,806), utilization 54.63% with spares left out, sizing 53.97%, cells grew by 9.3%.
+* ``make spares``: 1,078 spares in 98 clusters, ``spare_95_buf`` listed as used and wired in whole, 1,077 free, none in a chain, 196 flops behind 18 branch gates, farthest register 14.59 um (``u_label_cam.g_bank[0].u_bank.entry_offset[33]`` to cluster 26).
+* ``make handoff handoff-check``: every view passes; the early and late views agree with the block within 0.5 ps at every timed port (350 in ``func``, 222 in ``shift``). At ``update_ready`` at the slow corner the late clock-to-out is 1,011.3 ps and the early 849.8 ps. Each of the 14 spoiled views of ``make handoff-check-case`` fails its own check.
+
 What is left
 ------------
 
 * The root mux input buffer of the ECO's second round is still placed at the mux, so a long input wire stays ahead of it, and the flow clears the slew with a spare buffer in its metal stage. That spends one of the 98 spare buffers before the release; placing the ECO's buffer at the middle of its wire would leave every spare free.
-* Release 1.1 is not declared. It needs one clean ``make signoff`` at a commit after 26a1409 (with the tie nets named at insertion) that gives SIGNOFF PASS, ``signoff run --release`` on its database with ``runs/signoff.csv`` recorded on it, and the integration notes' figures taken from that run.
-* Run H is not a single clean run: it was resumed from detailed placement at the next commit, and its tie nets were renamed in a copy. Its figures show the closure that the spares and the gate copies allow, but they are not a release's.
-* ``runs/signoff.csv`` still holds release 1.0's figures. Run H's full sign-off was run with ``--record``, and the file it wrote was not committed, because run H is not the release.
+* Run H is not a single clean run: it was resumed from detailed placement at the next commit, and its tie nets were renamed in a copy. Run I repeats its ECO exactly from a clean clone and is the release's run.

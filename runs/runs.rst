@@ -222,6 +222,15 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0
      - 0 router; electrical, routing, drc, lvs and frozen pass
      - as run H
+   * - Run I: release 1.1, one make signoff from a clean clone with the metal stage (variant release), sign-off with --record, then --release
+     - 4715782 (build and record), b1ef61e (release run)
+     - GDS
+     - +22.8 func SS (signoff)
+     - 0
+     - +7.36 func and shift FF (signoff)
+     - 0
+     - 0 router; drc, lvs and routing pass; worst slew 290 ps against 320
+     - 7,568.5 cells without the 161.5 um2 of spares (54.63%)
 
 Records:
 

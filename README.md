@@ -2,43 +2,72 @@
 
 Cunner-ILM is one slice of a router ASIC's incoming label map. It maps 2048 labels of the chip's dynamic MPLS range to 32-bit entries and answers four lookup ports every cycle at a fixed latency of 8 cycles. Each port reads its own SEC-DED protected copy of the index and the entry pool. An update engine installs batches of commands from a 64-bit command stream make-before-break, so that a whole batch goes live in one cycle at its commit. MBIST covers all 11 memories concurrently, a register port runs on its own 100 MHz clock, and four staggered shift clocks drive 16 scan chains. The block is built flat as the level `cunner_ilm` in ASAP7 at 1.0 GHz, with about 48,000 cells and 11 SRAM macros, using OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Final layout of run H without its wires: eight table macros in four facing pairs along the north edge, the shared logic in the band below, and the 98 spare clusters outlined in white](doc/images/final.png)
+![Final layout of release 1.1 (run I) without its wires: eight table macros in four facing pairs along the north edge, the shared logic in the band below, and the 98 spare clusters outlined in white](doc/images/final.png)
 
-The picture is run H's final database (release 1.1 in progress) drawn by `make picture-final`, with the wires hidden and each spare cluster outlined. The clusters follow the registers, in the band's western two thirds and the four port channels. Release 1.0's routed picture, from the flow's final report of run F, is `doc/images/routed.png`.
+The picture is release 1.1's final database (run I, variant `release`) drawn by `make picture-final`, with the wires hidden and each spare cluster outlined. The clusters follow the registers, in the band's western two thirds and the four port channels. Release 1.0's routed picture, from the flow's final report of run F, is `doc/images/routed.png`.
 
 ## Releases
 
 | Release | Built at | RTL | MD5 of `6_final.odb` / `6_final.v` | Verdict | Setup / hold (ps) | Cells | Utilization | Idle power | SLVT | IR (signoff, VDD / VSS) | Run | Rebuild |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.1 | 4715782 | dfeda49 | `d33d7f39aa351b8f1dd33a1d066e4b4e` / `25c44e05a1edbe95d4c58df9f743d1fe` (variant `release`) | SIGNOFF PASS, 30 checks in the release run at b1ef61e | +22.8 (func SS) / +7.36 (FF) | 48,637 synthesized, 1,078 spares | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | I | `git checkout b1ef61e` (the flow of 4715782 and run I's record), then `make signoff` with an empty `build/` (about 5 hours at 8 threads); at 4715782 itself, `make signoff` then `signoff run --record` on the variant `release` |
 | 1.0 | bf18d31 | dfeda49 | `3e3d29203532c591ee107dcf3020934b` / `5b6a34a4771113cc7eb83ce53a4aed5c` | SIGNOFF PASS, 30 checks in the release run at 578a6fc | +0.42 (func SS) / +2.04 (FF) | 48,637 synthesized | 54.87% | 13.79% | 11.8% | 1.63% / 1.51% | G | `git checkout bf18d31`, then `make signoff` with an empty `build/` (about 5.5 hours at 8 threads) |
 
-Open items of release 1.0: thin timing margins, spare cells not carried, Liberty views with the late clock-to-output alone (see *Known weaknesses* below). The figures in this README are release 1.0's unless a row names another run.
+Open items of release 1.0: thin timing margins, spare cells not carried, Liberty views with the late clock-to-output alone. Release 1.1 closes all three.
 
-Release 1.1 (spare cells and early timing arcs, with the RTL, bench and function of release 1.0) is **not declared yet**. Its first closure, run H, is described below; the release waits for one clean `make signoff` that gives SIGNOFF PASS.
+Open items of release 1.1: one of the 98 spare buffers is spent by the flow's own metal stage on a slew that the ECO's buffer placement leaves; the read-back judges the Liberty tables at 5 fF only; the typical corner has no early view (see *Known weaknesses* below).
 
-## Release 1.1 in progress
+The figures in this README are release 1.1's (run I) unless a row or section names another run; the section *Status of release 1.0* keeps release 1.0's own figures (run G).
 
-Release 1.1 places 98 clusters of eleven spare cells (1,078 cells, 196 of them flops) through the band and the port channels, so that a late fix can be made in metal alone, and adds hand-off timing models with early as well as late arcs. The spare plan is in the plan's section *Spare cells*, the review of the release's plan in `doc/design_review.rst` (rows 17 to 20), and the closure in the record *Spare cells and the new closure (run H)*.
+## Status of release 1.1
 
-Run H is `make flow-eco` in a fresh clone of main at commit e15f9ec, resumed at 96c5e55 from detailed placement after a fault in the spare insertion hook, at 8 threads. Its final database was then copied with the spare tie nets renamed to the names that commit 26a1409 gives them at insertion (variant `eco_low`, no wire or cell changed). Figures of run H:
+Release 1.1 is **signed off**. It places 98 clusters of eleven spare cells (1,078 cells, 196 of them flops) through the band and the port channels, so that a late fix can be made in metal alone, adds a metal-only ECO stage, and hands off timing models with early as well as late arcs. The RTL, bench, model and constraints are those of release 1.0's release run (commit 578a6fc), and the RTL is that of commit dfeda49. The spare plan is in the plan's sections *Spare cells* and *Metal-only changes in the build*, the review of the release's plan in `doc/design_review.rst` (rows 17 to 20), and the closure in the record *Spare cells and the new closure (run H)*.
 
-| Item | Release 1.0 (run G) | Run H (`eco_low`) |
+Run I is one `make signoff SIGNOFF_FLAGS="--release --record"` from a fresh clone of main at commit 4715782, with an empty build folder at 8 threads: synthesis, placement with the spares, the clock trees, routing, the three ECO rounds, the threshold voltage session (no swap was needed), and the metal ECO stage with `eco/root_mux_slew.tcl` into the variant `release`. The flow to GDS took about 80 minutes, the ECO rounds, the threshold voltage session and their report sessions 2 hours 28 minutes, and the metal stage 4 minutes, about 3 hours 50 minutes in all. Its own checks and hand-off views ran beside the sign-off step (`build/own_checks.log`) and ended with status 0: every own check and every hand-off view passed, and each of their failing cases failed. `make signoff` took 18,411 s (5 hours 7 minutes) and exited with status 2, for the reason below. The sign-off step itself stopped at once, because signoff refuses `--release` with `--record` ("CI and releases compare figures with the record; write it in a run of your own"). The sign-off was therefore made in two runs of its own on the same database: `signoff run signoff/cunner_ilm.toml --record -D results=build/cunner_ilm/results/asap7/cunner_ilm/release` at 4715782 (`build/signoff_record`, 27 minutes at 8 jobs) gave `SIGNOFF PASS cunner_ilm: 29 passed; not applicable: frozen, antenna, levels, faults, record` and wrote `runs/signoff.csv`, committed as b1ef61e, and `signoff run signoff/cunner_ilm.toml --release` at b1ef61e (`build/signoff_release`) gave `SIGNOFF PASS cunner_ilm: 30 passed; not applicable: frozen, antenna, levels, faults`, with `lock` and `record` passing (27 minutes at 8 jobs). Commit b1ef61e differs from 4715782 only in the records, the README, the plan and a comment in the Makefile.
+
+The ECO rounds repeat run H exactly: every log of the ECO's eleven sessions agrees with run H's line for line apart from paths, times and memory figures, and the variant `release` has the same `6_final.def` and `6_final.v` as run H's metal-fixed variant `eco_fix` (MD5 `eb5b21fa...` and `25c44e05...`).
+
+| Item | Release 1.0 (run G) | Release 1.1 (run I) |
 |---|---|---|
 | Worst setup, func SS (signoff) | +0.42 ps | +22.8 ps |
 | Worst hold, FF (signoff) | +2.04 ps | +7.36 ps (func and shift) |
+| Worst slew at SS (limit 320 ps) | within the limit | 290 ps |
 | Threshold voltage swaps after the ECO | 12 | 0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `electrical` failed on one slew (338 ps against 320 ps) |
 | Idle power | 13.79% | 12.68% |
 | Shift-mode IR, VDD / VSS | 0.529% / 0.505% | 0.536% / 0.496% |
 | Functional IR, VDD / VSS | 1.857% / 1.702% | 1.691% / 1.561% |
+| signoff `ir`, VDD / VSS | 1.63% / 1.51% | 1.32% / 1.35% |
 | SLVT share, utilization after the ECO | 11.8%, 54.87% | 11.7%, 54.63% (spares left out) |
-| Scan shift, MBIST faults, four-state reset | pass | pass: 16 of 16 chains, 12 runs, every control output known |
-| Spare check | none | pass: 98 clusters, every input tied in its cluster, every output open, 1,078 of 1,078 in place, none in a chain, every flop behind a branch gate; farthest register 14.6 um |
-| Hand-off views read back, early and late at every port | late views only, a few ports | every view passes, early and late, at every timed port (worst +0.5 ps) |
+| Spare cells | none | 1,078 in 98 clusters, one buffer used by the flow's metal stage |
+| Liberty views | late only | late and early, read back at every timed port |
 
-The one sign-off miss of run H is a slew of 338 ps against 320 ps at the input of `mux_input_114792`, the buffer that the ECO's second round put beside the clone of group 3's root clock mux at the north edge, at the end of about 330 um of `scan_mode` wire from its input buffer on the south edge. The ECO places that buffer at the mux, so the long wire stays ahead of it. A metal-only change that feeds the wire through the spare `BUFx8` of cluster 95, 30 um from the wire's middle (`eco/root_mux_slew.tcl`, by `make metal-eco`), rerouted three nets and held every other wire: on that variant the 11 sign-off checks that the change can reach pass (`electrical`, `slack`, `clocks`, `parasitics`, `routing`, `drc`, `lvs`, `placement`, `structure`, `equiv`, `corners`), and `frozen` against `eco_low` passes with 0 cells added, removed, resized or moved. The rest of sign-off was not run on that variant.
+| Target | Measured in run I | Check | State |
+|---|---|---|---|
+| Lookup latency at most 9 cycles | 8 cycles | signoff `goals` | met |
+| Engine throughput at most 16 cycles a command | 10.14 cycles (`+test=workload`) | signoff `goals` | met |
+| About 48,000 cells, die within 69,450 um2 | 48,637 synthesized cells, and 1,078 spares that are not synthesized; die 69,443 um2 | signoff `size` and `goals` | met |
+| Bench, gate-level simulation, mutants | 12 runs pass on RTL; 24 gate-level runs pass on the synthesized and final netlists; mutants 29 of 30 and 18 of 20 | signoff `bench`, `gatesim`, `mutants` | pass |
+| Coverage at least 90% of lines and branches | 99.2% of lines, 98.7% of branches | signoff `coverage` | pass |
+| Netlist equal to the RTL of dfeda49 | `rtl`: 195 of 195 outputs, 6,953 of 6,962 register next states proved, 9 compare points on 64 random runs of 20,000 cycles; `equiv` pass | signoff `rtl`, `equiv` | pass |
+| Setup and hold in both modes at SS, TT and FF | worst setup +22.8 ps (func SS), worst hold +7.36 ps (func and shift FF); shift setup +231 ps at SS | signoff `slack` | pass |
+| Port registers within 50 ps of the clock's mean; clock slew at most 60 ps at TT | `clk_core` port registers within 48.7 ps at SS, 34.8 ps at TT, 29.8 ps at FF; clock slew 45.6 ps at TT | signoff `clocks` | pass |
+| Slew, capacitance, port buffers | pass at every corner in both modes; worst slew 290 ps against 320 ps at SS | signoff `electrical` | pass |
+| Static IR within 3% at 1.25 times the heaviest power (2.4% at that power) | signoff `ir` 1.32% VDD, 1.35% VSS at the workload; `make func-ir` 1.691% VDD, 1.561% VSS at 1.25 times 44.7 mW with the specification's macro figures | signoff `ir`; `make func-ir` | met |
+| Shift-mode IR | 0.536% VDD, 0.496% VSS at 1.25 times 10.3 mW | `make shift-ir` | met |
+| Idle standard-cell power at most 15% of full load | 12.68% (2.24 mW against 17.66 mW) | `make idle-power` | met |
+| SLVT at most 35% of cells | 11.7% (6,274 of 53,806 cells without taps, fill, decap and spares) | `make final-counts` | met |
+| Utilization 54% on the frozen outline | 53.97% at sizing as the check derives it; 54.63% of the 259.2 x 259.2 um core after the ECO (cells grew by 9.3%), spares left out | `make final-counts` | met |
+| Scan shift through every chain | 16 of 16 chains, the 196 spare flops left out | `make scan-shift` | pass |
+| MBIST passes on every macro on the final netlist | 11 of 11 macros pass; a stuck-at cell planted in each macro in turn is reported on that macro alone (12 runs) | `+test=mbist` in signoff `gatesim`; `make mbist-faults` | pass |
+| No control output unknown after reset | every control output known | `make fourstate` | pass |
+| DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff | pass |
+| Spare cells | 1,078 of 1,078 in place in 98 clusters; 1,077 free with every input on its cluster's tie net and every output open; `spare_95_buf`, used by the metal stage, wired in whole; none in a chain; every flop behind a branch gate; farthest register 14.59 um from a cluster | `make spares spares-case`, seven failing cases | pass |
+| Hand-off views read back, early and late | every view passes; the early and late views agree with the block within 0.5 ps at every timed port (350 in `func`, 222 in `shift`); 161.5 ps between late and early clock-to-out at `update_ready` (slow); each of the 14 spoiled views fails its own check | `make handoff handoff-check handoff-check-case` | pass |
+| Metal-only ECO readiness | on run H's final database (record *Spare readiness trial*): 4 nets rerouted and every other wire held; `frozen`, `slack`, `lvs`, `routing`, `drc`, `goals` and `placement` pass, `electrical` failed there on the slew that the flow's metal stage now clears. The trial on run I's database is being run | `make metal-eco`, `signoff/cunner_ilm_trial.toml` | open |
 
-`make signoff` now runs that change as its last flow stage (`make flow-metal`, variant `release`), and the spare check takes the list of spares that the stage used: a listed spare must be wired in whole, every other spare must still be free, and the case `used_input` fails it. On run H's `eco_low` the stage rerouted the same 3 nets and wrote a `6_final.def` and `6_final.v` with the same MD5 sums as `eco_fix`, and the spare check with its seven cases passed there. `signoff/pending` is empty again. Left for release 1.1: one clean `make signoff` with `SIGNOFF_FLAGS="--release --record"` (run I), the integration notes' figures from that run, and release 1.1's row in the table above.
+Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the specification's macro figures and stands as the project's own measure at 1.25 times the heaviest power. Flat timing across a hierarchy does not apply, because the block is one level. The pending list, `signoff/pending`, is empty.
+
+Release 1.1's one slew fix is made with a spare: the ECO's second round puts the buffer of a slow root clock mux input beside the mux, at the end of about 330 um of `scan_mode` wire, which read 338 ps against 320 ps in run H. The metal stage feeds that wire through `spare_95_buf`, 30 um from its middle, rerouting three nets and holding every other wire, so one of the 98 spare buffers is spent before the release.
 
 ## Status of release 1.0
 
@@ -74,17 +103,19 @@ RTL freeze was declared at commit 1572ac2. Five changes followed, each for a rep
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the specification's macro figures and stands as the project's own measure at 1.25 times the heaviest power. Flat timing across a hierarchy does not apply, because the block is one level.
 
-Known weaknesses and open items:
+## Known weaknesses
 
-- The final timing margins are thin: the threshold voltage session leaves +0.42 ps of setup at SS and +2.04 ps of hold at FF on the extracted wires. A chip that times the block flat with its netlist may read hold inside it a few picoseconds worse than the block alone. Each route of the ECO moved setup by 25 to 51 ps from its repair, the third round's route along the kept guides by 31 ps, so the rounds do not close timing alone and the swap session closes the last picoseconds.
+- Release 1.1's margins are +22.8 ps of setup at SS and +7.36 ps of hold at FF, with no threshold voltage swap; release 1.0's were thin: the threshold voltage session left +0.42 ps of setup at SS and +2.04 ps of hold at FF on the extracted wires. A chip that times the block flat with its netlist may read hold inside it a few picoseconds worse than the block alone. Each route of the ECO moved setup by 25 to 51 ps from its repair, the third round's route along the kept guides by 31 ps, so the rounds do not close timing alone and the swap session closes the last picoseconds.
 - The ECO takes three detailed routes of the whole design (about 45 minutes each at 8 threads). An incremental route of the changed nets alone broke thousands of untouched nets on run E and reached 767,845 violations on its third round. `make metal-eco` routes only the changed nets with every other net held, but it takes no new or moved cells, so it serves metal-only changes and not the timing ECO.
 - In release 1.0 the clock gate copy `scan_balance_gate_2`, which scan insertion put on group 3's root for the update engine, is clocked near the top of its tree while its enable is launched under the engine's gate, and it was the worst setup endpoint in each round. Scan insertion now places each copy at its enable's driver, and in run H the endpoint closed at the tree's repair (+0.2 ps against -110.3 ps).
-- The port registers on the gated trees have no delay buffer above them, so the clock session can only move the free ones; the latest port registers left after it are the update engine's status registers, 37.4 ps after the mean at SS on the session's wires.
+- The port registers on the gated trees have no delay buffer above them, so the clock session can only move the free ones; in release 1.0 the latest port registers left after it were the update engine's status registers, 37.4 ps after the mean at SS on the session's wires. In run I signoff reads the latest, `u_label_cam.bank_search_offset[10]`, 48.7 ps after the mean at SS, 1.3 ps inside the 50 ps bound.
 - Idle power is within the bar mainly because the clock session removes about 200 delay buffers; the remaining root trees are still the largest idle consumer (the check's breakdown report gives the split by unit and class).
 - Surviving mutants that no port-level test shows: on the bench of commit 1fde69f the standard draw catches 29 of 30 and 18 of 20 in control logic, and the second draw (`--seed 2`) 27 of 30 and 18 of 20, so both pass. The `mbist` run now plants a stuck cell in port 1's pool copy, and the tests added there and in the `ecc`, `reset_reg` and `collisions` runs catch the allocator's `retire_inject_used`, the MBIST compare, the register front end's reset of `request_input`, the engine's write stage after a sweep and the free-list injection flag. Each survivor left acts only in scan mode, moves only timing or power, or is argued to be equivalent. The record *Mutant draws and their survivors* lists every survivor with its reason.
 - The pipeline Murphi model has one port; two ports ran past the time limit.
 - `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA with the platform's libraries then passes no clock through a clock gate. The flow and signoff read libraries without the gates' `when` conditions; a chip-level tool reading the hand-off views must do the same, which `doc/integration.rst` states.
-- Release 1.0's Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B). The hand-off now writes an early view for each mode at the slow and fast corners and the late clock-to-out tables from the block's own timing (run H). The read-back judges the tables at 5 fF only, and the typical corner has no early view.
+- Release 1.0's Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B; 161.5 ps in run I). Release 1.1 writes an early view for each mode at the slow and fast corners and the late clock-to-out tables from the block's own timing. The read-back judges the tables at 5 fF only, and the typical corner has no early view.
+- The ECO's second round puts the buffer of a slow root clock mux input beside the mux, so a long input wire stays ahead of it. Release 1.1 clears the slew that this leaves (338 ps against 320 ps in run H) with the flow's metal stage through `spare_95_buf`, which spends one of the 98 spare buffers before the release. Placing the ECO's buffer at the middle of its wire would leave every spare free.
+- The readiness trial of the metal ECO stage wires one spare gate and one spare flop; a larger change, or one that needs a spare far from its logic, has not been tried.
 
 ## Running it
 
@@ -98,7 +129,7 @@ Known weaknesses and open items:
 | `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, and the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads |
 | `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the three spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
 | `make flow-metal` | `make flow-eco`, then the metal ECO stage with the change that the release carries (`eco/root_mux_slew.tcl`) into the variant `release`, with the list of the spares it used | 3 minutes after `flow-eco` |
-| `make signoff` | `make flow-metal`, then the full `signoff run` of the variant `release` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`) | see Status of release 1.0 |
+| `make signoff` | `make flow-metal`, then the full `signoff run` of the variant `release` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`) | about 5 hours at 8 threads (run I: 18,411 s) |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the seven spoiled copies of `tests/cases/spares`; `SPARES_USED` names the list of spares that metal-only changes used, each of which must be wired in whole | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
