@@ -216,7 +216,7 @@ The plan for release 1.1 (spare cells and early timing arcs, with the RTL and fu
      - The readiness trial routed its change with the ECO's whole-design detailed route, which moved setup by 25 to 51 ps on release 1.0, and its pass list held no slack check. A trial copy tens of picoseconds negative would have passed.
      - high
      - The metal ECO stage routes only the nets that the change touches and holds every other wire. The trial must pass ``slack`` and ``electrical`` in both modes, and a goal bounds ``nets_rerouted`` to the nets the change touched.
-     - the readiness trial on run H's final database (record *Spare readiness trial*): 4 nets rerouted and every other wire held, ``frozen``, ``slack``, ``lvs``, ``routing`` and ``drc`` pass, ``electrical`` fails on a miss that the start database already had
+     - the readiness trial on run H's final database (record *Spare readiness trial*): 4 nets rerouted and every other wire held, ``frozen``, ``slack``, ``lvs``, ``routing`` and ``drc`` pass, ``electrical`` fails on a miss that the start database already had; on run I's final database (release 1.1) the same trial passes ``frozen``, ``slack``, ``electrical``, ``drc``, ``lvs``, ``routing`` and ``goals`` with 4 nets rerouted
    * - 18
      - Spare scan flops outside the chains broke the project's own checks. 200 spare ``SDFH`` flops added after global placement stop scan insertion, fail the chains item of the floorplan check in CI and the hand-off scan check, and push the sizing utilization past its bound.
      - high

@@ -209,6 +209,36 @@ At the trial's own pins (``make metal-eco-timing``, worst of slow and fast, ``fu
 
 In ``shift`` the setup slack at these pins is 4.4 to 4.5 ns and the hold slack is the same as in ``func``. The copy's extra load on the D net costs the register 3.9 ps of its 393.6 ps, and the NOR2 drives the two loads as fast as the INVx1 did.
 
+Run I, release 1.1's final database
+-----------------------------------
+
+The trial ran again on the final database of release 1.1 (run I, variant ``release``, with the flow's own metal change through ``spare_95_buf`` already in it and the tie nets named at insertion), at commit 8b2cf44 with the same change: ``make metal-eco METAL_ECO_INPUT=<run I's release> METAL_ECO_CHANGE=eco/spare_trial.tcl METAL_ECO_VARIANT=trial`` in a build folder of its own. The register, its inverter and cluster 83 were as in run H. The stage listed ``spare_83_flop0`` and ``spare_83_nor`` as used and touched the same 4 nets:
+
+::
+
+   metal_eco: rerouted spare_83_low, 27 segments, 30 vias, 6.83 um
+   metal_eco: rerouted _09408_, 4 segments, 4 vias, 3.25 um
+   metal_eco: rerouted _29913_, 9 segments, 11 vias, 11.81 um
+   metal_eco: rerouted spare_trial_copy, 5 segments, 6 vias, 4.40 um
+   metal_eco: 0 routing violations, 0 touched nets without wires
+   metal_eco: PASS 4 nets rerouted, every other wire as at the start
+
+``signoff run signoff/cunner_ilm_trial.toml --only frozen,slack,electrical,drc,lvs,routing,goals,placement,bench -j 4`` with ``start`` set to run I's ``release/6_final.odb`` (``build/signoff_trial_i``, 1,554 s) gave:
+
+::
+
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  frozen       3 of 3 items passed, 108 s
+   PASS  lvs          7 of 7 items passed, 165 s
+   PASS  electrical   13 of 13 items passed, 570 s
+   PASS  slack        33 of 33 items passed, 571 s
+   PASS  bench        20 of 20 items passed, 626 s
+   PASS  routing      6 of 6 items passed, 772 s
+   PASS  drc          3 of 3 items passed, 1551 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+This is the pass that the trial asks for: ``frozen`` (base layers, pins and outline, 0 changes), ``slack`` and ``electrical`` in both modes, DRC, LVS and routing, with ``nets_rerouted`` at 4 of at most 4. The worst slew is the same as the release's (290 ps at ``_49246_/Y``, SS). Hold is unchanged (+7.36 ps at FF). The worst func setup at SS stays on the release's endpoint, ``lookup_offset[41]`` to ``u_label_cam.bank_search_offset[173]``, at +20.0 ps against +22.8 ps: the capture clock is the same to 0.1 ps, and the input's launch is 2.9 ps later (1.2025 ns against 1.1996 ns at the port), because the port delay counts from the clock arrival of a reference register, and signoff's report takes it at ``u_update_engine.pool_request_word[99]`` (0.6996 ns) in the trial against ``g_port[1].u_lookup_port.index_queue[0][14]`` (0.6968 ns) in the release run. Why the reference moved was not traced; the copy is one more clocked register with a live input on ``clk_core``. The data path's cells and loads are unchanged. Func setup at TT and FF moved by at most 0.5 ps, and shift setup not at all.
+
 What was not checked
 --------------------
 

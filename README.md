@@ -63,7 +63,7 @@ The ECO rounds repeat run H exactly: every log of the ECO's eleven sessions agre
 | DRC, LVS, routing, antennas | router 0 violations; drc, lvs and routing pass; ASAP7 has no antenna rules | signoff | pass |
 | Spare cells | 1,078 of 1,078 in place in 98 clusters; 1,077 free with every input on its cluster's tie net and every output open; `spare_95_buf`, used by the metal stage, wired in whole; none in a chain; every flop behind a branch gate; farthest register 14.59 um from a cluster | `make spares spares-case`, seven failing cases | pass |
 | Hand-off views read back, early and late | every view passes; the early and late views agree with the block within 0.5 ps at every timed port (350 in `func`, 222 in `shift`); 161.5 ps between late and early clock-to-out at `update_ready` (slow); each of the 14 spoiled views fails its own check | `make handoff handoff-check handoff-check-case` | pass |
-| Metal-only ECO readiness | on run H's final database (record *Spare readiness trial*): 4 nets rerouted and every other wire held; `frozen`, `slack`, `lvs`, `routing`, `drc`, `goals` and `placement` pass, `electrical` failed there on the slew that the flow's metal stage now clears. The trial on run I's database is being run | `make metal-eco`, `signoff/cunner_ilm_trial.toml` | open |
+| Metal-only ECO readiness | the trial (one spare flop and one spare gate into lookup port 2's syndrome path) on run I's final database: 4 nets rerouted and every other wire held; `frozen`, `slack` and `electrical` in both modes, `drc`, `lvs`, `routing`, `goals` (`nets_rerouted` 4 of at most 4), `placement` and `bench` pass; func setup at SS +20.0 ps on the same endpoint (record *Spare readiness trial*) | `make metal-eco`, `signoff/cunner_ilm_trial.toml` | pass |
 
 Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the specification's macro figures and stands as the project's own measure at 1.25 times the heaviest power. Flat timing across a hierarchy does not apply, because the block is one level. The pending list, `signoff/pending`, is empty.
 
