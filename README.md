@@ -10,7 +10,7 @@ The picture is release 1.1's final database (run I, variant `release`) drawn by 
 
 | Release | Built at | RTL | MD5 of `6_final.odb` / `6_final.v` | Verdict | Setup / hold (ps) | Cells | Utilization | Idle power | SLVT | IR (signoff, VDD / VSS) | Run | Rebuild |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| 1.1 | 4715782 | dfeda49 | `d33d7f39aa351b8f1dd33a1d066e4b4e` / `25c44e05a1edbe95d4c58df9f743d1fe` (variant `release`) | SIGNOFF PASS, 30 checks in the release run at b1ef61e | +22.8 (func SS) / +7.36 (FF) | 48,637 synthesized, 1,078 spares | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | I | `git checkout b1ef61e` (the flow of 4715782 and run I's record), then `make signoff` with an empty `build/` (about 5 hours at 8 threads); at 4715782 itself, `make signoff` then `signoff run --record` on the variant `release` |
+| 1.1 | 4715782 | dfeda49 | `d33d7f39aa351b8f1dd33a1d066e4b4e` / `25c44e05a1edbe95d4c58df9f743d1fe` (variant `release`) | SIGNOFF PASS, 30 checks in the release run at b1ef61e | +22.8 (func SS) / +7.36 (FF) | 48,637 synthesized, 1,078 spares | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | I | as run I: `git checkout 4715782`, `make signoff` with an empty `build/` to build the variant `release` (18,411 s at 8 threads), `signoff run signoff/cunner_ilm.toml --record -D results=build/cunner_ilm/results/asap7/cunner_ilm/release`, then at b1ef61e the same with `--release` in place of `--record` |
 | 1.0 | bf18d31 | dfeda49 | `3e3d29203532c591ee107dcf3020934b` / `5b6a34a4771113cc7eb83ce53a4aed5c` | SIGNOFF PASS, 30 checks in the release run at 578a6fc | +0.42 (func SS) / +2.04 (FF) | 48,637 synthesized | 54.87% | 13.79% | 11.8% | 1.63% / 1.51% | G | `git checkout bf18d31`, then `make signoff` with an empty `build/` (about 5.5 hours at 8 threads) |
 
 Open items of release 1.0: thin timing margins, spare cells not carried, Liberty views with the late clock-to-output alone. Release 1.1 closes all three.
