@@ -702,7 +702,7 @@ Spares join no scan chain. They are added after the chains are stitched, so the 
 Metal-only changes in the build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix that can be made in metal alone is made by the metal ECO stage (``make metal-eco``), which rewires pins of placed cells, routes only the nets that the change touches and holds every other wire. ``make signoff`` runs the changes that the release carries as that stage's last step on the repaired database (``flow-metal``, variant ``release``), and signs off that variant. Release 1.1 carries one: ``eco/root_mux_slew.tcl`` splits each root clock mux input wire of more than 200 um, which the ECO's second round leaves ahead of the buffer that it puts at the mux, at the free spare ``BUFx8`` nearest the wire's middle. The route holds every other net as special wires, so that the router cannot move them, and the detailed router does not check corner spacing against special wires. The stage therefore checks its result as sign-off does, with every wire regular, in the box around the touched wires, and fails on any marker that names a touched net. Up to two more rounds route again only the marked nets, kept clear of every place marked so far. The stage lists the spares whose pins a change rewired in ``spares_used.txt`` beside the database. The spare check takes that list: a listed spare must be wired in whole (every input on a driven net, every output on a net with a load) and still in place, and every other spare must still be free.
+A fix that can be made in metal alone is made by the metal ECO stage (``make metal-eco``), which rewires pins of placed cells, routes only the nets that the change touches and holds every other wire. ``make signoff`` runs the changes that the release carries as that stage's last step on the repaired database (``flow-metal``, variant ``release``), and signs off that variant. Release 1.1 carries one: ``eco/root_mux_slew.tcl`` splits each root clock mux input wire of more than 200 um, which the ECO's second round leaves ahead of the buffer that it puts at the mux, at the free spare ``BUFx8`` nearest the wire's middle. The route holds every other net as special wires, so that the router cannot move them, and the detailed router does not check corner spacing against special wires. The stage therefore checks its result as sign-off does, with every wire regular, in the box around the touched wires. Where a marker names a touched net, the stage first mends the touched line end at the marker (``flow/metal_eco_mend.tcl``). The markers seen so far all lie between a touched wire's end, or the end patch that the router adds to it, and a held wire's end on the next track, 3 to 8 nm apart along the track, where corners want 20 nm. The usual repair is at the touched end alone: an end patch is shortened until the corners are far enough apart, or the end is carried 3, 5, 10 or 20 nm past the held corner, so that the two wires run side by side at the track spacing. Each marker's edits are tried in that order, all markers at once, one try a session, and a marker that is still there moves to its next edit; the check is the same box and the same rules as the stage's check, which runs again on the mended database. A marker with no edit left, or a new marker away from every mended place, ends the mend, and up to two more rounds route again only the marked nets, kept clear of every place marked so far. The mended wires go into a DEF of their own (``routed_1_mend.def``), which the wire comparison reads after the round's route, so that the variant's touched nets must carry exactly the mended wires. The stage lists the spares whose pins a change rewired in ``spares_used.txt`` beside the database. The spare check takes that list: a listed spare must be wired in whole (every input on a driven net, every output on a net with a load) and still in place, and every other spare must still be free.
 
 Release 1.2: reserved labels refused in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -725,7 +725,7 @@ Net                            Function
 
 The offset bits ``label[10:4]`` start the CAM search and the repeat compare into the batch buffer's write enable, the worst setup paths of the earlier runs, and a metal change reroutes a tapped net whole and cannot resize its driver. Each bit is therefore tapped on the net of least extent among the register's own output and the outputs of the buffers that it drives, most of them hold buffers beside the register that feed its scan stitch. Offset bits 5 and 7 have no such buffer and are tapped on the register's output. The long nets that run to the CAM are never tapped. A gate is the free spare of its kind nearest its inputs, and AOI21 with ``B`` low and OAI21 with ``A2`` low serve as NAND2, so the 17 gates come from five clusters near the update front end. No spare flop is used, so the chains and the reject's latency do not change.
 
-``make signoff`` builds release 1.1's final database as before, checks that its DEF and netlist have release 1.1's MD5 sums, and runs the change through the metal ECO stage into the variant ``release_1_2``, which stops while any design rule marker names a touched net. ``make r12-timing`` then times the tapped registers, the batch buffer's write enable and the new term in both modes on the start and on the variant, and ``make r12-reference`` lists the port budgets' reference registers on both. The variant is signed off with ``signoff/cunner_ilm_1_2.toml``, which includes the same limits and shared settings as the release 1.1 configuration, takes the patched copy as its design, keeps ``base_layers``, ``pins`` and ``outline`` frozen against release 1.1's final database, and bounds ``nets_rerouted`` to the 40 nets that the stage lists. The own checks and the hand-off views are made from the variant, and the spare check reads release 1.1's used spares with release 1.2's.
+``make signoff`` builds release 1.1's final database as before, checks that its DEF and netlist have release 1.1's MD5 sums, and runs the change through the metal ECO stage into the variant ``release_1_2``. The first route leaves seven corner spacing markers between touched and held wires, and the stage's mend clears them in its first round (run record *Reserved labels refused in metal*); the stage stops if any marker that names a touched net remains. ``make r12-timing`` then times the tapped registers, the batch buffer's write enable and the new term in both modes on the start and on the variant, and ``make r12-reference`` lists the port budgets' reference registers on both. The variant is signed off with ``signoff/cunner_ilm_1_2.toml``, which includes the same limits and shared settings as the release 1.1 configuration, takes the patched copy as its design, keeps ``base_layers``, ``pins`` and ``outline`` frozen against release 1.1's final database, and bounds ``nets_rerouted`` to the 40 nets that the stage lists. The own checks and the hand-off views are made from the variant, and the spare check reads release 1.1's used spares with release 1.2's.
 
 Power grid
 ----------

@@ -14,6 +14,9 @@ METAL_ECO_ROUTE_ITERATIONS ?= 64
 # Rounds of route, splice and design rule check. A round after the first routes again only the touched
 # nets that the check's markers name, clear of every place marked so far.
 METAL_ECO_ROUNDS = 1 2 3
+# Tries of the line-end mend after a round's check has marked touched nets. Each try moves every marker
+# that is still there to its next edit, and a marker has at most five.
+METAL_ECO_MEND_TRIES = 1 2 3 4 5 6
 METAL_ECO_SESSION = $(ORFS_RUN) FLOW_VARIANT=$(METAL_ECO_VARIANT) METAL_ECO_WORK=$(METAL_ECO_WORK) \
 	METAL_ECO_ROUTE_ITERATIONS=$(METAL_ECO_ROUTE_ITERATIONS)
 METAL_ECO_COMPARE = python3 $(FLOW_SOURCE)/metal_eco_compare.py --start $(METAL_ECO_WORK)/start.def \
@@ -24,13 +27,24 @@ METAL_ECO_CASES = $(wildcard $(FLOW_PROJECT)/tests/cases/metal_eco/*.tcl)
 # The final report skips its timing and drop reports: metal-eco-timing times the change, and no
 # supply wire changes.
 define metal_eco_route
-	rm -f $(METAL_ECO_WORK)/reroute.txt $(METAL_ECO_WORK)/markers.txt $(METAL_ECO_WORK)/routed_*.def
+	rm -f $(METAL_ECO_WORK)/reroute.txt $(METAL_ECO_WORK)/markers.txt $(METAL_ECO_WORK)/routed_*.def \
+		$(METAL_ECO_WORK)/mend_state.txt $(METAL_ECO_WORK)/mended
 	for round in $(METAL_ECO_ROUNDS); do \
 		$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_route.tcl RUN_LOG_NAME_STEM=8_2_metal_route_$$round || exit 1; \
 		cp $(METAL_ECO_WORK)/routed.def $(METAL_ECO_WORK)/routed_$$round.def; \
 		$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_splice.tcl RUN_LOG_NAME_STEM=8_3_metal_splice_$$round \
 			METAL_ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb || exit 1; \
 		$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_check.tcl RUN_LOG_NAME_STEM=8_4_metal_check_$$round \
+			METAL_ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb && break; \
+		cp $(METAL_ECO_RESULTS)/6_1_fill.odb $(METAL_ECO_WORK)/spliced.odb; \
+		rm -f $(METAL_ECO_WORK)/mend_state.txt $(METAL_ECO_WORK)/mended; \
+		for try in $(METAL_ECO_MEND_TRIES); do \
+			$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_mend.tcl RUN_LOG_NAME_STEM=8_5_metal_mend_$${round}_$$try \
+				METAL_ECO_ROUND=$$round METAL_ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb || break; \
+			test ! -e $(METAL_ECO_WORK)/mended || break; \
+		done; \
+		test -e $(METAL_ECO_WORK)/mended && \
+			$(METAL_ECO_SESSION) RUN_SCRIPT=$(FLOW_SOURCE)/metal_eco_check.tcl RUN_LOG_NAME_STEM=8_6_metal_check_mended_$$round \
 			METAL_ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb && break; \
 		test $$round != $(lastword $(METAL_ECO_ROUNDS)) || \
 			{ echo "metal_eco: FAIL design rule markers on touched nets after round $$round"; exit 1; }; \
