@@ -14,7 +14,7 @@ include scripts/spares.mk
 include scripts/handoff.mk
 include scripts/release_1_2.mk
 
-.PHONY: ci benches lock bench mutants model synth place picture picture-final signoff own-checks
+.PHONY: ci benches lock bench mutants model synth place picture picture-final picture-change signoff own-checks
 
 # test command of the README
 ci: lock benches flow-place early floorplan-check floorplan-check-cases
@@ -75,6 +75,15 @@ own-checks:
 	$(MAKE) final-counts final-counts-case FINAL_COUNTS_DATABASE=$(FINAL_DATABASE)
 	$(MAKE) spares spares-case SPARES_DATABASE=$(FINAL_DATABASE) SPARES_REFERENCE=$(FLOW_PLACED) \
 		SPARES_USED=$(dir $(FINAL_DATABASE))spares_used.txt
+
+# release 1.2's change: the touched nets' wires by layer and the spares it uses, on the cells around them
+# (ImageMagick), outside CI
+picture-change:
+	@mkdir -p $(PICTURE_BUILD)
+	PICTURE_DATABASE=$(R12_RESULTS)/6_final.odb PICTURE_NETS=$(FLOW_BUILD)/metal_eco/$(R12_VARIANT)/touched.txt \
+		PICTURE_SPARES=$(FLOW_BUILD)/metal_eco/$(R12_VARIANT)/spares_used.txt PICTURE_SCALE=20 \
+		PICTURE_DRAW=$(PICTURE_BUILD)/change.mvg openroad -no_splash -threads 2 -exit flow/picture_change.tcl
+	convert mvg:$(PICTURE_BUILD)/change.mvg -colors 32 doc/images/release_1_2_change.png
 
 # model-check the update protocol, outside CI
 model:

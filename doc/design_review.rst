@@ -236,7 +236,7 @@ The plan for release 1.1 (spare cells and early timing arcs, with the RTL and fu
 Release 1.2 plan review
 -----------------------
 
-The plan for release 1.2 (reserved labels refused at install, as a metal-only change on release 1.1's final database) was reviewed in the same way before work began. The rows continue the numbering. Release 1.2 is not yet declared, so the rows name what has run on a scratch copy of run I's database.
+The plan for release 1.2 (reserved labels refused at install, as a metal-only change on release 1.1's final database) was reviewed in the same way before work began. The rows continue the numbering. The rows name what has run on a scratch copy of run I's database and on release 1.2's variant of the clean rebuild of release 1.1 (record *Reserved labels refused in metal*).
 
 .. list-table::
    :header-rows: 1
@@ -251,17 +251,17 @@ The plan for release 1.2 (reserved labels refused at install, as a metal-only ch
      - The timing budget looked at the wrong path. The zero detect taps ``label[10:4]``, the input register outputs that start the CAM search and the repeat compare into the batch buffer's write enable, the worst setup paths of runs B to G (-56 ps in run B, -6.3 ps in a late round). The metal stage reroutes each tapped net whole and cannot resize its driver, while the plan budgeted only the range result's gate delays.
      - high
      - Each bit is tapped on the net of least extent among the register's output and the buffers it drives, never on a net that runs to the CAM. The tapped nets' extent and the slack through every tapped register, the batch buffer's write enable and the new term are measured in both modes, shift hold included, on the start and on the variant.
-     - ``make r12-timing`` on a scratch copy of run I's database (record *Reserved labels refused in metal*): the design's worst slack unchanged, the worst tapped offset bit at +32.1 ps; signoff ``slack`` and ``electrical`` pass on that copy
+     - ``make r12-timing`` on a scratch copy of run I's database (record *Reserved labels refused in metal*): the design's worst slack unchanged, the worst tapped offset bit at +32.1 ps, the same on the mended variant; signoff ``slack`` and ``electrical`` pass on that copy and on the variant (setup +22.8 ps, hold +7.36 ps)
    * - 22
      - Rejecting removes below 16 leaves a reserved label live that cannot be removed. At base 1, install label 2053 (offset 5) and commit, then write ``LABEL_BASE`` 0. Offset 5 now hits as label 5, and a remove of label 5 gets REJECT_RANGE.
      - high
      - Only installs are refused: the low opcode bit joins the zero detect. The interface states that a write of ``LABEL_BASE`` does not clear the table.
-     - the bench's release 1.2 cases in ``+test=limits`` (install at base 1, base write to 0, lookup, remove of label 5 and lookup after the commit), which fail on release 1.1's RTL (``make r12-bench-1-1``) and on run I's synthesized and final netlists (``make r12-gatesim-1-1``)
+     - the bench's release 1.2 cases in ``+test=limits`` (install at base 1, base write to 0, lookup, remove of label 5 and lookup after the commit), which fail on release 1.1's RTL (``make r12-bench-1-1``) and on run I's synthesized and final netlists (``make r12-gatesim-1-1``), and pass on release 1.2's (signoff ``gatesim``, 24 of 24)
    * - 23
      - Spare, net and distance budgets were understated, so a goal set from them would fail. A 17-input zero detect and its merge need about 20 two-input gates, and a cluster has four (NAND2, NOR2, AOI21, OAI21), so at least five clusters. The change touches about 40 nets (tapped nets, new outputs, the result, one tie net a cluster), not twenty, and tapped nets are rerouted whole.
      - medium
      - The change takes 17 gates from five clusters and touches 40 nets. The ``nets_rerouted`` goal is set from the stage's own list of touched nets.
-     - signoff ``frozen`` and the ``nets_rerouted`` goal (40 of at most 40) on the scratch copy; the spare check with both releases' used spares is not yet run, since no release 1.2 database passes the metal stage
+     - signoff ``frozen`` and the ``nets_rerouted`` goal (40 of at most 40) on the scratch copy and on the variant; the spare check with both releases' used spares (18, every one wired in whole) on the variant
    * - 24
      - A new bench run would break the run limit. The design lists 12 runs, and sign-off allows at most twelve, so a thirteenth run fails the bench check.
      - medium

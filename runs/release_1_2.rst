@@ -1,9 +1,9 @@
-Reserved labels refused in metal (release 1.2, not yet declared)
-================================================================
+Reserved labels refused in metal (release 1.2)
+==============================================
 
-Release 1.2 makes an install of a label below 16 get ``REJECT_RANGE``, as a change in the metal layers alone on release 1.1's final database (run I, variant ``release``). The RTL of record stays as released. ``eco/release_1_2`` holds the change as patches to a copy (update front end, reference model, bench) and the layout script ``layout.tcl``. The function, the equivalence proofs, timing, power, IR drop and every frozen item pass on a scratch copy of run I's database. The rerouted nets break the corner spacing rule at seven places, so routing and the deck's ``M3.S.6`` fail, and release 1.2 is not declared. This record gives the change, its timing before and after, the routing rounds that were tried, and the trace of the port budgets' reference register.
+Release 1.2 makes an install of a label below 16 get ``REJECT_RANGE``, as a change in the metal layers alone on release 1.1's final database (run I, variant ``release``). The RTL of record stays as released. ``eco/release_1_2`` holds the change as patches to a copy (update front end, reference model, bench) and the layout script ``layout.tcl``. This record gives the change, its timing before and after, the routing rounds that were tried, the line-end mend that closed the routing, the sign-off of the change on a rebuilt release 1.1, and the trace of the port budgets' reference register.
 
-The scratch copy is run I's ``release`` variant copied to a build folder of its own. Every layout figure below comes from ``make metal-eco`` of ``eco/release_1_2/layout.tcl`` on that copy at the commit that this record lands with, at 4 threads for the first route (variant ``r12_try``) and at 8 threads for the later rounds.
+The first sections come from a scratch copy: run I's ``release`` variant copied to a build folder of its own, with ``make metal-eco`` of ``eco/release_1_2/layout.tcl`` at 4 threads for the first route (variant ``r12_try``) and at 8 threads for the later rounds. The rerouted nets broke the corner spacing rule at seven places there. The section *The line-end mend* gives the stage's repair, and *Sign-off on the rebuilt release 1.1* the run that passes everything but the record.
 
 The change
 ----------
@@ -134,7 +134,115 @@ The stage now checks its own result as sign-off does (``flow/metal_eco_check.tcl
      - the router ended with 4 violations (the first route had 10 markers)
      - 
 
-The stage keeps the last form (marked nets alone, 5 nm keep-outs, three rounds), because it holds every other wire and fails plainly when markers remain. On release 1.1's own change (``eco/root_mux_slew.tcl``) the check finds no marker, so the first round ends the stage and the variant ``release`` is built as before. What limits release 1.2 is the tie net of cluster 1 and the register outputs near their pins: a keep-out there leaves the router no access, and without one the router, blind to the held corners, puts a wire within 20 nm of them again.
+The stage keeps that last form (marked nets alone, 5 nm keep-outs) as its fallback after the mend below. None of these routes closed, because a keep-out near cluster 1's tie net and the register outputs leaves the router no access, and without one the router, blind to the held corners, puts a wire within 20 nm of them again.
+
+The line-end mend
+-----------------
+
+Reading the seven markers against the routed DEF showed where the near corners come from. Five are end patches that the detailed router adds to a touched wire after routing (``RECT`` items in the routed DEF, such as ``NEW M3 ( 32553 47244 ) RECT ( -9 17 9 34 )`` on ``reserved_label_1_3``, which carries an M3 via landing 17 nm further up its track), and two are via landings of touched wires. In each case the touched end stops 2 to 3 nm short of the end of a held wire on the next track, 18 nm away, so the two convex corners are about 18.2 nm apart against 20 nm. The router takes no corner spacing against the held special wires when it places those ends.
+
+The usual repair is at the line end: a corner-to-corner conflict between ends on next tracks clears when one end stops far enough short, or when it runs past the other so that the two wires run side by side at the track spacing. ``flow/metal_eco_mend.tcl`` does this for the touched wires alone. For each marker it finds the touched shape whose end meets the marker's box on its track, and lists its edits: a patch shortened to end 10 nm short of the far side of the box, then the end carried 3, 5, 10 or 20 nm past it (a patch is rewritten, a via landing gets a new patch). A session applies the current edit of every marker to the spliced database, runs ``drt::check_drc`` on the stage's box, and moves each marker that is still there to its next edit. It fails when a marker has no edit left or when a new marker appears away from every mended place, and the stage then routes the marked nets again as before. The mended wires are written to ``routed_1_mend.def``, which the wire comparison reads after the round's route, and the stage's check runs again on the mended database.
+
+On the clean rebuild of release 1.1 (below) at commit b2a8970, the mend cleared all seven markers in its first round with two tries:
+
+::
+
+   metal_eco: 7 markers to mend
+   metal_eco: mend Corner Spacing on M3 at (11.4660, 44.7170): edit 1 of 5, patch of reserved_label_1_7 at (11457, 44748) shortened
+   ...
+   metal_eco: 7 markers on touched nets after this try
+   metal_eco: mend Corner Spacing on M3 at (11.4660, 44.7170): edit 2 of 5, patch of reserved_label_1_7 at (11457, 44748) carried 3 nm past
+   metal_eco: mend Corner Spacing on M3 at (9.8100, 44.9510): edit 2 of 4, patch of spare_1_low at (9801, 44973) carried 5 nm past
+   metal_eco: mend Corner Spacing on M3 at (20.9340, 36.5090): edit 2 of 5, patch of reserved_label_compare_n at (20961, 36540) carried 3 nm past
+   metal_eco: mend Corner Spacing on M3 at (32.5260, 47.2780): edit 2 of 5, patch of reserved_label_1_3 at (32553, 47244) carried 3 nm past
+   metal_eco: mend Corner Spacing on M3 at (35.5140, 46.8410): edit 2 of 4, via of reserved_label_2_0 at (35541, 46860) carried 5 nm past
+   metal_eco: mend Corner Spacing on M3 at (34.3260, 47.2780): edit 2 of 5, patch of reserved_label_1_2 at (34353, 47244) carried 3 nm past
+   metal_eco: mend Corner Spacing on M2 at (35.4650, 53.8200): edit 2 of 4, via of _06419_ at (35451, 53811) carried 5 nm past
+   metal_eco: every marker mended, 7 edits
+   metal_eco: no design rule marker names a touched net
+   metal_eco: PASS 40 nets rerouted, every other wire as at the start
+
+Shortening the patches to end 10 nm short of the far side left the corners still marked, so the router's patches are needed where they are. A 3 nm run past cleared four patches, and 5 nm the two via landings and the patch on cluster 1's tie net, where a 3 nm run was still marked and a 10 nm run met the end-of-line rule against a held wire further down the same track (scratch copy). An earlier form of the edit list without the 5 nm step left that marker with no edit, and the stage then cleared it in its second round, after routing the seven marked nets again (scratch copy, variant ``r12_mend`` of an uncommitted form).
+
+The variant is the same on the scratch copy of run I and on the rebuild: ``6_final.odb`` 9b7a76f78751ce161f2c73ca757e2ba6, ``6_final.def`` 0a0735ce31780020bf267931ba29842e, ``6_final.v`` e6544b137caed484e103236d03185c05, in two runs of the stage on the scratch copy and one on the rebuild. Release 1.1's change through the same stage still gives release 1.1's DEF and netlist MD5 (``make metal-eco`` of ``eco/root_mux_slew.tcl`` on run I's ECO result, variant ``relcheck_mend``). ``make r12-timing`` on the mended variant gives the same figures as the table above, to 0.1 ps.
+
+Sign-off on the rebuilt release 1.1
+-----------------------------------
+
+``make signoff -o flow-metal`` at b2a8970 in the clone that holds the clean rebuild of release 1.1 (below) kept release 1.1's stages and ran the rest: the MD5 check of the base, ``make r12-metal``, ``make r12-synth``, the sign-off run of ``signoff/cunner_ilm_1_2.toml`` with default flags, and the own checks and hand-off views beside it. The sign-off run's figures:
+
+::
+
+   FAIL  routing      6 of 7 items passed, 1309 s
+           fail pending/*: nothing fails under the pending row cunner_ilm-1.2:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 1843 s
+           fail pending/*: nothing fails under the pending row cunner_ilm-1.2:drc: remove the row
+   PASS  gatesim      24 of 24 items passed, 1496 s
+   PASS  mutants      2 of 2 items passed, 1870 s
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cunner_ilm-1.2: run once with --record, and commit it
+   figures: bench_cycles_per_command=10.14 bench_lookup_latency=8 synth_cells=48722 die_area_um2=69443 core_area_um2=67185 cell_area_um2=7729.9 wire_length_um=4.5948e+05 power_mw=38.194 period_ns=1 setup_slack_ns=0.022808 hold_slack_ns=0.007356 timed_endpoints=28400 exceptions=20 excepted_endpoints=1928 max_delays_ns=1
+   SIGNOFF FAIL cunner_ilm-1.2 (not signed off): 27 passed; failed: routing, drc, record; not applicable: lock, antenna, levels, faults
+
+Routing and the deck pass on every rule; they failed only because the two pending rows had nothing left to hold, and commit bc0b7ff empties ``signoff/pending``. ``record`` fails because the configuration had no recorded figures yet. ``lock`` is not applicable in that clone, whose parent folder holds no lock; the record and release runs below are made from the project's own checkout, where it passes. Setup is +22.8 ps and hold +7.36 ps, release 1.1's figures, and the synthesized netlist of the patched copy has 48,722 cells, 85 more than release 1.1's. The gate-level runs on release 1.2's synthesized and final netlists pass from every start, ``test=limits`` included.
+
+The record run was made from the project's own checkout at 5e0aa11 on the same variant, with the rebuild's patched copy and its synthesis (``signoff run signoff/cunner_ilm_1_2.toml --record -j 8 -D results=... -D synth=... -D start=... -D copy=...``, 29 minutes). It wrote the configuration's 15 figures to ``runs/signoff.csv``:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  routing      6 of 6 items passed, 1397 s
+   PASS  drc          3 of 3 items passed, 1752 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cunner_ilm-1.2: 30 passed; not applicable: antenna, levels, faults, record
+
+The own checks and hand-off views passed on the variant except one case of the spare check: ``floating_input`` took ``spare_0_nand``, which release 1.2 uses, so the check judged it as a used spare and the case failed on ``used`` rather than on ``inputs``. Commit 5e0aa11 takes the first free spare NAND instead (``spare_1_nand`` here), and ``make spares spares-case`` on the variant then passed with every case failing as expected. The spare check passes with both releases' used spares, 18 in all: ``used 18 spares listed as used by metal changes, 18 found, 0 not wired in whole``.
+
+Figures against release 1.1
+---------------------------
+
+Release 1.1's figures are run I's record; release 1.2's come from the sign-off run above and the own checks beside it, on the variant ``release_1_2`` of the clean rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run I)
+     - Release 1.2
+   * - Worst setup, func SS (signoff)
+     - +22.82 ps
+     - +22.81 ps
+   * - Worst hold, FF (signoff)
+     - +7.357 ps
+     - +7.356 ps
+   * - Synthesized cells
+     - 48,637
+     - 48,722 (the patched copy)
+   * - Cell area
+     - 7,729.9 um2
+     - 7,729.9 um2 (no cell added or moved)
+   * - Wire length
+     - 459,055 um
+     - 459,477 um (+422 um)
+   * - Nets rerouted against release 1.1
+     - 
+     - 40 (goal at most 40)
+   * - Spares used
+     - 1 (``spare_95_buf``)
+     - 18: release 1.1's and 17 gates in clusters 0, 1, 4, 6 and 24
+   * - Power (signoff, TT)
+     - 38.19 mW
+     - 38.19 mW
+   * - signoff ``ir``, VDD / VSS
+     - 1.32% / 1.35%
+     - 1.32% / 1.35%
+   * - Idle power, shift IR, functional IR (own checks)
+     - 12.68%; 0.536% / 0.496%; 1.691% / 1.561%
+     - the same
+   * - SLVT share, utilization (own checks)
+     - 11.7%, 54.63%
+     - the same
 
 The reference register of the port budgets
 ------------------------------------------
@@ -170,7 +278,7 @@ On the patched copy the bench passes, coverage reaches 99.2% of lines and 98.7% 
            fail synth/test=limits: fails from seed1, seed2, seed3, ones: BENCH FAIL: 120 checks failed, after: CHECK FAIL t=33011.0 ns cycle 33011 [Update stream] tag 78: no REJECT_RANGE by cycle 33010, 4 cycles after its check
            fail final/test=limits: fails from seed1, seed2, seed3, ones: BENCH FAIL: 120 checks failed, ...
 
-The gate-level runs on release 1.2's netlists were not made, because no release 1.2 database passes the metal stage.
+The gate-level runs on release 1.2's synthesized and final netlists pass in sign-off (*Sign-off on the rebuilt release 1.1*).
 
 One case of the plan cannot be made: a command is never held in the skid register behind a commit. ``update_ready`` falls at the commit's own transfer edge, so an install offered on the next beat waits outside the block and is transferred when the commit takes effect. The bench sends a reserved install on the beat after each of four commits, checks that each was offered while its commit was outstanding, and checks its ``REJECT_RANGE``.
 

@@ -17,25 +17,32 @@ Open items of release 1.0: thin timing margins, spare cells not carried, Liberty
 
 Open items of release 1.1: one of the 98 spare buffers is spent by the flow's own metal stage on a slew that the ECO's buffer placement leaves; the read-back judges the Liberty tables at 5 fF only; the typical corner has no early view (see *Known weaknesses* below).
 
-Release 1.2 (installs of the reserved labels 0 to 15 refused, as a metal-only change on release 1.1's final database) is not declared: its layout change leaves seven corner spacing markers on the rerouted nets, so `make signoff` stops at the metal ECO stage (see *Status of release 1.2* below). Releases 1.1 and 1.0 rebuild from their commits as the table says.
+Release 1.2 (installs of the reserved labels 0 to 15 refused, as a metal-only change on release 1.1's final database) is not declared: its variant passes every sign-off check on a rebuild of release 1.1, and the record, release and clean runs are open (see *Status of release 1.2* below). Releases 1.1 and 1.0 rebuild from their commits as the table says.
 
-The figures in this README are release 1.1's (run I) unless a row or section names another run; the section *Status of release 1.2* gives the change's figures on a scratch copy of run I's database, and *Status of release 1.0* keeps release 1.0's own figures (run G).
+The figures in this README are release 1.1's (run I) unless a row or section names another run; the section *Status of release 1.2* gives the change's figures on release 1.2's variant of the clean rebuild of release 1.1, and *Status of release 1.0* keeps release 1.0's own figures (run G).
 
 ## Status of release 1.2 (not declared)
 
 Release 1.2 makes an install whose `label[19:4]` is 0 get `REJECT_RANGE`. A remove is checked against `LABEL_BASE` alone, so that an entry relabelled by a later base write can still be removed, and a base write does not clear the table (`doc/interface.rst`, status codes and rules for requests that meet). The RTL of record is unchanged. The change is carried in `eco/release_1_2`: patches that make applies to a copy (`build/release_1_2/copy`) for the update front end, the reference model and the bench, and `layout.tcl`, which wires 17 spare gates from five clusters into the range compare in the metal layers of release 1.1's final database. The plan's section *Release 1.2: reserved labels refused in metal* describes it, and the record *Reserved labels refused in metal* gives the figures.
 
+![Release 1.2's change on release 1.1's final database: the 40 rerouted nets by layer (M2 blue, M3 green, M4 red, M5 purple, M6 teal, vias black) and the 17 spare gates that it uses (orange), on the outlines of the cells around them](doc/images/release_1_2_change.png)
+
+The picture is drawn by `make picture-change` from release 1.2's variant of the clean rebuild of release 1.1 (37 by 40 um, 20 pixels a micron). The gates sit in clusters 1 and 0 (left), 6 and 24 (right) and 4 (bottom); the wires that rise from them reach the tapped registers of the update front end, and cluster 4's AOI21 drives the compare's root gate, which lies in the left group.
+
 | Item | State |
 |---|---|
-| Function | The new cases in `+test=limits` pass on the patched copy and fail on release 1.1's RTL (`make r12-bench-1-1`, in CI) and on run I's synthesized and final netlists from every start (`make r12-gatesim-1-1`), every other run passing |
-| Bench on the patched copy | bench, coverage (99.2% of lines, 98.7% of branches) and mutants (28 of 30, 18 of 20) pass (`make r12-bench`) |
-| Layout change on a scratch copy of run I | 40 nets rerouted, 17 spares used, no spare flop; signoff's `equiv` and `rtl` pass against the patched copy, `frozen` (base layers, pins, outline) and the `nets_rerouted` goal (40 of at most 40) pass, and 21 checks pass in all |
-| Timing of the change (scratch copy, flow's extraction) | the design's worst setup and hold unchanged (sign-off: +22.8 ps and +7.36 ps); the tapped offset bits lose up to 24.8 ps, the worst keeping 32.1 ps |
-| Routing | **open**: seven corner spacing markers (3 to 8 nm against 20 nm) between rerouted and held wires fail `routing` and the deck's `M3.S.6`; the stage's router holds every other net as special wires and does not check corner spacing against them, and repair rounds did not clear the markers |
-| Gate-level runs on release 1.2's netlists, own checks, hand-off views, sign-off of a release 1.2 database | not run, because no release 1.2 database passes the stage |
-| Release 1.1's database as the base | `make r12-base` checks the DEF and netlist against release 1.1's MD5 sums before the change; a rebuild from an empty build folder at f76d37e (8 threads) gave release 1.1's `6_final.odb`, DEF and netlist to the byte, and `make r12-metal` on it stopped after three rounds as on the scratch copy |
+| Function | The new cases in `+test=limits` pass on the patched copy and on release 1.2's synthesized and final netlists from every start (signoff `gatesim`, 24 of 24), and fail on release 1.1's RTL (`make r12-bench-1-1`, in CI) and on run I's synthesized and final netlists (`make r12-gatesim-1-1`), every other run passing |
+| Bench on the patched copy | bench, coverage (99.2% of lines, 98.7% of branches) and mutants (28 of 30, 18 of 20) pass (`make r12-bench`, and in sign-off) |
+| Layout change | 40 nets rerouted (goal at most 40), 17 spare gates from five clusters, no spare flop; `equiv` and `rtl` pass against the patched copy, and `frozen` (base layers, pins, outline) against release 1.1's database |
+| Routing and the deck | pass. The first route leaves seven corner spacing markers between touched and held wires (3 to 8 nm against 20 nm, at the router's end patches and via landings); the metal ECO stage's line-end mend clears them in its first round by carrying the touched ends 3 or 5 nm past the held corners |
+| Timing | setup +22.8 ps (func SS) and hold +7.36 ps (FF), release 1.1's figures; the tapped offset bits lose up to 24.8 ps, the worst keeping +32.1 ps (`make r12-timing`) |
+| Own checks and hand-off views | pass on the variant, each failing case failing, after the spare check's `floating_input` case was moved to a free spare (5e0aa11); the spare check passes with both releases' 18 used spares |
+| Release 1.1's database as the base | `make r12-base` checks the DEF and netlist against release 1.1's MD5 sums before the change; a rebuild from an empty build folder at f76d37e (8 threads) gave release 1.1's `6_final.odb`, DEF and netlist to the byte |
+| Variant `release_1_2` | `6_final.odb` `9b7a76f78751ce161f2c73ca757e2ba6`, `6_final.v` `e6544b137caed484e103236d03185c05`, `6_final.def` `0a0735ce31780020bf267931ba29842e`, the same from the scratch copy of run I and from the rebuild |
+| Sign-off | `make signoff -o flow-metal` at b2a8970 on the rebuild: 27 checks passed; `routing` and `drc` failed only on their pending rows, which had nothing left to hold (removed at bc0b7ff), and `record` because the configuration had no recorded figures yet. `signoff run signoff/cunner_ilm_1_2.toml --record` at 5e0aa11 on the same variant: `SIGNOFF PASS cunner_ilm-1.2: 30 passed; not applicable: antenna, levels, faults, record`, with `lock` passing (29 minutes at 8 jobs) |
+| Release | **open**: the release run, and one `make signoff` from a clean checkout with an empty build folder |
 
-`signoff/pending` lists the routing and deck items of the configuration `signoff/cunner_ilm_1_2.toml` (level `cunner_ilm`, variant `1.2`).
+`signoff/pending` is empty. The record *Reserved labels refused in metal* gives every figure.
 
 ## Status of release 1.1
 
@@ -133,7 +140,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 - `constraints/shift.sdc` holds `scan_enable` at 1, and OpenSTA with the platform's libraries then passes no clock through a clock gate. The flow and signoff read libraries without the gates' `when` conditions; a chip-level tool reading the hand-off views must do the same, which `doc/integration.rst` states.
 - Release 1.0's Liberty views keep only the late clock-to-out, so a chip-level hold check at the block's outputs is optimistic (123 ps at `update_ready`, slow corner, run B; 161.5 ps in run I). Release 1.1 writes an early view for each mode at the slow and fast corners and the late clock-to-out tables from the block's own timing. The read-back judges the tables at 5 fF only, and the typical corner has no early view.
 - The ECO's second round puts the buffer of a slow root clock mux input beside the mux, so a long input wire stays ahead of it. Release 1.1 clears the slew that this leaves (338 ps against 320 ps in run H) with the flow's metal stage through `spare_95_buf`, which spends one of the 98 spare buffers before the release. Placing the ECO's buffer at the middle of its wire would leave every spare free.
-- The readiness trial of the metal ECO stage wires one spare gate and one spare flop. Release 1.2's change, 17 gates and 40 nets, is the first larger one, and its route leaves seven corner spacing markers: the stage holds every other net as special wires, against which the detailed router does not check corner spacing. Keep-outs at the marked places, held nets released into the route, marked places added to the held wires, a wider spacing rule for the rerouted nets and regular wires near the change each failed to converge (record *Reserved labels refused in metal*).
+- The metal ECO stage holds every other net as special wires, and the detailed router takes no corner spacing against them when it ends a wire or adds an end patch. Release 1.2's route left seven such markers, which the stage's line-end mend clears by carrying the touched end 3 or 5 nm past the held corner. The mend knows only line ends on their track; a marker of another shape falls back to routing the marked nets again, which did not converge for release 1.2 (record *Reserved labels refused in metal*).
 - The bench cannot hold a command in the skid register behind a commit: `update_ready` falls at the commit's own transfer edge, so the command offered on the next beat waits outside the block. The plan's sentence that such a command waits in the skid register does not match the RTL; release 1.2's bench checks the reserved install sent on the beat after a commit as it is.
 - `make fourstate` runs on the RTL of record, not on release 1.2's patched copy; the patch adds a combinational term only.
 
@@ -153,10 +160,10 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 15 minutes at 8 threads |
 | `make flow-final` | the flow through the clock trees, shift-mode hold repair, routing and GDS | about 90 minutes at 8 threads |
 | `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
-| `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, the result is checked for design rule markers on the touched nets (up to three rounds), and the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads for a clean first round |
+| `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, the result is checked for design rule markers on the touched nets, a marked line end is mended at the touched wire, and marked nets are routed again (up to three rounds), then the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads for a clean first round; release 1.2's change with its mend about 8 minutes at 8 threads |
 | `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the three spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
 | `make flow-metal` | `make flow-eco`, then the metal ECO stage with the change that the release carries (`eco/root_mux_slew.tcl`) into the variant `release`, with the list of the spares it used | 3 minutes after `flow-eco` |
-| `make signoff` | `make flow-metal`, `make r12-metal` and `make r12-synth`, then the full `signoff run` of release 1.2's configuration on the variant `release_1_2` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). It stops at `make r12-metal` while the change's markers remain. Release 1.1's sign-off is `make signoff` at 4715782 | about 5 hours at 8 threads (run I: 18,411 s) |
+| `make signoff` | `make flow-metal`, `make r12-metal` and `make r12-synth`, then the full `signoff run` of release 1.2's configuration on the variant `release_1_2` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). Release 1.1's sign-off is `make signoff` at 4715782 | about 5 hours at 8 threads (run I: 18,411 s) |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the seven spoiled copies of `tests/cases/spares`; `SPARES_USED` names the list of spares that metal-only changes used, each of which must be wired in whole | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
@@ -167,8 +174,9 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
 | `make picture-final` | the final layout without wires and with each spare cluster outlined, as `doc/images/final.png` (ImageMagick) | 1 minute |
+| `make picture-change` | release 1.2's touched wires by layer and the spares it uses (orange) on the cells around them, as `doc/images/release_1_2_change.png` (ImageMagick) | 1 minute |
 
-Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture` and `make picture-final` use ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
+Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture`, `make picture-final` and `make picture-change` use ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
 
 ## Contents
 
