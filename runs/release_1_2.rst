@@ -197,6 +197,14 @@ The record run was made from the project's own checkout at 5e0aa11 on the same v
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cunner_ilm-1.2: 30 passed; not applicable: antenna, levels, faults, record
 
+The release run followed at d804422, which holds that record, on the same variant (``--release`` in place of ``--record``, 6 jobs, 36 minutes):
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults
+
 The own checks and hand-off views passed on the variant except one case of the spare check: ``floating_input`` took ``spare_0_nand``, which release 1.2 uses, so the check judged it as a used spare and the case failed on ``used`` rather than on ``inputs``. Commit 5e0aa11 takes the first free spare NAND instead (``spare_1_nand`` here), and ``make spares spares-case`` on the variant then passed with every case failing as expected. The spare check passes with both releases' used spares, 18 in all: ``used 18 spares listed as used by metal changes, 18 found, 0 not wired in whole``.
 
 Figures against release 1.1

@@ -39,8 +39,8 @@ The picture is drawn by `make picture-change` from release 1.2's variant of the 
 | Own checks and hand-off views | pass on the variant, each failing case failing, after the spare check's `floating_input` case was moved to a free spare (5e0aa11); the spare check passes with both releases' 18 used spares |
 | Release 1.1's database as the base | `make r12-base` checks the DEF and netlist against release 1.1's MD5 sums before the change; a rebuild from an empty build folder at f76d37e (8 threads) gave release 1.1's `6_final.odb`, DEF and netlist to the byte |
 | Variant `release_1_2` | `6_final.odb` `9b7a76f78751ce161f2c73ca757e2ba6`, `6_final.v` `e6544b137caed484e103236d03185c05`, `6_final.def` `0a0735ce31780020bf267931ba29842e`, the same from the scratch copy of run I and from the rebuild |
-| Sign-off | `make signoff -o flow-metal` at b2a8970 on the rebuild: 27 checks passed; `routing` and `drc` failed only on their pending rows, which had nothing left to hold (removed at bc0b7ff), and `record` because the configuration had no recorded figures yet. `signoff run signoff/cunner_ilm_1_2.toml --record` at 5e0aa11 on the same variant: `SIGNOFF PASS cunner_ilm-1.2: 30 passed; not applicable: antenna, levels, faults, record`, with `lock` passing (29 minutes at 8 jobs) |
-| Release | **open**: the release run, and one `make signoff` from a clean checkout with an empty build folder |
+| Sign-off | `make signoff -o flow-metal` at b2a8970 on the rebuild: 27 checks passed; `routing` and `drc` failed only on their pending rows, which had nothing left to hold (removed at bc0b7ff), and `record` because the configuration had no recorded figures yet. `signoff run signoff/cunner_ilm_1_2.toml --record` at 5e0aa11 on the same variant: `SIGNOFF PASS cunner_ilm-1.2: 30 passed; not applicable: antenna, levels, faults, record`, with `lock` passing (29 minutes at 8 jobs). `signoff run signoff/cunner_ilm_1_2.toml --release` at d804422 on the same variant: `SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `record` passing (36 minutes at 6 jobs) |
+| Release | **open**: one `make signoff` from a clean checkout with an empty build folder |
 
 `signoff/pending` is empty. The record *Reserved labels refused in metal* gives every figure.
 
