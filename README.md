@@ -148,7 +148,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: lock, the benches (`make benches`), synthesis to global placement with the flow's checks, `signoff run --early` on the placed database, the floorplan check and its failing cases | about 22 minutes (1,301 s at 66dfe72) |
+| `make ci` | The test command: lock, the benches (`make benches`), synthesis to global placement with the flow's checks, `signoff run --early` on the placed database, the floorplan check and its failing cases | about 22 minutes (1,301 s at 66dfe72 on an idle machine; 1,406 s at d804422 beside a flow run) |
 | `make benches` | side by side on five cores each: `make bench`, `make r12-bench-ci` and `make r12-bench-1-1` | 15 minutes |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` | 8 minutes |
 | `make r12-copy` | release 1.2's patched copy of `rtl`, `model` and `tb` in `build/release_1_2/copy`, and a copy with the model and bench patches alone on release 1.1's RTL in `build/release_1_2/copy_1_1` | seconds |
