@@ -207,6 +207,24 @@ The release run followed at d804422, which holds that record, on the same varian
 
 The own checks and hand-off views passed on the variant except one case of the spare check: ``floating_input`` took ``spare_0_nand``, which release 1.2 uses, so the check judged it as a used spare and the case failed on ``used`` rather than on ``inputs``. Commit 5e0aa11 takes the first free spare NAND instead (``spare_1_nand`` here), and ``make spares spares-case`` on the variant then passed with every case failing as expected. The spare check passes with both releases' used spares, 18 in all: ``used 18 spares listed as used by metal changes, 18 found, 0 not wired in whole``.
 
+The clean run (run J)
+---------------------
+
+``make signoff`` with its default flags at d804422, in a fresh clone of main with an empty build folder and an empty home folder, at 8 threads, started at 04:52. It rebuilt release 1.1 to GDS, ran the ECO's three rounds and release 1.1's metal change (variant ``release`` at 08:30), checked the base, made release 1.2's change (variant ``release_1_2`` at 08:35), synthesized the patched copy, and signed the variant off:
+
+::
+
+   release_1_2: base database .../results/asap7/cunner_ilm/release/6_final.odb, MD5 d33d7f39aa351b8f1dd33a1d066e4b4e
+   release_1_2: 6_final.def MD5 eb5b21fa1e279beda3a7332597ab63c6, as release 1.1
+   release_1_2: 6_final.v MD5 25c44e05a1edbe95d4c58df9f743d1fe, as release 1.1
+   metal_eco: every marker mended, 7 edits
+   metal_eco: PASS 40 nets rerouted, every other wire as at the start
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults
+
+The variant's ``6_final.odb``, ``6_final.v`` and ``6_final.def`` have the MD5 sums of the variant on which the record and release runs passed (9b7a76f7..., e6544b13..., 0a0735ce...). The own checks beside the sign-off step (scan shift, MBIST faults, four-state reset, idle power, shift and functional IR, final counts, spares) passed, and each failing case failed, the spare check's ``floating_input`` included. The hand-off views and their read-back were still running when this record was written; on the same variant in the run at b2a8970 every view passed its read-back and every spoiled view failed.
+
 Figures against release 1.1
 ---------------------------
 
