@@ -223,7 +223,7 @@ The clean run (run J)
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults
 
-The variant's ``6_final.odb``, ``6_final.v`` and ``6_final.def`` have the MD5 sums of the variant on which the record and release runs passed (9b7a76f7..., e6544b13..., 0a0735ce...). The own checks beside the sign-off step (scan shift, MBIST faults, four-state reset, idle power, shift and functional IR, final counts, spares) passed, and each failing case failed, the spare check's ``floating_input`` included. The hand-off views and their read-back were still running when this record was written; on the same variant in the run at b2a8970 every view passed its read-back and every spoiled view failed.
+The variant's ``6_final.odb``, ``6_final.v`` and ``6_final.def`` have the MD5 sums of the variant on which the record and release runs passed (9b7a76f7..., e6544b13..., 0a0735ce...). The own checks beside the sign-off step (scan shift, MBIST faults, four-state reset, idle power, shift and functional IR, final counts, spares) passed, and each failing case failed, the spare check's ``floating_input`` included. The hand-off views were written and read back, every view passing and each of the fourteen spoiled views failing. ``make signoff`` ended with ``signoff: sign-off run status 0, own checks status 0`` and exit status 0 after 18,858 s (5 hours 14 minutes).
 
 Figures against release 1.1
 ---------------------------

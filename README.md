@@ -10,7 +10,7 @@ The picture is release 1.1's final database (run I, variant `release`) drawn by 
 
 | Release | Built at | RTL | MD5 of `6_final.odb` / `6_final.v` | Verdict | Setup / hold (ps) | Cells | Utilization | Idle power | SLVT | IR (signoff, VDD / VSS) | Run | Rebuild |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| 1.2 | d804422 | dfeda49 with `eco/release_1_2/rtl.patch`, in metal on release 1.1's variant `release` | `9b7a76f78751ce161f2c73ca757e2ba6` / `e6544b137caed484e103236d03185c05` (variant `release_1_2`) | SIGNOFF PASS, 31 checks in the release run at d804422; the clean `make signoff` at d804422 printed `SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults` | +22.8 (func SS) / +7.36 (FF) | 48,722 synthesized (the patched copy); 18 spares used, 17 of them by release 1.2 | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | J | `git checkout d804422`, `make signoff` with an empty `build/` (8 threads); the release run is `signoff run signoff/cunner_ilm_1_2.toml --release` with `-D` naming that build's variant, patched copy, synthesis and release 1.1 database |
+| 1.2 | d804422 | dfeda49 with `eco/release_1_2/rtl.patch`, in metal on release 1.1's variant `release` | `9b7a76f78751ce161f2c73ca757e2ba6` / `e6544b137caed484e103236d03185c05` (variant `release_1_2`) | SIGNOFF PASS, 31 checks in the release run at d804422; the clean `make signoff` at d804422 printed `SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults` | +22.8 (func SS) / +7.36 (FF) | 48,722 synthesized (the patched copy); 18 spares used, 17 of them by release 1.2 | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | J | `git checkout d804422`, `make signoff` with an empty `build/` (18,858 s at 8 threads); the release run is `signoff run signoff/cunner_ilm_1_2.toml --release` with `-D` naming that build's variant, patched copy, synthesis and release 1.1 database |
 | 1.1 | 4715782 | dfeda49 | `d33d7f39aa351b8f1dd33a1d066e4b4e` / `25c44e05a1edbe95d4c58df9f743d1fe` (variant `release`) | SIGNOFF PASS, 30 checks in the release run at b1ef61e | +22.8 (func SS) / +7.36 (FF) | 48,637 synthesized, 1,078 spares | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | I | as run I: `git checkout 4715782`, `make signoff` with an empty `build/` to build the variant `release` (18,411 s at 8 threads), `signoff run signoff/cunner_ilm.toml --record -D results=build/cunner_ilm/results/asap7/cunner_ilm/release`, then at b1ef61e the same with `--release` in place of `--record` |
 | 1.0 | bf18d31 | dfeda49 | `3e3d29203532c591ee107dcf3020934b` / `5b6a34a4771113cc7eb83ce53a4aed5c` | SIGNOFF PASS, 30 checks in the release run at 578a6fc | +0.42 (func SS) / +2.04 (FF) | 48,637 synthesized | 54.87% | 13.79% | 11.8% | 1.63% / 1.51% | G | `git checkout bf18d31`, then `make signoff` with an empty `build/` (about 5.5 hours at 8 threads) |
 
@@ -22,7 +22,7 @@ Open items of release 1.2: `make fourstate` runs on the RTL of record, not on th
 
 Release 1.2 (installs of the reserved labels 0 to 15 refused, as a metal-only change on release 1.1's final database) is declared at d804422: one `make signoff` from a clean checkout with an empty build folder printed `SIGNOFF PASS cunner_ilm-1.2` (run J), and the release run passed on the same database (see *Status of release 1.2* below). Releases 1.1 and 1.0 rebuild from their commits as the table says.
 
-The figures in this README are release 1.1's (run I) unless a row or section names another run; the section *Status of release 1.2* gives the change's figures on release 1.2's variant of the clean rebuild of release 1.1, and *Status of release 1.0* keeps release 1.0's own figures (run G).
+The figures in this README are release 1.1's (run I) unless a row or section names another run; the section *Status of release 1.2* gives release 1.2's figures, from its variant of the clean rebuild of release 1.1 and from run J, which built the same database, and *Status of release 1.0* keeps release 1.0's own figures (run G).
 
 ## Status of release 1.2
 
@@ -43,7 +43,7 @@ The picture is drawn by `make picture-change` from release 1.2's variant of the 
 | Release 1.1's database as the base | `make r12-base` checks the DEF and netlist against release 1.1's MD5 sums before the change; a rebuild from an empty build folder at f76d37e (8 threads) gave release 1.1's `6_final.odb`, DEF and netlist to the byte |
 | Variant `release_1_2` | `6_final.odb` `9b7a76f78751ce161f2c73ca757e2ba6`, `6_final.v` `e6544b137caed484e103236d03185c05`, `6_final.def` `0a0735ce31780020bf267931ba29842e`, the same from the scratch copy of run I and from the rebuild |
 | Sign-off | `make signoff -o flow-metal` at b2a8970 on the rebuild: 27 checks passed; `routing` and `drc` failed only on their pending rows, which had nothing left to hold (removed at bc0b7ff), and `record` because the configuration had no recorded figures yet. `signoff run signoff/cunner_ilm_1_2.toml --record` at 5e0aa11 on the same variant: `SIGNOFF PASS cunner_ilm-1.2: 30 passed; not applicable: antenna, levels, faults, record`, with `lock` passing (29 minutes at 8 jobs). `signoff run signoff/cunner_ilm_1_2.toml --release` at d804422 on the same variant: `SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `record` passing (36 minutes at 6 jobs) |
-| Clean `make signoff` (run J) | at d804422 in a fresh clone with an empty build folder, 8 threads, started 04:52: release 1.1 rebuilt to `6_final.odb` `d33d7f39aa351b8f1dd33a1d066e4b4e` (release 1.1's; DEF and netlist MD5 checked by `make r12-base`) at 08:30, the variant `release_1_2` at 08:35 with the same three MD5 sums as above, and the sign-off step printed `SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults` at 09:14, with `lock` and `record` passing. Its own checks passed, each failing case failing; its hand-off views were still being read back at this commit, and passed with every case failing on the same variant in the earlier run |
+| Clean `make signoff` (run J) | at d804422 in a fresh clone with an empty build folder, 8 threads, started 04:52: release 1.1 rebuilt to `6_final.odb` `d33d7f39aa351b8f1dd33a1d066e4b4e` (release 1.1's; DEF and netlist MD5 checked by `make r12-base`) at 08:30, the variant `release_1_2` at 08:35 with the same three MD5 sums as above, and the sign-off step printed `SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults` at 09:14, with `lock` and `record` passing. Its own checks and hand-off views passed, each failing case failing (`signoff: sign-off run status 0, own checks status 0`); `make signoff` exited 0 after 18,858 s |
 
 `signoff/pending` is empty. The record *Reserved labels refused in metal* gives every figure.
 
