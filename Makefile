@@ -12,18 +12,15 @@ include scripts/power.mk
 include scripts/final_counts.mk
 include scripts/spares.mk
 include scripts/handoff.mk
-include scripts/release_1_2.mk
 
-.PHONY: ci benches lock bench mutants model synth place picture picture-final picture-change signoff own-checks
+.PHONY: ci benches lock bench mutants model synth place picture picture-final signoff own-checks
 
 # test command of the README
 ci: lock benches flow-place early floorplan-check floorplan-check-cases
 
-# the released bench, release 1.2's bench on its patched copy and its new cases on release 1.1's RTL,
-# side by side on five cores each
-BENCH_THREADS = 5
-benches:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target bench r12-bench-ci r12-bench-1-1
+# the bench of record with its coverage and mutants
+BENCH_THREADS = 14
+benches: bench
 
 # compare the locked limits
 lock:
@@ -50,22 +47,20 @@ flow-metal: flow-eco
 # compares its figures with a record written in a run of its own.
 SIGNOFF_FLAGS ?=
 
-# Rebuild release 1.1 to GDS, repair it by ECO and make its metal-only changes, then make release 1.2's
-# change on that database into a variant of its own. Release 1.2's configuration signs the variant off,
-# beside the project's own checks and the hand-off views read back from it, outside CI.
-signoff: r12-metal r12-synth
+# Build the design to GDS, repair it by ECO and make the metal-only changes that it carries, then sign
+# it off beside the project's own checks and the hand-off views read back from it, outside CI.
+signoff: flow-metal
 	@mkdir -p build
 	@echo "signoff: own checks and hand-off views in the background, log in build/own_checks.log"
 	@{ $(MAKE) -k own-checks handoff handoff-check handoff-check-case HANDOFF_DATABASE=$(FINAL_DATABASE) \
 		> build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
-	signoff run $(R12_CONFIG) $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) -D results=$(R12_RESULTS) -D synth=$(R12_SYNTH) \
-		-D start=$(FLOW_METAL)/6_final.odb --out build/signoff; result=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) -D results=$(FLOW_METAL) --out build/signoff; result=$$?; \
 	wait; grep -h "PASS\|FAIL\|failed\|Error" build/own_checks.log | tail -40; \
 	own=$$(cat build/own_checks.status); echo "signoff: sign-off run status $$result, own checks status $$own"; \
 	test $$result -eq 0 && test $$own -eq 0
 
 # the checks that signoff does not make, each followed by its failing cases, on the final database
-FINAL_DATABASE = $(R12_RESULTS)/6_final.odb
+FINAL_DATABASE = $(FLOW_METAL)/6_final.odb
 own-checks:
 	$(MAKE) scan-shift scan-shift-case SCAN_DATABASE=$(FINAL_DATABASE) SCAN_BUILD=$(FLOW_PROJECT)/build/scan_shift_final
 	$(MAKE) mbist-faults mbist-faults-case MBIST_DATABASE=$(FINAL_DATABASE) MBIST_BUILD=$(FLOW_PROJECT)/build/mbist_faults_final
@@ -75,15 +70,6 @@ own-checks:
 	$(MAKE) final-counts final-counts-case FINAL_COUNTS_DATABASE=$(FINAL_DATABASE)
 	$(MAKE) spares spares-case SPARES_DATABASE=$(FINAL_DATABASE) SPARES_REFERENCE=$(FLOW_PLACED) \
 		SPARES_USED=$(dir $(FINAL_DATABASE))spares_used.txt
-
-# release 1.2's change: the touched nets' wires by layer and the spares it uses, on the cells around them
-# (ImageMagick), outside CI
-picture-change:
-	@mkdir -p $(PICTURE_BUILD)
-	PICTURE_DATABASE=$(R12_RESULTS)/6_final.odb PICTURE_NETS=$(FLOW_BUILD)/metal_eco/$(R12_VARIANT)/touched.txt \
-		PICTURE_SPARES=$(FLOW_BUILD)/metal_eco/$(R12_VARIANT)/spares_used.txt PICTURE_SCALE=20 \
-		PICTURE_DRAW=$(PICTURE_BUILD)/change.mvg openroad -no_splash -threads 2 -exit flow/picture_change.tcl
-	convert mvg:$(PICTURE_BUILD)/change.mvg -colors 32 doc/images/release_1_2_change.png
 
 # model-check the update protocol, outside CI
 model:
