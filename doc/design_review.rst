@@ -256,7 +256,7 @@ The plan for release 1.2 (reserved labels refused at install, as a metal-only ch
      - Rejecting removes below 16 leaves a reserved label live that cannot be removed. At base 1, install label 2053 (offset 5) and commit, then write ``LABEL_BASE`` 0. Offset 5 now hits as label 5, and a remove of label 5 gets REJECT_RANGE.
      - high
      - Only installs are refused: the low opcode bit joins the zero detect. The interface states that a write of ``LABEL_BASE`` does not clear the table.
-     - the bench's release 1.2 cases in ``+test=limits`` (install at base 1, base write to 0, lookup, remove of label 5 and lookup after the commit), which fail on release 1.1's RTL (``make r12-bench-1-1``) and on run I's synthesized and final netlists (``make r12-gatesim-1-1``), and pass on release 1.2's (signoff ``gatesim``, 24 of 24)
+     - the bench's release 1.2 cases in ``+test=limits`` (install at base 1, base write to 0, lookup, remove of label 5 and lookup after the commit), which fail on release 1.1's RTL (``make r12-bench-1-1`` at d804422) and on run I's synthesized and final netlists (``make r12-gatesim-1-1`` at d804422), and pass on release 1.2's (signoff ``gatesim``, 24 of 24)
    * - 23
      - Spare, net and distance budgets were understated, so a goal set from them would fail. A 17-input zero detect and its merge need about 20 two-input gates, and a cluster has four (NAND2, NOR2, AOI21, OAI21), so at least five clusters. The change touches about 40 nets (tapped nets, new outputs, the result, one tie net a cluster), not twenty, and tapped nets are rerouted whole.
      - medium
@@ -266,7 +266,7 @@ The plan for release 1.2 (reserved labels refused at install, as a metal-only ch
      - A new bench run would break the run limit. The design lists 12 runs, and sign-off allows at most twelve, so a thirteenth run fails the bench check.
      - medium
      - The new cases join the run ``+test=limits``.
-     - signoff ``bench`` on the patched copy (``make r12-bench``, and ``make r12-bench-ci`` in CI)
+     - signoff ``bench`` on the patched copy (``make r12-bench``, and ``make r12-bench-ci`` in CI, at d804422), and on the RTL of record from 027af47
 
 Changes after RTL freeze
 ------------------------

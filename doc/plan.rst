@@ -709,7 +709,7 @@ Release 1.2: reserved labels refused in metal
 
 Labels 0 to 15 are reserved in MPLS, so release 1.2 rejects an install of one with ``REJECT_RANGE`` (see the interface's status codes). A slice at base 0 accepted them up to release 1.1. The change is made in the metal layers alone on release 1.1's final database, because release 1.1's base layers, pins and outline are kept: spare gates are rewired, every other cell stays as it is, and only the nets that the change touches are routed again.
 
-The RTL of record in ``rtl/`` stays as released. ``eco/release_1_2`` holds the change as patches that make applies to a copy in ``build/release_1_2/copy``: ``rtl.patch`` for the update front end's range check, and the reference model's and the bench's patches. The patched copy is synthesized (``make r12-synth``) only to give sign-off the netlist that ``equiv`` and ``rtl`` compare with. A second copy takes the model and bench patches on release 1.1's RTL, on which the new cases must fail (``make r12-bench-1-1``), as they must on release 1.1's synthesized and final netlists (``make r12-gatesim-1-1``).
+For release 1.2 the RTL of record in ``rtl/`` stayed as released. ``eco/release_1_2`` (at commit d804422) held the change as patches that make applied to a copy in ``build/release_1_2/copy``: ``rtl.patch`` for the update front end's range check, and the reference model's and the bench's patches. The patched copy was synthesized (``make r12-synth``) only to give sign-off the netlist that ``equiv`` and ``rtl`` compare with. A second copy took the model and bench patches on release 1.1's RTL, on which the new cases must fail (``make r12-bench-1-1``), as they must on release 1.1's synthesized and final netlists (``make r12-gatesim-1-1``).
 
 The new term is a zero detect of 17 register outputs, ``label[19:4]`` and the low opcode bit, which is 0 for an install and 1 for a remove once commits and opcode 3 are set aside. A remove is therefore checked as before, so that an entry relabelled by a later ``LABEL_BASE`` write can still be removed. The input register has inverted outputs (``SDFHx1`` has ``QN`` only), so each tapped net is high when its bit is 0. Sixteen taps meet in a tree of eight NAND2, four NOR2, two NAND2 and one NOR2 gates, which is high when all sixteen bits are 0. An AOI21 takes that tree, the seventeenth tap and the inverted compare subtree, and drives the subtree's input of the compare's root AND gate:
 

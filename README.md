@@ -14,6 +14,8 @@ The picture is release 1.1's final database (run I, variant `release`) drawn by 
 | 1.1 | 4715782 | dfeda49 | `d33d7f39aa351b8f1dd33a1d066e4b4e` / `25c44e05a1edbe95d4c58df9f743d1fe` (variant `release`) | SIGNOFF PASS, 30 checks in the release run at b1ef61e | +22.8 (func SS) / +7.36 (FF) | 48,637 synthesized, 1,078 spares | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | I | as run I: `git checkout 4715782`, `make signoff` with an empty `build/` to build the variant `release` (18,411 s at 8 threads), `signoff run signoff/cunner_ilm.toml --record -D results=build/cunner_ilm/results/asap7/cunner_ilm/release`, then at b1ef61e the same with `--release` in place of `--record` |
 | 1.0 | bf18d31 | dfeda49 | `3e3d29203532c591ee107dcf3020934b` / `5b6a34a4771113cc7eb83ce53a4aed5c` | SIGNOFF PASS, 30 checks in the release run at 578a6fc | +0.42 (func SS) / +2.04 (FF) | 48,637 synthesized | 54.87% | 13.79% | 11.8% | 1.63% / 1.51% | G | `git checkout bf18d31`, then `make signoff` with an empty `build/` (about 5.5 hours at 8 threads) |
 
+The bench and the reference model of record are release 1.2's from commit 027af47, which applied `eco/release_1_2/rtl.patch`, `model.patch` and `bench.patch` to `rtl/`, `model/` and `tb/`, and they are locked for release 2.0. `signoff lock` at each released commit (d804422, 4715782, b1ef61e, bf18d31 and 578a6fc) now prints `LOCK FAIL`, because `model/cunner_model.sv` and `tb/cunner_ilm_tb.sv` there are older than the locked copies. A rebuild at one of those commits therefore fails `lock` and nothing else that the table's run recorded; the table's verdicts are those of the runs it names. The patched-copy configuration of release 1.2 (`signoff/cunner_ilm_1_2.toml`, `scripts/release_1_2.mk`) is retired on main, because the change is now in the files of record; release 1.2 rebuilds from d804422 as its row says.
+
 Open items of release 1.0: thin timing margins, spare cells not carried, Liberty views with the late clock-to-output alone. Release 1.1 closes all three.
 
 Open items of release 1.1: one of the 98 spare buffers is spent by the flow's own metal stage on a slew that the ECO's buffer placement leaves; the read-back judges the Liberty tables at 5 fF only; the typical corner has no early view (see *Known weaknesses* below).
@@ -25,6 +27,8 @@ Release 1.2 (installs of the reserved labels 0 to 15 refused, as a metal-only ch
 The figures in this README are release 1.1's (run I) unless a row or section names another run; the section *Status of release 1.2* gives release 1.2's figures, from its variant of the clean rebuild of release 1.1 and from run J, which built the same database, and *Status of release 1.0* keeps release 1.0's own figures (run G).
 
 ## Status of release 1.2
+
+The make targets and configuration named in this section are those of commit d804422.
 
 Release 1.2 makes an install whose `label[19:4]` is 0 get `REJECT_RANGE`. A remove is checked against `LABEL_BASE` alone, so that an entry relabelled by a later base write can still be removed, and a base write does not clear the table (`doc/interface.rst`, status codes and rules for requests that meet). The RTL of record is unchanged. The change is carried in `eco/release_1_2`: patches that make applies to a copy (`build/release_1_2/copy`) for the update front end, the reference model and the bench, and `layout.tcl`, which wires 17 spare gates from five clusters into the range compare in the metal layers of release 1.1's final database. The plan's section *Release 1.2: reserved labels refused in metal* describes it, and the record *Reserved labels refused in metal* gives the figures.
 
@@ -152,21 +156,15 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | The test command: lock, the benches (`make benches`), synthesis to global placement with the flow's checks, `signoff run --early` on the placed database, the floorplan check and its failing cases | about 22 minutes (1,301 s at 66dfe72 on an idle machine; 1,406 s at d804422 beside a flow run) |
-| `make benches` | side by side on five cores each: `make bench`, `make r12-bench-ci` and `make r12-bench-1-1` | 15 minutes |
+| `make benches` | `make bench` |  8 minutes |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` | 8 minutes |
-| `make r12-copy` | release 1.2's patched copy of `rtl`, `model` and `tb` in `build/release_1_2/copy`, and a copy with the model and bench patches alone on release 1.1's RTL in `build/release_1_2/copy_1_1` | seconds |
-| `make r12-bench`, `make r12-bench-ci` | bench, coverage and mutants (in CI without mutants) of `signoff/cunner_ilm_1_2.toml` on the patched copy | 15 minutes, 10 minutes |
-| `make r12-bench-1-1`, `make r12-gatesim-1-1` | the new cases on release 1.1's RTL, and on its synthesized and final netlists: the run `test=limits` must fail and every other run pass (`scripts/bench_runs.py` prints the failing lines) | 10 minutes, about 25 minutes at 8 threads |
-| `make r12-synth` | synthesis of the patched copy as the flow synthesizes the RTL of record, for sign-off's `files.synth` | 10 minutes |
-| `make r12-base`, `make r12-metal` | release 1.1's final database checked against its MD5 sums, then `eco/release_1_2/layout.tcl` through the metal ECO stage into the variant `release_1_2`, with `make r12-timing` and `make r12-reference` | about 20 minutes after `flow-metal` |
-| `make r12-timing`, `make r12-reference` | slack through the tapped registers, the batch buffer's write enable and the new term in both modes, and the port budgets' reference registers, on release 1.1's database and the variant | 8 minutes, 4 minutes |
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 15 minutes at 8 threads |
 | `make flow-final` | the flow through the clock trees, shift-mode hold repair, routing and GDS | about 90 minutes at 8 threads |
 | `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
 | `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, the result is checked for design rule markers on the touched nets, a marked line end is mended at the touched wire, and marked nets are routed again (up to three rounds), then the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads for a clean first round; release 1.2's change with its mend about 8 minutes at 8 threads |
 | `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the three spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
 | `make flow-metal` | `make flow-eco`, then the metal ECO stage with the change that the release carries (`eco/root_mux_slew.tcl`) into the variant `release`, with the list of the spares it used | 3 minutes after `flow-eco` |
-| `make signoff` | `make flow-metal`, `make r12-metal` and `make r12-synth`, then the full `signoff run` of release 1.2's configuration on the variant `release_1_2` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). Release 1.1's sign-off is `make signoff` at 4715782 | about 5 hours at 8 threads (run I: 18,411 s) |
+| `make signoff` | `make flow-metal`, then the full `signoff run` of `signoff/cunner_ilm.toml` on the variant `release` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). Each release's own sign-off is `make signoff` at the commit that the release table names | about 5 hours at 8 threads (run I: 18,411 s) |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the seven spoiled copies of `tests/cases/spares`; `SPARES_USED` names the list of spares that metal-only changes used, each of which must be wired in whole | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
@@ -177,9 +175,8 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
 | `make picture-final` | the final layout without wires and with each spare cluster outlined, as `doc/images/final.png` (ImageMagick) | 1 minute |
-| `make picture-change` | release 1.2's touched wires by layer and the spares it uses (orange) on the cells around them, as `doc/images/release_1_2_change.png` (ImageMagick) | 1 minute |
 
-Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture`, `make picture-final` and `make picture-change` use ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
+Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture` and `make picture-final` use ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
 
 ## Contents
 
@@ -191,7 +188,7 @@ Tools the project needs: the machine's `signoff` command (the project's sign-off
 | `murphi/` | The protocol models |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, and `flow.sdc`, which the flow reads |
 | `flow/`, `scripts/` | ORFS settings and hooks, scan insertion, the floorplan check, the project's own checks and the hand-off views |
-| `eco/` | Metal-only changes on a final database: release 1.1's root mux slew change, the spare trial, and release 1.2's patches and layout script in `eco/release_1_2` |
-| `signoff/` | The sign-off configurations (release 1.1, release 1.2, the spare trial) with their shared settings, the specification's locked limits, the bump feed points and the pending list |
+| `eco/` | Metal-only changes on a final database: release 1.1's root mux slew change and the spare trial. Release 1.2's patches and layout script are in `eco/release_1_2` at d804422 |
+| `signoff/` | The sign-off configurations (the block and the spare trial) with their shared settings, the specification's locked limits, the bump feed points and the pending list |
 | `runs/` | The run table and the records of runs that decided something |
 | `tests/cases/` | Bad inputs that the project's own checks must fail on |
