@@ -12,6 +12,7 @@ include scripts/power.mk
 include scripts/final_counts.mk
 include scripts/spares.mk
 include scripts/handoff.mk
+include scripts/frozen.mk
 
 .PHONY: ci benches lock bench mutants model synth place picture picture-final signoff own-checks
 
