@@ -12,13 +12,20 @@ POWER_THREADS ?= 4
 # required or liberty: the macro power that make func-ir charges
 FUNC_IR_MACROS ?= required
 POWER_CASES = $(POWER_PROJECT)/tests/cases/power
+POWER_REFERENCE = $(POWER_SOURCE)/power/release_1_1.breakdown
+# release 1.1's final database, from which the reference table is written
+POWER_REFERENCE_DATABASE ?= $(POWER_PROJECT)/build/cunner_ilm/results/asap7/cunner_ilm/release/6_final.odb
 POWER_OPTIONS = --database $(POWER_DATABASE) --spef "$(POWER_SPEF)" --simulator $(POWER_BUILD)/simulator \
 	--threads $(POWER_THREADS)
 
-.PHONY: idle-power idle-power-case shift-ir shift-ir-case func-ir func-ir-case
+.PHONY: idle-power idle-power-case idle-power-reference shift-ir shift-ir-case func-ir func-ir-case
 
 idle-power:
-	$(POWER_SOURCE)/power/idle_power.sh $(POWER_OPTIONS) --out $(POWER_BUILD)/idle
+	$(POWER_SOURCE)/power/idle_power.sh $(POWER_OPTIONS) --reference $(POWER_REFERENCE) --out $(POWER_BUILD)/idle
+
+idle-power-reference:
+	$(POWER_SOURCE)/power/idle_reference.sh $(POWER_REFERENCE_DATABASE) $(POWER_REFERENCE) $(POWER_BUILD)/reference \
+		$(POWER_BUILD)/reference_simulator $(POWER_THREADS)
 
 shift-ir:
 	$(POWER_SOURCE)/power/shift_ir.sh $(POWER_OPTIONS) --out $(POWER_BUILD)/shift
@@ -39,7 +46,8 @@ idle-power-case:
 		log=$(POWER_BUILD)/case_$$name.log; \
 		mkdir -p $(POWER_BUILD); \
 		status=0; \
-		$(POWER_SOURCE)/power/idle_power.sh $(POWER_OPTIONS) --case $$case --out $(POWER_BUILD)/case_$$name \
+		$(POWER_SOURCE)/power/idle_power.sh $(POWER_OPTIONS) --reference $(POWER_REFERENCE) --case $$case \
+			--out $(POWER_BUILD)/case_$$name \
 			> $$log 2>&1 || status=$$?; \
 		grep '^idle_power: \(PASS\|FAIL\)' $$log || true; \
 		test $$status -eq 1 || { echo "idle_power: case $$name ended with status $$status, not a failed check"; exit 1; }; \

@@ -32,7 +32,7 @@ parse_options() {
       give_up "unknown option $1"
     fi
     case $name in
-      spef) spef=${2:+$(realpath -ms "$2")} ;;
+      spef|reference) printf -v "$name" '%s' "${2:+$(realpath -ms "$2")}" ;;
       case) case_file=$(realpath -ms "$2") ;;
       window|seed|threads|macros) printf -v "$name" '%s' "$2" ;;
       *) printf -v "$name" '%s' "$(realpath -ms "$2")" ;;
@@ -64,9 +64,9 @@ start_run() {
 # Read the traffic of window $1 from the simulation log $2
 read_traffic() {
   local run=$1 log=$2 label=$3
-  read -r cycles lookups answered transfers statuses rejects < <(awk -v run="$run" \
-    '$1 == "RESULT" && $2 == run { print $4, $6, $8, $10, $12, $14 }' "$log") || true
-  [ -n "${rejects:-}" ] || give_up "the $label simulation printed no RESULT line"
+  read -r cycles lookups answered transfers statuses rejects ready < <(awk -v run="$run" \
+    '$1 == "RESULT" && $2 == run { print $4, $6, $8, $10, $12, $14, $16 }' "$log") || true
+  [ -n "${ready:-}" ] || give_up "the $label simulation printed no RESULT line"
 }
 
 # Check the full-load traffic

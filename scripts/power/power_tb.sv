@@ -22,7 +22,7 @@ module power_tb;
   localparam logic [1:0] COMMIT = 2'd2;
   localparam logic [8:0] BASE = 9'h0A5;
 
-  string mode = "idle";
+  string mode = "enabled";
   string vcd_file = "";
   int window = 2000;
   int warmup = 500;
@@ -256,6 +256,17 @@ module power_tb;
     repeat (200) @(negedge clk_core);
   endtask
 
+  // Disable the slice after the preload, as an integrator takes a slice out of service
+  task automatic disable_slice();
+    logic [31:0] data;
+    reg_access(1, CONTROL, 32'h0, data);
+    reg_access(0, CONTROL, '0, data);
+    if (data[0]) $fatal(1, "power_tb: FAIL CONTROL.SLICE_ENABLE reads 1 after a write of 0");
+    repeat (200) @(negedge clk_core);
+    if (update_ready) $fatal(1, "power_tb: FAIL update_ready is high 200 cycles after the slice was disabled");
+    $display("power_tb: slice disabled at cycle %0d", cycle);
+  endtask
+
   task automatic clear_counts();
     lookups_issued = 0;
     results_seen = 0;
@@ -285,9 +296,10 @@ module power_tb;
     bring_up();
     install_preload();
     batch = load_batch;
+    if (mode == "disabled") disable_slice();
 
     if (mode == "full" || idle_traffic != 0) begin
-      if (mode == "idle") $display("power_tb: idle window with traffic running (+idle_traffic)");
+      if (mode != "full") $display("power_tb: %s idle window with traffic running (+idle_traffic)", mode);
       batch_sent = 0;
       lookups_on = 1;
       stream_on = 1;
@@ -308,8 +320,8 @@ module power_tb;
              lookups_issued, results_seen, hits_seen);
     $display("power_tb: window %0d commands transferred, %0d statuses (%0d done, %0d committed, %0d rejected), update_ready high %0d cycles",
              transfers, statuses, done_statuses, committed_statuses, rejects, ready_cycles);
-    $display("RESULT %s cycles %0d lookups %0d results %0d transfers %0d statuses %0d rejects %0d", mode, window,
-             lookups_issued, results_seen, transfers, statuses, rejects);
+    $display("RESULT %s cycles %0d lookups %0d results %0d transfers %0d statuses %0d rejects %0d ready %0d", mode, window,
+             lookups_issued, results_seen, transfers, statuses, rejects, ready_cycles);
   endtask
 
   // Shift mode
@@ -399,7 +411,7 @@ module power_tb;
     if (mode == "full") $display("power_tb: %0d lookups in 8 cycles on every port, batches of %0d installs", lookup_rate, batch);
 
     case (mode)
-      "idle", "full": run_functional();
+      "enabled", "disabled", "full": run_functional();
       "shift": run_shift();
       default: $fatal(1, "power_tb: FAIL unknown mode %s", mode);
     endcase
