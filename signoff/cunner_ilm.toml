@@ -17,3 +17,9 @@ gds = "$results/6_final.gds"
 start = "signoff/release_1_2_outline.def"
 keep = ["pins", "outline"]
 reason = "release 2.0 respins every layer inside release 1.2's outline and pins, which the chip is built around"
+
+# Workload power is bounded by release 1.1's figure as the budget rounds it. Releases 1.1 and 1.2
+# read 38.1932 and 38.194 mW, so they fail it.
+[[goal]]
+figure = "power_mw"
+max = 38.19
