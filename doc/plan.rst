@@ -785,14 +785,27 @@ The update stream has the larger outside budget because the DMA sits mid-die. In
 Power and threshold targets
 ---------------------------
 
-Standard-cell power with the clock running and no traffic must be at most 15% of full load. Branch gates stop each port, CAM bank, the engine, the allocator, MBIST and the register core, so an idle slice clocks only the roots, the trunks down to the gates and the registers kept on the roots (listed under Unit clock gates). The rest of idle power is leakage and the trunks. The figure is measured on the final netlist by ``make idle-power``, with the activity of the project's own idle and full-load runs of that netlist (no traffic, against all four ports at 7 lookups in 8 cycles with bulk install and commits). Unassigned slices idle for the life of the line card, so this bar is met by branch gates, not by leaf gating alone.
+Standard-cell power with the clock running and no traffic must be at most 5% of full load in each of two idle states, and full-load standard-cell power must stay at most 17.66 mW, release 1.1's figure (run I). Up to release 1.2 the bar was 15%, with the slice enabled alone. The two states are the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Set up by
+   * - Enabled
+     - Bring-up as in *Cunner-ILM integration notes*, ``CONTROL.SLICE_ENABLE`` written 1 and one batch of 48 installs committed, then no traffic
+   * - Disabled
+     - The same, then ``SLICE_ENABLE`` written 0, which is how you take a slice out of service, then no traffic
+
+A slice that was never enabled differs from the disabled state only in the table and the allocator's counts, which do not toggle at idle. Branch gates stop each port, CAM bank, the engine, the allocator, MBIST and the register core, so an idle slice clocks only the roots, the trunks down to the gates and the registers kept on the roots (listed under Unit clock gates). The rest of idle power is leakage and the trunks. The figure is measured on the final netlist by ``make idle-power``, with the activity of the project's own idle and full-load runs of that netlist (no traffic, against all four ports at 7 lookups in 8 cycles with bulk install and commits), at TT with the extracted parasitics. Unassigned slices idle for the life of the line card, so this bar is met by gates high in the trees, not by leaf gating alone. Note that the bound on full load is compared as written, and releases 1.1 and 1.2 measure 17.6617 and 17.6622 mW, so a release at their power fails it.
 
 SLVT cells must be at most 35% of all cells, for the line card's leakage budget. Synthesis may use LVT, RVT and SLVT with LVT named first, so flops and clock buffers are LVT. A comparable ASAP7 netlist mapped this way had 16% SLVT (sign-off tool notes, *closing*, section asap7 at 20,000 cells and more), which leaves room for repair. If the share is exceeded, cells with positive slack are swapped back to LVT. The share is counted on the final netlist.
 
 Checks
 ------
 
-The locked limits are kept in ``signoff/cunner_ilm.limits.toml`` and the configuration in ``signoff/cunner_ilm.toml``, with the modes ``func`` and ``shift`` and one SDC each. ``signoff`` checks the bench, equivalence, crossings, timing in both modes at the slow and fast corners, layout, power, ``func`` IR, DRC and LVS. The bench's ``FIGURE cycles_per_command`` (at most 16) and ``FIGURE lookup_latency`` (at most 9) are held as goals. The project's own checks cover the rest.
+The locked limits are kept in ``signoff/cunner_ilm.limits.toml`` and the configuration in ``signoff/cunner_ilm.toml``, with the modes ``func`` and ``shift`` and one SDC each. ``signoff`` checks the bench, equivalence, crossings, timing in both modes at the slow and fast corners, layout, power, ``func`` IR, DRC and LVS. The bench's ``FIGURE cycles_per_command`` (at most 16) and ``FIGURE lookup_latency`` (at most 9) are held as goals, and so is signoff's ``power_mw`` on the workload (at most 38.19 mW). The ``[frozen]`` table keeps release 1.2's pins and outline, so that a respin drops into the chip in its place. Its start is ``signoff/release_1_2_outline.def``, which ``make outline-def`` writes from release 1.2's final database, because the database itself is not committed. The project's own checks cover the rest.
 
 .. list-table::
    :header-rows: 1
@@ -829,7 +842,7 @@ The locked limits are kept in ``signoff/cunner_ilm.limits.toml`` and the configu
      - Static drop at 1.25 times the heaviest shift power, with the required macro figures
      - ``make signoff``
    * - Idle power
-     - Idle standard-cell power at most 15% of full load
+     - Idle standard-cell power with the slice enabled and disabled, each at most 5% of full load, and full-load standard-cell power at most 17.66 mW
      - ``make signoff``
    * - SLVT share
      - At most 35% of cells

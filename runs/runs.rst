@@ -247,3 +247,4 @@ Records:
 - Spare cells in the checks of run H
 - Spare readiness trial
 - Spare cells and the new closure (run H)
+- Idle power in both states on release 1.2

@@ -150,6 +150,9 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 - The metal ECO stage holds every other net as special wires, and the detailed router takes no corner spacing against them when it ends a wire or adds an end patch. Release 1.2's route left seven such markers, which the stage's line-end mend clears by carrying the touched end 3 or 5 nm past the held corner. The mend knows only line ends on their track; a marker of another shape falls back to routing the marked nets again, which did not converge for release 1.2 (record *Reserved labels refused in metal*).
 - The bench cannot hold a command in the skid register behind a commit: `update_ready` falls at the commit's own transfer edge, so the command offered on the next beat waits outside the block. The plan's sentence that such a command waits in the skid register does not match the RTL; release 1.2's bench checks the reserved install sent on the beat after a commit as it is.
 - `make fourstate` runs on the RTL of record, not on release 1.2's patched copy; the patch adds a combinational term only.
+- The power bounds of release 2.0 are compared as written. Full-load standard-cell power must be at most 17.66 mW, where releases 1.1 and 1.2 measure 17.6617 and 17.6622 mW, and signoff's `power_mw` at most 38.19 mW, where they read 38.1932 and 38.194 mW. A build at release 1.2's power therefore fails both `make idle-power` and signoff `goals`, so release 2.0 must lower both figures, not only hold them.
+- On release 1.2 both idle states are above 5% anyway, so each idle case fails there for the same reason as the check itself. The cases tell the two states apart only on a database that passes.
+- The `[frozen]` start holds no standard cell and no wire, so the check's figures `cells_added` and `nets_rerouted` count the whole design and mean nothing for a respin. Only `pins` and `outline` are judged.
 
 ## Running it
 
@@ -166,6 +169,9 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make flow-metal` | `make flow-eco`, then the metal ECO stage with the change that the release carries (`eco/root_mux_slew.tcl`) into the variant `release`, with the list of the spares it used | 3 minutes after `flow-eco` |
 | `make signoff` | `make flow-metal`, then the full `signoff run` of `signoff/cunner_ilm.toml` on the variant `release` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). Each release's own sign-off is `make signoff` at the commit that the release table names | about 5 hours at 8 threads (run I: 18,411 s) |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
+| `make idle-power`, `make idle-power-case` | idle power of `POWER_DATABASE` with `POWER_SPEF` at TT: the slice enabled and the slice disabled (`SLICE_ENABLE` written 0 after bring-up), each with the clock running and no traffic, must each stay at most 5% of full-load standard-cell power, and full load at most 17.66 mW. `build/power/idle/idle_breakdown.rpt` splits every window by unit and class and sets full load against release 1.1's table, `scripts/power/release_1_1.breakdown`. The cases of `tests/cases/power` keep traffic running in one idle state each, and each must fail for that state | 9 minutes when the simulator is built, 4 minutes after that, and 4 minutes a case |
+| `make idle-power-reference` | release 1.1's full-load table, written by the idle power check from release 1.1's final database (`POWER_REFERENCE_DATABASE`, MD5 checked) into `scripts/power/release_1_1.breakdown` | 9 minutes |
+| `make outline-def`, `make frozen-case` | release 1.2's die, rows, macros and pins from its final database (`FROZEN_DATABASE`, MD5 checked) into `signoff/release_1_2_outline.def`, the start of `[frozen]`; then `tests/cases/frozen/moved_pin.tcl` moves `lookup_valid[1]` by one track on a copy, and `signoff run --only frozen` must fail `pins` on that port | seconds, 1 minute |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the seven spoiled copies of `tests/cases/spares`; `SPARES_USED` names the list of spares that metal-only changes used, each of which must be wired in whole | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, a late Liberty view for each mode and corner and an early one for each mode at the slow and fast corners, and the scan chain order as a DEF and a table, into `build/handoff` | 20 minutes at 2 threads |
@@ -189,6 +195,6 @@ Tools the project needs: the machine's `signoff` command (the project's sign-off
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, and `flow.sdc`, which the flow reads |
 | `flow/`, `scripts/` | ORFS settings and hooks, scan insertion, the floorplan check, the project's own checks and the hand-off views |
 | `eco/` | Metal-only changes on a final database: release 1.1's root mux slew change and the spare trial. Release 1.2's patches and layout script are in `eco/release_1_2` at d804422 |
-| `signoff/` | The sign-off configurations (the block and the spare trial) with their shared settings, the specification's locked limits, the bump feed points and the pending list |
+| `signoff/` | The sign-off configurations (the block and the spare trial) with the settings common to both, the specification's locked limits, the bump feed points, release 1.2's outline and pins as a DEF, and the pending list |
 | `runs/` | The run table and the records of runs that decided something |
 | `tests/cases/` | Bad inputs that the project's own checks must fail on |
