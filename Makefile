@@ -33,34 +33,28 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
 
-# The metal-only changes that the release carries, made by the metal ECO stage on the repaired
-# database: the root mux input wires that the ECO leaves too long are split at a spare buffer.
-FLOW_METAL_CHANGE = eco/root_mux_slew.tcl
-FLOW_METAL_VARIANT = release
-FLOW_METAL = $(FLOW_BUILD)/results/asap7/cunner_ilm/$(FLOW_METAL_VARIANT)
-
-.PHONY: flow-metal
-flow-metal: flow-eco
-	$(MAKE) metal-eco METAL_ECO_CHANGE=$(FLOW_METAL_CHANGE) METAL_ECO_VARIANT=$(FLOW_METAL_VARIANT)
+# The release is the repaired database. It carries no metal-only change, because the ECO buffers a
+# long root mux input at the middle of its wire, so every spare stays free.
+FLOW_RELEASE = $(FLOW_ECO)
 
 # Flags of the sign-off run, such as --record. signoff refuses --release with --record: a release run
 # compares its figures with a record written in a run of its own.
 SIGNOFF_FLAGS ?=
 
-# Build the design to GDS, repair it by ECO and make the metal-only changes that it carries, then sign
-# it off beside the project's own checks and the hand-off views read back from it, outside CI.
-signoff: flow-metal
+# Build the design to GDS and repair it by ECO, then sign it off beside the project's own checks and the
+# hand-off views read back from it, outside CI.
+signoff: flow-eco
 	@mkdir -p build
 	@echo "signoff: own checks and hand-off views in the background, log in build/own_checks.log"
 	@{ $(MAKE) -k own-checks handoff handoff-check handoff-check-case HANDOFF_DATABASE=$(FINAL_DATABASE) \
 		> build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) -D results=$(FLOW_METAL) --out build/signoff; result=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) -D results=$(FLOW_RELEASE) --out build/signoff; result=$$?; \
 	wait; grep -h "PASS\|FAIL\|failed\|Error" build/own_checks.log | tail -40; \
 	own=$$(cat build/own_checks.status); echo "signoff: sign-off run status $$result, own checks status $$own"; \
 	test $$result -eq 0 && test $$own -eq 0
 
 # the checks that signoff does not make, each followed by its failing cases, on the final database
-FINAL_DATABASE = $(FLOW_METAL)/6_final.odb
+FINAL_DATABASE = $(FLOW_RELEASE)/6_final.odb
 own-checks:
 	$(MAKE) scan-shift scan-shift-case SCAN_DATABASE=$(FINAL_DATABASE) SCAN_BUILD=$(FLOW_PROJECT)/build/scan_shift_final
 	$(MAKE) mbist-faults mbist-faults-case MBIST_DATABASE=$(FINAL_DATABASE) MBIST_BUILD=$(FLOW_PROJECT)/build/mbist_faults_final
@@ -68,8 +62,7 @@ own-checks:
 	$(MAKE) idle-power idle-power-case shift-ir shift-ir-case func-ir func-ir-case POWER_DATABASE=$(FINAL_DATABASE) \
 		POWER_SPEF=$(dir $(FINAL_DATABASE))6_final.spef
 	$(MAKE) final-counts final-counts-case FINAL_COUNTS_DATABASE=$(FINAL_DATABASE)
-	$(MAKE) spares spares-case SPARES_DATABASE=$(FINAL_DATABASE) SPARES_REFERENCE=$(FLOW_PLACED) \
-		SPARES_USED=$(dir $(FINAL_DATABASE))spares_used.txt
+	$(MAKE) spares spares-case SPARES_DATABASE=$(FINAL_DATABASE) SPARES_REFERENCE=$(FLOW_PLACED)
 
 # model-check the update protocol, outside CI
 model:

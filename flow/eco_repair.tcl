@@ -174,8 +174,9 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     }
     puts "eco_repair: $muxes drivers of root mux inputs upsized for slew"
     # A root mux input still above that after the upsizing is at the far end of a long wire: give
-    # it a buffer of its own beside it, in the second round only, where the wires are those of the
-    # first round's route
+    # it a buffer of its own halfway between its driver and the mux, in the second round only, where
+    # the wires are those of the first round's route. A buffer beside the mux would leave the whole
+    # wire ahead of it.
     set buffered 0
     if {$::env(ECO_MUX_BUFFERS)} {
         set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -184,7 +185,17 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
                 continue
             }
             set pin [timing_pin $iterm]
+            set source [[$iterm getNet] getFirstOutput]
             lassign [$iterm getAvgXY] found x y
+            if {$source ne "NULL"} {
+                lassign [$source getAvgXY] found driver_x driver_y
+            } else {
+                set box [[lindex [[$iterm getNet] getBTerms] 0] getBBox]
+                set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set x [expr {($x + $driver_x) / 2.0}]
+            set y [expr {($y + $driver_y) / 2.0}]
             insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
                 -location [list [expr {$x / $units}] [expr {$y / $units}]] \
                 -buffer_name mux_input_$buffered -net_name mux_input_$buffered

@@ -160,11 +160,10 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` | 8 minutes |
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 15 minutes at 8 threads |
 | `make flow-final` | the flow through the clock trees, shift-mode hold repair, routing and GDS | about 90 minutes at 8 threads |
-| `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
+| `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco`; the variant `eco` is the release, with no metal-only change and every spare free | about 3 hours at 8 threads |
 | `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, the result is checked for design rule markers on the touched nets, a marked line end is mended at the touched wire, and marked nets are routed again (up to three rounds), then the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads for a clean first round; release 1.2's change with its mend about 8 minutes at 8 threads |
 | `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the three spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
-| `make flow-metal` | `make flow-eco`, then the metal ECO stage with the change that the release carries (`eco/root_mux_slew.tcl`) into the variant `release`, with the list of the spares it used | 3 minutes after `flow-eco` |
-| `make signoff` | `make flow-metal`, then the full `signoff run` of `signoff/cunner_ilm.toml` on the variant `release` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). Each release's own sign-off is `make signoff` at the commit that the release table names | about 5 hours at 8 threads (run I: 18,411 s) |
+| `make signoff` | `make flow-eco`, then the full `signoff run` of `signoff/cunner_ilm.toml` on the variant `eco` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). Each release's own sign-off is `make signoff` at the commit that the release table names | about 5 hours at 8 threads (run I: 18,411 s) |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the seven spoiled copies of `tests/cases/spares`; `SPARES_USED` names the list of spares that metal-only changes used, each of which must be wired in whole | 1 minute |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
@@ -188,7 +187,7 @@ Tools the project needs: the machine's `signoff` command (the project's sign-off
 | `murphi/` | The protocol models |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, and `flow.sdc`, which the flow reads |
 | `flow/`, `scripts/` | ORFS settings and hooks, scan insertion, the floorplan check, the project's own checks and the hand-off views |
-| `eco/` | Metal-only changes on a final database: release 1.1's root mux slew change and the spare trial. Release 1.2's patches and layout script are in `eco/release_1_2` at d804422 |
+| `eco/` | Metal-only changes on a final database: the spare trial. Release 1.1's root mux slew change is in `eco/` at 4715782, and release 1.2's patches and layout script in `eco/release_1_2` at d804422 |
 | `signoff/` | The sign-off configurations (the block and the spare trial) with their shared settings, the specification's locked limits, the bump feed points and the pending list |
 | `runs/` | The run table and the records of runs that decided something |
 | `tests/cases/` | Bad inputs that the project's own checks must fail on |
