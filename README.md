@@ -14,7 +14,7 @@ The picture is release 1.1's final database (run I, variant `release`) drawn by 
 | 1.1 | 4715782 | dfeda49 | `d33d7f39aa351b8f1dd33a1d066e4b4e` / `25c44e05a1edbe95d4c58df9f743d1fe` (variant `release`) | SIGNOFF PASS, 30 checks in the release run at b1ef61e | +22.8 (func SS) / +7.36 (FF) | 48,637 synthesized, 1,078 spares | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | I | as run I: `git checkout 4715782`, `make signoff` with an empty `build/` to build the variant `release` (18,411 s at 8 threads), `signoff run signoff/cunner_ilm.toml --record -D results=build/cunner_ilm/results/asap7/cunner_ilm/release`, then at b1ef61e the same with `--release` in place of `--record` |
 | 1.0 | bf18d31 | dfeda49 | `3e3d29203532c591ee107dcf3020934b` / `5b6a34a4771113cc7eb83ce53a4aed5c` | SIGNOFF PASS, 30 checks in the release run at 578a6fc | +0.42 (func SS) / +2.04 (FF) | 48,637 synthesized | 54.87% | 13.79% | 11.8% | 1.63% / 1.51% | G | `git checkout bf18d31`, then `make signoff` with an empty `build/` (about 5.5 hours at 8 threads) |
 
-The bench and the reference model of record are release 1.2's from commit 027af47, which applied `eco/release_1_2/rtl.patch`, `model.patch` and `bench.patch` to `rtl/`, `model/` and `tb/`, and they are locked for release 2.0. `signoff lock` at each released commit (d804422, 4715782, b1ef61e, bf18d31 and 578a6fc) now prints `LOCK FAIL`, because `model/cunner_model.sv` and `tb/cunner_ilm_tb.sv` there are older than the locked copies. A rebuild at one of those commits therefore fails `lock` and nothing else that the table's run recorded; the table's verdicts are those of the runs it names. The patched-copy configuration of release 1.2 (`signoff/cunner_ilm_1_2.toml`, `scripts/release_1_2.mk`) is retired on main, because the change is now in the files of record; release 1.2 rebuilds from d804422 as its row says.
+The bench and the reference model of record are release 1.2's from commit 027af47, which applied `eco/release_1_2/rtl.patch`, `model.patch` and `bench.patch` to `rtl/`, `model/` and `tb/`, and they are locked for release 2.0. `signoff lock` at each released commit (d804422, 4715782, b1ef61e, bf18d31 and 578a6fc) now prints `LOCK FAIL`, because `model/cunner_model.sv` and `tb/cunner_ilm_tb.sv` there are older than the locked copies. The release run of release 1.2 was made again at d804422 on its rebuilt variant (run J's database, `signoff run signoff/cunner_ilm_1_2.toml --release -j 4` in a clone beside the project, 2026-12-26) and printed `SIGNOFF FAIL cunner_ilm-1.2 (not signed off): 30 passed; failed: lock; not applicable: antenna, levels, faults`, so every item but `lock` is as recorded. The release runs of 1.1 and 1.0 were not made again; their commits carry the same older bench and model, so `lock` fails there in the same way. The table's verdicts are those of the runs it names. The patched-copy configuration of release 1.2 (`signoff/cunner_ilm_1_2.toml`, `scripts/release_1_2.mk`) is retired on main, because the change is now in the files of record; release 1.2 rebuilds from d804422 as its row says.
 
 Open items of release 1.0: thin timing margins, spare cells not carried, Liberty views with the late clock-to-output alone. Release 1.1 closes all three.
 
