@@ -14,7 +14,7 @@ The picture is release 1.1's final database (run I, variant `release`) drawn by 
 | 1.1 | 4715782 | dfeda49 | `d33d7f39aa351b8f1dd33a1d066e4b4e` / `25c44e05a1edbe95d4c58df9f743d1fe` (variant `release`) | SIGNOFF PASS, 30 checks in the release run at b1ef61e | +22.8 (func SS) / +7.36 (FF) | 48,637 synthesized, 1,078 spares | 54.63% | 12.68% | 11.7% | 1.32% / 1.35% | I | as run I: `git checkout 4715782`, `make signoff` with an empty `build/` to build the variant `release` (18,411 s at 8 threads), `signoff run signoff/cunner_ilm.toml --record -D results=build/cunner_ilm/results/asap7/cunner_ilm/release`, then at b1ef61e the same with `--release` in place of `--record` |
 | 1.0 | bf18d31 | dfeda49 | `3e3d29203532c591ee107dcf3020934b` / `5b6a34a4771113cc7eb83ce53a4aed5c` | SIGNOFF PASS, 30 checks in the release run at 578a6fc | +0.42 (func SS) / +2.04 (FF) | 48,637 synthesized | 54.87% | 13.79% | 11.8% | 1.63% / 1.51% | G | `git checkout bf18d31`, then `make signoff` with an empty `build/` (about 5.5 hours at 8 threads) |
 
-The bench and the reference model of record are release 1.2's from commit 027af47, which applied `eco/release_1_2/rtl.patch`, `model.patch` and `bench.patch` to `rtl/`, `model/` and `tb/`, and they are locked for release 2.0. `signoff lock` at each released commit (d804422, 4715782, b1ef61e, bf18d31 and 578a6fc) now prints `LOCK FAIL`, because `model/cunner_model.sv` and `tb/cunner_ilm_tb.sv` there are older than the locked copies. A rebuild at one of those commits therefore fails `lock` and nothing else that the table's run recorded; the table's verdicts are those of the runs it names. The patched-copy configuration of release 1.2 (`signoff/cunner_ilm_1_2.toml`, `scripts/release_1_2.mk`) is retired on main, because the change is now in the files of record; release 1.2 rebuilds from d804422 as its row says.
+The bench and the reference model of record are release 1.2's from commit 027af47, which applied `eco/release_1_2/rtl.patch`, `model.patch` and `bench.patch` to `rtl/`, `model/` and `tb/`, and they are locked for release 2.0. `signoff lock` at each released commit (d804422, 4715782, b1ef61e, bf18d31 and 578a6fc) now prints `LOCK FAIL`, because `model/cunner_model.sv` and `tb/cunner_ilm_tb.sv` there are older than the locked copies. The release run of release 1.2 was made again at d804422 on its rebuilt variant (run J's database, `signoff run signoff/cunner_ilm_1_2.toml --release -j 4` in a clone beside the project, 2026-12-26) and printed `SIGNOFF FAIL cunner_ilm-1.2 (not signed off): 30 passed; failed: lock; not applicable: antenna, levels, faults`, so every item but `lock` is as recorded. The release runs of 1.1 and 1.0 were not made again; their commits carry the same older bench and model, so `lock` fails there in the same way. The table's verdicts are those of the runs it names. The patched-copy configuration of release 1.2 (`signoff/cunner_ilm_1_2.toml`, `scripts/release_1_2.mk`) is retired on main, because the change is now in the files of record; release 1.2 rebuilds from d804422 as its row says.
 
 Open items of release 1.0: thin timing margins, spare cells not carried, Liberty views with the late clock-to-output alone. Release 1.1 closes all three.
 
@@ -163,11 +163,10 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` | 8 minutes |
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 15 minutes at 8 threads |
 | `make flow-final` | the flow through the clock trees, shift-mode hold repair, routing and GDS | about 90 minutes at 8 threads |
-| `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco` | about 3 hours at 8 threads |
+| `make flow-eco` | the ECO stage on the routed database in three rounds, into the variants `eco1`, `eco2` and `eco`; the variant `eco` is the release, with no metal-only change and every spare free | about 3 hours at 8 threads |
 | `make metal-eco METAL_ECO_CHANGE=FILE` | a metal-only change (pins of placed cells rewired, spares above all) on the final database of `METAL_ECO_INPUT` (default the variant `eco`): only the nets it touches are routed again, every other wire is held, the result is checked for design rule markers on the touched nets, a marked line end is mended at the touched wire, and marked nets are routed again (up to three rounds), then the variant `METAL_ECO_VARIANT` (default `metal`) is written and compared wire by wire with its start | 3 minutes at 4 threads for a clean first round; release 1.2's change with its mend about 8 minutes at 8 threads |
 | `make metal-eco-timing`, `make metal-eco-case` | slack at the touched nets' pins in both modes before and after the change, and the three spoiled cases of `tests/cases/metal_eco`, each of which must fail | 5 minutes, 1 minute |
-| `make flow-metal` | `make flow-eco`, then the metal ECO stage with the change that the release carries (`eco/root_mux_slew.tcl`) into the variant `release`, with the list of the spares it used | 3 minutes after `flow-eco` |
-| `make signoff` | `make flow-metal`, then the full `signoff run` of `signoff/cunner_ilm.toml` on the variant `release` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). Each release's own sign-off is `make signoff` at the commit that the release table names | about 5 hours at 8 threads (run I: 18,411 s) |
+| `make signoff` | `make flow-eco`, then the full `signoff run` of `signoff/cunner_ilm.toml` on the variant `eco` with the project's own checks and the hand-off views, each with its failing cases, beside it (their log is `build/own_checks.log`); `SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off run (signoff refuses `--release` with `--record`). Each release's own sign-off is `make signoff` at the commit that the release table names | about 5 hours at 8 threads (run I: 18,411 s) |
 | `make own-checks` | scan shift, the MBIST fault sweep, four-state reset, idle power, shift and functional IR, SLVT share and utilization, and the spare cells on the final database, each with its failing case | 30 minutes |
 | `make idle-power`, `make idle-power-case` | idle power of `POWER_DATABASE` with `POWER_SPEF` at TT: the slice enabled and the slice disabled (`SLICE_ENABLE` written 0 after bring-up), each with the clock running and no traffic, must each stay at most 5% of full-load standard-cell power, and full load at most 17.66 mW. `build/power/idle/idle_breakdown.rpt` splits every window by unit and class and sets full load against release 1.1's table, `scripts/power/release_1_1.breakdown`. The cases of `tests/cases/power` keep traffic running in one idle state each, and each must fail for that state | 9 minutes when the simulator is built, 4 minutes after that, and 4 minutes a case |
 | `make idle-power-reference` | release 1.1's full-load table, written by the idle power check from release 1.1's final database (`POWER_REFERENCE_DATABASE`, MD5 checked) into `scripts/power/release_1_1.breakdown` | 9 minutes |
@@ -194,7 +193,7 @@ Tools the project needs: the machine's `signoff` command (the project's sign-off
 | `murphi/` | The protocol models |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, and `flow.sdc`, which the flow reads |
 | `flow/`, `scripts/` | ORFS settings and hooks, scan insertion, the floorplan check, the project's own checks and the hand-off views |
-| `eco/` | Metal-only changes on a final database: release 1.1's root mux slew change and the spare trial. Release 1.2's patches and layout script are in `eco/release_1_2` at d804422 |
+| `eco/` | Metal-only changes on a final database: the spare trial. Release 1.1's root mux slew change is in `eco/` at 4715782, and release 1.2's patches and layout script in `eco/release_1_2` at d804422 |
 | `signoff/` | The sign-off configurations (the block and the spare trial) with the settings common to both, the specification's locked limits, the bump feed points, release 1.2's outline and pins as a DEF, and the pending list |
 | `runs/` | The run table and the records of runs that decided something |
 | `tests/cases/` | Bad inputs that the project's own checks must fail on |
