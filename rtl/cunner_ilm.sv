@@ -52,17 +52,46 @@ module cunner_ilm
 
   // root clocks
   logic [PORTS-1:0] shift_clk;
+  logic [PORTS-1:0] clk_root;
+  logic [PORTS-1:0] root_enable;
   logic [PORTS-1:0] clk_group;
+  logic [PORTS-1:0] clk_always_root;
+  logic [PORTS-1:0] clk_always;
   logic clk_register;
 
   assign shift_clk = {shift_clk3, shift_clk2, shift_clk1, shift_clk0};
+  assign root_enable = '1;
 
+  // Each group root has a gate below its mux. The always-on registers are clocked through copies
+  // of the root gate and of a branch gate with their enables tied high, so that they see the same
+  // cells as the gated registers.
   for (genvar group = 0; group < PORTS; group++) begin : g_root
     cunner_clock_mux u_root_mux (
       .clock_a   (clk_core),
       .clock_b   (shift_clk[group]),
       .select    (scan_mode),
-      .clock_out (clk_group[group])
+      .clock_out (clk_root[group])
+    );
+
+    cunner_clock_gate u_root_gate (
+      .clock       (clk_root[group]),
+      .enable      (root_enable[group]),
+      .test_enable (scan_enable),
+      .gated_clock (clk_group[group])
+    );
+
+    cunner_clock_gate u_always_gate (
+      .clock       (clk_root[group]),
+      .enable      (1'b1),
+      .test_enable (scan_enable),
+      .gated_clock (clk_always_root[group])
+    );
+
+    cunner_clock_gate u_always_branch_gate (
+      .clock       (clk_always_root[group]),
+      .enable      (1'b1),
+      .test_enable (scan_enable),
+      .gated_clock (clk_always[group])
     );
   end
 
@@ -87,7 +116,7 @@ module cunner_ilm
   cunner_reset_sync #(
     .COPIES (RESET_COPIES)
   ) u_core_reset_sync (
-    .clock      (clk_group[0]),
+    .clock      (clk_always[0]),
     .reset_n    (rst_core_n),
     .ready_kill (ready_kill),
     .reset      (rst)
@@ -268,6 +297,7 @@ module cunner_ilm
     assign search_key[port] = lookup_offset[port*OFFSET_W +: OFFSET_W];
     cunner_lookup_port u_lookup_port (
       .clock                    (clk_group[port]),
+      .always_clock             (clk_always_root[port]),
       .test_enable              (scan_enable),
       .rst                      (rst[port]),
       .force_miss               (force_miss),
@@ -427,6 +457,7 @@ module cunner_ilm
   // update front end, group 0
   cunner_update_frontend u_update_frontend (
     .clock          (clk_group[0]),
+    .always_clock   (clk_always_root[0]),
     .test_enable    (scan_enable),
     .rst            (rst[RESET_FRONT]),
     .ready_kill     (ready_kill),
@@ -728,6 +759,7 @@ module cunner_ilm
   // register core, group 0
   cunner_reg_core u_reg_core (
     .clock               (clk_group[0]),
+    .always_clock        (clk_always_root[0]),
     .test_enable         (scan_enable),
     .rst                 (rst[RESET_FRONT]),
     .core_request        (core_request),

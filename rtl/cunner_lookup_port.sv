@@ -4,6 +4,7 @@ module cunner_lookup_port
   import cunner_pkg::*;
 (
   input  logic clock,
+  input  logic always_clock,
   input  logic test_enable,
   input  logic rst,
   input  logic force_miss,
@@ -82,8 +83,9 @@ module cunner_lookup_port
 
   logic gated_clock;
   logic clock_enable;
+  logic always_branch_clock;
 
-  // stage 0, on the root clock
+  // stage 0, always clocked
   logic input_valid;
   logic input_force;
   logic [OFFSET_W-1:0] input_offset;
@@ -205,7 +207,14 @@ module cunner_lookup_port
 
   // Stage 0: input register
 
-  always_ff @(posedge clock) begin
+  cunner_clock_gate u_always_gate (
+    .clock       (always_clock),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .gated_clock (always_branch_clock)
+  );
+
+  always_ff @(posedge always_branch_clock) begin
     if (rst) begin
       input_valid <= 1'b0;
       input_force <= 1'b0;

@@ -4,6 +4,7 @@ module cunner_reg_core
   import cunner_pkg::*;
 (
   input  logic clock,
+  input  logic always_clock,
   input  logic test_enable,
   input  logic rst,
 
@@ -78,6 +79,7 @@ module cunner_reg_core
   logic read_access;
   logic clock_enable;
   logic gated_clock;
+  logic always_branch_clock;
 
   logic [9:0] inject_arm;
   logic [COUNTERS-1:0] count_event;
@@ -91,8 +93,15 @@ module cunner_reg_core
   logic [31:0] read_value;
 
   // synchronize the front end request
+  cunner_clock_gate u_always_gate (
+    .clock       (always_clock),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .gated_clock (always_branch_clock)
+  );
+
   cunner_sync u_request_sync (
-    .clock    (clock),
+    .clock    (always_branch_clock),
     .data_in  (core_request),
     .data_out (request_sync)
   );

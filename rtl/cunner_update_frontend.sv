@@ -4,6 +4,7 @@ module cunner_update_frontend
   import cunner_pkg::*;
 (
   input  logic clock,
+  input  logic always_clock,
   input  logic test_enable,
   input  logic rst,
   input  logic ready_kill,
@@ -42,9 +43,10 @@ module cunner_update_frontend
 );
 
   logic gated_clock;
+  logic always_branch_clock;
   logic clock_enable;
 
-  // root clock registers
+  // always-on registers
   logic ready_register;
   logic input_valid;
   command_t input_command;
@@ -91,6 +93,14 @@ module cunner_update_frontend
     .enable(clock_enable),
     .test_enable(test_enable),
     .gated_clock(gated_clock)
+  );
+
+  // The input and ready registers stay clocked while the root gate is closed.
+  cunner_clock_gate u_always_gate (
+    .clock       (always_clock),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .gated_clock (always_branch_clock)
   );
 
   // Check the input command
@@ -144,7 +154,7 @@ module cunner_update_frontend
   assign input_commit_next = input_free ? (skid_valid ? skid_commit : incoming_commit) : (input_valid && is_commit);
   assign skid_commit_next = skid_valid ? (skid_commit && !input_free) : (incoming_commit && !input_free);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge always_branch_clock) begin
     if (rst) begin
       ready_register <= 1'b0;
     end else begin
@@ -157,7 +167,7 @@ module cunner_update_frontend
 
   // Load the input register
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge always_branch_clock) begin
     if (rst || table_reset) begin
       input_valid <= 1'b0;
       input_command <= '0;
