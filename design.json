@@ -7,6 +7,7 @@
     "rtl/cunner_secded_corrector.sv",
     "rtl/cunner_clock_mux.sv",
     "rtl/cunner_clock_gate.sv",
+    "rtl/cunner_root_enable.sv",
     "rtl/cunner_sync.sv",
     "rtl/cunner_reset_sync.sv",
     "rtl/cunner_sram_2048x39.sv",

@@ -26,6 +26,7 @@ module cunner_allocator
   output logic [7:0] reserved_count,
   output logic [8:0] draining_count,
   output logic lost_event,
+  output logic list_busy,
 
   input  logic inject_free,
   input  logic inject_retire,
@@ -123,12 +124,8 @@ module cunner_allocator
 
   // Gate the branch clock
 
-  assign clock_enable = rst
-    || table_reset
-    || commit
-    || retire_valid
-    || hold_valid
-    || drain_busy
+  // The root gate takes this term directly, so it leaves out the engine's signals.
+  assign list_busy = hold_valid
     || free_read_pending
     || drain_record_valid
     || free_inject_used
@@ -137,9 +134,16 @@ module cunner_allocator
     || (!pick_valid && (fresh_left || (read_left != '0) || free_words || (gather_fill != '0)))
     || (pick_valid && !out_valid)
     || pick_new
-    || decide_ready
     || lost_event
     || (lost_pending != '0);
+
+  assign clock_enable = rst
+    || table_reset
+    || commit
+    || retire_valid
+    || decide_ready
+    || drain_busy
+    || list_busy;
 
   cunner_clock_gate u_clock_gate (
     .clock(clock),

@@ -59,8 +59,14 @@ module cunner_ilm
   logic [PORTS-1:0] clk_always;
   logic clk_register;
 
+  // root gate terms, one row a group
+  localparam int LOCAL_TERMS = 9;
+  localparam int REMOTE_TERMS = 7;
+  logic [PORTS-1:0][LOCAL_TERMS-1:0] local_terms;
+  logic [PORTS-1:0][REMOTE_TERMS-1:0] remote_terms;
+  logic core_reset_n;
+
   assign shift_clk = {shift_clk3, shift_clk2, shift_clk1, shift_clk0};
-  assign root_enable = '1;
 
   // Each group root has a gate below its mux. The always-on registers are clocked through copies
   // of the root gate and of a branch gate with their enables tied high, so that they see the same
@@ -71,6 +77,17 @@ module cunner_ilm
       .clock_b   (shift_clk[group]),
       .select    (scan_mode),
       .clock_out (clk_root[group])
+    );
+
+    cunner_root_enable #(
+      .LOCAL_TERMS  (LOCAL_TERMS),
+      .REMOTE_TERMS (REMOTE_TERMS)
+    ) u_root_enable (
+      .clock          (clk_always[group]),
+      .reset_n_synced (core_reset_n),
+      .local_terms    (local_terms[group]),
+      .remote_terms   (remote_terms[group]),
+      .enable         (root_enable[group])
     );
 
     cunner_clock_gate u_root_gate (
@@ -122,6 +139,8 @@ module cunner_ilm
     .reset      (rst)
   );
 
+  assign core_reset_n = !ready_kill;
+
   cunner_reset_sync u_register_reset_sync (
     .clock      (clk_register),
     .reset_n    (rst_reg_n),
@@ -156,6 +175,10 @@ module cunner_ilm
   logic [PORTS-1:0] uncorrectable_event;
 
   // lookup and CAM nets
+  logic [PORTS-1:0] lookup_arrival;
+  logic [PORTS-1:0] lookup_in_flight;
+  logic [PORTS-1:0] port_access_busy;
+  logic [PORTS-1:0] ecc_event_ahead;
   logic [PORTS-1:0] search_valid;
   logic [PORTS-1:0][OFFSET_W-1:0] search_key;
   logic [PORTS-1:0] search_pending;
@@ -203,6 +226,7 @@ module cunner_ilm
   logic [PORTS-1:0][WORD_W-1:0] pool_ram_write_data;
 
   // update front end nets
+  logic update_arrival;
   logic [OFFSET_W-1:0] arrival_offset;
   logic arrival_match;
   logic insert_valid;
@@ -250,11 +274,13 @@ module cunner_ilm
   logic [7:0] generation;
   logic [11:0] valid_count;
   logic sweep_busy;
+  logic command_active;
   logic engine_busy;
   logic [11:0] free_count;
   logic [7:0] reserved_count;
   logic [8:0] draining_count;
   logic lost_event;
+  logic list_busy;
 
   // free list and retire list macros
   logic free_chip_enable;
@@ -285,6 +311,8 @@ module cunner_ilm
   logic test_data;
 
   // register crossing
+  logic register_request;
+  logic inject_armed;
   logic core_request;
   logic core_write;
   logic [9:0] core_address;
@@ -334,7 +362,10 @@ module cunner_ilm
       .inject_pool_done         (inject_pool_done[port]),
       .corrected_event          (corrected_event[port]),
       .uncorrectable_event      (uncorrectable_event[port]),
-      .busy                     (),
+      .arrival                  (lookup_arrival[port]),
+      .in_flight                (lookup_in_flight[port]),
+      .access_busy              (port_access_busy[port]),
+      .ecc_event_ahead          (ecc_event_ahead[port]),
       .index_chip_enable        (index_chip_enable[port]),
       .index_write_enable       (index_write_enable[port]),
       .index_address            (index_address[port]),
@@ -483,6 +514,7 @@ module cunner_ilm
     .reject_tag     (reject_tag),
     .reject_taken   (reject_taken),
     .busy           (frontend_busy),
+    .arrival        (update_arrival),
     .table_reset    (table_reset)
   );
 
@@ -581,6 +613,7 @@ module cunner_ilm
     .generation               (generation),
     .valid_count              (valid_count),
     .sweep_busy               (sweep_busy),
+    .command_active           (command_active),
     .busy                     (engine_busy)
   );
 
@@ -605,6 +638,7 @@ module cunner_ilm
     .reserved_count      (reserved_count),
     .draining_count      (draining_count),
     .lost_event          (lost_event),
+    .list_busy           (list_busy),
     .inject_free         (inject_free),
     .inject_retire       (inject_retire),
     .inject_double       (inject_double),
@@ -768,9 +802,11 @@ module cunner_ilm
     .core_write_data     (core_write_data),
     .core_acknowledge    (core_acknowledge),
     .core_read_data      (core_read_data),
+    .access_request      (register_request),
     .slice_enable        (slice_enable),
     .mbist_start         (mbist_start),
     .label_base          (label_base),
+    .inject_armed        (inject_armed),
     .inject_index        (inject_index),
     .inject_pool         (inject_pool),
     .inject_free         (inject_free),
@@ -799,5 +835,32 @@ module cunner_ilm
     .status_valid        (update_status_valid),
     .status_code         (update_status[15:12])
   );
+
+// Root gate terms
+
+  // A term that can change a register of a group at the next edge wakes the group's gate directly.
+  // A term that a group first acts on two edges after it rises, or later, comes from another group
+  // and passes the register beside the gate, so that no enable path crosses the die in one cycle.
+
+  // group 0: port 0, update front end, batch buffer, register core, table control
+  assign local_terms[0] = LOCAL_TERMS'({lookup_arrival[0], lookup_in_flight[0], port_access_busy[0],
+    update_arrival, batch_open, commit_request, register_request, inject_armed, mbist_busy});
+  assign remote_terms[0] = REMOTE_TERMS'({command_active, sweep_busy, drain_busy, list_busy,
+    ecc_event_ahead[3:1]});
+
+  // group 1: port 1, update engine
+  assign local_terms[1] = LOCAL_TERMS'({lookup_arrival[1], lookup_in_flight[1], port_access_busy[1],
+    command_active, sweep_busy});
+  assign remote_terms[1] = REMOTE_TERMS'({update_arrival, batch_open, commit_request, mbist_busy});
+
+  // group 2: port 2, allocator and its lists
+  assign local_terms[2] = LOCAL_TERMS'({lookup_arrival[2], lookup_in_flight[2], port_access_busy[2],
+    drain_busy, list_busy});
+  assign remote_terms[2] = REMOTE_TERMS'({update_arrival, batch_open, commit_request, mbist_busy,
+    command_active});
+
+  // group 3: port 3, MBIST controller
+  assign local_terms[3] = LOCAL_TERMS'({lookup_arrival[3], lookup_in_flight[3], port_access_busy[3]});
+  assign remote_terms[3] = REMOTE_TERMS'({update_arrival, batch_open, commit_request, mbist_busy});
 
 endmodule

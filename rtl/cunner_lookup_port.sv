@@ -47,7 +47,12 @@ module cunner_lookup_port
 
   output logic corrected_event,
   output logic uncorrectable_event,
-  output logic busy,
+
+  // root gate terms
+  output logic arrival,
+  output logic in_flight,
+  output logic access_busy,
+  output logic ecc_event_ahead,
 
   output logic index_chip_enable,
   output logic index_write_enable,
@@ -178,25 +183,32 @@ module cunner_lookup_port
   logic pool_uncorrectable;
   logic pool_hit;
 
-  // Open the branch gate one cycle ahead from registered state only.
-  // A request from the engine wakes the gate through request_seen, so ready
-  // stays low for one cycle after an idle period.
-  assign clock_enable = rst
-    || input_valid
-    || request_seen
-    || stage1_lookup
-    || stage1_engine
+  // Gather the root gate terms
+  assign arrival = input_valid;
+
+  assign in_flight = stage1_lookup
     || stage2_lookup
-    || stage2_engine
     || stage3_lookup
-    || stage3_engine
     || stage4_lookup
     || stage5_lookup
     || stage6_valid
     || stage7_valid
-    || result_valid
+    || result_valid;
+
+  assign access_busy = request_seen
+    || stage1_engine
+    || stage2_engine
+    || stage3_engine
     || (index_count != '0)
     || (pool_count != '0);
+
+  // The register core counts ECC events from the result register, one edge after stage 7.
+  assign ecc_event_ahead = stage7_corrected || stage7_error;
+
+  // Open the branch gate one cycle ahead from registered state only.
+  // A request from the engine wakes the gate through request_seen, so ready
+  // stays low for one cycle after an idle period.
+  assign clock_enable = rst || arrival || in_flight || access_busy;
 
   cunner_clock_gate u_clock_gate (
     .clock(clock),
@@ -524,19 +536,5 @@ module cunner_lookup_port
 
   assign corrected_event = result_corrected;
   assign uncorrectable_event = result_error;
-
-  assign busy = input_valid
-    || stage1_lookup
-    || stage1_engine
-    || stage2_lookup
-    || stage2_engine
-    || stage3_lookup
-    || stage3_engine
-    || stage4_lookup
-    || stage5_lookup
-    || stage6_valid
-    || stage7_valid
-    || (index_count != '0)
-    || (pool_count != '0);
 
 endmodule

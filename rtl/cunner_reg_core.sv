@@ -15,6 +15,7 @@ module cunner_reg_core
   input  logic [31:0] core_write_data,
   output logic core_acknowledge,
   output logic [31:0] core_read_data,
+  output logic access_request,
 
   // control
   output logic slice_enable,
@@ -22,6 +23,7 @@ module cunner_reg_core
   output logic [BASE_W-1:0] label_base,
 
   // ECC injection
+  output logic inject_armed,
   output logic [PORTS-1:0] inject_index,
   output logic [PORTS-1:0] inject_pool,
   output logic inject_free,
@@ -106,6 +108,8 @@ module cunner_reg_core
     .data_out (request_sync)
   );
 
+  assign access_request = request_sync;
+
   // perform each access once, outside reset
   assign perform = request_sync && !core_acknowledge && !rst;
   assign write_access = perform && core_write;
@@ -124,7 +128,7 @@ module cunner_reg_core
   assign clock_enable = rst
     || perform
     || mbist_start
-    || (inject_arm != '0)
+    || inject_armed
     || lost_event
     || (corrected_event != '0)
     || (uncorrectable_event != '0)
@@ -186,6 +190,7 @@ module cunner_reg_core
     end
   end
 
+  assign inject_armed = inject_arm != '0;
   assign inject_index = inject_arm[3:0];
   assign inject_pool = inject_arm[7:4];
   assign inject_free = inject_arm[8];

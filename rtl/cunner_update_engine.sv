@@ -62,6 +62,7 @@ module cunner_update_engine
   output logic [7:0] generation,
   output logic [11:0] valid_count,
   output logic sweep_busy,
+  output logic command_active,
   output logic busy
 );
 
@@ -807,9 +808,9 @@ module cunner_update_engine
 
   // Report activity
 
-  assign activity = fetch_pending
+  // Leave out the compare with the front end's batch_count, because the root gate takes this term directly.
+  assign command_active = fetch_pending
     || (fetch_slot != batch_known)
-    || (batch_known != batch_count)
     || (window_count != '0)
     || stage_valid
     || (write_count != '0)
@@ -821,6 +822,7 @@ module cunner_update_engine
     || (index_request_valid != '0)
     || (pool_request_valid != '0);
 
+  assign activity = command_active || (batch_known != batch_count);
   assign busy = activity;
 
 endmodule

@@ -39,6 +39,7 @@ module cunner_update_frontend
   input  logic reject_taken,
 
   output logic busy,
+  output logic arrival,
   input  logic table_reset
 );
 
@@ -254,6 +255,8 @@ module cunner_update_frontend
       reject_valid <= 1'b0;
     end
   end
+
+  assign arrival = input_valid;
 
   assign busy = input_valid
     || skid_valid
