@@ -179,6 +179,7 @@ module cunner_ilm
   logic [PORTS-1:0] lookup_in_flight;
   logic [PORTS-1:0] port_access_busy;
   logic [PORTS-1:0] ecc_event_ahead;
+  logic [COUNT_W-1:0] cam_entry_count;
   logic [PORTS-1:0] search_valid;
   logic [PORTS-1:0][OFFSET_W-1:0] search_key;
   logic [PORTS-1:0] search_pending;
@@ -482,7 +483,7 @@ module cunner_ilm
     .lookup_offset   (search_key),
     .search_valid    (search_valid),
     .search_pending  (search_pending),
-    .entry_count     ()
+    .entry_count     (cam_entry_count)
   );
 
   // update front end, group 0
@@ -862,5 +863,63 @@ module cunner_ilm
   // group 3: port 3, MBIST controller
   assign local_terms[3] = LOCAL_TERMS'({lookup_arrival[3], lookup_in_flight[3], port_access_busy[3]});
   assign remote_terms[3] = REMOTE_TERMS'({update_arrival, batch_open, commit_request, mbist_busy});
+
+  // Root gate checks
+
+  // Each check runs at the always-on edge of a group whose root gate is closed. The CAM's search key
+  // copies are left out of it: they go stale below a closed gate, which the empty CAM makes harmless.
+  for (genvar group = 0; group < PORTS; group++) begin : g_root_check
+    always_ff @(posedge clk_always[group]) begin
+      if (!root_enable[group] && !scan_enable) begin
+        assert ((cam_entry_count == '0) && !insert_valid);
+        assert (!lookup_in_flight[group]);
+        assert (!g_port[group].u_lookup_port.u_clock_gate.enable);
+        assert (!g_port[group].u_index_mbist.u_clock_gate.enable);
+        assert (!g_port[group].u_pool_mbist.u_clock_gate.enable);
+        assert (!g_port[group].u_index_ram.u_clock_gate.enable);
+        assert (!g_port[group].u_pool_ram.u_clock_gate.enable);
+        assert (!u_label_cam.g_bank[group].u_bank.u_clock_gate.enable);
+        assert (search_pending[group] == (search_valid[group] && u_label_cam.search_match[group]));
+      end
+    end
+  end
+
+  // check the units of group 0 and the registers on its root
+  always_ff @(posedge clk_always[0]) begin
+    if (!root_enable[0] && !scan_enable) begin
+      assert (!u_update_frontend.u_clock_gate.enable);
+      assert (!u_buffer_mbist.u_clock_gate.enable);
+      assert (!u_buffer_ram.u_read_clock_gate.enable && !u_buffer_ram.u_write_clock_gate.enable);
+      assert (!u_reg_core.u_clock_gate.enable);
+      assert (core_acknowledge == (register_request && (core_acknowledge || !rst[RESET_FRONT])));
+      assert ((rst[RESET_CAM] || cam_clear) ? (cam_entry_count == '0) : (insert_valid == release_valid));
+      assert (!mbist_busy && !mbist_start && !mbist_run && !table_reset);
+      assert (accept_enable == (slice_enable && !sweep_busy));
+      assert (force_miss == (!slice_enable || sweep_busy));
+    end
+  end
+
+  // check the engine
+  always_ff @(posedge clk_always[1]) begin
+    if (!root_enable[1] && !scan_enable) begin
+      assert (!u_update_engine.u_clock_gate.enable);
+    end
+  end
+
+  // check the allocator and its lists
+  always_ff @(posedge clk_always[2]) begin
+    if (!root_enable[2] && !scan_enable) begin
+      assert (!u_allocator.u_clock_gate.enable);
+      assert (!u_free_mbist.u_clock_gate.enable && !u_free_ram.u_clock_gate.enable);
+      assert (!u_retire_mbist.u_clock_gate.enable && !u_retire_ram.u_clock_gate.enable);
+    end
+  end
+
+  // check the MBIST controller
+  always_ff @(posedge clk_always[3]) begin
+    if (!root_enable[3] && !scan_enable) begin
+      assert (!u_mbist_controller.u_clock_gate.enable);
+    end
+  end
 
 endmodule
