@@ -60,8 +60,8 @@ module cunner_ilm
   logic clk_register;
 
   // root gate terms, one row a group
-  localparam int LOCAL_TERMS = 9;
-  localparam int REMOTE_TERMS = 7;
+  localparam int LOCAL_TERMS = 4;
+  localparam int REMOTE_TERMS = 15;
   logic [PORTS-1:0][LOCAL_TERMS-1:0] local_terms;
   logic [PORTS-1:0][REMOTE_TERMS-1:0] remote_terms;
   logic core_reset_n;
@@ -176,6 +176,7 @@ module cunner_ilm
 
   // lookup and CAM nets
   logic [PORTS-1:0] lookup_arrival;
+  logic [PORTS-1:0] access_arrival;
   logic [PORTS-1:0] lookup_in_flight;
   logic [PORTS-1:0] port_access_busy;
   logic [PORTS-1:0] ecc_event_ahead;
@@ -364,6 +365,7 @@ module cunner_ilm
       .corrected_event          (corrected_event[port]),
       .uncorrectable_event      (uncorrectable_event[port]),
       .arrival                  (lookup_arrival[port]),
+      .access_arrival           (access_arrival[port]),
       .in_flight                (lookup_in_flight[port]),
       .access_busy              (port_access_busy[port]),
       .ecc_event_ahead          (ecc_event_ahead[port]),
@@ -839,30 +841,31 @@ module cunner_ilm
 
 // Root gate terms
 
-  // A term that can change a register of a group at the next edge wakes the group's gate directly.
-  // A term that a group first acts on two edges after it rises, or later, comes from another group
-  // and passes the register beside the gate, so that no enable path crosses the die in one cycle.
+  // Only the always-on registers that first see an event wake a gate directly: a lookup or an engine
+  // request in stage 0 of the group's port, and for group 0 an update beat or a register access. Every
+  // other term is the state of work already under way, and it reaches the gate through the register
+  // beside it. That state was set at an edge at which the gate was open, and the hold-off keeps the
+  // gate open for the one edge that the register costs, so the long ORs stay out of the enable path.
 
   // group 0: port 0, update front end, batch buffer, register core, table control
-  assign local_terms[0] = LOCAL_TERMS'({lookup_arrival[0], lookup_in_flight[0], port_access_busy[0],
-    update_arrival, batch_open, commit_request, register_request, inject_armed, mbist_busy});
-  assign remote_terms[0] = REMOTE_TERMS'({command_active, sweep_busy, drain_busy, list_busy,
-    ecc_event_ahead[3:1]});
+  assign local_terms[0] = LOCAL_TERMS'({lookup_arrival[0], access_arrival[0], update_arrival, register_request});
+  assign remote_terms[0] = REMOTE_TERMS'({lookup_in_flight[0], port_access_busy[0], batch_open, commit_request,
+    inject_armed, mbist_busy, command_active, sweep_busy, drain_busy, list_busy, ecc_event_ahead[3:1]});
 
   // group 1: port 1, update engine
-  assign local_terms[1] = LOCAL_TERMS'({lookup_arrival[1], lookup_in_flight[1], port_access_busy[1],
-    command_active, sweep_busy});
-  assign remote_terms[1] = REMOTE_TERMS'({update_arrival, batch_open, commit_request, mbist_busy});
+  assign local_terms[1] = LOCAL_TERMS'({lookup_arrival[1], access_arrival[1]});
+  assign remote_terms[1] = REMOTE_TERMS'({lookup_in_flight[1], port_access_busy[1], command_active, sweep_busy,
+    update_arrival, batch_open, commit_request, mbist_busy});
 
   // group 2: port 2, allocator and its lists
-  assign local_terms[2] = LOCAL_TERMS'({lookup_arrival[2], lookup_in_flight[2], port_access_busy[2],
-    drain_busy, list_busy});
-  assign remote_terms[2] = REMOTE_TERMS'({update_arrival, batch_open, commit_request, mbist_busy,
-    command_active});
+  assign local_terms[2] = LOCAL_TERMS'({lookup_arrival[2], access_arrival[2]});
+  assign remote_terms[2] = REMOTE_TERMS'({lookup_in_flight[2], port_access_busy[2], drain_busy, list_busy,
+    update_arrival, batch_open, commit_request, mbist_busy, command_active});
 
   // group 3: port 3, MBIST controller
-  assign local_terms[3] = LOCAL_TERMS'({lookup_arrival[3], lookup_in_flight[3], port_access_busy[3]});
-  assign remote_terms[3] = REMOTE_TERMS'({update_arrival, batch_open, commit_request, mbist_busy});
+  assign local_terms[3] = LOCAL_TERMS'({lookup_arrival[3], access_arrival[3]});
+  assign remote_terms[3] = REMOTE_TERMS'({lookup_in_flight[3], port_access_busy[3], update_arrival, batch_open,
+    commit_request, mbist_busy});
 
   // Root gate checks
 

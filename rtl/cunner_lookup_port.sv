@@ -50,6 +50,7 @@ module cunner_lookup_port
 
   // root gate terms
   output logic arrival,
+  output logic access_arrival,
   output logic in_flight,
   output logic access_busy,
   output logic ecc_event_ahead,
@@ -185,6 +186,7 @@ module cunner_lookup_port
 
   // Gather the root gate terms
   assign arrival = input_valid;
+  assign access_arrival = request_seen;
 
   assign in_flight = stage1_lookup
     || stage2_lookup
