@@ -4,6 +4,7 @@ module cunner_lookup_port
   import cunner_pkg::*;
 (
   input  logic clock,
+  input  logic always_clock,
   input  logic test_enable,
   input  logic rst,
   input  logic force_miss,
@@ -46,7 +47,13 @@ module cunner_lookup_port
 
   output logic corrected_event,
   output logic uncorrectable_event,
-  output logic busy,
+
+  // root gate terms
+  output logic arrival,
+  output logic access_arrival,
+  output logic in_flight,
+  output logic access_busy,
+  output logic ecc_event_ahead,
 
   output logic index_chip_enable,
   output logic index_write_enable,
@@ -82,8 +89,9 @@ module cunner_lookup_port
 
   logic gated_clock;
   logic clock_enable;
+  logic always_branch_clock;
 
-  // stage 0, on the root clock
+  // stage 0, always clocked
   logic input_valid;
   logic input_force;
   logic [OFFSET_W-1:0] input_offset;
@@ -176,25 +184,33 @@ module cunner_lookup_port
   logic pool_uncorrectable;
   logic pool_hit;
 
-  // Open the branch gate one cycle ahead from registered state only.
-  // A request from the engine wakes the gate through request_seen, so ready
-  // stays low for one cycle after an idle period.
-  assign clock_enable = rst
-    || input_valid
-    || request_seen
-    || stage1_lookup
-    || stage1_engine
+  // Gather the root gate terms
+  assign arrival = input_valid;
+  assign access_arrival = request_seen;
+
+  assign in_flight = stage1_lookup
     || stage2_lookup
-    || stage2_engine
     || stage3_lookup
-    || stage3_engine
     || stage4_lookup
     || stage5_lookup
     || stage6_valid
     || stage7_valid
-    || result_valid
+    || result_valid;
+
+  assign access_busy = request_seen
+    || stage1_engine
+    || stage2_engine
+    || stage3_engine
     || (index_count != '0)
     || (pool_count != '0);
+
+  // The register core counts ECC events from the result register, one edge after stage 7.
+  assign ecc_event_ahead = stage7_corrected || stage7_error;
+
+  // Open the branch gate one cycle ahead from registered state only.
+  // A request from the engine wakes the gate through request_seen, so ready
+  // stays low for one cycle after an idle period.
+  assign clock_enable = rst || arrival || in_flight || access_busy;
 
   cunner_clock_gate u_clock_gate (
     .clock(clock),
@@ -205,7 +221,14 @@ module cunner_lookup_port
 
   // Stage 0: input register
 
-  always_ff @(posedge clock) begin
+  cunner_clock_gate u_always_gate (
+    .clock       (always_clock),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .gated_clock (always_branch_clock)
+  );
+
+  always_ff @(posedge always_branch_clock) begin
     if (rst) begin
       input_valid <= 1'b0;
       input_force <= 1'b0;
@@ -515,19 +538,5 @@ module cunner_lookup_port
 
   assign corrected_event = result_corrected;
   assign uncorrectable_event = result_error;
-
-  assign busy = input_valid
-    || stage1_lookup
-    || stage1_engine
-    || stage2_lookup
-    || stage2_engine
-    || stage3_lookup
-    || stage3_engine
-    || stage4_lookup
-    || stage5_lookup
-    || stage6_valid
-    || stage7_valid
-    || (index_count != '0)
-    || (pool_count != '0);
 
 endmodule

@@ -4,6 +4,7 @@ module cunner_reg_core
   import cunner_pkg::*;
 (
   input  logic clock,
+  input  logic always_clock,
   input  logic test_enable,
   input  logic rst,
 
@@ -14,6 +15,7 @@ module cunner_reg_core
   input  logic [31:0] core_write_data,
   output logic core_acknowledge,
   output logic [31:0] core_read_data,
+  output logic access_request,
 
   // control
   output logic slice_enable,
@@ -21,6 +23,7 @@ module cunner_reg_core
   output logic [BASE_W-1:0] label_base,
 
   // ECC injection
+  output logic inject_armed,
   output logic [PORTS-1:0] inject_index,
   output logic [PORTS-1:0] inject_pool,
   output logic inject_free,
@@ -78,6 +81,7 @@ module cunner_reg_core
   logic read_access;
   logic clock_enable;
   logic gated_clock;
+  logic always_branch_clock;
 
   logic [9:0] inject_arm;
   logic [COUNTERS-1:0] count_event;
@@ -91,11 +95,20 @@ module cunner_reg_core
   logic [31:0] read_value;
 
   // synchronize the front end request
+  cunner_clock_gate u_always_gate (
+    .clock       (always_clock),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .gated_clock (always_branch_clock)
+  );
+
   cunner_sync u_request_sync (
-    .clock    (clock),
+    .clock    (always_branch_clock),
     .data_in  (core_request),
     .data_out (request_sync)
   );
+
+  assign access_request = request_sync;
 
   // perform each access once, outside reset
   assign perform = request_sync && !core_acknowledge && !rst;
@@ -115,7 +128,7 @@ module cunner_reg_core
   assign clock_enable = rst
     || perform
     || mbist_start
-    || (inject_arm != '0)
+    || inject_armed
     || lost_event
     || (corrected_event != '0)
     || (uncorrectable_event != '0)
@@ -177,6 +190,7 @@ module cunner_reg_core
     end
   end
 
+  assign inject_armed = inject_arm != '0;
   assign inject_index = inject_arm[3:0];
   assign inject_pool = inject_arm[7:4];
   assign inject_free = inject_arm[8];

@@ -10,6 +10,19 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# enable terms of the root gates, each removed
+[[fault]]
+patch = "tests/faults/no_port1_lookup_wake.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_reset_wake.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_register_wake.patch"
+fails = "bench"
+
 # Release 2.0 drops into the chip in release 1.2's place, so release 1.2's outline and pins are
 # kept. The database is not committed, so the start is a DEF of its die, rows, macros and pins
 # (make outline-def).
