@@ -60,7 +60,10 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_checks.tcl
 export PLACE_DENSITY = 0.50
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
+# The group roots in the channel mouths before placement, then scan insertion, then the roots at
+# their flops' centroids
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/root_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_after.tcl
 export SCAN_CHAINS = 16
 export SCAN_GROUPS = 4
 

@@ -35,7 +35,9 @@ foreach {role cell} $spare_cells {
 
 # Collect the registers, and the branch gates that clock them
 # A branch gate is a clock gate on a clk_core root that drives registers. The SRAM gates (ICGx4,
-# driving a macro alone) and the register front end's gate, on clk_reg, are not branches.
+# driving a macro alone) and the register front end's gate, on clk_reg, are not branches, and
+# neither are the root gates nor the tied-high gates of the always-on registers, since a spare
+# flop there would clock at idle.
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
@@ -60,7 +62,9 @@ foreach inst $registers {
         continue
     }
     set gate [$driver getInst]
-    if {![string match ICGx1_* [[$gate getMaster] getName]] || [string match u_reg_frontend* [$gate getName]]} {
+    set gate_name [string map {\\ {}} [$gate getName]]
+    if {![string match ICGx1_* [[$gate getMaster] getName]] || [string match u_reg_frontend* $gate_name] ||
+        [string match g_root* $gate_name] || [string match *.u_always_gate.* $gate_name]} {
         continue
     }
     dict set branch_of $inst $clock
@@ -107,15 +111,17 @@ proc nearest_distance {x y sites} {
 proc farthest_register {registers sites} {
     set worst 0.0
     set worst_point {}
+    set worst_inst ""
     foreach inst $registers {
         lassign [center_of $inst] x y
         set distance [nearest_distance $x $y $sites]
         if {$distance > $worst} {
             set worst $distance
             set worst_point [list $x $y]
+            set worst_inst $inst
         }
     }
-    return [list $worst $worst_point]
+    return [list $worst $worst_point $worst_inst]
 }
 
 # Find the free span nearest a point in the rows, clear of fixed cells and of earlier clusters
@@ -206,12 +212,15 @@ proc nearest_branch {x y} {
 set placed_sites {}
 set cluster 0
 set pending $sites
+set reached $registers
+set last_farthest ""
 while {1} {
     foreach site $pending {
         lassign $site x y
         set spot [place_cluster $x $y $strip_width]
         if {$spot eq ""} {
-            utl::error FLW 81 "spare_insert: no free row span near ([expr {$x / double($units)}], [expr {$y / double($units)}])"
+            puts "spare_insert: no free row span near ([expr {$x / double($units)}], [expr {$y / double($units)}])"
+            continue
         }
         lassign $spot row cursor
         set row_y [[$row getBBox] yMin]
@@ -244,10 +253,21 @@ while {1} {
         lappend placed_sites [list [expr {$cursor - $strip_width / 2}] [expr {$row_y + $row_height / 2}]]
         incr cluster
     }
-    lassign [farthest_register $registers $placed_sites] worst point
+    lassign [farthest_register $reached $placed_sites] worst point farthest
     if {$worst <= $reach} {
         break
     }
+
+    # Leave to legalization a register that no cluster could be added to reach
+    # Global placement can leave a register over a macro, out of reach of every row, and the loop
+    # would then add clusters until the rows around it are full. Legalization moves it to a row.
+    if {$farthest eq $last_farthest} {
+        puts "spare_insert: [$farthest getName] is out of reach of every row and is left to legalization"
+        set reached [lsearch -all -inline -not -exact $reached $farthest]
+        set pending {}
+        continue
+    }
+    set last_farthest $farthest
     set pending [list $point]
 }
 
