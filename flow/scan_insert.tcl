@@ -137,6 +137,21 @@ for {set group 0} {$group < $group_count} {incr group} {
     }
 }
 
+# Take each group's root gate output as the root that receives moved flops and gate copies
+# The walk above ends at the mux, above the root gate, where a moved flop or a copy would clock at
+# idle and one gate delay earlier than the registers whose enables it shares.
+for {set group 0} {$group < $group_count} {incr group} {
+    set root_gate [$block findInst "g_root\\\[$group\\\].u_root_gate.u_icg"]
+    if {$root_gate eq "NULL"} {
+        utl::error FLW 62 "scan_insert: no root gate g_root\[$group\].u_root_gate"
+    }
+    if {[[$root_gate findITerm CLK] getNet] ne $root_net($group)} {
+        utl::error FLW 63 "scan_insert: g_root\[$group\].u_root_gate is not clocked from [$root_net($group) getName]"
+    }
+    set root_net($group) [[$root_gate findITerm GCLK] getNet]
+    puts "scan_insert: group $group receives moved flops on [$root_net($group) getName]"
+}
+
 # Find the flop whose D follows a first stage
 proc second_stage_of {inst} {
     set nets [list [[$inst findITerm QN] getNet]]
