@@ -17,18 +17,36 @@ proc repair_clock_slew {limit buffer {pass 0}} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     dict for {net pins} $late {
         # Leave a net with one sink, where a buffer would only add a stage
-        set sinks [get_pins -of_objects [get_nets $net] -filter "direction==input"]
+        # The tree builder's dummy loads (cells with an open output) are no sinks.
+        set sinks {}
+        set dummies {}
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+            set open 1
+            foreach iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set open 0
+                }
+            }
+            if {$open && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isSequential]} {
+                lappend dummies [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            } else {
+                lappend sinks $pin
+            }
+        }
         if {[llength $sinks] < 2} {
             incr single
             continue
         }
 
-        # Move a tree buffer whose sinks are all slow to their centre, which adds no stage
+        # Move a tree buffer whose sinks are all slow to their centre, with its dummy loads, which
+        # adds no stage
         set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]]
         if {[llength $pins] == [llength $sinks] && [string match BUF* [[$driver getMaster] getName]] && $pass == 0} {
             lassign [pin_centre $sinks] x y
-            $driver setLocation [expr {round($x)}] [expr {round($y)}]
-            $driver setPlacementStatus PLACED
+            foreach inst [concat [list $driver] $dummies] {
+                $inst setLocation [expr {round($x)}] [expr {round($y)}]
+                $inst setPlacementStatus PLACED
+            }
             incr moved
             continue
         }

@@ -92,6 +92,14 @@ export CLOCK_PORT_TARGET = 25
 # Clock sinks are split off a leaf above this slew at the slow corner. A slew set by a long leaf wire
 # is about the same at every corner, so the limit stays under sign-off's 60 ps at TT.
 export CLOCK_SLEW_LIMIT = 55
+# The trunk from the clk_core pin to the root muxes has a BUFx12 at most this many um apart.
+export CLOCK_TRUNK_FEED = 60
+# Release 1.2's mean clk_core arrival at the registers at SS in ps, which the port budgets and the
+# chip's clock balance count from, and the ratio of the flow's estimate of a tree's mean to its
+# extracted mean (release 1.1: 720.2 against 639.4 ps at SS on one routed database). The trunk is
+# delayed until the estimated mean is nearest their product.
+export CLOCK_MEAN_TARGET = 653.3
+export CLOCK_ESTIMATE_RATIO = 1.1264
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_before.tcl
