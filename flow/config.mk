@@ -103,6 +103,7 @@ export CLOCK_ESTIMATE_RATIO = 1.1264
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_before.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_after.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -33,7 +33,7 @@ flow-synth: flow-liberty
 # Copy the register libraries with the clock gates' clock arcs unconditional, and stop if a copy
 # has no such arc, since the platform's libraries would then have changed.
 FLOW_LIBERTY = $(FLOW_BUILD)/liberty
-FLOW_GATE_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+FLOW_GATE_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 FLOW_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
 
 $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
@@ -159,6 +159,25 @@ $(FLOW_RESULTS)/place.checked: $(FLOW_PLACED) $(FLOW_CONSTRAINTS)
 	@echo "flow: timing and image after placement"
 	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/report_placed.tcl CHECK_DATABASE=3_place.odb
 	touch $@
+
+# Clock figures of a database at each corner, each corner in a session of its own. A database
+# before the trees is timed with ideal clocks.
+CLOCK_STAGE ?= 4_cts
+CLOCK_DATABASE ?= $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+CLOCK_BUILT ?= $(if $(filter 3_place,$(CLOCK_STAGE)),0,1)
+CLOCK_SPEF ?=
+CLOCK_LABEL ?= $(CLOCK_STAGE)
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/cunner_ilm/base
+
+.PHONY: clock-report
+clock-report: flow-liberty
+	@test -r $(CLOCK_DATABASE) || { echo "clock_report: $(CLOCK_DATABASE) is missing"; exit 2; }
+	@for corner in SS TT FF; do \
+		$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_LABEL)_$$corner \
+			CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_BUILT=$(CLOCK_BUILT) CLOCK_SPEF=$(CLOCK_SPEF) \
+			> /dev/null 2>&1 || { echo "clock_report: the $$corner session failed, see $(FLOW_LOGS)/clock_report_$(CLOCK_LABEL)_$$corner.log"; exit 2; }; \
+		grep '^clock_report:' $(FLOW_LOGS)/clock_report_$(CLOCK_LABEL)_$$corner.log; \
+	done
 
 # Write the bump feed points again from the built grid
 flow-bump-sources:
