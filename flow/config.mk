@@ -100,6 +100,10 @@ export CLOCK_TRUNK_FEED = 60
 # delayed until the estimated mean is nearest their product.
 export CLOCK_MEAN_TARGET = 653.3
 export CLOCK_ESTIMATE_RATIO = 1.1264
+# The planned clk_core arrival at the root gates at SS in ps. Before the trees the root gate
+# enables are timed with the gates this far into the clock and the registers as release 1.2 clocked
+# them.
+export ENABLE_GATE_LATENCY = 380
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_before.tcl

@@ -169,7 +169,7 @@ CLOCK_SPEF ?=
 CLOCK_LABEL ?= $(CLOCK_STAGE)
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/cunner_ilm/base
 
-.PHONY: clock-report
+.PHONY: clock-report enable-reference enable-timing-place enable-timing-cts enable-timing-case
 clock-report: flow-liberty
 	@test -r $(CLOCK_DATABASE) || { echo "clock_report: $(CLOCK_DATABASE) is missing"; exit 2; }
 	@for corner in SS TT FF; do \
@@ -178,6 +178,83 @@ clock-report: flow-liberty
 			> /dev/null 2>&1 || { echo "clock_report: the $$corner session failed, see $(FLOW_LOGS)/clock_report_$(CLOCK_LABEL)_$$corner.log"; exit 2; }; \
 		grep '^clock_report:' $(FLOW_LOGS)/clock_report_$(CLOCK_LABEL)_$$corner.log; \
 	done
+
+# Root gate enable timing, in each mode at the slow and fast corners. At placement the registers
+# take release 1.2's latencies and the gates the planned trunk's; after the trees they take the
+# built trees. Release 1.2's final database and parasitics give its latencies.
+ENABLE_REFERENCE ?= $(FLOW_BUILD)/results/asap7/cunner_ilm/release_1_2/6_final.odb
+ENABLE_BUILD = $(FLOW_BUILD)/enable
+ENABLE_CTS_STAGE ?= 4_cts
+ENABLE_CASES = $(wildcard $(FLOW_PROJECT)/tests/cases/enable/*)
+
+$(ENABLE_BUILD)/reference_%.txt: | flow-liberty
+	@test -r $(ENABLE_REFERENCE) || { echo "enable_timing: could not run, $(ENABLE_REFERENCE) is missing"; exit 2; }
+	@mkdir -p $(ENABLE_BUILD)
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/clock_latency_table.tcl RUN_LOG_NAME_STEM=enable_reference_$* \
+		ENABLE_REFERENCE=$(ENABLE_REFERENCE) ENABLE_MODE=$(word 1,$(subst _, ,$*)) ENABLE_CORNER=$(word 2,$(subst _, ,$*)) \
+		ENABLE_TABLE=$@
+
+ENABLE_TABLES = $(foreach mode,func shift,$(foreach corner,SS FF,$(ENABLE_BUILD)/reference_$(mode)_$(corner).txt))
+enable-reference: $(ENABLE_TABLES)
+
+# One session a mode and corner: the database, 1 for planned clocks, the log stem, more variables.
+# Status 1 is a negative slack, status 2 a session that could not time the enables.
+define enable_sessions
+	@test -r $(1) || { echo "enable_timing: could not run, $(1) is missing"; exit 2; }
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			log=$(FLOW_LOGS)/$(3)_$${mode}_$$corner.log; \
+			$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/enable_timing.tcl RUN_LOG_NAME_STEM=$(3)_$${mode}_$$corner \
+				ENABLE_DATABASE=$(1) ENABLE_PLANNED=$(2) ENABLE_MODE=$$mode ENABLE_CORNER=$$corner \
+				ENABLE_TABLE=$(ENABLE_BUILD)/reference_$${mode}_$$corner.txt \
+				ENABLE_FUNC_TABLE=$(ENABLE_BUILD)/reference_func_$$corner.txt $(4) > /dev/null 2>&1; \
+			grep '^enable_timing: ' $$log | grep -v 'clocked at\|register clock pins'; \
+			if grep -q '^enable_timing: FAIL' $$log; then failed=1; \
+			elif ! grep -q '^enable_timing: PASS' $$log; then echo "enable_timing: could not run, see $$log"; exit 2; fi; \
+		done; \
+	done; \
+	test $$failed -eq 0 || { echo "enable_timing: FAIL, negative enable slack"; exit 1; }
+	@echo "enable_timing: PASS, every root gate enable met in both modes"
+endef
+
+enable-timing-place: enable-reference
+	$(call enable_sessions,$(FLOW_PLACED),1,enable_place)
+
+enable-timing-cts:
+	$(call enable_sessions,$(FLOW_RESULTS)/$(ENABLE_CTS_STAGE).odb,0,enable_$(ENABLE_CTS_STAGE))
+
+# Each case must make the check fail on a negative slack at the stage that it names: a file of
+# variables changes the plan at placement, and a script spoils a copy of the stage's database.
+enable-timing-case: enable-reference
+	@test -n "$(ENABLE_CASES)" || { echo "enable_timing: no cases in tests/cases/enable"; exit 1; }
+	@for case in $(ENABLE_CASES); do \
+		name=$$(basename $$case | sed 's/\..*//'); \
+		stage=$$(sed -n 's/^# stage: //p' $$case); \
+		test -n "$$stage" || { echo "enable_timing: case $$name names no stage"; exit 1; }; \
+		echo "enable_timing: case $$name at $$stage, expecting a negative slack"; \
+		database=$(FLOW_RESULTS)/$$stage.odb; variables=; \
+		case $$case in \
+			*.tcl) database=$(ENABLE_BUILD)/case_$$name.odb; \
+				CASE_SOURCE=$(FLOW_RESULTS)/$$stage.odb CASE_DATABASE=$$database openroad -no_splash -exit $$case \
+					> $(ENABLE_BUILD)/case_$$name.log 2>&1 || { echo "enable_timing: case $$name wrote no database"; exit 1; }; \
+				grep '^case:' $(ENABLE_BUILD)/case_$$name.log;; \
+			*) variables=$$(grep -v '^#' $$case);; \
+		esac; \
+		$(FLOW_SELF) enable-case-sessions ENABLE_CASE_DATABASE=$$database ENABLE_CASE_NAME=$$name \
+			ENABLE_CASE_PLANNED=$$(test $$stage = 3_place && echo 1 || echo 0) ENABLE_CASE_VARIABLES="$$variables" \
+			> $(ENABLE_BUILD)/case_$$name.check 2>&1 && { echo "enable_timing: case $$name passed, which it should not"; exit 1; }; \
+		grep '^enable_timing: .*ENA setup -\|^enable_timing: could not' $(ENABLE_BUILD)/case_$$name.check; \
+		grep -q '^enable_timing: could not run' $(ENABLE_BUILD)/case_$$name.check && \
+			{ echo "enable_timing: case $$name could not be timed, see $(ENABLE_BUILD)/case_$$name.check"; exit 1; }; \
+		grep -q '^enable_timing: FAIL, negative enable slack' $(ENABLE_BUILD)/case_$$name.check || \
+			{ echo "enable_timing: case $$name failed, but not on a negative slack"; exit 1; }; \
+	done
+	@echo "enable_timing: every case failed as expected"
+
+.PHONY: enable-case-sessions
+enable-case-sessions:
+	$(call enable_sessions,$(ENABLE_CASE_DATABASE),$(ENABLE_CASE_PLANNED),enable_case_$(ENABLE_CASE_NAME),$(ENABLE_CASE_VARIABLES))
 
 # Write the bump feed points again from the built grid
 flow-bump-sources:
