@@ -81,8 +81,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_before.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_after.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Small clusters keep each leaf buffer next to its sinks, for the 60 ps clock slew at TT.
-export CTS_CLUSTER_SIZE = 16
+# Clusters of 24 sinks within 20 um keep each leaf buffer next to its sinks for the 60 ps clock slew
+# at TT. Clusters of 16 left 834 buffers below the trunk against release 1.1's 790, and 24 leave 699
+# with the same worst slew.
+export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 # Trees of one clock are matched at their roots to within this many ps after the build.
 export CLOCK_BALANCE_TOLERANCE = 10

@@ -26,7 +26,7 @@ puts "cts_after: $added buffers at the group roots"
 # own registers and the always-on registers later than the mean, so the builder's delay buffers
 # above late port registers are taken out and early port registers delayed at their leaves.
 set port_pins [port_register_pins clk_core $port_registers]
-lassign [centre_port_registers clk_core slow $port_pins BUFx4_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)] removed added
+lassign [centre_port_registers clk_core slow $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)] removed added
 puts "cts_after: $removed delay buffers above late port registers removed, $added buffers ahead of early ones"
 
 # Delay the trunk ahead of its split until the mean arrival is release 1.2's on extracted wires
