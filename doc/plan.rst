@@ -209,7 +209,7 @@ Clocks and modes
 
 There are two modes. In ``func`` (``scan_mode`` 0, ``scan_enable`` 0), MBIST included, the four group roots select ``clk_core`` and the register root selects ``clk_reg``. In ``shift`` (both 1) the roots select the shift clocks, every clock gate is held open through its test enable, and every macro's chip enable and clock gate are held off.
 
-Each root is a ``cunner_clock_mux`` on the south edge beside its shift clock pin. Every unit has one branch gate (``cunner_clock_gate``) for each group it has registers in, and registers that must see every cycle, such as input registers, stay on the root. Every branch gate is open while the internal reset is asserted, so one edge under reset clears every unit.
+Each root is a ``cunner_clock_mux`` with a root gate below it, placed with the gate at the group's registers in the band below the group's port channel (see *Root gates and the clock trunk*). Every unit has one branch gate (``cunner_clock_gate``) for each group it has registers in, and registers that must see every cycle, such as input registers, stay on the root. Every branch gate is open while the internal reset is asserted, so one edge under reset clears every unit.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +245,14 @@ The trees are built by the flow's tree builder from the root muxes down and then
      - BUFx12, BUFx8 and BUFx4 (LVT)
      - LVT is named first, so the tree is LVT
    * - Leaf clusters
-     - at most 16 sinks within 20 um
-     - keeps each leaf buffer beside its sinks
+     - at most 24 sinks within 20 um
+     - keeps each leaf buffer beside its sinks, with fewer buffers than clusters of 16 at the same worst slew
    * - Clock wires
      - estimated on M5, routed on M4 to M7
      - the estimate then matches the routed wire (M5 has 19 ohm/um against the platform's 51)
-   * - Root muxes
-     - upsized one drive step before the build (AO21x2, AND2x4)
-     - each mux drives a whole group tree
+   * - Root muxes and gates
+     - each mux one AO22x2, each root gate and its tied-high copies ICGx4, all fixed before the build
+     - each mux and gate drive a whole group tree, and the trunk is laid to them after the build
    * - Memory gates
      - ICGx4, placed 3 um outside the macro beside its clock pin
      - the gated net is then a few microns long, and an ICGx1 there gave 0.76 ns of slew. The Liberty has no gate above ICGx5, and the ICGx4 gates met the clock slew limit at sign-off on run E
@@ -263,8 +263,8 @@ The trees are built by the flow's tree builder from the root muxes down and then
      - the mean arrival at the port registers of each group root is measured at SS after the build, and a BUFx8 is added at each early root until it is within 10 ps of the latest
      - the builder balances one root at a time, and run B's groups differed by 84 ps at SS
    * - Port registers
-     - after the group balance, early port registers get a BUFx4 ahead of their leaf until every one is within 25 ps of the mean at SS, and while the latest is beyond that, the registers below the mean are delayed to raise it
-     - the spread inside a group (free registers against gated ones, split leaves) reached 100 ps on run E's tree
+     - after the group balance, the builder's delay buffers above port registers more than 12.5 ps after the mean of every register are taken out and port registers more than 12.5 ps early get a BUFx8 ahead of their leaf, as in the ECO's first session
+     - the spread inside a group (free registers against gated ones, split leaves) reached 100 ps on run E's tree, and below the root gates the builder left port registers up to 58.4 ps after the mean
    * - Port registers on extracted wires
      - the ECO's first session measures every register's latency at SS on the extracted wires as sign-off does, removes the builder's delay buffers and the two balance steps' buffers above port registers more than 12.5 ps after the clock's mean (the buffer nearest them first, one a branch each pass, none that moves the mean by 1 ps or more, and none that leaves a register below it 75 ps early), then delays port registers more than 12.5 ps early by a BUFx8 ahead of their leaf
      - the two steps above balance the port registers against their own mean on estimated wires, and on run E's routed trees that left them 0 to 208 ps after the clock's mean; the port registers on the gated trees have no delay buffer above them, so the mean is held where it is
@@ -272,9 +272,49 @@ The trees are built by the flow's tree builder from the root muxes down and then
      - the register root is matched to group 0's root in shift, in the shift session after the tree
      - both take ``shift_clk0`` in shift, and run B clocked the register tree 150 ps early, which failed hold by 97 ps on 329 paths into the register core
 
-The builder balances the registers on a group root against its gates (the unit gates and the memory gates), which sit one gate and a subtree deeper, so the ungated registers get a chain of delay buffers. This sets the insertion delay at about 700 ps at SS (estimate after the tree, run C). Every picosecond of it that two registers do not share costs 5% OCV, so the group balance adds buffers only at the roots, where every register of the group shares them. The scripts are ``flow/cts_before.tcl``, ``flow/clock_slew.tcl``, ``flow/clock_balance.tcl``, ``flow/cts_after.tcl`` and ``flow/shift_hold.tcl``, and they find the roots, gates and port registers by query.
+The builder balances the registers on a group root against its gates (the unit gates and the memory gates), which sit one gate and a subtree deeper, so the ungated registers get a chain of delay buffers. This sets the insertion delay at about 700 ps at SS (estimate after the tree, run C). Every picosecond of it that two registers do not share costs 5% OCV, so the group balance adds buffers only at the roots, where every register of the group shares them. The scripts are ``flow/root_place.tcl``, ``flow/cts_before.tcl``, ``flow/clock_trunk.tcl``, ``flow/clock_slew.tcl``, ``flow/clock_balance.tcl``, ``flow/cts_after.tcl`` and ``flow/shift_hold.tcl``, and they find the roots, gates and port registers by query.
 
 The ``clk_reg`` and ``clk_core`` crossing is a four-phase request and acknowledge with two-flop synchronizers (``cunner_sync``) and held address, data and read data. It is bounded by ``set_max_delay`` of 1.0 ns with no hold check.
+
+Root gates and the clock trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group root is one cell row: the mux ``g_root[j].u_root_mux``, the root gate ``g_root[j].u_root_gate``, its tied-high copies ``g_root[j].u_always_gate`` and ``g_root[j].u_always_branch_gate``, the registers of ``g_root[j].u_root_enable`` and the cell that drives the gate's enable. The row is placed at the centroid of the group's flops, held to the width of port channel j and to the band below the table row's halo, and is fixed (FIRM) before the trees are built. Synthesis maps the four muxes onto an AND shared by groups 1 to 3 and a different cell for group 0, so ``flow/root_place.tcl`` rebuilds each mux as one AO22x2 with a select inverter of its own, and every root then has the same cell on its ``clk_core`` arc. The script runs twice. Before the first global placement it places each row in the middle of its channel mouth, so that the placer puts the enable logic around it. After scan insertion it moves each row to the group's centroid, held as above. The root and tied-high gates are ICGx4. The ``clk_core`` and shift clock pins stay on the south edge.
+
+Scan balancing hangs the flops that it moves between groups, and its gate copies, on the receiving group's root gate output. The walk from a flop to its root ends at the mux, above the root gate, so ``flow/scan_insert.tcl`` takes the GCLK net of ``g_root[j].u_root_gate`` in its place and stops if that gate is not clocked from the group's mux.
+
+The tree builder builds the trees from the mux outputs. Its own buffers between the ``clk_core`` pin and the muxes are then taken out by ``flow/clock_trunk.tcl``, and one trunk is laid in their place, every buffer fixed where it is put:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Buffer
+     - Place
+     - Drives
+   * - ``clock_trunk_pin``
+     - at the ``clk_core`` pin
+     - the delay chain, then the feed
+   * - ``clock_trunk_delay_N``
+     - stacked in the rows above the pin buffer
+     - the next delay buffer, the last one the feed
+   * - ``clock_trunk_feed_N``
+     - on the run up from the pin and across to the split, at most 60 um apart (BUFx12)
+     - the next feed buffer or the split
+   * - ``clock_trunk_split``
+     - midway between the two arm buffers
+     - the west and east arms
+   * - ``clock_trunk_west``, ``clock_trunk_east``
+     - midway between the muxes of groups 0 and 1, and of groups 2 and 3
+     - two muxes each
+
+Each split and arm buffer stands midway between the two loads that it drives, so the arms are equal wires and the four muxes see ``clk_core`` within a picosecond or two of each other. The groups are then matched below the muxes by the group balance, the port registers are centred on the mean, and the delay chain is set last. Its length, the kind of its last buffer and the kind of the pin buffer are chosen to bring the mean arrival of every register at SS nearest the target, so the delay that the trees below the muxes do not take is carried by every register alike.
+
+The target is release 1.2's mean, 653.3 ps at SS, measured on its final database and parasitics by the method of the port budgets. The flow's wires are estimates, and on release 1.1's routed database they read the clock's mean 720.2 ps against 639.4 ps on its extracted wires, a ratio of 1.1264. The chain is therefore set to 653.3 x 1.1264 = 735.9 ps on the estimate. The ratio is one database's, so you must trim the chain again once the trunk is routed and extracted.
+
+The root gates clock at about 380 ps in the plan, which is what gives their enables room. Before the trees, ``make enable-timing-place`` times every enable into a root gate's ENA pin with ideal clocks: each register at the early and late latency that release 1.2 gave it, and each gate 273.3 ps (653.3 - 380) ahead of the register mean, taken as 5% early and late. At the fast corner that gap is scaled by release 1.2's means, and in shift mode each gate keeps the same gap below its shift clock's mean. After the trees ``make enable-timing-cts`` times the same pins on the built trees (``ENABLE_CTS_STAGE=5_1_grt`` after the global route). Both print every gate's worst setup and hold into ENA, fail with status 1 on a negative slack and with status 2 when a gate or its paths are missing. Release 1.2's latencies come from ``make enable-reference``, which reads ``ENABLE_REFERENCE`` (release 1.2's ``6_final.odb``, with its ``6_final.spef`` beside it). ``make enable-timing-case`` must see each case in ``tests/cases/enable`` fail.
+
+``make clock-report`` gives the figures of a stage (``CLOCK_STAGE``, or ``CLOCK_DATABASE`` with ``CLOCK_SPEF`` for a routed one) at SS, TT and FF, one corner a session: the clock buffers in the trunk and below the muxes, each root against its flops' centroid, the worst slack, the mean and the port register spread, the arrivals at the muxes and gates, and the worst clock pin slew. The global route stage prints the mean, the spread and the root arrivals on its own wires.
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~

@@ -88,8 +88,8 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 # Trees of one clock are matched at their roots to within this many ps after the build.
 export CLOCK_BALANCE_TOLERANCE = 10
-# Early port registers are delayed until every one is within this many ps of their mean, which
-# leaves 25 ps of the specification's 50 ps for routing.
+# Port registers are brought within half this many ps of the mean of every register, which leaves
+# 22.5 ps of the 35 ps that release 2.0 allows for routing.
 export CLOCK_PORT_TARGET = 25
 # Clock sinks are split off a leaf above this slew at the slow corner. A slew set by a long leaf wire
 # is about the same at every corner, so the limit stays under sign-off's 60 ps at TT.
