@@ -1,7 +1,5 @@
 # Register clock latencies of a reference database
 
-# Write the early and late latency of every register clock pin at one corner and in one mode, in ps,
-# with the mean of each clock, from a routed database and its parasitics.
 source $::env(PROJECT_DIR)/flow/corner_libraries.tcl
 set corner $::env(ENABLE_CORNER)
 set mode $::env(ENABLE_MODE)
@@ -12,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env([string toupper $mode]_SDC)
 puts "clock_latency_table: [file tail $::env(ENABLE_REFERENCE)] at $corner in $mode"
 
+# Write each register clock pin's early and late latency, and each clock's mean, in ps
 set table [open $::env(ENABLE_TABLE).tmp w]
 puts $table "# clock pin early late (ps), or: mean clock early late"
 foreach clock [get_clocks *] {

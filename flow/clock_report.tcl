@@ -72,7 +72,7 @@ proc clock_cells {} {
 set cells [clock_cells]
 figure "clock_buffers" "trunk [dict get $cells trunk] (and [dict get $cells trunk_loads] dummy loads), below the root muxes [dict get $cells below] (and [dict get $cells below_loads] dummy loads)"
 
-# Place of each root against its flops' centroid
+# Compare each root's place with its flops' centroid
 for {set group 0} {$group < $::env(SCAN_GROUPS)} {incr group} {
     set mux [$block findInst "g_root\\\[$group\\\].u_root_mux"]
     if {$mux eq "NULL"} {
@@ -93,14 +93,14 @@ for {set group 0} {$group < $::env(SCAN_GROUPS)} {incr group} {
         [expr {$x / [llength $flops] / $units}] [expr {$y / [llength $flops] / $units}]]
 }
 
-# Worst slack
+# Report the worst slack
 figure "worst_setup" [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 figure "worst_hold" [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 if {!$::clock_tree_built} {
     exit
 }
 
-# Mean arrival and port register spread, by the method of the port budgets
+# Measure the mean arrival and the port register spread, by the method of the port budgets
 lassign [::clock_arrival::measure clk_core] name pins means
 set scene [lindex [dict keys $means] 0]
 lassign [clock_latencies clk_core $scene] latency mean
@@ -110,7 +110,7 @@ lassign [port_register_spread $latency $mean $port_pins] below above count
 figure "port_spread" [format "%d port registers from %+.1f to %+.1f ps about the mean, %.1f ps at most" $count $below $above \
     [expr {max(-$below, $above)}]]
 
-# Arrivals along the trunk and at the root gates
+# Report the arrivals along the trunk and at the root gates
 for {set group 0} {$group < $::env(SCAN_GROUPS)} {incr group} {
     set figures {}
     set prefix "g_root\\\[$group\\\]"
@@ -126,7 +126,7 @@ for {set group 0} {$group < $::env(SCAN_GROUPS)} {incr group} {
     }
 }
 
-# Clock slew at the register and macro clock pins
+# Find the worst slew at the register and macro clock pins
 set worst 0.0
 set worst_pin ""
 foreach pin [all_registers -clock_pins] {

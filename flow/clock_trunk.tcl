@@ -1,9 +1,5 @@
 # Clock trunk
 
-# The tree builder buffers clk_core from its pin to the four root muxes with delay buffers that
-# match the groups to each other. Those are taken out and one trunk is laid instead: a buffer at
-# the pin, a delay chain beside it, feed buffers to the split point, and an H of equal arms to the
-# muxes, every buffer fixed where it is placed. The groups are then matched below the muxes.
 source $::env(PROJECT_DIR)/flow/row_spans.tcl
 
 proc trunk_muxes {} {
@@ -24,8 +20,10 @@ proc trunk_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Take out every buffer between the clk_core pin and the muxes, and join the muxes to the pin's net
-# The edits go through the timer's network commands, which keep the estimated parasitics in step.
+# Take out the tree builder's buffers between the clk_core pin and the muxes, and join the muxes to
+# the pin's net
+# The builder matches the groups there with delay buffers, which the trunk replaces. The edits go
+# through the timer's network commands, which keep the estimated parasitics in step.
 proc clear_trunk {} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm clk_core] getNet]
@@ -149,7 +147,7 @@ proc build_trunk {master feed_length} {
     return $head
 }
 
-# Arrival of clk_core at each mux's clk_core pin at the slow corner, in ps
+# Give the arrival of clk_core at each mux's clk_core pin at the slow corner, in ps
 proc trunk_arrivals {} {
     set found {}
     foreach mux [trunk_muxes] {

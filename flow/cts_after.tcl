@@ -22,9 +22,9 @@ set added [balance_clock_roots {clk_core} BUFx8_ASAP7_75t_L $::env(CLOCK_BALANCE
 puts "cts_after: $added buffers at the group roots"
 
 # Bring the port registers to the mean arrival of every register
-# The port budgets count from that mean. Below the root gates the builder leaves the root gates'
-# own registers and the always-on registers later than the mean, so the builder's delay buffers
-# above late port registers are taken out and early port registers delayed at their leaves.
+# The port budgets count from that mean. The tree builder leaves some port registers, such as the
+# front end's skid register and the CAM keys on the root gates, up to 60 ps after it, so its delay
+# buffers above late port registers are taken out and early port registers delayed at their leaves.
 set port_pins [port_register_pins clk_core $port_registers]
 lassign [centre_port_registers clk_core slow $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)] removed added
 puts "cts_after: $removed delay buffers above late port registers removed, $added buffers ahead of early ones"

@@ -14,7 +14,7 @@ proc root_cell {group name} {
     return $inst
 }
 
-# The net that carries a port inside the block, behind its input buffer if it has one
+# Find the net that carries a port inside the block, behind its input buffer if it has one
 proc port_net {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
