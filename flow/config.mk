@@ -48,6 +48,9 @@ export CORE_SIDE = 259.2
 export CORE_MARGIN = 2.16
 export BUMP_PITCH = 50
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/core_size.tcl
+# The pins are frozen against release 1.2, so the floorplan places each where release 1.2 has it
+# (make flow-frozen-pins writes the file) and the pin placer is not run.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins_frozen.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -58,8 +61,6 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_checks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 # The group roots in the channel mouths before placement, then scan insertion, then the roots at
 # their flops' centroids
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/root_place.tcl

@@ -256,6 +256,18 @@ enable-timing-case: enable-reference
 enable-case-sessions:
 	$(call enable_sessions,$(ENABLE_CASE_DATABASE),$(ENABLE_CASE_PLANNED),enable_case_$(ENABLE_CASE_NAME),$(ENABLE_CASE_VARIABLES))
 
+# Write the pins of a database as the placement that the floorplan keeps, supplies left to the grid
+FROZEN_PINS_DATABASE ?= $(FLOW_BUILD)/results/asap7/cunner_ilm/release_1_2/6_final.odb
+.PHONY: flow-frozen-pins
+flow-frozen-pins:
+	@test -r $(FROZEN_PINS_DATABASE) || { echo "flow: $(FROZEN_PINS_DATABASE) is missing"; exit 2; }
+	@mkdir -p $(FLOW_BUILD)
+	echo 'read_db $(FROZEN_PINS_DATABASE); write_pin_placement $(FLOW_BUILD)/pins_frozen.tcl' > $(FLOW_BUILD)/pins_frozen_write.tcl
+	openroad -no_splash -exit $(FLOW_BUILD)/pins_frozen_write.tcl > $(FLOW_BUILD)/pins_frozen_write.log 2>&1
+	{ echo "# Release 1.2's pins"; echo; grep -v -- '-pin_name \(VDD\|VSS\) ' $(FLOW_BUILD)/pins_frozen.tcl | \
+		sed 's/-pin_name \([^ ]*\)/-pin_name {\1}/'; } > $(FLOW_SOURCE)/pins_frozen.tcl
+	@echo "flow: $$(grep -c place_pin $(FLOW_SOURCE)/pins_frozen.tcl) pins of $(notdir $(FROZEN_PINS_DATABASE)) written to flow/pins_frozen.tcl"
+
 # Write the bump feed points again from the built grid
 flow-bump-sources:
 	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/bump_sources_run.tcl CHECK_DATABASE=2_floorplan.odb \
