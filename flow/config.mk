@@ -48,6 +48,9 @@ export CORE_SIDE = 259.2
 export CORE_MARGIN = 2.16
 export BUMP_PITCH = 50
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/core_size.tcl
+# The pins are frozen against release 1.2, so the floorplan places each where release 1.2 has it
+# (make flow-frozen-pins writes the file) and the pin placer is not run.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins_frozen.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -58,9 +61,10 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_checks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
+# The group roots in the channel mouths before placement, then scan insertion, then the roots at
+# their flops' centroids
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/root_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_after.tcl
 export SCAN_CHAINS = 16
 export SCAN_GROUPS = 4
 
@@ -78,20 +82,35 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_before.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_after.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Small clusters keep each leaf buffer next to its sinks, for the 60 ps clock slew at TT.
-export CTS_CLUSTER_SIZE = 16
+# Clusters of 24 sinks within 20 um keep each leaf buffer next to its sinks for the 60 ps clock slew
+# at TT. Clusters of 16 left 834 buffers below the trunk against release 1.1's 790, and 24 leave 699
+# with the same worst slew.
+export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 # Trees of one clock are matched at their roots to within this many ps after the build.
 export CLOCK_BALANCE_TOLERANCE = 10
-# Early port registers are delayed until every one is within this many ps of their mean, which
-# leaves 25 ps of the specification's 50 ps for routing.
+# Port registers are brought within half this many ps of the mean of every register, which leaves
+# 22.5 ps of the 35 ps that release 2.0 allows for routing.
 export CLOCK_PORT_TARGET = 25
 # Clock sinks are split off a leaf above this slew at the slow corner. A slew set by a long leaf wire
 # is about the same at every corner, so the limit stays under sign-off's 60 ps at TT.
 export CLOCK_SLEW_LIMIT = 55
+# The trunk from the clk_core pin to the root muxes has a BUFx12 at most this many um apart.
+export CLOCK_TRUNK_FEED = 60
+# Release 1.2's mean clk_core arrival at the registers at SS in ps, which the port budgets and the
+# chip's clock balance count from, and the ratio of the flow's estimate of a tree's mean to its
+# extracted mean (release 1.1: 720.2 against 639.4 ps at SS on one routed database). The trunk is
+# delayed until the estimated mean is nearest their product.
+export CLOCK_MEAN_TARGET = 653.3
+export CLOCK_ESTIMATE_RATIO = 1.1264
+# The planned clk_core arrival at the root gates at SS in ps. Before the trees the root gate
+# enables are timed with the gates this far into the clock and the registers as release 1.2 clocked
+# them.
+export ENABLE_GATE_LATENCY = 380
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_before.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_after.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -33,7 +33,7 @@ flow-synth: flow-liberty
 # Copy the register libraries with the clock gates' clock arcs unconditional, and stop if a copy
 # has no such arc, since the platform's libraries would then have changed.
 FLOW_LIBERTY = $(FLOW_BUILD)/liberty
-FLOW_GATE_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+FLOW_GATE_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 FLOW_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
 
 $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
@@ -159,6 +159,114 @@ $(FLOW_RESULTS)/place.checked: $(FLOW_PLACED) $(FLOW_CONSTRAINTS)
 	@echo "flow: timing and image after placement"
 	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/report_placed.tcl CHECK_DATABASE=3_place.odb
 	touch $@
+
+# Clock figures of a database at each corner, each corner in a session of its own. A database
+# before the trees is timed with ideal clocks.
+CLOCK_STAGE ?= 4_cts
+CLOCK_DATABASE ?= $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+CLOCK_BUILT ?= $(if $(filter 3_place,$(CLOCK_STAGE)),0,1)
+CLOCK_SPEF ?=
+CLOCK_LABEL ?= $(CLOCK_STAGE)
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/cunner_ilm/base
+
+.PHONY: clock-report enable-reference enable-timing-place enable-timing-cts enable-timing-case
+clock-report: flow-liberty
+	@test -r $(CLOCK_DATABASE) || { echo "clock_report: $(CLOCK_DATABASE) is missing"; exit 2; }
+	@for corner in SS TT FF; do \
+		$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_LABEL)_$$corner \
+			CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_BUILT=$(CLOCK_BUILT) CLOCK_SPEF=$(CLOCK_SPEF) \
+			> /dev/null 2>&1 || { echo "clock_report: the $$corner session failed, see $(FLOW_LOGS)/clock_report_$(CLOCK_LABEL)_$$corner.log"; exit 2; }; \
+		grep '^clock_report:' $(FLOW_LOGS)/clock_report_$(CLOCK_LABEL)_$$corner.log; \
+	done
+
+# Root gate enable timing, in each mode at the slow and fast corners. At placement the registers
+# take release 1.2's latencies and the gates the planned trunk's; after the trees they take the
+# built trees. Release 1.2's final database and parasitics give its latencies.
+ENABLE_REFERENCE ?= $(FLOW_BUILD)/results/asap7/cunner_ilm/release_1_2/6_final.odb
+ENABLE_BUILD = $(FLOW_BUILD)/enable
+ENABLE_CTS_STAGE ?= 4_cts
+ENABLE_CASES = $(wildcard $(FLOW_PROJECT)/tests/cases/enable/*)
+
+$(ENABLE_BUILD)/reference_%.txt: | flow-liberty
+	@test -r $(ENABLE_REFERENCE) || { echo "enable_timing: could not run, $(ENABLE_REFERENCE) is missing"; exit 2; }
+	@mkdir -p $(ENABLE_BUILD)
+	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/clock_latency_table.tcl RUN_LOG_NAME_STEM=enable_reference_$* \
+		ENABLE_REFERENCE=$(ENABLE_REFERENCE) ENABLE_MODE=$(word 1,$(subst _, ,$*)) ENABLE_CORNER=$(word 2,$(subst _, ,$*)) \
+		ENABLE_TABLE=$@
+
+ENABLE_TABLES = $(foreach mode,func shift,$(foreach corner,SS FF,$(ENABLE_BUILD)/reference_$(mode)_$(corner).txt))
+enable-reference: $(ENABLE_TABLES)
+
+# One session a mode and corner: the database, 1 for planned clocks, the log stem, more variables.
+# Status 1 is a negative slack, status 2 a session that could not time the enables.
+define enable_sessions
+	@test -r $(1) || { echo "enable_timing: could not run, $(1) is missing"; exit 2; }
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			log=$(FLOW_LOGS)/$(3)_$${mode}_$$corner.log; \
+			$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/enable_timing.tcl RUN_LOG_NAME_STEM=$(3)_$${mode}_$$corner \
+				ENABLE_DATABASE=$(1) ENABLE_PLANNED=$(2) ENABLE_MODE=$$mode ENABLE_CORNER=$$corner \
+				ENABLE_TABLE=$(ENABLE_BUILD)/reference_$${mode}_$$corner.txt \
+				ENABLE_FUNC_TABLE=$(ENABLE_BUILD)/reference_func_$$corner.txt $(4) > /dev/null 2>&1; \
+			grep '^enable_timing: ' $$log | grep -v 'clocked at\|register clock pins'; \
+			if grep -q '^enable_timing: FAIL' $$log; then failed=1; \
+			elif ! grep -q '^enable_timing: PASS' $$log; then echo "enable_timing: could not run, see $$log"; exit 2; fi; \
+		done; \
+	done; \
+	test $$failed -eq 0 || { echo "enable_timing: FAIL, negative enable slack"; exit 1; }
+	@echo "enable_timing: PASS, every root gate enable met in both modes"
+endef
+
+enable-timing-place: enable-reference
+	$(call enable_sessions,$(FLOW_PLACED),1,enable_place)
+
+enable-timing-cts:
+	$(call enable_sessions,$(FLOW_RESULTS)/$(ENABLE_CTS_STAGE).odb,0,enable_$(ENABLE_CTS_STAGE))
+
+# Each case must make the check fail on a negative slack at the stage that it names: a file of
+# variables changes the plan at placement, and a script spoils a copy of the stage's database.
+enable-timing-case: enable-reference
+	@test -n "$(ENABLE_CASES)" || { echo "enable_timing: no cases in tests/cases/enable"; exit 1; }
+	@for case in $(ENABLE_CASES); do \
+		name=$$(basename $$case | sed 's/\..*//'); \
+		stage=$$(sed -n 's/^# stage: //p' $$case); \
+		test -n "$$stage" || { echo "enable_timing: case $$name names no stage"; exit 1; }; \
+		echo "enable_timing: case $$name at $$stage, expecting a negative slack"; \
+		database=$(FLOW_RESULTS)/$$stage.odb; variables=; \
+		case $$case in \
+			*.tcl) database=$(ENABLE_BUILD)/case_$$name.odb; \
+				CASE_SOURCE=$(FLOW_RESULTS)/$$stage.odb CASE_DATABASE=$$database openroad -no_splash -exit $$case \
+					> $(ENABLE_BUILD)/case_$$name.log 2>&1 || { echo "enable_timing: case $$name wrote no database"; exit 1; }; \
+				grep '^case:' $(ENABLE_BUILD)/case_$$name.log;; \
+			*) variables=$$(grep -v '^#' $$case);; \
+		esac; \
+		$(FLOW_SELF) enable-case-sessions ENABLE_CASE_DATABASE=$$database ENABLE_CASE_NAME=$$name \
+			ENABLE_CASE_PLANNED=$$(test $$stage = 3_place && echo 1 || echo 0) ENABLE_CASE_VARIABLES="$$variables" \
+			> $(ENABLE_BUILD)/case_$$name.check 2>&1 && { echo "enable_timing: case $$name passed, which it should not"; exit 1; }; \
+		grep '^enable_timing: .*ENA setup -\|^enable_timing: could not' $(ENABLE_BUILD)/case_$$name.check; \
+		grep -q '^enable_timing: could not run' $(ENABLE_BUILD)/case_$$name.check && \
+			{ echo "enable_timing: case $$name could not be timed, see $(ENABLE_BUILD)/case_$$name.check"; exit 1; }; \
+		grep -q '^enable_timing: FAIL, negative enable slack' $(ENABLE_BUILD)/case_$$name.check || \
+			{ echo "enable_timing: case $$name failed, but not on a negative slack"; exit 1; }; \
+	done
+	@echo "enable_timing: every case failed as expected"
+
+.PHONY: enable-case-sessions
+enable-case-sessions:
+	$(call enable_sessions,$(ENABLE_CASE_DATABASE),$(ENABLE_CASE_PLANNED),enable_case_$(ENABLE_CASE_NAME),$(ENABLE_CASE_VARIABLES))
+
+# Write the pins of a database as the placement that the floorplan keeps, supplies left to the grid
+FROZEN_PINS_DATABASE ?= $(FLOW_BUILD)/results/asap7/cunner_ilm/release_1_2/6_final.odb
+.PHONY: flow-frozen-pins
+flow-frozen-pins:
+	@test -r $(FROZEN_PINS_DATABASE) || { echo "flow: $(FROZEN_PINS_DATABASE) is missing"; exit 2; }
+	@mkdir -p $(FLOW_BUILD)
+	echo 'read_db $(FROZEN_PINS_DATABASE); write_pin_placement $(FLOW_BUILD)/pins_frozen.tcl' > $(FLOW_BUILD)/pins_frozen_write.tcl
+	openroad -no_splash -exit $(FLOW_BUILD)/pins_frozen_write.tcl > $(FLOW_BUILD)/pins_frozen_write.log 2>&1
+	{ echo "# Release 1.2's pins"; echo; grep -v -- '-pin_name \(VDD\|VSS\) ' $(FLOW_BUILD)/pins_frozen.tcl | \
+		sed 's/-pin_name \([^ ]*\)/-pin_name {\1}/'; } > $(FLOW_SOURCE)/pins_frozen.tcl
+	@echo "flow: $$(grep -c place_pin $(FLOW_SOURCE)/pins_frozen.tcl) pins of $(notdir $(FROZEN_PINS_DATABASE)) written to flow/pins_frozen.tcl"
 
 # Write the bump feed points again from the built grid
 flow-bump-sources:
