@@ -268,6 +268,52 @@ The plan for release 1.2 (reserved labels refused at install, as a metal-only ch
      - The new cases join the run ``+test=limits``.
      - signoff ``bench`` on the patched copy (``make r12-bench``, and ``make r12-bench-ci`` in CI, at d804422), and on the RTL of record from 027af47
 
+Release 2.0 plan review
+-----------------------
+
+The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin of every layer) was reviewed in the same way before work began. The rows continue the numbering. Rows 25 to 29 give what it found and where each fix is checked. The state column gives what the runs of this release have shown so far (records *Root gates and the clock trunk* and *Idle power in both states on release 1.2*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 27 18 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+     - State
+   * - 25
+     - One shared enable cannot reach four gates in a cycle. The gated registers set the 653 ps mean, and a root gate adds a stage to them, so the mean does not fall by itself. With the gate at 150 ps, the plan's own figures (30 uncertainty, 55 gate setup, 45 and 45 derate) leave about 322 ps, while port 3's result valid lies at least 360 um from gate 0 and needs about 356 ps. A check at placement with a planned 400 ps mean passes whatever the tree does.
+     - high
+     - Each gate has its own enable. A term that can change group j's registers at the next edge is a direct term of gate j, and a term that acts in group j two edges later or more reaches gate j through one more register. The enable paths are budgeted from release 1.2's measured latencies and the planned trunk, at placement and again after the trees.
+     - enable path slack at placement and at sign-off in both modes (``make root-enable-timing``); the locked bench's ``+test=gating``; the three enable faults
+     - done in the RTL (bea4cda); enables at placement +49.4 ps at worst (SS), both modes; bench and the three faults pass as required. Open until timed after the trees and at sign-off on this RTL
+   * - 26
+     - A lower mean arrival breaks the drop-in claim. The hand-off gives the chip 653.3 ps as the mean arrival that the port budgets count from. At 450 ps every port register clocks about 200 ps earlier against the chip's flops, so lookup inputs keep about 250 of their 450 ps and outputs reach the chip's receivers 200 ps sooner, against its hold.
+     - high
+     - The mean stays within 10 ps of release 1.2's. The delay saved below the gates goes on the shared trunk before the split, which also clocks the gates later and gives their enables room.
+     - the mean arrival and port spread by the method of the port budgets, signoff ``clocks``, the hand-off read-back against release 1.2's views
+     - trunk in the flow; 736.6 ps on the estimate after the trees, 653.9 ps by the estimate's ratio to extraction. Open until measured on extracted wires
+   * - 27
+     - The always-on registers would need delay chains that the idle estimate left out. The stage-0 and update input registers are port registers on the mux beside the gate, and must sit within 35 ps of a mean that lies below a root gate and a branch gate. Matching them needs about nine delay buffers a mux, and with the spines 40 to 60 chain buffers add 0.6 to 0.8 mW at idle, so idle lands at 6 to 7%.
+     - medium
+     - The always-on registers are clocked through copies of the root gate and of their branch gate with enables tied high, so that the tree builder matches them through the same cells, and their spines are counted in the estimate (about 4% in all). The CAM key copies stay below the gates, since the CAM is empty whenever a gate is closed, which an RTL assertion states.
+     - ``make idle-power`` in both idle states; the RTL assertion in every bench run
+     - done in the RTL; idle not yet measured on the trunk's database (9.83% on a trial with the stock trees). Open
+   * - 28
+     - A wake term from the ready register holds the gates open at idle. ``update_ready``'s register is high whenever an enabled slice is idle and low with ``SLICE_ENABLE`` at 0, so whichever polarity counts, one idle state keeps all four gates open at about 12.7%.
+     - medium
+     - The update term is the input register's valid alone. The ready register stays always-on and feeds no enable.
+     - ``make idle-power`` with the slice enabled and disabled
+     - done in the RTL; the two idle states read alike on the stock-tree trial. Open until measured on the release's database
+   * - 29
+     - Scan balancing's gate copies would sit above the new root gates. Scan insertion finds a group's root by walking up through every gate to the mux output, which in release 2.0 is above the root gate. The engine's copy was release 1.0's worst setup endpoint and reached only +0.2 ps in run H. Launching its enable one gate delay later leaves it about 40 ps short, and the copies would clock at idle.
+     - medium
+     - The copies and the flops moved between groups hang on the receiving group's root gate output.
+     - setup at sign-off on the copies' enables, ``make idle-power``, the floorplan and scan check
+     - done in scan insertion (b8ad416); setup on the copies' enables not yet timed at sign-off. Open
+
 Changes after RTL freeze
 ------------------------
 
@@ -307,4 +353,3 @@ Each change below answers a report of a sign-off run, a check or a review, which
      - medium
      - The held registers have no reset. Commit 94ca89a.
      - ``+test=reset_reg``, 33 release phases
-

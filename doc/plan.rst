@@ -316,6 +316,159 @@ The root gates clock at about 380 ps in the plan, which is what gives their enab
 
 ``make clock-report`` gives the figures of a stage (``CLOCK_STAGE``, or ``CLOCK_DATABASE`` with ``CLOCK_SPEF`` for a routed one) at SS, TT and FF, one corner a session: the clock buffers in the trunk and below the muxes, each root against its flops' centroid, the worst slack, the mean and the port register spread, the arrivals at the muxes and gates, and the worst clock pin slew. The global route stage prints the mean, the spread and the root arrivals on its own wires.
 
+Root gate enables
+~~~~~~~~~~~~~~~~~
+
+Each root gate's enable comes from ``g_root[j].u_root_enable`` (``cunner_root_enable``), which sits in the gate's cell row and is clocked on the group's always-on branch. The enable is the OR of the gate's direct terms, one register that holds the OR of its other terms from the previous cycle, a copy of the internal core reset, and a hold-off counter that keeps the gate open for 16 cycles after its last term falls, so that a 7-in-8 issue pattern does not toggle it. Every term is a ``clk_core`` register or is built only from such registers, and none comes from a port, for the reasons given under Wake-up. In the table, t is the edge at which a term rises, and a gate opens for the edge after the cycle in which its enable is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 9 11 32
+
+   * - Term
+     - Registers
+     - Direct to gate
+     - Through the register to gate
+     - First edge at which a group acts on it (the term rises at t)
+   * - Lookup arrives at port k
+     - stage-0 ``input_valid`` (always-on)
+     - k
+     - none
+     - t+1 in group k (stage 1, index read, CAM ``pending``)
+   * - Engine request arrives at port k
+     - stage-0 ``request_seen`` (always-on)
+     - k
+     - none
+     - t+1 in group k (queue push)
+   * - Engine access held in port k
+     - engine stages 1 to 3, queue counts
+     - none
+     - k
+     - t+1 in group k
+   * - Lookup in flight in port k
+     - stages 1 to 8, the result register included
+     - none
+     - k
+     - t+1 in group k
+   * - ECC event ahead in port k (k = 1 to 3)
+     - stage-7 corrected and error flags
+     - none
+     - 0
+     - t+2 in group 0 (the register core's ECC counters)
+   * - Update beat arrives
+     - the front end's ``input_valid`` (always-on)
+     - 0
+     - 1, 2, 3
+     - t+1 in group 0; t+2 in group 1 (a reject's status, ``batch_known``), and in groups 2 and 3 at the earliest (CAM insert)
+   * - Register access
+     - the request synchronizer's output (always-on)
+     - 0
+     - none
+     - t+1 in group 0 (control registers, acknowledge), table control at t+2
+   * - Reset
+     - a copy of the internal core reset beside each gate
+     - every gate
+     - none
+     - t+1 in every group
+   * - Injection armed
+     - ``inject_arm`` not 0
+     - none
+     - 0
+     - group 0 only (the register core's branch gate stays open while armed)
+   * - Open batch
+     - ``batch_count`` not 0
+     - none
+     - 0, 1, 2, 3
+     - t+1 in group 0 and, through the update beat term, t+2 in groups 1 to 3
+   * - Commit
+     - the front end's ``commit_request``
+     - none
+     - 0, 1, 2, 3
+     - one edge after ``commit_pulse`` in every group (CAM clear, drain start)
+   * - Command in the engine
+     - the engine's fetch, window, stage, write, order, retire, release and request state
+     - none
+     - 0, 1, 2
+     - t+1 in group 1, t+10 or later in group 2 (pop, retire), t+11 or later in group 0 (status)
+   * - Init sweep
+     - ``sweep_active``
+     - none
+     - 0, 1
+     - t+1 in group 1, and one edge after it falls in group 0 (table control, ``init_done``)
+   * - Drain
+     - ``drain_busy``
+     - none
+     - 0, 2
+     - t+1 in group 2, t+15 or later in group 0 (lost counter)
+   * - Free-list and retire-list work
+     - the allocator's hold, read, record, pick, inject and loss state
+     - none
+     - 0, 2
+     - t+1 in group 2, t+2 in group 0 (lost counter)
+   * - MBIST busy
+     - table control's ``mbist_busy``
+     - none
+     - 0, 1, 2, 3
+     - t+1 in group 0, t+16 in group 3 (controller), t+17 in every group (slices)
+   * - Hold-off
+     - a 5-bit counter beside each gate
+     - every gate
+     - none
+     - keeps the gate open for 16 edges after the last term falls
+
+Only the always-on registers that first see an event are direct terms: stage 0 of the group's port (a lookup or an engine request), and for group 0 the update front end's input register and the register core's request synchronizer. The update term is the input register's valid alone. The ready register stays on the always-on branch because it must fall on the edge that takes a commit, and it feeds no enable, since it is high whenever an enabled slice is idle and low whenever the slice is disabled, so either polarity would hold the gates open in one of the two idle states.
+
+Every other term is the state of work already under way, and it reaches the gate through the register beside it. That state was set at an edge at which the gate was open, because a register of the group changed there, and the term that opened the gate for that edge reloaded the hold-off, so the gate stays open for the one edge that the register costs. A term from another group reaches a gate only where that group first acts on it two edges or more after it rises, as the table shows. A first version had the busy terms of a gate's own group as direct terms. Timed at placement with release 1.2's latencies, the wide ORs of the engine's command state, the allocator's list work and the injection arm left gates 1, 2 and 0 short by 144.8, 94.9 and 0.5 ps at SS (record *Root gates and the clock trunk*). With only the stage-0, input and synchronizer registers direct, the worst enable at placement is +49.4 ps at SS (gate 0, from the request synchronizer).
+
+Three terms go beyond the obvious ones. The register core counts the ECC flags of every port's result register, so ports 1 to 3 reach gate 0 (ECC event ahead). The engine takes a reject two edges after the beat, and the front end drops the reject in that cycle, so the update beat term reaches gate 1 as well. The register core's branch gate stays open while an injection is armed, so the arm keeps gate 0 open too.
+
+A few registers must see every edge: stage 0 of each port (``input_valid``, ``input_force``, ``input_offset`` and ``request_seen``), the update front end's input and ready registers, the core reset synchronizer, the register core's request synchronizer, and each gate's enable logic. They are clocked through ``g_root[j].u_always_gate``, a copy of the root gate, and then a copy of their own branch gate (``u_always_gate`` in the unit, or ``g_root[j].u_always_branch_gate`` at the top), both with their enables tied high. The tree builder therefore reaches them through the same two gate cells as the gated registers and needs no delay chain to match them.
+
+Every other register that sat on a root up to release 1.2 is now below its root gate: table control, the register core's acknowledge, the CAM's ``pending`` flags, its entry count and its search key copies. Each changes only under a term of its gate, except the key copies, which load ``lookup_offset`` at the edge at which the lookup arrives, before the arrival term has opened the gate. A key loaded while gate k is closed is stale. That is safe because the CAM holds entries only while a batch is open, the open batch term keeps every gate open, and a stale key matches nothing in an empty CAM.
+
+The RTL checks each gate at every always-on edge at which it is closed, outside shift, with immediate assertions in ``cunner_ilm.sv`` that run in every bench run:
+
+* the CAM is empty and no insert is due;
+* no lookup is in stages 1 to 8 of the group's port;
+* every branch gate and memory gate enable of the group is low;
+* each register below the root gate without a branch gate of its own keeps its value (``pending``, ``core_acknowledge``, the entry count and table control).
+
+Three faults in ``tests/faults`` each remove one direct term (port 1's lookup arrival, the reset copy, the register request), and signoff ``faults`` requires the locked bench to fail on each.
+
+Release 2.0 budgets
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Item
+     - Release 1.1 (run I)
+     - Release 2.0
+   * - Idle standard-cell power, slice enabled or disabled
+     - 12.68% of full load
+     - at most 5%
+   * - Full-load standard-cell power (``make idle-power``, TT)
+     - 17.66 mW
+     - at most 17.66 mW
+   * - signoff ``power_mw`` (workload)
+     - 38.19 mW
+     - at most 38.19 mW
+   * - Mean ``clk_core`` arrival at SS
+     - 653.3 ps
+     - within 10 ps of release 1.2's
+   * - Port registers from the mean at SS
+     - 48.7 ps
+     - at most 35 ps at every corner
+   * - Worst setup (``func``, SS) and hold (FF, both modes)
+     - +22.8 and +7.36 ps
+     - at least +20 and +5 ps
+   * - Spares free at release
+     - 1,077 of 1,078
+     - every spare
+
+The idle estimate is the always-on branch (about 150 registers and about 30 spine buffers from the band to the port channels and the west edge, about 0.45 mW), the trunk with four muxes and four gates (about 0.1 mW) and 0.12 mW of leakage, about 0.7 mW or 4% of full load. The gates, copies, ORs and counters add about 60 cells.
+
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
 

@@ -1,7 +1,7 @@
 Root gates and the clock trunk
 ==============================
 
-Release 2.0 puts a clock gate below each group root mux and carries ``clk_core`` to the four muxes on one trunk. This record follows the physical side from placement to global route: where the roots went, the trunk and the trees below it, and the timing of the root gate enables. Every run was made at 8 threads in one build folder, from the RTL of ``root-gates`` merged at 77551a4. Placement was run at 77551a4, and the tree and global route at 2fd391a. Figures are the flow's, on estimated wires unless the line says otherwise. No detailed route, ECO or sign-off check has been run on these databases.
+Release 2.0 puts a clock gate below each group root mux and carries ``clk_core`` to the four muxes on one trunk. This record follows the physical side from placement to global route: where the roots went, the trunk and the trees below it, and the timing of the root gate enables. Every run was made at 8 threads in one build folder, from the root gate RTL of commit bdea740 merged at 77551a4, unless a section names another. Placement was run at 77551a4, and the tree and global route at 2fd391a. Figures are the flow's, on estimated wires unless the line says otherwise. No detailed route, ECO or sign-off check has been run on these databases.
 
 Placement
 ---------
@@ -116,11 +116,32 @@ The enables pass on the routed database at +18.7, +14.6, +21.3 and +56.6 ps (SS,
 
 Release 1.1's figures are ``make clock-report`` on its final database with its parasitics, and agree with its sign-off (653.3 ps and 48.7 ps at SS). Its tree database read 720.2 ps and 76.3 ps on the estimate.
 
+Enables with only the first-seeing registers direct
+---------------------------------------------------
+
+The placement misses came from the wide ORs of each group's own busy state, which were direct terms. At bea4cda only the registers that first see an event stay direct (stage 0 of the group's port, and for group 0 the update input register and the request synchronizer), and every busy term passes the register beside the gate, whose one-edge lag the hold-off covers (plan, *Root gate enables*). The locked bench passes on it (20 of 20, coverage 3 of 3, 8 cycles of lookup latency and 10.14 cycles a command), and each of the three enable faults fails it (signoff ``faults``, 3 of 3). Placement of that RTL with the trunk's flow (commit fd0c44b, 4 threads) and ``make enable-timing-place`` against release 1.2's final database gave:
+
+::
+
+   enable_timing: g_root\[0\].u_root_gate.u_icg/ENA setup +49.4 ps from u_reg_core.u_request_sync.stage2/QN
+   enable_timing: g_root\[1\].u_root_gate.u_icg/ENA setup +286.3 ps from g_port[1].u_lookup_port.arrival$_SDFF_PP0_/QN
+   enable_timing: g_root\[2\].u_root_gate.u_icg/ENA setup +296.7 ps from g_root[2].u_root_enable.u_reset_copy/QN
+   enable_timing: g_root\[3\].u_root_gate.u_icg/ENA setup +311.8 ps from g_port[3].u_lookup_port.arrival$_SDFF_PP0_/QN
+   enable_timing: PASS, every root gate enable met in both modes
+
+Hold into ENA is +182.7 ps or more at FF, and shift mode passes by over 3 ns. The trees, global route and later stages have not been run on this RTL yet.
+
+A trial with the stock trees
+----------------------------
+
+To see the idle power of the root gates early, the root gate RTL of bdea740 was taken to GDS with the flow of main before the trunk (root rows of 177529f, the tree builder's own trunk, no ECO, 6 threads). ``make idle-power`` on that database gives 1.899 mW idle in both states against 19.33 mW at full load, 9.83%. Half the idle power (0.99 mW) is the builder's tree between the pin and the gates, and the always-on copies and their registers take most of the rest. The full-load power is 1.67 mW over release 1.1's, because the builder's trees reach the registers at about 850 ps. The trial says nothing about the trunk, which carries the delay in nine buffers, and it is not a candidate for release.
+
 Not checked
 -----------
 
 - The mean on extracted wires is a prediction. The placement estimate's ratio gives 653.9 ps, and the global route's wires, by release 1.1's ratio on them (726.4 against 639.4 ps), give 666.7 ps, outside the 10 ps. The delay chain must be trimmed again on the extracted wires, which the ECO's clock session does not do yet.
-- The enables meet after the trees by 4.6 to 9.2 ps only, all within the repair's margin, and the placement check fails before repair.
+- With the first enables, the enables meet after the trees by 4.6 to 9.2 ps only, and the placement check fails. The next section gives the enables as merged.
 - The roots stand up to 63 um from their groups' centroids, because the centroids of groups 1 to 3 lie outside their channels.
-- Detailed routing, the ECO, sign-off, idle power and the shift-mode clock slew were not run. The ECO still puts a root mux input's buffer beside the mux, not at the middle of its wire.
+- Detailed routing, the ECO, sign-off, idle power and the shift-mode clock slew were not run on the trunk's databases. The ECO's buffer on a slow root mux input goes to the middle of its wire from 6416409, which these runs do not reach.
+- Spare insertion places 96 clusters (1,056 cells), where release 1.1 had 98.
 - The single-corner report sessions read setup -6.9 ps at SS on the tree database and -6.3 ps after global route, against the flow's +0.18 and +0.48 ps in its two-corner sessions. The paths behind the difference were not traced.

@@ -232,7 +232,7 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0 router; drc, lvs and routing pass; worst slew 290 ps against 320
      - 7,568.5 cells without the 161.5 um2 of spares (54.63%)
 
-   * - Release 2.0's roots, trunk and root gate enables, merged RTL of root-gates, clusters of 24 (record *Root gates and the clock trunk*)
+   * - Release 2.0's roots, trunk and root gate enables, root gate RTL of bdea740, clusters of 24 (record *Root gates and the clock trunk*)
      - 77551a4 (placement), 2fd391a (tree and global route)
      - global route
      - +0.48 func SS (flow, global route wires)

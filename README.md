@@ -24,7 +24,23 @@ Open items of release 1.2: `make fourstate` runs on the RTL of record, not on th
 
 Release 1.2 (installs of the reserved labels 0 to 15 refused, as a metal-only change on release 1.1's final database) is declared at d804422: one `make signoff` from a clean checkout with an empty build folder printed `SIGNOFF PASS cunner_ilm-1.2` (run J), and the release run passed on the same database (see *Status of release 1.2* below). Releases 1.1 and 1.0 rebuild from their commits as the table says.
 
-The figures in this README are release 1.1's (run I) unless a row or section names another run; the section *Status of release 1.2* gives release 1.2's figures, from its variant of the clean rebuild of release 1.1 and from run J, which built the same database, and *Status of release 1.0* keeps release 1.0's own figures (run G).
+Release 2.0 (root clock gates and a shared clock trunk) is in progress on main and has no release row yet (see *Status of release 2.0*). The figures in this README are release 1.1's (run I) unless a row or section names another run; the section *Status of release 1.2* gives release 1.2's figures, from its variant of the clean rebuild of release 1.1 and from run J, which built the same database, and *Status of release 1.0* keeps release 1.0's own figures (run G).
+
+## Status of release 2.0
+
+Release 2.0 is **in progress and not signed off**. It puts a clock gate below each of the four group root muxes, so that an idle slice stops its whole clock tree, and carries `clk_core` from its pin to the four muxes on one trunk that holds the delay the shorter group trees no longer take. The outline, pins, port budgets, mean clock arrival and every behaviour at the ports stay release 1.2's. The plan is in the plan's sections *Root gates and the clock trunk*, *Root gate enables* and *Release 2.0 budgets*, the review in `doc/design_review.rst` (rows 25 to 29), and the runs in the records *Root gates and the clock trunk* and *Idle power in both states on release 1.2*.
+
+| Item | State | Run |
+|---|---|---|
+| Bench and model | release 1.2's, locked; `signoff lock` passes on main | CI at 996caea (1,240 s) |
+| Root gate RTL | each gate woken directly by the stage-0, update input and request synchronizer registers, every busy term through a register beside the gate, a reset copy and a 16-cycle hold-off; assertions of an empty CAM, no lookup in flight and nothing moving below a closed gate | bench 20 of 20 and coverage 3 of 3 at bea4cda |
+| Enable faults | port 1's lookup wake, the reset copy and the register request, each removed, fail the locked bench | signoff `faults`, 3 of 3, at f3cc455 |
+| Enable timing at placement | +49.4 ps at worst (gate 0, SS, func), both modes met, against release 1.2's latencies and gates at 380 ps | `make enable-timing-place` at fd0c44b |
+| Trunk and trees | muxes reached within 0.5 ps, mean 736.6 ps on the estimate (653.9 ps by its ratio to extraction), port registers within 21.5 ps at every corner, 699 clock buffers below the trunk against release 1.1's 790 | first enable RTL (bdea740), to global route, no overflow |
+| Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
+| Idle power | check at 5% in both idle states and at most 17.66 mW at full load; 9.83% in both states on a trial with the stock trees | `make idle-power` on the trial database |
+
+Open: the trees, routing, the ECO and sign-off on the merged RTL; the mean on extracted wires; the ECO's clock session does not trim the trunk's delay chain; 96 spare clusters are placed against release 1.1's 98; idle power, full-load power and `power_mw` on the trunk's database; the hand-off views against release 1.2's; setup and hold at sign-off.
 
 ## Status of release 1.2
 
@@ -176,6 +192,10 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, a late Liberty view for each mode and corner and an early one for each mode at the slow and fast corners, and the scan chain order as a DEF and a table, into `build/handoff` | 20 minutes at 2 threads |
 | `make handoff-check` | reads every hand-off view back and compares the early and late Liberty timing of every timed port with the block's, within 3 ps or 1% | 12 minutes at 2 threads |
 | `make handoff-check-case` | the fourteen spoiled views of `tests/cases/handoff`, each of which must fail its own check | 35 minutes at 2 threads |
+| `make enable-reference` | every register's clock latency on release 1.2's final database and parasitics (`ENABLE_REFERENCE`), in each mode at SS and FF | 5 minutes |
+| `make enable-timing-place`, `make enable-timing-cts`, `make enable-timing-case` | each root gate's enable timed into its ENA pin in both modes at SS and FF: at placement against release 1.2's latencies with the gates at 380 ps, after the trees (`ENABLE_CTS_STAGE`, default `4_cts`) on the built trees, and the cases of `tests/cases/enable`, each of which must fail | 4 minutes each |
+| `make clock-report` | the clock of a stage (`CLOCK_STAGE`, or `CLOCK_DATABASE` with `CLOCK_SPEF`) at SS, TT and FF: trunk and lower clock buffers, roots against their flops' centroids, mean arrival and port spread by the port budgets' method, arrivals at the muxes and gates, worst clock slew | 5 minutes |
+| `make flow-frozen-pins` | writes `flow/pins_frozen.tcl` again from release 1.2's final database (`FROZEN_PINS_DATABASE`) | 1 minute |
 | `make flow-bump-sources` | writes the bump feed points again from a built floorplan | 1 minute |
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
