@@ -14,7 +14,7 @@ include scripts/spares.mk
 include scripts/handoff.mk
 include scripts/frozen.mk
 
-.PHONY: ci benches lock bench mutants model synth place picture picture-final signoff own-checks
+.PHONY: ci benches lock bench mutants model synth place picture picture-final picture-clock signoff own-checks
 
 # test command of the README
 ci: lock benches flow-place early floorplan-check floorplan-check-cases
@@ -64,6 +64,14 @@ own-checks:
 		POWER_SPEF=$(dir $(FINAL_DATABASE))6_final.spef
 	$(MAKE) final-counts final-counts-case FINAL_COUNTS_DATABASE=$(FINAL_DATABASE)
 	$(MAKE) spares spares-case SPARES_DATABASE=$(FINAL_DATABASE) SPARES_REFERENCE=$(FLOW_PLACED)
+
+# the clk_core trunk, group trees, root muxes and gates of the final database, as doc/images/clock_tree.png
+# (ImageMagick), outside CI
+picture-clock:
+	@mkdir -p $(PICTURE_BUILD)
+	PICTURE_DATABASE=$(PICTURE_DATABASE) PICTURE_SCALE=3 PICTURE_DRAW=$(PICTURE_BUILD)/clock.mvg \
+		openroad -no_splash -threads 2 -exit flow/picture_clock.tcl
+	convert mvg:$(PICTURE_BUILD)/clock.mvg -colors 32 doc/images/clock_tree.png
 
 # model-check the update protocol, outside CI
 model:

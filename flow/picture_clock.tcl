@@ -1,8 +1,5 @@
 # Clock tree picture
 
-# Draws the routed clk_core network of a final database as an ImageMagick vector drawing (MVG): the
-# trunk from the pin to the root muxes in black, each group's tree in its own colour, and the root
-# muxes, root gates and branch gates as filled boxes, over the outlines of the die and the macros.
 read_db $::env(PICTURE_DATABASE)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -201,7 +201,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
 | `make picture-final` | the final layout without wires and with each spare cluster outlined, as `doc/images/final.png` (ImageMagick) | 1 minute |
 
-Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture` and `make picture-final` use ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
+Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture`, `make picture-final` and `make picture-clock` use ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
 
 ## Contents
 
