@@ -199,6 +199,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make flow-bump-sources` | writes the bump feed points again from a built floorplan | 1 minute |
 | `make model` | both Murphi models (outside CI) | 7 minutes |
 | `make picture` | the reduced placed picture (ImageMagick) | 1 minute |
+| `make picture-clock` | the routed `clk_core` network of the final database: the trunk in black, each group's tree in its own colour, root muxes and gates as large boxes and branch gates as small ones, as `doc/images/clock_tree.png` (ImageMagick) | 1 minute |
 | `make picture-final` | the final layout without wires and with each spare cluster outlined, as `doc/images/final.png` (ImageMagick) | 1 minute |
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for `make fourstate`, and for `make model` rumur (Debian package `rumur`) with gcc. `make picture`, `make picture-final` and `make picture-clock` use ImageMagick. `.ci/run` checks that each is present and calls `make ci`.
