@@ -11,7 +11,7 @@ module cunner_root_enable #(
   output logic enable
 );
 
-  // Hold the gate open for 16 cycles after its last term falls, so that a 7-in-8 issue pattern does not toggle it.
+  // Hold the gate open for 16 cycles after its last term falls, so that a port busy 7 cycles in 8 does not toggle it.
   localparam int HOLD_CYCLES = 16;
   localparam int HOLD_W = $clog2(HOLD_CYCLES + 1);
 
