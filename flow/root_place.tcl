@@ -209,7 +209,7 @@ for {set group 0} {$group < $group_count} {incr group} {
 
 # Place each group's cells in one row at its flops' centroid, held in the band below its channel
 # Before the first global placement no flop is placed, and the cells go to the channel's middle,
-# so that the placer puts the enable logic around them. The cells are set FIRM, so that
+# so that the placer puts the enable logic around them. The mux and gates are set FIRM, so that
 # legalization moves the cells around them and the trunk can be laid out to fixed points.
 row_spans_init
 set row_height $::row_spans::height
@@ -243,6 +243,14 @@ for {set group 0} {$group < $group_count} {incr group} {
     set place_x [expr {round(min(max($centre_x, $low_x), $high_x))}]
     set place_y [expr {round(min($centre_y, $table_bottom - $margin - 3 * $row_height))}]
     lassign [place_fixed $cells $place_x $place_y] left bottom
+
+    # Free the select inverter and the enable's cells, which repair may resize and legalization
+    # must then move
+    foreach inst $cells {
+        if {$inst ne $mux && ![string match *_gate.u_icg [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     puts [format "root_place: g_root\[%d\], %d flops centred at (%.1f, %.1f) um, %d cells placed at (%.1f, %.1f) um" \
         $group [llength $sinks] [expr {$centre_x / $units}] [expr {$centre_y / $units}] [llength $cells] \
         [expr {$left / double($units)}] [expr {$bottom / double($units)}]]
