@@ -288,13 +288,13 @@ The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin
      - high
      - Each gate has its own enable. A term that can change group j's registers at the next edge is a direct term of gate j, and a term that acts in group j two edges later or more reaches gate j through one more register. The enable paths are budgeted from release 1.2's measured latencies and the planned trunk, at placement and again after the trees.
      - enable path slack at placement and at sign-off in both modes (``make root-enable-timing``); the locked bench's ``+test=gating``; the three enable faults
-     - done in the RTL (bea4cda); enables at placement +49.4 ps at worst (SS), both modes; bench and the three faults pass as required. Open until timed after the trees and at sign-off on this RTL
+     - done in the RTL (bea4cda); at dfaf7eb the enables pass in both modes, +140.3 ps at worst at placement and +74.5 ps after the trees on the global route's wires (SS); bench passes and the three faults fail it. Open until sign-off
    * - 26
      - A lower mean arrival breaks the drop-in claim. The hand-off gives the chip 653.3 ps as the mean arrival that the port budgets count from. At 450 ps every port register clocks about 200 ps earlier against the chip's flops, so lookup inputs keep about 250 of their 450 ps and outputs reach the chip's receivers 200 ps sooner, against its hold.
      - high
      - The mean stays within 10 ps of release 1.2's. The delay saved below the gates goes on the shared trunk before the split, which also clocks the gates later and gives their enables room.
      - the mean arrival and port spread by the method of the port budgets, signoff ``clocks``, the hand-off read-back against release 1.2's views
-     - trunk in the flow; 736.6 ps on the estimate after the trees, 653.9 ps by the estimate's ratio to extraction. Open until measured on extracted wires
+     - trunk in the flow; 735.7 ps on the estimate at global route (dfaf7eb), about 653 ps by the estimate's ratio to extraction, port registers within 24.7 ps. Open until measured on extracted wires
    * - 27
      - The always-on registers would need delay chains that the idle estimate left out. The stage-0 and update input registers are port registers on the mux beside the gate, and must sit within 35 ps of a mean that lies below a root gate and a branch gate. Matching them needs about nine delay buffers a mux, and with the spines 40 to 60 chain buffers add 0.6 to 0.8 mW at idle, so idle lands at 6 to 7%.
      - medium

@@ -131,6 +131,51 @@ The placement misses came from the wide ORs of each group's own busy state, whic
 
 Hold into ENA is +182.7 ps or more at FF, and shift mode passes by over 3 ns. The trees, global route and later stages have not been run on this RTL yet.
 
+The merged design to global route
+---------------------------------
+
+Main at dfaf7eb (the enables above with the trunk's flow and release 1.2's pins) was taken to global route in a build of its own at 6 threads, followed by ``make enable-timing-place``, ``make enable-timing-cts ENABLE_CTS_STAGE=5_1_grt`` and ``make clock-report CLOCK_STAGE=5_1_grt``. Synthesis gives 48,671 cells, against 48,733 in the same report for release 1.2's patched copy. The root gates add 18 ICGx1 cells, 24 flops and 4 reset copies, and ABC's mapping of the rest moves by more than that in both directions. The enables pass in both modes at both corners, at placement against release 1.2's latencies and after the trees on the global route's wires:
+
+::
+
+   enable_timing: g_root\[0\].u_root_gate.u_icg/ENA setup +140.3 ps from u_reg_core.u_request_sync.stage2/QN   (placement, SS)
+   enable_timing: g_root\[0\].u_root_gate.u_icg/ENA setup +74.5 ps from u_reg_core.u_request_sync.stage2/QN    (global route, SS)
+   enable_timing: PASS, every root gate enable met in both modes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (global route, estimated wires)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk_core`` arrival
+     - 735.7 ps
+     - 541.3 ps
+     - 430.2 ps
+   * - Port registers from the mean
+     - 21.3 ps
+     - 23.9 ps
+     - 24.7 ps
+   * - Muxes reached (input)
+     - 270.2 to 270.9 ps
+     - 201.1 to 201.7 ps
+     - 160.6 to 161.2 ps
+   * - Root gates clocked
+     - 363.1 to 409.2 ps
+     - 267.4 to 301.9 ps
+     - 212.0 to 239.8 ps
+   * - Worst clock pin slew
+     - 94.9 ps
+     - 76.1 ps
+     - 67.9 ps
+   * - Worst setup and hold (one corner a session)
+     - -13.1 / +17.5 ps
+     - +109.1 / +13.5 ps
+     - +165.2 / +7.4 ps
+
+The trunk has 8 buffers and the trees below the muxes 686 (and 246 dummy loads), against release 1.1's 790 (and 247). Global routing has no overflow. Two figures miss. The worst clock pin slew, 76.1 ps at TT against 60 ps, is at ``u_label_cam.g_search[0].pending``, a CAM flag that sat on the ungated root up to release 1.2 and now hangs on root gate 0's output, where the slew repair did not reach it. Spare insertion places 101 clusters (1,111 cells) where release 1.1 had 98, because the registers moved with the roots. Setup at SS in the single-corner session reads -13.1 ps on estimated wires, against +0.48 ps in the flow's own two-corner session of the earlier RTL, and was not traced.
+
 A trial with the stock trees
 ----------------------------
 

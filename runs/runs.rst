@@ -242,6 +242,16 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - -
      - 7,701.6 cells (54.82%)
 
+   * - Release 2.0's merged RTL and trunk flow, release 1.2's pins (record *Root gates and the clock trunk*)
+     - dfaf7eb
+     - global route
+     - -13.1 func SS (single-corner report, global route wires)
+     - 0
+     - +7.4 func FF
+     - 0
+     - -
+     - -
+
 Records:
 
 - CAM depth from the first synthesis

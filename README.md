@@ -35,12 +35,13 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 | Bench and model | release 1.2's, locked; `signoff lock` passes on main | CI at 996caea (1,240 s) |
 | Root gate RTL | each gate woken directly by the stage-0, update input and request synchronizer registers, every busy term through a register beside the gate, a reset copy and a 16-cycle hold-off; assertions of an empty CAM, no lookup in flight and nothing moving below a closed gate | bench 20 of 20 and coverage 3 of 3 at bea4cda |
 | Enable faults | port 1's lookup wake, the reset copy and the register request, each removed, fail the locked bench | signoff `faults`, 3 of 3, at f3cc455 |
-| Enable timing at placement | +49.4 ps at worst (gate 0, SS, func), both modes met, against release 1.2's latencies and gates at 380 ps | `make enable-timing-place` at fd0c44b |
-| Trunk and trees | muxes reached within 0.5 ps, mean 736.6 ps on the estimate (653.9 ps by its ratio to extraction), port registers within 21.5 ps at every corner, 699 clock buffers below the trunk against release 1.1's 790 | first enable RTL (bdea740), to global route, no overflow |
+| Enable timing | at placement +140.3 ps at worst against release 1.2's latencies and gates at 380 ps, after the trees +74.5 ps on the global route's wires (gate 0, SS, func), both modes met | `make enable-timing-place`, `make enable-timing-cts` at dfaf7eb |
+| Trunk and trees | muxes reached within 0.7 ps, mean 735.7 ps on the estimate (about 653 ps by its ratio to extraction on release 1.1), port registers within 24.7 ps at every corner, 8 trunk buffers and 686 below the trunk against release 1.1's 790, no overflow at global route | `make clock-report` at dfaf7eb |
+| Cells at synthesis | 48,671, against 48,733 in the same report for release 1.2's patched copy; the gates add 18 ICGx1, 24 flops and 4 reset copies | dfaf7eb |
 | Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
 | Idle power | check at 5% in both idle states and at most 17.66 mW at full load; 9.83% in both states on a trial with the stock trees | `make idle-power` on the trial database |
 
-Open: the trees, routing, the ECO and sign-off on the merged RTL; the mean on extracted wires; the ECO's clock session does not trim the trunk's delay chain; 96 spare clusters are placed against release 1.1's 98; idle power, full-load power and `power_mw` on the trunk's database; the hand-off views against release 1.2's; setup and hold at sign-off.
+Open: detailed routing, the ECO and sign-off of the merged design; the mean on extracted wires, since the ECO's clock session does not trim the trunk's delay chain; the clock slew at `u_label_cam.g_search[0].pending`, 76.1 ps at TT against 60 ps at global route; 101 spare clusters placed against release 1.1's 98; setup at SS, -13.1 ps in the single-corner report at global route; idle power, full-load power and `power_mw` on the trunk's database; the hand-off views against release 1.2's.
 
 ## Status of release 1.2
 
