@@ -33,11 +33,11 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 | Item | State | Run |
 |---|---|---|
 | Bench and model | release 1.2's, locked; `signoff lock` passes on main | CI at 996caea (1,240 s) |
-| Root gate RTL | each gate woken directly by the stage-0, update input and request synchronizer registers, every busy term through a register beside the gate, a reset copy and a 16-cycle hold-off; assertions of an empty CAM, no lookup in flight and nothing moving below a closed gate | bench 20 of 20 and coverage 3 of 3 at bea4cda |
+| Root gate RTL | each gate woken directly by the stage-0, update input and request synchronizer registers, every busy term through a register beside the gate, a reset copy and a 16-cycle hold-off; assertions of an empty CAM, no lookup in flight and nothing moving below a closed gate | bench 20 of 20 and coverage 3 of 3 at bea4cda and in CI; mutants 27 of 30 and 18 of 20 at 744cedb; `make fourstate` passes and its case fails at 744cedb |
 | Enable faults | port 1's lookup wake, the reset copy and the register request, each removed, fail the locked bench | signoff `faults`, 3 of 3, at f3cc455 |
 | Enable timing | at placement +140.3 ps at worst against release 1.2's latencies and gates at 380 ps, after the trees +74.5 ps on the global route's wires (gate 0, SS, func), both modes met | `make enable-timing-place`, `make enable-timing-cts` at dfaf7eb |
 | Trunk and trees | muxes reached within 0.7 ps, mean 735.7 ps on the estimate (about 653 ps by its ratio to extraction on release 1.1), port registers within 24.7 ps at every corner, 8 trunk buffers and 686 below the trunk against release 1.1's 790, no overflow at global route | `make clock-report` at dfaf7eb |
-| Cells at synthesis | 48,671, against 48,733 in the same report for release 1.2's patched copy; the gates add 18 ICGx1, 24 flops and 4 reset copies | dfaf7eb |
+| Cells at synthesis | by sign-off's count 48,553 for the root gate RTL of 744cedb, against 48,722 for release 1.2's RTL and 48,370 for the gates' structure alone (b44f2c8) in the same flow, so the enables add about 183 cells against the plan's 60; the flow's report at dfaf7eb reads 48,671, with 18 ICGx1, 24 flops and 4 reset copies added | `make flow-synth` at each commit |
 | Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
 | Idle power | check at 5% in both idle states and at most 17.66 mW at full load; 9.83% in both states on a trial with the stock trees | `make idle-power` on the trial database |
 
@@ -154,6 +154,8 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 
 ## Known weaknesses
 
+- The locked bench does not depend on every root gate term. Removing one term at a time on a probe copy of the root gate RTL (744cedb, before the busy terms moved behind the register) showed that the bench passes without the MBIST busy term, because it runs MBIST only with lookups on every port, and without the commit term at gates 1 and 3, which a directed run of an empty commit behind a long drain needs. It never exercises the ECC events of ports 1 and 3 or the drain and list terms at gate 0, and nothing in it depends on the hold-off lasting more than one edge, so mutant 13 (a bit of gate 2's hold-off counter) survives. The RTL assertions and the three planted faults stand in for those cases. The bench is locked, so the misses stay listed.
+- The per-run count of closed gates (every run closes every gate, the gating run over 30,000 edges a gate) was made with a probe on 744cedb and has not been repeated on the registered-term enables of bea4cda.
 - Release 1.1's margins are +22.8 ps of setup at SS and +7.36 ps of hold at FF, with no threshold voltage swap; release 1.0's were thin: the threshold voltage session left +0.42 ps of setup at SS and +2.04 ps of hold at FF on the extracted wires. A chip that times the block flat with its netlist may read hold inside it a few picoseconds worse than the block alone. Each route of the ECO moved setup by 25 to 51 ps from its repair, the third round's route along the kept guides by 31 ps, so the rounds do not close timing alone and the swap session closes the last picoseconds.
 - The ECO takes three detailed routes of the whole design (about 45 minutes each at 8 threads). An incremental route of the changed nets alone broke thousands of untouched nets on run E and reached 767,845 violations on its third round. `make metal-eco` routes only the changed nets with every other net held, but it takes no new or moved cells, so it serves metal-only changes and not the timing ECO.
 - In release 1.0 the clock gate copy `scan_balance_gate_2`, which scan insertion put on group 3's root for the update engine, is clocked near the top of its tree while its enable is launched under the engine's gate, and it was the worst setup endpoint in each round. Scan insertion now places each copy at its enable's driver, and in run H the endpoint closed at the tree's repair (+0.2 ps against -110.3 ps).
