@@ -467,7 +467,7 @@ Release 2.0 budgets
      - 1,077 of 1,078
      - every spare
 
-The idle estimate is the always-on branch (about 150 registers and about 30 spine buffers from the band to the port channels and the west edge, about 0.45 mW), the trunk with four muxes and four gates (about 0.1 mW) and 0.12 mW of leakage, about 0.7 mW or 4% of full load. The gates, copies, ORs and counters add about 60 cells.
+The idle estimate is the always-on branch (about 150 registers and about 30 spine buffers from the band to the port channels and the west edge, about 0.45 mW), the trunk with four muxes and four gates (about 0.1 mW) and 0.12 mW of leakage, about 0.7 mW or 4% of full load. The gates, copies, ORs and counters were estimated at about 60 cells. Synthesis counts about 183 more than release 1.2's RTL, of which the enable logic maps to about 26 cells a gate, most of them the hold-off counter and its flops.
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
