@@ -27,6 +27,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts_before: $upsized SRAM clock gates upsized to [$strong_gate getName]"
 
+# Upsize scan balancing's gate copies as the root gates are
+# Each copy hangs on a leaf of the receiving group's tree, and an ICGx1 there drove its unit's
+# registers 138 ps after the mean, which left the root gate enables they launch 4.7 ps short.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[string match scan_balance_gate_* [$inst getName]]} {
+        $inst swapMaster $strong_gate
+        incr upsized
+    }
+}
+puts "cts_before: $upsized scan balancing gate copies upsized to [$strong_gate getName]"
+
 # Upsize the root muxes, which the tree builder takes as given and which drive each tree's root
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 set upsized 0
