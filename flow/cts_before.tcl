@@ -29,7 +29,7 @@ puts "cts_before: $upsized SRAM clock gates upsized to [$strong_gate getName]"
 
 # Upsize scan balancing's gate copies as the root gates are
 # Each copy hangs on a leaf of the receiving group's tree, and an ICGx1 there drove its unit's
-# registers 138 ps after the mean, which left the root gate enables they launch 4.7 ps short.
+# registers 136 ps after the mean, which left the root gate enables they launch 4.7 ps short.
 set upsized 0
 foreach inst [$block getInsts] {
     if {[string match scan_balance_gate_* [$inst getName]]} {

@@ -232,15 +232,15 @@ Each row is one run of the flow on the full design at 1.0 GHz, at the slow corne
      - 0 router; drc, lvs and routing pass; worst slew 290 ps against 320
      - 7,568.5 cells without the 161.5 um2 of spares (54.63%)
 
-   * - Release 2.0's roots, trunk and root gate enables, merged RTL of root-gates, clusters of 24 (record *Root gates and the clock trunk*)
-     - 77551a4 (placement), 2fd391a (tree and global route)
+   * - Release 2.0's roots, trunk and root gate enables on release 1.2's pins, RTL of root-gates at bdea740 (run E of the record *Root gates and the clock trunk*)
+     - 8202caf (placement), 1d406f2 (tree and global route)
      - global route
-     - +0.48 func SS (flow, global route wires)
-     - 0
-     - +9.8
+     - -0.15 func SS (flow, global route wires), one endpoint
+     - -0.15
+     - +9.3
      - 0
      - -
-     - 7,701.6 cells (54.82%)
+     - 7,699.3 cells (54.82%)
 
 Records:
 

@@ -1,5 +1,5 @@
 # Group 1's root gate moved 100 um east along the band, away from its enable logic
-# stage: 4_cts
+# stage: 5_1_grt
 
 read_db $::env(CASE_SOURCE)
 set block [ord::get_db_block]
