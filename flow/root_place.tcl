@@ -78,7 +78,7 @@ proc remove_unread {inst} {
 }
 
 # Rebuild each root mux as one cell
-# Synthesis maps the four muxes onto shared AND and AO21 cells, so group 0 and the other groups
+# Synthesis maps the four muxes onto AND and AO21 cells in common, so group 0 and the other groups
 # reach clk_core through different cells and the AND cannot sit at four roots. Each group gets an
 # AO22 of its own (clk_core with the inverted select, the shift clock with the select), so that
 # every root has the same cell on its clk_core arc. The rebuild is made once, before the first

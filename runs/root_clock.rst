@@ -39,7 +39,7 @@ Runs A to C had the moved pins, so only runs D and E stand. The figures below ar
 Placement
 ---------
 
-Synthesis maps the four muxes onto one AND shared by groups 1 to 3, while group 0 reaches ``clk_core`` through its AO21 alone, so no cell could stand at four roots. ``flow/root_place.tcl`` rebuilds each mux as one AO22x2 and places each group's row of root cells twice: at the channel mouth before the first global placement, then at the flops' centroid held to the channel and the band. The centroids of groups 0 and 1 lie 13 and 7 um east of their channels and those of groups 2 and 3 42 and 61 um west of theirs, because the shared units and the 963 flops that scan balancing moves sit in the band between channels 0 and 2, so every row is held at a channel edge. Group 1's row does not fit between the tap cells inside its channel and starts 0.6 um west of it.
+Synthesis maps the four muxes onto one AND common to groups 1 to 3, while group 0 reaches ``clk_core`` through its AO21 alone, so no cell could stand at four roots. ``flow/root_place.tcl`` rebuilds each mux as one AO22x2 and places each group's row of root cells twice: at the channel mouth before the first global placement, then at the flops' centroid held to the channel and the band. The centroids of groups 0 and 1 lie 13 and 7 um east of their channels and those of groups 2 and 3 42 and 61 um west of theirs, because the engine, allocator, CAM and MBIST controller and the 963 flops that scan balancing moves sit in the band between channels 0 and 2, so every row is held at a channel edge. Group 1's row does not fit between the tap cells inside its channel and starts 0.6 um west of it.
 
 .. list-table::
    :header-rows: 1
