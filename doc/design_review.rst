@@ -288,7 +288,7 @@ The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin
      - high
      - Each gate has its own enable. A term that can change group j's registers at the next edge is a direct term of gate j, and a term that acts in group j two edges later or more reaches gate j through one more register. The enable paths are budgeted from release 1.2's measured latencies and the planned trunk, at placement and again after the trees.
      - enable path slack at placement and at sign-off in both modes (``make root-enable-timing``); the locked bench's ``+test=gating``; the three enable faults
-     - done in the RTL (bea4cda); at dfaf7eb the enables pass in both modes, +140.3 ps at worst at placement and +74.5 ps after the trees on the global route's wires (SS); bench passes and the three faults fail it. Open until sign-off
+     - done in the RTL (bea4cda); at dfaf7eb the enables pass in both modes, +140.3 ps at worst at placement and +74.5 ps after the trees on the global-routed database with wires estimated from placement (SS); bench passes and the three faults fail it. Open until sign-off
    * - 26
      - A lower mean arrival breaks the drop-in claim. The hand-off gives the chip 653.3 ps as the mean arrival that the port budgets count from. At 450 ps every port register clocks about 200 ps earlier against the chip's flops, so lookup inputs keep about 250 of their 450 ps and outputs reach the chip's receivers 200 ps sooner, against its hold.
      - high

@@ -418,7 +418,7 @@ Each root gate's enable comes from ``g_root[j].u_root_enable`` (``cunner_root_en
 
 Only the always-on registers that first see an event are direct terms: stage 0 of the group's port (a lookup or an engine request), and for group 0 the update front end's input register and the register core's request synchronizer. The update term is the input register's valid alone. The ready register stays on the always-on branch because it must fall on the edge that takes a commit, and it feeds no enable, since it is high whenever an enabled slice is idle and low whenever the slice is disabled, so either polarity would hold the gates open in one of the two idle states.
 
-Every other term is the state of work already under way, and it reaches the gate through the register beside it. That state was set at an edge at which the gate was open, because a register of the group changed there, and the term that opened the gate for that edge reloaded the hold-off, so the gate stays open for the one edge that the register costs. A term from another group reaches a gate only where that group first acts on it two edges or more after it rises, as the table shows. A first version had the busy terms of a gate's own group as direct terms. Timed at placement with release 1.2's latencies, the wide ORs of the engine's command state, the allocator's list work and the injection arm left gates 1, 2 and 0 short by 144.8, 94.9 and 0.5 ps at SS (record *Root gates and the clock trunk*). With only the stage-0, input and synchronizer registers direct, the worst enable is +140.3 ps at placement and +74.5 ps after the trees on the global route's wires, at SS (gate 0, from the request synchronizer).
+Every other term is the state of work already under way, and it reaches the gate through the register beside it. That state was set at an edge at which the gate was open, because a register of the group changed there, and the term that opened the gate for that edge reloaded the hold-off, so the gate stays open for the one edge that the register costs. A term from another group reaches a gate only where that group first acts on it two edges or more after it rises, as the table shows. A first version had the busy terms of a gate's own group as direct terms. Timed at placement with release 1.2's latencies, the wide ORs of the engine's command state, the allocator's list work and the injection arm left gates 1, 2 and 0 short by 144.8, 94.9 and 0.5 ps at SS (record *Root gates and the clock trunk*). With only the stage-0, input and synchronizer registers direct, the worst enable is +140.3 ps at placement and +74.5 ps after the trees with wires estimated from placement, at SS (gate 0, from the request synchronizer).
 
 Three terms go beyond the obvious ones. The register core counts the ECC flags of every port's result register, so ports 1 to 3 reach gate 0 (ECC event ahead). The engine takes a reject two edges after the beat, and the front end drops the reject in that cycle, so the update beat term reaches gate 1 as well. The register core's branch gate stays open while an injection is armed, so the arm keeps gate 0 open too.
 

@@ -169,12 +169,12 @@ Hold into ENA is +182.7 ps or more at FF, and shift mode passes by over 3 ns. Th
 The merged design to global route
 ---------------------------------
 
-Main at dfaf7eb (the enables above with the trunk's flow and release 1.2's pins) was taken to global route in a build of its own at 6 threads, followed by ``make enable-timing-place``, ``make enable-timing-cts ENABLE_CTS_STAGE=5_1_grt`` and ``make clock-report CLOCK_STAGE=5_1_grt``. Synthesis gives 48,671 cells, against 48,733 in the same report for release 1.2's patched copy. The root gates add 18 ICGx1 cells, 24 flops and 4 reset copies, and ABC's mapping of the rest moves by more than that in both directions. The enables pass in both modes at both corners, at placement against release 1.2's latencies and after the trees on the global route's wires:
+Main at dfaf7eb (the enables above with the trunk's flow and release 1.2's pins) was taken to global route in a build of its own at 6 threads, followed by ``make enable-timing-place``, ``make enable-timing-cts ENABLE_CTS_STAGE=5_1_grt`` and ``make clock-report CLOCK_STAGE=5_1_grt``. Synthesis gives 48,671 cells, against 48,733 in the same report for release 1.2's patched copy. The root gates add 18 ICGx1 cells, 24 flops and 4 reset copies, and ABC's mapping of the rest moves by more than that in both directions. The enables pass in both modes at both corners, at placement against release 1.2's latencies and after the trees on the global-routed database, whose wires the check estimates from placement:
 
 ::
 
    enable_timing: g_root\[0\].u_root_gate.u_icg/ENA setup +140.3 ps from u_reg_core.u_request_sync.stage2/QN   (placement, SS)
-   enable_timing: g_root\[0\].u_root_gate.u_icg/ENA setup +74.5 ps from u_reg_core.u_request_sync.stage2/QN    (global route, SS)
+   enable_timing: g_root\[0\].u_root_gate.u_icg/ENA setup +74.5 ps from u_reg_core.u_request_sync.stage2/QN    (global route database, wires estimated from placement, SS)
    enable_timing: PASS, every root gate enable met in both modes
 
 .. list-table::

@@ -35,7 +35,7 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 | Bench and model | release 1.2's, locked; `signoff lock` passes on main | CI at 996caea (1,240 s) |
 | Root gate RTL | each gate woken directly by the stage-0, update input and request synchronizer registers, every busy term through a register beside the gate, a reset copy and a 16-cycle hold-off; assertions of an empty CAM, no lookup in flight and nothing moving below a closed gate | bench 20 of 20 and coverage 3 of 3 at bea4cda and in CI; mutants 27 of 30 and 18 of 20 at 744cedb; `make fourstate` passes and its case fails at 744cedb |
 | Enable faults | port 1's lookup wake, the reset copy and the register request, each removed, fail the locked bench | signoff `faults`, 3 of 3, at f3cc455 |
-| Enable timing | at placement +140.3 ps at worst against release 1.2's latencies and gates at 380 ps, after the trees +74.5 ps on the global route's wires (gate 0, SS, func), both modes met | `make enable-timing-place`, `make enable-timing-cts` at dfaf7eb |
+| Enable timing | at placement +140.3 ps at worst against release 1.2's latencies and gates at 380 ps, after the trees +74.5 ps on the global-routed database with wires estimated from placement (gate 0, SS, func), both modes met | `make enable-timing-place`, `make enable-timing-cts` at dfaf7eb |
 | Trunk and trees | muxes reached within 0.7 ps, mean 735.7 ps on the estimate (about 653 ps by its ratio to extraction on release 1.1), port registers within 24.7 ps at every corner, 8 trunk buffers and 686 below the trunk against release 1.1's 790, no overflow at global route | `make clock-report` at dfaf7eb |
 | Cells at synthesis | by sign-off's count 48,553 for the root gate RTL of 744cedb, against 48,722 for release 1.2's RTL and 48,370 for the gates' structure alone (b44f2c8) in the same flow, so the enables add about 183 cells against the plan's 60; the flow's report at dfaf7eb reads 48,671, with 18 ICGx1, 24 flops and 4 reset copies added | `make flow-synth` at each commit |
 | Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
