@@ -16,7 +16,7 @@ read_sdc $::env([string toupper $mode]_SDC)
 set source [expr {$planned ? "release 1.2's latencies and the planned trunk" : "the built trees"}]
 puts "enable_timing: [file tail $::env(ENABLE_DATABASE)] at $corner in $mode, clocks from $source"
 
-# Find the root gates
+# Find the root gates and their copies
 set gates {}
 for {set group 0} {$group < $::env(SCAN_GROUPS)} {incr group} {
     set gate [$block findInst "g_root\\\[$group\\\].u_root_gate.u_icg"]
@@ -25,6 +25,13 @@ for {set group 0} {$group < $::env(SCAN_GROUPS)} {incr group} {
         exit 2
     }
     lappend gates $gate
+}
+
+# Scan insertion's copies of a root gate on another group's mux take the same enable from further away
+foreach inst [$block getInsts] {
+    if {[string match scan_balance_root_gate_* [$inst getName]]} {
+        lappend gates $inst
+    }
 }
 
 # Clock the registers as release 1.2 clocked them, and each root gate ahead of its registers'

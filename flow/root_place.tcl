@@ -180,14 +180,21 @@ foreach inst [$block getInsts] {
     set table_bottom [expr {min($table_bottom, [$box yMin])}]
 }
 
-# Collect each group's cells: the mux and its select, the gates, any other g_root cell, and the
-# enable's driver
+# Collect each group's cells: the mux and its select, the gates, any other g_root cell, the copies
+# of other groups' root gates on its mux, and the enable's driver
 for {set group 0} {$group < $group_count} {incr group} {
     set mux [root_cell $group u_root_mux]
     set cells [list [root_cell $group u_root_mux_select] $mux [root_cell $group u_root_gate.u_icg] \
         [root_cell $group u_always_gate.u_icg]]
     foreach inst [$block getInsts] {
         if {[string first "g_root\[$group\]." [string map {\\ {}} [$inst getName]]] == 0 && $inst ni $cells} {
+            lappend cells $inst
+        }
+    }
+
+    # Scan insertion's copies of other groups' root gates on this group's mux sit in the same row
+    foreach inst [$block getInsts] {
+        if {[string match "scan_balance_root_gate_*_$group" [$inst getName]]} {
             lappend cells $inst
         }
     }
@@ -247,7 +254,8 @@ for {set group 0} {$group < $group_count} {incr group} {
     # Free the select inverter and the enable's cells, which repair may resize and legalization
     # must then move
     foreach inst $cells {
-        if {$inst ne $mux && ![string match *_gate.u_icg [$inst getName]]} {
+        if {$inst ne $mux && ![string match *_gate.u_icg [$inst getName]] &&
+                ![string match scan_balance_root_gate_* [$inst getName]]} {
             $inst setPlacementStatus PLACED
         }
     }

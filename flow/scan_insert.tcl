@@ -137,19 +137,55 @@ for {set group 0} {$group < $group_count} {incr group} {
     }
 }
 
-# Take each group's root gate output as the root that receives moved flops and gate copies
-# The walk above ends at the mux, above the root gate, where a moved flop or a copy would clock at
-# idle and one gate delay earlier than the registers whose enables it shares.
+# Find each group's root gate below its mux
+# The walk above ends at the mux output, above the root gate. A flop moved to another group keeps
+# its own group's root enable: it hangs on a copy of its own root gate that the receiving mux clocks,
+# so that it clocks in func mode exactly when it did before the move, and in shift mode with the
+# receiving group's shift clock. On the receiving group's root gate it would stop whenever that
+# group idles while its own group works, and on the mux it would clock at idle.
 for {set group 0} {$group < $group_count} {incr group} {
-    set root_gate [$block findInst "g_root\\\[$group\\\].u_root_gate.u_icg"]
-    if {$root_gate eq "NULL"} {
+    set root_gate($group) [$block findInst "g_root\\\[$group\\\].u_root_gate.u_icg"]
+    if {$root_gate($group) eq "NULL"} {
         utl::error FLW 62 "scan_insert: no root gate g_root\[$group\].u_root_gate"
     }
-    if {[[$root_gate findITerm CLK] getNet] ne $root_net($group)} {
+    if {[[$root_gate($group) findITerm CLK] getNet] ne $root_net($group)} {
         utl::error FLW 63 "scan_insert: g_root\[$group\].u_root_gate is not clocked from [$root_net($group) getName]"
     }
-    set root_net($group) [[$root_gate findITerm GCLK] getNet]
-    puts "scan_insert: group $group receives moved flops on [$root_net($group) getName]"
+}
+
+# List the clock gates between a flop and its group's mux output, the flop's own gate first
+proc gate_chain {inst} {
+    set gates {}
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend gates $gate
+            set net [[$gate findITerm CLK] getNet]
+            continue
+        }
+        set inputs [signal_inputs $gate]
+        if {[llength $inputs] == 1 && ![[$gate getMaster] isSequential]} {
+            set net [[lindex $inputs 0] getNet]
+            continue
+        }
+        break
+    }
+    return $gates
+}
+
+# Name the enable and test enable nets of a flop's gates, so that a move can be checked to keep them
+proc gate_enables {inst} {
+    set enables {}
+    foreach gate [gate_chain $inst] {
+        lappend enables [[[$gate findITerm ENA] getNet] getName] [[[$gate findITerm SE] getNet] getName]
+    }
+    return $enables
 }
 
 # Find the flop whose D follows a first stage
@@ -239,6 +275,7 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 set moved 0
 set clone_count 0
+set root_copy_count 0
 for {set donor 0} {$donor < $group_count} {incr donor} {
     for {set receiver 0} {$receiver < $group_count} {incr receiver} {
         set surplus [expr {[group_size $donor] - $target($donor)}]
@@ -257,7 +294,10 @@ for {set donor 0} {$donor < $group_count} {incr donor} {
                     set shared 0
                 }
             }
-            if {$shared} {
+            # Only a flop below its group's root gate moves, through at most one branch gate. The
+            # always-on registers stay on their own group's tied-high copies.
+            set chain [gate_chain $inst]
+            if {$shared && [lindex $chain end] eq $root_gate($donor) && [llength $chain] <= 2} {
                 lassign [center_of $inst] x y
                 lappend candidates [list [expr {hypot($x - $to_x, $y - $to_y)}] $inst]
             }
@@ -265,12 +305,30 @@ for {set donor 0} {$donor < $group_count} {incr donor} {
         if {[llength $candidates] < $count} {
             utl::error FLW 55 "scan_insert: group $donor has [llength $candidates] shared flops, $count must move to group $receiver"
         }
+        # One copy of the donor's root gate, with its enable and test enable, on the receiving mux,
+        # placed beside the receiving root gate so that both clock at the same point of the trunk
+        set root_copy_name "scan_balance_root_gate_${donor}_${receiver}"
+        if {[$block findInst $root_copy_name] eq "NULL"} {
+            set root_copy [odb::dbInst_create $block [$root_gate($donor) getMaster] $root_copy_name]
+            set root_copy_net [odb::dbNet_create $block "scan_balance_root_clock_${donor}_${receiver}"]
+            foreach pin {ENA SE} {
+                [$root_copy findITerm $pin] connect [[$root_gate($donor) findITerm $pin] getNet]
+            }
+            [$root_copy findITerm CLK] connect $root_net($receiver)
+            [$root_copy findITerm GCLK] connect $root_copy_net
+            $root_copy setLocation {*}[[$root_gate($receiver) getBBox] ll]
+            $root_copy setPlacementStatus PLACED
+            incr root_copy_count
+            puts "scan_insert: g_root\[$donor\].u_root_gate copied as $root_copy_name on [$root_net($receiver) getName]"
+        }
+        set receiving_net [[[$block findInst $root_copy_name] findITerm GCLK] getNet]
         foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$count - 1}]] {
             set inst [lindex $candidate 1]
+            set enables_before [gate_enables $inst]
             set clock_pin [$inst findITerm CLK]
-            set driver [driver_of [$clock_pin getNet]]
-            set gate [expr {$driver eq "" ? "" : [$driver getInst]}]
-            if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+            set chain [gate_chain $inst]
+            if {[llength $chain] == 2} {
+                set gate [lindex $chain 0]
                 if {![info exists gate_copy($gate,$receiver)]} {
                     set copy [odb::dbInst_create $block [$gate getMaster] "scan_balance_gate_$clone_count"]
                     set copy_net [odb::dbNet_create $block "scan_balance_clock_$clone_count"]
@@ -278,7 +336,7 @@ for {set donor 0} {$donor < $group_count} {incr donor} {
                     foreach pin {ENA SE} {
                         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
                     }
-                    [$copy findITerm CLK] connect $root_net($receiver)
+                    [$copy findITerm CLK] connect $receiving_net
                     [$copy findITerm GCLK] connect $copy_net
 
                     # Place the copy at its enable's driver. Its clock pin is early on the new
@@ -299,14 +357,17 @@ for {set donor 0} {$donor < $group_count} {incr donor} {
                 $clock_pin connect $gate_copy($gate,$receiver)
             } else {
                 $clock_pin disconnect
-                $clock_pin connect $root_net($receiver)
+                $clock_pin connect $receiving_net
+            }
+            if {[gate_enables $inst] ne $enables_before} {
+                utl::error FLW 64 "scan_insert: [$inst getName] moved to group $receiver with gate enables [gate_enables $inst], not $enables_before"
             }
             set group_of($inst) $receiver
             incr moved
         }
     }
 }
-puts "scan_insert: $moved flops moved between groups, $clone_count branch gates copied"
+puts "scan_insert: $moved flops moved between groups, $root_copy_count root gates and $clone_count branch gates copied"
 
 # Swap every flop for its scan twin of the same threshold voltage
 # SDFHx1 has only QN, like the DFFHQN flops that synthesis leaves, so every function is kept as it
