@@ -271,7 +271,7 @@ The plan for release 1.2 (reserved labels refused at install, as a metal-only ch
 Release 2.0 plan review
 -----------------------
 
-The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin of every layer) was reviewed in the same way before work began. The rows continue the numbering. Rows 25 to 29 give what it found and where each fix is checked. The state column gives what the runs of this release have shown so far (records *Root gates and the clock trunk* and *Idle power in both states on release 1.2*).
+The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin of every layer) was reviewed in the same way before work began. The rows continue the numbering. Rows 25 to 29 give what it found and where each fix is checked. Row 30 was found later, by the gate-level idle power run of the merged design, in the fix of row 29. The state column gives what the runs of this release have shown so far (records *Root gates and the clock trunk* and *Idle power in both states on release 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,13 @@ The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin
      - medium
      - The copies and the flops moved between groups hang on the receiving group's root gate output.
      - setup at sign-off on the copies' enables, ``make idle-power``, the floorplan and scan check
-     - done in scan insertion (b8ad416); setup on the copies' enables not yet timed at sign-off. Open
+     - done in scan insertion (b8ad416), and wrong as planned: see row 30. Setup on the copies' enables not yet timed at sign-off. Open
+   * - 30
+     - Row 29's fix stops the moved flops whenever the receiving group idles. A moved flop keeps its own group's logic, but on the receiving group's root gate it clocks only while that group is busy. On the merged design (dfaf7eb) scan balancing moved 963 flops from groups 0 and 1 to groups 2 and 3, among them the hold-off counter and reset copy of root enable 0, which then hung below root gate 2. In the gate-level idle power run with the slice enabled, the register write that disables it was never acknowledged. The RTL bench cannot see it, since the moves are made in the flow.
+     - high
+     - A moved flop keeps every gate enable that synthesis gave it. Scan insertion copies the donor's root gate, with its enable and test enable, onto the receiving group's mux (``scan_balance_root_gate_D_R``, in the receiving root row), hangs the moved flops and their branch gate copies below it, and stops if a move changes a flop's gate enables. Always-on flops are not moved.
+     - the floorplan and scan check's ``clock enables`` item, which compares every flop's gate enables with the floorplan database's, and its case ``moved_flop_gate``; ``make idle-power`` in both idle states; setup at sign-off on the copies' enables
+     - done in scan insertion (0c0391e); the check fails dfaf7eb's placed database on its 963 moved flops. Open until the release's gate-level runs and sign-off
 
 Changes after RTL freeze
 ------------------------

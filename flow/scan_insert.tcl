@@ -316,7 +316,8 @@ for {set donor 0} {$donor < $group_count} {incr donor} {
             }
             [$root_copy findITerm CLK] connect $root_net($receiver)
             [$root_copy findITerm GCLK] connect $root_copy_net
-            $root_copy setLocation {*}[[$root_gate($receiver) getBBox] ll]
+            set beside [$root_gate($receiver) getBBox]
+            $root_copy setLocation [$beside xMin] [$beside yMin]
             $root_copy setPlacementStatus PLACED
             incr root_copy_count
             puts "scan_insert: g_root\[$donor\].u_root_gate copied as $root_copy_name on [$root_net($receiver) getName]"

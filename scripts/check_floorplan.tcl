@@ -466,6 +466,98 @@ if {$listed != $visited} {
 result chains [expr {[llength $chain_problems] == 0}] \
     "$chain_count chains, $per_group in each of $groups groups, lengths $lengths; [join [lrange $chain_problems 0 4] {; }]"
 
+# Check that every flop keeps the clock enables that synthesis gave it
+# Scan insertion moves flops between groups and copies their gates onto the receiving mux. A flop
+# clocks in func mode only when every gate above it is open, so each gate between the flop and its
+# mux must take the same enable and test enable as before scan insertion. Each enable is named by
+# the first cell behind it that is not a buffer, or by the constant of a tie cell, since repair
+# buffers enable nets and splits tie cells. The floorplan database is the last one before scan.
+proc enable_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            return none
+        }
+        foreach bterm [$net getBTerms] {
+            return "port [$bterm getName]"
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return "undriven [$net getName]"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIEHI* $master]} {
+            return 1
+        } elseif {[string match TIELO* $master]} {
+            return 0
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            continue
+        }
+        return "[clean_name [$inst getName]]/[[$driver getMTerm] getName]"
+    }
+    return "buffers beyond 32 levels"
+}
+
+proc flop_enables {flop} {
+    set enables {}
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            lappend enables [enable_source [[$inst findITerm ENA] getNet]] [enable_source [[$inst findITerm SE] getNet]]
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            set net ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    set net [$iterm getNet]
+                }
+            }
+        } else {
+            break
+        }
+    }
+    return $enables
+}
+
+set reference_path [file join $::env(RESULTS_DIR) 2_floorplan.odb]
+if {![file readable $reference_path]} {
+    give_up "$reference_path is missing"
+}
+set reference_db [odb::dbDatabase_create]
+odb::read_db $reference_db $reference_path
+if {[$reference_db getChip] eq "NULL" || [[$reference_db getChip] getBlock] eq "NULL"} {
+    give_up "$reference_path holds no design"
+}
+set reference_block [[$reference_db getChip] getBlock]
+set compared 0
+set enable_problems {}
+foreach inst [concat $scan_flops [expr {[info exists plain_flops] ? $plain_flops : {}}]] {
+    set before [$reference_block findInst [$inst getName]]
+    if {$before eq "NULL"} {
+        lappend enable_problems "[clean_name [$inst getName]] is not in the floorplan database"
+        continue
+    }
+    set now [flop_enables $inst]
+    set then [flop_enables $before]
+    incr compared
+    if {$now ne $then} {
+        lappend enable_problems "[clean_name [$inst getName]] is gated by {$now}, before scan by {$then}"
+    }
+}
+result "clock enables" [expr {$compared > 0 && [llength $enable_problems] == 0}] \
+    "$compared flops against [file tail $reference_path], [llength $enable_problems] differ; [join [lrange $enable_problems 0 2] {; }]"
+
 if {$failures > 0} {
     puts "check_floorplan: $failures checks failed"
     exit 1
