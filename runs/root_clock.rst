@@ -211,7 +211,9 @@ Main at dfaf7eb (the enables above with the trunk's flow and release 1.2's pins)
 
 The trunk has 8 buffers and the trees below the muxes 686 (and 246 dummy loads), against release 1.1's 790 (and 247). Global routing has no overflow. Two figures miss. The worst clock pin slew, 76.1 ps at TT against 60 ps, is at ``u_label_cam.g_search[0].pending``, a CAM flag that sat on the ungated root up to release 1.2 and now hangs on root gate 0's output, where the slew repair did not reach it. Spare insertion places 101 clusters (1,111 cells) where release 1.1 had 98, because the registers moved with the roots. Setup at SS in the single-corner session reads -13.1 ps on estimated wires, against +0.48 ps in the flow's own two-corner session of the earlier RTL, and was not traced.
 
-The same build was then routed to GDS without the ECO (detailed route 47 minutes at 8 threads) and ``make idle-power`` was run on it. The enabled idle window simulated, but in the next window the testbench's write of ``CONTROL`` that disables the slice got no acknowledge (``power_tb: FAIL no acknowledge for register 000``), so the check could not run. The RTL bench makes register accesses with every gate closed and passes, and the stock-tree trial of the first enables ran both windows on its netlist. The cause has not been traced.
+The same build was then routed to GDS without the ECO (detailed route 47 minutes at 8 threads) and ``make idle-power`` was run on it. The enabled idle window simulated, but in the next window the testbench's write of ``CONTROL`` that disables the slice got no acknowledge (``power_tb: FAIL no acknowledge for register 000``), so the check could not run. The RTL bench makes register accesses with every gate closed and passes, and the stock-tree trial of the first enables ran both windows on its netlist.
+
+The cause lies in scan balancing, not in the RTL. Scan insertion moved 963 flops from groups 0 and 1 to groups 2 and 3 and hung them on the receiving root gates, as design review row 29 had it, so a moved flop clocked only while the receiving group was busy, whatever its own group did. Comparing each flop's root gate in the floorplan and placed databases of dfaf7eb shows that the 13 flops taken from group 0 were the hold-off counter, ``remote_seen`` and reset copy of ``g_root[0].u_root_enable``, the five copies of ``u_core_reset_sync``, all always-on, and the CAM flag ``u_label_cam.g_search[0].pending``, all moved below ``g_root[2].u_root_gate``. The last is the clock pin whose slew read 76.1 ps, alone on root gate 2's net far from its gate. Which of them stalled the write was not traced cycle by cycle. In the stock-tree trial the moved flops hung on the muxes, which clock at idle, and it ran. The fix (0c0391e, design review row 30) copies the donor's root gate onto the receiving mux and hangs the moved flops there, and never moves an always-on flop. The floorplan and scan check gained the item ``clock enables``, which compares every flop's gate enables in the placed database with the floorplan database's. On dfaf7eb's placed database it fails with 963 of 6,838 flops differing, the first of them ``g_root[0].u_root_enable.hold[0]``, gated by root enable 2's driver where synthesis gave it a tied-high gate.
 
 A trial with the stock trees
 ----------------------------
