@@ -251,12 +251,17 @@ for {set group 0} {$group < $group_count} {incr group} {
     set place_y [expr {round(min($centre_y, $table_bottom - $margin - 3 * $row_height))}]
     lassign [place_fixed $cells $place_x $place_y] left bottom
 
-    # Free the select inverter and the enable's cells, which repair may resize and legalization
-    # must then move
-    foreach inst $cells {
-        if {$inst ne $mux && ![string match *_gate.u_icg [$inst getName]] &&
-                ![string match scan_balance_root_gate_* [$inst getName]]} {
-            $inst setPlacementStatus PLACED
+    # Free the select inverter and the enable's cells once the flops are placed, since repair may
+    # resize them and legalization must then move them. Through the first global placement they stay
+    # fixed in the row, so that the placer builds the enable's logic cone around them: left free, it
+    # took the enable driver of g_root[0] elsewhere and an AND3 of the cone 60 um east, and the
+    # enable fell from +140.3 to -13.6 ps at placement.
+    if {[llength $sinks]} {
+        foreach inst $cells {
+            if {$inst ne $mux && ![string match *_gate.u_icg [$inst getName]] &&
+                    ![string match scan_balance_root_gate_* [$inst getName]]} {
+                $inst setPlacementStatus PLACED
+            }
         }
     }
     puts [format "root_place: g_root\[%d\], %d flops centred at (%.1f, %.1f) um, %d cells placed at (%.1f, %.1f) um" \

@@ -273,99 +273,142 @@ for {set group 0} {$group < $group_count} {incr group} {
     set target($group) [expr {$total / $group_count + ($group < $total % $group_count ? 1 : 0)}]
     puts "scan_insert: group $group holds [group_size $group] flops, target $target($group)"
 }
+
+# Plan the moves so that each root gate enable crosses as little of the die as it can
+# The groups lie west to east in index order. The group with the largest surplus gives to the short
+# groups, nearest first. Any other group over its target gives its surplus to its neighbour on the
+# way to that group, which passes as many of its own flops on, since a copy of a root gate takes
+# its enable from the donor's row. Group 0's 13 flops given straight to group 2 put 130 um of wire
+# on root enable 0, which then missed by 129.4 ps at placement; group 1 is 60 um away.
+set largest 0
+for {set group 0} {$group < $group_count} {incr group} {
+    set planned_size($group) [group_size $group]
+    if {$planned_size($group) - $target($group) > $planned_size($largest) - $target($largest)} {
+        set largest $group
+    }
+}
+set by_distance {}
+for {set group 0} {$group < $group_count} {incr group} {
+    lappend by_distance [list [expr {abs($group - $largest)}] $group]
+}
+set moves {}
+foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $by_distance]] {
+    set donor [lindex $entry 1]
+    set surplus [expr {$planned_size($donor) - $target($donor)}]
+    if {$surplus <= 0} {
+        continue
+    }
+    if {$donor != $largest} {
+        set receivers [list [expr {$donor + ($largest > $donor ? 1 : -1)}]]
+    } else {
+        set receivers [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $by_distance]] {
+            expr {[lindex $entry 1] == $largest ? [continue] : [lindex $entry 1]}
+        }]
+    }
+    foreach receiver $receivers {
+        set count [expr {$donor == $largest ? min($surplus, $target($receiver) - $planned_size($receiver)) : $surplus}]
+        if {$count <= 0} {
+            continue
+        }
+        lappend moves [list $donor $receiver $count]
+        incr planned_size($donor) -$count
+        incr planned_size($receiver) $count
+        incr surplus -$count
+    }
+}
+for {set group 0} {$group < $group_count} {incr group} {
+    if {$planned_size($group) != $target($group)} {
+        utl::error FLW 65 "scan_insert: the planned moves leave group $group at $planned_size($group) flops, not $target($group)"
+    }
+}
+puts "scan_insert: moves planned as donor, receiver, flops: $moves"
+
 set moved 0
 set clone_count 0
 set root_copy_count 0
-for {set donor 0} {$donor < $group_count} {incr donor} {
-    for {set receiver 0} {$receiver < $group_count} {incr receiver} {
-        set surplus [expr {[group_size $donor] - $target($donor)}]
-        set deficit [expr {$target($receiver) - [group_size $receiver]}]
-        if {$surplus <= 0 || $deficit <= 0} {
-            continue
+foreach move $moves {
+    lassign $move donor receiver count
+    lassign [centroid [group_flops $receiver]] to_x to_y
+    set candidates {}
+    foreach inst [group_flops $donor] {
+        set name [clean_name [$inst getName]]
+        set shared [expr {![info exists second_stage($inst)] && ![info exists is_second($inst)]}]
+        foreach unit $fixed_units {
+            if {[string match -nocase *$unit* $name]} {
+                set shared 0
+            }
         }
-        set count [expr {min($surplus, $deficit)}]
-        lassign [centroid [group_flops $receiver]] to_x to_y
-        set candidates {}
-        foreach inst [group_flops $donor] {
-            set name [clean_name [$inst getName]]
-            set shared [expr {![info exists second_stage($inst)] && ![info exists is_second($inst)]}]
-            foreach unit $fixed_units {
-                if {[string match -nocase *$unit* $name]} {
-                    set shared 0
+        # Only a flop below its group's root gate moves, through at most one branch gate. The
+        # always-on registers stay on their own group's tied-high copies.
+        set chain [gate_chain $inst]
+        if {$shared && [lindex $chain end] eq $root_gate($donor) && [llength $chain] <= 2} {
+            lassign [center_of $inst] x y
+            lappend candidates [list [expr {hypot($x - $to_x, $y - $to_y)}] $inst]
+        }
+    }
+    if {[llength $candidates] < $count} {
+        utl::error FLW 55 "scan_insert: group $donor has [llength $candidates] shared flops, $count must move to group $receiver"
+    }
+    # One copy of the donor's root gate, with its enable and test enable, on the receiving mux,
+    # placed beside the receiving root gate so that both clock at the same point of the trunk
+    set root_copy_name "scan_balance_root_gate_${donor}_${receiver}"
+    if {[$block findInst $root_copy_name] eq "NULL"} {
+        set root_copy [odb::dbInst_create $block [$root_gate($donor) getMaster] $root_copy_name]
+        set root_copy_net [odb::dbNet_create $block "scan_balance_root_clock_${donor}_${receiver}"]
+        foreach pin {ENA SE} {
+            [$root_copy findITerm $pin] connect [[$root_gate($donor) findITerm $pin] getNet]
+        }
+        [$root_copy findITerm CLK] connect $root_net($receiver)
+        [$root_copy findITerm GCLK] connect $root_copy_net
+        set beside [$root_gate($receiver) getBBox]
+        $root_copy setLocation [$beside xMin] [$beside yMin]
+        $root_copy setPlacementStatus PLACED
+        incr root_copy_count
+        puts "scan_insert: g_root\[$donor\].u_root_gate copied as $root_copy_name on [$root_net($receiver) getName]"
+    }
+    set receiving_net [[[$block findInst $root_copy_name] findITerm GCLK] getNet]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$count - 1}]] {
+        set inst [lindex $candidate 1]
+        set enables_before [gate_enables $inst]
+        set clock_pin [$inst findITerm CLK]
+        set chain [gate_chain $inst]
+        if {[llength $chain] == 2} {
+            set gate [lindex $chain 0]
+            if {![info exists gate_copy($gate,$receiver)]} {
+                set copy [odb::dbInst_create $block [$gate getMaster] "scan_balance_gate_$clone_count"]
+                set copy_net [odb::dbNet_create $block "scan_balance_clock_$clone_count"]
+                incr clone_count
+                foreach pin {ENA SE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
                 }
-            }
-            # Only a flop below its group's root gate moves, through at most one branch gate. The
-            # always-on registers stay on their own group's tied-high copies.
-            set chain [gate_chain $inst]
-            if {$shared && [lindex $chain end] eq $root_gate($donor) && [llength $chain] <= 2} {
-                lassign [center_of $inst] x y
-                lappend candidates [list [expr {hypot($x - $to_x, $y - $to_y)}] $inst]
-            }
-        }
-        if {[llength $candidates] < $count} {
-            utl::error FLW 55 "scan_insert: group $donor has [llength $candidates] shared flops, $count must move to group $receiver"
-        }
-        # One copy of the donor's root gate, with its enable and test enable, on the receiving mux,
-        # placed beside the receiving root gate so that both clock at the same point of the trunk
-        set root_copy_name "scan_balance_root_gate_${donor}_${receiver}"
-        if {[$block findInst $root_copy_name] eq "NULL"} {
-            set root_copy [odb::dbInst_create $block [$root_gate($donor) getMaster] $root_copy_name]
-            set root_copy_net [odb::dbNet_create $block "scan_balance_root_clock_${donor}_${receiver}"]
-            foreach pin {ENA SE} {
-                [$root_copy findITerm $pin] connect [[$root_gate($donor) findITerm $pin] getNet]
-            }
-            [$root_copy findITerm CLK] connect $root_net($receiver)
-            [$root_copy findITerm GCLK] connect $root_copy_net
-            set beside [$root_gate($receiver) getBBox]
-            $root_copy setLocation [$beside xMin] [$beside yMin]
-            $root_copy setPlacementStatus PLACED
-            incr root_copy_count
-            puts "scan_insert: g_root\[$donor\].u_root_gate copied as $root_copy_name on [$root_net($receiver) getName]"
-        }
-        set receiving_net [[[$block findInst $root_copy_name] findITerm GCLK] getNet]
-        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$count - 1}]] {
-            set inst [lindex $candidate 1]
-            set enables_before [gate_enables $inst]
-            set clock_pin [$inst findITerm CLK]
-            set chain [gate_chain $inst]
-            if {[llength $chain] == 2} {
-                set gate [lindex $chain 0]
-                if {![info exists gate_copy($gate,$receiver)]} {
-                    set copy [odb::dbInst_create $block [$gate getMaster] "scan_balance_gate_$clone_count"]
-                    set copy_net [odb::dbNet_create $block "scan_balance_clock_$clone_count"]
-                    incr clone_count
-                    foreach pin {ENA SE} {
-                        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-                    }
-                    [$copy findITerm CLK] connect $receiving_net
-                    [$copy findITerm GCLK] connect $copy_net
+                [$copy findITerm CLK] connect $receiving_net
+                [$copy findITerm GCLK] connect $copy_net
 
-                    # Place the copy at its enable's driver. Its clock pin is early on the new
-                    # root while the enable is launched under the unit's own gate, so the enable
-                    # wire must stay short. Run G's copy at its first flop was the worst setup
-                    # endpoint in every ECO round.
-                    set enable_driver [driver_of [[$gate findITerm ENA] getNet]]
-                    if {$enable_driver ne ""} {
-                        lassign [center_of [$enable_driver getInst]] x y
-                    } else {
-                        lassign [center_of $inst] x y
-                    }
-                    $copy setLocation $x $y
-                    $copy setPlacementStatus PLACED
-                    set gate_copy($gate,$receiver) $copy_net
+                # Place the copy at its enable's driver. Its clock pin is early on the new
+                # root while the enable is launched under the unit's own gate, so the enable
+                # wire must stay short. Run G's copy at its first flop was the worst setup
+                # endpoint in every ECO round.
+                set enable_driver [driver_of [[$gate findITerm ENA] getNet]]
+                if {$enable_driver ne ""} {
+                    lassign [center_of [$enable_driver getInst]] x y
+                } else {
+                    lassign [center_of $inst] x y
                 }
-                $clock_pin disconnect
-                $clock_pin connect $gate_copy($gate,$receiver)
-            } else {
-                $clock_pin disconnect
-                $clock_pin connect $receiving_net
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
+                set gate_copy($gate,$receiver) $copy_net
             }
-            if {[gate_enables $inst] ne $enables_before} {
-                utl::error FLW 64 "scan_insert: [$inst getName] moved to group $receiver with gate enables [gate_enables $inst], not $enables_before"
-            }
-            set group_of($inst) $receiver
-            incr moved
+            $clock_pin disconnect
+            $clock_pin connect $gate_copy($gate,$receiver)
+        } else {
+            $clock_pin disconnect
+            $clock_pin connect $receiving_net
         }
+        if {[gate_enables $inst] ne $enables_before} {
+            utl::error FLW 64 "scan_insert: [$inst getName] moved to group $receiver with gate enables [gate_enables $inst], not $enables_before"
+        }
+        set group_of($inst) $receiver
+        incr moved
     }
 }
 puts "scan_insert: $moved flops moved between groups, $root_copy_count root gates and $clone_count branch gates copied"
