@@ -219,3 +219,75 @@ proc trunk_delay {head master masters target} {
         [[$head getMaster] getName] $mean $target]
     return $count
 }
+
+# On extracted wires, take delay buffers out of the trunk or add them after its last one until the
+# mean register arrival at the slow corner is within the tolerance of the target, or has crossed it,
+# then choose the last delay buffer's kind. The tree step aims at the target through the estimate's
+# ratio to extraction, which is a prediction. A new buffer's net is taken as having no wire until
+# the next route.
+proc trunk_extracted_mean {} {
+    lassign [clock_latencies clk_core slow] latency mean
+    return $mean
+}
+
+proc trunk_chain {} {
+    return [lsort -dictionary [lmap cell [get_cells -quiet clock_trunk_delay_*] { get_full_name $cell }]]
+}
+
+proc trim_trunk {target tolerance master masters} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set mean [trunk_extracted_mean]
+    set start $mean
+    set above [expr {$mean > $target}]
+    set removed 0
+    set added 0
+    while {abs($mean - $target) > $tolerance && ($mean > $target) == $above && $removed + $added < 12} {
+        set chain [trunk_chain]
+        if {$above} {
+            if {![llength $chain]} {
+                break
+            }
+            remove_buffers [lindex $chain end]
+            incr removed
+        } else {
+            set last [expr {[llength $chain] ? [lindex $chain end] : "clock_trunk_pin"}]
+            set inst [$block findInst $last]
+            if {$inst eq "NULL"} {
+                error "clock_trunk: no trunk cell $last"
+            }
+            set net [output_net $inst]
+            lassign [trunk_centre $inst] x y
+            insert_buffer -buffer_cell $master -net $net -load_pins [get_pins -of_objects $net -filter "direction==input"] \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name clock_trunk_delay_eco_$added -net_name clock_trunk_delay_eco_$added
+            incr added
+        }
+        set mean [trunk_extracted_mean]
+        puts [format "clock_trunk: %d delay buffers taken out, %d added, mean arrival %.1f ps" $removed $added $mean]
+    }
+    # Choose the kind of the last delay buffer, then of the one before it, each for the mean nearest
+    # the target
+    set chain [trunk_chain]
+    foreach name [lreverse [lrange $chain end-1 end]] {
+        if {abs($mean - $target) <= $tolerance / 2.0} {
+            break
+        }
+        set cell [get_cells $name]
+        set best_master [get_property $cell ref_name]
+        set best_error [expr {abs($mean - $target)}]
+        foreach kind $masters {
+            replace_cell $cell $kind
+            set error [expr {abs([trunk_extracted_mean] - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best_master $kind
+            }
+        }
+        replace_cell $cell $best_master
+        set mean [trunk_extracted_mean]
+    }
+    puts [format "clock_trunk: mean arrival %.1f ps on the extracted wires before the trim, %.1f ps after (%d delay buffers taken out, %d added, the last two %s) against %.1f ps" \
+        $start $mean $removed $added [lmap name [lrange $chain end-1 end] { get_property [get_cells $name] ref_name }] $target]
+    return [list $removed $added $mean]
+}

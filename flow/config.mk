@@ -103,6 +103,9 @@ export CLOCK_TRUNK_FEED = 60
 # delayed until the estimated mean is nearest their product.
 export CLOCK_MEAN_TARGET = 653.3
 export CLOCK_ESTIMATE_RATIO = 1.1264
+# The ECO's clock session trims the trunk on the extracted wires to within this many ps of the
+# target, which leaves 6 ps of the 10 ps that release 2.0 allows for the routes that follow.
+export CLOCK_MEAN_TOLERANCE = 4
 # The planned clk_core arrival at the root gates at SS in ps. Before the trees the root gate
 # enables are timed with the gates this far into the clock and the registers as release 1.2 clocked
 # them.

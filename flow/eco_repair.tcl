@@ -121,6 +121,12 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     # budgets count from: the tree step balanced them against their own mean instead
     set port_pins [port_register_pins clk_core [port_register_cells]]
     centre_port_registers clk_core slow $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)
+
+    # Trim the trunk's delay chain until the mean arrival is release 1.2's on the extracted wires.
+    # The trunk lies ahead of the split, so the port registers keep their place about the mean.
+    source $::env(PROJECT_DIR)/flow/clock_trunk.tcl
+    trim_trunk $::env(CLOCK_MEAN_TARGET) $::env(CLOCK_MEAN_TOLERANCE) BUFx4_ASAP7_75t_L {BUFx2_ASAP7_75t_L \
+        BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 }
 
 # Lock the placed cells, so that only new and resized cells move

@@ -78,7 +78,9 @@ flow-final: flow-route
 	$(ORFS) finish
 
 # Repair the routed design with its extracted wires, in three rounds of sessions, each mode in a
-# session of its own with its sign-off constraints. The first round brings the port registers to the
+# session of its own with its sign-off constraints. A clock session ahead of them downsizes the tree
+# builder's delay chains, brings the port registers to the mean and trims the trunk's delay chain
+# until the mean arrival is release 1.2's on the extracted wires. The first round brings the port registers to the
 # functional clock's mean latency, repairs shift hold, then functional slew, capacitance, setup and
 # hold, and routes every signal net again from a new global route (variant eco1). Its repairs were
 # timed with the changed clock nets unrouted, which left run E 80 ps short of hold after the route,

@@ -41,7 +41,7 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 | Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
 | Idle power | check at 5% in both idle states and at most 17.66 mW at full load; 9.83% in both states on a trial with the stock trees | `make idle-power` on the trial database |
 
-Open: a gate-level miss on the merged design: `make idle-power` on dfaf7eb routed to GDS without the ECO (6 threads) got no acknowledge for the `CONTROL` write that disables the slice after the enabled idle window (`power_tb: FAIL no acknowledge for register 000`), so the check could not run; the stock-tree trial of the first enables ran both windows, and the cause is not traced. Also open: the ECO and sign-off of the merged design; the mean on extracted wires, since the ECO's clock session does not trim the trunk's delay chain; the clock slew at `u_label_cam.g_search[0].pending`, 76.1 ps at TT against 60 ps at global route; 101 spare clusters placed against release 1.1's 98; setup at SS, -13.1 ps in the single-corner report at global route; idle power, full-load power and `power_mw` on the trunk's database; the hand-off views against release 1.2's.
+Traced: the gate-level miss of the merged design (`make idle-power` on dfaf7eb routed without the ECO, no acknowledge for the `CONTROL` write that disables the slice) came from scan balancing, which hung 963 flops moved between groups on the receiving groups' root gates, as design review row 29 had it. Among them were the hold-off counter, `remote_seen` and reset copy of root enable 0 and the five core reset copies, all always-on, below root gate 2. A moved flop now hangs on a copy of its own group's root gate on the receiving mux, always-on flops are never moved, and the floorplan and scan check compares every flop's gate enables with the floorplan database's (item `clock enables`, case `moved_flop_gate`; it fails dfaf7eb's placement on the 963 flops). Design review row 30 and the record *Root gates and the clock trunk* give the details. Open: the layout of the fixed scan balancing through the ECO and sign-off; the mean on extracted wires (the ECO's clock session now trims the trunk, not yet run on a release 2.0 database); the clock slew at `u_label_cam.g_search[0].pending`, 76.1 ps at TT at global route on dfaf7eb, where the flag was one of the flops moved onto root gate 2; setup at SS, -13.1 ps in the single-corner report at global route; idle power, full-load power and `power_mw` on the trunk's database; the hand-off views against release 1.2's.
 
 ## Status of release 1.2
 
