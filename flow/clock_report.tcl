@@ -109,6 +109,10 @@ set port_pins [lmap pin [port_register_pins clk_core [port_register_cells]] { st
 lassign [port_register_spread $latency $mean $port_pins] below above count
 figure "port_spread" [format "%d port registers from %+.1f to %+.1f ps about the mean, %.1f ps at most" $count $below $above \
     [expr {max(-$below, $above)}]]
+set ordered [lsort -real -index 1 [lmap pin $port_pins { list $pin [expr {[dict get $latency $pin] - $mean}] }]]
+foreach {label item} [list earliest [lindex $ordered 0] latest [lindex $ordered end]] {
+    figure "port_$label" [format "%s at %+.1f ps" {*}$item]
+}
 
 # Report the arrivals along the trunk and at the root gates
 for {set group 0} {$group < $::env(SCAN_GROUPS)} {incr group} {

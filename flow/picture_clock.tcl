@@ -14,8 +14,13 @@ proc pixels {xa ya xb yb} {
         [expr {round(($top - $ya) * $scale / $units)}]]
 }
 
+# Name the group of a root cell: a g_root cell, or scan balancing's copy of a root gate on the
+# receiving group's mux (scan_balance_root_gate_DONOR_RECEIVER)
 proc group_of {inst} {
     if {[regexp {g_root\\?\[(\d+)\\?\]} [$inst getName] all group]} {
+        return $group
+    }
+    if {[regexp {^scan_balance_root_gate_\d+_(\d+)$} [$inst getName] all group]} {
         return $group
     }
     return ""

@@ -209,7 +209,7 @@ Main at dfaf7eb (the enables above with the trunk's flow and release 1.2's pins)
      - +109.1 / +13.5 ps
      - +165.2 / +7.4 ps
 
-The trunk has 8 buffers and the trees below the muxes 686 (and 246 dummy loads), against release 1.1's 790 (and 247). Global routing has no overflow. Two figures miss. The worst clock pin slew, 76.1 ps at TT against 60 ps, is at ``u_label_cam.g_search[0].pending``, a CAM flag that sat on the ungated root up to release 1.2 and now hangs on root gate 0's output, where the slew repair did not reach it. Spare insertion places 101 clusters (1,111 cells) where release 1.1 had 98, because the registers moved with the roots. Setup at SS in the single-corner session reads -13.1 ps on estimated wires, against +0.48 ps in the flow's own two-corner session of the earlier RTL, and was not traced.
+The trunk has 8 buffers and the trees below the muxes 686 (and 246 dummy loads), against release 1.1's 790 (and 247). Global routing has no overflow. Two figures miss. The worst clock pin slew, 76.1 ps at TT against 60 ps, is at ``u_label_cam.g_search[0].pending``, a CAM flag of group 0 that scan balancing had moved alone onto root gate 2's output (below), where the slew repair, which leaves a net's single sink, did not reach it. Spare insertion places 101 clusters (1,111 cells) where release 1.1 had 98, because the registers moved with the roots. Setup at SS in the single-corner session reads -13.1 ps on estimated wires, against +0.48 ps in the flow's own two-corner session of the earlier RTL, and was not traced.
 
 The same build was then routed to GDS without the ECO (detailed route 47 minutes at 8 threads) and ``make idle-power`` was run on it. The enabled idle window simulated, but in the next window the testbench's write of ``CONTROL`` that disables the slice got no acknowledge (``power_tb: FAIL no acknowledge for register 000``), so the check could not run. The RTL bench makes register accesses with every gate closed and passes, and the stock-tree trial of the first enables ran both windows on its netlist.
 
