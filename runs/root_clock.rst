@@ -215,6 +215,50 @@ The same build was then routed to GDS without the ECO (detailed route 47 minutes
 
 The cause lies in scan balancing, not in the RTL. Scan insertion moved 963 flops from groups 0 and 1 to groups 2 and 3 and hung them on the receiving root gates, as design review row 29 had it, so a moved flop clocked only while the receiving group was busy, whatever its own group did. Comparing each flop's root gate in the floorplan and placed databases of dfaf7eb shows that the 13 flops taken from group 0 were the hold-off counter, ``remote_seen`` and reset copy of ``g_root[0].u_root_enable``, the five copies of ``u_core_reset_sync``, all always-on, and the CAM flag ``u_label_cam.g_search[0].pending``, all moved below ``g_root[2].u_root_gate``. The last is the clock pin whose slew read 76.1 ps, alone on root gate 2's net far from its gate. Which of them stalled the write was not traced cycle by cycle. In the stock-tree trial the moved flops hung on the muxes, which clock at idle, and it ran. The fix (0c0391e, design review row 30) copies the donor's root gate onto the receiving mux and hangs the moved flops there, and never moves an always-on flop. The floorplan and scan check gained the item ``clock enables``, which compares every flop's gate enables in the placed database with the floorplan database's. On dfaf7eb's placed database it fails with 963 of 6,838 flops differing, the first of them ``g_root[0].u_root_enable.hold[0]``, gated by root enable 2's driver where synthesis gave it a tied-high gate.
 
+Scan balancing on the donors' enables, to global route
+-------------------------------------------------------
+
+With each moved flop below a copy of its own root gate, the first try (33ef92f) gave group 0's 13 surplus flops straight to group 2. Its root gate copy, in group 2's row, took root enable 0 across 130 um, and at placement it missed by 129.4 ps at SS, while the extra load took ``g_root[0]`` itself to -13.6 ps. Two causes showed in the paths. The copy's enable crossed the die from the request synchronizer's cone, and that cone's AND3 had been placed 60 um east of the row, since the enable cells were left free in the first global placement. At abb20c6 the moves relay through the neighbouring group (group 0 gives 13 flops to group 1, which gives 324 to group 2 and 639 to group 3: 976 moved, three root gate copies ``scan_balance_root_gate_0_1``, ``_1_2`` and ``_1_3``, three branch copies), and the root rows keep the enable cells fixed through the first global placement. The build (8 threads, its own folder; the trunk trim of 590fbe0 changes only the ECO) gives:
+
+- Floorplan and scan check: every item passes, ``clock enables`` with none of 6,838 flops differing, and the case ``moved_flop_gate`` fails it.
+- Enables at placement against release 1.2's latencies, SS func: ``g_root[0]`` +58.9 ps from ``u_reg_core.u_request_sync.stage2``, ``scan_balance_root_gate_0_1`` +45.5 ps from the same, ``_1_2`` +200.3 ps, ``_1_3`` +184.4 ps, ``g_root[1]`` to ``[3]`` +236.8 ps or more. Hold at FF is +183.0 ps or more; shift mode passes at both corners.
+- Spare insertion places 97 clusters (1,067 cells).
+- Global route: no overflow; the flow's repair ends at +0.58 ps of setup in its two-corner session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (global route database, wires estimated from placement)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk_core`` arrival
+     - 736.3 ps
+     - 541.4 ps
+     - 430.3 ps
+   * - Port registers from the mean
+     - -10.6 to +36.6 ps
+     - -11.8 to +34.7 ps
+     - -11.5 to +33.0 ps
+   * - Muxes reached (input)
+     - 279.8 to 280.3 ps
+     - 207.6 to 208.1 ps
+     - 165.5 to 166.0 ps
+   * - Root gates clocked
+     - 381.8 to 422.7 ps
+     - 279.9 to 311.2 ps
+     - 221.2 to 246.8 ps
+   * - Worst clock pin slew
+     - 80.5 ps
+     - 51.6 ps
+     - 44.1 ps
+   * - Worst setup and hold (one corner a session)
+     - -7.1 / +21.0 ps
+     - +115.2 / +10.6 ps
+     - +173.8 / +4.5 ps
+
+The trunk has 9 buffers and the trees below the muxes 709 (and 250 dummy loads), against release 1.1's 790 (and 247). The worst clock slew at TT is 51.6 ps, at ``u_retire_ram``'s clock pin; the CAM flag's 76.1 ps is gone with its move. The latest port register is ``g_port[3].u_lookup_port.result_entry[29]``, 36.6 ps after the mean at SS, below root gate 3, a repair buffer on its wire, the index MBIST tree's first buffer (76 ps into 15 fF) and the lookup port's branch gate. The ECO's clock session brings the port registers to the mean again on the extracted wires. On the global route's own wires (``flow/grt_after.tcl``) the mean reads 757.7 ps and the port registers -16.9 to +45.7 ps.
+
 A trial with the stock trees
 ----------------------------
 
