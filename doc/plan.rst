@@ -312,7 +312,7 @@ Each split and arm buffer stands midway between the two loads that it drives, so
 
 The target is release 1.2's mean, 653.3 ps at SS, measured on its final database and parasitics by the method of the port budgets. The flow's wires are estimates, and on release 1.1's routed database they read the clock's mean 720.2 ps against 639.4 ps on its extracted wires, a ratio of 1.1264. The chain is therefore set to 653.3 x 1.1264 = 735.9 ps on the estimate. The ratio is one database's, so you must trim the chain again once the trunk is routed and extracted.
 
-The root gates clock at about 380 ps in the plan, which is what gives their enables room. Before the trees, ``make enable-timing-place`` times every enable into a root gate's ENA pin with ideal clocks: each register at the early and late latency that release 1.2 gave it, and each gate 273.3 ps (653.3 - 380) ahead of the register mean, taken as 5% early and late. At the fast corner that gap is scaled by release 1.2's means, and in shift mode each gate keeps the same gap below its shift clock's mean. After the trees ``make enable-timing-cts`` times the same pins on the built trees (``ENABLE_CTS_STAGE=5_1_grt`` after the global route). Both print every gate's worst setup and hold into ENA, fail with status 1 on a negative slack and with status 2 when a gate or its paths are missing. Release 1.2's latencies come from ``make enable-reference``, which reads ``ENABLE_REFERENCE`` (release 1.2's ``6_final.odb``, with its ``6_final.spef`` beside it). ``make enable-timing-case`` must see each case in ``tests/cases/enable`` fail.
+The root gates clock at about 380 ps in the plan, which is what gives their enables room. Before the trees, ``make enable-timing-place`` times every enable into a root gate's ENA pin with ideal clocks: each register at the early and late latency that release 1.2 gave it, and each gate 273.3 ps (653.3 - 380) ahead of the register mean, taken as 5% early and late. At the fast corner that gap is scaled by release 1.2's means, and in shift mode each gate keeps the same gap below its shift clock's mean. After the trees ``make enable-timing-cts`` times the same pins on the built trees (``ENABLE_CTS_STAGE=5_1_grt`` after the global route). Both print every gate's worst setup and hold into ENA, fail with status 1 on a negative slack and with status 2 when a gate or its paths are missing. Release 1.2's latencies are committed in ``flow/enable_reference``, one table a mode and corner, which ``make flow-enable-reference`` writes from ``ENABLE_REFERENCE`` (release 1.2's ``6_final.odb``, with its ``6_final.spef`` beside it) and heads with that database's MD5; ``make enable-reference`` unpacks them into the build. ``make enable-timing-case`` must see each case in ``tests/cases/enable`` fail.
 
 ``make clock-report`` gives the figures of a stage (``CLOCK_STAGE``, or ``CLOCK_DATABASE`` with ``CLOCK_SPEF`` for a routed one) at SS, TT and FF, one corner a session: the clock buffers in the trunk and below the muxes, each root against its flops' centroid, the worst slack, the mean and the port register spread, the arrivals at the muxes and gates, and the worst clock pin slew. The global route stage prints the mean, the spread and the root arrivals on its own wires.
 
