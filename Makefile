@@ -47,7 +47,8 @@ SIGNOFF_FLAGS ?=
 signoff: flow-eco
 	@mkdir -p build
 	@echo "signoff: own checks and hand-off views in the background, log in build/own_checks.log"
-	@{ $(MAKE) -k own-checks handoff handoff-check handoff-check-case HANDOFF_DATABASE=$(FINAL_DATABASE) \
+	@{ $(MAKE) -k own-checks handoff handoff-check handoff-check-case handoff-compare handoff-compare-case \
+		HANDOFF_DATABASE=$(FINAL_DATABASE) \
 		> build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) -D results=$(FLOW_RELEASE) --out build/signoff; result=$$?; \
 	wait; grep -h "PASS\|FAIL\|failed\|Error" build/own_checks.log | tail -40; \

@@ -137,3 +137,49 @@ handoff-check-case:
 			{ echo "handoff_check: case $$name failed, but not on $$expect"; exit 1; }; \
 	done
 	@echo "handoff_check: every case failed as expected"
+
+# Port timing of the views against release 1.2's, whose arcs are committed as a table written by
+# make handoff-reference-table from release 1.2's views (HANDOFF_REFERENCE_VIEWS). The report lists
+# every port whose delay or constraint moved by more than HANDOFF_COMPARE_LIMIT ps in some view.
+HANDOFF_REFERENCE_TABLE = $(HANDOFF_PROJECT)/signoff/release_1_2_ports.txt.gz
+HANDOFF_REFERENCE_VIEWS ?=
+HANDOFF_REFERENCE_MD5 ?=
+HANDOFF_COMPARE_LIMIT = 10
+HANDOFF_COMPARE_BUILD ?= $(HANDOFF_PROJECT)/build/handoff_compare
+HANDOFF_COMPARE = python3 $(HANDOFF_SOURCE)/handoff_compare.py
+
+.PHONY: handoff-reference-table handoff-compare handoff-compare-case
+
+handoff-reference-table:
+	@test -d "$(HANDOFF_REFERENCE_VIEWS)" || { echo "handoff_compare: name release 1.2's views in HANDOFF_REFERENCE_VIEWS"; exit 2; }
+	@test -n "$(HANDOFF_REFERENCE_MD5)" || { echo "handoff_compare: give the MD5 of the database they were written from in HANDOFF_REFERENCE_MD5"; exit 2; }
+	$(HANDOFF_COMPARE) table --views $(HANDOFF_REFERENCE_VIEWS) --table $(HANDOFF_REFERENCE_TABLE) \
+		--source "release 1.2, written by make handoff from 6_final.odb with MD5 $(HANDOFF_REFERENCE_MD5)"
+
+handoff-compare:
+	@mkdir -p $(HANDOFF_COMPARE_BUILD)
+	$(HANDOFF_COMPARE) compare --views $(HANDOFF_BUILD) --table $(HANDOFF_REFERENCE_TABLE) \
+		--limit $(HANDOFF_COMPARE_LIMIT) --out $(HANDOFF_COMPARE_BUILD)/moved.txt
+
+# The views against a table of their own, then a copy whose setup of lookup_valid[0] at the slow
+# corner is 20 ps later: the first must list no port, the second that port alone.
+handoff-compare-case:
+	@mkdir -p $(HANDOFF_COMPARE_BUILD)/case
+	$(HANDOFF_COMPARE) table --views $(HANDOFF_BUILD) --table $(HANDOFF_COMPARE_BUILD)/case/own.txt.gz --source "the views under test"
+	$(HANDOFF_COMPARE) compare --views $(HANDOFF_BUILD) --table $(HANDOFF_COMPARE_BUILD)/case/own.txt.gz \
+		--limit $(HANDOFF_COMPARE_LIMIT) --out $(HANDOFF_COMPARE_BUILD)/case/own.txt > $(HANDOFF_COMPARE_BUILD)/case/own.log
+	@grep -q "^handoff_compare: 0 ports moved" $(HANDOFF_COMPARE_BUILD)/case/own.log || \
+		{ echo "handoff_compare: the views moved against their own table"; exit 1; }
+	rm -rf $(HANDOFF_COMPARE_BUILD)/case/views && cp -r $(HANDOFF_BUILD) $(HANDOFF_COMPARE_BUILD)/case/views
+	python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+		start = text.index("pin(\"lookup_valid[0]\")"); setup = text.index("setup_rising", start); \
+		value = re.compile(r"values\(\"(-?[0-9.]+)\"\)").search(text, setup); \
+		text = text[:value.start(1)] + "%.5f" % (float(value.group(1)) + 20.0) + text[value.end(1):]; \
+		open(path, "w").write(text)' $(HANDOFF_COMPARE_BUILD)/case/views/cunner_ilm_func_slow.lib
+	$(HANDOFF_COMPARE) compare --views $(HANDOFF_COMPARE_BUILD)/case/views --table $(HANDOFF_COMPARE_BUILD)/case/own.txt.gz \
+		--limit $(HANDOFF_COMPARE_LIMIT) --out $(HANDOFF_COMPARE_BUILD)/case/spoiled.txt > $(HANDOFF_COMPARE_BUILD)/case/spoiled.log
+	@grep "^handoff_compare: moved\|ports moved" $(HANDOFF_COMPARE_BUILD)/case/spoiled.log
+	@grep -q "^handoff_compare: 1 ports moved" $(HANDOFF_COMPARE_BUILD)/case/spoiled.log && \
+		grep -q "^handoff_compare: moved lookup_valid\[0\]: 20.0 ps" $(HANDOFF_COMPARE_BUILD)/case/spoiled.log || \
+		{ echo "handoff_compare: the spoiled setup of lookup_valid[0] was not listed alone"; exit 1; }
+	@echo "handoff_compare: the case listed the spoiled port alone"

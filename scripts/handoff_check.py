@@ -71,12 +71,16 @@ def check_gds(path, width, height, macros):
 LIBERTY_LINE = re.compile(r'\w+\s*\([^()]*\)\s*\{|\w+\s*:\s*("[^"]*"|[^";{}]+);?|\w+\s*\(("[^"]*"|[^"(){};]*)(,\s*[^(){};]+)*\);|\}|')
 
 
-def read_liberty_arcs(path):
-    """Return {pin: {'direction': d, 'arcs': [(related, type, values)]}} and the lines that fit no form."""
+def read_liberty_arcs(path, every_table=False):
+    """Return {pin: {'direction': d, 'arcs': [(related, type, values)]}} and the lines that fit no form.
+
+    An arc's values are its first table, or with every_table a list of (group, table) for all its tables
+    in order, the group being the table's own, such as cell_rise or hold_constraint."""
     pins = {}
     unparsed = []
     pin = None
     arc = None
+    group = None
     depth = 0
     pin_depth = None
     for line in Path(path).read_text().splitlines():
@@ -92,16 +96,23 @@ def read_liberty_arcs(path):
         elif pin and text.startswith("direction") and arc is None:
             pins[pin]["direction"] = text.split(":")[1].strip(" ;")
         elif pin and text.startswith("timing()"):
-            arc = {"related": None, "type": None, "values": None}
+            arc = {"related": None, "type": None, "values": [] if every_table else None}
         elif arc is not None and text.startswith("related_pin"):
             arc["related"] = text.split(":")[1].strip(' ;"')
         elif arc is not None and text.startswith("timing_type"):
             arc["type"] = text.split(":")[1].strip(" ;")
-        elif arc is not None and text.startswith("values(") and arc["values"] is None:
+        elif arc is not None and text.endswith("{"):
+            group = text.split("(")[0].strip()
+        elif arc is not None and text.startswith("values(") and (every_table or arc["values"] is None):
             try:
-                arc["values"] = [float(value) for value in text.split('"')[1].split(",")]
+                table = [float(value) for value in text.split('"')[1].split(",")]
             except (IndexError, ValueError):
                 unparsed.append(text)
+            else:
+                if every_table:
+                    arc["values"].append((group, table))
+                else:
+                    arc["values"] = table
         depth += text.count("{") - text.count("}")
         if arc is not None and depth <= pin_depth + 1:
             pins[pin]["arcs"].append((arc["related"], arc["type"], arc["values"]))

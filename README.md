@@ -195,6 +195,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, a late Liberty view for each mode and corner and an early one for each mode at the slow and fast corners, and the scan chain order as a DEF and a table, into `build/handoff` | 20 minutes at 2 threads |
 | `make handoff-check` | reads every hand-off view back and compares the early and late Liberty timing of every timed port with the block's, within 3 ps or 1% | 12 minutes at 2 threads |
 | `make handoff-check-case` | the fourteen spoiled views of `tests/cases/handoff`, each of which must fail its own check | 35 minutes at 2 threads |
+| `make handoff-compare`, `make handoff-compare-case` | the views' delay and constraint tables of every port against release 1.2's (`signoff/release_1_2_ports.txt.gz`, written by `make handoff-reference-table` from release 1.2's views), listing each port that moved by more than 10 ps in some view into `build/handoff_compare/moved.txt`; then the views against a table of their own (no port may move) and a copy with `lookup_valid[0]`'s slow setup 20 ps later (that port alone must be listed) | seconds |
 | `make enable-reference` | unpacks release 1.2's register clock latencies, in each mode at SS and FF, from `flow/enable_reference` into the build | seconds |
 | `make flow-enable-reference` | writes `flow/enable_reference` again from release 1.2's final database and parasitics (`ENABLE_REFERENCE`), with the database's MD5 in each table's header | 5 minutes |
 | `make enable-timing-place`, `make enable-timing-cts`, `make enable-timing-case` | each root gate's enable timed into its ENA pin in both modes at SS and FF: at placement against release 1.2's latencies with the gates at 380 ps, after the trees (`ENABLE_CTS_STAGE`, default `4_cts`) on the built trees, and the cases of `tests/cases/enable`, each of which must fail | 4 minutes each |
