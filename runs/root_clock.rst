@@ -222,7 +222,7 @@ With each moved flop below a copy of its own root gate, the first try (33ef92f) 
 
 - Floorplan and scan check: every item passes, ``clock enables`` with none of 6,838 flops differing, and the case ``moved_flop_gate`` fails it.
 - Enables at placement against release 1.2's latencies, SS func: ``g_root[0]`` +58.9 ps from ``u_reg_core.u_request_sync.stage2``, ``scan_balance_root_gate_0_1`` +45.5 ps from the same, ``_1_2`` +200.3 ps, ``_1_3`` +184.4 ps, ``g_root[1]`` to ``[3]`` +236.8 ps or more. Hold at FF is +183.0 ps or more; shift mode passes at both corners.
-- Spare insertion places 97 clusters (1,067 cells).
+- Spare insertion places 101 clusters (1,111 cells), as on dfaf7eb; the plan asks for about 100, and release 1.1 had 98.
 - Global route: no overflow; the flow's repair ends at +0.58 ps of setup in its two-corner session.
 
 .. list-table::
