@@ -62,22 +62,18 @@ proc ports_behind {net {depth 0}} {
     return [lsort -unique $found]
 }
 
-# Trace a clock net to its root through gates, buffers and inverters
-proc clock_root {net} {
-    global clock_roots
-    set start $net
+# Walk a clock net up to its root through gates, buffers and inverters: the clock gates passed, the
+# flop's own first, and the root net
+proc clock_walk {net} {
+    set gates {}
     while {1} {
-        if {[info exists clock_roots($net)]} {
-            set clock_roots($start) $clock_roots($net)
-            return $clock_roots($net)
-        }
         set driver [driver_of $net]
         if {$driver eq ""} {
             break
         }
         set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
             set net [[$inst findITerm CLK] getNet]
             continue
         }
@@ -88,8 +84,17 @@ proc clock_root {net} {
         }
         break
     }
-    set clock_roots($start) [list $net [ports_behind $net]]
-    return $clock_roots($start)
+    return [list $gates $net]
+}
+
+# Trace a clock net to its root, and name the ports behind the root
+proc clock_root {net} {
+    global clock_roots
+    if {![info exists clock_roots($net)]} {
+        set root [lindex [clock_walk $net] 1]
+        set clock_roots($net) [list $root [ports_behind $root]]
+    }
+    return $clock_roots($net)
 }
 
 # Name the shift group of a root, or register for the register front end
@@ -155,28 +160,7 @@ for {set group 0} {$group < $group_count} {incr group} {
 
 # List the clock gates between a flop and its group's mux output, the flop's own gate first
 proc gate_chain {inst} {
-    set gates {}
-    set net [[$inst findITerm CLK] getNet]
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            break
-        }
-        set gate [$driver getInst]
-        set master [[$gate getMaster] getName]
-        if {[string match ICG* $master]} {
-            lappend gates $gate
-            set net [[$gate findITerm CLK] getNet]
-            continue
-        }
-        set inputs [signal_inputs $gate]
-        if {[llength $inputs] == 1 && ![[$gate getMaster] isSequential]} {
-            set net [[lindex $inputs 0] getNet]
-            continue
-        }
-        break
-    }
-    return $gates
+    return [lindex [clock_walk [[$inst findITerm CLK] getNet]] 0]
 }
 
 # Name the enable and test enable nets of a flop's gates, so that a move can be checked to keep them
