@@ -277,6 +277,35 @@ proc port_register_spread {latency mean ports} {
     return [list $below $above [llength $ports]]
 }
 
+# Remove the named buffers, each found once, and take the routed wires off the nets that stay,
+# which still end on the removed buffers, so that they are routed again. remove_buffers takes names,
+# and with none that it finds it removes every buffer.
+proc remove_named_buffers {names} {
+    set block [ord::get_db_block]
+    if {![llength $names] || [llength [get_cells $names]] != [llength $names]} {
+        error "clock_balance: not every buffer named was found: $names"
+    }
+    set before [llength [$block getInsts]]
+    set joined {}
+    foreach name $names {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend joined [[$iterm getNet] getName]
+            }
+        }
+    }
+    remove_buffers {*}$names
+    foreach name $joined {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {$before - [llength [$block getInsts]] != [llength $names]} {
+        error "clock_balance: remove_buffers took [expr {$before - [llength [$block getInsts]]}] cells for [llength $names] named"
+    }
+}
+
 # Bring the port registers to the clock's mean latency, since the port budgets count from it and
 # sign-off holds every port register to within 5% of the period of it. First take out delay
 # buffers above port registers later than half the tolerance (the tree builder's delay chains and
@@ -366,31 +395,7 @@ proc centre_port_registers {clock corner port_pins buffer tolerance} {
             break
         }
         puts "clock_balance: removing [llength $chosen] delay buffers: $chosen"
-        # remove_buffers takes names, and with none that it finds it removes every buffer
-        if {[llength [get_cells $chosen]] != [llength $chosen]} {
-            error "clock_balance: not every delay buffer was found: $chosen"
-        }
-        set before [llength [$block getInsts]]
-        set joined {}
-        foreach name $chosen {
-            foreach iterm [[$block findInst $name] getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    lappend joined [[$iterm getNet] getName]
-                }
-            }
-        }
-        remove_buffers {*}$chosen
-        # The net that stays keeps routed wires that end on the removed buffer: take them off, so
-        # that the net is routed again
-        foreach name $joined {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        if {$before - [llength [$block getInsts]] != [llength $chosen]} {
-            error "clock_balance: remove_buffers took [expr {$before - [llength [$block getInsts]]}] cells for [llength $chosen] named"
-        }
+        remove_named_buffers $chosen
         incr removed [llength $chosen]
     }
 

@@ -248,7 +248,7 @@ proc trim_trunk {target tolerance master masters} {
             if {![llength $chain]} {
                 break
             }
-            remove_buffers [lindex $chain end]
+            remove_named_buffers [list [lindex $chain end]]
             incr removed
         } else {
             set last [expr {[llength $chain] ? [lindex $chain end] : "clock_trunk_pin"}]
