@@ -259,6 +259,41 @@ With each moved flop below a copy of its own root gate, the first try (33ef92f) 
 
 The trunk has 9 buffers and the trees below the muxes 709 (and 250 dummy loads), against release 1.1's 790 (and 247). The worst clock slew at TT is 51.6 ps, at ``u_retire_ram``'s clock pin; the CAM flag's 76.1 ps is gone with its move. The latest port register is ``g_port[3].u_lookup_port.result_entry[29]``, 36.6 ps after the mean at SS, below root gate 3, a repair buffer on its wire, the index MBIST tree's first buffer (76 ps into 15 fF) and the lookup port's branch gate. The ECO's clock session brings the port registers to the mean again on the extracted wires. On the global route's own wires (``flow/grt_after.tcl``) the mean reads 757.7 ps and the port registers -16.9 to +45.7 ps.
 
+Idle power of the fixed scan balancing
+--------------------------------------
+
+The build above was routed to GDS (detailed route 46 minutes at 8 threads, no violation) and ``make idle-power`` run on its base database, before the ECO. Both idle windows simulate now: the register writes that enable and disable the slice are acknowledged with every gate closed, so the gate-level miss of dfaf7eb is gone. The check fails on its limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (TT, 2,000 cycles)
+     - Idle, enabled and disabled
+     - Full load
+     - Idle share
+   * - Base ``6_final.odb``, extracted
+     - 1.4235 mW
+     - 17.915 mW
+     - 7.95%
+   * - Global route database, estimated wires
+     - 1.4371 mW
+     - 18.041 mW
+     - 7.97%
+   * - After the ECO's clock session (its SPEF, extracted before its edits)
+     - 1.2529 mW
+     - 17.468 mW
+     - 7.17%
+   * - The same, delay buffers swapped to BUFx2 (what-if, no timing)
+     - 1.2085 mW
+     - 17.341 mW
+     - 6.97%
+   * - The same, also centring buffers to BUFx2 and always-on tree buffers to BUFx4 (what-if, base SPEF, no timing)
+     - 0.9212 mW
+     - 16.921 mW
+     - 5.44%
+
+After the clock session the idle slice draws 0.283 mW in the ungated part of the trees (43 delay buffers ahead of the always-on gates 0.099 mW, the trunk, muxes and root buffers the rest), 0.282 mW in the update front end (26 buffers that centre its always-on port registers, 0.111 mW, and the registers' own clock pins, 0.083 mW), 0.248 mW in the lookup ports' stage 0, and 0.282 mW in the trees below the always-on gate copies. The gated trees draw nothing at idle. The idle floor is thus the always-on branch: registers that are port registers and must clock within 35 ps of the 653 ps mean, fed through about 370 ps of buffers below the mux. Its cells are the tree builder's BUFx12 and the centring step's BUFx8. The second what-if, which swaps them without timing, reaches 5.44%, so sizing the always-on branch for power is the next attempt, with the port registers held within 35 ps; what remains beyond it is mostly the registers' own clock pins. The global route estimate agrees with extraction within 0.02 points, so such changes can be judged there.
+
 A trial with the stock trees
 ----------------------------
 
