@@ -32,14 +32,16 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 
 | Item | State | Run |
 |---|---|---|
-| Bench and model | release 1.2's, locked; `signoff lock` passes on main | CI at 996caea (1,240 s) |
+| Bench and model | release 1.2's, locked; `signoff lock` passes on main | CI at fd47d32 (1,195 s) |
 | Root gate RTL | each gate woken directly by the stage-0, update input and request synchronizer registers, every busy term through a register beside the gate, a reset copy and a 16-cycle hold-off; assertions of an empty CAM, no lookup in flight and nothing moving below a closed gate | bench 20 of 20 and coverage 3 of 3 at bea4cda and in CI; mutants 27 of 30 and 18 of 20 at 744cedb; `make fourstate` passes and its case fails at 744cedb |
 | Enable faults | port 1's lookup wake, the reset copy and the register request, each removed, fail the locked bench | signoff `faults`, 3 of 3, at f3cc455 |
-| Enable timing | at placement +140.3 ps at worst against release 1.2's latencies and gates at 380 ps, after the trees +74.5 ps on the global-routed database with wires estimated from placement (gate 0, SS, func), both modes met | `make enable-timing-place`, `make enable-timing-cts` at dfaf7eb |
-| Trunk and trees | muxes reached within 0.7 ps, mean 735.7 ps on the estimate (about 653 ps by its ratio to extraction on release 1.1), port registers within 24.7 ps at every corner, 8 trunk buffers and 686 below the trunk against release 1.1's 790, no overflow at global route | `make clock-report` at dfaf7eb |
+| Scan balancing | a flop moved between groups hangs on a copy of its own root gate on the receiving mux (`scan_balance_root_gate_D_R`), never an always-on flop; the moves relay through the neighbouring group (0 to 1: 13 flops, 1 to 2: 324, 1 to 3: 639); the floorplan and scan check's `clock enables` item finds no flop whose gate enables differ from synthesis, and fails dfaf7eb's placement on its 963 moved flops and the case `moved_flop_gate` | abb20c6 to GDS at 8 threads; CI at fd47d32 |
+| Enable timing | at placement +45.5 ps at worst (`scan_balance_root_gate_0_1`, SS func) and +58.9 ps into `g_root[0]`, against release 1.2's latencies (now committed in `flow/enable_reference`) and gates at 380 ps; hold +183.0 ps or more at FF; shift mode met | `make enable-timing-place` at abb20c6 |
+| Trunk and trees | 9 trunk buffers and 709 below the muxes against release 1.1's 790; muxes reached within 0.5 ps; at global route on estimated wires mean 736.3 ps and port registers from -10.6 to +36.6 ps at SS (the latest `g_port[3].u_lookup_port.result_entry[29]`); no overflow; worst clock slew at TT 51.6 ps. The ECO's clock session measured 685.5 ps on the extracted wires and trimmed the trunk to 649.9 ps, with the port registers from -11.9 to +33.9 ps | `make clock-report` on abb20c6's global route; the ECO at 267d1e4 |
 | Cells at synthesis | by sign-off's count 48,553 for the root gate RTL of 744cedb, against 48,722 for release 1.2's RTL and 48,370 for the gates' structure alone (b44f2c8) in the same flow, so the enables add about 183 cells against the plan's 60; the flow's report at dfaf7eb reads 48,671, with 18 ICGx1, 24 flops and 4 reset copies added | `make flow-synth` at each commit |
 | Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
-| Idle power | check at 5% in both idle states and at most 17.66 mW at full load; 9.83% in both states on a trial with the stock trees | `make idle-power` on the trial database |
+| Idle power | both idle windows simulate on the gate-level netlist; 7.95% of full load in both states on the routed base (1.4235 of 17.915 mW), 7.17% after the ECO's clock session (1.2529 of 17.468 mW); a what-if with the always-on branch's cells resized, without timing, reads 5.44% | `make idle-power` on abb20c6's routed base and the clock session's database |
+| Hand-off views against release 1.2's | `make handoff-compare` lists every port whose delay or constraint moved by more than 10 ps against a committed table of release 1.2's arcs; its case passes; not yet run on a release 2.0 database | release 1.2's views against the table: no port moved |
 
 Traced: the gate-level miss of the merged design (`make idle-power` on dfaf7eb routed without the ECO, no acknowledge for the `CONTROL` write that disables the slice) came from scan balancing, which hung 963 flops moved between groups on the receiving groups' root gates, as design review row 29 had it. Among them were the hold-off counter, `remote_seen` and reset copy of root enable 0 and the five core reset copies, all always-on, below root gate 2. A moved flop now hangs on a copy of its own group's root gate on the receiving mux, always-on flops are never moved, and the floorplan and scan check compares every flop's gate enables with the floorplan database's (item `clock enables`, case `moved_flop_gate`; it fails dfaf7eb's placement on the 963 flops). Design review row 30 and the record *Root gates and the clock trunk* give the details. Open: the layout of the fixed scan balancing through the ECO and sign-off; the mean on extracted wires (the ECO's clock session now trims the trunk, not yet run on a release 2.0 database); the clock slew at `u_label_cam.g_search[0].pending`, 76.1 ps at TT at global route on dfaf7eb, where the flag was one of the flops moved onto root gate 2; setup at SS, -13.1 ps in the single-corner report at global route; idle power, full-load power and `power_mw` on the trunk's database; the hand-off views against release 1.2's.
 
