@@ -74,3 +74,118 @@ proc repair_clock_slew {limit buffer {pass 0}} {
     }
     return $count
 }
+
+# Size the always-on branches for power
+# Below each group's tied-high root gate copy the clock runs at idle, so its tree buffers are
+# downsized, one at a time from the leaves up, to the smallest kind that keeps every clock pin below
+# them under the slew limit at the slow corner; and the tree builder's delay buffers ahead of those
+# copies, which only add delay, are made the smallest kind. The latency that this moves is restored
+# by the balancing and centring that follow.
+proc always_on_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^g_root\\?\[\d\\?\]\.u_always_gate\.u_icg$} [$inst getName]]} {
+            lappend queue [[$inst findITerm GCLK] getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|ICG)} $master]} {
+                if {[string match BUF* $master]} {
+                    lappend found $inst
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc slew_below {inst limit} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach pin [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction==input"] {
+                set slew [get_property $pin slew_max_rise]
+                if {$slew ne "" && $slew > $limit} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+proc size_always_on {limit kinds delay_kind} {
+    set resized 0
+    foreach inst [lreverse [always_on_buffers]] {
+        set cell [get_cells [$inst getName]]
+        set original [get_property $cell ref_name]
+        foreach kind $kinds {
+            if {$kind eq $original} {
+                break
+            }
+            replace_cell $cell $kind
+            estimate_parasitics -placement
+            if {[slew_below $inst $limit]} {
+                incr resized
+                break
+            }
+            replace_cell $cell $original
+        }
+    }
+    set delays 0
+    foreach cell [get_cells -quiet delaybuf_*] {
+        set inst [sta::sta_to_db_inst $cell]
+        set output [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+        # Only the delay buffers ahead of an always-on gate copy, which clock at idle
+        set below [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+        set ahead 0
+        set walk $output
+        for {set depth 0} {$depth < 24 && !$ahead} {incr depth} {
+            set next ""
+            foreach iterm [$walk getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set name [[$iterm getInst] getName]
+                if {[regexp {u_always_gate\.u_icg$} $name]} {
+                    set ahead 1
+                } elseif {[string match delaybuf_* $name] || [string match clkbuf_* $name]} {
+                    foreach o [[$iterm getInst] getITerms] {
+                        if {[$o isOutputSignal]} {
+                            set next [$o getNet]
+                        }
+                    }
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            set walk $next
+        }
+        if {$ahead && [get_property $cell ref_name] ne $delay_kind} {
+            replace_cell $cell $delay_kind
+            incr delays
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock_slew: $resized always-on tree buffers downsized, $delays delay buffers ahead of the always-on gates made $delay_kind"
+    return $resized
+}

@@ -92,6 +92,9 @@ export CLOCK_BALANCE_TOLERANCE = 10
 # Port registers are brought within half this many ps of the mean of every register, which leaves
 # 22.5 ps of the 35 ps that release 2.0 allows for routing.
 export CLOCK_PORT_TARGET = 25
+# The buffer that delays early port registers at their leaves. Most port registers are always-on,
+# so it clocks at idle: BUFx8 there drew 0.111 mW of the idle slice's 1.25 mW.
+export CLOCK_CENTRE_BUFFER = BUFx4_ASAP7_75t_L
 # Clock sinks are split off a leaf above this slew at the slow corner. A slew set by a long leaf wire
 # is about the same at every corner, so the limit stays under sign-off's 60 ps at TT.
 export CLOCK_SLEW_LIMIT = 55

@@ -14,6 +14,8 @@ set trunk_head [build_trunk BUFx12_ASAP7_75t_L $::env(CLOCK_TRUNK_FEED)]
 # Split the leaves whose far sinks see too slow a clock edge
 source $::env(PROJECT_DIR)/flow/clock_slew.tcl
 repair_clock_slew $::env(CLOCK_SLEW_LIMIT) BUFx8_ASAP7_75t_L
+size_always_on $::env(CLOCK_SLEW_LIMIT) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+    BUFx2_ASAP7_75t_L
 
 # Balance the group trees at the port registers
 set port_registers [port_register_cells]
@@ -26,7 +28,7 @@ puts "cts_after: $added buffers at the group roots"
 # front end's skid register and the CAM keys on the root gates, up to 60 ps after it, so its delay
 # buffers above late port registers are taken out and early port registers delayed at their leaves.
 set port_pins [port_register_pins clk_core $port_registers]
-lassign [centre_port_registers clk_core slow $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)] removed added
+lassign [centre_port_registers clk_core slow $port_pins $::env(CLOCK_CENTRE_BUFFER) $::env(CLOCK_PORT_TARGET)] removed added
 puts "cts_after: $removed delay buffers above late port registers removed, $added buffers ahead of early ones"
 
 # Delay the trunk ahead of its split until the mean arrival is release 1.2's on extracted wires

@@ -120,7 +120,7 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     # Bring the port registers to the clock's mean latency at the slow corner, which the port
     # budgets count from: the tree step balanced them against their own mean instead
     set port_pins [port_register_pins clk_core [port_register_cells]]
-    centre_port_registers clk_core slow $port_pins BUFx8_ASAP7_75t_L $::env(CLOCK_PORT_TARGET)
+    centre_port_registers clk_core slow $port_pins $::env(CLOCK_CENTRE_BUFFER) $::env(CLOCK_PORT_TARGET)
 
     # Trim the trunk's delay chain until the mean arrival is release 1.2's on the extracted wires.
     # The trunk lies ahead of the split, so the port registers keep their place about the mean.
