@@ -281,7 +281,7 @@ Root gates and the clock trunk
 
 Each group root is one cell row: the mux ``g_root[j].u_root_mux``, the root gate ``g_root[j].u_root_gate``, its tied-high copies ``g_root[j].u_always_gate`` and ``g_root[j].u_always_branch_gate``, the registers of ``g_root[j].u_root_enable`` and the cell that drives the gate's enable. The row is placed at the centroid of the group's flops, held to the width of port channel j and to the band below the table row's halo. Its mux and gates are fixed (FIRM) before the trees are built, and the select inverter and the enable's cells are left to legalization, since repair may resize them. Synthesis maps the four muxes onto one AND that groups 1 to 3 have in common and a different cell for group 0, so ``flow/root_place.tcl`` rebuilds each mux as one AO22x2 with a select inverter of its own, and every root then has the same cell on its ``clk_core`` arc. The script runs twice. Before the first global placement it places each row in the middle of its channel mouth, so that the placer puts the enable logic around it. After scan insertion it moves each row to the group's centroid, held as above. The root and tied-high gates are ICGx4. Every pin stays where release 1.2 has it, the ``clk_core`` and shift clock pins on the south edge at about 152 um, because the floorplan places the pins from ``flow/pins_frozen.tcl`` (written by ``make flow-frozen-pins`` from release 1.2's final database) and the pin placer is not run.
 
-Scan balancing moves flops of the shared units between groups and keeps every gate enable that synthesis gave them. A moved flop works for its own group, so it must clock exactly when its own root gate is open, and shift with the receiving group's shift clock. ``flow/scan_insert.tcl`` therefore copies the donor's root gate, with the same enable and test enable, onto the receiving group's mux as ``scan_balance_root_gate_D_R`` (donor D, receiver R), and hangs below it the moved flops and the copies of their branch gates. Only flops below their group's root gate, through at most one branch gate, are moved, so the always-on registers stay on their own tied-high copies, and the script stops if a move changes a flop's gate enables. ``flow/root_place.tcl`` puts each root gate copy in the receiving root row, fixed beside the receiving root gate, so that both clock at the same point of the trunk and the copy's enable crosses from the donor's enable logic. The enable checks time the copies' enables with the root gates'. A copy's enable comes from the donor's row, so the moves are planned to keep it short: the group with the largest surplus (group 1, the update engine) gives to the short groups, nearest first, and any other group over its target gives its surplus to its neighbour on the way, which passes as many of its own flops on. Group 0's 13 flops therefore go to group 1, and group 1 gives 324 to group 2 and 639 to group 3. Through the first global placement the enable cells stay fixed in the root row with the gates, so that the placer builds each enable's logic cone around them; they are freed once the row has moved to its flops' centroid. On the receiving root gate, as first planned, a moved flop stopped whenever the receiving group idled while its own group worked (design review row 30). The tree builder takes each branch copy as a sink at a leaf of the tree below its root gate copy, and an ICGx1 there clocked its registers 136 ps after the mean, so ``flow/cts_before.tcl`` makes the branch copies ICGx4. The floorplan and scan check compares every flop's gate enables in the placed database with those of the floorplan database, before scan insertion.
+Scan balancing moves flops of the shared units between groups and keeps every gate enable that synthesis gave them. A moved flop works for its own group, so it must clock exactly when its own root gate is open, and shift with the receiving group's shift clock. ``flow/scan_insert.tcl`` therefore copies the donor's root gate, with the same enable and test enable, onto the receiving group's mux as ``scan_balance_root_gate_D_R`` (donor D, receiver R), and hangs below it the moved flops and the copies of their branch gates. Only flops below their group's root gate, through at most one branch gate, are moved, so the always-on registers stay on their own tied-high copies, and the script stops if a move changes a flop's gate enables. ``flow/root_place.tcl`` puts each root gate copy in the receiving root row, fixed beside the receiving root gate, so that both clock at the same point of the trunk and the copy's enable crosses from the donor's enable logic. The enable checks time the copies' enables with the root gates'. A copy's enable comes from the donor's row, so the moves are planned to keep it short: the group with the largest surplus (group 1, the update engine) gives to the short groups, nearest first, and any other group over its target gives its surplus to its neighbour on the way, which passes as many of its own flops on. Group 0's 13 flops therefore go to group 1, and group 1 gives 324 to group 2 and 639 to group 3. Through the first global placement the enable cells stay fixed in the root row with the gates, so that the placer builds each enable's logic cone around them; they are freed once the row has moved to its flops' centroid. On the receiving root gate, as first planned, a moved flop stopped whenever the receiving group idled while its own group worked (design review row 30). The tree builder takes each branch copy as a sink at a leaf of the tree below its root gate copy, and an ICGx1 there clocked its registers 136 ps after the mean, so ``flow/cts_before.tcl`` makes the branch copies ICGx4. The floorplan and scan check compares every flop's gate enables in the placed database with those of the floorplan database, before scan insertion. The branches below the tied-high root gate copies clock at idle, so after the trees their buffers are downsized, leaves first, to the smallest kind that keeps the clock slew limit, the delay buffers ahead of the copies are made BUFx2, and the port register centring adds BUFx4 cells; the balancing and centring that follow restore the latencies.
 
 The tree builder builds the trees from the mux outputs. Its own buffers between the ``clk_core`` pin and the muxes are then taken out by ``flow/clock_trunk.tcl``, and one trunk is laid in their place, every buffer fixed where it is put:
 

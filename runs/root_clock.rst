@@ -294,6 +294,18 @@ The build above was routed to GDS (detailed route 46 minutes at 8 threads, no vi
 
 After the clock session the idle slice draws 0.283 mW in the ungated part of the trees (43 delay buffers ahead of the always-on gates 0.099 mW, the trunk, muxes and root buffers the rest), 0.282 mW in the update front end (26 buffers that centre its always-on port registers, 0.111 mW, and the registers' own clock pins, 0.083 mW), 0.248 mW in the lookup ports' stage 0, and 0.282 mW in the trees below the always-on gate copies. The gated trees draw nothing at idle. The idle floor is thus the always-on branch: registers that are port registers and must clock within 35 ps of the 653 ps mean, fed through about 370 ps of buffers below the mux. Its cells are the tree builder's BUFx12 and the centring step's BUFx8. The second what-if, which swaps them without timing, reaches 5.44%, so sizing the always-on branch for power is the next attempt, with the port registers held within 35 ps; what remains beyond it is mostly the registers' own clock pins. The global route estimate agrees with extraction within 0.02 points, so such changes can be judged there.
 
+The always-on branch sized for power, to global route
+-----------------------------------------------------
+
+The second attempt at the idle target (f7abd31) changes the tree step only. After the tree builder and the slew repair, ``flow/clock_slew.tcl`` downsizes each tree buffer below the four tied-high root gate copies, leaves first, to the smallest of BUFx2, BUFx3, BUFx4 and BUFx6f that keeps every clock pin below it under the 55 ps slew limit at SS on the estimate, and makes the tree builder's delay buffers ahead of those copies BUFx2. The port register centring, in the tree step and in the ECO's clock session, now adds BUFx4 cells in place of BUFx8 (``CLOCK_CENTRE_BUFFER``). The balancing and centring that follow restore the latencies. On abb20c6's placement, taken through the trees and global route in a build of its own at 4 threads:
+
+- 67 always-on tree buffers downsized and 38 delay buffers made BUFx2; 9 trunk buffers and 713 below the muxes;
+- no overflow; the flow's repair ends at +0.48 ps of setup;
+- port registers from -11.8 to +36.5 ps at SS, -19.3 to +34.8 ps at TT and -24.9 to +33.3 ps at FF about the mean, on estimated wires;
+- ``make idle-power`` on the global route database with estimated wires: 0.9711 mW idle in both states against 17.566 mW at full load, **5.53%**, against 7.97% for the first attempt's database at the same stage.
+
+What is left at idle is the ungated part of the trees (0.346 mW, of which 0.149 mW is 50 delay buffers that the attempt left at their size because they do not lie ahead of an always-on gate copy), the always-on registers' own clock pins (about 0.2 mW) and the always-on trees (about 0.3 mW). This attempt has not been routed.
+
 A trial with the stock trees
 ----------------------------
 
