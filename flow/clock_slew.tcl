@@ -78,9 +78,9 @@ proc repair_clock_slew {limit buffer {pass 0}} {
 # Size the always-on branches for power
 # Below each group's tied-high root gate copy the clock runs at idle, so its tree buffers are
 # downsized, one at a time from the leaves up, to the smallest kind that keeps every clock pin below
-# them under the slew limit at the slow corner; and the tree builder's delay buffers ahead of those
-# copies, which only add delay, are made the smallest kind. The latency that this moves is restored
-# by the balancing and centring that follow.
+# them under the slew limit at the slow corner; and the tree builder's delay buffers between the
+# muxes and the gates, which clock at idle and only add delay, are made the smallest kind. The
+# latency that this moves is restored by the balancing and centring that follow.
 proc always_on_buffers {} {
     set block [ord::get_db_block]
     set found {}
@@ -152,40 +152,33 @@ proc size_always_on {limit kinds delay_kind} {
     }
     set delays 0
     foreach cell [get_cells -quiet delaybuf_*] {
+        # Only the delay buffers that no gate stops at idle: those whose clock comes from a root mux
+        # through buffers alone, ahead of the root gates, their copies and the always-on copies
         set inst [sta::sta_to_db_inst $cell]
-        set output [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
-        # Only the delay buffers ahead of an always-on gate copy, which clock at idle
-        set below [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
-        set ahead 0
-        set walk $output
-        for {set depth 0} {$depth < 24 && !$ahead} {incr depth} {
-            set next ""
-            foreach iterm [$walk getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set name [[$iterm getInst] getName]
-                if {[regexp {u_always_gate\.u_icg$} $name]} {
-                    set ahead 1
-                } elseif {[string match delaybuf_* $name] || [string match clkbuf_* $name]} {
-                    foreach o [[$iterm getInst] getITerms] {
-                        if {[$o isOutputSignal]} {
-                            set next [$o getNet]
-                        }
-                    }
-                }
-            }
-            if {$next eq ""} {
+        set net [[$inst findITerm A] getNet]
+        set idle 0
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
                 break
             }
-            set walk $next
+            set master [[[$driver getInst] getMaster] getName]
+            if {[string match ICG* $master]} {
+                break
+            } elseif {[regexp {u_root_mux$} [[$driver getInst] getName]]} {
+                set idle 1
+                break
+            } elseif {![regexp {^(BUF|HB)} $master]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
         }
-        if {$ahead && [get_property $cell ref_name] ne $delay_kind} {
+        if {$idle && [get_property $cell ref_name] ne $delay_kind} {
             replace_cell $cell $delay_kind
             incr delays
         }
     }
     estimate_parasitics -placement
-    puts "clock_slew: $resized always-on tree buffers downsized, $delays delay buffers ahead of the always-on gates made $delay_kind"
+    puts "clock_slew: $resized always-on tree buffers downsized, $delays delay buffers between the muxes and the gates made $delay_kind"
     return $resized
 }

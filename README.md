@@ -28,7 +28,7 @@ Release 2.0 (root clock gates and a shared clock trunk) is in progress on main a
 
 ## Status of release 2.0
 
-Release 2.0 is **in progress and not signed off**. It puts a clock gate below each of the four group root muxes, so that an idle slice stops its whole clock tree, and carries `clk_core` from its pin to the four muxes on one trunk that holds the delay the shorter group trees no longer take. The outline, pins, port budgets, mean clock arrival and every behaviour at the ports stay release 1.2's. The plan is in the plan's sections *Root gates and the clock trunk*, *Root gate enables* and *Release 2.0 budgets*, the review in `doc/design_review.rst` (rows 25 to 29), and the runs in the records *Root gates and the clock trunk* and *Idle power in both states on release 1.2*.
+Release 2.0 is **in progress and not signed off**. It puts a clock gate below each of the four group root muxes, so that an idle slice stops its whole clock tree, and carries `clk_core` from its pin to the four muxes on one trunk that holds the delay the shorter group trees no longer take. The outline, pins, port budgets, mean clock arrival and every behaviour at the ports stay release 1.2's. The plan is in the plan's sections *Root gates and the clock trunk*, *Root gate enables* and *Release 2.0 budgets*, the review in `doc/design_review.rst` (rows 25 to 30), and the runs in the records *Root gates and the clock trunk* and *Idle power in both states on release 1.2*.
 
 | Item | State | Run |
 |---|---|---|
