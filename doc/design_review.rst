@@ -300,7 +300,7 @@ The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin
      - medium
      - The always-on registers are clocked through copies of the root gate and of their branch gate with enables tied high, so that the tree builder matches them through the same cells, and their spines are counted in the estimate (about 4% in all). The CAM key copies stay below the gates, since the CAM is empty whenever a gate is closed, which an RTL assertion states.
      - ``make idle-power`` in both idle states; the RTL assertion in every bench run
-     - done in the RTL; on the trunk's routed database (abb20c6) idle reads 7.95% in both states, and 7.17% after the ECO's clock session. Most of it is the always-on branch itself: its tree builder BUFx12 cells, the BUFx8 cells that centre its port registers and the delay buffers ahead of its gate copies. A what-if with those cells resized reads 5.44%. Open
+     - done in the RTL; on the trunk's routed database (abb20c6) idle reads 7.95% in both states, and 7.17% after the ECO's clock session. Most of it is the always-on branch itself: its tree builder BUFx12 cells, the BUFx8 cells that centre its port registers and the delay buffers ahead of its gate copies. A what-if with those cells resized reads 5.44%, and the flow that sizes them after the trees (aef66e3) reads 5.08% at global route. Open
    * - 28
      - A wake term from the ready register holds the gates open at idle. ``update_ready``'s register is high whenever an enabled slice is idle and low with ``SLICE_ENABLE`` at 0, so whichever polarity counts, one idle state keeps all four gates open at about 12.7%.
      - medium

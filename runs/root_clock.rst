@@ -304,7 +304,7 @@ The second attempt at the idle target (f7abd31) changes the tree step only. Afte
 - port registers from -11.8 to +36.5 ps at SS, -19.3 to +34.8 ps at TT and -24.9 to +33.3 ps at FF about the mean, on estimated wires;
 - ``make idle-power`` on the global route database with estimated wires: 0.9711 mW idle in both states against 17.566 mW at full load, **5.53%**, against 7.97% for the first attempt's database at the same stage.
 
-What is left at idle is the ungated part of the trees (0.346 mW, of which 0.149 mW is 50 delay buffers above the gates: the 38 made BUFx2 and 12 still BUFx12, which the attempt's walk from the always-on copies did not reach), the always-on registers' own clock pins (about 0.2 mW) and the always-on trees (about 0.3 mW). This attempt has not been routed.
+What is left at idle is the ungated part of the trees (0.346 mW, of which 0.149 mW is 50 delay buffers above the gates: the 38 made BUFx2 and 12 still BUFx12, which the attempt's walk from the always-on copies did not reach), the always-on registers' own clock pins (about 0.2 mW) and the always-on trees (about 0.3 mW). At aef66e3 every delay buffer whose clock comes from a root mux through buffers alone is made BUFx2, which adds the 15 ahead of the three root gate copies (52 in all). The same build from the same placement then gives 708 buffers below the muxes, no overflow, +0.31 ps at the end of the flow's repair, port registers from -11.2 to +38.5 ps at SS, -17.8 to +36.5 ps at TT and -23.6 to +34.9 ps at FF on estimated wires, and **5.08%** idle in both states (0.8877 of 17.458 mW). The latest port registers are port 3's result registers on a gated tree, as in the first attempt, and the ECO's clock session must bring them within 35 ps. Neither version of this attempt has been routed.
 
 A trial with the stock trees
 ----------------------------
