@@ -294,6 +294,33 @@ The build above was routed to GDS (detailed route 46 minutes at 8 threads, no vi
 
 After the clock session the idle slice draws 0.283 mW in the ungated part of the trees (43 delay buffers ahead of the always-on gates 0.099 mW, the trunk, muxes and root buffers the rest), 0.282 mW in the update front end (26 buffers that centre its always-on port registers, 0.111 mW, and the registers' own clock pins, 0.083 mW), 0.248 mW in the lookup ports' stage 0, and 0.282 mW in the trees below the always-on gate copies. The gated trees draw nothing at idle. The idle floor is thus the always-on branch: registers that are port registers and must clock within 35 ps of the 653 ps mean, fed through about 370 ps of buffers below the mux. Its cells are the tree builder's BUFx12 and the centring step's BUFx8. The second what-if, which swaps them without timing, reaches 5.44%, so sizing the always-on branch for power is the next attempt, with the port registers held within 35 ps; what remains beyond it is mostly the registers' own clock pins. The global route estimate agrees with extraction within 0.02 points, so such changes can be judged there.
 
+The ECO on the fixed scan balancing
+-----------------------------------
+
+abb20c6's routed base went into ``make flow-eco`` at 267d1e4, the commit that fixed the first try's crash (at 590fbe0 the trunk trim left routed wires that ended on removed buffers, and the extractor of the next session stopped on them). The clock session downsized 144 delay buffers to BUFx4, brought the port registers to -11.9 to +33.9 ps about the mean, and trimmed the trunk from 685.5 to 649.9 ps on the extracted wires (two delay buffers out, the last two BUFx2 and BUFx4). Each functional session reports its input on extracted wires before it repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session input (extracted)
+     - Setup SS
+     - Hold SS
+     - Hold FF
+   * - Routed base
+     - -73.5 ps
+     - -31.6 ps
+     - -38.6 ps
+   * - Round 1's route
+     - -29.6 ps
+     - +3.4 ps
+     - -11.6 ps
+   * - Round 2's route
+     - +10.6 ps
+     - -7.1 ps
+     - -21.9 ps
+
+Hold in shift mode read -64.2 ps at SS on the base and -18.5 ps at FF after round 2's route. The third round and the threshold voltage session had not ended when this record was written, and no sign-off run has been made on the result.
+
 The always-on branch sized for power, to global route
 -----------------------------------------------------
 
