@@ -154,7 +154,7 @@ Release 1.1's figures are ``make clock-report`` on its final database with its p
 Enables with only the first-seeing registers direct
 ---------------------------------------------------
 
-The placement misses came from the wide ORs of each group's own busy state, which were direct terms. At bea4cda only the registers that first see an event stay direct (stage 0 of the group's port, and for group 0 the update input register and the request synchronizer), and every busy term passes the register beside the gate, whose one-edge lag the hold-off covers (plan, *Root gate enables*). The locked bench passes on it (20 of 20, coverage 3 of 3, 8 cycles of lookup latency and 10.14 cycles a command), and each of the three enable faults fails it (signoff ``faults``, 3 of 3). Placement of that RTL with the trunk's flow (commit fd0c44b, 4 threads) and ``make enable-timing-place`` against release 1.2's final database gave:
+The placement misses came from the wide ORs of each group's own busy state, which were direct terms. At bea4cda only the registers that first see an event stay direct (stage 0 of the group's port, and for group 0 the update input register and the request synchronizer), and every busy term passes the register beside the gate, whose one-edge lag the hold-off covers (plan, *Root gate enables*). The locked bench passes on it (20 of 20, coverage 3 of 3, 8 cycles of lookup latency and 10.14 cycles a command), and each of the three enable faults fails it (signoff ``faults``, 3 of 3). Placement of that RTL with the trunk's flow of 2fd391a (a trial merge of the two, 4 threads) and ``make enable-timing-place`` against release 1.2's final database gave:
 
 ::
 
