@@ -32,7 +32,7 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 
 | Item | State | Run |
 |---|---|---|
-| Bench and model | release 1.2's, locked; `signoff lock` passes on main | CI at fd47d32 (1,195 s) |
+| Bench and model | release 1.2's, locked; `signoff lock` passes on main | CI at 2e7ca9b (1,175 s) |
 | Root gate RTL | each gate woken directly by the stage-0, update input and request synchronizer registers, every busy term through a register beside the gate, a reset copy and a 16-cycle hold-off; assertions of an empty CAM, no lookup in flight and nothing moving below a closed gate | bench 20 of 20 and coverage 3 of 3 at bea4cda and in CI; mutants 27 of 30 and 18 of 20 at 744cedb; `make fourstate` passes and its case fails at 744cedb |
 | Enable faults | port 1's lookup wake, the reset copy and the register request, each removed, fail the locked bench | signoff `faults`, 3 of 3, at f3cc455 |
 | Scan balancing | a flop moved between groups hangs on a copy of its own root gate on the receiving mux (`scan_balance_root_gate_D_R`), never an always-on flop; the moves relay through the neighbouring group (0 to 1: 13 flops, 1 to 2: 324, 1 to 3: 639); the floorplan and scan check's `clock enables` item finds no flop whose gate enables differ from synthesis, and fails dfaf7eb's placement on its 963 moved flops and the case `moved_flop_gate` | abb20c6 to GDS at 8 threads; CI at fd47d32 |
