@@ -319,7 +319,37 @@ abb20c6's routed base went into ``make flow-eco`` at 267d1e4, the commit that fi
      - -7.1 ps
      - -21.9 ps
 
-Hold in shift mode read -64.2 ps at SS on the base and -18.5 ps at FF after round 2's route. The third round and the threshold voltage session had not ended when this record was written, and no sign-off run has been made on the result.
+Hold in shift mode read -64.2 ps at SS on the base and -18.5 ps at FF after round 2's route. After the third round and the threshold voltage session, the ECO's closing sessions read, on the final database's extracted wires: func setup +19.8 ps at SS, hold +23.0 ps at SS and +1.9 ps at FF; shift hold +24.9 ps at SS and +1.9 ps at FF (``shift_clk2``). The final database (variant ``eco``, MD5 ``b21000f497a0f3d7e8f4c3ed0a1ab2a6``) gives, with ``make clock-report`` on its SPEF, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (final database, extracted)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk_core`` arrival
+     - 653.1 ps
+     - 479.0 ps
+     - 380.7 ps
+   * - Port registers from the mean
+     - -11.2 to +29.6 ps
+     - -7.4 to +17.5 ps
+     - -7.5 to +15.8 ps
+   * - Muxes reached (input)
+     - 215.1 to 217.4 ps
+     - 158.6 to 160.6 ps
+     - 126.5 to 128.3 ps
+   * - Worst clock pin slew
+     - 79.9 ps
+     - 51.3 ps
+     - 46.8 ps
+   * - Worst setup and hold
+     - +18.9 / +22.4 ps
+     - +132.4 / +15.6 ps
+     - +183.6 / +1.9 ps
+
+The trunk has 7 buffers and the trees below the muxes 734 (and 250 dummy loads), against release 1.1's 790. The mean is within 0.2 ps of release 1.2's 653.3 ps, and the port registers are within 35 ps at every corner. Setup misses the +20 ps target by 1.1 ps and hold at FF the +5 ps target by 3.1 ps. ``make idle-power`` on the final database reads 7.13% in both idle states (1.2482 mW against 17.514 mW at full load, which is 0.147 mW below release 1.1's). No sign-off run has been made on this database.
 
 The always-on branch sized for power, to global route
 -----------------------------------------------------
