@@ -80,7 +80,9 @@ proc repair_clock_slew {limit buffer {pass 0}} {
 # downsized, one at a time from the leaves up, to the smallest kind that keeps every clock pin below
 # them under the slew limit at the slow corner; and the tree builder's delay buffers between the
 # muxes and the gates, which clock at idle and only add delay, are made the smallest kind. The
-# latency that this moves is restored by the balancing and centring that follow.
+# latency that this moves is restored by the balancing and centring that follow. With estimate 0
+# the wires are left as they are, extracted ones too, since a resized cell keeps its nets. A list
+# of name patterns in only sizes those always-on buffers alone, and no delay buffer.
 proc always_on_buffers {} {
     set block [ord::get_db_block]
     set found {}
@@ -132,9 +134,12 @@ proc slew_below {inst limit} {
     return 1
 }
 
-proc size_always_on {limit kinds delay_kind} {
+proc size_always_on {limit kinds delay_kind {estimate 1} {only {}}} {
     set resized 0
     foreach inst [lreverse [always_on_buffers]] {
+        if {[llength $only] && ![llength [lmap pattern $only { expr {[string match $pattern [$inst getName]] ? 1 : [continue]} }]]} {
+            continue
+        }
         set cell [get_cells [$inst getName]]
         set original [get_property $cell ref_name]
         foreach kind $kinds {
@@ -142,7 +147,9 @@ proc size_always_on {limit kinds delay_kind} {
                 break
             }
             replace_cell $cell $kind
-            estimate_parasitics -placement
+            if {$estimate} {
+                estimate_parasitics -placement
+            }
             if {[slew_below $inst $limit]} {
                 incr resized
                 break
@@ -151,7 +158,7 @@ proc size_always_on {limit kinds delay_kind} {
         }
     }
     set delays 0
-    foreach cell [get_cells -quiet delaybuf_*] {
+    foreach cell [expr {[llength $only] ? {} : [get_cells -quiet delaybuf_*]}] {
         # Only the delay buffers that no gate stops at idle: those whose clock comes from a root mux
         # through buffers alone, ahead of the root gates, their copies and the always-on copies
         set inst [sta::sta_to_db_inst $cell]
@@ -178,7 +185,9 @@ proc size_always_on {limit kinds delay_kind} {
             incr delays
         }
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
     puts "clock_slew: $resized always-on tree buffers downsized, $delays delay buffers between the muxes and the gates made $delay_kind"
     return $resized
 }

@@ -81,11 +81,19 @@ if {$::env(ECO_REPAIR) eq "none"} {
     exit
 }
 
+# The round's hold margin in ps: the flow's own unless the round names one
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
 # Swap threshold voltages only, which keeps every footprint and wire, for the last few picoseconds
 if {$::env(ECO_REPAIR) eq "vt"} {
     source $::env(PROJECT_DIR)/flow/vt_swap.tcl
-    set faster [vt_repair max $::env(ECO_VT_LIMIT) SL min $::env(ECO_VT_LIMIT)]
-    set slower [vt_repair min $::env(ECO_VT_LIMIT) R max $::env(ECO_VT_LIMIT)]
+    # Setup paths below ECO_VT_SETUP ps get faster cells where hold stays above ECO_VT_HOLD ps,
+    # and hold paths below ECO_VT_HOLD ps slower cells where setup stays above ECO_VT_SETUP ps
+    set faster [vt_repair max $::env(ECO_VT_SETUP) SL min $::env(ECO_VT_HOLD)]
+    set slower [vt_repair min $::env(ECO_VT_HOLD) R max $::env(ECO_VT_SETUP)]
     puts "eco_repair: $faster cells swapped faster, $slower slower"
     foreach corner {slow fast} {
         puts "eco_repair: vt [file rootname [file tail $::env(ECO_SDC)]] $corner after the swaps"
@@ -122,11 +130,28 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     set port_pins [port_register_pins clk_core [port_register_cells]]
     centre_port_registers clk_core slow $port_pins $::env(CLOCK_CENTRE_BUFFER) $::env(CLOCK_PORT_TARGET)
 
+    # Size the centring's buffers on the always-on branches for power, since the centring here and
+    # after the trees hangs them on always-on port registers too: after the clock session on
+    # abb20c6's database, the 26 buffers that centred the front end's always-on port registers drew
+    # 0.111 mW at idle. The tree buffers are sized after the trees (flow/cts_after.tcl): sizing
+    # them here as well, on that database whose trees were never sized, moved the port registers
+    # from -12.0/+33.8 ps to -43.4/+37.7 ps about the mean. A resized cell keeps
+    # its wires, so the sizing reads the extracted ones, and the centring's new nets as the centring
+    # estimated them.
+    source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+    size_always_on $::env(CLOCK_SLEW_LIMIT) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+        BUFx6f_ASAP7_75t_L} BUFx2_ASAP7_75t_L 0 {clock_centre_* clock_skew_*}
+    lassign [clock_latencies clk_core slow] latency mean
+    lassign [port_register_spread $latency $mean [lmap pin $port_pins { string map {\\ {}} $pin }]] below above count
+    puts [format "eco_repair: %d port registers from %.1f ps to %+.1f ps about a mean of %.1f ps after the sizing" \
+        $count $below $above $mean]
+
     # Trim the trunk's delay chain until the mean arrival is release 1.2's on the extracted wires.
     # The trunk lies ahead of the split, so the port registers keep their place about the mean.
     source $::env(PROJECT_DIR)/flow/clock_trunk.tcl
     trim_trunk $::env(CLOCK_MEAN_TARGET) $::env(CLOCK_MEAN_TOLERANCE) BUFx4_ASAP7_75t_L {BUFx2_ASAP7_75t_L \
         BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 }
 
 # Lock the placed cells, so that only new and resized cells move
@@ -220,14 +245,14 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     if {$::env(ECO_ALL_MOVES)} {
         set moves {}
     }
-    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves -verbose
+    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $hold_margin {*}$moves -verbose
     # The nets that the repair made or changed have no extracted wires, and their slew after
     # routing went past the limit in run E's ECO: repair slew and capacitance once more with every
     # net's wires estimated from the placement
     estimate_parasitics -placement
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 } else {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # Free the new and resized cells, and legalize them

@@ -89,14 +89,19 @@ flow-final: flow-route
 # that route: with none, run E's setup moved from +0.015 ps at the repair to -25 ps after it. The
 # third round repairs what the second route leaves, on its extracted wires and with every move of
 # the repair, and routes every net again along the guides that the database keeps, so that the
-# wires change little (variant eco3). That route still moved the rebuild's setup by 31 ps, so a last
+# wires change little (variant eco3). That route still moved the rebuild's setup by 31 ps, and on
+# abb20c6's database it took the worst hold at FF from the repair's +10 ps margin to -6.4 ps, on a
+# scan hop with no cell between the flops, whose two clock branches were routed again. The third
+# round therefore repairs hold to +22 ps, which leaves the +5 ps target after such a move. A last
 # session swaps threshold voltages alone on the extracted wires, which changes no footprint and no
-# wire (variant eco).
+# wire (variant eco): setup paths below +22 ps at SS and hold paths below +7 ps at FF, each kept
+# only where the other check stays above its figure.
 FLOW_ECO1 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco1
 FLOW_ECO2 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco2
 FLOW_ECO3 = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco3
 FLOW_ECO = $(FLOW_BUILD)/results/asap7/cunner_ilm/eco
 FLOW_ECO_OPTIONS = ECO_SLEW_MARGIN=10
+FLOW_ECO_HOLD_MARGIN = 22
 FLOW_ECO_SESSION = $(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/eco_repair.tcl $(FLOW_ECO_OPTIONS)
 
 # The views that the final report and the stream read beside the routed database
@@ -108,14 +113,14 @@ define flow_eco_views
 endef
 
 # One round of shift hold and functional repair: the round's folder, its input, its stem, the
-# functional session's options
+# functional session's options, the hold margin of both sessions in ps (empty for the flow's own)
 define flow_eco_round
 	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=$(3)_shift ECO_REFERENCE=$(1)/routed_cells.txt \
-		ECO_INPUT=$(2) ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_ROUTE=0 \
-		ECO_OUTPUT=$(1)/eco_shift.odb
+		ECO_INPUT=$(2) ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_REPAIR=hold ECO_HOLD_MARGIN=$(5) \
+		ECO_ROUTE=0 ECO_OUTPUT=$(1)/eco_shift.odb
 	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=$(3)_func ECO_REFERENCE=$(1)/routed_cells.txt \
 		ECO_INPUT=$(1)/eco_shift.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=full $(4) \
-		ECO_OUTPUT=$(1)/6_1_fill.odb
+		ECO_HOLD_MARGIN=$(5) ECO_OUTPUT=$(1)/6_1_fill.odb
 	$(call flow_eco_views,$(1))
 endef
 
@@ -127,14 +132,14 @@ flow-eco: flow-final
 		ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=clocks ECO_ROUTE=0 \
 		ECO_OUTPUT=$(FLOW_ECO1)/eco_clocks.odb
 	$(call flow_eco_round,$(FLOW_ECO1),$(FLOW_ECO1)/eco_clocks.odb,7_1_eco,\
-		ECO_MUX_BUFFERS=0 ECO_SETUP_MARGIN=0 ECO_ALL_MOVES=0 ECO_ROUTE=1 ECO_REROUTE=1)
+		ECO_MUX_BUFFERS=0 ECO_SETUP_MARGIN=0 ECO_ALL_MOVES=0 ECO_ROUTE=1 ECO_REROUTE=1,)
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report
 	$(call flow_eco_round,$(FLOW_ECO2),$(FLOW_ECO1)/6_final.odb,7_4_eco,\
-		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=0 ECO_ROUTE=1 ECO_REROUTE=1)
+		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=0 ECO_ROUTE=1 ECO_REROUTE=1,)
 	$(call flow_eco_round,$(FLOW_ECO3),$(FLOW_ECO2)/6_1_fill.odb,7_7_eco,\
-		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=1 ECO_ROUTE=1 ECO_REROUTE=0)
+		ECO_MUX_BUFFERS=1 ECO_SETUP_MARGIN=25 ECO_ALL_MOVES=1 ECO_ROUTE=1 ECO_REROUTE=0,$(FLOW_ECO_HOLD_MARGIN))
 	$(FLOW_ECO_SESSION) RUN_LOG_NAME_STEM=7_8_eco_vt ECO_REFERENCE=$(FLOW_ECO)/routed_cells.txt \
-		ECO_INPUT=$(FLOW_ECO3)/6_1_fill.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=vt ECO_VT_LIMIT=5 \
+		ECO_INPUT=$(FLOW_ECO3)/6_1_fill.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc ECO_REPAIR=vt ECO_VT_SETUP=22 ECO_VT_HOLD=7 \
 		ECO_ROUTE=0 ECO_OUTPUT=$(FLOW_ECO)/vt_swaps.txt
 	$(ORFS_RUN) RUN_SCRIPT=$(FLOW_SOURCE)/vt_apply.tcl RUN_LOG_NAME_STEM=7_8_eco_vt_apply \
 		ECO_INPUT=$(FLOW_ECO3)/6_1_fill.odb ECO_SWAPS=$(FLOW_ECO)/vt_swaps.txt ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb

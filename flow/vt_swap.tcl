@@ -15,10 +15,12 @@ proc vt_worst {min_max} {
     return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
 }
 
-# The cells on the worst paths to the endpoints below a slack, in ps, launching flop first
+# The cells on the worst paths to the endpoints below a slack, in ps, launching flop first.
+# find_timing_paths takes the slack in the constraints' unit, ps: a limit given in seconds there
+# reads as no slack at all, so that only failing paths were found.
 proc vt_path_cells {min_max limit} {
     set cells {}
-    foreach path_end [find_timing_paths -path_delay $min_max -slack_max [expr {$limit * 1e-12}] \
+    foreach path_end [find_timing_paths -path_delay $min_max -slack_max $limit \
             -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
