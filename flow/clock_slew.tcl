@@ -191,3 +191,60 @@ proc size_always_on {limit kinds delay_kind {estimate 1} {only {}}} {
     puts "clock_slew: $resized always-on tree buffers downsized, $delays delay buffers between the muxes and the gates made $delay_kind"
     return $resized
 }
+
+# Size the buffers between each clk_core root mux and its gates for power. They clock at idle, and
+# the tree builder makes them BUFx12. Each, from the gates up, becomes the smallest kind that keeps
+# every pin it drives under the slew limit at the slow corner, on the wires as they are.
+proc size_root_buffers {limit kinds} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^g_root\\?\[\d\\?\]\.u_root_mux$} [$inst getName]]} {
+            continue
+        }
+        set queue {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set below [$iterm getInst]
+                if {[string match BUF* [[$below getMaster] getName]] && $below ni $found} {
+                    lappend found $below
+                    foreach output [$below getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend queue [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $found]} {
+        error "clock_slew: no buffer below the root muxes"
+    }
+    set resized 0
+    foreach inst [lreverse $found] {
+        set cell [get_cells [$inst getName]]
+        set original [get_property $cell ref_name]
+        foreach kind $kinds {
+            if {$kind eq $original} {
+                break
+            }
+            replace_cell $cell $kind
+            if {[slew_below $inst $limit]} {
+                incr resized
+                break
+            }
+            replace_cell $cell $original
+        }
+    }
+    puts "clock_slew: $resized of [llength $found] buffers between the root muxes and the gates downsized"
+    return $resized
+}

@@ -107,8 +107,11 @@ export CLOCK_TRUNK_FEED = 60
 export CLOCK_MEAN_TARGET = 653.3
 export CLOCK_ESTIMATE_RATIO = 1.1264
 # The ECO's clock session trims the trunk on the extracted wires to within this many ps of the
-# target, which leaves 6 ps of the 10 ps that release 2.0 allows for the routes that follow.
-export CLOCK_MEAN_TOLERANCE = 4
+# target, then sizes the last two delay buffers for the mean nearest it. One delay buffer moves the
+# mean by about 24 ps, so a tolerance of 4 ps overshot on f434aff's base (658.6 ps with one
+# buffer out, 634.5 ps with two, 638.7 ps after the sizing); 8 ps stops inside the 10 ps that
+# release 2.0 allows.
+export CLOCK_MEAN_TOLERANCE = 8
 # The planned clk_core arrival at the root gates at SS in ps. Before the trees the root gate
 # enables are timed with the gates this far into the clock and the registers as release 1.2 clocked
 # them.

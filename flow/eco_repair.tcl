@@ -115,15 +115,14 @@ if {$::env(ECO_REPAIR) eq "vt"} {
 # Rebalance the trees on the extracted wires, where the balance after the tree step did not hold
 if {$::env(ECO_REPAIR) eq "clocks"} {
 
-    # Downsize the tree builder's delay chains, whose BUFx12 cells draw most of the idle clock power
-    set downsized 0
-    foreach cell [get_cells -quiet delaybuf_*] {
-        if {[get_property $cell ref_name] eq "BUFx12_ASAP7_75t_L"} {
-            replace_cell $cell BUFx4_ASAP7_75t_L
-            incr downsized
-        }
-    }
-    puts "eco_repair: $downsized delay buffers downsized to BUFx4"
+    # Size the buffers between the root muxes and the gates, which clock at idle, for power. The
+    # tree builder's delay chains below the gates are left as they are: on f434aff's base, making
+    # their 94 BUFx12 cells BUFx4, as the first attempt's ECO did for idle power, took the latest
+    # port register from +34.9 to +51.8 ps, beyond what the centring can take back, and a chain
+    # below a gate draws nothing at idle.
+    source $::env(PROJECT_DIR)/flow/clock_slew.tcl
+    size_root_buffers $::env(CLOCK_SLEW_LIMIT) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
     # Bring the port registers to the clock's mean latency at the slow corner, which the port
     # budgets count from: the tree step balanced them against their own mean instead
@@ -138,7 +137,6 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     # from -12.0/+33.8 ps to -43.4/+37.7 ps about the mean. A resized cell keeps
     # its wires, so the sizing reads the extracted ones, and the centring's new nets as the centring
     # estimated them.
-    source $::env(PROJECT_DIR)/flow/clock_slew.tcl
     size_always_on $::env(CLOCK_SLEW_LIMIT) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
         BUFx6f_ASAP7_75t_L} BUFx2_ASAP7_75t_L 0 {clock_centre_* clock_skew_*}
     lassign [clock_latencies clk_core slow] latency mean
