@@ -363,6 +363,80 @@ The second attempt at the idle target (f7abd31) changes the tree step only. Afte
 
 What is left at idle is the ungated part of the trees (0.346 mW, of which 0.149 mW is 50 delay buffers above the gates: the 38 made BUFx2 and 12 still BUFx12, which the attempt's walk from the always-on copies did not reach), the always-on registers' own clock pins (about 0.2 mW) and the always-on trees (about 0.3 mW). At aef66e3 every delay buffer whose clock comes from a root mux through buffers alone is made BUFx2, which adds the 15 ahead of the three root gate copies (52 in all). The same build from the same placement then gives 708 buffers below the muxes, no overflow, +0.31 ps at the end of the flow's repair, port registers from -11.2 to +38.5 ps at SS, -17.8 to +36.5 ps at TT and -23.6 to +34.9 ps at FF on estimated wires, and **5.08%** idle in both states (0.8877 of 17.458 mW). The latest port registers are port 3's result registers on a gated tree, as in the first attempt, and the ECO's clock session must bring them within 35 ps. Neither version of this attempt has been routed.
 
+The second attempt through the ECO
+----------------------------------
+
+Main at f434aff, whose flow is aef66e3's, was built to GDS in a folder of its own at 8 threads (``make flow-final``, 5,418 s in all). Its global route repeats the 4-thread build's figures above to the tenth of a picosecond: on the global route's wires the mean reads 757.4 ps and the port registers -14.9 to +40.6 ps. Detailed route took 48 minutes and left no violation.
+
+``make enable-timing-place`` gives abb20c6's figures, since the placement is the same. After the trees (``make enable-timing-cts``, on the built trees) every enable passes in both modes at both corners: +76.2 ps at worst at SS in func mode, into ``g_root[0]`` from the request synchronizer, and hold +194.9 ps or more at FF.
+
+``make clock-report`` on the routed base with its extracted wires, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (routed base, extracted)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk_core`` arrival
+     - 680.0 ps
+     - 501.1 ps
+     - 399.6 ps
+   * - Port registers from the mean
+     - -5.8 to +34.9 ps
+     - -13.8 to +21.9 ps
+     - -20.4 to +19.0 ps
+   * - Worst clock pin slew
+     - 80.0 ps
+     - 51.3 ps
+     - 40.9 ps
+   * - Worst setup and hold
+     - -1.6 / -8.1 ps
+     - +124.9 / +0.7 ps
+     - +178.4 / -2.4 ps
+
+The trunk has 9 buffers and the trees below the muxes 708 (and 250 dummy loads). ``make idle-power`` on the routed base reads **5.06%** in both states (0.8764 of 17.326 mW). Of its 0.260 mW in the ungated part of the trees, the tree builder's 18 buffers between the root muxes and the gates, all BUFx12, draw 0.095 mW and the 50 delay buffers there, already BUFx2, 0.070 mW.
+
+ECO changes
+~~~~~~~~~~~
+
+Three faults of the first attempt's ECO were traced on abb20c6's databases before this one was run.
+
+- The threshold voltage session passed its slack limit to ``find_timing_paths`` in seconds, which reads ps, so it found only failing paths: it made one swap for hold and none for setup. With the limit in ps (89b640c) the same session on abb20c6's third-round database swaps 2 cells faster and takes setup at SS from +19.8 to +24.8 ps. The worst hold at FF, +1.9 ps, stays: it is a scan hop (``u_label_cam.bank_search_offset[75]`` to ``g_bank[2].u_bank.entry_installed[81]``, SI) with no cell between the flops, whose two clock branches the third round's route had moved. The session now swaps setup paths below +22 ps and hold paths below +7 ps, and the third round repairs hold to +22 ps in place of +10, since its route moved the worst hold at FF from the repair's +10 ps to -6.4 ps.
+- The centring hangs BUFx4 cells on early always-on port registers, which clock at idle. After the clock session on abb20c6's database the 26 that centred the front end's always-on registers drew 0.111 mW. The clock session now sizes the centring buffers below the always-on copies for power after the centring, on the extracted wires (on abb20c6: 24 downsized, port registers -12.0/+33.8 ps before and -11.3/+33.8 ps after).
+- The clock session downsized every BUFx12 delay buffer to BUFx4, which was the first attempt's idle fix. On this base the delay buffers ahead of the gates are BUFx2 already (the routed base's idle breakdown charges 0.015 mW to the delay buffers below the always-on copies and 0.0006 mW to those below the root gates), so downsizing the 94 BUFx12 ones saves little at idle, and the first run of the ECO at 89b640c showed what it costs: the centring's first pass read the latest port register at +51.8 ps, and the centring ended at -13.0/+36.9 ps, outside 35 ps. That run was stopped in its first round. At 3705a11 the clock session keeps the delay chains and sizes the buffers between the root muxes and the gates instead, each from the gates up to the smallest kind that keeps its pins under the 55 ps slew limit at SS on the extracted wires, and the trunk trim stops within 8 ps of 653.3 ps (with 4 ps it had overshot to 634.5 ps with a second buffer out, 638.7 ps after sizing the last two).
+
+On this base the clock session at 3705a11 downsizes 16 of the 63 buffers between the muxes and the gates, removes 5 delay buffers above late port registers and adds 21 at early leaves, downsizes 20 centring buffers on the always-on branches, and leaves the port registers at -12.9 to +25.4 ps about the mean at SS. The trim takes one trunk delay buffer out and sizes the last two, for a mean of 651.9 ps on the extracted wires. ``make idle-power`` on the session's database, with the base's parasitics (the 21 new nets have none), reads 4.70% (0.8112 of 17.274 mW), against 5.06% for the base.
+
+The ECO at 3705a11 then ran on this base in the same folder (``make flow-eco``, 8 threads). Each functional session reports its input on the extracted wires before it repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session input (extracted)
+     - Setup SS
+     - Hold SS
+     - Hold FF
+   * - Routed base
+     - -1.6 ps
+     - -8.1 ps
+     - -2.4 ps
+   * - After the clock session
+     - -19.2 ps
+     - +10.6 ps
+     - -14.2 ps
+   * - Round 1's route
+     - -79.4 ps
+     - -21.7 ps
+     - -6.9 ps
+   * - Round 2's route
+     - +9.3 ps
+     - +3.5 ps
+     - -15.5 ps
+
+Shift hold read -19.5 ps at FF on the base and -8.1 ps at FF after round 2's route (``shift_clk0``). With its 22 ps hold margin the third round inserted 3,871 cells in its shift session and 1,290 hold buffers in its functional one (5,170 cells in all, against 153 in the first attempt's third round), which left hold at +22.0 ps in both sessions on their estimate. Its route along the kept guides had not finished when this record was written, and the database's final figures, its idle power and its sign-off are not in it.
+
 A trial with the stock trees
 ----------------------------
 
@@ -371,7 +445,7 @@ To see the idle power of the root gates early, the root gate RTL of bdea740 was 
 Not checked
 -----------
 
-- The mean on extracted wires is a prediction. The placement estimate's ratio gives 652.2 ps, and the global route's wires, by release 1.1's ratio on them (726.4 against 639.4 ps), give 664.1 ps, outside the 10 ps. The delay chain must be trimmed again on the extracted wires, which the ECO's clock session does not do yet.
+- For run E's databases the mean on extracted wires is a prediction. The placement estimate's ratio gives 652.2 ps, and the global route's wires, by release 1.1's ratio on them (726.4 against 639.4 ps), give 664.1 ps, outside the 10 ps. Since 590fbe0 the ECO's clock session trims the trunk on the extracted wires (sections above).
 - With the first RTL the enables close only at global route and by 1.2 ps at best, and the placement check fails before repair. The binding paths are the update engine's and the allocator's busy terms, five to seven gates deep. The merged design's enables, above, do not have this problem.
 - The roots stand up to 63 um east or west of their groups' centroids, because the centroids lie outside the channels.
 - The single-corner report session reads setup -15.2 ps at SS on the tree database, against the flow's -14.7 ps at the engine's branch gate enable before global route. The paths behind it were not traced.
