@@ -294,7 +294,7 @@ The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin
      - high
      - The mean stays within 10 ps of release 1.2's. The delay saved below the gates goes on the shared trunk before the split, which also clocks the gates later and gives their enables room.
      - the mean arrival and port spread by the method of the port budgets, signoff ``clocks``, the hand-off read-back against release 1.2's views
-     - trunk in the flow; 735.7 ps on the estimate at global route (dfaf7eb). On abb20c6's extracted wires the mean read 685.5 ps, so the ECO's clock session now trims the trunk (649.9 ps after the trim). The final database of that ECO reads 653.1 ps at SS and port registers within 29.6 ps at every corner. On the second attempt (f434aff) the ECO's clock session trims to 651.9 ps on the extracted wires with the port registers at -12.9 to +25.4 ps. Open until sign-off
+     - trunk in the flow; 735.7 ps on the estimate at global route (dfaf7eb). On abb20c6's extracted wires the mean read 685.5 ps, so the ECO's clock session now trims the trunk (649.9 ps after the trim). The final database of that ECO reads 653.1 ps at SS and port registers within 29.6 ps at every corner. On the second attempt (f434aff) the ECO's clock session trims to 651.9 ps on the extracted wires with the port registers at -12.9 to +25.4 ps, and that ECO's final database (3705a11) reads 656.8 ps at SS with the port registers within 28.2 ps at every corner. Open until sign-off
    * - 27
      - The always-on registers would need delay chains that the idle estimate left out. The stage-0 and update input registers are port registers on the mux beside the gate, and must sit within 35 ps of a mean that lies below a root gate and a branch gate. Matching them needs about nine delay buffers a mux, and with the spines 40 to 60 chain buffers add 0.6 to 0.8 mW at idle, so idle lands at 6 to 7%.
      - medium

@@ -435,7 +435,40 @@ The ECO at 3705a11 then ran on this base in the same folder (``make flow-eco``, 
      - +3.5 ps
      - -15.5 ps
 
-Shift hold read -19.5 ps at FF on the base and -8.1 ps at FF after round 2's route (``shift_clk0``). With its 22 ps hold margin the third round inserted 3,871 cells in its shift session and 1,290 hold buffers in its functional one (5,170 cells in all, against 153 in the first attempt's third round), which left hold at +22.0 ps in both sessions on their estimate. Its route along the kept guides had not finished when this record was written, and the database's final figures, its idle power and its sign-off are not in it.
+Shift hold read -19.5 ps at FF on the base and -8.1 ps at FF after round 2's route (``shift_clk0``). With its 22 ps hold margin the third round inserted 3,871 cells in its shift session and 1,290 hold buffers in its functional one (5,170 cells in all, against 153 in the first attempt's third round), which left hold at +22.0 ps in both sessions on their estimate. Its route along the kept guides ended with no violation. The threshold voltage session then swapped 48 cells faster, which took setup at SS from +13.5 to +24.3 ps and hold at FF from +9.4 to +7.3 ps, above its 7 ps floor, and none slower. ``make flow-eco`` took 3 hours 43 minutes in all. The final database (variant ``eco``, MD5 ``451e7b921b79eae8139ff491090648c2``, netlist ``e5904341f54732c14a8fa0eae929419a``) gives, with ``make clock-report`` on its SPEF, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (final database, extracted)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk_core`` arrival
+     - 656.8 ps
+     - 482.4 ps
+     - 382.9 ps
+   * - Port registers from the mean
+     - -17.7 to +28.2 ps
+     - -19.7 to +26.6 ps
+     - -25.0 to +24.5 ps
+   * - Worst clock pin slew
+     - 80.2 ps
+     - 64.3 ps
+     - 63.1 ps
+   * - Worst setup and hold
+     - +25.2 / +26.3 ps
+     - +121.3 / +17.0 ps
+     - +173.9 / +7.3 ps
+
+The trunk has 8 buffers and the trees below the muxes 724 (and 250 dummy loads), against release 1.1's 790. The mean is 3.5 ps over release 1.2's, every port register is within 35 ps at every corner, setup at SS meets +20 ps and hold at FF +5 ps. The ECO's closing sessions agree: func setup +24.3 ps at SS, hold +26.3 ps at SS and +7.3 ps at FF; shift hold +26.3 ps at SS and +9.4 ps at FF.
+
+Two sign-off limits fail on this database, and neither was there on the routed base:
+
+- Clock slew at TT reads 64.3 ps, against 60 ps, at ``g_root[0].u_root_enable.hold[0]`` and the other always-on registers of root enable 0. Their leaf net (``clknet_1_0__leaf_g_root[0].u_always_branch_gate.gated_clock``, 8 registers and a slew buffer over 38 by 25 um) is driven by a BUFx12 whose own input comes from a BUFx4, the size that the always-on sizing after the trees chose on estimated wires. The routed base read 51.3 ps at worst at TT. The ECO's slew step upsizes only the leaf driver, which is already BUFx12, so it left the pin. Which route moved it was not traced.
+- The sessions after round 2's route, in both modes, report max slew of 415 to 431 ps, against 320 ps, at the SE pins of 14 clock gates (``u_update_frontend.u_clock_gate``, ``g_root[0].u_root_gate`` and others). The one probed, ``u_update_frontend.u_clock_gate``, hangs on ``net6997``, a BUFx3 placement buffer driving 15 pins over 92 by 89 um, which carries the clock gates' test enable and first read over the limit after round 2's new global route. The slew repair of round 3's functional session left it as it was, and why was not traced.
+
+Both need another ECO round, which was not run: the sizing after the trees with a margin below the slew limit or an upsizing of the driver above a slow leaf, and a buffer on the test enable net made with ``insert_buffer``.
 
 A trial with the stock trees
 ----------------------------
