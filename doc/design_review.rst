@@ -300,13 +300,13 @@ The plan for release 2.0 (root clock gates and a shared clock trunk, as a respin
      - medium
      - The always-on registers are clocked through copies of the root gate and of their branch gate with enables tied high, so that the tree builder matches them through the same cells, and their spines are counted in the estimate (about 4% in all). The CAM key copies stay below the gates, since the CAM is empty whenever a gate is closed, which an RTL assertion states.
      - ``make idle-power`` in both idle states; the RTL assertion in every bench run
-     - done in the RTL; on the trunk's routed database (abb20c6) idle reads 7.95% in both states, and 7.17% after the ECO's clock session. Most of it is the always-on branch itself: its tree builder BUFx12 cells, the BUFx8 cells that centre its port registers and the delay buffers ahead of its gate copies. A what-if with those cells resized reads 5.44%, and the flow that sizes them after the trees (aef66e3) reads 5.08% at global route. Routed at f434aff it reads 5.06%, and 4.70% after the clock session of its ECO (3705a11), which also sizes the buffers between the root muxes and the gates and the centring buffers on the always-on branches. Open until measured on the final database
+     - done in the RTL; on the trunk's routed database (abb20c6) idle reads 7.95% in both states, and 7.17% after the ECO's clock session. Most of it is the always-on branch itself: its tree builder BUFx12 cells, the BUFx8 cells that centre its port registers and the delay buffers ahead of its gate copies. A what-if with those cells resized reads 5.44%, and the flow that sizes them after the trees (aef66e3) reads 5.08% at global route. Routed at f434aff it reads 5.06%, and 4.70% after the clock session of its ECO (3705a11), which also sizes the buffers between the root muxes and the gates and the centring buffers on the always-on branches; that ECO's final database reads 4.61% in both states. Open until sign-off
    * - 28
      - A wake term from the ready register holds the gates open at idle. ``update_ready``'s register is high whenever an enabled slice is idle and low with ``SLICE_ENABLE`` at 0, so whichever polarity counts, one idle state keeps all four gates open at about 12.7%.
      - medium
      - The update term is the input register's valid alone. The ready register stays always-on and feeds no enable.
      - ``make idle-power`` with the slice enabled and disabled
-     - done in the RTL; the two idle states read alike on the stock-tree trial, on the trunk's routed database (1.4235 mW each) and on the second attempt's routed base (0.8764 mW each). Open until measured on the release's database
+     - done in the RTL; the two idle states read alike on the stock-tree trial, on the trunk's routed database (1.4235 mW each) on the second attempt's routed base (0.8764 mW each) and on its ECO's final database (0.8045 and 0.8044 mW). Open until measured on the release's database
    * - 29
      - Scan balancing's gate copies would sit above the new root gates. Scan insertion finds a group's root by walking up through every gate to the mux output, which in release 2.0 is above the root gate. The engine's copy was release 1.0's worst setup endpoint and reached only +0.2 ps in run H. Launching its enable one gate delay later leaves it about 40 ps short, and the copies would clock at idle.
      - medium

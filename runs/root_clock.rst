@@ -468,7 +468,11 @@ Two sign-off limits fail on this database, and neither was there on the routed b
 - Clock slew at TT reads 64.3 ps, against 60 ps, at ``g_root[0].u_root_enable.hold[0]`` and the other always-on registers of root enable 0. Their leaf net (``clknet_1_0__leaf_g_root[0].u_always_branch_gate.gated_clock``, 8 registers and a slew buffer over 38 by 25 um) is driven by a BUFx12 whose own input comes from a BUFx4, the size that the always-on sizing after the trees chose on estimated wires. The routed base read 51.3 ps at worst at TT. The ECO's slew step upsizes only the leaf driver, which is already BUFx12, so it left the pin. Which route moved it was not traced.
 - The sessions after round 2's route, in both modes, report max slew of 415 to 431 ps, against 320 ps, at the SE pins of 14 clock gates (``u_update_frontend.u_clock_gate``, ``g_root[0].u_root_gate`` and others). The one probed, ``u_update_frontend.u_clock_gate``, hangs on ``net6997``, a BUFx3 placement buffer driving 15 pins over 92 by 89 um, which carries the clock gates' test enable and first read over the limit after round 2's new global route. The slew repair of round 3's functional session left it as it was, and why was not traced.
 
-Both need another ECO round, which was not run: the sizing after the trees with a margin below the slew limit or an upsizing of the driver above a slow leaf, and a buffer on the test enable net made with ``insert_buffer``.
+``make idle-power`` on the final database reads **4.61%** in both idle states (0.8045 mW against 17.436 mW at full load, which is 0.226 mW below release 1.1's), within the 5% limit.
+
+``signoff run`` on the final database (8 threads, from the build's own checkout, so ``lock`` compared nothing) had, at this record's commit, passed ``placement``, ``size``, ``structure``, ``grid``, ``design``, ``frozen`` (pins and outline against release 1.2), ``lvs``, ``parasitics``, ``slack`` (33 of 33), ``corners`` and ``equiv``, and failed ``electrical`` on the test enable net above (0.4308 ns at SS in both modes, 14 pins). Its other checks had not finished.
+
+Both misses need another ECO round, which was not run: the sizing after the trees with a margin below the slew limit or an upsizing of the driver above a slow leaf, and a buffer on the test enable net made with ``insert_buffer``.
 
 A trial with the stock trees
 ----------------------------
