@@ -470,7 +470,7 @@ Two sign-off limits fail on this database, and neither was there on the routed b
 
 ``make idle-power`` on the final database reads **4.61%** in both idle states (0.8045 mW against 17.436 mW at full load, which is 0.226 mW below release 1.1's), within the 5% limit.
 
-``signoff run`` on the final database (8 threads, from the build's own checkout, so ``lock`` compared nothing) had, at this record's commit, passed ``placement``, ``size``, ``structure``, ``grid``, ``design``, ``frozen`` (pins and outline against release 1.2), ``lvs``, ``parasitics``, ``slack`` (33 of 33), ``corners`` and ``equiv``, and failed ``electrical`` on the test enable net above (0.4308 ns at SS in both modes, 14 pins). Its other checks had not finished.
+``signoff run`` on the final database (8 threads, from the build's own checkout, so ``lock`` compared nothing) had, at this record's commit, passed ``placement``, ``size``, ``structure``, ``grid``, ``design``, ``frozen`` (pins and outline against release 1.2), ``lvs``, ``parasitics``, ``slack`` (33 of 33), ``corners``, ``equiv``, ``crossings``, ``constrained``, ``exceptions``, ``sdc``, ``power`` and ``bench``, and failed ``electrical`` on the test enable net above (0.4308 ns at SS in both modes, 14 pins) and ``clocks`` on the clock slew above (64.255 ps at TT in both modes, 7 of 7,042 pins; its other 20 items, the mean and port spread among them, passed). Its other checks had not finished.
 
 Both misses need another ECO round, which was not run: the sizing after the trees with a margin below the slew limit or an upsizing of the driver above a slow leaf, and a buffer on the test enable net made with ``insert_buffer``.
 
