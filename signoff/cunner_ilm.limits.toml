@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling on synthesized cells, twice the planned 48,000
-cells = 96000
+# planned size: about 48,000 cells
+cells = 48000
 
 [timing]
 # crossings between clk_reg and clk_core, and reset inputs
@@ -70,7 +70,7 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# one install command per 16 cycles at full lookup load
+# one command per 16 cycles at full lookup load
 [[goal]]
 figure = "bench_cycles_per_command"
 max = 16.0
