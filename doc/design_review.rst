@@ -53,7 +53,7 @@ Plan review
    * - 8
      - ``rst_core_n`` fell mid-cycle while ``update_ready`` stayed high until the next edge, so the DMA counted a beat that the same edge discarded.
      - medium
-     - Reset assertion is synchronized as well as release, and ``update_ready`` falls one edge before the internal reset acts. The register front end takes no request while it is in reset.
+     - Reset assertion is synchronized as well as release, and ``update_ready`` falls two edges before the registers clear. The register front end takes no request while it is in reset.
      - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``: a reset in every cycle of a transfer
    * - 9
      - The platform's macro models OR a write into the old word and return X when not enabled. The init sweep stored X, and March C- failed its first read after a write.

@@ -74,7 +74,7 @@ The table gives where each group of pins lies on the run I abstract, measured fr
 
 The 48 pins of lookup port k lie above the channel of macro pair k. Port k's fields are the slices ``[W*k +: W]`` of each ``lookup_*`` bus.
 
-Fifteen inputs reach no register and five outputs are tied low, so they carry no timing arc in the Liberty views. The inputs are ``reg_address[1:0]``, ``reg_write_data[31:20]`` and ``reg_write_data[10]``, and the outputs are ``reg_read_data[31:27]``. You can tie these inputs to any value and leave these outputs open.
+Fifteen inputs reach no register, and five outputs, ``reg_read_data[31:27]``, are 0 in every read's data. None of them carries a timing arc in the Liberty views. The inputs are ``reg_address[1:0]``, ``reg_write_data[31:20]`` and ``reg_write_data[10]``. You can tie these inputs to any value and leave these outputs open.
 
 Clocks
 ------
@@ -188,10 +188,10 @@ Both resets are synchronized inside the block on assertion and on release, so yo
      - What it clears
    * - ``rst_core_n``
      - 64 ns, with both clocks running
-     - Every lookup in flight (no result is returned), every accepted update command without a status, the table contents and every core register, including ``LABEL_BASE`` and ``CONTROL``. ``update_ready`` falls one ``clk_core`` edge before the reset acts. An access that the register front end has already seen acknowledged completes with the data read before the reset.
+     - Every lookup in flight (no result is returned), every accepted update command without a status, the table contents and every core register, including ``LABEL_BASE`` and ``CONTROL``. ``update_ready`` falls two ``clk_core`` edges before the registers are cleared. An access that the register front end has already seen acknowledged completes with the data read before the reset.
    * - ``rst_reg_n``
      - 50 ns, with both clocks running
-     - The register front end only. An access in progress is not acknowledged and may or may not have taken effect in the core. The core, the table and the lookup ports keep running.
+     - The register front end only. An access in progress when ``rst_reg_n`` falls may still be acknowledged at the first two ``clk_reg`` edges after the fall (three if the synchronizer resolves late), and is not acknowledged after that. It may or may not have taken effect in the core. The core, the table and the lookup ports keep running.
 
 While the core is in reset, register requests wait and are performed after it leaves reset. Bring a slice up as follows:
 

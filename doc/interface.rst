@@ -30,11 +30,11 @@ Clocks and resets
 
 Both resets are synchronized inside the block on assertion and on release, so you can drive them from any clock or none. Hold ``rst_core_n`` low for at least 64 ns and ``rst_reg_n`` low for at least 50 ns, with both clocks running. The two resets may be asserted alone, together, or overlapping in any order.
 
-The core reset takes effect 3 ``clk_core`` edges after ``rst_core_n`` falls. ``update_ready`` falls one edge earlier, at the second edge, so that no update transfer is accepted by logic that is being reset. A core reset discards every lookup in flight (no result is returned for it), every accepted update command without a status, the table contents, and every core register, including ``LABEL_BASE`` and ``CONTROL``. The core's register read holding register is not reset, and an acknowledge that the register front end has already captured is completed with the data read before the reset.
+The core reset takes effect at the fourth ``clk_core`` edge after ``rst_core_n`` falls (the fifth if its synchronizer resolves late). ``update_ready`` falls at the second (third), so that no update transfer is accepted by logic that is being reset. A core reset discards every lookup in flight (no result is returned for it), every accepted update command without a status, the table contents, and every core register, including ``LABEL_BASE`` and ``CONTROL``. The core's register read holding register is not reset, and an acknowledge that the register front end has already captured is completed with the data read before the reset.
 
-The core leaves reset 3 ``clk_core`` edges after ``rst_core_n`` rises. Lookups sampled at the first two edges after the rise are ignored, a lookup sampled at the third may be ignored, and every later lookup is answered. After reset the block runs the init sweep (2048 cycles plus a few), during which lookups return a miss and ``update_ready`` is low. ``STATUS.INIT_DONE`` rises when the sweep ends.
+The core leaves reset at the fourth ``clk_core`` edge after ``rst_core_n`` rises (the fifth if its synchronizer resolves late). Lookups sampled at the first three edges after the rise are ignored, one sampled at the fourth may be ignored, and every later lookup is answered. After reset the block runs the init sweep (2048 cycles plus a few), during which lookups return a miss and ``update_ready`` is low. ``STATUS.INIT_DONE`` rises when the sweep ends.
 
-The register reset clears only the register front end. An access that is in progress when ``rst_reg_n`` falls is not acknowledged, and it may or may not have taken effect in the core. A request sampled at the first three ``clk_reg`` edges after ``rst_reg_n`` rises is never taken, and one sampled at the fourth may be taken. From the fifth edge on, the front end takes a request once the core has finished any access that it was performing. A request held high through the reset is then performed once.
+The register reset clears only the register front end. An access in progress when ``rst_reg_n`` falls may still be acknowledged at the first two ``clk_reg`` edges after the fall (three if the synchronizer resolves late), and is not acknowledged after that. It may or may not have taken effect in the core. A request sampled at the first three ``clk_reg`` edges after ``rst_reg_n`` rises is never taken, and one sampled at the fourth may be taken. From the fifth edge on, the front end takes a request once the core has finished any access that it was performing. A request held high through the reset is then performed once.
 
 While the core is in reset, register requests wait. They are performed and acknowledged after the core leaves reset. A register access is never performed twice: the minimum core reset length covers the time that the front end needs to see the acknowledge of an access and withdraw its request.
 
@@ -73,11 +73,11 @@ There are four independent lookup ports, ``p`` = 0 to 3. Bus fields for port ``p
    * - ``lookup_result_corrected``
      - 4
      - out
-     - A single-bit error was corrected in the index word or the entry
+     - A single-bit error was corrected in the index word or the entry. A miss reads no entry, so the flag comes from the index word alone
    * - ``lookup_result_error``
      - 4
      - out
-     - The index word or the entry had an uncorrectable error. Hit is then 0
+     - The index word or the entry had an uncorrectable error. Hit is then 0. A miss reads no entry, so the flag comes from the index word alone
 
 A lookup sampled at rising edge ``t`` is answered at edge ``t + 8``: ``lookup_result_valid`` and the other result bits are driven from a register loaded at that edge, and you sample them at edge ``t + 9``. The latency is fixed at 8 cycles in every state, including the init sweep, MBIST and a disabled slice, in which the result is a miss with corrected and error low. Results are never back-pressured.
 
@@ -173,7 +173,7 @@ A command is transferred at a rising edge at which both ``update_valid`` and ``u
      - On arrival. ``label[19:11]`` differs from ``LABEL_BASE[19:11]``. From release 1.2, an install of a reserved label (0 to 15, so ``label[19:4]`` is 0) as well, whatever the base. A remove is checked against the base alone
    * - 3
      - REJECT_REPEAT
-     - On arrival. The label already has an accepted command in the open batch
+     - On arrival. A command of the open batch already has the same label offset (``label[10:0]``)
    * - 4
      - REJECT_BATCH_FULL
      - On arrival. The open batch already holds as many commands as the batch limit
@@ -272,18 +272,18 @@ Register port
    * - ``reg_acknowledge``
      - 1
      - out
-     - The access is complete. Read data is valid while it is high
+     - The access is complete
    * - ``reg_read_data``
      - 32
      - out
-     - Read data
+     - Read data, valid on the acknowledge of a read
 
 The port uses a four-phase handshake on ``clk_reg``. You raise ``reg_request`` with the other inputs stable, and hold them until ``reg_acknowledge`` rises. You then lower ``reg_request``, and ``reg_acknowledge`` falls within 2 ``clk_reg`` cycles. Raise the next request only after ``reg_acknowledge`` has fallen. An access takes about 4 ``clk_reg`` cycles plus 4 ``clk_core`` cycles.
 
 Register map
 ~~~~~~~~~~~~
 
-Unlisted addresses read 0 and ignore writes. Unlisted bits read 0. Counters are 16 bits, saturate at 65535, and are cleared by any write.
+Unlisted addresses read 0 and ignore writes. Unlisted bits read 0. Counters are 16 bits, saturate at 65535, and are cleared by any write to them.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,7 @@ Unlisted addresses read 0 and ignore writes. Unlisted bits read 0. Counters are 
    * - 0x008
      - STATUS
      - RO
-     - [0] INIT_DONE. [1] BATCH_OPEN, a command of the open batch has been accepted. [2] DRAINING. [3] MBIST_BUSY. [15:8] GENERATION, the number of commits since reset, modulo 256
+     - [0] INIT_DONE. [1] BATCH_OPEN, a command of the open batch has been accepted. [2] DRAINING, a drain is running. Every commit starts one. [3] MBIST_BUSY. [15:8] GENERATION, the number of commits since reset, modulo 256
    * - 0x00C
      - FREE_COUNT
      - RO
@@ -345,7 +345,7 @@ Unlisted addresses read 0 and ignore writes. Unlisted bits read 0. Counters are 
      - RO
      - [0] DONE. [1] BUSY. [2] REFUSED. [26:16] FAIL, one bit a macro
 
-An armed injection flips stored bit 0 of the written word, or bits 0 and 1 when DOUBLE is set. DOUBLE is read when the write happens. A free-list word holds eight records, and bit 0 and 1 lie in its first record. The free list is written only when entries return from the retire list, eight at a time.
+An armed injection flips stored bit 0 of the written word, or bits 0 and 1 when DOUBLE is set. DOUBLE is read when the write happens. A free-list word holds eight records, and bit 0 and 1 lie in its first record. The free list is written only when entries return from the retire list, eight at a time. March writes take no injection, and the writes of the init sweep after MBIST do. For example, with every bit armed and DOUBLE set, MBIST reports no fail, the sweep corrupts word 0 of each armed index copy, and commands on offset 0 get REJECT_ECC until the next reset or MBIST.
 
 MBIST fail bits, in order from bit 16: index copies 0 to 3, pool copies 0 to 3, free list, retire list, batch buffer.
 
@@ -357,7 +357,7 @@ FREE_COUNT starts at 2048 after reset. An install that passes its checks takes o
 MBIST
 -----
 
-Writing 1 to ``CONTROL.MBIST_START`` requests a March C- run over all eleven macros at once. ``update_ready`` falls. If a batch is open, a command is in flight, a commit is waiting or a drain is running once the update stream has settled, the request is refused: ``MBIST_STATUS.REFUSED`` is set and ``update_ready`` returns. Otherwise lookups start to miss, the pipelines empty, and March runs for about 10 x 2048 cycles with ``MBIST_STATUS.BUSY`` set. At the end the fail bits are loaded and DONE is set. The table is then reset as after a core reset (empty table, FREE_COUNT 2048, generation unchanged) and the init sweep runs. BUSY clears and ``update_ready`` returns when the sweep ends. DONE and FAIL keep their values until the next start, and REFUSED until the next start.
+Writing 1 to ``CONTROL.MBIST_START`` requests a March C- run over all eleven macros at once. ``MBIST_STATUS.BUSY`` and ``STATUS.MBIST_BUSY`` are set from the start request until the sweep ends, or until the start is refused. ``update_ready`` falls. If a batch is open, a command is in flight, a commit is waiting or a drain is running once the update stream has settled, the request is refused: ``MBIST_STATUS.REFUSED`` is set and ``update_ready`` returns. Otherwise lookups start to miss, the pipelines empty, and March runs for about 10 x 2048 cycles. At the end the fail bits are loaded and DONE is set. The table is then reset as after a core reset (empty table, FREE_COUNT 2048, generation unchanged) and the init sweep runs, with ``STATUS.INIT_DONE`` at 0. ``update_ready`` returns when the sweep ends. A start request clears DONE, FAIL and REFUSED, whether it runs or is refused, and they keep their values until the next start request.
 
 Scan and test
 -------------

@@ -31,7 +31,7 @@ Reads may run up to two commands ahead of the decisions, so that reads and write
 Commit
 ~~~~~~
 
-A commit waits until every command of its batch has its status and the previous commit's drain is over. In one cycle it then clears the CAM, steps the generation and records the retire list's write pointer as the batch's mark. Clearing the CAM makes every pending label read its live pointer on every port at once, so the whole batch goes live together. After ``DRAIN_CYCLES`` (12, against a lookup pipeline of 8) the retire records up to the mark return to the free list. The command after a commit is held, unchecked, in the front end's skid register until the CAM is cleared.
+A commit waits until every command of its batch has its status and the previous commit's drain is over. In one cycle it then clears the CAM, steps the generation and records the retire list's write pointer as the batch's mark. Clearing the CAM makes every pending label read its live pointer on every port at once, so the whole batch goes live together. After ``DRAIN_CYCLES`` (12, against a lookup pipeline of 8) the retire records up to the mark return to the free list, one a cycle, so a drain lasts about 12 cycles plus one for each retired entry. The command after a commit is held, unchecked, in the front end's skid register until the CAM is cleared.
 
 A second write of one index word can only follow a commit, because the CAM rejects repeats within a batch and a commit waits for every write of its batch. No index write of L is therefore pending when L is read. The engine's RTL asserts this on every index read and the pipeline model checks it, so no comparator is built.
 
@@ -40,7 +40,7 @@ After a reset, and after MBIST, the engine runs the init sweep. It writes an all
 Limits and errors
 ~~~~~~~~~~~~~~~~~
 
-The pool has as many entries as there are labels, and make-before-break needs a spare entry for every install of the open batch. Valid labels are therefore capped at 2048 minus the batch limit, which is 2048 - 128 = 1920, so a full batch of replacements always finds its entries. Entries of a committed batch that are still draining count as available, because the drain ends within 12 cycles whatever the open batch does. An install that finds only draining entries waits for them.
+The pool has as many entries as there are labels, and make-before-break needs a spare entry for every install of the open batch. Valid labels are therefore capped at 2048 minus the batch limit, which is 2048 - 128 = 1920, so a full batch of replacements always finds its entries. Entries of a committed batch that are still draining count as available, because the drain ends without a further commit. It lasts about 12 cycles plus one for each retired entry, and one more for each retire record that the open batch writes meanwhile, since those writes take the retire list first. An install that finds only draining entries waits for one drain.
 
 .. list-table::
    :header-rows: 1
@@ -770,10 +770,10 @@ At an estimated 6,800 flops, a group holds 1,700 and a chain 425, and one load t
 Resets
 ------
 
-Both resets are synchronized on assertion and on release in their own domain (``cunner_reset_sync``: a two-flop ``cunner_sync``, then one more flop). The synchronized reset (``ready_kill``) drops ``update_ready`` one edge before the internal reset acts, so no transfer is accepted by logic that is being reset. The internal reset leaves the last flop as a registered signal and is timed to every register as an ordinary ``clk_core`` path. Every register resets synchronously except the synchronizer flops, the register read holding register and the register front end's held address, data and write flag. No ASAP7 scan flop has an asynchronous reset.
+Both resets are synchronized on assertion and on release in their own domain (``cunner_reset_sync``: a two-flop ``cunner_sync``, then one more flop). The synchronized reset (``ready_kill``) drops ``update_ready`` two edges before the registers clear, so no transfer is accepted by logic that is being reset. The internal reset leaves the last flop as a registered signal and is timed to every register as an ordinary ``clk_core`` path. Every register resets synchronously except the synchronizer flops, the register read holding register and the register front end's held address, data and write flag. No ASAP7 scan flop has an asynchronous reset.
 
 * A core reset alone discards lookups in flight, accepted commands without a status, the table and every core register. The read holding register keeps its value, and the front end withdraws its request as soon as it has captured an acknowledge. An access that the front end has seen acknowledged is therefore completed with the data read before the reset and is not performed again.
-* A register reset alone clears only the front end. An access in progress is not acknowledged. The front end takes a new request once the core's acknowledge has fallen, so an access that the core was still performing completes first.
+* A register reset alone clears only the front end. An access in progress when ``rst_reg_n`` falls may still be acknowledged at the first two ``clk_reg`` edges after the fall (three if the synchronizer resolves late), and is not acknowledged after that. The front end takes a new request once the core's acknowledge has fallen, so an access that the core was still performing completes first.
 * A register reset drops ``core_request`` at once, while the core's synchronized copy stays high for two more ``clk_core`` edges. If the core leaves its own reset in that window, it performs the access. The held address, data and write flag therefore have no reset and change only when the front end accepts a new access, so the cut access is performed once as itself or not at all.
 * While the core is in reset, register requests wait.
 
@@ -797,19 +797,19 @@ The core reset must last until a request whose acknowledge was already seen by t
 ============================================================== ========
 Core reset, from the fall of ``rst_core_n``                    ns
 ============================================================== ========
-Internal reset acts (3 ``clk_core`` edges, one more for
-metastability), acknowledge raised up to this point            4
+Internal reset acts (4 ``clk_core`` edges, one more for
+metastability), acknowledge raised up to this point            5
 Acknowledge through the front end's synchronizer (next
 ``clk_reg`` edge, one more for metastability, second stage)    30
 Front end captures the data and withdraws ``core_request``     10
 Withdrawn request through the core's synchronizer              3
-Total after the fall                                           47
-Less the earliest release after the rise (2 ``clk_core``
-cycles)                                                        -2
+Total after the fall                                           48
+Less the earliest release after the rise (3 ``clk_core``
+cycles)                                                        -3
 Required low time                                              45
 ============================================================== ========
 
-The specified 64 ns leaves 19 ns. The four ``clk_reg`` periods in the sum may then stretch to (64 - 4 - 3 + 2) / 4 = 14.75 ns, so the rule holds for ``clk_reg`` down to 68 MHz.
+The specified 64 ns leaves 19 ns. The four ``clk_reg`` periods in the sum may then stretch to (64 - 5 - 3 + 3) / 4 = 14.75 ns, so the rule holds for ``clk_reg`` down to 68 MHz.
 
 Floorplan
 ---------

@@ -267,7 +267,7 @@ Update engine
 Allocator
 ---------
 
-``cunner_allocator``, group 2. A fresh-pointer counter hands out 0 to 2047 first. The free list is a FIFO of records in the 256x128 macro, eight to a word, with a write gathering register and a read register. The retire list is a FIFO of records in the 256x32 macro. On ``commit`` the retire list's write pointer becomes the mark, and after ``DRAIN_CYCLES`` the records up to the mark move to the free list. An uncorrectable record is dropped and ``lost_event`` pulses.
+``cunner_allocator``, group 2. A fresh-pointer counter hands out 0 to 2047 first. The free list is a FIFO of records in the 256x128 macro, eight to a word, with a write gathering register and a read register. The retire list is a FIFO of records in the 256x32 macro. On ``commit`` the retire list's write pointer becomes the mark, and after ``DRAIN_CYCLES`` the records up to the mark move to the free list, one a cycle. An uncorrectable record is dropped and ``lost_event`` pulses.
 
 Every register of the allocator is behind its branch gate. Besides the work of the lists, the enable holds the gate open for ``decide_ready``, for a pick waiting to move to the empty output register, for the cycle after the pick register loads (``pick_new``), in which an uncorrectable record is dropped, and while a lost record is being reported.
 
