@@ -8,6 +8,7 @@ include scripts/checks.mk
 include scripts/cases.mk
 include scripts/scan.mk
 include scripts/mbist.mk
+include scripts/throughput.mk
 include scripts/power.mk
 include scripts/final_counts.mk
 include scripts/spares.mk
@@ -17,7 +18,7 @@ include scripts/frozen.mk
 .PHONY: ci benches lock bench mutants model synth place picture picture-final picture-clock signoff own-checks
 
 # test command of the README
-ci: lock benches flow-place early floorplan-check floorplan-check-cases
+ci: lock benches throughput-case flow-place early floorplan-check floorplan-check-cases
 
 # the bench of record with its coverage and mutants
 BENCH_THREADS = 14

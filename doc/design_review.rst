@@ -161,7 +161,7 @@ These cases were found by reading the plan's clocking part (memory and unit cloc
      - The throughput sentence claimed 13 cycles a command for batches of 4 or more. By the plan's own estimate a batch of 4 takes 16.25 and a batch of 1 takes 35.
      - medium
      - The plan gives the estimate for each batch size and the measured rates. No design change.
-     - ``+test=gating``: 16.13, 13.33, 12.05, 12.74 and 12.05 cycles a command for batches of 1 to 5 at 7 lookups in 8 (reported, the goal is measured in ``+test=workload``)
+     - ``make throughput``: batches of 1 to 5 at full lookup load on 702 legal patterns each, 16.09 cycles a command at worst for batches of one command (a listed miss) and 13.35 for 2 to 5; ``+test=gating`` reports the rate at staggered free slots
    * - 3
      - A command with the label of the command accepted one beat earlier is checked before that command reaches the CAM, so it would pass the arrival check.
      - high if unanswered

@@ -1,0 +1,435 @@
+// Update throughput testbench
+
+`timescale 1ns/1ps
+
+module throughput_tb;
+
+  // register map
+  localparam logic [11:0] CONTROL     = 12'h000;
+  localparam logic [11:0] LABEL_BASE  = 12'h004;
+  localparam logic [11:0] STATUS      = 12'h008;
+  localparam logic [11:0] VALID_COUNT = 12'h014;
+
+  // command and status codes
+  localparam logic [1:0] OP_INSTALL = 2'd0;
+  localparam logic [1:0] OP_COMMIT  = 2'd2;
+  localparam logic [3:0] DONE       = 4'd0;
+  localparam logic [3:0] COMMITTED  = 4'd1;
+
+  localparam int PORTS = 4;
+  localparam int LATENCY = 8;
+  localparam int MAX_COMMANDS = 4096;
+
+  // DUT ports
+  logic clk_core = 0;
+  logic clk_reg = 0;
+  logic rst_core_n = 0;
+  logic rst_reg_n = 0;
+  logic [PORTS-1:0] lookup_valid = '0;
+  logic [PORTS*11-1:0] lookup_offset = '0;
+  logic [PORTS-1:0] lookup_result_valid;
+  logic [PORTS*32-1:0] lookup_result_entry;
+  logic [PORTS-1:0] lookup_result_hit;
+  logic [PORTS-1:0] lookup_result_corrected;
+  logic [PORTS-1:0] lookup_result_error;
+  logic update_valid = 0;
+  logic [63:0] update_data = '0;
+  logic update_ready;
+  logic update_status_valid;
+  logic [15:0] update_status;
+  logic reg_request = 0;
+  logic reg_write = 0;
+  logic [11:0] reg_address = '0;
+  logic [31:0] reg_write_data = '0;
+  logic reg_acknowledge;
+  logic [31:0] reg_read_data;
+  logic [15:0] scan_out;
+
+  cunner_ilm dut (
+    .clk_core                (clk_core),
+    .rst_core_n              (rst_core_n),
+    .clk_reg                 (clk_reg),
+    .rst_reg_n               (rst_reg_n),
+    .shift_clk0              (1'b0),
+    .shift_clk1              (1'b0),
+    .shift_clk2              (1'b0),
+    .shift_clk3              (1'b0),
+    .lookup_valid            (lookup_valid),
+    .lookup_offset           (lookup_offset),
+    .lookup_result_valid     (lookup_result_valid),
+    .lookup_result_entry     (lookup_result_entry),
+    .lookup_result_hit       (lookup_result_hit),
+    .lookup_result_corrected (lookup_result_corrected),
+    .lookup_result_error     (lookup_result_error),
+    .update_valid            (update_valid),
+    .update_data             (update_data),
+    .update_ready            (update_ready),
+    .update_status_valid     (update_status_valid),
+    .update_status           (update_status),
+    .reg_request             (reg_request),
+    .reg_write               (reg_write),
+    .reg_address             (reg_address),
+    .reg_write_data          (reg_write_data),
+    .reg_acknowledge         (reg_acknowledge),
+    .reg_read_data           (reg_read_data),
+    .scan_mode               (1'b0),
+    .scan_enable             (1'b0),
+    .scan_in                 (16'h0),
+    .scan_out                (scan_out)
+  );
+
+  // clocks
+  always #0.5 clk_core = ~clk_core;
+  initial begin
+    #1.7;
+    forever #5 clk_reg = ~clk_reg;
+  end
+
+  // settings
+  int batch_size = 1;
+  int batches = 60;
+  int warmup = 4;
+  int seed = 1;
+  string pattern = "fixed_same";
+  int shift_percent = 1;
+  int label_base = 'h0c5;
+  int overload_port = -1;
+  int overload_cycles = 0;
+  int max_cycles = 40000;
+
+  // run state
+  longint edge_count = 0;
+  bit lookups_on = 0;
+  bit updates_on = 0;
+  bit stream_done = 0;
+  int total_commands;
+  int sent = 0;
+  int answered = 0;
+  bit offered_ready = 0;
+  longint accept_edge [MAX_COMMANDS];
+  longint status_edge [MAX_COMMANDS];
+  longint last_status_edge = 0;
+  logic [31:0] random_state;
+  int offset_start;
+  logic [31:0] pattern_state [PORTS];
+  longint next_free [PORTS];
+  int frame_slot [PORTS];
+  logic [PORTS-1:0] issued [16];
+  longint lookups_issued [PORTS];
+  longint window_start_edge = -1;
+  longint window_lookups [PORTS];
+  int result_mismatches = 0;
+  bit check_results = 0;
+
+  // core edge count
+  always @(posedge clk_core) edge_count <= edge_count + 1;
+
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic void fail(string message);
+    $display("throughput_tb: ERROR %s (cycle %0d)", message, edge_count);
+    $fatal(1, "throughput_tb: run failed");
+  endfunction
+
+  // command words
+  function automatic int install_offset(int install);
+    return 16 + int'((longint'(offset_start) + longint'(install) * 613) % 2032);
+  endfunction
+
+  function automatic bit is_commit(int command);
+    return (command % (batch_size + 1)) == batch_size;
+  endfunction
+
+  function automatic int install_index(int command);
+    return (command / (batch_size + 1)) * batch_size + command % (batch_size + 1);
+  endfunction
+
+  function automatic logic [63:0] command_word(int command);
+    logic [7:0] tag = 8'(command);
+    logic [19:0] label;
+    logic [31:0] entry;
+    if (is_commit(command)) return {OP_COMMIT, tag, 2'b00, 20'h0, 32'h0};
+    label = {9'(label_base), 11'(install_offset(install_index(command)))};
+    entry = 32'(command) * 32'h9e3779b1 ^ 32'(seed);
+    return {OP_INSTALL, tag, 2'b00, label, entry};
+  endfunction
+
+  function automatic logic [15:0] expected_status(int command);
+    if (is_commit(command)) return {COMMITTED, 4'(command / (batch_size + 1) + 1), 8'(command)};
+    return {DONE, 4'h0, 8'(command)};
+  endfunction
+
+  // Free slot of port p at edge e. Each gap is 8 cycles, and for the random pattern a gap
+  // is drawn from 1 to 8 in shift_percent of the cases. A shorter gap moves the port's phase and
+  // costs a lookup, so the random pattern runs slightly below 7 in 8.
+  //
+  // The random_frame pattern puts one free slot at a random place in each aligned frame of 8
+  // cycles. Two free slots can then lie up to 15 cycles apart, which breaks the limit of 7 lookups
+  // in any 8 cycles, so it serves only as a comparison.
+  function automatic bit take_free_slot(int port, longint edge_number);
+    int gap = 8;
+    if (pattern == "random_frame") begin
+      if (edge_number % 8 == 0) frame_slot[port] = int'(next_random(pattern_state[port]) % 8);
+      return edge_number % 8 == frame_slot[port];
+    end
+    if (edge_number != next_free[port]) return 0;
+    if (pattern == "random" && next_random(pattern_state[port]) % 100 < shift_percent)
+      gap = 1 + int'(next_random(pattern_state[port]) % 8);
+    next_free[port] += gap;
+    return 1;
+  endfunction
+
+  // lookup driver
+  always @(negedge clk_core) begin : lookup_driver
+    longint edge_number;
+    bit free;
+    bit overload;
+    edge_number = edge_count + 1;
+    for (int port = 0; port < PORTS; port++) begin
+      free = take_free_slot(port, edge_number);
+
+      // An overload window also fills the free slots, which breaks the 7 in 8 limit on purpose.
+      overload = updates_on && port == overload_port && (edge_number % 64) < overload_cycles;
+      lookup_valid[port] = lookups_on && (!free || overload);
+      lookup_offset[port*11 +: 11] = 11'(next_random(random_state));
+      if (lookup_valid[port]) lookups_issued[port]++;
+    end
+    issued[edge_number & 15] = lookup_valid;
+  end
+
+  // result monitor
+  always @(negedge clk_core) begin : result_monitor
+    logic [PORTS-1:0] expected;
+    expected = issued[(edge_count - LATENCY) & 15];
+    if (check_results && lookup_result_valid !== expected) begin
+      if (result_mismatches < 5)
+        $display("throughput_tb: ERROR result valid %b at edge %0d, lookups %b sampled at edge %0d",
+                 lookup_result_valid, edge_count, expected, edge_count - LATENCY);
+      result_mismatches++;
+    end
+  end
+
+  // update driver
+  always @(negedge clk_core) begin
+    if (offered_ready) begin
+      accept_edge[sent] = edge_count;
+      if (sent == warmup * (batch_size + 1)) begin
+        window_start_edge = edge_count;
+        window_lookups = lookups_issued;
+      end
+      sent++;
+      if (is_commit(sent - 1) && (sent / (batch_size + 1)) % 10 == 0)
+        $display("throughput_tb: batch %0d of %0d accepted at cycle %0d", sent / (batch_size + 1),
+                 batches, edge_count);
+    end
+    update_valid = updates_on && sent < total_commands;
+    update_data = update_valid ? command_word(sent) : '0;
+    offered_ready = update_valid && update_ready;
+  end
+
+  // status monitor
+  always @(negedge clk_core) begin : status_monitor
+    int command;
+    if (update_status_valid) begin
+      command = -1;
+      for (int index = answered; index < sent; index++)
+        if (status_edge[index] < 0 && 8'(index) == update_status[7:0]) begin
+          command = index;
+          break;
+        end
+      if (command < 0)
+        fail($sformatf("status %04h has no accepted command waiting", update_status));
+      if (update_status !== expected_status(command))
+        fail($sformatf("command %0d (%s) got status %04h, expected %04h", command,
+                       is_commit(command) ? "commit" : "install", update_status, expected_status(command)));
+      for (int index = answered; index < command; index++)
+        if (status_edge[index] < 0 && (is_commit(command) || !is_commit(index)))
+          fail($sformatf("command %0d got its status before command %0d", command, index));
+      status_edge[command] = edge_count;
+      last_status_edge = edge_count;
+      while (answered < sent && status_edge[answered] >= 0) answered++;
+      if (answered == total_commands) stream_done = 1;
+    end
+  end
+
+  // watchdog
+  always @(negedge clk_core) begin
+    if (edge_count > max_cycles)
+      fail($sformatf("%0d of %0d commands answered after %0d cycles", answered, total_commands, max_cycles));
+    if (updates_on && !stream_done && edge_count - last_status_edge > 4000)
+      fail($sformatf("no status for 4000 cycles, %0d of %0d commands answered", answered, total_commands));
+  end
+
+  // register access
+  task automatic register_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
+    int waited = 0;
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_address = address;
+    reg_write_data = data;
+    reg_request = 1;
+    do begin
+      @(negedge clk_reg);
+      if (++waited > 1000) fail($sformatf("no acknowledge for the access to %03h", address));
+    end while (!reg_acknowledge);
+    read_data = reg_read_data;
+    reg_request = 0;
+    do @(negedge clk_reg); while (reg_acknowledge);
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    int polls;
+    real window;
+    real per_command;
+    real per_install;
+    longint window_end_edge;
+    longint install_latency = 0;
+    longint commit_latency = 0;
+    longint commit_to_next = 0;
+
+    // read the settings
+    void'($value$plusargs("batch=%d", batch_size));
+    void'($value$plusargs("batches=%d", batches));
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pattern=%s", pattern));
+    void'($value$plusargs("shift_percent=%d", shift_percent));
+    void'($value$plusargs("label_base=%d", label_base));
+    void'($value$plusargs("overload_port=%d", overload_port));
+    void'($value$plusargs("overload_cycles=%d", overload_cycles));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    if (batch_size < 1 || batch_size > 5) fail($sformatf("batch size %0d is not 1 to 5", batch_size));
+    if (warmup < 0 || batches < warmup + 2)
+      fail($sformatf("%0d batches leave fewer than 2 after %0d of warm-up", batches, warmup));
+    if (pattern != "fixed_same" && pattern != "fixed_staggered" && pattern != "random" && pattern != "random_phase"
+        && pattern != "random_frame")
+      fail($sformatf("unknown pattern %s", pattern));
+    if (label_base < 0 || label_base > 511) fail($sformatf("label base %0d is not 0 to 511", label_base));
+    if (shift_percent < 0 || shift_percent > 100) fail($sformatf("shift percent %0d is not 0 to 100", shift_percent));
+    if (overload_port >= PORTS || overload_cycles < 0 || overload_cycles > 64)
+      fail($sformatf("overload of %0d cycles on port %0d is out of range", overload_cycles, overload_port));
+    total_commands = batches * (batch_size + 1);
+    if (total_commands > MAX_COMMANDS || batches * batch_size > 1920)
+      fail($sformatf("%0d batches of %0d do not fit the bench or the table cap", batches, batch_size));
+    $display("throughput_tb: %0d batches of %0d installs and a commit, pattern %s, seed %0d", batches,
+             batch_size, pattern, seed);
+    if (overload_port >= 0)
+      $display("throughput_tb: port %0d looks up in every cycle for %0d of every 64 cycles", overload_port,
+               overload_cycles);
+
+    // seed the generators
+    random_state = 32'(seed) * 32'h2545f491 ^ 32'h6a09e667;
+    if (random_state == 0) random_state = 1;
+    offset_start = int'(next_random(random_state) % 2032);
+    for (int port = 0; port < PORTS; port++) begin
+      int phase;
+      pattern_state[port] = (32'(seed) << 4 | 32'(port)) * 32'h9e3779b1 ^ 32'hbb67ae85;
+      if (pattern_state[port] == 0) pattern_state[port] = 1;
+      phase = pattern == "fixed_same" ? 0 : pattern == "fixed_staggered" ? 2 * port
+            : int'(next_random(pattern_state[port]) % 8);
+      next_free[port] = 8 + phase;
+      lookups_issued[port] = 0;
+    end
+    for (int command = 0; command < MAX_COMMANDS; command++) status_edge[command] = -1;
+    for (int index = 0; index < 16; index++) issued[index] = '0;
+
+    // reset both domains
+    #100;
+    rst_core_n = 1;
+    rst_reg_n = 1;
+    $display("throughput_tb: resets released at %0t", $time);
+
+    // enable the slice and wait for the init sweep
+    register_access(1, LABEL_BASE, 32'(label_base) << 11, data);
+    register_access(1, CONTROL, 32'h1, data);
+    polls = 0;
+    do begin
+      register_access(0, STATUS, 32'h0, data);
+      if (++polls > 200) fail("STATUS.INIT_DONE did not rise");
+    end while (!data[0]);
+    $display("throughput_tb: init sweep done at cycle %0d", edge_count);
+
+    // start the lookups, then the update stream
+    repeat (2) @(negedge clk_core);
+    check_results = 1;
+    lookups_on = 1;
+    repeat (64) @(negedge clk_core);
+    last_status_edge = edge_count;
+    updates_on = 1;
+    $display("throughput_tb: update stream started at cycle %0d", edge_count);
+    wait (stream_done);
+    window_end_edge = last_status_edge;
+    for (int port = 0; port < PORTS; port++) window_lookups[port] = lookups_issued[port] - window_lookups[port];
+
+    // check the table state after the stream
+    repeat (2 * LATENCY) @(negedge clk_core);
+    lookups_on = 0;
+    register_access(0, VALID_COUNT, 32'h0, data);
+    if (data[11:0] != 12'(batches * batch_size))
+      fail($sformatf("VALID_COUNT reads %0d, expected %0d", data[11:0], batches * batch_size));
+    register_access(0, STATUS, 32'h0, data);
+    if (data[15:8] != 8'(batches))
+      fail($sformatf("STATUS.GENERATION reads %0d, expected %0d", data[15:8], 8'(batches)));
+    repeat (2 * LATENCY) @(negedge clk_core);
+    if (result_mismatches > 0) fail($sformatf("%0d cycles with a lookup result out of place", result_mismatches));
+
+    // summarize the window
+    window = real'(window_end_edge - window_start_edge);
+    per_command = window / real'((batches - warmup) * (batch_size + 1));
+    per_install = window / real'((batches - warmup) * batch_size);
+    for (int command = warmup * (batch_size + 1); command < total_commands; command++) begin
+      if (is_commit(command)) begin
+        commit_latency += status_edge[command] - accept_edge[command];
+        if (command + 1 < total_commands) commit_to_next += accept_edge[command + 1] - status_edge[command];
+      end else begin
+        install_latency += status_edge[command] - accept_edge[command];
+      end
+    end
+    $display("throughput_tb: window of %0d cycles from edge %0d, %0d batches", window_end_edge - window_start_edge,
+             window_start_edge, batches - warmup);
+    $display("throughput_tb: lookups per cycle in the window %.3f %.3f %.3f %.3f",
+             real'(window_lookups[0]) / window, real'(window_lookups[1]) / window,
+             real'(window_lookups[2]) / window, real'(window_lookups[3]) / window);
+    $display("throughput_tb: mean cycles from acceptance to status, install %.2f, commit %.2f",
+             real'(install_latency) / real'((batches - warmup) * batch_size),
+             real'(commit_latency) / real'(batches - warmup));
+    $display("throughput_tb: mean cycles from COMMITTED to the next acceptance %.2f",
+             real'(commit_to_next) / real'(batches - warmup - 1));
+    $display("FIGURE cycles_per_command %.3f batch %0d pattern %s seed %0d", per_command, batch_size, pattern, seed);
+    $display("FIGURE cycles_per_install %.3f batch %0d pattern %s seed %0d", per_install, batch_size, pattern, seed);
+    $display("throughput_tb: done");
+    $finish;
+  end
+
+endmodule
+
+// Kit cells used by the RTL, as their Liberty functions give them
+
+module DFFHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+  // Keep the state uninverted, so that a flop starting at 0 drives QN high and every reset copy
+  // starts asserted, as in the sign-off simulation.
+  logic state;
+  always @(posedge CLK) state <= D;
+  assign QN = ~state;
+endmodule
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latch;
+  always_latch if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule

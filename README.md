@@ -41,6 +41,7 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 | Cells at synthesis | by sign-off's count 48,553 for the root gate RTL of 744cedb, against 48,722 for release 1.2's RTL and 48,370 for the gates' structure alone (b44f2c8) in the same flow, so the enables add about 183 cells against the plan's 60; the flow's report at dfaf7eb reads 48,671, with 18 ICGx1, 24 flops and 4 reset copies added | `make flow-synth` at each commit |
 | Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
 | Idle power | both idle windows simulate on the gate-level netlist; 7.95% of full load in both states on the routed base (1.4235 of 17.915 mW), 7.17% after the ECO's clock session (1.2529 of 17.468 mW); a what-if with the always-on branch's cells resized, without timing, reads 5.44%; the second attempt, which sizes the always-on branch for power after the trees (aef66e3), reads 5.08% at global route on estimated wires (0.8877 of 17.458 mW). Routed at f434aff it reads 5.06% on the routed base (0.8764 of 17.326 mW); the ECO's clock session at 3705a11, which also sizes the buffers between the root muxes and the gates and the centring buffers on the always-on branches, brings it to 4.70% (0.8112 of 17.274 mW) with the base's parasitics, and its final database reads **4.61%** in both states (0.8045 of 17.436 mW), within the 5% limit | `make idle-power` on abb20c6's routed base, the clock session's database and aef66e3's global route; f434aff's routed base, its ECO's clock session database and final database |
+| Engine throughput | at full lookup load, batches of one command and their commits take 16.09 cycles a command at worst over 702 legal patterns, 0.6% over the 16 of the specification, and batches of 2 to 5 take 13.35 at worst; the workload reads 10.14 (plan, *Update engine throughput*). Listed as a miss | `make throughput` |
 | Hand-off views against release 1.2's | `make handoff-compare` lists every port whose delay or constraint moved by more than 10 ps against a committed table of release 1.2's arcs; its case passes; not yet run on a release 2.0 database | release 1.2's views against the table: no port moved |
 
 Traced: the gate-level miss of the merged design (`make idle-power` on dfaf7eb routed without the ECO, no acknowledge for the `CONTROL` write that disables the slice) came from scan balancing, which hung 963 flops moved between groups on the receiving groups' root gates, as design review row 29 had it. Among them were the hold-off counter, `remote_seen` and reset copy of root enable 0 and the five core reset copies, all always-on, below root gate 2. A moved flop now hangs on a copy of its own group's root gate on the receiving mux, always-on flops are never moved, and the floorplan and scan check compares every flop's gate enables with the floorplan database's (item `clock enables`, case `moved_flop_gate`; it fails dfaf7eb's placement on the 963 flops). Design review row 30 and the record *Root gates and the clock trunk* give the details. The first release 2.0 database through the ECO (abb20c6's routed base, ECO at 267d1e4, variant `eco`, MD5 `b21000f497a0f3d7e8f4c3ed0a1ab2a6`) reads, by `make clock-report` on its extracted wires: mean 653.1 ps at SS, port registers within 29.6 ps at SS, 17.5 at TT and 15.8 at FF, 7 trunk buffers and 734 below the muxes, setup +18.9 ps at SS and hold +1.9 ps at FF; and 7.13% idle in both states with 17.514 mW at full load (`make idle-power`). It has not been signed off. The second attempt's database through the ECO at 3705a11 (variant `eco`, MD5 `451e7b921b79eae8139ff491090648c2`) meets the mean (656.8 ps), the port registers (within 28.2 ps), setup (+25.2 ps at SS) and hold (+7.3 ps at FF) by `make clock-report`, reads 4.61% idle in both states with 17.436 mW at full load (`make idle-power`), passes signoff's `frozen`, `slack`, `lvs`, `power` and `bench` among the checks that had finished at this commit, and fails two sign-off limits that its routed base met (signoff `clocks` and `electrical`): clock slew at TT, 64.3 ps against 60 at root enable 0's always-on registers, and the max slew of the clock gates' test enable net, 431 ps against 320 after round 2's route (record *Root gates and the clock trunk*). Open: sign-off of a release 2.0 database; setup at SS (+18.9 ps against +20) and hold at FF (+1.9 ps against +5) on that database (the ECO's threshold voltage session had found only failing paths, since its slack limit was given in seconds; fixed at 89b640c, where the session alone takes setup on that database's third round from +19.8 to +24.8 ps, and the third round now repairs hold to +22 ps); idle power on a signed-off database (the second attempt's ECO database reads 4.61%, the first's 7.13%); port registers within 35 ps on that ECO's final database (-12.9 to +25.4 ps after its clock session, on the extracted wires); the worst clock slew at SS, 80.5 ps at `u_retire_ram`'s clock pin on estimated wires (51.6 ps at TT, where sign-off's limit of 60 ps applies); 101 spare clusters placed by release 1.1's method, against the 98 of release 1.1 (the plan asks for about 100); setup at SS, -7.1 ps in the single-corner report at global route; the hand-off views and the metal ECO readiness trial on a release 2.0 database.
@@ -95,7 +96,7 @@ The ECO rounds repeat run H exactly: every log of the ECO's eleven sessions agre
 | Target | Measured in run I | Check | State |
 |---|---|---|---|
 | Lookup latency at most 9 cycles | 8 cycles | signoff `goals` | met |
-| Engine throughput at most 16 cycles a command | 10.14 cycles (`+test=workload`) | signoff `goals` | met |
+| Engine throughput at most 16 cycles a command, commits counted | 10.14 cycles in batches of 48 to 96 (`+test=workload`); at full lookup load 13.35 at worst for batches of 2 to 5 commands and **16.09** for batches of one command, over 702 legal patterns (`make throughput` on this RTL) | signoff `goals`; `make throughput` | met for batches of two or more; **missed by 0.6% for batches of one command** |
 | About 48,000 cells, die within 69,450 um2 | 48,637 synthesized cells, and 1,078 spares that are not synthesized; die 69,443 um2 | signoff `size` and `goals` | met |
 | Bench, gate-level simulation, mutants | 12 runs pass on RTL; 24 gate-level runs pass on the synthesized and final netlists; mutants 29 of 30 and 18 of 20 | signoff `bench`, `gatesim`, `mutants` | pass |
 | Coverage at least 90% of lines and branches | 99.2% of lines, 98.7% of branches | signoff `coverage` | pass |
@@ -133,7 +134,7 @@ RTL freeze was declared at commit 1572ac2. Five changes followed, each for a rep
 | Target | Measured | Run | State |
 |---|---|---|---|
 | Lookup latency at most 9 cycles | 8 cycles | signoff `goals`, run G | met |
-| Engine throughput at most 16 cycles a command | 10.14 cycles (`+test=workload`); 16.13 for batches of one command at full lookup load (`+test=gating`, reported) | signoff `goals`, run G | met |
+| Engine throughput at most 16 cycles a command, commits counted | 10.14 cycles in batches of 48 to 96 (`+test=workload`); at full lookup load 13.35 at worst for batches of 2 to 5 commands and **16.09** for batches of one command, over 702 legal patterns (`make throughput` on this RTL) | signoff `goals`, run G; `make throughput` | met for batches of two or more; **missed by 0.6% for batches of one command** |
 | About 48,000 cells, die within 69,450 um2 | 48,637 synthesized cells; die 69,443 um2 | signoff `size` and `goals`, run G | met |
 | Bench, gate-level simulation, mutants | 12 runs pass on RTL; 24 gate-level runs pass on the synthesized and final netlists; mutants 29 of 30 and 18 of 20 (16 of 20 on the bench of bf18d31 in run G's own run) | `signoff run --release` at 578a6fc on run G | pass |
 | Coverage at least 90% of lines and branches | 99.2% of lines, 98.7% of branches (99.0% and 98.5% in run G's own run) | signoff `coverage`, release run on run G; in CI | pass |
@@ -157,6 +158,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 ## Known weaknesses
 
 - The locked bench does not depend on every root gate term. Removing one term at a time on a probe copy of the root gate RTL (744cedb, before the busy terms moved behind the register) showed that the bench passes without the MBIST busy term, because it runs MBIST only with lookups on every port, and without the commit term at gates 1 and 3, which a directed run of an empty commit behind a long drain needs. It never exercises the ECC events of ports 1 and 3 or the drain and list terms at gate 0, and nothing in it depends on the hold-off lasting more than one edge, so mutant 13 (a bit of gate 2's hold-off counter) survives. The RTL assertions and the three planted faults stand in for those cases. The bench is locked, so the misses stay listed.
+- A stream of single-command batches misses the specification's 16 cycles a command at full lookup load by up to 0.6% (16.09 at worst, `make throughput`), because each commit waits for its batch's statuses and the engine's pipeline empties once a batch. Batches of two or more commands meet it. The RTL is unchanged, so the miss is listed.
 - The per-run count of closed gates (every run closes every gate, the gating run over 30,000 edges a gate) was made with a probe on 744cedb and has not been repeated on the registered-term enables of bea4cda.
 - Release 1.1's margins are +22.8 ps of setup at SS and +7.36 ps of hold at FF, with no threshold voltage swap; release 1.0's were thin: the threshold voltage session left +0.42 ps of setup at SS and +2.04 ps of hold at FF on the extracted wires. A chip that times the block flat with its netlist may read hold inside it a few picoseconds worse than the block alone. Each route of the ECO moved setup by 25 to 51 ps from its repair, the third round's route along the kept guides by 31 ps, so the rounds do not close timing alone and the swap session closes the last picoseconds.
 - The ECO takes three detailed routes of the whole design (about 45 minutes each at 8 threads). An incremental route of the changed nets alone broke thousands of untouched nets on run E and reached 767,845 violations on its third round. `make metal-eco` routes only the changed nets with every other net held, but it takes no new or moved cells, so it serves metal-only changes and not the timing ECO.
@@ -179,7 +181,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: lock, the benches (`make benches`), synthesis to global placement with the flow's checks, `signoff run --early` on the placed database, the floorplan check and its failing cases | about 22 minutes (1,301 s at 66dfe72 on an idle machine; 1,406 s at d804422 beside a flow run) |
+| `make ci` | The test command: lock, the benches (`make benches`), the throughput check's failing case, synthesis to global placement with the flow's checks, `signoff run --early` on the placed database, the floorplan check and its failing cases | about 22 minutes (1,301 s at 66dfe72 on an idle machine; 1,406 s at d804422 beside a flow run) |
 | `make benches` | `make bench` |  8 minutes |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` | 8 minutes |
 | `make place` | synthesis, floorplan, power grid, placement and scan insertion into `build/cunner_ilm` | 15 minutes at 8 threads |
@@ -193,6 +195,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make idle-power-reference` | release 1.1's full-load table, written by the idle power check from release 1.1's final database (`POWER_REFERENCE_DATABASE`, MD5 checked) into `scripts/power/release_1_1.breakdown` | 9 minutes |
 | `make outline-def`, `make frozen-case` | release 1.2's die, rows, macros and pins from its final database (`FROZEN_DATABASE`, MD5 checked) into `signoff/release_1_2_outline.def`, the start of `[frozen]`; then `tests/cases/frozen/moved_pin.tcl` moves `lookup_valid[1]` by one track on a copy, and `signoff run --only frozen` must fail `pins` on that port | seconds, 1 minute |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the seven spoiled copies of `tests/cases/spares`; `SPARES_USED` names the list of spares that metal-only changes used, each of which must be wired in whole | 1 minute |
+| `make throughput`, `make throughput-case` | the update rate at full lookup load for batches of 1 to 5 commands and their commits, on 702 legal lookup patterns for each size (`THROUGHPUT_SEEDS`, default 100), against 16 cycles a command; it fails on batches of one command, the listed miss. The case of `tests/cases/throughput` overloads one port and must fail at every size it names | 2 minutes at 4 threads, 30 seconds |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, a late Liberty view for each mode and corner and an early one for each mode at the slow and fast corners, and the scan chain order as a DEF and a table, into `build/handoff` | 20 minutes at 2 threads |
 | `make handoff-check` | reads every hand-off view back and compares the early and late Liberty timing of every timed port with the block's, within 3 ps or 1% | 12 minutes at 2 threads |
