@@ -68,6 +68,54 @@ proc slew_above {iterm limit} {
     return [expr {$slew ne "" && $slew > $limit}]
 }
 
+# Give the loads above a slew limit in ps on each signal net a buffer of their own at their centre.
+# repair_design skips nets that are constant under the mode's case analysis, which sign-off still
+# checks: on f434aff's ECO the clock gates' test enable net reached 431 ps at SS, against 320.
+set ::slew_split_index 0
+proc split_slow_nets {limit buffer} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set slow {}
+        set x 0.0
+        set y 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [slew_above $iterm $limit]} {
+                lappend slow [timing_pin $iterm]
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+        }
+        if {![llength $slow]} {
+            continue
+        }
+        # A single slow load gets its buffer halfway along the wire, since one beside it would leave
+        # the whole wire ahead of the buffer
+        if {[llength $slow] == 1} {
+            lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+            set x [expr {($x + $driver_x) / 2.0}]
+            set y [expr {($y + $driver_y) / 2.0}]
+        }
+        set x [expr {$x / [llength $slow] / $units}]
+        set y [expr {$y / [llength $slow] / $units}]
+        puts "eco_repair: [llength $slow] loads of [$net getName] above $limit ps, split at ([format %.1f $x], [format %.1f $y])"
+        while {[$block findInst slew_split_$::slew_split_index] ne "NULL"
+               || [$block findNet slew_split_$::slew_split_index] ne "NULL"} {
+            incr ::slew_split_index
+        }
+        insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $slow \
+            -location [list $x $y] -buffer_name slew_split_$::slew_split_index -net_name slew_split_$::slew_split_index
+        incr split
+    }
+    puts "eco_repair: $split nets split for slew"
+    return $split
+}
+
 # Read the mode's sign-off constraints
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -166,22 +214,34 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     puts "eco_repair: clocks rebalanced, timing is repaired in the next sessions"
 } elseif {$::env(ECO_REPAIR) eq "full"} {
     # Upsize the buffer that drives a clock pin above the tree's slew limit by one step. The SRAM
-    # gates stay ICGx4: the Liberty has no ICG above ICGx5.
-    set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    # gates stay ICGx4: the Liberty has no ICG above ICGx5. A BUFx12 leaf driver above the limit
+    # has a slow input, so the buffer ahead of it is upsized instead: on f434aff's ECO, a BUFx12
+    # leaf below an always-on BUFx4 reached 64.3 ps at TT, against sign-off's 60.
+    set stronger {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+        BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
     set upsized [dict create]
+    set ahead 0
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max_rise]
         if {$slew eq "" || $slew <= $::env(CLOCK_SLEW_LIMIT)} {
             continue
         }
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        if {[get_property $driver ref_name] eq "BUFx12_ASAP7_75t_L"} {
+            set input [get_pins -of_objects $driver -filter "direction==input"]
+            set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]]
+            if {$driver eq ""} {
+                continue
+            }
+            incr ahead
+        }
         set master [get_property $driver ref_name]
         if {[dict exists $stronger $master] && ![dict exists $upsized [get_full_name $driver]]} {
             replace_cell $driver [dict get $stronger $master]
             dict set upsized [get_full_name $driver] $master
         }
     }
-    puts "eco_repair: [dict size $upsized] clock drivers upsized for slew"
+    puts "eco_repair: [dict size $upsized] clock drivers upsized for slew, $ahead pins below a BUFx12 leaf"
 
     # Upsize the drivers of the root muxes' inputs above 80% of the cells' 320 ps slew limit: the
     # shift clock inputs are clocks only in shift mode, so repair_design leaves them here
@@ -234,6 +294,8 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     puts "eco_repair: $buffered root mux inputs buffered for slew"
 
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    split_slow_nets [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100}] BUFx4_ASAP7_75t_R
+
     # Pin swaps and buffer removal rewire unchanged cells, which the reroute below would miss.
     # ECO_SETUP_MARGIN is the setup slack that the repair leaves for the route that follows: hold
     # buffers are inserted only where that much setup slack stays
@@ -249,6 +311,8 @@ if {$::env(ECO_REPAIR) eq "clocks"} {
     # net's wires estimated from the placement
     estimate_parasitics -placement
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+    split_slow_nets [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100}] BUFx4_ASAP7_75t_R
 } else {
     repair_timing -hold -hold_margin $hold_margin -verbose
 }
