@@ -470,9 +470,9 @@ Two sign-off limits fail on this database, and neither was there on the routed b
 
 ``make idle-power`` on the final database reads **4.61%** in both idle states (0.8045 mW against 17.436 mW at full load, which is 0.226 mW below release 1.1's), within the 5% limit.
 
-``signoff run`` on the final database (8 threads, from the build's own checkout, so ``lock`` compared nothing) had, at this record's commit, passed ``placement``, ``size``, ``structure``, ``grid``, ``design``, ``frozen`` (pins and outline against release 1.2), ``lvs``, ``parasitics``, ``slack`` (33 of 33), ``corners``, ``equiv``, ``crossings``, ``constrained``, ``exceptions``, ``sdc``, ``power`` and ``bench``, and failed ``electrical`` on the test enable net above (0.4308 ns at SS in both modes, 14 pins) and ``clocks`` on the clock slew above (64.255 ps at TT in both modes, 7 of 7,042 pins; its other 20 items, the mean and port spread among them, passed). Its other checks had not finished.
+``signoff run`` on the final database (8 threads, from the build's own checkout, so ``lock`` compared nothing) printed ``SIGNOFF FAIL cunner_ilm: 28 passed; failed: clocks, electrical, record; not applicable: lock, antenna, levels``. It passed ``placement``, ``size``, ``structure``, ``grid``, ``design``, ``frozen`` (pins and outline against release 1.2), ``lvs``, ``drc``, ``routing``, ``parasitics``, ``slack`` (33 of 33), ``corners``, ``equiv``, ``rtl``, ``crossings``, ``constrained``, ``exceptions``, ``sdc``, ``macros``, ``ir``, ``power``, ``bench``, ``coverage``, ``mutants``, ``gatesim`` (24 of 24), ``goals`` (4 of 4) and ``faults`` (3 of 3, each enable fault fails the bench). It failed ``electrical`` on the test enable net above (0.4308 ns at SS in both modes, 14 pins) and ``clocks`` on the clock slew above (64.255 ps at TT in both modes, 7 of 7,042 pins; its other 20 items, the mean and port spread among them, passed). ``record`` fails because the figures differ from the recorded release's, as it does for any new database before ``--record``.
 
-Both misses need another ECO round, which was not run: the sizing after the trees with a margin below the slew limit or an upsizing of the driver above a slow leaf, and a buffer on the test enable net made with ``insert_buffer``.
+The ECO at 1f5dbeb answers both misses in every functional session. It splits the slow loads of any signal net that ``repair_design`` leaves above 288 ps (320 ps less the 10% margin) onto a buffer at their centre, or halfway along the wire for a single load, once on the extracted wires after ``repair_design`` and once more after the last repair on estimated wires. ``repair_design`` skips nets that are constant under the mode's case analysis, which the test enable and scan enable nets are in both modes. The clock slew step upsizes the buffer ahead of a BUFx12 leaf driver that is above the limit, and now also takes BUFx2, BUFx3 and BUFx6f drivers one step up. Both were tried on the tree database of 6a647d9's build with estimated wires, where the split found 219 nets above 200 ps.
 
 A trial with the stock trees
 ----------------------------
