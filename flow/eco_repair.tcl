@@ -72,6 +72,7 @@ proc slew_above {iterm limit} {
 # repair_design skips nets that are constant under the mode's case analysis, which sign-off still
 # checks: on f434aff's ECO the clock gates' test enable net reached 431 ps at SS, against 320.
 set ::slew_split_index 0
+set ::slew_split_stem [string map {. _} $::env(RUN_LOG_NAME_STEM)]
 proc split_slow_nets {limit buffer} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -104,12 +105,12 @@ proc split_slow_nets {limit buffer} {
         set x [expr {$x / [llength $slow] / $units}]
         set y [expr {$y / [llength $slow] / $units}]
         puts "eco_repair: [llength $slow] loads of [$net getName] above $limit ps, split at ([format %.1f $x], [format %.1f $y])"
-        while {[$block findInst slew_split_$::slew_split_index] ne "NULL"
-               || [$block findNet slew_split_$::slew_split_index] ne "NULL"} {
-            incr ::slew_split_index
-        }
+        # Name the net apart from the buffer. Where a name is taken, insert_buffer appends one number
+        # to both, and a SPEF node of a net named like a cell is then read as a pin of that cell.
+        set name ${::slew_split_stem}_$::slew_split_index
         insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $slow \
-            -location [list $x $y] -buffer_name slew_split_$::slew_split_index -net_name slew_split_$::slew_split_index
+            -location [list $x $y] -buffer_name slew_split_$name -net_name slew_split_net_$name
+        incr ::slew_split_index
         incr split
     }
     puts "eco_repair: $split nets split for slew"
