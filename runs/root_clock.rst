@@ -474,6 +474,63 @@ Two sign-off limits fail on this database, and neither was there on the routed b
 
 The ECO at 1f5dbeb answers both misses in every functional session. It splits the slow loads of any signal net that ``repair_design`` leaves above 288 ps (320 ps less the 10% margin) onto a buffer at their centre, or halfway along the wire for a single load, once on the extracted wires after ``repair_design`` and once more after the last repair on estimated wires. ``repair_design`` skips nets that are constant under the mode's case analysis, which the test enable and scan enable nets are in both modes. The clock slew step upsizes the buffer ahead of a BUFx12 leaf driver that is above the limit, and now also takes BUFx2, BUFx3 and BUFx6f drivers one step up. Both were tried on the tree database of 6a647d9's build with estimated wires, where the split found 219 nets above 200 ps.
 
+The third attempt through the ECO
+---------------------------------
+
+The machine was replaced, so main at 6a647d9 was built to GDS again in a folder of its own at 8 threads (``make flow-final``, 1 hour 58 minutes beside CI). Detailed route left no violation (``6_final.odb`` MD5 ``076020fd28dcd23d318400cf52f6c909``). The ECO at 2e7fd09, which holds 1f5dbeb's slew fixes, then ran on it (``make flow-eco``, 3 hours 14 minutes). Its sessions made these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Nets split for slew (extracted, then estimated)
+     - Clock drivers upsized
+     - Cells added
+   * - Round 1, func
+     - 41, then 2
+     - 0
+     - 566
+   * - Round 2, func
+     - 13, then 0
+     - 2 (3 pins below a BUFx12 leaf)
+     - 247
+   * - Round 3, shift and func
+     - 0, then 0
+     - 1
+     - 3,827 and 5,021
+
+Round 3's functional session read setup +3.9 ps at SS and hold -21.7 ps at SS and -3.2 ps at FF on round 2's wires. After its route the threshold voltage session read setup +15.4 ps at SS, hold -13.0 ps at SS and +0.6 ps at FF, and swapped 33 cells faster and 7 slower, for +22.7 ps, +9.5 ps and +7.3 ps. The closing sessions agree, with shift hold +9.5 ps at SS and +7.3 ps at FF. The final database is variant ``eco``, MD5 ``91c048f62203c830bd0007986e34ed74``, netlist ``9a3b4ea2a96c9b5e3e81251b9f1770f9``. ``make clock-report`` on its SPEF, one corner a session, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (final database, extracted)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk_core`` arrival
+     - 654.7 ps
+     - 480.5 ps
+     - 381.2 ps
+   * - Port registers from the mean
+     - -22.1 to +29.9 ps
+     - -24.7 to +21.2 ps
+     - -27.6 to +17.8 ps
+   * - Worst clock pin slew
+     - 79.8 ps
+     - 51.2 ps
+     - 44.8 ps
+   * - Worst setup and hold
+     - +20.8 / +9.5 ps
+     - +121.2 / +7.1 ps
+     - +174.2 / +7.3 ps
+
+The trunk has 8 buffers and the trees below the muxes 722 (and 250 dummy loads), against release 1.1's 790. The mean is 1.7 ps over release 1.2's, and every port register is within 35 ps at every corner. The worst clock slew at TT is back at 51.2 ps, on ``u_retire_ram``'s clock pin. Root enable 0's always-on registers read 44.8 ps at FF and are no longer the worst at TT.
+
+``signoff run`` on this database (8 threads, from the build's checkout at 2e7fd09) passed ``electrical`` (13 of 13) and ``clocks`` (22 of 22), the two checks that the second attempt failed, as well as ``slack`` (33 of 33), ``lvs``, ``routing``, ``placement``, ``bench``, ``coverage``, ``constrained``, ``corners``, ``sdc``, ``exceptions`` and ``macros``. It failed ``parasitics`` on 53 nets with no or partial parasitics, and ``rtl``, ``structure``, ``crossings``, ``equiv``, ``frozen``, ``power``, ``ir`` and ``gatesim`` could not run, because Yosys refuses the written netlist. Each of the 53 nets has the name of the buffer that split it, since ``insert_buffer`` appends one number to the buffer's name and the net's, and 2e7fd09 gave both the same base. The SPEF reader then takes the nets' nodes for pins of the buffers (STA-1652), and ``make idle-power``'s Verilator build fails on the same names. The run was stopped once that was clear. From ddf9adb the split names each net apart from its buffer, by session.
+
+To judge the rest of the database, a probe copy renames the 53 nets (names only, with the SPEF extracted again as the ECO does), in a folder outside the build. Its results are below.
+
 A trial with the stock trees
 ----------------------------
 

@@ -37,14 +37,14 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 | Enable faults | port 1's lookup wake, the reset copy and the register request, each removed, fail the locked bench | signoff `faults`, 3 of 3, at f3cc455 |
 | Scan balancing | a flop moved between groups hangs on a copy of its own root gate on the receiving mux (`scan_balance_root_gate_D_R`), never an always-on flop; the moves relay through the neighbouring group (0 to 1: 13 flops, 1 to 2: 324, 1 to 3: 639); the floorplan and scan check's `clock enables` item finds no flop whose gate enables differ from synthesis, and fails dfaf7eb's placement on its 963 moved flops and the case `moved_flop_gate` | abb20c6 to GDS at 8 threads; CI at fd47d32 |
 | Enable timing | at placement +45.5 ps at worst (`scan_balance_root_gate_0_1`, SS func) and +58.9 ps into `g_root[0]`, against release 1.2's latencies (now committed in `flow/enable_reference`) and gates at 380 ps; hold +183.0 ps or more at FF; shift mode met. After the trees of the second attempt, on the built trees: +76.2 ps at worst (`g_root[0]`, SS func), hold +194.9 ps or more at FF, shift mode met | `make enable-timing-place` at abb20c6 and f434aff; `make enable-timing-cts` at f434aff |
-| Trunk and trees | 9 trunk buffers and 709 below the muxes against release 1.1's 790; muxes reached within 0.5 ps; at global route on estimated wires mean 736.3 ps and port registers from -10.6 to +36.6 ps at SS (the latest `g_port[3].u_lookup_port.result_entry[29]`); no overflow; worst clock slew at TT 51.6 ps. The ECO's clock session measured 685.5 ps on the extracted wires and trimmed the trunk to 649.9 ps, with the port registers from -11.9 to +33.9 ps. Second attempt (f434aff's flow, 8 threads), routed base on extracted wires: 9 trunk buffers and 708 below the muxes, mean 680.0 ps, port registers -5.8 to +34.9 ps at SS, -13.8 to +21.9 ps at TT and -20.4 to +19.0 ps at FF, worst clock slew at TT 51.3 ps; detailed route 48 minutes, no violation. The ECO's clock session at 3705a11 leaves the port registers at -12.9 to +25.4 ps and the mean at 651.9 ps on the extracted wires. Its final database (variant `eco`, MD5 `451e7b921b79eae8139ff491090648c2`): 8 trunk buffers and 724 below the muxes, mean 656.8 ps at SS, port registers within 28.2 ps at SS, 26.6 at TT and 25.0 at FF, setup +25.2 ps at SS, hold +7.3 ps at FF; worst clock slew at TT 64.3 ps, over the 60 ps limit, at root enable 0's always-on registers | `make clock-report` on abb20c6's global route; the ECO at 267d1e4; `make clock-report` on f434aff's routed base and on its ECO's final database; the ECO at 3705a11 |
+| Trunk and trees | 9 trunk buffers and 709 below the muxes against release 1.1's 790; muxes reached within 0.5 ps; at global route on estimated wires mean 736.3 ps and port registers from -10.6 to +36.6 ps at SS (the latest `g_port[3].u_lookup_port.result_entry[29]`); no overflow; worst clock slew at TT 51.6 ps. The ECO's clock session measured 685.5 ps on the extracted wires and trimmed the trunk to 649.9 ps, with the port registers from -11.9 to +33.9 ps. Second attempt (f434aff's flow, 8 threads), routed base on extracted wires: 9 trunk buffers and 708 below the muxes, mean 680.0 ps, port registers -5.8 to +34.9 ps at SS, -13.8 to +21.9 ps at TT and -20.4 to +19.0 ps at FF, worst clock slew at TT 51.3 ps; detailed route 48 minutes, no violation. The ECO's clock session at 3705a11 leaves the port registers at -12.9 to +25.4 ps and the mean at 651.9 ps on the extracted wires. Its final database (variant `eco`, MD5 `451e7b921b79eae8139ff491090648c2`): 8 trunk buffers and 724 below the muxes, mean 656.8 ps at SS, port registers within 28.2 ps at SS, 26.6 at TT and 25.0 at FF, setup +25.2 ps at SS, hold +7.3 ps at FF; worst clock slew at TT 64.3 ps, over the 60 ps limit, at root enable 0's always-on registers. Third attempt (6a647d9 built again, the ECO at 2e7fd09): 8 trunk buffers and 722 below the muxes, mean 654.7 ps at SS, port registers within 29.9 ps at SS, 24.7 at TT and 27.6 at FF, setup +20.8 ps at SS, hold +7.3 ps at FF, worst clock slew at TT 51.2 ps | `make clock-report` on abb20c6's global route; the ECO at 267d1e4; `make clock-report` on f434aff's routed base and on its ECO's final database; the ECO at 3705a11; `make clock-report` on the third attempt's final database |
 | Cells at synthesis | by sign-off's count 48,553 for the root gate RTL of 744cedb, against 48,722 for release 1.2's RTL and 48,370 for the gates' structure alone (b44f2c8) in the same flow, so the enables add about 183 cells against the plan's 60; the flow's report at dfaf7eb reads 48,671, with 18 ICGx1, 24 flops and 4 reset copies added | `make flow-synth` at each commit |
 | Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
 | Idle power | both idle windows simulate on the gate-level netlist; 7.95% of full load in both states on the routed base (1.4235 of 17.915 mW), 7.17% after the ECO's clock session (1.2529 of 17.468 mW); a what-if with the always-on branch's cells resized, without timing, reads 5.44%; the second attempt, which sizes the always-on branch for power after the trees (aef66e3), reads 5.08% at global route on estimated wires (0.8877 of 17.458 mW). Routed at f434aff it reads 5.06% on the routed base (0.8764 of 17.326 mW); the ECO's clock session at 3705a11, which also sizes the buffers between the root muxes and the gates and the centring buffers on the always-on branches, brings it to 4.70% (0.8112 of 17.274 mW) with the base's parasitics, and its final database reads **4.61%** in both states (0.8045 of 17.436 mW), within the 5% limit | `make idle-power` on abb20c6's routed base, the clock session's database and aef66e3's global route; f434aff's routed base, its ECO's clock session database and final database |
 | Engine throughput | at full lookup load, batches of one command and their commits take 16.09 cycles a command at worst over 702 legal patterns, 0.6% over the 16 of the specification, and batches of 2 to 5 take 13.35 at worst; the workload reads 10.14 (plan, *Update engine throughput*). Listed as a miss | `make throughput` |
 | Hand-off views against release 1.2's | `make handoff-compare` lists every port whose delay or constraint moved by more than 10 ps against a committed table of release 1.2's arcs; its case passes; not yet run on a release 2.0 database | release 1.2's views against the table: no port moved |
 
-Traced: the gate-level miss of the merged design (`make idle-power` on dfaf7eb routed without the ECO, no acknowledge for the `CONTROL` write that disables the slice) came from scan balancing, which hung 963 flops moved between groups on the receiving groups' root gates, as design review row 29 had it. Among them were the hold-off counter, `remote_seen` and reset copy of root enable 0 and the five core reset copies, all always-on, below root gate 2. A moved flop now hangs on a copy of its own group's root gate on the receiving mux, always-on flops are never moved, and the floorplan and scan check compares every flop's gate enables with the floorplan database's (item `clock enables`, case `moved_flop_gate`; it fails dfaf7eb's placement on the 963 flops). Design review row 30 and the record *Root gates and the clock trunk* give the details. The first release 2.0 database through the ECO (abb20c6's routed base, ECO at 267d1e4, variant `eco`, MD5 `b21000f497a0f3d7e8f4c3ed0a1ab2a6`) reads, by `make clock-report` on its extracted wires: mean 653.1 ps at SS, port registers within 29.6 ps at SS, 17.5 at TT and 15.8 at FF, 7 trunk buffers and 734 below the muxes, setup +18.9 ps at SS and hold +1.9 ps at FF; and 7.13% idle in both states with 17.514 mW at full load (`make idle-power`). It has not been signed off. The second attempt's database through the ECO at 3705a11 (variant `eco`, MD5 `451e7b921b79eae8139ff491090648c2`) meets the mean (656.8 ps), the port registers (within 28.2 ps), setup (+25.2 ps at SS) and hold (+7.3 ps at FF) by `make clock-report`, reads 4.61% idle in both states with 17.436 mW at full load (`make idle-power`), gives `SIGNOFF FAIL cunner_ilm: 28 passed; failed: clocks, electrical, record` (`frozen`, `slack`, `lvs`, `drc`, `gatesim`, `goals`, `faults`, `power` and `bench` among those passed, `record` failing as for any new database), and fails two sign-off limits that its routed base met (signoff `clocks` and `electrical`): clock slew at TT, 64.3 ps against 60 at root enable 0's always-on registers, and the max slew of the clock gates' test enable net, 431 ps against 320 after round 2's route (record *Root gates and the clock trunk*). Open: sign-off of a release 2.0 database; setup at SS (+18.9 ps against +20) and hold at FF (+1.9 ps against +5) on that database (the ECO's threshold voltage session had found only failing paths, since its slack limit was given in seconds; fixed at 89b640c, where the session alone takes setup on that database's third round from +19.8 to +24.8 ps, and the third round now repairs hold to +22 ps); idle power on a signed-off database (the second attempt's ECO database reads 4.61%, the first's 7.13%); port registers within 35 ps on that ECO's final database (-12.9 to +25.4 ps after its clock session, on the extracted wires); the worst clock slew at SS, 80.5 ps at `u_retire_ram`'s clock pin on estimated wires (51.6 ps at TT, where sign-off's limit of 60 ps applies); 101 spare clusters placed by release 1.1's method, against the 98 of release 1.1 (the plan asks for about 100); setup at SS, -7.1 ps in the single-corner report at global route; the hand-off views and the metal ECO readiness trial on a release 2.0 database.
+Traced: the gate-level miss of the merged design (`make idle-power` on dfaf7eb routed without the ECO, no acknowledge for the `CONTROL` write that disables the slice) came from scan balancing, which hung 963 flops moved between groups on the receiving groups' root gates, as design review row 29 had it. Among them were the hold-off counter, `remote_seen` and reset copy of root enable 0 and the five core reset copies, all always-on, below root gate 2. A moved flop now hangs on a copy of its own group's root gate on the receiving mux, always-on flops are never moved, and the floorplan and scan check compares every flop's gate enables with the floorplan database's (item `clock enables`, case `moved_flop_gate`; it fails dfaf7eb's placement on the 963 flops). Design review row 30 and the record *Root gates and the clock trunk* give the details. The first release 2.0 database through the ECO (abb20c6's routed base, ECO at 267d1e4, variant `eco`, MD5 `b21000f497a0f3d7e8f4c3ed0a1ab2a6`) reads, by `make clock-report` on its extracted wires: mean 653.1 ps at SS, port registers within 29.6 ps at SS, 17.5 at TT and 15.8 at FF, 7 trunk buffers and 734 below the muxes, setup +18.9 ps at SS and hold +1.9 ps at FF; and 7.13% idle in both states with 17.514 mW at full load (`make idle-power`). It has not been signed off. The second attempt's database through the ECO at 3705a11 (variant `eco`, MD5 `451e7b921b79eae8139ff491090648c2`) meets the mean (656.8 ps), the port registers (within 28.2 ps), setup (+25.2 ps at SS) and hold (+7.3 ps at FF) by `make clock-report`, reads 4.61% idle in both states with 17.436 mW at full load (`make idle-power`), gives `SIGNOFF FAIL cunner_ilm: 28 passed; failed: clocks, electrical, record` (`frozen`, `slack`, `lvs`, `drc`, `gatesim`, `goals`, `faults`, `power` and `bench` among those passed, `record` failing as for any new database), and fails two sign-off limits that its routed base met (signoff `clocks` and `electrical`): clock slew at TT, 64.3 ps against 60 at root enable 0's always-on registers, and the max slew of the clock gates' test enable net, 431 ps against 320 after round 2's route (record *Root gates and the clock trunk*). The third attempt, a fresh build of 6a647d9 with the ECO at 2e7fd09 (the slew fixes of 1f5dbeb; variant `eco`, MD5 `91c048f62203c830bd0007986e34ed74`), passes signoff's `electrical` and `clocks`, and `slack`, `lvs`, `routing`, `bench` and `coverage` among others. By `make clock-report` it reads a mean of 654.7 ps, port registers within 29.9 ps at SS, 24.7 at TT and 27.6 at FF, setup +20.8 ps at SS, hold +7.3 ps at FF and clock slew 51.2 ps at TT. Its `parasitics` check fails and eight checks and `make idle-power` cannot run, because 53 nets made by the ECO's slew split carry the names of their buffers. The split names them apart from ddf9adb (record *Root gates and the clock trunk*, section *The third attempt through the ECO*). Open: a release 2.0 database that passes every sign-off check, and idle power on it; setup at SS, +20.8 ps on the third attempt against the +20 ps target; 101 spare clusters placed by release 1.1's method, against the 98 of release 1.1 (the plan asks for about 100); the hand-off views, the own checks and the metal ECO readiness trial on a release 2.0 database; the clean `make signoff` and the release.
 
 ## Status of release 1.2
 
