@@ -531,6 +531,8 @@ The trunk has 8 buffers and the trees below the muxes 722 (and 250 dummy loads),
 
 To judge the rest of the database, a probe copy renames the 53 nets (names only, with the SPEF extracted again as the ECO does), in a folder outside the build. Its results are below.
 
+``make idle-power`` on the renamed copy with its SPEF reads **4.62%** in both idle states (0.8042 mW against 17.405 mW at full load, which is 0.257 mW below release 1.1's), within the 5% limit. The largest idle items are the trunk and root branches (``clock_root``, 0.179 mW) and the update front end's always-on registers and their clock (0.084 and 0.080 mW).
+
 A trial with the stock trees
 ----------------------------
 
