@@ -533,6 +533,8 @@ To judge the rest of the database, a probe copy renames the 53 nets (names only,
 
 ``make idle-power`` on the renamed copy with its SPEF reads **4.62%** in both idle states (0.8042 mW against 17.405 mW at full load, which is 0.257 mW below release 1.1's), within the 5% limit. The largest idle items are the trunk and root branches (``clock_root``, 0.179 mW) and the update front end's always-on registers and their clock (0.084 and 0.080 mW).
 
+``signoff run`` on the renamed copy (8 threads) passed ``parasitics``, ``electrical``, ``slack`` (33 of 33), ``clocks``, ``frozen``, ``lvs``, ``drc``, ``rtl``, ``equiv``, ``structure``, ``crossings``, ``gatesim`` (24 of 24), ``power``, ``ir``, ``bench``, ``coverage``, ``mutants`` and ``goals``, and failed ``routing`` with about 12,000 markers in each of its nine tiles (corner spacing on M2 to M5 above all), where the original database had passed ``routing`` with tens of markers a tile. The copy was written by ``write_db`` in the session that renamed the nets and extracted its SPEF, so its stored wires differ from the original's in a way that was not traced. Its idle figure comes from the SPEF extracted before the write, on the original wires. Every check that reads the copy's wires (``routing``, ``parasitics``, ``slack``, ``ir``) therefore speaks for the copy alone, and none of these results signs off the database. A database from the ECO at ddf9adb or later needs none of this.
+
 A trial with the stock trees
 ----------------------------
 

@@ -44,7 +44,7 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 | Engine throughput | at full lookup load, batches of one command and their commits take 16.09 cycles a command at worst over 702 legal patterns, 0.6% over the 16 of the specification, and batches of 2 to 5 take 13.35 at worst; the workload reads 10.14 (plan, *Update engine throughput*). Listed as a miss | `make throughput` |
 | Hand-off views against release 1.2's | `make handoff-compare` lists every port whose delay or constraint moved by more than 10 ps against a committed table of release 1.2's arcs; its case passes; not yet run on a release 2.0 database | release 1.2's views against the table: no port moved |
 
-Traced: the gate-level miss of the merged design (`make idle-power` on dfaf7eb routed without the ECO, no acknowledge for the `CONTROL` write that disables the slice) came from scan balancing, which hung 963 flops moved between groups on the receiving groups' root gates, as design review row 29 had it. Among them were the hold-off counter, `remote_seen` and reset copy of root enable 0 and the five core reset copies, all always-on, below root gate 2. A moved flop now hangs on a copy of its own group's root gate on the receiving mux, always-on flops are never moved, and the floorplan and scan check compares every flop's gate enables with the floorplan database's (item `clock enables`, case `moved_flop_gate`; it fails dfaf7eb's placement on the 963 flops). Design review row 30 and the record *Root gates and the clock trunk* give the details. The first release 2.0 database through the ECO (abb20c6's routed base, ECO at 267d1e4, variant `eco`, MD5 `b21000f497a0f3d7e8f4c3ed0a1ab2a6`) reads, by `make clock-report` on its extracted wires: mean 653.1 ps at SS, port registers within 29.6 ps at SS, 17.5 at TT and 15.8 at FF, 7 trunk buffers and 734 below the muxes, setup +18.9 ps at SS and hold +1.9 ps at FF; and 7.13% idle in both states with 17.514 mW at full load (`make idle-power`). It has not been signed off. The second attempt's database through the ECO at 3705a11 (variant `eco`, MD5 `451e7b921b79eae8139ff491090648c2`) meets the mean (656.8 ps), the port registers (within 28.2 ps), setup (+25.2 ps at SS) and hold (+7.3 ps at FF) by `make clock-report`, reads 4.61% idle in both states with 17.436 mW at full load (`make idle-power`), gives `SIGNOFF FAIL cunner_ilm: 28 passed; failed: clocks, electrical, record` (`frozen`, `slack`, `lvs`, `drc`, `gatesim`, `goals`, `faults`, `power` and `bench` among those passed, `record` failing as for any new database), and fails two sign-off limits that its routed base met (signoff `clocks` and `electrical`): clock slew at TT, 64.3 ps against 60 at root enable 0's always-on registers, and the max slew of the clock gates' test enable net, 431 ps against 320 after round 2's route (record *Root gates and the clock trunk*). The third attempt, a fresh build of 6a647d9 with the ECO at 2e7fd09 (the slew fixes of 1f5dbeb; variant `eco`, MD5 `91c048f62203c830bd0007986e34ed74`), passes signoff's `electrical` and `clocks`, and `slack`, `lvs`, `routing`, `bench` and `coverage` among others. By `make clock-report` it reads a mean of 654.7 ps, port registers within 29.9 ps at SS, 24.7 at TT and 27.6 at FF, setup +20.8 ps at SS, hold +7.3 ps at FF and clock slew 51.2 ps at TT. Its `parasitics` check fails and eight checks and `make idle-power` cannot run, because 53 nets made by the ECO's slew split carry the names of their buffers. A probe copy with those nets renamed reads 4.62% idle in both states with 17.405 mW at full load (`make idle-power`). The split names them apart from ddf9adb (record *Root gates and the clock trunk*, section *The third attempt through the ECO*). Open: a release 2.0 database that passes every sign-off check, and idle power on it; setup at SS, +20.8 ps on the third attempt against the +20 ps target; 101 spare clusters placed by release 1.1's method, against the 98 of release 1.1 (the plan asks for about 100); the hand-off views, the own checks and the metal ECO readiness trial on a release 2.0 database; the clean `make signoff` and the release.
+Traced: the gate-level miss of the merged design (`make idle-power` on dfaf7eb routed without the ECO, no acknowledge for the `CONTROL` write that disables the slice) came from scan balancing, which hung 963 flops moved between groups on the receiving groups' root gates, as design review row 29 had it. Among them were the hold-off counter, `remote_seen` and reset copy of root enable 0 and the five core reset copies, all always-on, below root gate 2. A moved flop now hangs on a copy of its own group's root gate on the receiving mux, always-on flops are never moved, and the floorplan and scan check compares every flop's gate enables with the floorplan database's (item `clock enables`, case `moved_flop_gate`; it fails dfaf7eb's placement on the 963 flops). Design review row 30 and the record *Root gates and the clock trunk* give the details. The first release 2.0 database through the ECO (abb20c6's routed base, ECO at 267d1e4, variant `eco`, MD5 `b21000f497a0f3d7e8f4c3ed0a1ab2a6`) reads, by `make clock-report` on its extracted wires: mean 653.1 ps at SS, port registers within 29.6 ps at SS, 17.5 at TT and 15.8 at FF, 7 trunk buffers and 734 below the muxes, setup +18.9 ps at SS and hold +1.9 ps at FF; and 7.13% idle in both states with 17.514 mW at full load (`make idle-power`). It has not been signed off. The second attempt's database through the ECO at 3705a11 (variant `eco`, MD5 `451e7b921b79eae8139ff491090648c2`) meets the mean (656.8 ps), the port registers (within 28.2 ps), setup (+25.2 ps at SS) and hold (+7.3 ps at FF) by `make clock-report`, reads 4.61% idle in both states with 17.436 mW at full load (`make idle-power`), gives `SIGNOFF FAIL cunner_ilm: 28 passed; failed: clocks, electrical, record` (`frozen`, `slack`, `lvs`, `drc`, `gatesim`, `goals`, `faults`, `power` and `bench` among those passed, `record` failing as for any new database), and fails two sign-off limits that its routed base met (signoff `clocks` and `electrical`): clock slew at TT, 64.3 ps against 60 at root enable 0's always-on registers, and the max slew of the clock gates' test enable net, 431 ps against 320 after round 2's route (record *Root gates and the clock trunk*). The third attempt, a fresh build of 6a647d9 with the ECO at 2e7fd09 (the slew fixes of 1f5dbeb; variant `eco`, MD5 `91c048f62203c830bd0007986e34ed74`), passes signoff's `electrical` and `clocks`, and `slack`, `lvs`, `routing`, `bench` and `coverage` among others. By `make clock-report` it reads a mean of 654.7 ps, port registers within 29.9 ps at SS, 24.7 at TT and 27.6 at FF, setup +20.8 ps at SS, hold +7.3 ps at FF and clock slew 51.2 ps at TT. Its `parasitics` check fails and eight checks and `make idle-power` cannot run, because 53 nets made by the ECO's slew split carry the names of their buffers. A probe copy with those nets renamed reads 4.62% idle in both states with 17.405 mW at full load (`make idle-power`, on the SPEF of the original wires). Its sign-off run passes every check but `routing`, whose markers come from the copy's own write of the wires, so it signs off nothing. The split names them apart from ddf9adb (record *Root gates and the clock trunk*, section *The third attempt through the ECO*). Open: a release 2.0 database that passes every sign-off check, and idle power on it; setup at SS, +20.8 ps on the third attempt against the +20 ps target; 101 spare clusters placed by release 1.1's method, against the 98 of release 1.1 (the plan asks for about 100); the hand-off views, the own checks and the metal ECO readiness trial on a release 2.0 database; the clean `make signoff` and the release.
 
 ## Status of release 1.2
 
