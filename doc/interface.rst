@@ -357,7 +357,7 @@ FREE_COUNT starts at 2048 after reset. An install that passes its checks takes o
 MBIST
 -----
 
-Writing 1 to ``CONTROL.MBIST_START`` requests a March C- run over all eleven macros at once. ``MBIST_STATUS.BUSY`` and ``STATUS.MBIST_BUSY`` are set from the start request until the sweep ends, or until the start is refused. ``update_ready`` falls. If a batch is open, a command is in flight, a commit is waiting or a drain is running once the update stream has settled, the request is refused: ``MBIST_STATUS.REFUSED`` is set and ``update_ready`` returns. Otherwise lookups start to miss, the pipelines empty, and March runs for about 10 x 2048 cycles. At the end the fail bits are loaded and DONE is set. The table is then reset as after a core reset (empty table, FREE_COUNT 2048, generation unchanged) and the init sweep runs, with ``STATUS.INIT_DONE`` at 0. ``update_ready`` returns when the sweep ends. A start request clears DONE, FAIL and REFUSED, whether it runs or is refused, and they keep their values until the next start request.
+Writing 1 to ``CONTROL.MBIST_START`` requests a March C- run over all eleven macros at once. Write ``MBIST_START`` only while ``MBIST_STATUS.BUSY`` is 0. ``MBIST_STATUS.BUSY`` and ``STATUS.MBIST_BUSY`` are set from the start request until the sweep ends, or until the start is refused. ``update_ready`` falls. If a batch is open, a command is in flight, a commit is waiting or a drain is running once the update stream has settled, the request is refused: ``MBIST_STATUS.REFUSED`` is set and ``update_ready`` returns. Otherwise lookups start to miss, the pipelines empty, and March runs for about 10 x 2048 cycles. At the end the fail bits are loaded and DONE is set. The table is then reset as after a core reset (empty table, FREE_COUNT 2048, generation unchanged) and the init sweep runs, with ``STATUS.INIT_DONE`` at 0. ``update_ready`` returns when the sweep ends. A start request clears DONE, FAIL and REFUSED, whether it runs or is refused, and they keep their values until the next start request.
 
 Scan and test
 -------------

@@ -772,11 +772,11 @@ At an estimated 6,800 flops, a group holds 1,700 and a chain 425, and one load t
 Resets
 ------
 
-Both resets are synchronized on assertion and on release in their own domain (``cunner_reset_sync``: a two-flop ``cunner_sync``, then one more flop). The synchronized reset (``ready_kill``) drops ``update_ready`` two edges before the registers clear, so no transfer is accepted by logic that is being reset. The internal reset leaves the last flop as a registered signal and is timed to every register as an ordinary ``clk_core`` path. Every register resets synchronously except the synchronizer flops, the register read holding register and the register front end's held address, data and write flag. No ASAP7 scan flop has an asynchronous reset.
+Both resets are synchronized on assertion and on release in their own domain (``cunner_reset_sync``: a two-flop ``cunner_sync``, then one more flop). The synchronized reset (``ready_kill``) drops ``update_ready`` two edges before the registers clear, so no transfer is accepted by logic that is being reset. The internal reset leaves the last flop as a registered signal and is timed to every register as an ordinary ``clk_core`` path. Every register resets synchronously except the synchronizer flops, the register read holding register, ``core_acknowledge`` and the register front end's held address, data and write flag. No ASAP7 scan flop has an asynchronous reset.
 
 * A core reset alone discards lookups in flight, accepted commands without a status, the table and every core register. The read holding register keeps its value, and the front end withdraws its request as soon as it has captured an acknowledge. An access that the front end has seen acknowledged is therefore completed with the data read before the reset and is not performed again.
 * A register reset alone clears only the front end. An access in progress when ``rst_reg_n`` falls may still be acknowledged at the first two ``clk_reg`` edges after the fall (three if the synchronizer resolves late), and is not acknowledged after that. The front end takes a new request once the core's acknowledge has fallen, so an access that the core was still performing completes first.
-* A register reset drops ``core_request`` at once, while the core's synchronized copy stays high for two more ``clk_core`` edges. If the core leaves its own reset in that window, it performs the access. The held address, data and write flag therefore have no reset and change only when the front end accepts a new access, so the cut access is performed once as itself or not at all.
+* A register reset drops ``core_request`` at the fourth ``clk_reg`` edge after ``rst_reg_n`` falls (the fifth if its synchronizer resolves late), unless an acknowledge is captured at the first two. The core's synchronized copy stays high for two more ``clk_core`` edges. If the core leaves its own reset in that window, it performs the access. The held address, data and write flag therefore have no reset and change only when the front end accepts a new access, so the cut access is performed once as itself or not at all.
 * While the core is in reset, register requests wait.
 
 Minimum lengths

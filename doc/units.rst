@@ -1,7 +1,7 @@
 Cunner-ILM units
 ================
 
-This page gives the units of ``cunner_ilm``, their modules and the signals between them. Constants come from ``cunner_pkg``. Every register resets synchronously on ``rst`` (active high), except synchronizer flops and the register read holding register. One module is kept in each file under ``rtl/``, named as the module.
+This page gives the units of ``cunner_ilm``, their modules and the signals between them. Constants come from ``cunner_pkg``. Every register resets synchronously on ``rst`` (active high), except those that *Cunner-ILM plan*, *Resets*, lists. One module is kept in each file under ``rtl/``, named as the module.
 
 Clocks
 ------
