@@ -7,10 +7,12 @@ source_dir=$(cd "$(dirname "$0")" && pwd)
 project=$(cd "$source_dir/.." && pwd)
 out=$project/build/throughput
 sizes="1 2 3 4 5"
-patterns="fixed_same fixed_staggered random_phase random1 random2 random3 random5 random10 random25"
+patterns="fixed_same fixed_staggered random_phase random1 random2 random3 random5 random10 random25 random_run90 random_run95 random_run97 random_run99"
 seeds=100
 first_seed=1
 limit=16.0
+lookups=hit
+preload=600
 threads=4
 batches=60
 run_timeout=120
@@ -22,7 +24,11 @@ usage() {
 usage: $0 [options]
   --sizes "1 2 3 4 5"     batch sizes, installs a batch (1 to 5)
   --patterns "LIST"       fixed_same, fixed_staggered, random_phase, randomN (a gap drawn from 1 to 8
-                          in N% of the free slots, random alone for 1%), random_frame
+                          in N% of the free slots, random alone for 1%), random_runN (a lookup in a
+                          cycle at N%, never after 7 in a row, random_run alone for 97%), random_frame
+  --lookups hit|miss      lookups on labels of the preload, each a hit, or at random offsets with the
+                          preload left out (default $lookups)
+  --preload N             labels installed and committed before the lookups start, for hit (default $preload)
   --seeds N               seeds a random pattern runs, from the first seed (default $seeds)
   --first-seed S          first seed, also the seed of the fixed patterns (default $first_seed)
   --limit CYCLES          most cycles a command that passes (default $limit)
@@ -48,6 +54,8 @@ set_option() {
     seeds) seeds=$2 ;;
     first-seed) first_seed=$2 ;;
     limit) limit=$2 ;;
+    lookups) lookups=$2 ;;
+    preload) preload=$2 ;;
     batches) batches=$2 ;;
     threads) threads=$2 ;;
     timeout) run_timeout=$2 ;;
@@ -83,8 +91,17 @@ for size in $sizes; do
   [[ $size =~ ^[1-5]$ ]] || give_up "batch size $size is not 1 to 5"
 done
 for pattern in $patterns; do
-  [[ $pattern =~ ^(fixed_same|fixed_staggered|random[0-9]*|random_phase|random_frame)$ ]] || give_up "unknown pattern $pattern"
+  [[ $pattern =~ ^(fixed_same|fixed_staggered|random[0-9]*|random_phase|random_run[0-9]*|random_frame)$ ]] || give_up "unknown pattern $pattern"
 done
+case $lookups in
+  hit)
+    [[ $preload =~ ^[0-9]+$ ]] && [ "$preload" -ge 10 ] && [ "$preload" -le 1920 ] ||
+      give_up "a preload of $preload labels is not 10 to 1920"
+    lookup_args="+preload=$preload +hits=1"
+    ;;
+  miss) lookup_args="+preload=0 +hits=0" ;;
+  *) give_up "lookups must be hit or miss, not $lookups" ;;
+esac
 [ -n "$sizes" ] && [ -n "$patterns" ] || give_up "no batch size or no pattern to run"
 [[ $seeds =~ ^[1-9][0-9]*$ ]] || give_up "seeds must be a positive number"
 [[ $first_seed =~ ^[0-9]+$ ]] || give_up "the first seed must be a number"
@@ -144,56 +161,21 @@ for size in $sizes; do
   done
 done
 
-# Name the bench's pattern of a listed one, which drops the drift
+# Name the bench's pattern of a listed one, which drops its number (drift or issue percent)
 bench_pattern() {
-  [[ $1 =~ ^random[0-9]+$ ]] && echo random || echo "$1"
-}
-
-# Run one case and print its figure, or the reason that it has none.
-run_case() {
-  local size=$1 pattern=$2 seed=$3
-  local log=$out/runs/batch${size}_${pattern}_seed${seed}.log
-  local status=0
-  local drift=
-  [[ ! $pattern =~ ^random([0-9]+)$ ]] || drift=+shift_percent=${BASH_REMATCH[1]}
-  # The drift and the extra plusargs go first, because the bench takes the first match of each.
-  # shellcheck disable=SC2086
-  timeout "$run_timeout" "$simulator" $drift $plusargs +batch="$size" +pattern="$(bench_pattern "$pattern")" \
-    +seed="$seed" +batches="$batches" > "$log" 2>&1 || status=$?
-  echo "$status" > "$log.status"
-  if [ "$status" -eq 124 ]; then
-    echo "throughput: batch $size $pattern seed $seed timed out after $run_timeout s"
+  if [[ $1 =~ ^random[0-9]+$ ]]; then
+    echo random
+  elif [[ $1 =~ ^random_run[0-9]+$ ]]; then
+    echo random_run
   else
-    echo "throughput: batch $size $pattern seed $seed $(awk '
-      /^throughput_tb: ERROR/ && error == "" { error = $0 }
-      /^FIGURE cycles_per_command/ { figure = $3 " cycles a command" }
-      END { print error != "" ? error : figure != "" ? figure : "no figure" }' "$log")"
+    echo "$1"
   fi
 }
 
-# run the cases in parallel
-echo "throughput: ${#runs[@]} runs, $threads at a time, limit $limit cycles a command"
-trap 'jobs -pr | xargs -r kill 2>/dev/null' EXIT
-started=$SECONDS
-for run in "${runs[@]}"; do
-  while [ "$(jobs -pr | wc -l)" -ge "$threads" ]; do
-    wait -n
-  done
-  # shellcheck disable=SC2086
-  run_case $run &
-done
-wait
-trap - EXIT
-run_seconds=$((SECONDS - started))
-
-# Read each log. A run counts only with a clean end and exactly one figure of each kind for its own case.
-: > "$out/figures.txt"
-problems=0
-for run in "${runs[@]}"; do
-  read -r size pattern seed <<< "$run"
-  log=$out/runs/batch${size}_${pattern}_seed${seed}.log
-  status=$(cat "$log.status" 2>/dev/null || echo missing)
-  reading=$(awk -v size="$size" -v pattern="$(bench_pattern "$pattern")" -v seed="$seed" '
+# Read one run's log. A run counts only with a clean end and exactly one figure of each kind for its
+# own case.
+read_log() {
+  awk -v size="$1" -v pattern="$(bench_pattern "$2")" -v seed="$3" '
     /^FIGURE / {
       if (NF == 9 && ($2 == "cycles_per_command" || $2 == "cycles_per_install") && $3 ~ /^[0-9]+(\.[0-9]+)?$/ &&
           $4 == "batch" && $5 == size && $6 == "pattern" && $7 == pattern && $8 == "seed" && $9 == seed)
@@ -210,7 +192,60 @@ for run in "${runs[@]}"; do
       else if (figure["cycles_per_command"] !~ /^[0-9]/ || figure["cycles_per_install"] !~ /^[0-9]/)
         print "not exactly one figure of each kind"
       else print "ok", figure["cycles_per_command"], figure["cycles_per_install"]
-    }' "$log")
+    }' "$4"
+}
+
+# Run one case, read its log beside the others, and print its figure or the reason that it has none.
+run_case() {
+  local size=$1 pattern=$2 seed=$3
+  local log=$out/runs/batch${size}_${pattern}_seed${seed}.log
+  local status=0
+  local drift=
+  local reading
+  [[ ! $pattern =~ ^random([0-9]+)$ ]] || drift=+shift_percent=${BASH_REMATCH[1]}
+  [[ ! $pattern =~ ^random_run([0-9]+)$ ]] || drift=+issue_percent=${BASH_REMATCH[1]}
+  # The drift and the extra plusargs go first, because the bench takes the first match of each.
+  # shellcheck disable=SC2086
+  timeout "$run_timeout" "$simulator" $drift $plusargs $lookup_args +batch="$size" +pattern="$(bench_pattern "$pattern")" \
+    +seed="$seed" +batches="$batches" > "$log" 2>&1 || status=$?
+  reading=$(read_log "$size" "$pattern" "$seed" "$log")
+  echo "$reading" > "$log.reading"
+  echo "$status" > "$log.status"
+  if [ "$status" -eq 124 ]; then
+    echo "throughput: batch $size $pattern seed $seed timed out after $run_timeout s"
+  elif [[ $reading == ok* ]]; then
+    read -r _ figure _ <<< "$reading"
+    echo "throughput: batch $size $pattern seed $seed $figure cycles a command"
+  else
+    echo "throughput: batch $size $pattern seed $seed $reading"
+  fi
+}
+
+# run the cases in parallel
+echo "throughput: ${#runs[@]} runs, $threads at a time, limit $limit cycles a command, lookups $lookups ($lookup_args)"
+trap 'jobs -pr | xargs -r kill 2>/dev/null' EXIT
+started=$SECONDS
+for run in "${runs[@]}"; do
+  while [ "$(jobs -pr | wc -l)" -ge "$threads" ]; do
+    wait -n
+  done
+  # shellcheck disable=SC2086
+  run_case $run &
+done
+wait
+trap - EXIT
+run_seconds=$((SECONDS - started))
+
+# Collect the readings. A run without a status or a reading has none.
+: > "$out/figures.txt"
+problems=0
+for run in "${runs[@]}"; do
+  read -r size pattern seed <<< "$run"
+  log=$out/runs/batch${size}_${pattern}_seed${seed}.log
+  status=missing
+  reading="no reading"
+  [ -r "$log.status" ] && read -r status < "$log.status"
+  [ -r "$log.reading" ] && read -r reading < "$log.reading"
   if [ "$status" = 124 ]; then
     echo "throughput: ERROR batch $size $pattern seed $seed timed out, see $log"
     problems=$((problems + 1))

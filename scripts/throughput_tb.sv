@@ -95,30 +95,43 @@ module throughput_tb;
   int label_base = 'h0c5;
   int overload_port = -1;
   int overload_cycles = 0;
-  int max_cycles = 40000;
+  int max_cycles = 100000;
+  int preload = 0;
+  int preload_batch = 100;
+  bit hits = 0;
+  int issue_percent = 97;
 
   // run state
   longint edge_count = 0;
   bit lookups_on = 0;
   bit updates_on = 0;
   bit stream_done = 0;
+  bit preload_done = 0;
+  int preload_commands = 0;
   int total_commands;
+  int total_commits;
+  int send_limit = 0;
   int sent = 0;
   int answered = 0;
   bit offered_ready = 0;
   longint accept_edge [MAX_COMMANDS];
   longint status_edge [MAX_COMMANDS];
   longint last_status_edge = 0;
+  logic [63:0] command_words [MAX_COMMANDS];
+  logic [15:0] command_status [MAX_COMMANDS];
+  bit command_commit [MAX_COMMANDS];
   logic [31:0] random_state;
   int offset_start;
   logic [31:0] pattern_state [PORTS];
   longint next_free [PORTS];
   int frame_slot [PORTS];
+  int lookup_run [PORTS];
   logic [PORTS-1:0] issued [16];
   longint lookups_issued [PORTS];
   longint window_start_edge = -1;
   longint window_lookups [PORTS];
   int result_mismatches = 0;
+  int result_misses = 0;
   bit check_results = 0;
 
   // core edge count
@@ -136,43 +149,77 @@ module throughput_tb;
     $fatal(1, "throughput_tb: run failed");
   endfunction
 
-  // command words
-  function automatic int install_offset(int install);
-    return 16 + int'((longint'(offset_start) + longint'(install) * 613) % 2032);
+  // Command list. The preload, when there is one, installs labels 0 to preload - 1 in batches of
+  // preload_batch and commits each, before the lookups start. The stream then sends batches of
+  // batch_size installs and a commit. Its installs take new labels, or with hits set, labels of the
+  // preload, so that the table holds the same labels throughout and every lookup hits.
+  function automatic int label_offset(int label_index);
+    return 16 + int'((longint'(offset_start) + longint'(label_index) * 613) % 2032);
+  endfunction
+
+  function automatic int stream_label(int install);
+    if (hits) return int'((longint'(offset_start) + longint'(install) * 37) % longint'(preload));
+    return preload + install;
+  endfunction
+
+  function automatic void add_command(inout int command, input bit commit, input int label_index, inout int commits);
+    logic [7:0] tag = 8'(command);
+    logic [19:0] label = {9'(label_base), 11'(label_offset(label_index))};
+    logic [31:0] entry = 32'(command) * 32'h9e3779b1 ^ 32'(seed);
+    command_commit[command] = commit;
+    if (commit) begin
+      commits++;
+      command_words[command] = {OP_COMMIT, tag, 2'b00, 20'h0, 32'h0};
+      command_status[command] = {COMMITTED, 4'(commits), tag};
+    end else begin
+      command_words[command] = {OP_INSTALL, tag, 2'b00, label, entry};
+      command_status[command] = {DONE, 4'h0, tag};
+    end
+    command++;
+  endfunction
+
+  function automatic void build_commands();
+    int command = 0;
+    int commits = 0;
+    for (int first = 0; first < preload; first += preload_batch) begin
+      for (int label_index = first; label_index < first + preload_batch && label_index < preload; label_index++)
+        add_command(command, 0, label_index, commits);
+      add_command(command, 1, 0, commits);
+    end
+    preload_commands = command;
+    for (int batch = 0; batch < batches; batch++) begin
+      for (int install = batch * batch_size; install < (batch + 1) * batch_size; install++)
+        add_command(command, 0, stream_label(install), commits);
+      add_command(command, 1, 0, commits);
+    end
+    total_commands = command;
+    total_commits = commits;
   endfunction
 
   function automatic bit is_commit(int command);
-    return (command % (batch_size + 1)) == batch_size;
-  endfunction
-
-  function automatic int install_index(int command);
-    return (command / (batch_size + 1)) * batch_size + command % (batch_size + 1);
-  endfunction
-
-  function automatic logic [63:0] command_word(int command);
-    logic [7:0] tag = 8'(command);
-    logic [19:0] label;
-    logic [31:0] entry;
-    if (is_commit(command)) return {OP_COMMIT, tag, 2'b00, 20'h0, 32'h0};
-    label = {9'(label_base), 11'(install_offset(install_index(command)))};
-    entry = 32'(command) * 32'h9e3779b1 ^ 32'(seed);
-    return {OP_INSTALL, tag, 2'b00, label, entry};
-  endfunction
-
-  function automatic logic [15:0] expected_status(int command);
-    if (is_commit(command)) return {COMMITTED, 4'(command / (batch_size + 1) + 1), 8'(command)};
-    return {DONE, 4'h0, 8'(command)};
+    return command_commit[command];
   endfunction
 
   // Free slot of port p at edge e. Each gap is 8 cycles, and for the random pattern a gap
   // is drawn from 1 to 8 in shift_percent of the cases. A shorter gap moves the port's phase and
   // costs a lookup, so the random pattern runs slightly below 7 in 8.
   //
+  // The random_run pattern looks up in each cycle with a chance of issue_percent, but never after
+  // 7 lookups in a row, so every 8 consecutive cycles keep a free cycle.
+  //
   // The random_frame pattern puts one free slot at a random place in each aligned frame of 8
   // cycles. Two free slots can then lie up to 15 cycles apart, which breaks the limit of 7 lookups
   // in any 8 cycles, so it serves only as a comparison.
   function automatic bit take_free_slot(int port, longint edge_number);
     int gap = 8;
+    if (pattern == "random_run") begin
+      if (lookup_run[port] < 7 && next_random(pattern_state[port]) % 100 < issue_percent) begin
+        lookup_run[port]++;
+        return 0;
+      end
+      lookup_run[port] = 0;
+      return 1;
+    end
     if (pattern == "random_frame") begin
       if (edge_number % 8 == 0) frame_slot[port] = int'(next_random(pattern_state[port]) % 8);
       return edge_number % 8 == frame_slot[port];
@@ -196,7 +243,8 @@ module throughput_tb;
       // An overload window also fills the free slots, which breaks the 7 in 8 limit on purpose.
       overload = updates_on && port == overload_port && (edge_number % 64) < overload_cycles;
       lookup_valid[port] = lookups_on && (!free || overload);
-      lookup_offset[port*11 +: 11] = 11'(next_random(random_state));
+      if (hits) lookup_offset[port*11 +: 11] = 11'(label_offset(int'(next_random(random_state) % preload)));
+      else lookup_offset[port*11 +: 11] = 11'(next_random(random_state));
       if (lookup_valid[port]) lookups_issued[port]++;
     end
     issued[edge_number & 15] = lookup_valid;
@@ -212,23 +260,30 @@ module throughput_tb;
                  lookup_result_valid, edge_count, expected, edge_count - LATENCY);
       result_mismatches++;
     end
+    // With hits set, every lookup is of a label that the preload installed and committed.
+    if (check_results && hits && (lookup_result_valid & ~(lookup_result_hit & ~lookup_result_error)) != '0) begin
+      if (result_misses < 5)
+        $display("throughput_tb: ERROR result valid %b hit %b error %b at edge %0d, every lookup must hit",
+                 lookup_result_valid, lookup_result_hit, lookup_result_error, edge_count);
+      result_misses++;
+    end
   end
 
   // update driver
   always @(negedge clk_core) begin
     if (offered_ready) begin
       accept_edge[sent] = edge_count;
-      if (sent == warmup * (batch_size + 1)) begin
+      if (sent == preload_commands + warmup * (batch_size + 1)) begin
         window_start_edge = edge_count;
         window_lookups = lookups_issued;
       end
       sent++;
-      if (is_commit(sent - 1) && (sent / (batch_size + 1)) % 10 == 0)
-        $display("throughput_tb: batch %0d of %0d accepted at cycle %0d", sent / (batch_size + 1),
+      if (sent > preload_commands && is_commit(sent - 1) && ((sent - preload_commands) / (batch_size + 1)) % 10 == 0)
+        $display("throughput_tb: batch %0d of %0d accepted at cycle %0d", (sent - preload_commands) / (batch_size + 1),
                  batches, edge_count);
     end
-    update_valid = updates_on && sent < total_commands;
-    update_data = update_valid ? command_word(sent) : '0;
+    update_valid = updates_on && sent < send_limit;
+    update_data = update_valid ? command_words[sent] : '0;
     offered_ready = update_valid && update_ready;
   end
 
@@ -244,9 +299,9 @@ module throughput_tb;
         end
       if (command < 0)
         fail($sformatf("status %04h has no accepted command waiting", update_status));
-      if (update_status !== expected_status(command))
+      if (update_status !== command_status[command])
         fail($sformatf("command %0d (%s) got status %04h, expected %04h", command,
-                       is_commit(command) ? "commit" : "install", update_status, expected_status(command)));
+                       is_commit(command) ? "commit" : "install", update_status, command_status[command]));
       for (int index = answered; index < command; index++)
         if (status_edge[index] < 0 && (is_commit(command) || !is_commit(index)))
           fail($sformatf("command %0d got its status before command %0d", command, index));
@@ -254,6 +309,7 @@ module throughput_tb;
       last_status_edge = edge_count;
       while (answered < sent && status_edge[answered] >= 0) answered++;
       if (answered == total_commands) stream_done = 1;
+      if (answered == preload_commands) preload_done = 1;
     end
   end
 
@@ -261,7 +317,7 @@ module throughput_tb;
   always @(negedge clk_core) begin
     if (edge_count > max_cycles)
       fail($sformatf("%0d of %0d commands answered after %0d cycles", answered, total_commands, max_cycles));
-    if (updates_on && !stream_done && edge_count - last_status_edge > 4000)
+    if (updates_on && answered < send_limit && edge_count - last_status_edge > 4000)
       fail($sformatf("no status for 4000 cycles, %0d of %0d commands answered", answered, total_commands));
   end
 
@@ -304,21 +360,34 @@ module throughput_tb;
     void'($value$plusargs("overload_port=%d", overload_port));
     void'($value$plusargs("overload_cycles=%d", overload_cycles));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("preload=%d", preload));
+    void'($value$plusargs("preload_batch=%d", preload_batch));
+    void'($value$plusargs("hits=%d", hits));
+    void'($value$plusargs("issue_percent=%d", issue_percent));
     if (batch_size < 1 || batch_size > 5) fail($sformatf("batch size %0d is not 1 to 5", batch_size));
     if (warmup < 0 || batches < warmup + 2)
       fail($sformatf("%0d batches leave fewer than 2 after %0d of warm-up", batches, warmup));
     if (pattern != "fixed_same" && pattern != "fixed_staggered" && pattern != "random" && pattern != "random_phase"
-        && pattern != "random_frame")
+        && pattern != "random_frame" && pattern != "random_run")
       fail($sformatf("unknown pattern %s", pattern));
     if (label_base < 0 || label_base > 511) fail($sformatf("label base %0d is not 0 to 511", label_base));
     if (shift_percent < 0 || shift_percent > 100) fail($sformatf("shift percent %0d is not 0 to 100", shift_percent));
     if (overload_port >= PORTS || overload_cycles < 0 || overload_cycles > 64)
       fail($sformatf("overload of %0d cycles on port %0d is out of range", overload_cycles, overload_port));
-    total_commands = batches * (batch_size + 1);
-    if (total_commands > MAX_COMMANDS || batches * batch_size > 1920)
-      fail($sformatf("%0d batches of %0d do not fit the bench or the table cap", batches, batch_size));
+    if (issue_percent < 0 || issue_percent > 100) fail($sformatf("issue percent %0d is not 0 to 100", issue_percent));
+    if (preload < 0 || preload_batch < 1 || preload_batch > 127)
+      fail($sformatf("preload of %0d in batches of %0d is out of range", preload, preload_batch));
+    if (hits && preload < 2 * batch_size)
+      fail($sformatf("hits need a preload of at least %0d labels, not %0d", 2 * batch_size, preload));
+    if (preload + (hits ? 0 : batches * batch_size) > 1920)
+      fail($sformatf("a preload of %0d and %0d batches of %0d pass the table cap", preload, batches, batch_size));
+    if (batches * (batch_size + 1) + preload + (preload + preload_batch - 1) / preload_batch > MAX_COMMANDS)
+      fail($sformatf("%0d batches of %0d and a preload of %0d do not fit the bench", batches, batch_size, preload));
     $display("throughput_tb: %0d batches of %0d installs and a commit, pattern %s, seed %0d", batches,
              batch_size, pattern, seed);
+    if (preload > 0)
+      $display("throughput_tb: %0d labels installed and committed first, lookups %s", preload,
+               hits ? "on those labels, each of them a hit" : "at random offsets");
     if (overload_port >= 0)
       $display("throughput_tb: port %0d looks up in every cycle for %0d of every 64 cycles", overload_port,
                overload_cycles);
@@ -327,6 +396,7 @@ module throughput_tb;
     random_state = 32'(seed) * 32'h2545f491 ^ 32'h6a09e667;
     if (random_state == 0) random_state = 1;
     offset_start = int'(next_random(random_state) % 2032);
+    build_commands();
     for (int port = 0; port < PORTS; port++) begin
       int phase;
       pattern_state[port] = (32'(seed) << 4 | 32'(port)) * 32'h9e3779b1 ^ 32'hbb67ae85;
@@ -334,6 +404,7 @@ module throughput_tb;
       phase = pattern == "fixed_same" ? 0 : pattern == "fixed_staggered" ? 2 * port
             : int'(next_random(pattern_state[port]) % 8);
       next_free[port] = 8 + phase;
+      lookup_run[port] = 0;
       lookups_issued[port] = 0;
     end
     for (int command = 0; command < MAX_COMMANDS; command++) status_edge[command] = -1;
@@ -355,12 +426,23 @@ module throughput_tb;
     end while (!data[0]);
     $display("throughput_tb: init sweep done at cycle %0d", edge_count);
 
+    // install the preload with the lookups off
+    if (preload > 0) begin
+      last_status_edge = edge_count;
+      send_limit = preload_commands;
+      updates_on = 1;
+      wait (preload_done);
+      updates_on = 0;
+      $display("throughput_tb: preload of %0d labels committed at cycle %0d", preload, edge_count);
+    end
+
     // start the lookups, then the update stream
     repeat (2) @(negedge clk_core);
     check_results = 1;
     lookups_on = 1;
     repeat (64) @(negedge clk_core);
     last_status_edge = edge_count;
+    send_limit = total_commands;
     updates_on = 1;
     $display("throughput_tb: update stream started at cycle %0d", edge_count);
     wait (stream_done);
@@ -371,19 +453,20 @@ module throughput_tb;
     repeat (2 * LATENCY) @(negedge clk_core);
     lookups_on = 0;
     register_access(0, VALID_COUNT, 32'h0, data);
-    if (data[11:0] != 12'(batches * batch_size))
-      fail($sformatf("VALID_COUNT reads %0d, expected %0d", data[11:0], batches * batch_size));
+    if (data[11:0] != 12'(preload + (hits ? 0 : batches * batch_size)))
+      fail($sformatf("VALID_COUNT reads %0d, expected %0d", data[11:0], preload + (hits ? 0 : batches * batch_size)));
     register_access(0, STATUS, 32'h0, data);
-    if (data[15:8] != 8'(batches))
-      fail($sformatf("STATUS.GENERATION reads %0d, expected %0d", data[15:8], 8'(batches)));
+    if (data[15:8] != 8'(total_commits))
+      fail($sformatf("STATUS.GENERATION reads %0d, expected %0d", data[15:8], 8'(total_commits)));
     repeat (2 * LATENCY) @(negedge clk_core);
     if (result_mismatches > 0) fail($sformatf("%0d cycles with a lookup result out of place", result_mismatches));
+    if (result_misses > 0) fail($sformatf("%0d cycles with a lookup result that missed", result_misses));
 
     // summarize the window
     window = real'(window_end_edge - window_start_edge);
     per_command = window / real'((batches - warmup) * (batch_size + 1));
     per_install = window / real'((batches - warmup) * batch_size);
-    for (int command = warmup * (batch_size + 1); command < total_commands; command++) begin
+    for (int command = preload_commands + warmup * (batch_size + 1); command < total_commands; command++) begin
       if (is_commit(command)) begin
         commit_latency += status_edge[command] - accept_edge[command];
         if (command + 1 < total_commands) commit_to_next += accept_edge[command + 1] - status_edge[command];
