@@ -119,21 +119,23 @@ The CAM search is the tightest stage. If it does not close, the search moves to 
 Update engine throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Engine accesses use only cycles in which a port's macro is free, and each port leaves at least one in 8 (7 lookups in any 8 cycles). A command needs one free cycle on every port for its index write and one more on one port for its read. The pool write uses the same bubble three stages later, so it costs nothing extra. That is 5 port-cycles a command, against 4 x 1/8 = 0.5 free port-cycles a cycle, so one command every 10 cycles at full lookup load. The specification asks for one every 16. The rate counts every command that the update port accepts, commits included, and every figure below is in that count. A commit waits for every status of its batch, so the engine's pipeline empties once a batch, which costs about the latency of one command (about 25 cycles, estimate). A batch of n installs or removes and its commit are n + 1 commands and take about 10n + 25 cycles.
+Engine accesses use only cycles in which a port's macro is free, and each port leaves at least one in 8 (7 lookups in any 8 cycles). A command needs one free cycle on every port for its index write and one more on one port for its read. Its pool write needs a cycle in which no lookup reads the port's pool, and a lookup that hits reads it three stages after its index read. At full load with hits the pool is therefore free only three cycles after each free index cycle, and a port holds each index write behind every pool write queued before it. While the free slot keeps its phase, the pool write takes that cycle and costs nothing extra. That is 5 port-cycles a command, against 4 x 1/8 = 0.5 free port-cycles a cycle, so one command every 10 cycles at full lookup load. The specification asks for one every 16. The rate counts every command that the update port accepts, commits included, and every figure below is in that count. A commit waits for every status of its batch, so the engine's pipeline empties once a batch, which costs about the latency of one command (about 25 cycles, estimate). A batch of n installs or removes and its commit are n + 1 commands and take about 10n + 25 cycles.
 
 ===== ========= ============= ================== ==========================
 n     Commands  Cycles (est.) Cycles a command   Measured, worst legal
 ===== ========= ============= ================== ==========================
-1     2         35            17.5               16.09
-2     3         45            15.0               13.35
-3     4         55            13.8               12.02
+1     2         35            17.5               16.87
+2     3         45            15.0               14.02
+3     4         55            13.8               12.52
 4     5         65            13.0               12.80
-5     6         75            12.5               12.00
+5     6         75            12.5               12.04
 8     9         105           11.7
 48    49        505           10.3
 ===== ========= ============= ================== ==========================
 
-By this estimate batches of two or more commands meet 16 cycles a command and a stream of single-command batches misses it. The estimate is pessimistic. ``make throughput`` measures the rate at full lookup load for batches of 1 to 5, each followed by its commit, with every command offered as soon as the one before it is accepted, over 702 legal patterns for each size: the free slot at one phase on every port, at staggered phases, at a random phase on each port (100 seeds), and with each port's free slot moved earlier at random in 1, 2, 3, 5, 10 or 25% of its gaps (100 seeds each), which keeps a free cycle in every 8 cycles. At a fixed phase a single-command batch takes exactly 32 cycles, 16.0 a command: the install's DONE comes 29 cycles after its transfer and COMMITTED 3 cycles later. A free slot that moves earlier can cost a batch one or two cycles more, so **batches of one command miss 16 by up to 0.6%** (16.09 at worst, 34 of 702 patterns over 16), and batches of 2 to 5 meet it (13.35 at worst, fed by the same patterns). Release 1.1's RTL gives the same figures. One free slot at a random place in each aligned 8-cycle frame breaks the interface's rule wherever two free slots fall more than 8 cycles apart, and gives up to 17.0 for batches of one command and 14.0 for two (200 seeds).
+By this estimate batches of two or more commands meet 16 cycles a command and a stream of single-command batches misses it. ``make throughput`` measures the rate at full lookup load for batches of 1 to 5, each followed by its commit, with every command offered as soon as the one before it is accepted. It first installs and commits 600 labels, and every lookup then reads one of them, so every lookup hits and reads the pool. Each install of the stream replaces one of those labels. For each size it runs 11,002 legal patterns: the free slot at one phase on every port, at staggered phases, at a random phase on each port, with each port's free slot moved earlier at random in 1, 2, 3, 5, 10 or 25% of its gaps, and with each port looking up in a cycle at random at 90, 95, 97 or 99% but never after 7 lookups in a row (1,000 seeds for each random pattern). Every 8 consecutive cycles keep a free cycle on every port.
+
+At a fixed phase a single-command batch takes exactly 32 cycles, 16.0 a command: the install's DONE comes 29 cycles after its transfer and COMMITTED 3 cycles later. When the free slot moves, a pool write can miss the pool's free cycle, and it then waits for the port's next gap and holds the index write queued behind it for one more gap. **Batches of one command miss 16 by up to 5.4%** (16.87 at worst, 8,988 of 11,002 patterns over 16), and batches of 2 to 5 meet it (14.02 at worst). With lookups at random offsets, which mostly miss and leave the pool free, the worst for one command is 16.09. Release 1.1's RTL gives the same figures. One free slot at a random place in each aligned 8-cycle frame breaks the interface's rule wherever two free slots fall more than 8 cycles apart, and gives up to 19.9 for batches of one command and 16.4 for two, with hits (200 seeds).
 
 With the port gates, a batch after an idle period pays one or two wake-up cycles more (about 10n + 27), because the engine pipeline stays empty for about 25 cycles at a commit and a port's gate closes after about 10 idle cycles. The bench measures the rate as ``FIGURE cycles_per_command`` in ``+test=workload`` with batches of 48 to 96 commands (10.14). ``+test=gating`` checks it with the ports at 0 and 1 lookup in 8 and reports it for batches of 1 to 5 at full load with staggered free slots over a window of 2000 cycles (16.13, 13.33, 12.05, 12.74 and 12.05 at d2cf1ba).
 

@@ -269,3 +269,4 @@ Records:
 - Spare cells and the new closure (run H)
 - Idle power in both states on release 1.2
 - Root gates and the clock trunk
+- Update throughput with lookups that hit
