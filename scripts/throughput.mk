@@ -6,13 +6,24 @@ THROUGHPUT_BUILD ?= $(THROUGHPUT_PROJECT)/build/throughput
 THROUGHPUT_THREADS ?= 4
 THROUGHPUT_LIMIT ?= 16.0
 THROUGHPUT_SEEDS ?= 1000
+THROUGHPUT_REPEATING = $(THROUGHPUT_PROJECT)/tests/cases/throughput/repeating_patterns.txt
+# the bound at every batch size up to the batch buffer's depth, with the longest wait that a legal
+# pattern can give each engine access (7 cycles), or 8 to count a clock gate's wake-up
+THROUGHPUT_BOUND_SIZES := $(shell seq 1 128)
+THROUGHPUT_BOUND_WAIT ?= 7
 THROUGHPUT_CASES = $(wildcard $(THROUGHPUT_PROJECT)/tests/cases/throughput/*.case)
 THROUGHPUT = $(THROUGHPUT_SOURCE)/throughput.sh --threads $(THROUGHPUT_THREADS)
 
-.PHONY: throughput throughput-case
+.PHONY: throughput throughput-bound throughput-case
 
 throughput:
-	$(THROUGHPUT) --limit $(THROUGHPUT_LIMIT) --seeds $(THROUGHPUT_SEEDS) --out $(THROUGHPUT_BUILD)/design
+	$(THROUGHPUT) --limit $(THROUGHPUT_LIMIT) --seeds $(THROUGHPUT_SEEDS) --repeating $(THROUGHPUT_REPEATING) \
+		--bound-wait $(THROUGHPUT_BOUND_WAIT) --bound-sizes "$(THROUGHPUT_BOUND_SIZES)" --out $(THROUGHPUT_BUILD)/design
+
+# the bound alone
+throughput-bound:
+	$(THROUGHPUT) --limit $(THROUGHPUT_LIMIT) --patterns none --sizes "$(THROUGHPUT_BOUND_SIZES)" \
+		--bound-wait $(THROUGHPUT_BOUND_WAIT) --out $(THROUGHPUT_BUILD)/bound_wait$(THROUGHPUT_BOUND_WAIT)
 
 # The check exits 1 for a run over the limit and 2 for a run that could not be made, so a case
 # must give 1, with a run over the limit at every batch size that it names.
@@ -27,7 +38,7 @@ throughput-case:
 		status=0; \
 		$(THROUGHPUT) --case $$case --out $(THROUGHPUT_BUILD)/case_$$name \
 			> $(THROUGHPUT_BUILD)/case_$$name.log 2>&1 || status=$$?; \
-		grep '^throughput: \(FAIL\|ERROR\)' $(THROUGHPUT_BUILD)/case_$$name.log; \
+		grep '^throughput: \(FAIL\|ERROR\)' $(THROUGHPUT_BUILD)/case_$$name.log | head -10; \
 		test $$status -eq 1 || { echo "throughput: case $$name ended with status $$status, not a missed limit"; exit 1; }; \
 		for size in $$expect; do \
 			grep -q "^throughput: FAIL batch $$size " $(THROUGHPUT_BUILD)/case_$$name.log || \

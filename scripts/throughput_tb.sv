@@ -100,6 +100,10 @@ module throughput_tb;
   int preload_batch = 100;
   bit hits = 0;
   int issue_percent = 97;
+  int stream_delay = 0;
+  int bound_wait = 7;
+  int gap_list [$];
+  int gap_index [PORTS];
 
   // run state
   longint edge_count = 0;
@@ -134,8 +138,90 @@ module throughput_tb;
   int result_misses = 0;
   bit check_results = 0;
 
+  // Bound pattern (+pattern=bound). The lookups no longer choose the free macro cycles. Every engine
+  // access waits exactly W cycles (+bound_wait, 7 unless given) from the first cycle in which it could
+  // issue: the head of each port's index queue issues in the W-th cycle after it became ready, an index
+  // write counting from the cycle after its pool write, and the head of the pool queue likewise. With a
+  // seed other than 0, each wait is drawn from 0 to W instead. Under the limit of 7 lookups in any 8
+  // cycles, the first free cycle at or after any cycle comes at most 7 cycles later, so W = 7 gives each
+  // access the longest wait that a legal pattern can give it while its port's clock gate is open, whether
+  // or not one pattern can give all of them at once. The ports look up in every cycle to hold their clock gates open and the macro cycles are
+  // forced, so the lookup results mean nothing and are not checked.
+  logic [PORTS-1:0] bound_index_busy = '1;
+  logic [PORTS-1:0] bound_pool_busy = '1;
+  logic [PORTS-1:0] bound_index_ready;
+  logic [PORTS-1:0] bound_pool_ready;
+  // per queue, the index queue first, and per port
+  bit head_waiting [2][PORTS];
+  longint head_since [2][PORTS];
+  int head_wait [2][PORTS];
+  logic [31:0] bound_state;
+
+`define BOUND_PORT(p) \
+  assign bound_index_ready[p] = dut.g_port[p].u_lookup_port.index_head_ready; \
+  assign bound_pool_ready[p] = dut.g_port[p].u_lookup_port.pool_count != '0;
+  `BOUND_PORT(0)
+  `BOUND_PORT(1)
+  `BOUND_PORT(2)
+  `BOUND_PORT(3)
+`undef BOUND_PORT
+
+  task automatic force_bound();
+    force dut.g_port[0].u_lookup_port.input_read = bound_index_busy[0];
+    force dut.g_port[1].u_lookup_port.input_read = bound_index_busy[1];
+    force dut.g_port[2].u_lookup_port.input_read = bound_index_busy[2];
+    force dut.g_port[3].u_lookup_port.input_read = bound_index_busy[3];
+    force dut.g_port[0].u_lookup_port.stage3_pool_read = bound_pool_busy[0];
+    force dut.g_port[1].u_lookup_port.stage3_pool_read = bound_pool_busy[1];
+    force dut.g_port[2].u_lookup_port.stage3_pool_read = bound_pool_busy[2];
+    force dut.g_port[3].u_lookup_port.stage3_pool_read = bound_pool_busy[3];
+  endtask
+
+  task automatic release_bound();
+    release dut.g_port[0].u_lookup_port.input_read;
+    release dut.g_port[1].u_lookup_port.input_read;
+    release dut.g_port[2].u_lookup_port.input_read;
+    release dut.g_port[3].u_lookup_port.input_read;
+    release dut.g_port[0].u_lookup_port.stage3_pool_read;
+    release dut.g_port[1].u_lookup_port.stage3_pool_read;
+    release dut.g_port[2].u_lookup_port.stage3_pool_read;
+    release dut.g_port[3].u_lookup_port.stage3_pool_read;
+  endtask
+
+  // Say whether a queue's head stays waiting in this cycle: it issues in the cycle that ends its wait,
+  // counted from the first cycle in which it was ready, and the next head can issue in the next cycle at
+  // the earliest.
+  function automatic bit bound_busy(int queue, int port, bit ready);
+    if (!ready) head_waiting[queue][port] = 0;
+    else if (!head_waiting[queue][port]) begin
+      head_waiting[queue][port] = 1;
+      head_since[queue][port] = edge_count;
+      head_wait[queue][port] = seed == 0 ? bound_wait : int'(next_random(bound_state) % (bound_wait + 1));
+    end
+    if (head_waiting[queue][port] && edge_count - head_since[queue][port] >= head_wait[queue][port]) begin
+      head_waiting[queue][port] = 0;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Decide in the middle of each cycle, from the registered queue state, which heads issue in it.
+  always @(negedge clk_core) begin : bound_driver
+    if (pattern == "bound" && lookups_on)
+      for (int port = 0; port < PORTS; port++) begin
+        bound_index_busy[port] = bound_busy(0, port, bound_index_ready[port]);
+        bound_pool_busy[port] = bound_busy(1, port, bound_pool_ready[port]);
+      end
+  end
+
   // core edge count
   always @(posedge clk_core) edge_count <= edge_count + 1;
+
+  // Cycles of the window in which the head command had its read but waited for a pool pointer
+  longint pointer_waits = 0;
+  always @(negedge clk_core)
+    if (window_start_edge >= 0 && !stream_done && dut.u_update_engine.head_ready && dut.u_update_engine.wait_pointer)
+      pointer_waits++;
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);
     state ^= state << 13;
@@ -207,6 +293,10 @@ module throughput_tb;
   // The random_run pattern looks up in each cycle with a chance of issue_percent, but never after
   // 7 lookups in a row, so every 8 consecutive cycles keep a free cycle.
   //
+  // The gaps pattern repeats a list of gaps on every port (+gaps=8,8,8,8,4), each port from its own place
+  // in the list (+gap_start) and with its own first free slot (+gap_shift). A list of gaps of at most 8
+  // keeps every 8 consecutive cycles with a free cycle.
+  //
   // The random_frame pattern puts one free slot at a random place in each aligned frame of 8
   // cycles. Two free slots can then lie up to 15 cycles apart, which breaks the limit of 7 lookups
   // in any 8 cycles, so it serves only as a comparison.
@@ -227,6 +317,10 @@ module throughput_tb;
     if (edge_number != next_free[port]) return 0;
     if (pattern == "random" && next_random(pattern_state[port]) % 100 < shift_percent)
       gap = 1 + int'(next_random(pattern_state[port]) % 8);
+    if (pattern == "gaps") begin
+      gap = gap_list[gap_index[port]];
+      gap_index[port] = (gap_index[port] + 1) % gap_list.size();
+    end
     next_free[port] += gap;
     return 1;
   endfunction
@@ -242,7 +336,7 @@ module throughput_tb;
 
       // An overload window also fills the free slots, which breaks the 7 in 8 limit on purpose.
       overload = updates_on && port == overload_port && (edge_number % 64) < overload_cycles;
-      lookup_valid[port] = lookups_on && (!free || overload);
+      lookup_valid[port] = lookups_on && (!free || overload || pattern == "bound");
       if (hits) lookup_offset[port*11 +: 11] = 11'(label_offset(int'(next_random(random_state) % preload)));
       else lookup_offset[port*11 +: 11] = 11'(next_random(random_state));
       if (lookup_valid[port]) lookups_issued[port]++;
@@ -321,6 +415,26 @@ module throughput_tb;
       fail($sformatf("no status for 4000 cycles, %0d of %0d commands answered", answered, total_commands));
   end
 
+  // Read a list of numbers separated by commas, such as 8,8,8,8,4.
+  function automatic void parse_list(string name, string text, ref int values [$]);
+    int value = 0;
+    bit digits = 0;
+    values.delete();
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index < text.len() && text[index] >= "0" && text[index] <= "9") begin
+        value = value * 10 + (text[index] - "0");
+        digits = 1;
+      end else if (index == text.len() || text[index] == ",") begin
+        if (!digits) fail($sformatf("+%s=%s has an empty item", name, text));
+        values.push_back(value);
+        value = 0;
+        digits = 0;
+      end else begin
+        fail($sformatf("+%s=%s is not a list of numbers", name, text));
+      end
+    end
+  endfunction
+
   // register access
   task automatic register_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
     int waited = 0;
@@ -340,6 +454,9 @@ module throughput_tb;
 
   initial begin
     logic [31:0] data;
+    string text;
+    int starts [$];
+    int shifts [$];
     int polls;
     real window;
     real per_command;
@@ -348,6 +465,8 @@ module throughput_tb;
     longint install_latency = 0;
     longint commit_latency = 0;
     longint commit_to_next = 0;
+    longint longest_batch = 0;
+    longint shortest_batch = -1;
 
     // read the settings
     void'($value$plusargs("batch=%d", batch_size));
@@ -364,17 +483,35 @@ module throughput_tb;
     void'($value$plusargs("preload_batch=%d", preload_batch));
     void'($value$plusargs("hits=%d", hits));
     void'($value$plusargs("issue_percent=%d", issue_percent));
-    if (batch_size < 1 || batch_size > 5) fail($sformatf("batch size %0d is not 1 to 5", batch_size));
+    void'($value$plusargs("stream_delay=%d", stream_delay));
+    void'($value$plusargs("bound_wait=%d", bound_wait));
+    if ($value$plusargs("gaps=%s", text)) parse_list("gaps", text, gap_list);
+    else gap_list = '{8};
+    if ($value$plusargs("gap_start=%s", text)) parse_list("gap_start", text, starts);
+    else starts = '{0, 0, 0, 0};
+    if ($value$plusargs("gap_shift=%s", text)) parse_list("gap_shift", text, shifts);
+    else shifts = '{0, 0, 0, 0};
+    if (batch_size < 1 || batch_size > 128) fail($sformatf("batch size %0d is not 1 to 128, the batch buffer's depth", batch_size));
     if (warmup < 0 || batches < warmup + 2)
       fail($sformatf("%0d batches leave fewer than 2 after %0d of warm-up", batches, warmup));
     if (pattern != "fixed_same" && pattern != "fixed_staggered" && pattern != "random" && pattern != "random_phase"
-        && pattern != "random_frame" && pattern != "random_run")
+        && pattern != "random_frame" && pattern != "random_run" && pattern != "gaps" && pattern != "bound")
       fail($sformatf("unknown pattern %s", pattern));
     if (label_base < 0 || label_base > 511) fail($sformatf("label base %0d is not 0 to 511", label_base));
     if (shift_percent < 0 || shift_percent > 100) fail($sformatf("shift percent %0d is not 0 to 100", shift_percent));
     if (overload_port >= PORTS || overload_cycles < 0 || overload_cycles > 64)
       fail($sformatf("overload of %0d cycles on port %0d is out of range", overload_cycles, overload_port));
     if (issue_percent < 0 || issue_percent > 100) fail($sformatf("issue percent %0d is not 0 to 100", issue_percent));
+    if (bound_wait < 0 || bound_wait > 16) fail($sformatf("bound wait %0d is not 0 to 16", bound_wait));
+    if (stream_delay < 0 || stream_delay > 1000) fail($sformatf("stream delay %0d is not 0 to 1000", stream_delay));
+    if (gap_list.size() > 64) fail($sformatf("a list of %0d gaps is longer than 64", gap_list.size()));
+    foreach (gap_list[index])
+      if (gap_list[index] < 1 || gap_list[index] > 8) fail($sformatf("gap %0d is not 1 to 8", gap_list[index]));
+    if (starts.size() != PORTS || shifts.size() != PORTS)
+      fail($sformatf("+gap_start and +gap_shift need %0d items each", PORTS));
+    foreach (starts[index])
+      if (starts[index] >= gap_list.size() || shifts[index] > 63)
+        fail($sformatf("port %0d starts at gap %0d, shifted %0d", index, starts[index], shifts[index]));
     if (preload < 0 || preload_batch < 1 || preload_batch > 127)
       fail($sformatf("preload of %0d in batches of %0d is out of range", preload, preload_batch));
     if (hits && preload < 2 * batch_size)
@@ -394,6 +531,8 @@ module throughput_tb;
 
     // seed the generators
     random_state = 32'(seed) * 32'h2545f491 ^ 32'h6a09e667;
+    bound_state = 32'(seed) * 32'h9e3779b1 ^ 32'h510e527f;
+    if (bound_state == 0) bound_state = 1;
     if (random_state == 0) random_state = 1;
     offset_start = int'(next_random(random_state) % 2032);
     build_commands();
@@ -403,7 +542,9 @@ module throughput_tb;
       if (pattern_state[port] == 0) pattern_state[port] = 1;
       phase = pattern == "fixed_same" ? 0 : pattern == "fixed_staggered" ? 2 * port
             : int'(next_random(pattern_state[port]) % 8);
+      if (pattern == "gaps") phase = shifts[port];
       next_free[port] = 8 + phase;
+      gap_index[port] = pattern == "gaps" ? starts[port] : 0;
       lookup_run[port] = 0;
       lookups_issued[port] = 0;
     end
@@ -438,9 +579,14 @@ module throughput_tb;
 
     // start the lookups, then the update stream
     repeat (2) @(negedge clk_core);
-    check_results = 1;
+    check_results = pattern != "bound";
+    if (pattern == "bound") begin
+      if (seed == 0) $display("throughput_tb: every engine access waits %0d cycles for its macro", bound_wait);
+      else $display("throughput_tb: every engine access waits 0 to %0d cycles for its macro", bound_wait);
+      force_bound();
+    end
     lookups_on = 1;
-    repeat (64) @(negedge clk_core);
+    repeat (64 + stream_delay) @(negedge clk_core);
     last_status_edge = edge_count;
     send_limit = total_commands;
     updates_on = 1;
@@ -450,6 +596,7 @@ module throughput_tb;
     for (int port = 0; port < PORTS; port++) window_lookups[port] = lookups_issued[port] - window_lookups[port];
 
     // check the table state after the stream
+    if (pattern == "bound") release_bound();
     repeat (2 * LATENCY) @(negedge clk_core);
     lookups_on = 0;
     register_access(0, VALID_COUNT, 32'h0, data);
@@ -484,6 +631,17 @@ module throughput_tb;
              real'(commit_latency) / real'(batches - warmup));
     $display("throughput_tb: mean cycles from COMMITTED to the next acceptance %.2f",
              real'(commit_to_next) / real'(batches - warmup - 1));
+    // A batch lasts from the acceptance of its first install to that of the next batch's first install,
+    // so the last batch has no length.
+    for (int batch = warmup; batch + 1 < batches; batch++) begin
+      longint duration;
+      duration = accept_edge[preload_commands + (batch + 1) * (batch_size + 1)]
+        - accept_edge[preload_commands + batch * (batch_size + 1)];
+      if (duration > longest_batch) longest_batch = duration;
+      if (shortest_batch < 0 || duration < shortest_batch) shortest_batch = duration;
+    end
+    $display("throughput_tb: batches after the warm-up last %0d to %0d cycles", shortest_batch, longest_batch);
+    $display("throughput_tb: the head command waited for a pool pointer in %0d cycles of the window", pointer_waits);
     $display("FIGURE cycles_per_command %.3f batch %0d pattern %s seed %0d", per_command, batch_size, pattern, seed);
     $display("FIGURE cycles_per_install %.3f batch %0d pattern %s seed %0d", per_install, batch_size, pattern, seed);
     $display("throughput_tb: done");
