@@ -160,8 +160,8 @@ These cases were found by reading the plan's clocking part (memory and unit cloc
    * - 2
      - The throughput sentence claimed 13 cycles a command for batches of 4 or more. By the plan's own estimate a batch of 4 takes 16.25 and a batch of 1 takes 35.
      - medium
-     - The plan gives the estimate for each batch size and the measured rates. No design change.
-     - ``make throughput``: batches of 1 to 5 at full lookup load with every lookup on an installed label, on 11,002 legal patterns each, 16.87, 14.02, 12.52, 12.80 and 12.04 cycles a command at worst for batches of 1 to 5 (batches of one command a listed miss, in ``signoff/pending``); ``+test=gating`` reports the rate at staggered free slots
+     - The plan gives the bound for each batch size, derived from the longest wait of each engine access, and the measured rates. No design change.
+     - ``make throughput``: the bound from the longest wait of each engine access, 20.5, 16.33, 14.25, 14.6 and 13.5 cycles a command for batches of 1 to 5 and at most 14.6 for 3 to 128, reached by repeating legal patterns at 1, 2, 3 and 5 (batches of one and two commands listed misses, in ``signoff/pending``); ``+test=gating`` reports the rate at staggered free slots
    * - 3
      - A command with the label of the command accepted one beat earlier is checked before that command reaches the CAM, so it would pass the arrival check.
      - high if unanswered

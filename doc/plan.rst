@@ -119,25 +119,30 @@ The CAM search is the tightest stage. If it does not close, the search moves to 
 Update engine throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Engine accesses use only cycles in which a port's macro is free, and each port leaves at least one in 8 (7 lookups in any 8 cycles). A command needs one free cycle on every port for its index write and one more on one port for its read. Its pool write needs a cycle in which no lookup reads the port's pool, and a lookup that hits reads it three stages after its index read. At full load with hits the pool is therefore free only three cycles after each free index cycle, and a port holds each index write behind every pool write queued before it. While the free slot keeps its phase, the pool write takes that cycle and costs nothing extra. That is 5 port-cycles a command, against 4 x 1/8 = 0.5 free port-cycles a cycle, so one command every 10 cycles at full lookup load. The specification asks for one every 16. The rate counts every command that the update port accepts, commits included, and every figure below is in that count. A commit waits for every status of its batch, so the engine's pipeline empties once a batch, which costs about the latency of one command (about 25 cycles, estimate). A batch of n installs or removes and its commit are n + 1 commands and take about 10n + 25 cycles.
+Engine accesses use only cycles in which a port's macro is free, and each port leaves at least one in 8 (7 lookups in any 8 cycles). A command needs one free index cycle on every port for its index write and one more on one port for its read, and one free pool cycle on every port for its pool write. A lookup that hits reads the pool three stages after its index read. A port's queue issues an access at the earliest in the cycle after it arrives, a pool write only in a cycle without a lookup's pool read (``pool_issue`` in ``cunner_lookup_port``), and an index write only after every pool write queued before it (``index_head_ready``). A long batch needs 5 index cycles a command against 4 x 1/8 = 0.5 free index cycles a cycle, so one command every 10 cycles at full lookup load. The specification asks for one every 16. The rate counts every command that the update port accepts, commits included, and every figure below is in that count. A commit waits for every status of its batch and the next command waits for the commit, so each batch runs alone, and a short batch pays the waits of its commands in full.
 
-===== ========= ============= ================== ==========================
-n     Commands  Cycles (est.) Cycles a command   Measured, worst legal
-===== ========= ============= ================== ==========================
-1     2         35            17.5               16.87
-2     3         45            15.0               14.02
-3     4         55            13.8               12.52
-4     5         65            13.0               12.80
-5     6         75            12.5               12.04
-8     9         105           11.7
-48    49        505           10.3
-===== ========= ============= ================== ==========================
+For a batch of one install and its commit the waits can be counted directly. With no wait, counted from the cycle in which the install is transferred, its read reaches port 0's index queue in cycle 6 and issues in cycle 7. The pool write reaches every port's pool queue 7 cycles after the read issues and issues one cycle later. The index write reaches the index queue 2 cycles after the pool write and issues one cycle later. DONE leaves 2 cycles after the last index write, and the next install is transferred 2 cycles after DONE, 21 cycles after the first. Under the limit of 7 lookups in any 8 cycles the first free cycle at or after any cycle comes at most 7 cycles later, on the index macro and, because only a lookup's hit reads the pool, on the pool macro too. The read therefore waits at most 7 cycles, and the pool write at most 7. The index write waits at most 7 cycles from the later of the cycle after its arrival and the cycle after its pool write, so a pool write's wait delays the index write only by its part beyond one cycle. A batch of one command takes at most 21 + 7 + 6 + 7 = 41 cycles, **20.5 cycles a command**. With the free slot 8, 8, 8, 8 and 4 cycles apart on every port, for example, the read waits 5 cycles, the pool write reaches its queue in a free pool cycle, which it cannot take, and waits 7 cycles for the next, and the index write, which may not issue before that pool write, waits 4 cycles more, so a batch takes 36 cycles.
 
-By this estimate batches of two or more commands meet 16 cycles a command and a stream of single-command batches misses it. ``make throughput`` measures the rate at full lookup load for batches of 1 to 5, each followed by its commit, with every command offered as soon as the one before it is accepted. It first installs and commits 600 labels, and every lookup then reads one of them, so every lookup hits and reads the pool. Each install of the stream replaces one of those labels. For each size it runs 11,002 legal patterns: the free slot at one phase on every port, at staggered phases, at a random phase on each port, with each port's free slot moved earlier at random in 1, 2, 3, 5, 10 or 25% of its gaps, and with each port looking up in a cycle at random at 90, 95, 97 or 99% but never after 7 lookups in a row (1,000 seeds for each random pattern). Every 8 consecutive cycles keep a free cycle on every port.
+Longer batches overlap their waits, and their accesses queue behind one another on each port, so ``make throughput`` computes the bound on the RTL itself with the bench's ``bound`` pattern. It forces every port's macros busy except in the cycle that ends each access's wait, 7 cycles after the first cycle in which the access could issue, an index write counting from the cycle after its pool write. Each step of the engine and the ports waits for earlier events to happen: a read's data, a place in a queue, the pool write ahead of an index write, an index write on every port for a status, the statuses for the commit, a pointer from the allocator. None waits for an event not to happen. While the order of each port's queue stays the same, a longer wait therefore never makes a later event earlier, and with every wait at 7 the batch is the longest that any waits of at most 7 cycles can give. That covers every legal pattern, with any mix of hits and misses, whether or not one pattern can give every access its longest wait at once. The only choice of order is a port's request register, which takes a waiting read before an index write. In batches of up to 4 commands, each port's read enters its queue before the batch's first index write can, so the order is fixed. In a batch of 5 the fifth command's read enters port 0's queue just before or just after the first index write there. The bound run takes it after. Worked out from the bound run's times, the other order would end 5 cycles sooner; that order was not run. In larger batches more reads meet index writes, and the bound is that of the order that the bound run takes. The allocator's pointer was ready before every decision in every bound run.
 
-At a fixed phase a single-command batch takes exactly 32 cycles, 16.0 a command: the install's DONE comes 29 cycles after its transfer and COMMITTED 3 cycles later. When the free slot moves, a pool write can miss the pool's free cycle, and it then waits for the port's next gap and holds the index write queued behind it for one more gap. **Batches of one command miss 16 by up to 5.4%** (16.87 at worst, 8,988 of 11,002 patterns over 16), and batches of 2 to 5 meet it (14.02 at worst). With lookups at random offsets, which mostly miss and leave the pool free, the worst for one command is 16.09. Release 1.1's RTL gives the same figures. One free slot at a random place in each aligned 8-cycle frame breaks the interface's rule wherever two free slots fall more than 8 cycles apart, and gives up to 19.9 for batches of one command and 16.4 for two, with hits (200 seeds).
+The bound holds while each port's clock gate stays open, which it does while the port looks up at least once in any 9 consecutive cycles, as at full lookup load. After 9 idle cycles the gate closes, and the next engine access there can wait one cycle more (*Wake-up*). With 8 cycles for each wait, ``make throughput-bound THROUGHPUT_BOUND_WAIT=8`` gives 44, 53, 62, 80 and 89 cycles for batches of 1 to 5 commands (22.0, 17.67, 15.5, 16.0 and 14.83 cycles a command) and at most 16.0 for every size from 3 to 128.
 
-With the port gates, a batch after an idle period pays one or two wake-up cycles more (about 10n + 27), because the engine pipeline stays empty for about 25 cycles at a commit and a port's gate closes after about 10 idle cycles. The bench measures the rate as ``FIGURE cycles_per_command`` in ``+test=workload`` with batches of 48 to 96 commands (10.14). ``+test=gating`` checks it with the ports at 0 and 1 lookup in 8 and reports it for batches of 1 to 5 at full load with staggered free slots over a window of 2000 cycles (16.13, 13.33, 12.05, 12.74 and 12.05 at d2cf1ba).
+===== ========= ========= ========= ================= ===============================
+n     Commands  No wait   Bound     Bound a command   Worst found a command (batch)
+===== ========= ========= ========= ================= ===============================
+1     2         21        41        **20.5**          20.5 (41)
+2     3         24        49        **16.33**         16.33 (49)
+3     4         27        57        14.25             14.25 (57)
+4     5         30        73        14.6              13.6 (69)
+5     6         33        81        13.5              13.5 (81)
+8     9         43        113       12.56
+48    49        168       513       10.47
+128   129       411       1313      10.18
+===== ========= ========= ========= ================= ===============================
+
+The columns give, from ``make throughput`` at c0fc972, cycles a batch with no wait (the bound pattern run alone with waits of 0), the bound, the bound over the batch's commands, and the worst that the measured patterns give a command, with the longest batch that any of them gives. **Batches of one command miss 16 by up to 28.1% and batches of two by up to 2.1%**, and every size from 3 to 128, the batch buffer's depth, meets it by the bound (14.6 at most, at 4). ``make throughput`` runs the bound at every size from 1 to 128 and measures batches of 1 to 5 at full lookup load, each followed by its commit, with every command offered as soon as the one before it is accepted. It first installs and commits 600 labels, every lookup then reads one of them and must hit, and each install of the stream replaces one of them. For each size it runs 11,002 random legal patterns: the free slot at one phase on every port, at staggered phases, at a random phase on each port, with each port's free slot moved earlier at random in 1, 2, 3, 5, 10 or 25% of its gaps, and with each port looking up in a cycle at random at 90, 95, 97 or 99% but never after 7 lookups in a row (1,000 seeds for each random pattern). It also runs the bound with each wait drawn from 0 to 7 (1,000 seeds), and 11 repeating gap lists (``tests/cases/throughput/repeating_patterns.txt``) at every phase of the stream against them. No run has a batch longer than the bound. The repeating lists reach the bound at 1, 2, 3 and 5 commands, so there the bound is the worst legal case. At 4 the longest batch found is 69 cycles against the bound's 73. Single batches of the random patterns reach the bound's length, but their averages stay lower (16.87 at worst for one command). At a fixed phase a single-command batch takes exactly 32 cycles, 16.0 a command.
+
+The bench measures the rate as ``FIGURE cycles_per_command`` in ``+test=workload`` with batches of 48 to 96 commands (10.14). ``+test=gating`` checks it with the ports at 0 and 1 lookup in 8 and reports it for batches of 1 to 5 at full load with staggered free slots over a window of 2000 cycles (16.13, 13.33, 12.05, 12.74 and 12.05 at d2cf1ba).
 
 Memories
 --------
@@ -644,7 +649,7 @@ The first stage that samples a port stays on the root, and the unit's gate opens
 
 The lookup port's ``request_seen`` is the only wake-up that costs a cycle. An engine request to a port whose gate is closed sees ``index_request_ready`` low for one cycle, because ready is formed from the gate's own enable and a push into a closed gate would be lost. An engine read or write that has left a port's queue keeps the gate open through the stage flags of the engine access (stages 1 to 3).
 
-The cost can reach 8 cycles when a lookup burst follows the wake-up. Port p is idle with its gate closed, an engine request arrives at edge e, and lookups are sampled at edges e + 1 to e + 7, which is legal at 7 in 8. The push then lands at e + 1 and the write takes macro edge e + 9, where a free-running port would have taken edge e + 1. The throughput requirement still holds, because the idle time that let the gate close left at least 9 free slots. At 1 lookup in 8 a lookup is always in stages 0 to 8, so the port gates never close and ``+test=workload`` does not meet this case. ``+test=gating`` drives it with the burst starting 0 to 8 cycles after the command.
+The cost can reach 8 cycles when a lookup burst follows the wake-up. Port p is idle with its gate closed, an engine request arrives at edge e, and lookups are sampled at edges e + 1 to e + 7, which is legal at 7 in 8. The push then lands at e + 1 and the write takes macro edge e + 9, where a free-running port would have taken edge e + 1. The throughput bound counts this case with 8 cycles for every wait (*Update engine throughput*). At 1 lookup in 8 a lookup is always in stages 0 to 8, so the port gates never close and ``+test=workload`` does not meet this case. ``+test=gating`` drives it with the burst starting 0 to 8 cycles after the command.
 
 In run B a branch gate sits high in its group's tree, so its enable has much less time than a register. Run B's clock tree report gives the skew from a late register to a port's gate:
 

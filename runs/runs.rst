@@ -270,3 +270,4 @@ Records:
 - Idle power in both states on release 1.2
 - Root gates and the clock trunk
 - Update throughput with lookups that hit
+- Update throughput bound

@@ -1,6 +1,8 @@
 Update throughput with lookups that hit
 =======================================
 
+The figures of this record are the worst of its own patterns. The record *Update throughput bound* gives the worst case that holds for every legal pattern.
+
 The update rate at full lookup load was first measured with every lookup at a random offset. With 60 labels installed among 2,048, at most 3% of those lookups hit, and a lookup that misses reads no pool entry. A router at full load looks up labels that are installed, so the rate is now measured with lookups that hit.
 
 ``make throughput`` at c790eb9 installs and commits 600 labels in batches of 100, with the lookups off. All four ports then look up at full load, each lookup on one of the 600 labels, and the bench fails any result that does not hit. The stream is 60 batches of n installs and a commit, each install replacing one of the 600 labels, and the first 4 batches are left out of the window. Each size runs 11,002 legal patterns. The new pattern ``random_runN`` looks up in a cycle at N% but never after 7 lookups in a row, at 90, 95, 97 and 99%. The other patterns are those of the first measurement, now with 1,000 seeds each.

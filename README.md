@@ -41,7 +41,7 @@ Release 2.0 is **in progress and not signed off**. It puts a clock gate below ea
 | Cells at synthesis | by sign-off's count 48,553 for the root gate RTL of 744cedb, against 48,722 for release 1.2's RTL and 48,370 for the gates' structure alone (b44f2c8) in the same flow, so the enables add about 183 cells against the plan's 60; the flow's report at dfaf7eb reads 48,671, with 18 ICGx1, 24 flops and 4 reset copies added | `make flow-synth` at each commit |
 | Pins and outline | release 1.2's pins placed as they are (`flow/pins_frozen.tcl`), `[frozen]` pins and outline in the configuration | checked on release 1.2's own database only |
 | Idle power | both idle windows simulate on the gate-level netlist; 7.95% of full load in both states on the routed base (1.4235 of 17.915 mW), 7.17% after the ECO's clock session (1.2529 of 17.468 mW); a what-if with the always-on branch's cells resized, without timing, reads 5.44%; the second attempt, which sizes the always-on branch for power after the trees (aef66e3), reads 5.08% at global route on estimated wires (0.8877 of 17.458 mW). Routed at f434aff it reads 5.06% on the routed base (0.8764 of 17.326 mW); the ECO's clock session at 3705a11, which also sizes the buffers between the root muxes and the gates and the centring buffers on the always-on branches, brings it to 4.70% (0.8112 of 17.274 mW) with the base's parasitics, and its final database reads **4.61%** in both states (0.8045 of 17.436 mW), within the 5% limit | `make idle-power` on abb20c6's routed base, the clock session's database and aef66e3's global route; f434aff's routed base, its ECO's clock session database and final database |
-| Engine throughput | at full lookup load with every lookup on an installed label, batches of 1 to 5 commands and their commits take 16.87, 14.02, 12.52, 12.80 and 12.04 cycles a command at worst over 11,002 legal patterns, so batches of one command are 5.4% over the 16 of the specification; the workload reads 10.14 (plan, *Update engine throughput*). Listed as a miss in `signoff/pending` | `make throughput` at c790eb9 |
+| Engine throughput | at full lookup load, batches of one and two commands and their commits take up to 41 and 49 cycles, **20.5 and 16.33 cycles a command**, 28.1% and 2.1% over the 16 of the specification, by the bound that `make throughput` computes from the longest wait of each engine access, and repeating legal patterns with every lookup on an installed label reach both. By the bound, every batch of 3 to 128 commands meets it (14.6 at most, at 4). The workload reads 10.14 (plan, *Update engine throughput*). Both misses are listed in `signoff/pending` | `make throughput` at c0fc972 |
 | Hand-off views against release 1.2's | `make handoff-compare` lists every port whose delay or constraint moved by more than 10 ps against a committed table of release 1.2's arcs; its case passes; not yet run on a release 2.0 database | release 1.2's views against the table: no port moved |
 
 Traced: the gate-level miss of the merged design (`make idle-power` on dfaf7eb routed without the ECO, no acknowledge for the `CONTROL` write that disables the slice) came from scan balancing, which hung 963 flops moved between groups on the receiving groups' root gates, as design review row 29 had it. Among them were the hold-off counter, `remote_seen` and reset copy of root enable 0 and the five core reset copies, all always-on, below root gate 2. A moved flop now hangs on a copy of its own group's root gate on the receiving mux, always-on flops are never moved, and the floorplan and scan check compares every flop's gate enables with the floorplan database's (item `clock enables`, case `moved_flop_gate`; it fails dfaf7eb's placement on the 963 flops). Design review row 30 and the record *Root gates and the clock trunk* give the details. The first release 2.0 database through the ECO (abb20c6's routed base, ECO at 267d1e4, variant `eco`, MD5 `b21000f497a0f3d7e8f4c3ed0a1ab2a6`) reads, by `make clock-report` on its extracted wires: mean 653.1 ps at SS, port registers within 29.6 ps at SS, 17.5 at TT and 15.8 at FF, 7 trunk buffers and 734 below the muxes, setup +18.9 ps at SS and hold +1.9 ps at FF; and 7.13% idle in both states with 17.514 mW at full load (`make idle-power`). It has not been signed off. The second attempt's database through the ECO at 3705a11 (variant `eco`, MD5 `451e7b921b79eae8139ff491090648c2`) meets the mean (656.8 ps), the port registers (within 28.2 ps), setup (+25.2 ps at SS) and hold (+7.3 ps at FF) by `make clock-report`, reads 4.61% idle in both states with 17.436 mW at full load (`make idle-power`), gives `SIGNOFF FAIL cunner_ilm: 28 passed; failed: clocks, electrical, record` (`frozen`, `slack`, `lvs`, `drc`, `gatesim`, `goals`, `faults`, `power` and `bench` among those passed, `record` failing as for any new database), and fails two sign-off limits that its routed base met (signoff `clocks` and `electrical`): clock slew at TT, 64.3 ps against 60 at root enable 0's always-on registers, and the max slew of the clock gates' test enable net, 431 ps against 320 after round 2's route (record *Root gates and the clock trunk*). The third attempt, a fresh build of 6a647d9 with the ECO at 2e7fd09 (the slew fixes of 1f5dbeb; variant `eco`, MD5 `91c048f62203c830bd0007986e34ed74`), passes signoff's `electrical` and `clocks`, and `slack`, `lvs`, `routing`, `bench` and `coverage` among others. By `make clock-report` it reads a mean of 654.7 ps, port registers within 29.9 ps at SS, 24.7 at TT and 27.6 at FF, setup +20.8 ps at SS, hold +7.3 ps at FF and clock slew 51.2 ps at TT. Its `parasitics` check fails and eight checks and `make idle-power` cannot run, because 53 nets made by the ECO's slew split carry the names of their buffers. A probe copy with those nets renamed reads 4.62% idle in both states with 17.405 mW at full load (`make idle-power`, on the SPEF of the original wires). Its sign-off run passes every check but `routing`, whose markers come from the copy's own write of the wires, so it signs off nothing. The split names them apart from ddf9adb (record *Root gates and the clock trunk*, section *The third attempt through the ECO*). Open: a release 2.0 database that passes every sign-off check, and idle power on it; setup at SS, +20.8 ps on the third attempt against the +20 ps target; 101 spare clusters placed by release 1.1's method, against the 98 of release 1.1 (the plan asks for about 100); the hand-off views, the own checks and the metal ECO readiness trial on a release 2.0 database; the clean `make signoff` and the release.
@@ -69,7 +69,7 @@ The picture is drawn by `make picture-change` from release 1.2's variant of the 
 | Sign-off | `make signoff -o flow-metal` at b2a8970 on the rebuild: 27 checks passed; `routing` and `drc` failed only on their pending rows, which had nothing left to hold (removed at bc0b7ff), and `record` because the configuration had no recorded figures yet. `signoff run signoff/cunner_ilm_1_2.toml --record` at 5e0aa11 on the same variant: `SIGNOFF PASS cunner_ilm-1.2: 30 passed; not applicable: antenna, levels, faults, record`, with `lock` passing (29 minutes at 8 jobs). `signoff run signoff/cunner_ilm_1_2.toml --release` at d804422 on the same variant: `SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `record` passing (36 minutes at 6 jobs) |
 | Clean `make signoff` (run J) | at d804422 in a fresh clone with an empty build folder, 8 threads, started 04:52: release 1.1 rebuilt to `6_final.odb` `d33d7f39aa351b8f1dd33a1d066e4b4e` (release 1.1's; DEF and netlist MD5 checked by `make r12-base`) at 08:30, the variant `release_1_2` at 08:35 with the same three MD5 sums as above, and the sign-off step printed `SIGNOFF PASS cunner_ilm-1.2: 31 passed; not applicable: antenna, levels, faults` at 09:14, with `lock` and `record` passing. Its own checks and hand-off views passed, each failing case failing (`signoff: sign-off run status 0, own checks status 0`); `make signoff` exited 0 after 18,858 s |
 
-`signoff/pending` is empty at d804422. The single-command throughput miss (*Known weaknesses*) was measured on release 1.1's RTL and main's, not on release 1.2's, whose change is in the arrival check. The record *Reserved labels refused in metal* gives every figure.
+`signoff/pending` is empty at d804422. The throughput misses of batches of one and two commands (*Known weaknesses*) hold for release 1.2 too: the scripts and bench of c0fc972 give the same figures, line for line, on release 1.2's RTL (027af47), release 1.1's (dfeda49) and main's. The record *Reserved labels refused in metal* gives every figure.
 
 ## Status of release 1.1
 
@@ -96,7 +96,7 @@ The ECO rounds repeat run H exactly: every log of the ECO's eleven sessions agre
 | Target | Measured in run I | Check | State |
 |---|---|---|---|
 | Lookup latency at most 9 cycles | 8 cycles | signoff `goals` | met |
-| Engine throughput at most 16 cycles a command, commits counted | 10.14 cycles in batches of 48 to 96 (`+test=workload`); at full lookup load with every lookup on an installed label, **16.87**, 14.02, 12.52, 12.80 and 12.04 at worst for batches of 1 to 5 commands, over 11,002 legal patterns (`make throughput` of c790eb9 on this RTL) | signoff `goals`; `make throughput` | met for batches of two or more; **missed by 5.4% for batches of one command** |
+| Engine throughput at most 16 cycles a command, commits counted | 10.14 cycles in batches of 48 to 96 (`+test=workload`); at full lookup load, by the bound from the longest wait of each engine access, **20.5** and **16.33** for batches of one and two commands, 14.25, 14.6 and 13.5 for 3 to 5, and at most 14.6 for 3 to 128, reached by repeating legal patterns at 1, 2, 3 and 5 (`make throughput` of c0fc972 on this RTL) | signoff `goals`; `make throughput` | met for batches of three or more; **missed by 28.1% for batches of one command and by 2.1% for two** |
 | About 48,000 cells, die within 69,450 um2 | 48,637 synthesized cells, and 1,078 spares that are not synthesized; die 69,443 um2 | signoff `size` and `goals` | met |
 | Bench, gate-level simulation, mutants | 12 runs pass on RTL; 24 gate-level runs pass on the synthesized and final netlists; mutants 29 of 30 and 18 of 20 | signoff `bench`, `gatesim`, `mutants` | pass |
 | Coverage at least 90% of lines and branches | 99.2% of lines, 98.7% of branches | signoff `coverage` | pass |
@@ -134,7 +134,7 @@ RTL freeze was declared at commit 1572ac2. Five changes followed, each for a rep
 | Target | Measured | Run | State |
 |---|---|---|---|
 | Lookup latency at most 9 cycles | 8 cycles | signoff `goals`, run G | met |
-| Engine throughput at most 16 cycles a command, commits counted | 10.14 cycles in batches of 48 to 96 (`+test=workload`); at full lookup load with every lookup on an installed label, **16.87**, 14.02, 12.52, 12.80 and 12.04 at worst for batches of 1 to 5 commands, over 11,002 legal patterns (`make throughput` of c790eb9 on this RTL) | signoff `goals`, run G; `make throughput` | met for batches of two or more; **missed by 5.4% for batches of one command** |
+| Engine throughput at most 16 cycles a command, commits counted | 10.14 cycles in batches of 48 to 96 (`+test=workload`); at full lookup load, by the bound from the longest wait of each engine access, **20.5** and **16.33** for batches of one and two commands, 14.25, 14.6 and 13.5 for 3 to 5, and at most 14.6 for 3 to 128, reached by repeating legal patterns at 1, 2, 3 and 5 (`make throughput` of c0fc972 on this RTL) | signoff `goals`, run G; `make throughput` | met for batches of three or more; **missed by 28.1% for batches of one command and by 2.1% for two** |
 | About 48,000 cells, die within 69,450 um2 | 48,637 synthesized cells; die 69,443 um2 | signoff `size` and `goals`, run G | met |
 | Bench, gate-level simulation, mutants | 12 runs pass on RTL; 24 gate-level runs pass on the synthesized and final netlists; mutants 29 of 30 and 18 of 20 (16 of 20 on the bench of bf18d31 in run G's own run) | `signoff run --release` at 578a6fc on run G | pass |
 | Coverage at least 90% of lines and branches | 99.2% of lines, 98.7% of branches (99.0% and 98.5% in run G's own run) | signoff `coverage`, release run on run G; in CI | pass |
@@ -158,7 +158,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 ## Known weaknesses
 
 - The locked bench does not depend on every root gate term. Removing one term at a time on a probe copy of the root gate RTL (744cedb, before the busy terms moved behind the register) showed that the bench passes without the MBIST busy term, because it runs MBIST only with lookups on every port, and without the commit term at gates 1 and 3, which a directed run of an empty commit behind a long drain needs. It never exercises the ECC events of ports 1 and 3 or the drain and list terms at gate 0, and nothing in it depends on the hold-off lasting more than one edge, so mutant 13 (a bit of gate 2's hold-off counter) survives. The RTL assertions and the three planted faults stand in for those cases. The bench is locked, so the misses stay listed.
-- A stream of single-command batches misses the specification's 16 cycles a command at full lookup load by up to 5.4% when the lookups hit (16.87 at worst, `make throughput` at c790eb9). Each commit waits for its batch's statuses, so the engine's pipeline empties once a batch, and a pool write waits for a port cycle in which no hit reads the pool and holds the index write behind it. Batches of two or more commands meet it. The RTL is unchanged, so the miss is listed in `signoff/pending`. The figure is the worst of the patterns that `make throughput` runs, not a bound: no search for the worst legal pattern has been made.
+- Streams of batches of one and of two commands miss the specification's 16 cycles a command at full lookup load: by the bound that `make throughput` computes (c0fc972), a batch of one install and its commit takes up to 41 cycles (20.5 a command, 28.1% over) and a batch of two up to 49 (16.33, 2.1% over), and repeating legal patterns with every lookup on an installed label reach both. Each commit waits for its batch's statuses and the next command for the commit, so a batch pays its read's, pool write's and index write's waits for a free macro cycle in full, each up to 7 cycles. Batches of 3 to 128 commands meet it by the bound (14.6 at most). The RTL is unchanged, and the RTL of releases 1.1 and 1.2 gives the same figures, so both misses are listed in `signoff/pending`. The bound takes every wait at its longest on its own. In batches of up to 4 commands each port's queue order is fixed; in a batch of 5 the one other order, counted from the bound run's times and not run, ends sooner; in larger batches the bound is that of the order that the bound run takes. It holds while every port looks up at least once in any 9 cycles; a port whose clock gate has closed can add a cycle a wait (22.0 and 17.67 for one and two commands with 8 cycles a wait, `make throughput-bound THROUGHPUT_BOUND_WAIT=8`). At 4 commands no pattern found reaches the bound (69 cycles a batch against 73).
 - The per-run count of closed gates (every run closes every gate, the gating run over 30,000 edges a gate) was made with a probe on 744cedb and has not been repeated on the registered-term enables of bea4cda.
 - Release 1.1's margins are +22.8 ps of setup at SS and +7.36 ps of hold at FF, with no threshold voltage swap; release 1.0's were thin: the threshold voltage session left +0.42 ps of setup at SS and +2.04 ps of hold at FF on the extracted wires. A chip that times the block flat with its netlist may read hold inside it a few picoseconds worse than the block alone. Each route of the ECO moved setup by 25 to 51 ps from its repair, the third round's route along the kept guides by 31 ps, so the rounds do not close timing alone and the swap session closes the last picoseconds.
 - The ECO takes three detailed routes of the whole design (about 45 minutes each at 8 threads). An incremental route of the changed nets alone broke thousands of untouched nets on run E and reached 767,845 violations on its third round. `make metal-eco` routes only the changed nets with every other net held, but it takes no new or moved cells, so it serves metal-only changes and not the timing ECO.
@@ -195,7 +195,7 @@ Sign-off is `signoff run signoff/cunner_ilm.toml`. `make func-ir` runs with the 
 | `make idle-power-reference` | release 1.1's full-load table, written by the idle power check from release 1.1's final database (`POWER_REFERENCE_DATABASE`, MD5 checked) into `scripts/power/release_1_1.breakdown` | 9 minutes |
 | `make outline-def`, `make frozen-case` | release 1.2's die, rows, macros and pins from its final database (`FROZEN_DATABASE`, MD5 checked) into `signoff/release_1_2_outline.def`, the start of `[frozen]`; then `tests/cases/frozen/moved_pin.tcl` moves `lookup_valid[1]` by one track on a copy, and `signoff run --only frozen` must fail `pins` on that port | seconds, 1 minute |
 | `make spares spares-case` | the spare cells of the final database against the placed one (`SPARES_DATABASE`, `SPARES_REFERENCE`): counts by cell and cluster, the farthest register, tied inputs, free outputs, placement, chains and gated clocks, then the seven spoiled copies of `tests/cases/spares`; `SPARES_USED` names the list of spares that metal-only changes used, each of which must be wired in whole | 1 minute |
-| `make throughput`, `make throughput-case` | the update rate at full lookup load for batches of 1 to 5 commands and their commits, with 600 labels installed first and every lookup on one of them, on 11,002 legal lookup patterns for each size (`THROUGHPUT_SEEDS`, default 1000), against 16 cycles a command; it fails on batches of one command, the listed miss. The case of `tests/cases/throughput` overloads one port and must fail at every size it names | about 8 minutes at 12 threads (`THROUGHPUT_THREADS`, default 4), 10 seconds |
+| `make throughput`, `make throughput-bound`, `make throughput-case` | the update rate at full lookup load against 16 cycles a command: the bound, with every engine access waiting the 7 cycles that a legal pattern allows at most (`THROUGHPUT_BOUND_WAIT`), at every batch size from 1 to 128; then batches of 1 to 5 commands and their commits with 600 labels installed first and every lookup on one of them, on 11,002 random legal patterns for each size (`THROUGHPUT_SEEDS`, default 1000), the bound with random waits, and the repeating gap lists of `tests/cases/throughput/repeating_patterns.txt` at every phase. It fails a run with a batch longer than the bound, and fails on batches of one and two commands, the listed misses. `make throughput-bound` runs the bound alone. The cases of `tests/cases/throughput` overload one port, and shorten the bound by a cycle a wait, and each must fail at every size it names | 8 minutes 52 seconds at 12 threads (`THROUGHPUT_THREADS`, default 4); the bound alone 37 seconds at one thread; the cases 19 seconds at 12 threads |
 | `make mbist-faults` | MBIST on the final netlist with no fault, then with a stuck-at cell planted in each of the 11 macro models in turn (`+stuck_macro`, `+stuck_address`, `+stuck_bit`, `+stuck_value`) | 2 minutes at 2 threads |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, SDC for each mode, a late Liberty view for each mode and corner and an early one for each mode at the slow and fast corners, and the scan chain order as a DEF and a table, into `build/handoff` | 20 minutes at 2 threads |
 | `make handoff-check` | reads every hand-off view back and compares the early and late Liberty timing of every timed port with the block's, within 3 ps or 1% | 12 minutes at 2 threads |
